@@ -1,0 +1,28 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 50000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 7.8125
+uncertainty_ns = [0.05, 0.234375]
+
+[[timing.clock]]
+name = "clk_hit"
+modes = ["func"]
+period_ns = 12.5
+uncertainty_ns = [0.05, 0.375]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]
