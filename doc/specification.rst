@@ -1,0 +1,834 @@
+==========================
+Linnet-RWB specification
+==========================
+
+Linnet-RWB is the readout-window buffer of the timing-layer hit concentrator. It takes
+hits from eight 32-bit lanes, sorts them by bunch crossing into a ring of 256 bins, and
+on each trigger accept builds an event from a window of bins and sends it to the link
+one 64-bit word per link cycle. It is built in IHP SG13G2 as four identical hardened
+tiles (``rwb_tile``, instances ``u_tile0`` to ``u_tile3``) under a shared top
+(``linnet_rwb``), with ``clk_core`` at 128 MHz (7.8125 ns).
+
+Each tile owns two lanes (lanes 2T and 2T+1, channels 64T to 64T+63). Its bin writer
+stores up to eight hits per bin in four 256x64 single-port SRAMs, two hits per word. The
+top turns each trigger accept into a window of 1 to 16 bins, claims those bins in every
+tile, lets the tiles read them, merges the tiles' words into an event buffer of two
+512x32 two-port SRAMs, and drains that buffer to the link. A bin claimed by overlapping
+windows is read once and delivered to each of them.
+
+The ports, the register map and the outcome of colliding requests are given in the
+Linnet-RWB interface document. This note gives the behaviour behind them, the plan of
+the layout and the derivation of the sizes.
+
+Parameters
+==========
+
+The package ``rwb_pkg`` holds the shared constants. A tile is instantiated with no
+parameter override and learns its index from ``tile_id``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - name
+     - value
+     - meaning
+   * - ``WINDOWS``
+     - 6
+     - windows in flight (accepted 3 to 7, see `Windows in flight`_)
+   * - ``WIN_BITS``
+     - 3
+     - width of a window context id
+   * - ``COUNT_BITS``
+     - 16
+     - width of the core crossing count
+   * - ``TURN_BITS``
+     - 4
+     - turn kept per bin, crossing bits [11:8] (see `Turn width`_)
+   * - ``AHEAD``
+     - 3
+     - crossings a hit may lead the core count
+   * - ``MARGIN``
+     - 16
+     - offset upper bound is 255 - width - ``MARGIN`` (see `Offset bounds`_)
+   * - ``RD_CREDITS``
+     - 8
+     - words of the top's input buffer per tile (see `Read-ahead and credits`_)
+   * - ``TILE_CHAINS``
+     - 4
+     - scan chains per tile
+   * - ``TOP_CHAINS``
+     - 7
+     - scan chains of the top's own logic
+   * - ``SCAN_CHAINS``
+     - 23
+     - scan chains at the top pins
+
+In this note W is the window width in bins, so W = WIDTH + 1, where WIDTH is the
+register value (0 to 15).
+
+Formats
+=======
+
+Lane hit
+--------
+
+A lane hit is 32 bits. Lane L carries channels 32L to 32L+31, so a hit on lane L is
+valid only when channel[7:5] equals L. Any other hit is dropped and counted as a channel
+error of its lane.
+
+======== ==========================
+bits     field
+======== ==========================
+[31:24]  channel
+[23:16]  bunch crossing, mod 256
+[15:6]   arrival time
+[5:0]    time over threshold (ToT)
+======== ==========================
+
+Stored hit
+----------
+
+A stored hit is the lane word as received. Bank k at address b holds bin b, with slot 2k
+in bits [31:0] and slot 2k+1 in bits [63:32]. Each hit is written with the bit mask of
+its half, so a write never disturbs the other slot of the word.
+
+Output hit and data word
+------------------------
+
+======== ===================================================================
+bits     field
+======== ===================================================================
+[31]     valid
+[30]     pileup
+[29:28]  0
+[27:24]  crossing offset in the window (bin index - first bin, mod 256)
+[23:16]  channel
+[15:6]   arrival time
+[5:0]    ToT
+======== ===================================================================
+
+A data word is 64 bits and holds two output hits, the first in [31:0] and the second in
+[63:32]. A half-empty word has [63:32] = 0, so its second valid bit is 0.
+
+A hit is flagged as pileup when its channel already had a hit in the same window at most
+PILEUP crossings earlier (offset difference 0 to PILEUP).
+Note that a second hit on one channel in the same bin always has pileup set, even with
+PILEUP = 0. The check runs per window, so a bin shared by two windows can give a hit
+pileup in one event and not in the other.
+
+Event and header
+----------------
+
+An event is one header word followed by its data words. The data words hold tile 0's
+part, then the parts of tiles 1, 2 and 3. Each part is in bin order (first to last) and
+each bin in slot order (0 to n-1). A part with an odd hit count ends on a half-empty
+word and a part with no hits has no word, so a tile part of h hits takes ceil(h/2)
+words and an event holds 0 to 256 data words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - bits
+     - field
+   * - [63:48]
+     - event number, 0 after a core reset, one more for each event
+   * - [47:36]
+     - trigger crossing, bits [11:0] of the core crossing count of the accept
+   * - [35:27]
+     - data words that follow (0 to 256)
+   * - [26:17]
+     - hit count (0 to 512)
+   * - [16]
+     - overflow: a bin of the window dropped a hit beyond its eighth
+   * - [15]
+     - lost trigger: at least one trigger was lost since the previous event
+   * - [14]
+     - bin lost: a bin of the window lost a hit (not freed in time, restart, or a full
+       write queue)
+   * - [13]
+     - stale: a bin of the window held another turn and was counted as empty
+   * - [12:0]
+     - build time in core cycles, first event-buffer write to header write inclusive,
+       saturating at 8191
+
+The header is written after the last data word of its event. An event with no data
+words has a build time of 1. The lost-trigger flag goes to the first window claimed
+after the loss.
+
+Crossing count, turns and acceptance
+====================================
+
+The ``clk_bx`` domain (``rwb_trigger_rx``) keeps a 16-bit crossing count ``bx_count``
+that advances by one every ``clk_bx`` cycle and is 0 after ``rst_bx_n``. Every ``clk_bx``
+cycle writes one entry into an 8-deep Gray-pointer FIFO to ``clk_core``:
+
+- ``count[15:0]``, the crossing count of that cycle,
+- ``accept``, ``trg_accept`` sampled while triggers are enabled (the enable
+  synchronized into ``clk_bx``),
+- ``bcr``, a ``trg_bcr`` pulse in that cycle,
+- ``load``, set on the first entry after a count load or a ``clk_bx`` reset,
+- ``enabled``, the synchronized enable.
+
+The core reads one entry per cycle when one is available, and the core crossing count t
+is the count of the last entry read. The core therefore never runs ahead of a trigger,
+and a trigger is seen together with its own crossing.
+
+``trg_bcr`` loads ``bx_count`` with BCR_PRESET only when the arm bit (CONTROL[1]) is set
+and triggers are disabled, and the load clears the arm. Every pulse is counted in
+BCR_PULSES and is otherwise ignored, so the ring arithmetic never jumps while triggers
+run. The entry of the pulse cycle carries the old count, and the next entry carries the
+preset with ``load`` set. The load uses the BCR_PRESET value held when the arm was
+written, because ``clk_bx`` copies the preset only then.
+
+The bin of crossing X is X[7:0] and its turn is X[11:8]. A hit with crossing field c,
+judged by its tile at core count t, has the signed 8-bit distance d = c - t[7:0]. It is
+accepted only when -ACCEPT <= d <= ``AHEAD``. Its full crossing is then X = t + d, with
+bin X[7:0] and turn X[11:8]. Outside that range it is dropped and counted as late.
+
+Each tile keeps for every bin a count (0 to 8), an overflow flag, a lost flag, a
+lost_next flag and a 4-bit turn. An accepted hit is judged against its bin as follows.
+
+- Same turn and count below 8: stored in slot ``count``, and the count goes up by one.
+- Same turn and count 8: dropped, counted as bin overflow, and overflow is set.
+- Other turn: dropped, counted as lost, and lost_next is set.
+- Same turn but the bank's write queue is full: dropped, counted as lost, and lost is
+  set. The count does not move, so no slot is left unwritten.
+- ``bin_restart`` high: dropped, counted as lost, and lost_next is set.
+
+Freeing bin b with new turn n sets count = 0, overflow = 0, lost = lost_next,
+lost_next = 0 and turn = n. When a hit and a free meet on one bin in one cycle, the free
+is applied first and the hit is judged against the freed bin. A loss recorded in
+lost_next therefore survives the free and is reported by the events of the new turn.
+
+Window life cycle
+=================
+
+1. **Queue.** An entry with ``accept`` set puts its crossing into the pending queue
+   (``WINDOWS`` + 2 deep). A trigger that finds the queue full is lost, counted in
+   TRIGGERS_LOST, and sets the lost-trigger flag of the next event.
+2. **Claim.** A context is taken in trigger order when one is free. The window
+   calculator gives the first crossing F = t - OFFSET and the last L = F + W - 1 (16-bit).
+   The claim adds one to the reference count of every bin of the range in one cycle and
+   is broadcast to the tiles with F[11:0] and WIDTH.
+3. **Size.** Each tile sums its bin counts over the range and returns one size report
+   per claim, in claim order. A bin whose turn differs from the turn of its crossing in
+   the window counts 0 and sets the stale flag. Lost and overflow flags are ORed over the
+   range. The counts are final, because every bin of the range stopped taking hits
+   before the claim (see `Offset bounds`_).
+4. **Allocate.** When all four reports are in, the window gets a region of 1 + words in
+   the event buffer, in claim order, once there is room. Here words is the sum over the
+   tiles of ceil(hits/2).
+5. **Start.** The window may start reading (``win_start`` to all tiles) once it is
+   allocated and L + OFFSET <= t. By then every trigger that can overlap it has arrived.
+6. **Read and deliver.** A tile reads a bin in all four banks in one cycle and delivers
+   it to every started window whose next bin it is and whose read-ahead has room. A
+   window that missed a shared read (claimed late, or read-ahead full) reads that bin
+   again later. Each window applies its own pileup check and packs its hits into words.
+   A bin is never read while a write to it is still queued in its bank.
+7. **Merge.** The merge writes one word per core cycle into the event buffer, taking the
+   oldest window first among the head words of the four tile input buffers. A word goes
+   to region base + 1 + words of the lower tiles + its index in its tile part, so the
+   tiles' parts can be written side by side.
+8. **Header.** When every data word of the window is written, its header is written at
+   the region base.
+9. **Release.** In the same step all bins of the window are released in one cycle
+   (reference count minus one over the range) and the context is freed.
+10. **Commit.** Events are committed in claim order. The committed pointer seen by
+    ``clk_link`` steps one word per core cycle toward the commit point (the end of the
+    last committed event).
+11. **Free.** The reclaimer frees the bin of crossing X once X + OFFSET < t, once
+    X + OFFSET is below the crossing of every trigger in the pending queue and the window
+    calculator, and once its reference count is zero. The new turn is (X + 256)[11:8].
+    A bin held by a window is freed when its last window releases it. Each bin is freed
+    at most once per turn, one bin per cycle, oldest first. All crossing comparisons are
+    16-bit differences taken as signed numbers.
+12. **Restart.** After a core reset, on the first FIFO entry after it, and on any entry
+    with ``load`` set, the top drops the pending queue (each dropped trigger counted as
+    lost), lets the windows in flight finish (they may start reading at once), and then
+    frees all 256 bins. Bin b is freed with the turn of the crossing X_b in
+    [t + ``AHEAD`` - 255, t + ``AHEAD``] with X_b[7:0] = b, where t is the count at that
+    bin's free. ``bin_restart`` is high from the start of the restart until the last
+    free, and the tiles drop every hit meanwhile. New accepts wait in the pending queue.
+    A restart takes at least 256 core cycles (80 crossings).
+
+The top never claims a context before the previous window of that context has received
+every word from every tile. The tile clears its state for window w on the claim of w.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 16 54
+
+   * - level
+     - unit
+     - clock
+     - job
+   * - tile
+     - ``rwb_lane_rx`` (x2)
+     - clk_hit to clk_core
+     - lane capture, channel check, Gray-pointer FIFO to the core, channel-error flag
+       carried with the entry
+   * - tile
+     - ``rwb_bin_writer``
+     - clk_core
+     - acceptance, slot allocation, bin count, flags and turn, bank write queues, drop
+       counters, tile counters
+   * - tile
+     - ``rwb_bank`` (x4)
+     - clk_core
+     - SRAM wrapper and bank pipeline, reads first, write queue with a threshold
+   * - tile
+     - ``rwb_bin_reader``
+     - clk_core
+     - sizing, read scheduling, delivery to windows, pileup, packing, read-ahead, word
+       stream with credits
+   * - tile
+     - ``rwb_tile``
+     - both
+     - port registers, tile entry clock gate, wiring
+   * - top
+     - ``rwb_trigger_rx``
+     - clk_bx
+     - crossing count, ``trg_bcr`` load and count, one FIFO entry per crossing
+   * - top
+     - ``rwb_window_ctrl``
+     - clk_core
+     - pending queue, window calculator, contexts, sizing, allocation, start, release,
+       restart
+   * - top
+     - ``rwb_overlap_tracker``
+     - clk_core
+     - 256 reference counts, claim and release of a range in one cycle
+   * - top
+     - ``rwb_reclaimer``
+     - clk_core
+     - bin freeing, one bin per cycle
+   * - top
+     - ``rwb_merge``
+     - clk_core
+     - tile input buffers and credits, arbitration, event-buffer writes, headers, commit
+   * - top
+     - ``rwb_event_buffer``
+     - clk_core to clk_link
+     - two 512x32 two-port SRAMs as one 512x64 ring, Gray pointers, flush
+   * - top
+     - ``rwb_link_tx``
+     - clk_link
+     - reads committed words and drives the link word
+   * - top
+     - ``rwb_regs``
+     - clk_cfg and clk_core
+     - register port, configuration, status and counters, tile counter reads
+   * - shared
+     - ``rwb_clock_gate``, ``rwb_sync``, ``rwb_reset_sync``, ``rwb_sram_sp256x64``,
+       ``rwb_sram_2p512x32``
+     - any
+     - wrappers of the gate cell, the synchronizers and the SRAM macros
+
+The bank takes reads ahead of writes unless its write queue is at its threshold. At the
+threshold it refuses reads so that the writes drain, and ``rd_grant`` is also low while
+a write to ``rd_addr`` is queued. The reader requests all four banks in one cycle and
+proceeds only when all four grant.
+
+Clocks and crossings
+====================
+
+All five clocks are mutually asynchronous and run continuously.
+
+=========== ========== ================================== =============================
+clock       frequency  source                             domain
+=========== ========== ================================== =============================
+clk_core    128 MHz    chip clock generator, mid-south    bins, windows, merge, registers
+clk_hit     80 MHz     link block receivers               lane capture, FIFO write side
+clk_link    80 MHz     link block serializer              link word, event-buffer read
+clk_bx      40 MHz     bunch clock                        crossing count, triggers
+clk_cfg     10 MHz     register host                      register port front end
+=========== ========== ================================== =============================
+
+Every crossing goes through ``rwb_sync`` or a Gray-pointer FIFO. A crossing Gray pointer
+moves by at most one per cycle of its own clock, and an RTL assertion checks this except
+during a flush. Each synchronizer chain is pure, with no logic between its stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - crossing
+     - clocks
+     - method
+   * - lane FIFO (x8, in the tiles)
+     - clk_hit to clk_core
+     - Gray-pointer FIFO with flush handshake
+   * - trigger FIFO
+     - clk_bx to clk_core
+     - 8-deep Gray-pointer FIFO with flush handshake
+   * - event buffer
+     - clk_core to clk_link
+     - committed pointer and link read pointer in Gray code, flush handshake
+   * - register access
+     - clk_cfg to clk_core and back
+     - level handshake, address and data held stable by the sender's level
+   * - trigger enable, arm, preset
+     - clk_core to clk_bx
+     - ``rwb_sync`` on the levels; the preset is held stable while armed
+   * - resets
+     - pin to each domain
+     - ``rwb_reset_sync`` once per domain in the top
+
+The link read pointer that crosses to ``clk_core`` counts words sent on the link, not
+words fetched from the SRAM, so the count of dropped words is exact.
+
+Resets
+======
+
+Each reset pin is synchronized once per domain in the top by ``rwb_reset_sync``
+(asynchronous assert, release after two edges of the domain clock). The synchronized
+``rst_core_n`` and ``rst_hit_n`` reach the tiles on their ports of the same name and are
+not synchronized again. In ``test_mode`` each synchronized reset follows its pin.
+
+FIFO pointers and the handshake flops are plain flops whose next state depends on the
+synchronized reset level. An asynchronous assert therefore never moves a pointer.
+
+Flush handshake
+---------------
+
+Each FIFO crossing (lane FIFOs, trigger FIFO, event buffer) has a four-phase flush
+between its core side M and its other side S. The request ``req_s`` runs from S to M and
+the flush ``flush_m`` from M to S, each through ``rwb_sync``.
+
+#. S raises ``req_s`` while its reset is asserted, or when it sees ``flush_m`` rise
+   while it runs. S stops at once on its own reset or on ``flush_m``.
+#. M raises ``flush_m`` while its reset is asserted or when it sees ``req_s``. While
+   ``flush_m`` is high, M neither reads nor writes the crossing.
+#. Once M has seen ``req_s`` high, S has stopped and its pointer has settled, and M makes
+   the pointers equal. For the lane and trigger FIFOs the reader takes the writer's
+   pointer, and the entries in flight are dropped. For the event buffer see below.
+#. S drops ``req_s`` once it has seen ``flush_m`` and its own reset has ended. It holds
+   ``req_s`` for at least two of its own cycles.
+#. M drops ``flush_m`` once its own reset has ended and it has seen ``req_s`` rise and
+   fall. After it falls, ``flush_m`` stays low for at least 12 core cycles, so that the
+   slowest S (clk_bx, 3 cycles of 25 ns) always sees the fall.
+#. S runs again when it sees ``flush_m`` low. S raises ``req_s`` only from running, so
+   an interrupted cycle always completes before the next one starts.
+
+For the event buffer the core keeps its pointers and regions through a link reset. While
+the link is flushing, the core drops each event as it commits (its words counted in
+LINK_DROPPED) and reuses its region, so a long link reset holds no bins. Before it drops
+``flush_m`` the core sets the committed pointer to the commit point, and it holds it
+there until it sees the link read pointer equal to it. The link loads its read pointer
+from the committed pointer when it leaves the flush, so it resumes with a header. A core
+reset clears both sides to 0.
+
+Effect of each reset
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 43 44
+
+   * - reset
+     - clears
+     - effect on the rest
+   * - rst_core_n
+     - all ``clk_core`` logic in the top and tiles: registers to reset values, counters,
+       pending queue, contexts, reference counts, event number, event buffer pointers
+     - every FIFO crossing is flushed, the link drops its unsent words, an access at the
+       register port waits, and a restart follows
+   * - rst_hit_n
+     - lane capture and FIFO write sides in all tiles
+     - the lane FIFOs are flushed, and the entries in flight are dropped and counted as
+       lane FIFO drops (tile counter 2)
+   * - rst_link_n
+     - ``rwb_link_tx`` and the event buffer read side
+     - committed words not yet sent are dropped and counted in LINK_DROPPED, and the
+       link resumes at the next header
+   * - rst_bx_n
+     - ``bx_count`` (to 0), trigger capture, the enable, arm and preset copies
+     - the trigger FIFO is flushed, the first entry after it has ``load`` set, and the
+       core restarts
+   * - rst_cfg_n
+     - the register port front end
+     - an access in flight is abandoned at the port; the core finishes its side
+
+A drop is not counted by a counter that is itself in reset. The words and entries
+dropped by a core reset are therefore not counted. Hits that arrive while the lane
+crossing is flushing, or while ``clk_hit`` or ``clk_core`` is in reset, are dropped and
+not counted. A trigger FIFO flush that drops entries sets the lost-trigger flag of the
+next event, because an accept may have been among them. Such accepts are not counted.
+
+Resets may assert and release in any order and overlap in any way. Each flush completes
+on its own, and the restart runs once the core is out of reset and has read an entry.
+
+Minimum reset length
+--------------------
+
+Each reset pin must stay low for at least 8 cycles of its own clock and at least 8
+cycles of ``clk_core``, whichever is longer. Since ``clk_core`` is the fastest clock, the
+own clock sets every minimum.
+
+========== ========== ================
+reset      minimum    in cycles
+========== ========== ================
+rst_core_n 62.5 ns    8 clk_core
+rst_hit_n  100 ns     8 clk_hit
+rst_link_n 100 ns     8 clk_link
+rst_bx_n   200 ns     8 clk_bx
+rst_cfg_n  800 ns     8 clk_cfg
+========== ========== ================
+
+The length covers what must happen while the reset is still asserted, starting from any
+state of the plain flops:
+
+- the domain's synchronizer stages and handshake flops reach their reset state (3 own
+  cycles),
+- for an S domain, M sees ``req_s`` and raises ``flush_m`` (3 core cycles, fewer than 3
+  own cycles) and S sees ``flush_m`` (3 own cycles), so 7 own cycles in all,
+- for the core, every core side enters its flush and clears its pointers (3 core
+  cycles).
+
+The acknowledgement from the S sides to a core reset, and the back half of every
+handshake, complete after the release. The ports therefore reopen a bounded time after
+the pin rises. At the hit, trigger and link ports a transfer in the first cycle after
+the pin rises is never taken, because the synchronized reset is still asserted for two
+more edges. A transfer after the bound below is always taken, and in between it may be
+taken or dropped. The register port waits instead, since the host holds its request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - port
+     - after
+     - closed for at most, from the pin rising
+   * - hit lanes
+     - rst_hit_n
+     - 9 clk_hit cycles (7 clk_hit + 3 clk_core)
+   * - hit lanes
+     - rst_core_n
+     - 12 clk_hit cycles (6 clk_core + 8 clk_hit), then the restart
+   * - triggers
+     - rst_bx_n
+     - 8 clk_bx cycles (7 clk_bx + 3 clk_core), then the restart
+   * - triggers
+     - rst_core_n
+     - 10 clk_bx cycles (6 clk_core + 8 clk_bx)
+   * - link
+     - rst_link_n
+     - 9 clk_link cycles
+   * - link
+     - rst_core_n
+     - 12 clk_link cycles
+   * - register port
+     - rst_cfg_n
+     - 6 clk_cfg cycles
+   * - register port
+     - rst_core_n
+     - a waiting access is performed within 3 core cycles of the core's release
+
+During the restart that follows a core or ``clk_bx`` reset, hits are dropped and counted
+as lost, and triggers wait in the pending queue.
+
+Clock gating and the clk_core trunk
+===================================
+
+``rwb_clock_gate`` wraps ``sg13g2_slgcp_1``. Regional gates sit at each tile entry (below
+the tile's input registers), at each bank and at each window context, in the tiles and in
+the top. Synthesis adds fine-grained gates so that at least 90% of flops sit behind a
+gate. The test enable of every gate is ``scan_en``.
+
+The ``clk_core`` root sits at the middle of the south edge. The trunk runs east and west
+along the top's band with equal branches to the four tile clock pins and taps into the
+band's regions. The insertion delay is near two thirds of the period (5.2 ns) and at
+most 5.1 ns to every flop and SRAM pin. Skew is at most 0.8 ns across the block and 0.5 ns
+within a tile.
+
+Each regional gate takes its enable from a register placed beside it that drives only
+the gate, with no logic between. That register is an ordinary leaf, balanced with all
+other flops, so a gate sees the edge well before the register that drives it. The
+planned split, as estimates, is below.
+
+===================================== ==============
+point                                 latency (est.)
+===================================== ==============
+top regional gates                    1.5 ns
+tile clock pin                        1.6 ns
+tile entry gate                       1.7 ns
+bank and window gates in a tile       2.2 ns
+leaves, enable registers included     4.9 ns
+===================================== ==============
+
+The enable path runs from a leaf at 4.9 ns to a gate whose next edge arrives at
+7.8125 + 2.2 = 10.0 ns. After clock-to-output (about 0.4 ns), the gate's setup (about
+0.1 ns) and 0.23 ns of uncertainty, about 4.4 ns remains for the wire, which is why no
+logic is allowed there. Hold at the gate has about 3 ns of margin. The tile's input
+registers and the logic that wakes a tile hang on the ungated branch and are balanced
+with the leaves.
+
+Floorplan
+=========
+
+The die is twice as wide as tall, sized at RTL freeze from the placed cell and macro
+area at 62% utilization. The four tiles stand in a row along the north, 0 to 3 from west
+to east, all unmirrored, with channels of at most 25 um between them. The top is a band
+along the south edge that spans the die.
+
+- Each tile's pins are grouped in the middle of its south edge. Lanes 2T and 2T+1 enter
+  under tile T and cross the band straight north to it.
+- Inside a tile the logic lies in the south part next to the pins. The four SRAMs stand
+  rotated by 90 degrees in the north part, in two facing pairs, so that their pin edges
+  face two north-south channels of bank logic that open onto the main logic. A flat
+  stack of 784 um macros would leave only the side margins for about 430 bank signals.
+- The band holds the trigger, register and window logic at the west end, the tracker,
+  reclaimer and merge near the middle, and the link logic at the east end.
+- The two event-buffer SRAMs (685 um by 220 um each) stand in the band in the gaps
+  between the pin groups of tiles 1 and 2 and of tiles 2 and 3, never across a tile's
+  pins or a lane's path.
+- ``clk_core`` enters at the middle of the south edge into the band, where the root and
+  the trunk lie.
+
+The pin order is given in the Linnet-RWB integration notes.
+
+The sizes below are estimates from the cell estimates and the macro sizes in the kit.
+They are replaced by the measured area at RTL freeze.
+
+=================================== ===================
+item                                estimate
+=================================== ===================
+256x64 SRAM                         784 x 119 um, 0.093 mm2
+512x32 two-port SRAM                685 x 220 um, 0.151 mm2
+tile, 62% with its four SRAMs       about 1.85 mm2 (1.05 x 1.75 mm)
+top band, 62% with two SRAMs        about 1.7 mm2 (0.40 mm tall)
+die                                 about 4.3 x 2.15 mm, 9.2 mm2
+=================================== ===================
+
+Power grid
+==========
+
+The block has one supply pair, VDD and VSS, and the SRAMs' VDDARRAY pins join VDD.
+
+- Tiles route Metal1 to Metal5. Their grid is on Metal5 and TopMetal1, with supply pins
+  on TopMetal1. The rotated SRAMs' Metal4 supply pins run east to west and are joined by
+  TopMetal1 straps through stacked vias.
+- The top routes signals to Metal5. Its grid is on TopMetal1 and TopMetal2 and joins the
+  tiles' TopMetal1 pins from TopMetal2. A Metal5 macro grid covers the event-buffer
+  SRAMs' Metal4 supply pins, which the top's own layers cannot reach.
+- Static IR drop is shared out as 2% inside a tile and 1% in the top, which adds to the
+  3% per rail of the requirements.
+
+Scan and test
+=============
+
+Modes are ``func`` and ``shift``. In ``shift`` every clock runs at 20 MHz from its own
+pin, every gate is opened by ``scan_en``, and in ``test_mode`` every synchronized reset
+follows its pin. Each chain stays in one clock domain and never ends on a synchronizer's
+first stage.
+
+========= ======== ===========================================================
+level     chains   domains
+========= ======== ===========================================================
+rwb_tile  4        0 to 2 clk_core, 3 clk_hit
+top       7        0 to 2 clk_core, 3 clk_hit, 4 clk_link, 5 clk_bx, 6 clk_cfg
+pins      23       ``scan_in[6:0]`` top chains, ``scan_in[7+4T+c]`` tile T chain c
+========= ======== ===========================================================
+
+The RTL ties ``scan_out`` to 0, and the chains are stitched by location in the flow. A
+tile holds about 10,000 flops (estimate), so its clk_core chains are about 3,200 flops
+long and shift in about 160 us.
+
+Derivations
+===========
+
+Windows in flight
+-----------------
+
+A window is in flight from its claim to its release. An isolated window of the default
+width (W = 8) with 50 hits waits 7 crossings for its last bin to pass the latency and
+then takes about 45 core cycles (14 crossings) to read, merge and release, so it lives
+about 21 crossings. The link drains two words per crossing, so 28-word events can follow
+each other no faster than one per 14 crossings, and about two windows are in flight on
+average.
+
+We use ``WINDOWS`` = 6, which lets a burst of four more triggers be claimed at once
+while two windows are in flight, so that overlapping windows share their reads. A further
+trigger waits in the pending queue (``WINDOWS`` + 2 deep) and is lost only when the queue
+is full. Three windows are the least that cover the average and one burst trigger. Seven
+is the most that stays within the cell budget, as estimated below. ``WINDOWS`` is set
+from the first synthesis, at 3 and at 7, to come nearest the planned cells.
+
+Each window costs the following state in every tile. The flop counts are estimates.
+
+======================================================= ==========
+state per window per tile                               flops
+======================================================= ==========
+pileup table, 64 channels x (4-bit offset + valid)      320
+packing register, one hit and a valid bit               33
+read-ahead FIFO, 8 words of 64 bits, and its pointers   520
+next bin, range, turn, progress and flags               40
+total                                                   about 913
+======================================================= ==========
+
+With the logic around them a window costs about 1,500 cells per tile, 6,000 over the
+four tiles, and about 300 cells of context in the top (estimates). At ``WINDOWS`` = 6 a
+tile is about 25,000 cells and the top about 31,000, about 131,000 in all (estimates).
+
+Offset bounds
+-------------
+
+The register block takes OFFSET only in W + ACCEPT <= OFFSET <= 255 - W - ``MARGIN``.
+
+The lower bound makes the size reports final. The last bin of a window accepted at
+count t0 is L = t0 - OFFSET + W - 1. It takes its last hit at count L + ACCEPT, which is
+t0 - 1 or earlier when OFFSET >= W + ACCEPT. Every bin of the window is closed at least
+one crossing (three core cycles) before the claim, which covers the bin writer's path
+from acceptance to the count.
+
+The upper bound keeps the first bin F of an isolated window from being needed by its
+next turn before the window has released it. The first hit of crossing F + 256 is
+accepted at count F + 256 - ``AHEAD``. The window starts at count L + OFFSET, so between
+the start and that hit there are
+
+  D = 256 - ``AHEAD`` - (W - 1) - OFFSET crossings.
+
+At OFFSET = 255 - W - ``MARGIN`` this is D = ``MARGIN`` + 2 - ``AHEAD`` = 15 crossings, or
+at least 47 core cycles (48 less one for the phase of the count). The isolated 50-hit
+window needs 42 cycles from the start to the free of bin F (planned stage counts, to be
+confirmed by the RTL):
+
+======================================================= ======
+step                                                    cycles
+======================================================= ======
+start condition seen and ``win_start`` registered       2
+``win_start`` at the tile input register                1
+first bin request to the merge register                 7
+data words (at most 27)                                 27
+header write                                            1
+release and the reclaimer's decision                    2
+free through the top and tile registers                 2
+total                                                   42
+======================================================= ======
+
+So ``MARGIN`` >= ``AHEAD`` - 2 + ceil(43 / 3.2) = 15. We take 16 for one crossing of
+spare. For W of 1 to 3 the start waits for the claim, size report and allocation
+(about 7 cycles) rather than for the last bin. The time from the accept to the first
+hit of the next turn is 14 + W crossings at the bound, which still covers a 50-hit
+window (49 cycles against at least 50 at W = 2), and a single bin holds at most 16
+words.
+
+Larger windows, or windows delayed behind others, can still hold their first bin into
+its next turn at offsets near the bound. The hits dropped then are counted and set the
+bin-lost flag of the next turn's events, so no loss goes unflagged.
+
+Read-ahead and credits
+----------------------
+
+A bin read reaches the merge register within seven core cycles of its request:
+
+===== =====================================================================
+edge  stage
+===== =====================================================================
+0     reader requests all four banks, all grant
+1     SRAM captures the address
+2     read data in the register beside the SRAM
+3     turn check, pileup and packing register
+4     read-ahead FIFO write
+5     tile ``rd_`` output register
+6     top input register
+7     merge register
+===== =====================================================================
+
+The reader issues a read for a window only when that window's read-ahead has room for
+every word the read can produce (up to 4 words for 8 hits) beyond the words already
+requested. The request reaches the FIFO four edges later, so a window streaming one word
+per cycle needs four words in the FIFO while a read is in flight, plus four reserved for
+that read. The read-ahead is therefore 8 words per window per tile.
+
+The credit loop runs from the tile's output register through the top input register to
+the merge, back through the top's credit register and the tile's input register, and to
+the tile's next send. It is 5 cycles long. ``RD_CREDITS`` = 8 lets one tile stream one
+word per cycle with three cycles spare for the merge to serve the other tiles, which are
+taken oldest window first.
+
+Event buffer
+------------
+
+The event buffer is 512 words of 64 bits. The largest event is 1 + 256 = 257 words
+(16 bins of 8 hits in 4 tiles, two hits a word), so every event fits, and a 257-word
+region can always be allocated once the link has drained the older events. Pointers are
+10 bits (9 address bits and a wrap bit). The link drains two words per crossing and the
+merge writes up to 3.2, so the buffer also absorbs the difference during a burst.
+
+Throughput
+----------
+
+Because a window reads only once all its bins are final, its build time is set by the
+merge alone. A 50-hit window has four tile parts whose hit counts sum to 50, so the
+number of odd parts is 0, 2 or 4, and the event holds (50 + odd parts) / 2 = 25 to 27
+data words plus the header. At one word per core cycle the build time, counted from the
+first event-buffer write to the header write inclusive, is 26 to 28 cycles when the
+merge writes a word in every cycle. ``window_cycles`` (the mean build time of isolated
+50-hit events in the workload run) is held to at most 28, so the merge must not idle
+once a window's first word is written while any tile still holds words for it.
+
+A tile reads one bin per cycle. A part of fewer than two hits per bin therefore yields
+less than one word per cycle, but the four tiles together supply more than the merge
+takes in the workload's events (about 1.6 hits per bin per tile at W = 8).
+
+SRAM read path
+--------------
+
+The read data of each SRAM is registered beside its pins with no logic between. At the
+slow corner (1.08 V, 125 C) the path of the 256x64 macro is as follows.
+
+============================================================ ========
+item                                                         ns
+============================================================ ========
+clock period                                                 7.8125
+setup uncertainty (3%)                                       -0.234
+clock-to-output, slow corner                                 -5.22
+OCV on the clock-to-output (5%)                              -0.26
+register setup (estimate)                                    -0.15
+skew between the SRAM clock pin and the register (estimate)  -0.15
+left for the wire                                            1.80
+============================================================ ========
+
+The 5.22 ns holds for a load near 10 fF and a clock slew near 0.1 ns, so each data
+output drives one register placed against the pin edge. The macro also needs about
+0.85 ns of hold on its address, data and control pins at the slow corner (the kit's
+Liberty), which the flow meets with delay on the paths from the registers feeding it.
+The two-port macro is read on ``clk_link`` (12.5 ns) and has ample slack.
+
+Turn width
+----------
+
+A bin keeps 4 bits of turn, so a stored turn aliases with a hit or a claim 16 turns
+(4,096 crossings) later. We bound the longest time a bin can stay unfreed after it is
+due (X + OFFSET < t).
+
+Only triggers accepted before the count passed X + OFFSET can block bin X: the windows in
+flight that claimed it (``WINDOWS``), the pending queue (``WINDOWS`` + 2) and the window
+calculator (1). The last of them is released once its words are in the buffer. Before
+that the link must drain at most the buffer (512 words) and the events of the older
+blockers (up to 257 words each). At ``WINDOWS`` = 7 this is 512 + 16 x 257 = 4,624 words,
+or 2,312 crossings at two words per crossing. With the start waits and pipelines the
+bound is about 2,340 crossings.
+
+The bin is then freed by count X + 238 + 2,340 = X + 2,578 at the latest (OFFSET is at
+most 238), while the aliasing hit of crossing X + 4,096 is accepted no earlier than count
+X + 4,093. Four bits leave about 1,500 crossings of margin, and three bits (alias at
+X + 2,045) would not be enough. The bound holds while ``rst_link_n`` is released; during
+a link reset the core drops events as they commit, so no window waits for the link. All
+16-bit crossing differences stay far inside the signed range.
+
+Protocol model findings
+=======================
+
+This section is kept by the protocol modeller.
+
+Implementation decisions
+========================
+
+This section is kept by the RTL designers, one short subsection per unit.
