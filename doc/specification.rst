@@ -374,7 +374,7 @@ during a flush. Each synchronizer chain is pure, with no logic between its stage
      - level handshake, address and data held stable by the sender's level
    * - trigger enable, arm, preset
      - clk_core to clk_bx
-     - ``rwb_sync`` on the levels; the preset is held stable while armed
+     - ``rwb_sync`` on the levels, with the preset held stable while armed
    * - resets
      - pin to each domain
      - ``rwb_reset_sync`` once per domain in the top
@@ -452,7 +452,7 @@ Effect of each reset
        core restarts
    * - rst_cfg_n
      - the register port front end
-     - an access in flight is abandoned at the port; the core finishes its side
+     - an access in flight is abandoned at the port, and the core finishes its side
 
 A drop is not counted by a counter that is itself in reset. The words and entries
 dropped by a core reset are therefore not counted. Hits that arrive while the lane
@@ -656,8 +656,9 @@ We use ``WINDOWS`` = 6, which lets a burst of four more triggers be claimed at o
 while two windows are in flight, so that overlapping windows share their reads. A further
 trigger waits in the pending queue (``WINDOWS`` + 2 deep) and is lost only when the queue
 is full. Three windows are the least that cover the average and one burst trigger. Seven
-is the most that stays within the cell budget, as estimated below. ``WINDOWS`` is set
-from the first synthesis, at 3 and at 7, to come nearest the planned cells.
+keeps the estimated total near 137,000 cells, below the 150,000 that sign-off of one
+level is planned for. ``WINDOWS`` is set from the first synthesis, at 3 and at 7, to
+come nearest the planned cells.
 
 Each window costs the following state in every tile. The flop counts are estimates.
 
@@ -819,7 +820,7 @@ bound is about 2,340 crossings.
 The bin is then freed by count X + 238 + 2,340 = X + 2,578 at the latest (OFFSET is at
 most 238), while the aliasing hit of crossing X + 4,096 is accepted no earlier than count
 X + 4,093. Four bits leave about 1,500 crossings of margin, and three bits (alias at
-X + 2,045) would not be enough. The bound holds while ``rst_link_n`` is released; during
+X + 2,045) would not be enough. The bound holds while ``rst_link_n`` is released. During
 a link reset the core drops events as they commit, so no window waits for the link. All
 16-bit crossing differences stay far inside the signed range.
 
