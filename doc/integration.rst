@@ -65,7 +65,7 @@ rst_bx_n   200 ns     clk_bx                  8 clk_bx cycles
 rst_cfg_n  800 ns     clk_cfg                 6 clk_cfg cycles
 ========== ========== ======================= =====================================
 
-A core reset or a ``clk_bx`` reset is followed by a restart of the ring of at least 256
+A core reset or a ``clk_bx`` reset is followed by a restart of the ring of about 370
 core cycles, during which hits are dropped and triggers wait. A link reset drops the
 committed words not yet sent, and the link resumes with a header.
 

@@ -390,8 +390,9 @@ read-only register is ignored, neither of which sets STATUS[1].
 Counters at indices 8 to 12 are 32 bits, wrap, and are cleared by ``rst_core_n``. Apart
 from triggers in flight, TRIGGERS equals EVENTS plus TRIGGERS_LOST.
 
-STATUS[0] is high while triggers are pending, while a window is in flight, or until the
-core has read a trigger FIFO entry with ``enabled`` low after CONTROL[0] was cleared.
+STATUS[0] is high while triggers are pending or a window is in flight. It is also high
+from the setting of CONTROL[0] until the core has read a trigger FIFO entry with
+``enabled`` low after CONTROL[0] was cleared.
 
 The load set by CONTROL[1] happens on the first ``trg_bcr`` that finds triggers disabled
 in ``clk_bx``. It uses the BCR_PRESET value held when the arm was written. CONTROL[1]
@@ -529,7 +530,8 @@ Where requests meet
    * - trigger during a restart
      - It waits in the pending queue, or is lost if the queue is full.
    * - hit during a restart
-     - Dropped, counted as lost (tile counter 5), and sets lost_next of its bin.
+     - Dropped, counted as lost (tile counter 5), and sets lost and lost_next of its
+       bin.
    * - read of a bin with a write to it still queued
      - The bank refuses the read and the reader retries later, so a read never misses
        a stored hit.

@@ -111,11 +111,11 @@ bits     field
 A data word is 64 bits and holds two output hits, the first in [31:0] and the second in
 [63:32]. A half-empty word has [63:32] = 0, so its second valid bit is 0.
 
-A hit is flagged as pileup when its channel already had a hit in the same window at most
-PILEUP crossings earlier (offset difference 0 to PILEUP).
-Note that a second hit on one channel in the same bin always has pileup set, even with
-PILEUP = 0. The check runs per window, so a bin shared by two windows can give a hit
-pileup in one event and not in the other.
+A hit is flagged as pileup when its channel already had a hit in the same window at
+most PILEUP crossings earlier (offset difference 0 to PILEUP). Note that a second hit on
+one channel in the same bin always has pileup set, even with PILEUP = 0. The check runs
+per window, so a bin shared by two windows can give a hit pileup in one event and not in
+the other.
 
 Event and header
 ----------------
@@ -123,8 +123,9 @@ Event and header
 An event is one header word followed by its data words. The data words hold tile 0's
 part, then the parts of tiles 1, 2 and 3. Each part is in bin order (first to last) and
 each bin in slot order (0 to n-1). A part with an odd hit count ends on a half-empty
-word and a part with no hits has no word, so a tile part of h hits takes ceil(h/2)
-words and an event holds 0 to 256 data words.
+word and a part with no hits has no word. Hits are packed across bin boundaries, so
+one word can hold the last hit of one bin and the first of the next. A tile part of h
+hits therefore takes ceil(h/2) words, and an event holds 0 to 256 data words.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +196,9 @@ lost_next flag and a 4-bit turn. An accepted hit is judged against its bin as fo
 - Other turn: dropped, counted as lost, and lost_next is set.
 - Same turn but the bank's write queue is full: dropped, counted as lost, and lost is
   set. The count does not move, so no slot is left unwritten.
-- ``bin_restart`` high: dropped, counted as lost, and lost_next is set.
+- ``bin_restart`` high: dropped, counted as lost, and both lost and lost_next are
+  set. Setting lost as well flags the event of a bin that the restart had already freed
+  into the hit's own turn.
 
 Freeing bin b with new turn n sets count = 0, overflow = 0, lost = lost_next,
 lost_next = 0 and turn = n. When a hit and a free meet on one bin in one cycle, the free
@@ -247,11 +250,15 @@ Window life cycle
 12. **Restart.** After a core reset, on the first FIFO entry after it, and on any entry
     with ``load`` set, the top drops the pending queue (each dropped trigger counted as
     lost), lets the windows in flight finish (they may start reading at once), and then
-    frees all 256 bins. Bin b is freed with the turn of the crossing X_b in
-    [t + ``AHEAD`` - 255, t + ``AHEAD``] with X_b[7:0] = b, where t is the count at that
-    bin's free. ``bin_restart`` is high from the start of the restart until the last
-    free, and the tiles drop every hit meanwhile. New accepts wait in the pending queue.
-    A restart takes at least 256 core cycles (80 crossings).
+    frees all 256 bins. When it ends, bin b holds the turn of the crossing X_b in
+    [t + ``AHEAD`` - 255, t + ``AHEAD``] with X_b[7:0] = b, for the count t of that
+    cycle. Since t advances while the bins are freed, the top frees them in crossing
+    order with a pointer P that starts at t + ``AHEAD`` - 255 and advances by one bin
+    per cycle (freeing bin P[7:0] with turn P[11:8]), and it ends once P passes
+    t + ``AHEAD``. P gains on the count by 2.2 crossings per 3.2 cycles, so the freeing
+    takes about 370 core cycles (116 crossings), and some bins are freed twice with
+    consecutive turns. ``bin_restart`` is high for the whole restart, and the tiles
+    drop every hit meanwhile. New accepts wait in the pending queue.
 
 The top never claims a context before the previous window of that context has received
 every word from every tile. The tile clears its state for window w on the claim of w.
@@ -485,8 +492,9 @@ state of the plain flops:
 
 - the domain's synchronizer stages and handshake flops reach their reset state (3 own
   cycles),
-- for an S domain, M sees ``req_s`` and raises ``flush_m`` (3 core cycles, fewer than 3
-  own cycles) and S sees ``flush_m`` (3 own cycles), so 7 own cycles in all,
+- for an S domain, S raises ``req_s`` (1 own cycle), M sees it and raises ``flush_m``
+  (3 core cycles, fewer than 3 own cycles) and S sees ``flush_m`` (3 own cycles), so
+  7 own cycles in all,
 - for the core, every core side enters its flush and clears its pointers (3 core
   cycles).
 
@@ -563,7 +571,7 @@ leaves, enable registers included     4.9 ns
 
 The enable path runs from a leaf at 4.9 ns to a gate whose next edge arrives at
 7.8125 + 2.2 = 10.0 ns. After clock-to-output (about 0.4 ns), the gate's setup (about
-0.1 ns) and 0.23 ns of uncertainty, about 4.4 ns remains for the wire, which is why no
+0.1 ns) and 0.23 ns of uncertainty, about 4.4 ns (estimate) remains for the wire, which is why no
 logic is allowed there. Hold at the gate has about 3 ns of margin. The tile's input
 registers and the logic that wakes a tile hang on the ungated branch and are balanced
 with the leaves.
@@ -616,8 +624,8 @@ The block has one supply pair, VDD and VSS, and the SRAMs' VDDARRAY pins join VD
 - The top routes signals to Metal5. Its grid is on TopMetal1 and TopMetal2 and joins the
   tiles' TopMetal1 pins from TopMetal2. A Metal5 macro grid covers the event-buffer
   SRAMs' Metal4 supply pins, which the top's own layers cannot reach.
-- Static IR drop is shared out as 2% inside a tile and 1% in the top, which adds to the
-  3% per rail of the requirements.
+- Static IR drop is shared out as 2% inside a tile and 1% in the top, since the drops
+  of the two levels add up against the 3% per rail target.
 
 Scan and test
 =============
@@ -712,11 +720,12 @@ free through the top and tile registers                 2
 total                                                   42
 ======================================================= ======
 
-So ``MARGIN`` >= ``AHEAD`` - 2 + ceil(43 / 3.2) = 15. We take 16 for one crossing of
+With one cycle for the phase of the count, ``MARGIN`` >= ``AHEAD`` - 2 +
+ceil((42 + 1) / 3.2) = 15. We take 16 for one crossing of
 spare. For W of 1 to 3 the start waits for the claim, size report and allocation
 (about 7 cycles) rather than for the last bin. The time from the accept to the first
 hit of the next turn is 14 + W crossings at the bound, which still covers a 50-hit
-window (49 cycles against at least 50 at W = 2), and a single bin holds at most 16
+window (49 cycles against at least 50 at W = 2). A one-bin window holds at most 16
 words.
 
 Larger windows, or windows delayed behind others, can still hold their first bin into
@@ -760,7 +769,7 @@ The event buffer is 512 words of 64 bits. The largest event is 1 + 256 = 257 wor
 (16 bins of 8 hits in 4 tiles, two hits a word), so every event fits, and a 257-word
 region can always be allocated once the link has drained the older events. Pointers are
 10 bits (9 address bits and a wrap bit). The link drains two words per crossing and the
-merge writes up to 3.2, so the buffer also absorbs the difference during a burst.
+merge writes up to 3.2 words per crossing, so the buffer also absorbs the difference during a burst.
 
 Throughput
 ----------
@@ -827,9 +836,17 @@ a link reset the core drops events as they commit, so no window waits for the li
 Protocol model findings
 =======================
 
-This section is kept by the protocol modeller.
+The findings of the bin protocol models, and what their writer had to decide, are
+recorded here.
 
 Implementation decisions
 ========================
 
-This section is kept by the RTL designers, one short subsection per unit.
+Decisions that this specification leaves to a unit are recorded here, one short
+subsection per unit. These are still open:
+
+- depth of the lane FIFOs, and how a lane FIFO drop reaches the counter in clk_core,
+- depth and threshold of the bank write queue,
+- whether the second stage of ``rwb_sync`` has a reset,
+- the tile's wake logic for its entry gate,
+- the reader's choice of the next bin when several windows have room.
