@@ -843,7 +843,7 @@ Implementation decisions
 ========================
 
 Decisions that this specification leaves to a unit are recorded here, one short
-subsection per unit. These are still open:
+subsection per unit. These are still to be recorded:
 
 - depth of the lane FIFOs, and how a lane FIFO drop reaches the counter in clk_core,
 - depth and threshold of the bank write queue,
