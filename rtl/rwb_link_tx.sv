@@ -16,10 +16,60 @@ module rwb_link_tx (
   output logic [63:0] link_data
 );
 
-  assign read_enable = 1'b0;
-  assign word_sent   = 1'b0;
-  assign link_valid  = 1'b0;
-  assign link_first  = 1'b0;
-  assign link_data   = '0;
+  import rwb_pkg::*;
+
+  // READ PIPELINE
+  // A read issued in one cycle reaches read_data two cycles later (SRAM, then the register beside it), and a read
+  // can be issued in every cycle.
+  logic access_valid;
+  logic data_valid;
+
+  assign read_enable = read_ready && !read_stop;
+
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      access_valid <= 1'b0;
+      data_valid   <= 1'b0;
+    end else begin
+      access_valid <= read_enable;
+      data_valid   <= access_valid && !read_stop;
+    end
+  end
+
+  assign word_sent = data_valid && !read_stop;
+
+  // EVENT FRAMING
+  // The read pointer always resumes at an event boundary, so after a reset or a flush the next word is a header.
+  logic [8:0] words_left;
+  logic       header;
+
+  assign header = words_left == '0;
+
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      words_left <= '0;
+    end else if (read_stop) begin
+      words_left <= '0;
+    end else if (word_sent) begin
+      words_left <= header ? read_data[HDR_WORDS_MSB:HDR_WORDS_LSB] : words_left - 9'd1;
+    end
+  end
+
+  // LINK OUTPUT REGISTERS
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      link_valid <= 1'b0;
+      link_first <= 1'b0;
+    end else begin
+      link_valid <= word_sent;
+      link_first <= word_sent && header;
+    end
+  end
+
+  always_ff @(posedge clk_link) begin
+    if (word_sent) begin
+      link_data <= read_data;
+    end
+  end
 
 endmodule
