@@ -1,0 +1,58 @@
+# SYNTHESIS
+SYNTH := gatesyn
+SYNTH_THREADS ?= 8
+SYNTH_SCRIPT := tools/synth.tcl
+
+# run_synth: top, output folder, sources, constraints, macro Liberty, macro LEF, black boxes
+define run_synth
+	@mkdir -p $(2)
+	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_MACRO_LIBS="$(5)" \
+	SYNTH_MACRO_LEFS="$(6)" SYNTH_BLACKBOXES="$(7)" SYNTH_KEEP="" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SLOW_LIB=$(SLOW_LIB) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
+	$(SYNTH) --run-record $(2)/record.json $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
+	@grep -E 'FLOW-040|PROOF-001' $(2)/synth.log
+endef
+
+# PLACE AND ROUTE
+PNR := laypnr
+PNR_THREADS ?= 8
+
+# run_pnr: level, flow script, log name
+define run_pnr
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	LEVEL=$(1) $(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit \
+	-log build/$(1)/logs/$(3).log flow/$(2).tcl > /dev/null 2>&1 || (tail -30 build/$(1)/logs/$(3).log; exit 1)
+	@grep -E '^(FLOORPLAN|PLACE|CTS|ROUTE|VIEWS) ' build/$(1)/logs/$(3).log || true
+endef
+
+# SIMULATION
+SIM := poppy
+SIM_SEED ?= 1
+
+# run_sim: testbench top, file list, log
+define run_sim
+	$(SIM) sim -f $(2) --top $(1) --seed $(SIM_SEED) > $(3) 2>&1
+endef
+
+# EQUIVALENCE
+EQUIV := eqcheck
+EQUIV_WALL ?= 3600
+
+# run_equivalence: top, sources, synthesis folder, macro Liberty, clocks
+define run_equivalence
+	@mkdir -p $(3)/equivalence/inputs
+	$(SYNTH) ref --top $(1) --lib $(SLOW_LIB) $(foreach lib,$(4),--lib $(lib)) --remove-port scan_out \
+	--ignore-assertions -o $(3)/equivalence/inputs/reference.v $(2)
+	cp $(3)/synth.v $(3)/equivalence/inputs/netlist.v
+	printf '%s\n' \
+	"input_paths: [[inputs/reference.v, inputs/reference.v.boxes], [inputs/netlist.v, inputs/reference.v.boxes]]" \
+	"verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
+	"liberty_files: [$(SLOW_LIB)$(foreach lib,$(4),$(comma) $(lib))]" \
+	"mode: replace" "golden_x: free" "coarse_cells: true" "control_rule: off" \
+	"clock: [$(subst $(space),$(comma) ,$(strip $(5)))]" "constants: {scan_en: 0, test_mode: 0}" \
+	"hints: [../stages]" "budget_wall_s: $(EQUIV_WALL)" "report_json: report.json" > $(3)/equivalence/job.yaml
+	cd $(3)/equivalence && $(EQUIV) --config job.yaml > equivalence.log 2>&1; status=$$?; tail -5 equivalence.log; exit $$status
+endef
+
+comma := ,
+space := $(empty) $(empty)
