@@ -17,10 +17,10 @@ endef
 PNR := laypnr
 PNR_THREADS ?= 8
 
-# run_pnr: level, flow script, log name
+# run_pnr: level, flow script, log name, further environment
 define run_pnr
 	@mkdir -p build/$(1)/logs build/$(1)/reports
-	LEVEL=$(1) $(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit \
+	$(4) LEVEL=$(1) $(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit \
 	-log build/$(1)/logs/$(3).log flow/$(2).tcl > /dev/null 2>&1 || (tail -30 build/$(1)/logs/$(3).log; exit 1)
 	@grep -E '^(FLOORPLAN|PLACE|CTS|ROUTE|VIEWS) ' build/$(1)/logs/$(3).log || true
 endef
