@@ -1,0 +1,130 @@
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_SP := RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_2P := RM_IHPSG13_2P_512x32_c2_bm_bist
+
+include tools/tools.mk
+-include models/model.mk
+
+.PHONY: all synth floorplan pdn place cts route finish views images trial FORCE
+all: place
+
+# SOURCES
+SHARED_RTL := rtl/rwb_pkg.sv rtl/rwb_clock_gate.sv rtl/rwb_sync.sv rtl/rwb_reset_sync.sv
+TILE_UNITS := rtl/rwb_sram_sp256x64.sv rtl/rwb_lane_rx.sv rtl/rwb_bin_writer.sv rtl/rwb_bank.sv \
+	rtl/rwb_bin_reader.sv rtl/rwb_tile.sv
+TOP_UNITS := rtl/rwb_sram_2p512x32.sv rtl/rwb_trigger_rx.sv rtl/rwb_event_buffer.sv rtl/rwb_link_tx.sv \
+	rtl/rwb_regs.sv rtl/rwb_window_ctrl.sv rtl/rwb_overlap_tracker.sv rtl/rwb_reclaimer.sv rtl/rwb_merge.sv \
+	rtl/linnet_rwb.sv
+
+rwb_tile_RTL := $(SHARED_RTL) $(TILE_UNITS)
+rwb_tile_MACRO_LIBS := $(KIT)/sg13g2_sram/lib/$(SRAM_SP)_slow_1p08V_125C.lib
+rwb_tile_MACRO_LEFS := $(KIT)/sg13g2_sram/lef/$(SRAM_SP).lef
+rwb_tile_BLACKBOXES :=
+rwb_tile_CLOCKS := clk_core clk_hit
+rwb_tile_VIEWS :=
+
+# The tile is read from its own abstract at the top, and its RTL only declares the ports of the black box.
+TILE_VIEWS := build/rwb_tile/views/rwb_tile.lef build/rwb_tile/views/rwb_tile_slow.lib \
+	build/rwb_tile/views/rwb_tile_fast.lib
+linnet_rwb_RTL := $(SHARED_RTL) $(TOP_UNITS) rtl/rwb_tile.sv
+linnet_rwb_MACRO_LIBS := $(KIT)/sg13g2_sram/lib/$(SRAM_2P)_slow_1p08V_125C.lib build/rwb_tile/views/rwb_tile_slow.lib
+linnet_rwb_MACRO_LEFS := $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef build/rwb_tile/views/rwb_tile.lef
+linnet_rwb_BLACKBOXES := rwb_tile
+linnet_rwb_CLOCKS := clk_core clk_hit clk_link clk_bx clk_cfg
+linnet_rwb_VIEWS := $(TILE_VIEWS)
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+LEVELS := rwb_tile linnet_rwb
+
+# STAMPS
+# A stage is redone when the content of its inputs changes, not their dates. Its stamp holds the hash of every
+# input file and of the settings that make passes on the command line, and is rewritten only when that changes.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# STAGES
+define level_rules
+build/$(1)/synth.stamp: $$($(1)_RTL) constraints/$(1).func.sdc constraints/$(1).sdc $$(SYNTH_SCRIPT) \
+		tools/tools.mk $$($(1)_MACRO_LIBS) FORCE
+	$$(call stamp,$$(SYNTH))
+build/$(1)/synth.v: build/$(1)/synth.stamp
+	$$(call run_synth,$(1),build/$(1)/synth,$$($(1)_RTL),constraints/$(1).func.sdc,$$($(1)_MACRO_LIBS),$$($(1)_MACRO_LEFS),$$($(1)_BLACKBOXES))
+	cp build/$(1)/synth/synth.v $$@
+
+build/$(1)/floorplan.stamp: build/$(1)/synth.v flow/$(1).floorplan.tcl flow/scan.tcl $$(FLOW_COMMON) \
+		constraints/$(1).sdc $$($(1)_VIEWS) FORCE
+	$$(call stamp,$$(PNR))
+build/$(1)/floorplan.odb: build/$(1)/floorplan.stamp
+	$$(call run_pnr,$(1),$(1).floorplan,floorplan)
+
+build/$(1)/pdn.stamp: build/$(1)/floorplan.odb flow/$(1).pdn.tcl $$(FLOW_COMMON) FORCE
+	$$(call stamp,$$(PNR))
+build/$(1)/pdn.odb: build/$(1)/pdn.stamp
+	$$(call run_pnr,$(1),$(1).pdn,pdn)
+
+build/$(1)/place.stamp: build/$(1)/pdn.odb flow/place.tcl flow/scan.tcl $$(FLOW_COMMON) FORCE
+	$$(call stamp,$$(PNR))
+build/$(1)/place.odb: build/$(1)/place.stamp
+	$$(call run_pnr,$(1),place,place)
+
+build/$(1)/cts.stamp: build/$(1)/place.odb flow/cts.tcl $$(FLOW_COMMON) FORCE
+	$$(call stamp,$$(PNR))
+build/$(1)/cts.odb: build/$(1)/cts.stamp
+	$$(call run_pnr,$(1),cts,cts)
+
+build/$(1)/route.stamp: build/$(1)/cts.odb flow/route.tcl $$(FLOW_COMMON) FORCE
+	$$(call stamp,$$(PNR))
+build/$(1)/route.odb: build/$(1)/route.stamp
+	$$(call run_pnr,$(1),route,route)
+
+build/$(1)/%.png: build/$(1)/%.odb flow/image.tcl
+	LEVEL=$(1) STAGE=$$* IMAGE=$$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > build/$(1)/logs/image.$$*.log 2>&1
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-images $(1)-equivalence
+$(1)-synth: build/$(1)/synth.v
+$(1)-floorplan: build/$(1)/floorplan.odb
+$(1)-pdn: build/$(1)/pdn.odb
+$(1)-place: build/$(1)/place.odb
+$(1)-cts: build/$(1)/cts.odb
+$(1)-route: build/$(1)/route.odb
+$(1)-images: build/$(1)/floorplan.png build/$(1)/pdn.png build/$(1)/place.png
+$(1)-equivalence: build/$(1)/synth.v
+	$$(call run_equivalence,$(1),$$($(1)_RTL),build/$(1)/synth,$$($(1)_MACRO_LIBS),$$($(1)_CLOCKS))
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+synth floorplan pdn place cts route: %: $(foreach level,$(LEVELS),$(level)-%)
+images: $(foreach level,$(LEVELS),$(level)-images)
+
+# TILE VIEWS
+# The views come from the placed tile until the tile has a routed database.
+VIEW_STAGE ?= place
+build/rwb_tile/views.stamp: build/rwb_tile/$(VIEW_STAGE).odb flow/views.tcl constraints/rwb_tile.sdc $(FLOW_COMMON) FORCE
+	$(call stamp,$(PNR) $(VIEW_STAGE))
+$(TILE_VIEWS) &: build/rwb_tile/views.stamp
+	$(call run_pnr,rwb_tile,views,views.slow,CORNER=slow VIEW_STAGE=$(VIEW_STAGE))
+	$(call run_pnr,rwb_tile,views,views.fast,CORNER=fast VIEW_STAGE=$(VIEW_STAGE))
+views: $(TILE_VIEWS)
+
+# TRIAL SYNTHESIS
+# make trial WINDOWS=3 builds the tile from a copy of the package with another number of windows in flight.
+WINDOWS ?= 6
+TRIAL := build/rwb_tile/trial/windows$(WINDOWS)
+$(TRIAL)/rwb_pkg.sv: rtl/rwb_pkg.sv
+	@mkdir -p $(@D)
+	sed -E 's/(localparam int WINDOWS *= *)[0-9]+/\1$(WINDOWS)/' $< > $@
+	grep -q 'WINDOWS *= *$(WINDOWS);' $@
+trial: $(TRIAL)/rwb_pkg.sv
+	$(call run_synth,rwb_tile,$(TRIAL),$(TRIAL)/rwb_pkg.sv $(filter-out rtl/rwb_pkg.sv,$(rwb_tile_RTL)),constraints/rwb_tile.func.sdc,$(rwb_tile_MACRO_LIBS),$(rwb_tile_MACRO_LEFS),)
+
+# CHECKS
+check-floorplan: build/rwb_tile/place.odb
+	$(call run_pnr,rwb_tile,../scripts/check_floorplan,check_floorplan)
+
+FORCE:

@@ -1,0 +1,2 @@
+set sdc_mode func
+source constraints/linnet_rwb.sdc

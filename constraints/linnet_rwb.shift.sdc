@@ -1,0 +1,2 @@
+set sdc_mode shift
+source constraints/linnet_rwb.sdc

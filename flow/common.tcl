@@ -1,0 +1,72 @@
+set level $::env(LEVEL)
+set build build/$level
+source flow/settings.tcl
+
+proc macro_lefs {} {
+    global level KIT SRAM_SP SRAM_2P
+    if {$level eq "rwb_tile"} {
+        return [list $KIT/sg13g2_sram/lef/$SRAM_SP.lef]
+    }
+    return [list $KIT/sg13g2_sram/lef/$SRAM_2P.lef build/rwb_tile/views/rwb_tile.lef]
+}
+
+proc macro_libs {corner} {
+    global level KIT SRAM_SP SRAM_2P CORNER_SUFFIX
+    if {$level eq "rwb_tile"} {
+        return [list $KIT/sg13g2_sram/lib/${SRAM_SP}_$CORNER_SUFFIX($corner).lib]
+    }
+    return [list $KIT/sg13g2_sram/lib/${SRAM_2P}_$CORNER_SUFFIX($corner).lib build/rwb_tile/views/rwb_tile_$corner.lib]
+}
+
+proc read_libraries {} {
+    global TECH_LEF SC_LEF LIB_FILES CORNERS
+    read_lef $TECH_LEF
+    read_lef $SC_LEF
+    foreach lef [macro_lefs] {
+        read_lef $lef
+    }
+    define_corners {*}$CORNERS
+    foreach corner $CORNERS {
+        read_liberty -corner $corner $LIB_FILES($corner)
+        foreach lib [macro_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc read_constraints {} {
+    global level PLATFORM_DIR DONT_USE_CELLS
+    read_sdc constraints/$level.func.sdc
+    source $PLATFORM_DIR/setRC.tcl
+    set_dont_use $DONT_USE_CELLS
+}
+
+proc load_stage {stage} {
+    global build
+    read_libraries
+    read_db $build/$stage.odb
+    read_constraints
+}
+
+proc save_stage {stage} {
+    global build
+    write_db $build/$stage.odb
+    write_def $build/$stage.def
+}
+
+proc report_stage {stage} {
+    global build
+    set reports $build/reports
+    file mkdir $reports
+    report_design_area > $reports/$stage.area.rpt
+    report_worst_slack -max > $reports/$stage.slack.rpt
+    report_tns >> $reports/$stage.slack.rpt
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        report_checks -path_delay max -group_path_count 5 -to [all_registers -clock $name -data_pins] \
+            > $reports/$stage.$name.max.rpt
+    }
+    report_checks -path_delay max -group_path_count 20 -format end > $reports/$stage.ends.rpt
+    report_checks -path_delay max -group_path_count 10 > $reports/$stage.max.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.drv.rpt
+}

@@ -1,0 +1,32 @@
+source flow/common.tcl
+load_stage place
+
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+foreach {layer adjustment} $LAYER_ADJUSTMENT {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# CLOCK TREE
+# The library's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks.
+clock_tree_synthesis -buf_list $CTS_BUF_LIST -root_buf [lindex $CTS_BUF_LIST end] \
+    -sink_clustering_enable -sink_clustering_size $CTS_CLUSTER_SIZE \
+    -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER -max_skew $CTS_MAX_SKEW -balance_levels
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+
+# TIMING REPAIR
+# Scan enable is left free here, so that the short shift paths between neighbouring flops get hold repair too.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+detailed_placement
+check_placement
+set_case_analysis 0 [get_ports scan_en]
+
+estimate_parasitics -placement
+report_clock_skew > $build/reports/cts.skew.rpt
+report_clock_latency > $build/reports/cts.latency.rpt
+report_stage cts
+save_stage cts

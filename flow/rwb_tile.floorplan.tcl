@@ -1,0 +1,192 @@
+source flow/common.tcl
+source flow/scan.tcl
+
+read_libraries
+read_verilog $build/synth.v
+link_design rwb_tile
+read_constraints
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MEASURED AREA
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+    if {[scan_master [$master getName]] ne ""} {
+        incr flops
+    }
+}
+set scan_area [expr {$cell_area + $flops * $SCAN_FLOP_GROWTH}]
+set core_area [expr {($scan_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
+puts "FLOORPLAN cells [format %.0f $cell_area] um2, $flops flops, with scan [format %.0f $scan_area] um2, macros [format %.0f $macro_area] um2, core [format %.0f $core_area] um2"
+
+# TILE SHAPE
+set site_width 0.48
+set row_height 3.78
+set margin_x [expr {$site_width * ceil($TILE_CORE_MARGIN / $site_width)}]
+set margin_y [expr {$row_height * ceil($TILE_CORE_MARGIN / $row_height)}]
+
+# Four tiles stand in a row with channels between them, and the band below spans the die. The tile's width is the
+# one at which the die comes out twice as wide as tall.
+proc die_excess {width core_area} {
+    global margin_x margin_y TILE_CHANNEL TOP_CORE_MARGIN TOP_BAND_AREA
+    set height [expr {$core_area / ($width - 2 * $margin_x) + 2 * $margin_y}]
+    set die_width [expr {4 * $width + 3 * $TILE_CHANNEL + 2 * $TOP_CORE_MARGIN}]
+    set band [expr {$TOP_BAND_AREA / ($die_width - 2 * $TOP_CORE_MARGIN)}]
+    set die_height [expr {$height + $band + 2 * $TOP_CORE_MARGIN}]
+    return [expr {$die_width - 2 * $die_height}]
+}
+set low 300.0
+set high 4000.0
+for {set step 0} {$step < 60} {incr step} {
+    set middle [expr {($low + $high) / 2}]
+    if {[die_excess $middle $core_area] > 0} {
+        set high $middle
+    } else {
+        set low $middle
+    }
+}
+set core_width [expr {$site_width * ceil(($low - 2 * $margin_x) / $site_width)}]
+set core_height [expr {$row_height * ceil($core_area / $core_width / $row_height)}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts "FLOORPLAN tile die [format %.2f $die_width] x [format %.2f $die_height] um, core [format %.2f $core_width] x [format %.2f $core_height] um"
+
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+initialize_floorplan -site $PLACE_SITE -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+
+# TRACKS
+# Metal1 to Metal5 are put on the cells' grid of 0.48 um across and 0.42 um up, not on the layers' own pitches.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# BANK SRAMS
+# The four SRAMs stand turned by 90 degrees along the north edge, in two facing pairs: bank 0 faces bank 1 across
+# the west channel and bank 2 faces bank 3 across the east channel. Banks 1 and 2 stand back to back.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $SRAM_SP} {
+        lappend srams [$inst getName]
+    }
+}
+set srams [lsort -dictionary $srams]
+if {[llength $srams] != 4} {
+    error "expected four bank SRAMs, found [llength $srams]"
+}
+set sram_master [[ord::get_db] findMaster $SRAM_SP]
+set sram_width [expr {[$sram_master getHeight] / double($dbu)}]
+set sram_height [expr {[$sram_master getWidth] / double($dbu)}]
+if {$core_height < $sram_height + 2 * $MACRO_PLACE_HALO} {
+    error "the core is [format %.1f $core_height] um tall, too short for the turned SRAMs of [format %.1f $sram_height] um"
+}
+set back_gap [expr {2 * $MACRO_PLACE_HALO}]
+set channel [expr {($core_width - 4 * $sram_width - $back_gap) / 2}]
+set sram_bottom [expr {$row_height * floor(($core_top - $sram_height - $core_bottom) / $row_height) + $core_bottom}]
+set sram_left [list \
+    $core_left \
+    [expr {$core_left + $sram_width + $channel}] \
+    [expr {$core_left + 2 * $sram_width + $channel + $back_gap}] \
+    [expr {$core_right - $sram_width}]]
+foreach name $srams x $sram_left orientation {R90 R270 R90 R270} {
+    set x [expr {$site_width * floor(($x - $core_left) / $site_width) + $core_left}]
+    place_macro -macro_name $name -location [list $x $sram_bottom] -orientation $orientation -exact
+    [$block findInst $name] setPlacementStatus FIRM
+}
+cut_rows -halo_width_x 2.4 -halo_width_y 3.78 -row_min_width 30
+puts "FLOORPLAN bank channels [format %.2f $channel] um wide, SRAMs from y [format %.2f $sram_bottom]"
+
+# Halos keep cells out of the slivers beside the SRAMs. On the pin side only half the sites may be used, so that
+# the bank's read registers can sit by the pins and the wires still find room.
+foreach name $srams {
+    set box [[$block findInst $name] getBBox]
+    set left [expr {[$box xMin] / double($dbu)}]
+    set right [expr {[$box xMax] / double($dbu)}]
+    set bottom [expr {[$box yMin] / double($dbu)}]
+    set top [expr {[$box yMax] / double($dbu)}]
+    create_blockage -region [list $left [expr {$bottom - $MACRO_PLACE_HALO}] $right $bottom]
+    if {[[$block findInst $name] getOrient] eq "R90"} {
+        create_blockage -region [list [expr {$left - $MACRO_PLACE_HALO}] $bottom $left $top]
+        create_blockage -region [list $right $bottom [expr {$right + 2 * $MACRO_PLACE_HALO}] $top] -max_density 50
+    } else {
+        create_blockage -region [list $right $bottom [expr {min($right + $MACRO_PLACE_HALO, $core_right)}] $top]
+        create_blockage -region [list [expr {$left - 2 * $MACRO_PLACE_HALO}] $bottom $left $top] -max_density 50
+    }
+}
+
+# PINS
+# Every port is on the south edge, grouped about its middle in the order of the tile's port table, so that the
+# top's registers for each tile sit in a short row below it. The two lanes keep their 33 pins together, valid bit
+# first, as the top's lane pins do, so that each lane crosses the band in a straight bus.
+set lanes {}
+foreach lane {0 1} {
+    lappend lanes "hit_valid\[$lane\]"
+    for {set bit [expr {32 * $lane}]} {$bit < 32 * $lane + 32} {incr bit} {
+        lappend lanes "hit_data\[$bit\]"
+    }
+}
+set port_order [concat {clk_core clk_hit rst_core_n rst_hit_n scan_en test_mode scan_in scan_out tile_id} $lanes {
+    bin_crossing bin_restart bin_free_valid bin_free_index bin_free_turn cfg_accept cfg_pileup
+    win_claim_valid win_claim_id win_claim_first win_claim_width
+    win_size_valid win_size_id win_size_hits win_size_flags win_start_valid win_start_id
+    rd_valid rd_id rd_data rd_credit stat_sel stat_data
+}]
+proc port_bits {block base} {
+    if {[string match {*\[*} $base]} {
+        return [list $base]
+    }
+    set bits {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {$name eq $base} {
+            lappend bits [list -1 $name]
+        } elseif {[regexp "^$base\\\[(\[0-9\]+)\\\]\$" $name -> index]} {
+            lappend bits [list $index $name]
+        }
+    }
+    return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+}
+set pins {}
+foreach base $port_order {
+    set bits [port_bits $block $base]
+    if {![llength $bits] || [$block findBTerm [lindex $bits 0]] eq "NULL"} {
+        error "port $base not found"
+    }
+    lappend pins {*}$bits
+}
+if {[llength $pins] != [llength [$block getBTerms]]} {
+    error "[llength [$block getBTerms]] ports, but [llength $pins] in the pin order"
+}
+set pin_x [expr {$IO_PIN_PITCH * round(($die_width - [llength $pins] * $IO_PIN_PITCH) / 2 / $IO_PIN_PITCH)}]
+foreach pin $pins {
+    place_pin -pin_name $pin -layer $IO_PLACER_V -location [list $pin_x 0.5] -pin_size {0.2 1.0} -force_to_die_boundary
+    set pin_x [expr {$pin_x + $IO_PIN_PITCH}]
+}
+
+# SCAN FLOPS
+set swapped [swap_scan_flops]
+puts "FLOORPLAN $swapped flops swapped for scan flops"
+
+# UTILIZATION
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+puts "FLOORPLAN utilization [format %.2f [expr {100 * $used / ($core_width * $core_height)}]]%"
+
+save_stage floorplan

@@ -1,0 +1,60 @@
+# LIBRARIES
+set PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set KIT $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set TECH_LEF $KIT/sg13g2_stdcell/lef/sg13g2_tech.lef
+set SC_LEF $KIT/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set LIB_FILES(slow) $KIT/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set LIB_FILES(fast) $KIT/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set LIB_FILES(typ) $KIT/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set SRAM_SP RM_IHPSG13_1P_256x64_c2_bm_bist
+set SRAM_2P RM_IHPSG13_2P_512x32_c2_bm_bist
+set CORNER_SUFFIX(slow) slow_1p08V_125C
+set CORNER_SUFFIX(fast) fast_1p32V_m55C
+set CORNER_SUFFIX(typ) typ_1p20V_25C
+set CORNERS {slow fast}
+set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_sdfbbp_1}
+
+# FLOORPLAN
+set PLACE_SITE CoreSite
+set CORE_UTILIZATION 62
+set TILE_CORE_MARGIN 10.0
+set TILE_CHANNEL 20.0
+set TOP_CORE_MARGIN 30.0
+set MACRO_PLACE_HALO 10.0
+set IO_PLACER_H Metal3
+set IO_PLACER_V Metal4
+set IO_PIN_PITCH 0.96
+# The band's area at 62% until the top's own synthesis measures it: about 31,000 cells and the two event-buffer
+# SRAMs of 0.1507 mm2, from the first estimate of the top.
+set TOP_BAND_AREA 1.35e6
+# Flops grow from 49.0 to 63.5 um2 when they become scan flops, after the core has been sized.
+set SCAN_FLOP_GROWTH 14.52
+
+# POWER GRID
+set PDN_RAIL_WIDTH 0.44
+set PDN_M5_WIDTH 1.6
+set PDN_M5_PITCH 105.84
+set PDN_TM1_WIDTH 2.2
+set PDN_TM1_PITCH 36.0
+set PDN_TM2_WIDTH 4.0
+set PDN_TM2_PITCH 50.0
+set PDN_EVENT_M5_PITCH 20.0
+
+# PLACEMENT
+set PLACE_DENSITY 0.62
+set GPL_TIMING_DRIVEN 1
+set GPL_ROUTABILITY_DRIVEN 1
+set CELL_PAD_IN_SITES 1
+
+# CLOCK TREE
+set CTS_CLUSTER_SIZE 8
+set CTS_CLUSTER_DIAMETER 60
+set CTS_BUF_LIST {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set CTS_MAX_SKEW 0.15
+set HOLD_SLACK_MARGIN 0.1
+set SETUP_SLACK_MARGIN 0.0
+
+# ROUTING
+set MIN_ROUTING_LAYER Metal2
+set MAX_ROUTING_LAYER Metal5
+set LAYER_ADJUSTMENT {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
