@@ -10,8 +10,8 @@ module rwb_sync #(
 
   logic [WIDTH-1:0] stage1;
 
-  // Both stages share the reset and nothing sits between them, so the chain
-  // maps onto a plain flop pair that the crossing checks recognise.
+  // Both stages take the reset, so the chain leaves reset at 0. A crossing whose copy
+  // must follow its source through a reset ties rst_n high instead.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1 <= '0;
