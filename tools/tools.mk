@@ -39,19 +39,23 @@ EQUIV := eqcheck
 EQUIV_WALL ?= 3600
 
 # run_equivalence: top, sources, synthesis folder, macro Liberty, clocks
+# The proof runs in the real folder of the synthesis run, with its inputs one folder below, since the checker
+# refuses paths through a link and inputs in its working folder.
 define run_equivalence
-	@mkdir -p $(3)/equivalence/inputs
-	$(SYNTH) ref --top $(1) --lib $(SLOW_LIB) $(foreach lib,$(4),--lib $(lib)) --remove-port scan_out \
-	--ignore-assertions -o $(3)/equivalence/inputs/reference.v $(2)
-	cp $(3)/synth.v $(3)/equivalence/inputs/netlist.v
-	printf '%s\n' \
-	"input_paths: [[inputs/reference.v, inputs/reference.v.boxes], [inputs/netlist.v, inputs/reference.v.boxes]]" \
+	@mkdir -p $(3)/equivalence
+	$(SYNTH) ref --top $(1) --lib $(SLOW_LIB) $(foreach lib,$(4),--lib $(lib)) --ignore-assertions \
+	-o $(3)/equivalence/reference.v $(2) > $(3)/equivalence/reference.log 2>&1
+	cp $(3)/synth.v $(3)/equivalence/netlist.v
+	printf '%s\n' "input_paths:" \
+	"  - ['equivalence/reference.v', 'equivalence/reference.v.boxes']" \
+	"  - ['equivalence/netlist.v', 'equivalence/reference.v.boxes']" \
 	"verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
-	"liberty_files: [$(SLOW_LIB)$(foreach lib,$(4),$(comma) $(lib))]" \
+	"liberty_files: ['$(SLOW_LIB)'$(foreach lib,$(4),$(comma) '$(lib)')]" \
 	"mode: replace" "golden_x: free" "coarse_cells: true" "control_rule: off" \
-	"clock: [$(subst $(space),$(comma) ,$(strip $(5)))]" "constants: {scan_en: 0, test_mode: 0}" \
-	"hints: [../stages]" "budget_wall_s: $(EQUIV_WALL)" "report_json: report.json" > $(3)/equivalence/job.yaml
-	cd $(3)/equivalence && $(EQUIV) --config job.yaml > equivalence.log 2>&1; status=$$?; tail -5 equivalence.log; exit $$status
+	"clock: [$(subst $(space),$(comma) ,$(strip $(5)))]" "constants: {scan_en: 0}" \
+	"hints: ['stages']" "budget_wall_s: $(EQUIV_WALL)" "report_json: equivalence/report.json" > $(3)/equivalence.yaml
+	cd $$(realpath $(3)) && $(EQUIV) --config equivalence.yaml > equivalence/equivalence.log 2>&1; \
+	status=$$?; tail -3 equivalence/equivalence.log; exit $$status
 endef
 
 comma := ,
