@@ -20,13 +20,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Scan shift holds scan_en and test_mode high, and the tester keeps both resets released while it shifts.
+# Scan shift holds scan_en high, and the tester keeps both resets released while it shifts. The tile has no use
+# for test_mode, since its resets come synchronized from the top.
 if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
 } else {
     set_case_analysis 1 [get_ports scan_en]
-    set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports rst_core_n]
     set_case_analysis 1 [get_ports rst_hit_n]
 }
