@@ -54,10 +54,46 @@ proc save_stage {stage} {
     write_def $build/$stage.def
 }
 
+# Worst and total slack by capturing clock, setup and hold.
+proc clock_summary {} {
+    set lines [list [format "%-10s %10s %10s %8s %10s %10s" clock setup_wns setup_tns failing hold_wns hold_tns]]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set row [list $name]
+        foreach side {max min} {
+            set worst ""
+            set total 0.0
+            set failing 0
+            foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
+                if {[get_name [get_property $end endpoint_clock]] ne $name} {
+                    continue
+                }
+                set slack [get_property $end slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+                if {$slack < 0} {
+                    set total [expr {$total + $slack}]
+                    incr failing
+                }
+            }
+            lappend row [expr {$worst eq "" ? "-" : [format %.3f $worst]}] [format %.3f $total]
+            if {$side eq "max"} {
+                lappend row $failing
+            }
+        }
+        lappend lines [format "%-10s %10s %10s %8s %10s %10s" {*}$row]
+    }
+    return [join $lines \n]
+}
+
 proc report_stage {stage} {
     global build
     set reports $build/reports
     file mkdir $reports
+    set summary [open $reports/$stage.clocks.rpt w]
+    puts $summary [clock_summary]
+    close $summary
     report_design_area > $reports/$stage.area.rpt
     report_worst_slack -max > $reports/$stage.slack.rpt
     report_tns >> $reports/$stage.slack.rpt
