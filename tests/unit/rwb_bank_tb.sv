@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-module tb_rwb_bank;
+module rwb_bank_tb;
 
   localparam int DEPTH     = 4;
   localparam int THRESHOLD = 3;
@@ -219,9 +219,9 @@ module tb_rwb_bank;
       failures++;
     end
     if (failures == 0) begin
-      $display("PASS tb_rwb_bank");
+      $display("PASS rwb_bank_tb");
     end else begin
-      $display("FAIL tb_rwb_bank: %0d failures", failures);
+      $display("FAIL rwb_bank_tb: %0d failures", failures);
     end
     $finish;
   end

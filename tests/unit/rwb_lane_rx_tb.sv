@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-module tb_rwb_lane_rx;
+module rwb_lane_rx_tb;
 
   localparam logic [1:0] TILE = 2'd2;
   localparam bit         LANE = 1'b1;
@@ -12,6 +12,10 @@ module tb_rwb_lane_rx;
   logic rst_core_n = 1'b0;
 
   always #6.25 clk_hit = ~clk_hit;
+
+  // A 1 ns tick moves reset edges off the clock edges.
+  logic tick = 1'b0;
+  always #0.5 tick = ~tick;
 
   initial begin
     #1.3;
@@ -220,10 +224,10 @@ module tb_rwb_lane_rx;
       send_percent = 70;
       take_percent = 30 + 3 * run;
       repeat (200 + $urandom % 50) @(posedge clk_hit);
-      #($urandom % 12);
+      repeat ($urandom % 12) @(posedge tick);
       rst_hit_n = 1'b0;
       repeat (8 + run % 3) @(posedge clk_hit);
-      #($urandom % 12);
+      repeat ($urandom % 12) @(posedge tick);
       rst_hit_n = 1'b1;
       repeat (300) @(posedge clk_hit);
       check_exact($sformatf("hit reset %0d", run));
@@ -235,10 +239,10 @@ module tb_rwb_lane_rx;
       send_percent = 70;
       take_percent = 50;
       repeat (200 + $urandom % 50) @(posedge clk_core);
-      #($urandom % 8);
+      repeat ($urandom % 8) @(posedge tick);
       rst_core_n = 1'b0;
       repeat (8 + run % 4) @(posedge clk_core);
-      #($urandom % 8);
+      repeat ($urandom % 8) @(posedge tick);
       rst_core_n = 1'b1;
       repeat (100) @(posedge clk_hit);
       drain();
@@ -252,12 +256,12 @@ module tb_rwb_lane_rx;
       send_percent = 80;
       take_percent = 40;
       repeat (150) @(posedge clk_hit);
-      #($urandom % 12);
+      repeat ($urandom % 12) @(posedge tick);
       rst_hit_n  = 1'b0;
-      #($urandom % 20);
+      repeat ($urandom % 20) @(posedge tick);
       rst_core_n = 1'b0;
       repeat (10) @(posedge clk_hit);
-      #($urandom % 12);
+      repeat ($urandom % 12) @(posedge tick);
       if (run % 2 == 0) begin
         rst_core_n = 1'b1;
         repeat (3) @(posedge clk_hit);
@@ -278,9 +282,9 @@ module tb_rwb_lane_rx;
     $display("longest port closure: %0d clk_hit cycles after rst_hit_n, %0d after rst_core_n",
              closure_worst[0], closure_worst[1]);
     if (failures == 0) begin
-      $display("PASS tb_rwb_lane_rx");
+      $display("PASS rwb_lane_rx_tb");
     end else begin
-      $display("FAIL tb_rwb_lane_rx: %0d failures", failures);
+      $display("FAIL rwb_lane_rx_tb: %0d failures", failures);
     end
     $finish;
   end

@@ -1,0 +1,2 @@
+rtl/rwb_sync.sv
+rtl/rwb_lane_rx.sv
