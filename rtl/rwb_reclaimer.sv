@@ -1,0 +1,272 @@
+// Frees the bins of the ring for their next turn once no window can need them.
+module rwb_reclaimer
+  import rwb_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic [COUNT_BITS-1:0] crossing,
+  input  logic [7:0]            cfg_offset,
+  input  logic                  hold_valid,
+  input  logic [COUNT_BITS-1:0] hold_crossing,    // oldest trigger not yet claimed
+  input  logic                  restart_request,
+  input  logic [BINS-1:0]       bin_idle,
+
+  output logic                  restart_busy,
+  output logic [COUNT_BITS-1:0] horizon,          // crossing - OFFSET
+  output logic                  free_valid,
+  output logic [BIN_BITS-1:0]   free_index,
+  output logic [TURN_BITS-1:0]  free_turn
+);
+
+  typedef enum logic [1:0] {
+    WAIT_REQUEST,
+    DRAIN,
+    SWEEP,
+    RUN
+  } state_t;
+
+  localparam int GROUPS     = 16;
+  localparam int GROUP_BINS = BINS / GROUPS;
+
+  function automatic logic [3:0] lowest_of_16(input logic [15:0] bits);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 4'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // The encoder is split into 16 groups so that its depth stays near two
+  // 16-input encoders and a 16-way multiplexer.
+  function automatic logic [BIN_BITS-1:0] lowest_of_256(input logic [BINS-1:0] bits);
+    logic [GROUPS-1:0]      group_any;
+    logic [GROUPS-1:0][3:0] group_low;
+    logic [3:0]             group;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = |bits[g*GROUP_BINS +: GROUP_BINS];
+      group_low[g] = lowest_of_16(bits[g*GROUP_BINS +: GROUP_BINS]);
+    end
+    group = lowest_of_16(group_any);
+    return {group, group_low[group]};
+  endfunction
+
+  state_t                state_q;
+  logic [COUNT_BITS-1:0] pass_q;          // next crossing to pass, bins hold pass_q .. pass_q + 255
+  logic                  hold_valid_q;
+  logic [COUNT_BITS-1:0] hold_first_q;
+  logic                  all_idle_q;
+
+  // LIMITS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      horizon      <= '0;
+      hold_valid_q <= 1'b0;
+      hold_first_q <= '0;
+      all_idle_q   <= 1'b0;
+    end else begin
+      horizon      <= crossing - COUNT_BITS'(cfg_offset);
+      hold_valid_q <= hold_valid;
+      hold_first_q <= hold_crossing - COUNT_BITS'(cfg_offset);
+      all_idle_q   <= &bin_idle;
+    end
+  end
+
+  // NORMAL PASS
+  // The pass and a deferred bin take turns at the free port when both need
+  // it, so that neither a burst of releases nor a pass catching up starves
+  // the other. A pass that only defers its bin never waits.
+  logic                  open_q;
+  logic                  favor_pick_q;
+  logic                  pass_open;
+  logic                  pass_idle;
+  logic                  pass_take;
+  logic                  pass_free;
+  logic                  pass_defer;
+  logic                  pick_ready;
+  logic                  pick_free;
+
+  assign pass_open  = (state_q == RUN) && open_q;
+  assign pass_idle  = bin_idle[pass_q[BIN_BITS-1:0]];
+  assign pass_take  = pass_open && !(pass_idle && pick_ready && favor_pick_q);
+  assign pass_free  = pass_take && pass_idle;
+  assign pass_defer = pass_take && !pass_idle;
+  assign pick_free  = pick_ready && !(pass_open && pass_idle && !favor_pick_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      favor_pick_q <= 1'b0;
+    end else if (pass_open && pass_idle && pick_ready) begin
+      favor_pick_q <= !favor_pick_q;
+    end
+  end
+
+  // RESTART SWEEP
+  // The sweep starts AHEAD - 255 crossings from the count and frees one bin
+  // per cycle until it has passed AHEAD crossings beyond the count. The count
+  // moves meanwhile, so this takes more than 256 frees.
+  logic [COUNT_BITS-1:0] sweep_lag;
+  logic                  sweep_done;
+  logic                  sweep_free;
+
+  assign sweep_lag  = pass_q - crossing + COUNT_BITS'(255 - AHEAD);
+  assign sweep_done = !sweep_lag[COUNT_BITS-1];
+  assign sweep_free = (state_q == SWEEP) && !sweep_done;
+
+  // PASS LIMIT
+  // The pass stops short of the count less OFFSET and of the first crossing
+  // of the oldest trigger not yet claimed. The comparisons are registered and
+  // so one cycle late, which only delays a pass.
+  logic [COUNT_BITS-1:0] count_distance;
+  logic [COUNT_BITS-1:0] hold_distance;
+  logic                  pass_advance;
+
+  assign count_distance = horizon - pass_q;
+  assign hold_distance  = hold_first_q - pass_q;
+  assign pass_advance   = sweep_free || pass_take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_q <= 1'b0;
+    end else if (pass_advance) begin
+      open_q <= !count_distance[COUNT_BITS-1] && (count_distance[COUNT_BITS-2:1] != '0)
+             && !(hold_valid_q && (hold_distance[COUNT_BITS-1] || hold_distance[COUNT_BITS-2:1] == '0));
+    end else begin
+      open_q <= !count_distance[COUNT_BITS-1] && (count_distance[COUNT_BITS-2:0] != '0)
+             && !(hold_valid_q && (hold_distance[COUNT_BITS-1] || hold_distance[COUNT_BITS-2:0] == '0));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q       <= WAIT_REQUEST;
+      pass_q        <= '0;
+    end else if (restart_request) begin
+      state_q <= DRAIN;
+    end else begin
+      case (state_q)
+        WAIT_REQUEST: begin
+          state_q <= WAIT_REQUEST;
+        end
+        DRAIN: begin
+          if (all_idle_q) begin
+            state_q <= SWEEP;
+            pass_q  <= crossing + COUNT_BITS'(AHEAD) - COUNT_BITS'(511);
+          end
+        end
+        SWEEP: begin
+          if (sweep_done) begin
+            state_q <= RUN;
+          end else begin
+            pass_q <= pass_q + COUNT_BITS'(1);
+          end
+        end
+        RUN: begin
+          if (pass_take) begin
+            pass_q <= pass_q + COUNT_BITS'(1);
+          end
+        end
+        default: begin
+          state_q <= WAIT_REQUEST;
+        end
+      endcase
+    end
+  end
+
+  assign restart_busy = (state_q != RUN);
+
+  // DEFERRED BINS
+  // A bin passed while a window holds it waits here for its release. Its new
+  // turn is taken from the pass pointer when it is freed, so a bin held for
+  // more than one turn still gets the turn after its latest pass.
+  logic [BINS-1:0]     deferred_q;
+  logic [BINS-1:0]     deferred_next;
+  logic                pick_valid_q;
+  logic [BIN_BITS-1:0] pick_q;
+  logic [BINS-1:0]     pick_mask;
+  logic [BINS-1:0]     pass_mask;
+  logic [BINS-1:0]     candidates;
+
+  assign pick_ready = (state_q == RUN) && pick_valid_q && deferred_q[pick_q] && bin_idle[pick_q];
+
+  always_comb begin
+    deferred_next = deferred_q;
+    if (state_q == DRAIN) begin
+      deferred_next = '0;
+    end
+    if (pass_defer) begin
+      deferred_next[pass_q[BIN_BITS-1:0]] = 1'b1;
+    end
+    if (pass_free) begin
+      deferred_next[pass_q[BIN_BITS-1:0]] = 1'b0;
+    end
+    if (pick_free) begin
+      deferred_next[pick_q] = 1'b0;
+    end
+  end
+
+  // The bin at the pass pointer is left to the pass, and the bin being
+  // freed now is not picked again.
+  always_comb begin
+    pick_mask = '0;
+    if (pick_valid_q) begin
+      pick_mask[pick_q] = 1'b1;
+    end
+    pass_mask                        = '0;
+    pass_mask[pass_q[BIN_BITS-1:0]]  = 1'b1;
+  end
+
+  // Bins at or above the pass pointer were passed a turn earlier than those
+  // below it, so they go first.
+  logic [BINS-1:0] older;
+  logic [BINS-1:0] older_candidates;
+
+  always_comb begin
+    for (int b = 0; b < BINS; b++) begin
+      older[b] = BIN_BITS'(b) >= pass_q[BIN_BITS-1:0];
+    end
+  end
+
+  assign candidates       = deferred_q & bin_idle & ~pick_mask & ~pass_mask;
+  assign older_candidates = candidates & older;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deferred_q   <= '0;
+      pick_valid_q <= 1'b0;
+      pick_q       <= '0;
+    end else begin
+      deferred_q   <= deferred_next;
+      pick_valid_q <= |candidates;
+      pick_q       <= (older_candidates != '0) ? lowest_of_256(older_candidates) : lowest_of_256(candidates);
+    end
+  end
+
+  // FREE PORT
+  logic [TURN_BITS-1:0] pass_turn;
+  logic [TURN_BITS-1:0] pick_turn;
+
+  assign pass_turn = pass_q[BIN_BITS +: TURN_BITS] + TURN_BITS'(1);
+  assign pick_turn = (pick_q < pass_q[BIN_BITS-1:0]) ? pass_turn : pass_q[BIN_BITS +: TURN_BITS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+      free_index <= '0;
+      free_turn  <= '0;
+    end else begin
+      free_valid <= sweep_free || pass_free || pick_free;
+      if (state_q == SWEEP || pass_free) begin
+        free_index <= pass_q[BIN_BITS-1:0];
+        free_turn  <= pass_turn;
+      end else if (pick_free) begin
+        free_index <= pick_q;
+        free_turn  <= pick_turn;
+      end
+    end
+  end
+
+endmodule

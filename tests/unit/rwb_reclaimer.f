@@ -1,0 +1,2 @@
+rtl/rwb_overlap_tracker.sv
+rtl/rwb_reclaimer.sv
