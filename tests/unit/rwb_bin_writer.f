@@ -1,0 +1,1 @@
+rtl/rwb_bin_writer.sv
