@@ -160,7 +160,9 @@ module rwb_event_buffer (
     reset_pending <= core_reset || (reset_pending && master_state != M_FLUSH);
   end
 
-  assign take_pointer = (master_state == M_FLUSH) && (request_seen || request_core);
+  // The pointers are taken from the cycle after the request is first seen, when the sent pointer, which settled a
+  // link cycle before the request rose, has passed its own register here.
+  assign take_pointer = (master_state == M_FLUSH) && request_seen;
   assign core_flush   = core_reset || reset_pending;
 
   always_ff @(posedge clk_core) begin
@@ -310,18 +312,21 @@ module rwb_event_buffer (
 
   assign leave = (slave_state == S_WAIT) && !flush_link;
 
+  // The request rises one cycle after the link stops, because the last word on the pins is counted at the edge
+  // that stops it. The core then sees the final sent pointer before it sees the request.
   always_ff @(posedge clk_link) begin
     unique case (slave_state)
       S_RUN: begin
         if (link_reset || flush_link) begin
           slave_state      <= S_REQUEST;
-          request_s        <= 1'b1;
+          request_s        <= 1'b0;
           slave_held       <= 1'b0;
           slave_flush_seen <= flush_link;
         end
       end
       S_REQUEST: begin
-        slave_held       <= 1'b1;
+        request_s        <= 1'b1;
+        slave_held       <= request_s;
         slave_flush_seen <= slave_flush_seen || flush_link;
         if (slave_held && slave_flush_seen && !link_reset) begin
           slave_state <= S_WAIT;
@@ -358,7 +363,7 @@ module rwb_event_buffer (
   logic                send_count;
 
   assign read_take  = read_enable && !read_stop;
-  assign send_count = word_sent && !read_stop;
+  assign send_count = word_sent;
 
   always_ff @(posedge clk_link) begin
     committed_link_binary <= binary_of(committed_gray_link);

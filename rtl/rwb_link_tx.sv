@@ -36,7 +36,9 @@ module rwb_link_tx (
     end
   end
 
-  assign word_sent = data_valid && !read_stop;
+  logic word_load;
+
+  assign word_load = data_valid && !read_stop;
 
   // EVENT FRAMING
   // The read pointer always resumes at an event boundary, so after a reset or a flush the next word is a header.
@@ -50,7 +52,7 @@ module rwb_link_tx (
       words_left <= '0;
     end else if (read_stop) begin
       words_left <= '0;
-    end else if (word_sent) begin
+    end else if (word_load) begin
       words_left <= header ? read_data[HDR_WORDS_MSB:HDR_WORDS_LSB] : words_left - 9'd1;
     end
   end
@@ -61,15 +63,19 @@ module rwb_link_tx (
       link_valid <= 1'b0;
       link_first <= 1'b0;
     end else begin
-      link_valid <= word_sent;
-      link_first <= word_sent && header;
+      link_valid <= word_load;
+      link_first <= word_load && header;
     end
   end
 
   always_ff @(posedge clk_link) begin
-    if (word_sent) begin
+    if (word_load) begin
       link_data <= read_data;
     end
   end
+
+  // A word counts as sent once it has stood on the pins for a whole cycle. The word cut by a link reset is then
+  // counted as dropped, which is what the receiver saw.
+  assign word_sent = link_valid;
 
 endmodule
