@@ -1,0 +1,415 @@
+// Event buffer and link transmitter: events from a merge model checked word by word at the link, with resets.
+module rwb_event_buffer_tb;
+
+  localparam realtime CORE_HALF = 3.906ns;
+  localparam realtime LINK_HALF = 6.25ns;
+
+  logic        clk_core;
+  logic        clk_link;
+  logic        rst_core_n;
+  logic        rst_link_n;
+  logic        write_valid;
+  logic [8:0]  write_address;
+  logic [63:0] write_data;
+  logic [9:0]  commit_pointer;
+  logic [9:0]  link_pointer;
+  logic [9:0]  words_free;
+  logic [9:0]  dropped_words;
+  logic        read_ready;
+  logic        read_enable;
+  logic [63:0] read_data;
+  logic        read_stop;
+  logic        word_sent;
+  logic        link_valid;
+  logic        link_first;
+  logic [63:0] link_data;
+
+  rwb_event_buffer dut_buffer (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .clk_link       (clk_link),
+    .rst_link_n     (rst_link_n),
+    .write_valid    (write_valid),
+    .write_address  (write_address),
+    .write_data     (write_data),
+    .commit_pointer (commit_pointer),
+    .link_pointer   (link_pointer),
+    .words_free     (words_free),
+    .dropped_words  (dropped_words),
+    .read_ready     (read_ready),
+    .read_enable    (read_enable),
+    .read_data      (read_data),
+    .read_stop      (read_stop),
+    .word_sent      (word_sent)
+  );
+
+  rwb_link_tx dut_link (
+    .clk_link    (clk_link),
+    .rst_link_n  (rst_link_n),
+    .read_ready  (read_ready),
+    .read_enable (read_enable),
+    .read_data   (read_data),
+    .read_stop   (read_stop),
+    .word_sent   (word_sent),
+    .link_valid  (link_valid),
+    .link_first  (link_first),
+    .link_data   (link_data)
+  );
+
+  initial begin
+    clk_core = 1'b0;
+    forever #CORE_HALF clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_link = 1'b0;
+    #1.7ns;
+    forever #LINK_HALF clk_link = ~clk_link;
+  end
+
+  int errors;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("%t ERROR %s", $realtime, message);
+  endtask
+
+  // WORD FORMATS
+  // Header: event number [63:48], epoch [47:36], data words [35:27]. Data word: epoch [63:56], event [55:40],
+  // index [39:31], random bits below. The epoch counts core resets.
+  function automatic logic [63:0] header_word(input int epoch, input int number, input int words);
+    return {16'(number), 12'(epoch), 9'(words), 27'h5A5A5A5};
+  endfunction
+
+  logic [30:0] payload [int];
+
+  function automatic int word_key(input int epoch, input int number, input int index);
+    return (epoch * 65536 + number) * 512 + index;
+  endfunction
+
+  function automatic logic [63:0] data_word(input int epoch, input int number, input int index);
+    return {8'(epoch), 16'(number), 9'(index), payload[word_key(epoch, number, index)]};
+  endfunction
+
+  // MERGE MODEL
+  int          epoch;
+  int          event_number;
+  logic [9:0]  alloc_pointer;
+  int          max_words;
+  int          idle_percent;
+  logic        merge_on;
+  int          words_committed;
+  int          committed_events [int];  // epoch * 65536 + number -> data words
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+    #0.5ns;
+  endtask
+
+  // A core reset in the middle of an event abandons it, as the merge's own reset does.
+  task automatic write_word(input logic [9:0] address, input logic [63:0] data);
+    write_valid   = 1'b1;
+    write_address = address[8:0];
+    write_data    = data;
+    core_cycles(1);
+    write_valid = 1'b0;
+  endtask
+
+  task automatic build_event();
+    int         words;
+    int         number;
+    logic [9:0] base;
+    words  = ($urandom_range(9) == 0) ? $urandom_range(256, 100) : $urandom_range(max_words);
+    number = event_number;
+    while (10'(alloc_pointer + 10'(words + 1) - link_pointer) > 10'd512) begin
+      core_cycles(1);
+      if (!rst_core_n) begin
+        return;
+      end
+    end
+    base = alloc_pointer;
+    alloc_pointer = alloc_pointer + 10'(words + 1);
+    for (int index = 0; index < words; index++) begin
+      payload[word_key(epoch, number, index)] = 31'($urandom);
+      while ($urandom_range(99) < idle_percent) begin
+        core_cycles(1);
+      end
+      if (!rst_core_n) begin
+        return;
+      end
+      write_word(base + 10'(index + 1), data_word(epoch, number, index));
+    end
+    if (!rst_core_n) begin
+      return;
+    end
+    committed_events[epoch * 65536 + number] = words;
+    words_committed += words + 1;
+    // The header write and the commit fall in one cycle, as the merge does it.
+    write_valid    = 1'b1;
+    write_address  = base[8:0];
+    write_data     = header_word(epoch, number, words);
+    commit_pointer = alloc_pointer;
+    event_number   = (number + 1) % 65536;
+    core_cycles(1);
+    write_valid = 1'b0;
+  endtask
+
+  // A core reset clears the merge as well: new epoch, event numbers and pointers from 0.
+  task automatic reset_core(input int length);
+    rst_core_n     = 1'b0;
+    write_valid    = 1'b0;
+    commit_pointer = '0;
+    alloc_pointer  = '0;
+    event_number   = 0;
+    epoch++;
+    core_cycles(length);
+    rst_core_n = 1'b1;
+  endtask
+
+  logic merge_busy;
+
+  always begin
+    if (merge_on && rst_core_n) begin
+      merge_busy = 1'b1;
+      build_event();
+      merge_busy = 1'b0;
+    end else begin
+      core_cycles(1);
+    end
+  end
+
+  // LINK CHECKER
+  int          sent_words;
+  int          dropped_total;
+  int          headers;
+  int          link_epoch;
+  int          link_number;
+  int          words_expected;
+  int          word_index;
+  logic        in_event;
+  int          idle_with_data;
+  int          busy_cycles;
+  logic        measure;
+  int          after_core_reset;
+  logic        core_reset_seen;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n) begin
+      dropped_total += dropped_words;
+    end
+  end
+
+  always @(posedge clk_link) begin
+    if ($isunknown({link_valid, link_first}) && rst_link_n) begin
+      fail("link control output unknown");
+    end
+    if (!rst_link_n && link_valid) begin
+      fail("link word while clk_link is in reset");
+    end
+    if (!rst_core_n) begin
+      core_reset_seen = 1'b1;
+    end
+    if (core_reset_seen && link_valid) begin
+      after_core_reset++;
+    end
+    if (measure) begin
+      busy_cycles++;
+      if (!link_valid) begin
+        idle_with_data++;
+      end
+    end
+    if (link_valid) begin
+      sent_words++;
+      if (link_first) begin
+        headers++;
+        if (in_event) begin
+          fail($sformatf("header after %0d of %0d words of event %0d", word_index, words_expected, link_number));
+        end
+        if (link_data[26:0] != 27'h5A5A5A5) begin
+          fail($sformatf("header word %h is not a header", link_data));
+        end
+        if (!committed_events.exists(int'(link_data[47:36]) * 65536 + int'(link_data[63:48]))) begin
+          fail($sformatf("header of event %0d epoch %0d never committed", link_data[63:48], link_data[47:36]));
+        end else if (committed_events[int'(link_data[47:36]) * 65536 + int'(link_data[63:48])]
+                     != int'(link_data[35:27])) begin
+          fail("header word count differs from the event's");
+        end
+        if (int'(link_data[47:36]) == link_epoch && int'(link_data[63:48]) <= link_number && headers > 1) begin
+          fail($sformatf("event %0d after event %0d", link_data[63:48], link_number));
+        end
+        link_epoch     = int'(link_data[47:36]);
+        link_number    = int'(link_data[63:48]);
+        words_expected = int'(link_data[35:27]);
+        word_index     = 0;
+        in_event       = words_expected != 0;
+      end else begin
+        if (!in_event) begin
+          fail($sformatf("data word %h outside an event", link_data));
+        end else if (link_data != data_word(link_epoch, link_number, word_index)) begin
+          fail($sformatf("event %0d word %0d is %h, expected %h", link_number, word_index, link_data,
+                         data_word(link_epoch, link_number, word_index)));
+        end
+        word_index++;
+        in_event = word_index < words_expected;
+      end
+    end
+  end
+
+  task automatic link_cycles(input int count);
+    repeat (count) @(posedge clk_link);
+    #0.5ns;
+  endtask
+
+  // A link reset cuts the event in flight; the next word must be a header.
+  task automatic reset_link(input int length);
+    rst_link_n = 1'b0;
+    link_cycles(length);
+    in_event   = 1'b0;
+    rst_link_n = 1'b1;
+  endtask
+
+  task automatic drain();
+    int guard;
+    merge_on = 1'b0;
+    guard = 0;
+    while ((merge_busy || link_pointer != commit_pointer || dut_buffer.master_state != 0) && guard < 20000) begin
+      core_cycles(1);
+      guard++;
+    end
+    link_cycles(20);
+    if (guard >= 20000) begin
+      fail("buffer did not drain");
+    end
+  endtask
+
+  initial begin
+    errors          = 0;
+    epoch           = 0;
+    event_number    = 0;
+    alloc_pointer   = '0;
+    commit_pointer  = '0;
+    write_valid     = 1'b0;
+    write_address   = '0;
+    write_data      = '0;
+    merge_on        = 1'b0;
+    max_words       = 30;
+    idle_percent    = 0;
+    words_committed = 0;
+    sent_words      = 0;
+    dropped_total   = 0;
+    headers         = 0;
+    link_epoch      = -1;
+    link_number     = -1;
+    in_event        = 1'b0;
+    measure         = 1'b0;
+    core_reset_seen = 1'b0;
+    merge_busy      = 1'b0;
+    rst_core_n      = 1'b0;
+    rst_link_n      = 1'b0;
+    #150ns;
+    rst_link_n = 1'b1;
+    #20ns;
+    rst_core_n = 1'b1;
+    core_cycles(40);
+    if (words_free != 10'd512 || link_pointer != 10'd0) begin
+      fail($sformatf("after reset: %0d words free, link pointer %0d", words_free, link_pointer));
+    end
+
+    // SUSTAINED TRAFFIC
+    // The merge writes faster than the link drains, so once the buffer holds a backlog the link sends every cycle.
+    merge_on = 1'b1;
+    core_cycles(2000);
+    measure = 1'b1;
+    link_cycles(3000);
+    measure = 1'b0;
+    if (idle_with_data != 0) begin
+      fail($sformatf("%0d idle link cycles with the buffer full", idle_with_data));
+    end
+    drain();
+    if (words_free != 10'd512 || sent_words != words_committed) begin
+      fail($sformatf("drained: %0d words free, %0d sent of %0d", words_free, sent_words, words_committed));
+    end
+
+    // SPARSE TRAFFIC
+    merge_on     = 1'b1;
+    idle_percent = 60;
+    max_words    = 8;
+    core_cycles(3000);
+    drain();
+
+    // LINK RESETS IN TRAFFIC
+    idle_percent = 10;
+    max_words    = 40;
+    merge_on     = 1'b1;
+    for (int round = 0; round < 30; round++) begin
+      link_cycles($urandom_range(300, 10));
+      #($urandom_range(12000, 100) * 1ps);
+      reset_link((round % 5 == 0) ? $urandom_range(400, 100) : $urandom_range(12, 8));
+    end
+    drain();
+    if (sent_words + dropped_total != words_committed) begin
+      fail($sformatf("words: %0d sent + %0d dropped != %0d committed", sent_words, dropped_total, words_committed));
+    end
+    $display("link resets: %0d committed, %0d sent, %0d dropped", words_committed, sent_words, dropped_total);
+
+    // CORE RESETS IN TRAFFIC
+    // Half the rounds run sparse traffic, so that the link has caught up with the commit point when the reset
+    // asserts and any step past it would be sent.
+    merge_on = 1'b1;
+    for (int round = 0; round < 40; round++) begin
+      idle_percent = (round < 20) ? 10 : 85;
+      max_words    = (round < 20) ? 40 : 6;
+      core_cycles($urandom_range(600, 20));
+      #($urandom_range(7000, 100) * 1ps);
+      core_reset_seen  = 1'b0;
+      after_core_reset = 0;
+      fork
+        reset_core($urandom_range(20, 8));
+        begin
+          @(posedge clk_core);
+          core_reset_seen = 1'b1;
+        end
+      join
+      link_cycles(1);
+      // The flush reaches the link at most 2 core and 3 link cycles after the pin (a synchronizer may resolve one
+      // edge late), and the word already in the output register still goes out: 66 ns, so at most 6 link edges.
+      if (after_core_reset > 6) begin
+        fail($sformatf("%0d link words after the core reset asserted", after_core_reset));
+      end
+      link_epoch  = epoch;
+      link_number = -1;
+      in_event    = 1'b0;
+      core_reset_seen = 1'b0;
+    end
+
+    // BOTH RESETS, OVERLAPPING
+    idle_percent = 30;
+    max_words    = 20;
+    for (int round = 0; round < 20; round++) begin
+      core_cycles($urandom_range(400, 20));
+      fork
+        reset_core($urandom_range(30, 8));
+        begin
+          #($urandom_range(200000, 0) * 1ps);
+          reset_link($urandom_range(16, 8));
+        end
+      join
+      link_epoch  = epoch;
+      link_number = -1;
+      in_event    = 1'b0;
+    end
+    drain();
+    if (link_pointer != commit_pointer || words_free != 10'd512) begin
+      fail("buffer not empty at the end");
+    end
+
+    $display("%0d words sent, %0d headers", sent_words, headers);
+    if (errors == 0) begin
+      $display("PASS rwb_event_buffer_tb");
+    end else begin
+      $fatal(1, "FAIL rwb_event_buffer_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
