@@ -1,0 +1,1 @@
+rtl/rwb_merge.sv
