@@ -13,12 +13,13 @@ module rwb_lane_rx_tb;
 
   always #6.25 clk_hit = ~clk_hit;
 
-  // A 1 ns tick moves reset edges off the clock edges.
+  // A 1 ns tick moves reset edges off the clock edges and sets the clock phase.
   logic tick = 1'b0;
   always #0.5 tick = ~tick;
 
   initial begin
-    #1.3;
+    #0.3;
+    repeat ($urandom % 12) @(posedge tick);
     forever #3.90625 clk_core = ~clk_core;
   end
 
@@ -78,7 +79,7 @@ module rwb_lane_rx_tb;
   // A hit reaches the FIFO stage one cycle after the pins, where it is written,
   // dropped as full, or not taken because the hit side is stopped.
   always @(posedge clk_hit) begin
-    if (rst_hit_n && dut.capture_valid) begin
+    if (dut.capture_valid) begin
       sent_total++;
       if (!dut.running) begin
         not_taken++;
