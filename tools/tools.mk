@@ -3,11 +3,11 @@ SYNTH := gatesyn
 SYNTH_THREADS ?= 8
 SYNTH_SCRIPT := tools/synth.tcl
 
-# run_synth: top, output folder, sources, constraints, macro Liberty, macro LEF, black boxes
+# run_synth: top, output folder, sources, constraints, macro Liberty, macro LEF, black boxes, kept modules
 define run_synth
 	@mkdir -p $(2)
 	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_MACRO_LIBS="$(5)" \
-	SYNTH_MACRO_LEFS="$(6)" SYNTH_BLACKBOXES="$(7)" SYNTH_KEEP="" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_MACRO_LEFS="$(6)" SYNTH_BLACKBOXES="$(7)" SYNTH_KEEP="$(8)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	SLOW_LIB=$(SLOW_LIB) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
 	$(SYNTH) --run-record $(2)/record.json $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
 	@grep -E 'FLOW-040|PROOF-001' $(2)/synth.log
