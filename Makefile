@@ -23,6 +23,7 @@ rwb_tile_RTL := $(SHARED_RTL) $(TILE_UNITS)
 rwb_tile_MACRO_LIBS := $(KIT)/sg13g2_sram/lib/$(SRAM_SP)_slow_1p08V_125C.lib
 rwb_tile_MACRO_LEFS := $(KIT)/sg13g2_sram/lef/$(SRAM_SP).lef
 rwb_tile_BLACKBOXES :=
+rwb_tile_KEEP := rwb_bank
 rwb_tile_CLOCKS := clk_core clk_hit
 rwb_tile_VIEWS :=
 
@@ -33,6 +34,7 @@ linnet_rwb_RTL := $(SHARED_RTL) $(TOP_UNITS) rtl/rwb_tile.sv
 linnet_rwb_MACRO_LIBS := $(KIT)/sg13g2_sram/lib/$(SRAM_2P)_slow_1p08V_125C.lib build/rwb_tile/views/rwb_tile_slow.lib
 linnet_rwb_MACRO_LEFS := $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef build/rwb_tile/views/rwb_tile.lef
 linnet_rwb_BLACKBOXES := rwb_tile
+linnet_rwb_KEEP :=
 linnet_rwb_CLOCKS := clk_core clk_hit clk_link clk_bx clk_cfg
 linnet_rwb_VIEWS := $(TILE_VIEWS)
 
@@ -52,9 +54,9 @@ endef
 define level_rules
 build/$(1)/synth.stamp: $$($(1)_RTL) constraints/$(1).func.sdc constraints/$(1).sdc $$(SYNTH_SCRIPT) \
 		tools/tools.mk $$($(1)_MACRO_LIBS) FORCE
-	$$(call stamp,$$(SYNTH))
+	$$(call stamp,$$(SYNTH) $$($(1)_KEEP))
 build/$(1)/synth.v: build/$(1)/synth.stamp
-	$$(call run_synth,$(1),build/$(1)/synth,$$($(1)_RTL),constraints/$(1).func.sdc,$$($(1)_MACRO_LIBS),$$($(1)_MACRO_LEFS),$$($(1)_BLACKBOXES))
+	$$(call run_synth,$(1),build/$(1)/synth,$$($(1)_RTL),constraints/$(1).func.sdc,$$($(1)_MACRO_LIBS),$$($(1)_MACRO_LEFS),$$($(1)_BLACKBOXES),$$($(1)_KEEP))
 	cp build/$(1)/synth/synth.v $$@
 
 build/$(1)/floorplan.stamp: build/$(1)/synth.v flow/$(1).floorplan.tcl flow/scan.tcl $$(FLOW_COMMON) \
@@ -121,7 +123,7 @@ $(TRIAL)/rwb_pkg.sv: rtl/rwb_pkg.sv
 	sed -E 's/(localparam int WINDOWS *= *)[0-9]+/\1$(WINDOWS)/' $< > $@
 	grep -q 'WINDOWS *= *$(WINDOWS);' $@
 trial: $(TRIAL)/rwb_pkg.sv
-	$(call run_synth,rwb_tile,$(TRIAL),$(TRIAL)/rwb_pkg.sv $(filter-out rtl/rwb_pkg.sv,$(rwb_tile_RTL)),constraints/rwb_tile.func.sdc,$(rwb_tile_MACRO_LIBS),$(rwb_tile_MACRO_LEFS),)
+	$(call run_synth,rwb_tile,$(TRIAL),$(TRIAL)/rwb_pkg.sv $(filter-out rtl/rwb_pkg.sv,$(rwb_tile_RTL)),constraints/rwb_tile.func.sdc,$(rwb_tile_MACRO_LIBS),$(rwb_tile_MACRO_LEFS),,$(rwb_tile_KEEP))
 
 # CHECKS
 check-floorplan: build/rwb_tile/place.odb

@@ -110,8 +110,52 @@ foreach name $srams x $sram_left orientation {R90 R270 R90 R270} {
 cut_rows -halo_width_x 2.4 -halo_width_y 3.78 -row_min_width 30
 puts "FLOORPLAN bank channels [format %.2f $channel] um wide, SRAMs from y [format %.2f $sram_bottom]"
 
-# Halos keep cells out of the slivers beside the SRAMs. On the pin side only half the sites may be used, so that
-# the bank's read registers can sit by the pins and the wires still find room.
+# BANK FENCES
+# Each bank's logic is fenced against its SRAM's pin edge, over the SRAM's height, since nothing can cross an
+# SRAM below Metal5 and the rest of the channel is left to the wires that run north to the SRAMs' far pins. The
+# fence is as wide as the bank's cells need at the fence density, scan flops counted.
+set bank_area [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^g_bank\\?\[([0-9])\\?\]\.u_bank/} [$inst getName] -> bank] && ![[$inst getMaster] isBlock]} {
+        set master [$inst getMaster]
+        dict incr bank_cells $bank
+        set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        if {[scan_master [$master getName]] ne ""} {
+            set area [expr {$area + $SCAN_FLOP_GROWTH}]
+        }
+        dict set bank_area $bank [expr {[dict exists $bank_area $bank] ? [dict get $bank_area $bank] + $area : $area}]
+    }
+}
+if {[dict size $bank_area] != 4} {
+    error "found cells of [dict size $bank_area] banks, the netlist must keep rwb_bank apart"
+}
+foreach name $srams bank {0 1 2 3} {
+    set box [[$block findInst $name] getBBox]
+    set fence_width [expr {$site_width * ceil([dict get $bank_area $bank] / $BANK_FENCE_DENSITY / $sram_height / $site_width)}]
+    set bottom [expr {[$box yMin] / double($dbu)}]
+    set top [expr {[$box yMax] / double($dbu)}]
+    if {[[$block findInst $name] getOrient] eq "R90"} {
+        set left [expr {[$box xMax] / double($dbu)}]
+        set right [expr {$left + $fence_width}]
+    } else {
+        set right [expr {[$box xMin] / double($dbu)}]
+        set left [expr {$right - $fence_width}]
+    }
+    set region [odb::dbRegion_create $block bank$bank]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+    set group [odb::dbGroup_create $region bank$bank]
+    foreach inst [$block getInsts] {
+        if {[regexp {^g_bank\\?\[([0-9])\\?\]\.u_bank/} [$inst getName] -> owner] && $owner == $bank
+            && ![[$inst getMaster] isBlock]} {
+            $group addInst $inst
+        }
+    }
+    puts "FLOORPLAN bank $bank fence [format %.2f $fence_width] um wide for [format %.0f [dict get $bank_area $bank]] um2 of [dict get $bank_cells $bank] cells"
+}
+
+# Halos keep cells out of the slivers beside the SRAMs, on the three sides without pins.
 foreach name $srams {
     set box [[$block findInst $name] getBBox]
     set left [expr {[$box xMin] / double($dbu)}]
@@ -119,12 +163,10 @@ foreach name $srams {
     set bottom [expr {[$box yMin] / double($dbu)}]
     set top [expr {[$box yMax] / double($dbu)}]
     create_blockage -region [list $left [expr {$bottom - $MACRO_PLACE_HALO}] $right $bottom]
-    if {[[$block findInst $name] getOrient] eq "R90"} {
-        create_blockage -region [list [expr {$left - $MACRO_PLACE_HALO}] $bottom $left $top]
-        create_blockage -region [list $right $bottom [expr {$right + 2 * $MACRO_PLACE_HALO}] $top] -max_density 50
-    } else {
+    if {[[$block findInst $name] getOrient] eq "R90" && $left > $core_left} {
+        create_blockage -region [list [expr {max($left - $MACRO_PLACE_HALO, $core_left)}] $bottom $left $top]
+    } elseif {[[$block findInst $name] getOrient] eq "R270" && $right < $core_right} {
         create_blockage -region [list $right $bottom [expr {min($right + $MACRO_PLACE_HALO, $core_right)}] $top]
-        create_blockage -region [list [expr {$left - 2 * $MACRO_PLACE_HALO}] $bottom $left $top] -max_density 50
     }
 }
 

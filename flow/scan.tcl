@@ -7,8 +7,8 @@ proc scan_master {name} {
     return ""
 }
 
-# Each flop is rebuilt under its own name as the scan flop of the same drive, with its pins on the same nets and
-# scan enable on the scan_en port. Scan data stays open until the chains are stitched after placement.
+# Each flop is rebuilt under its own name as the scan flop of the same drive, with its pins on the same nets, in
+# the same fence, and scan enable on the scan_en port. Scan data stays open until the chains are stitched after placement.
 proc swap_scan_flops {} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -29,8 +29,12 @@ proc swap_scan_flops {} {
         }
         set placed [$inst getPlacementStatus]
         lassign [$inst getLocation] x y
+        set group [$inst getGroup]
         odb::dbInst_destroy $inst
         set scan [odb::dbInst_create $block [$db findMaster $target] $name]
+        if {$group ne "NULL"} {
+            $group addInst $scan
+        }
         dict for {pin net} $nets {
             [$scan findITerm $pin] connect $net
         }
