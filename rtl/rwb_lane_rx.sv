@@ -71,9 +71,7 @@ module rwb_lane_rx #(
   logic       flush_seen;                    // flush_m as seen in clk_hit
   logic       flush_noted;
   logic [1:0] request_age;
-  logic [3:0] write_bin;
   logic [3:0] write_gray;
-  logic [1:0] drop_bin;
   logic [1:0] drop_gray;
   logic [3:0] read_gray_seen;
 
@@ -93,6 +91,14 @@ module rwb_lane_rx #(
     .d     (read_gray),
     .q     (read_gray_seen)
   );
+
+  // Only the Gray pointers are registered, so a pointer from any start state is a
+  // valid code and always moves by one step.
+  logic [3:0] write_bin;
+  logic [1:0] drop_bin;
+
+  assign write_bin = from_gray(write_gray);
+  assign drop_bin  = gray2(drop_gray);
 
   logic running;
   logic request_leave;
@@ -138,17 +144,13 @@ module rwb_lane_rx #(
     end
 
     if (pointer_clear) begin
-      write_bin  <= 4'd0;
       write_gray <= 4'd0;
-      drop_bin   <= 2'd0;
       drop_gray  <= 2'd0;
     end else begin
       if (write) begin
-        write_bin  <= write_bin + 4'd1;
         write_gray <= to_gray(write_bin + 4'd1);
       end
       if (drop) begin
-        drop_bin  <= drop_bin + 2'd1;
         drop_gray <= gray2(drop_bin + 2'd1);
       end
     end
@@ -199,7 +201,7 @@ module rwb_lane_rx #(
   logic       leave_ready;
   logic [3:0] timer;
   logic [3:0] read_bin;
-  logic [1:0] drop_seen;
+  logic [1:0] drop_seen;                     // drops counted, in binary
   logic [4:0] drops_owed;
 
   logic       blocked;
@@ -215,6 +217,7 @@ module rwb_lane_rx #(
   assign flush_raise    = !flush && (timer == 4'd0) && (request_seen || flush_due);
   assign leave          = request_high && !request_seen;
   assign retry          = !request_high && !request_seen && (timer == 4'(REQUEST_CYCLES));
+  assign read_bin       = from_gray(read_gray);
   assign write_bin_core = from_gray(write_gray_core);
   assign drop_bin_core  = gray2(drop_gray_core);
   assign occupancy      = write_bin_core - read_bin;
@@ -271,11 +274,9 @@ module rwb_lane_rx #(
     // The reader takes the writer's pointers while flushing. Copying stops a cycle
     // before flush_m falls so that clk_hit never sees the read pointer move after it.
     if (flush && !leave_ready) begin
-      read_bin  <= write_bin_core;
       read_gray <= write_gray_core;
       drop_seen <= drop_bin_core;
     end else begin
-      read_bin  <= read_bin + {3'd0, pop};
       read_gray <= to_gray(read_bin + {3'd0, pop});
       if (drop_step) begin
         drop_seen <= drop_seen + 2'd1;

@@ -78,8 +78,16 @@ module rwb_lane_rx_tb;
 
   // A hit reaches the FIFO stage one cycle after the pins, where it is written,
   // dropped as full, or not taken because the hit side is stopped.
+  // Counting starts at the first release, so that a random start state before the
+  // first reset is never counted.
+  bit counting = 1'b0;
+
+  always @(posedge rst_hit_n) begin
+    counting = 1'b1;
+  end
+
   always @(posedge clk_hit) begin
-    if (dut.capture_valid) begin
+    if (counting && dut.capture_valid) begin
       sent_total++;
       if (!dut.running) begin
         not_taken++;
