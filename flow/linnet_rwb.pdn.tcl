@@ -11,11 +11,22 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on Metal1 join TopMetal1 straps in the band. TopMetal2 straps run over the whole die, band and tiles,
-# and are the block's supply pins.
+# Rails on Metal1 join TopMetal1 straps in the band, and TopMetal2 straps run over the whole die, band and tiles,
+# as the block's supply pins. TopMetal2 runs east to west, so only TopMetal1 in the channels between the tiles
+# ties the band's straps to those over the tiles. The TopMetal1 pitch therefore divides the tiles' pitch, and
+# each channel gets a VDD and a VSS strap about its middle.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set tile_pitch [expr {([lindex [[$block findInst u_tile1] getLocation] 0] - [lindex [[$block findInst u_tile0] getLocation] 0]) / double($dbu)}]
+set channel_middle [expr {([[[$block findInst u_tile0] getBBox] xMax] + [[[$block findInst u_tile1] getBBox] xMin]) / 2.0 / $dbu}]
+set tm1_pitch [expr {0.01 * round(100 * $tile_pitch / round($tile_pitch / $PDN_TM1_PITCH))}]
+set tm1_step [expr {$PDN_TM1_WIDTH + $PDN_TM1_CHANNEL_GAP}]
+set tm1_offset [expr {0.01 * round(100 * fmod($channel_middle - $tm1_step / 2 - $core_left, $tm1_pitch))}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $PDN_RAIL_WIDTH -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $PDN_TM1_WIDTH -pitch $PDN_TM1_PITCH -offset [expr {$PDN_TM1_PITCH / 4}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $PDN_TM1_WIDTH -pitch $tm1_pitch -offset $tm1_offset \
+    -spacing $PDN_TM1_CHANNEL_GAP -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal2 -width $PDN_TM2_WIDTH -pitch $PDN_TM2_PITCH -offset [expr {$PDN_TM2_PITCH / 4}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

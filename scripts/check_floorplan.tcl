@@ -114,7 +114,7 @@ if {$level eq "rwb_tile"} {
         lappend lefts $left
         verdict [expr {$actual eq $side && [$inst getOrient] in {R90 R270 MXR90 MYR90}}] \
             "$name is [$inst getOrient] with its pins on the $actual side"
-        verdict [expr {abs($top - $core_top) < 5.0 && $bottom > $core_bottom + 0.1 * ($core_top - $core_bottom)}] \
+        verdict [expr {$die_top - $top <= $TILE_CORE_MARGIN + 4.0 && $bottom > $core_bottom + 0.1 * ($core_top - $core_bottom)}] \
             "$name stands in the north part, from y [format %.1f $bottom] to [format %.1f $top]"
     }
     verdict [expr {$lefts eq [lsort -real $lefts]}] "bank SRAMs stand west to east in bank order"
@@ -135,7 +135,7 @@ if {$level eq "rwb_tile"} {
         set inst [$block findInst $name]
         lassign [box_um [$inst getBBox]] left bottom right top
         verdict [expr {[$inst getOrient] eq "R0"}] "$name is unmirrored ([$inst getOrient])"
-        verdict [expr {abs($top - $core_top) < 5.0}] "$name stands along the north edge"
+        verdict [expr {$die_top - $top <= $TOP_CORE_MARGIN + 4.0}] "$name stands along the north edge"
         if {$previous_right ne ""} {
             set channel [expr {$left - $previous_right}]
             verdict [expr {$channel >= 0.0 && $channel <= 25.0}] "channel west of $name is [format %.2f $channel] um"
