@@ -1,0 +1,2 @@
+tests/unit/rwb_sync_skew.sv
+rtl/rwb_regs.sv
