@@ -69,8 +69,7 @@ module rwb_lane_rx #(
   logic       request;                       // req_s
   logic       request_done;                  // req_s dropped, waiting for flush_m low
   logic       flush_seen;                    // flush_m as seen in clk_hit
-  logic       flush_noted;
-  logic [1:0] request_age;
+  logic [1:0] request_before;                // req_s of the last two cycles
   logic [3:0] write_gray;
   logic [1:0] drop_gray;
   logic [3:0] read_gray_seen;
@@ -101,6 +100,7 @@ module rwb_lane_rx #(
   assign drop_bin  = gray2(drop_gray);
 
   logic running;
+  logic request_held;
   logic request_leave;
   logic pointer_clear;
   logic full;
@@ -108,9 +108,13 @@ module rwb_lane_rx #(
   logic write;
   logic drop;
 
+  // req_s is held for two cycles before the pointers clear or req_s drops, which is
+  // longer than clk_core takes to see it. A pointer cleared under an old flush_m
+  // therefore always reaches clk_core after req_s has stopped its reads.
   assign running       = !request && !request_done && !hit_in_reset && !flush_seen;
-  assign request_leave = (flush_noted || flush_seen) && (request_age == 2'd2);
-  assign pointer_clear = request && hit_in_reset && flush_seen;
+  assign request_held  = request && (&request_before);
+  assign request_leave = request_held && flush_seen;
+  assign pointer_clear = request_held && hit_in_reset && flush_seen;
   assign full          = write_gray == {~read_gray_seen[3:2], read_gray_seen[1:0]};
   assign channel_bad   = capture_hit[31:29] != {tile_id, LANE};
   assign write         = capture_valid && running && !full;
@@ -119,28 +123,18 @@ module rwb_lane_rx #(
   always_ff @(posedge clk_hit) begin
     hit_in_reset <= !rst_hit_n;
 
-    // A reset met while waiting for flush_m to fall first finishes that wait, so a
-    // stale flush_m is never taken as the answer to a new request.
+    request_before <= {request_before[0], request};
+
     if (hit_in_reset) begin
-      request_age <= 2'd0;
-      flush_noted <= flush_seen;
-      if (!(request_done && flush_seen)) begin
-        request      <= 1'b1;
-        request_done <= 1'b0;
-      end
+      request      <= 1'b1;
+      request_done <= 1'b0;
     end else if (request) begin
       request      <= !request_leave;
       request_done <= request_leave;
-      flush_noted  <= flush_noted || flush_seen;
-      if (request_age != 2'd2) begin
-        request_age <= request_age + 2'd1;
-      end
     end else if (request_done) begin
       request_done <= flush_seen;
     end else begin
-      request     <= flush_seen;
-      flush_noted <= 1'b0;
-      request_age <= 2'd0;
+      request <= flush_seen;
     end
 
     if (pointer_clear) begin
