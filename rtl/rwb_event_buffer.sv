@@ -235,14 +235,15 @@ module rwb_event_buffer (
     committed_gray   <= committed_gray_next;
   end
 
+  // The checks compare with !== so that the unknown state before the first reset passes them.
   assign committed_step = committed_gray_next ^ committed_gray;
 
   committed_pointer_step : assert property (@(posedge clk_core)
-      master_state != M_RUN || (committed_step & (committed_step - 1'b1)) == '0)
+      master_state !== M_RUN || (committed_step & (committed_step - 1'b1)) == '0)
     else $error("committed pointer moved by more than one step");
 
   committed_behind_commit : assert property (@(posedge clk_core)
-      master_state != M_RUN || !core_live || PTR_BITS'(commit_target - committed_binary) <= PTR_BITS'(512))
+      master_state !== M_RUN || core_live !== 1'b1 || PTR_BITS'(commit_target - committed_binary) <= PTR_BITS'(512))
     else $error("committed pointer passed the commit point");
 
   // LINK POINTER AND DROPS
@@ -398,7 +399,7 @@ module rwb_event_buffer (
   assign sent_step = sent_gray_next ^ sent_gray;
 
   sent_pointer_step : assert property (@(posedge clk_link)
-      slave_state != S_RUN || (sent_step & (sent_step - 1'b1)) == '0)
+      slave_state !== S_RUN || (sent_step & (sent_step - 1'b1)) == '0)
     else $error("link sent pointer moved by more than one step");
 
   // ---------------------------------------------------------------------------------------------------------------

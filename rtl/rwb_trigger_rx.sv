@@ -273,9 +273,10 @@ module rwb_trigger_rx (
     end
   end
 
+  // The checks compare with !== so that the unknown state before the first reset passes them.
   assign write_step = write_gray_next ^ write_gray;
 
-  write_pointer_step : assert property (@(posedge clk_bx) !write_run || (write_step & (write_step - 1'b1)) == '0)
+  write_pointer_step : assert property (@(posedge clk_bx) write_run !== 1'b1 || (write_step & (write_step - 1'b1)) == '0)
     else $error("trigger FIFO write pointer moved by more than one step");
 
   // ---------------------------------------------------------------------------------------------------------------
@@ -387,7 +388,7 @@ module rwb_trigger_rx (
 
   assign read_step = read_gray_next ^ read_gray;
 
-  read_pointer_step : assert property (@(posedge clk_core) !read_run || (read_step & (read_step - 1'b1)) == '0)
+  read_pointer_step : assert property (@(posedge clk_core) read_run !== 1'b1 || (read_step & (read_step - 1'b1)) == '0)
     else $error("trigger FIFO read pointer moved by more than one step");
 
   // DROPPED ENTRIES
