@@ -65,7 +65,8 @@ proc clock_summary {} {
             set total 0.0
             set failing 0
             foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
-                if {[get_name [get_property $end endpoint_clock]] ne $name} {
+                set capture [get_property $end endpoint_clock]
+                if {$capture eq "" || [get_name $capture] ne $name} {
                     continue
                 }
                 set slack [get_property $end slack]
@@ -77,7 +78,12 @@ proc clock_summary {} {
                     incr failing
                 }
             }
-            lappend row [expr {$worst eq "" ? "-" : [format %.3f $worst]}] [format %.3f $total]
+            if {$worst eq ""} {
+                set worst -
+            } else {
+                set worst [format %.3f $worst]
+            }
+            lappend row $worst [format %.3f $total]
             if {$side eq "max"} {
                 lappend row $failing
             }

@@ -16,6 +16,9 @@ global_placement -skip_io -density $PLACE_DENSITY
 set chains [dict get {rwb_tile {clk_core 3 clk_hit 1} linnet_rwb {clk_core 3 clk_hit 1 clk_link 1 clk_bx 1 clk_cfg 1}} $level]
 set lengths [stitch_chains $chains 40000]
 puts "PLACE scan chain lengths $lengths"
+if {$level eq "linnet_rwb"} {
+    join_tile_chains 7 4
+}
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -skip_initial_place -timing_driven -routability_driven -density $PLACE_DENSITY

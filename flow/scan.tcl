@@ -260,3 +260,23 @@ proc stitch_chains {chains band} {
     }
     return $lengths
 }
+
+# TILE CHAINS
+# Tile T's chain c runs between the top's scan_in and scan_out at 7 + 4T + c. Its ends inside the tile are the
+# tile's own scan ports, so the top only joins them to its pins.
+proc join_tile_chains {first per_tile} {
+    set block [ord::get_db_block]
+    for {set tile 0} {$tile < 4} {incr tile} {
+        set inst [$block findInst u_tile$tile]
+        for {set chain 0} {$chain < $per_tile} {incr chain} {
+            set port [expr {$first + $per_tile * $tile + $chain}]
+            set scan_in [$inst findITerm "scan_in\[$chain\]"]
+            set net [net_of_port "scan_in\[$port\]"]
+            if {[$scan_in getNet] ne $net} {
+                $scan_in disconnect
+                $scan_in connect $net
+            }
+            drive_scan_out "scan_out\[$port\]" [net_of_output $inst "scan_out\[$chain\]"]
+        }
+    }
+}

@@ -402,6 +402,9 @@ if {$stage ni {floorplan pdn}} {
                 set start [port_behind $scan_data]
             }
         }
+        if {$chain >= [llength $chain_clocks]} {
+            continue
+        }
         verdict [expr {$length > 0 && $start eq "scan_in\[$chain\]"}] \
             "chain $chain runs from $start to $port through $length flops, with $inversions inverters on the way"
         verdict [expr {$foreign == 0}] "chain $chain has $foreign flops off $clock"
@@ -412,6 +415,22 @@ if {$stage ni {floorplan pdn}} {
             set tied [expr {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
             set first_stage [expr {$tied || ($data ne "" && [clock_port [$data findITerm CLK]] ne $clock)}]
             verdict [expr {!$first_stage}] "chain $chain ends on [$last getName]"
+        }
+    }
+    if {$level eq "linnet_rwb"} {
+        for {set tile 0} {$tile < 4} {incr tile} {
+            set inst [$block findInst u_tile$tile]
+            for {set chain 0} {$chain < 4} {incr chain} {
+                set port [expr {7 + 4 * $tile + $chain}]
+                set out_net [[$block findBTerm "scan_out\[$port\]"] getNet]
+                set driver [driver_of $out_net]
+                for {set depth 0} {$driver ne "" && [regexp {^sg13g2_(buf|inv)} [[[$driver getInst] getMaster] getName]] && $depth < 16} {incr depth} {
+                    set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+                }
+                set joined_out [expr {$driver ne "" && [$driver getInst] eq $inst && [[$driver getMTerm] getName] eq "scan_out\[$chain\]"}]
+                set joined_in [expr {[port_behind [[$inst findITerm "scan_in\[$chain\]"] getNet]] eq "scan_in\[$port\]"}]
+                verdict [expr {$joined_out && $joined_in}] "chain $port runs through u_tile$tile chain $chain"
+            }
         }
     }
     verdict [expr {[dict size $seen] == [llength $flops]}] "[dict size $seen] of [llength $flops] scan flops are on a chain"
