@@ -850,3 +850,72 @@ subsection per unit. These are still to be recorded:
 - whether the second stage of ``rwb_sync`` has a reset,
 - the tile's wake logic for its entry gate,
 - the reader's choice of the next bin when several windows have room.
+
+Trigger receiver
+----------------
+
+- The ``clk_bx`` logic of ``rwb_trigger_rx`` is reset synchronously from a registered copy
+  of ``rst_bx_n``. Nothing that is written into the trigger FIFO can then change in the
+  middle of a cycle when the reset asserts. The pins are sampled in the same cycle as the
+  reset, but no entry is written from that cycle on, so no trigger of the reset is taken.
+  The release comes one ``clk_bx`` cycle after the synchronizer's.
+- ``load`` is also set on the first entry after any cycle whose entry was not written
+  (a flush on either side, or a full FIFO). The first entry after a core reset therefore
+  carries ``load`` as well.
+- The core sends a new enable to ``clk_bx`` only once the entries show the previous one.
+  STATUS[0] takes ``trigger_busy``, which is high while the enable sent or the ``enabled``
+  bit of the last entry read is high.
+- The preset is held in ``clk_core`` when the arm is written and copied in ``clk_bx`` when
+  the arm arrives. CONTROL[1] reads 1 from the write until the core has read the entry
+  with ``load`` that follows the load and the acknowledge from ``clk_bx`` has fallen. A
+  write of 1 while CONTROL[1] reads 1 has no effect. An arm survives a ``clk_bx`` reset
+  unless its load had already been acknowledged.
+- A flush outside a core reset that finds unread entries marks the first entry after it
+  with ``entry_dropped``. The window control sets the lost-trigger flag from it.
+- ``flush_m`` stays high for 3 core cycles after the read pointer is taken, and low for
+  12 core cycles after it falls. The crossing synchronizers have no reset.
+
+Event buffer and link transmitter
+---------------------------------
+
+- The SRAM write port is registered beside the macros. Only the enable register is reset,
+  so an asynchronous core reset can cut a write but never redirect it. The commit point is
+  registered in the same cycle, so a word is never committed before it is written.
+- The committed pointer steps only while a flop on the asynchronous core reset is high.
+  A core reset therefore stops it at once, before the flush sees the reset.
+- A word counts as sent once it has stood on the link pins for a whole ``clk_link``
+  cycle. The word cut by a link reset counts as dropped, which is what the receiver saw.
+- The link raises ``req_s`` one cycle after it stops, because its last word is counted at
+  the edge that stops it. The core takes the pointers from the cycle after it first sees
+  ``req_s``, when the sent pointer has settled in ``clk_core``.
+- The core holds the committed pointer for 4 core cycles before ``flush_m`` falls, longer
+  than the 2 link cycles by which the link's copy lags ``flush_m``.
+- ``link_pointer`` is the core's view of the link's sent pointer. It only lags the link,
+  so allocation that compares its own pointer with ``link_pointer`` is safe.
+  ``words_free`` is 512 less the distance from ``link_pointer`` to the commit point of
+  the previous cycle. During a link flush ``link_pointer`` follows the commit point, and
+  ``dropped_words`` gives the words dropped in each cycle. A core reset sets
+  ``link_pointer`` to 0 at once and counts nothing.
+- The link reaches the flush at most 2 core and 3 link cycles after ``rst_core_n``
+  asserts, one of the link cycles for a synchronizer that resolves late. The word in the
+  output register still goes out, so up to 6 link words (66 ns) follow the assertion.
+- A read reaches the pins three ``clk_link`` edges after it is issued (SRAM, the register
+  beside it, the output register). A read can be issued in every cycle, so the link sends
+  one word per cycle while committed words remain. ``link_data`` has no reset.
+
+Registers
+---------
+
+- Every access runs the same steps in ``clk_core``. The fields are captured, the access
+  is performed one cycle later (write, or sample of the register), the tile counters are
+  sampled ``STAT_LATENCY`` cycles after ``stat_sel`` changes, and the acknowledge rises.
+  ``STAT_LATENCY`` is 4 in the top (the top's register on ``stat_sel``, two tile cycles
+  and the top's register on ``stat_data``). One ``stat_sel`` serves all four tiles.
+- The front end raises its request one ``clk_cfg`` cycle after it captures the fields,
+  and takes a new request only once the core's previous acknowledge has fallen.
+- The acknowledge and the read data register in ``clk_core`` have no reset. An access
+  performed before a core reset completes with its data, and one not yet performed
+  waits and is performed two core cycles after the release.
+- Counter increments are registered before they are added. TRIGGERS_LOST and
+  LINK_DROPPED take an amount per cycle, the other counters a pulse.
+- Bits above 15 of ``cfg_wdata`` are ignored, since no register has them.
