@@ -1,7 +1,8 @@
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+SC_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
 SRAM_SP := RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_2P := RM_IHPSG13_2P_512x32_c2_bm_bist
 

@@ -1,11 +1,12 @@
 # LIBRARIES
 set PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set KIT $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set TECH_LEF $KIT/sg13g2_stdcell/lef/sg13g2_tech.lef
-set SC_LEF $KIT/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set LIB_FILES(slow) $KIT/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set LIB_FILES(fast) $KIT/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-set LIB_FILES(typ) $KIT/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# The platform's technology LEF names the via rules that the sign-off reads the layout with.
+set TECH_LEF $PLATFORM_DIR/lef/sg13g2_tech.lef
+set SC_LEF $PLATFORM_DIR/lef/sg13g2_stdcell.lef
+set LIB_FILES(slow) $PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set LIB_FILES(fast) $PLATFORM_DIR/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set LIB_FILES(typ) $PLATFORM_DIR/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set SRAM_SP RM_IHPSG13_1P_256x64_c2_bm_bist
 set SRAM_2P RM_IHPSG13_2P_512x32_c2_bm_bist
 set CORNER_SUFFIX(slow) slow_1p08V_125C
