@@ -919,3 +919,74 @@ Registers
 - Counter increments are registered before they are added. TRIGGERS_LOST and
   LINK_DROPPED take an amount per cycle, the other counters a pulse.
 - Bits above 15 of ``cfg_wdata`` are ignored, since no register has them.
+
+Overlap tracker
+---------------
+
+- The tracker decodes the range on its claim inputs into a registered mask whenever the
+  range changes, so a claim only adds the stored mask. The window control must therefore
+  hold a claim's range on those inputs for one cycle before ``claim_valid``, and an
+  assertion checks that it does. A claim counts at the edge that ends its cycle.
+- A release is applied one cycle after ``release_valid``, from a mask registered in that
+  cycle. The delay only holds the bins one cycle longer. The context that the release
+  frees cannot be claimed again before the count has dropped, so a count never exceeds
+  ``WINDOWS``.
+- ``bin_idle`` is low for a bin that is held and also for a bin claimed in the current
+  cycle, so the reclaimer never frees a bin in the cycle of its claim.
+- Each count is 3 bits, and an assertion stops any claim or release that would wrap it.
+  The counts are written in groups of 16 bins with one enable per group.
+
+Reclaimer
+---------
+
+- A pass pointer P runs over the crossings in order, and the bins hold the crossings
+  P to P + 255. P is passed when P + OFFSET is below t and below the crossing of the
+  oldest trigger in the hold. An idle bin is then freed with turn (P + 256)[11:8], and a
+  held bin is marked deferred. Both comparisons are registered and one cycle late, which
+  only delays a pass.
+- A deferred bin is freed once its reference count is zero, oldest first (bins at or
+  above P[7:0] before those below it). Its turn is taken from P at the free, P[11:8] + 1
+  for a bin below P[7:0] and P[11:8] otherwise, so a bin held through more than one turn
+  gets the turn after its latest pass. When the pass and a deferred bin both need the
+  free port in one cycle they take turns, and a pass that only defers its bin never
+  waits.
+- A deferred bin freed after a release reaches the free port four cycles after
+  ``release_valid`` (the tracker's delay, the count, the choice and the check) and the
+  tile's input register two cycles later.
+- The restart waits for ``restart_request``, then until every reference count is zero,
+  and then frees one bin per cycle in crossing order, starting with the crossing
+  t + ``AHEAD`` - 255 of the first cycle. It ends in the first cycle in which the bins hold
+  t + ``AHEAD`` - 255 to t + ``AHEAD`` for the current t, with no free in that cycle.
+  ``bin_restart`` is high from the core reset until the end of the first restart.
+- The window control leaves every trigger accepted during a restart out of the hold.
+  Such a trigger covers only crossings before the restart's end less ``ACCEPT``, whose
+  hits the restart has cleared or dropped. At a large OFFSET its first crossing can lie
+  below P after the restart, and keeping it in the hold would stop the pass there while
+  the newest crossings lose their hits.
+- ``horizon`` is t - OFFSET, registered. The window control starts a window once its
+  last crossing is at or below it.
+
+Merge
+-----
+
+- Each tile's words wait in an eight-word ring behind a head register, nine words in
+  all, which covers ``RD_CREDITS``. A word gets its event-buffer address as it arrives,
+  from its window's next address in its tile part, so the arbitration starts from flops.
+  The part addresses are summed in the cycle after the start.
+- A header goes first. It is due in the cycle after its window's last data word is
+  written, and a window with data words goes before one without. Otherwise the head word
+  of the oldest window is written, the age being the window's place in the commit queue,
+  and the lowest tile wins among heads of one window.
+- The merge learns of a window at its start. The event number is assigned then, so it
+  follows the claim order. The build time is counted per context from the first data
+  word.
+- The commit queue holds 8 events, and ``start_ready`` is low while it is full. Events
+  commit in start order, one per cycle. ``release_valid`` rises in the cycle in which the
+  header's write leaves the merge, and ``commit_point`` moves in the next cycle at the
+  earliest.
+- ``rd_credit`` is registered, one cycle after the word leaves its buffer. With the
+  registers beside the tile the credit loop is 6 cycles, one more than planned in
+  `Read-ahead and credits`_, which ``RD_CREDITS`` = 8 still covers.
+- Assertions stop a word sent without a credit, a tile sending more words for a window
+  than it reported, a write outside its window's region, and a start to a busy context or
+  into a full commit queue.
