@@ -45,9 +45,39 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 # BUILD
 synthesize -stages $out/stages
 report_results
-report_cell_usage > $out/cells.rpt
+report_cell_usage -flat > $out/cells.rpt
 report_design_area > $out/area.rpt
 report_estimate > $out/estimate.rpt
 report_checks -path_count 20 > $out/paths.rpt
 write_register_record $out/registers.tsv
 write_netlist $out/synth.v
+
+# SUMMARY
+set cells 0
+set buffers 0
+set flops 0
+set gates 0
+set area 0.0
+set report [open $out/cells.rpt]
+foreach line [split [read $report] \n] {
+    if {![regexp {^\s+([0-9]+)\s+([0-9.]+)\s+(\S+)$} $line -> count cell_area name]} {
+        continue
+    }
+    if {$name eq "cells"} {
+        continue
+    }
+    incr cells $count
+    set area [expr {$area + $cell_area}]
+    if {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]} {
+        incr buffers $count
+    }
+    if {[string match sg13g2_*df* $name]} {
+        incr flops $count
+    }
+    if {[string match sg13g2_slgcp* $name]} {
+        incr gates $count
+    }
+}
+close $report
+puts [format "SYNTH %d cells, %d without buffers, %d buffers, %d flops, %d clock gates, area %.0f um2" \
+    $cells [expr {$cells - $buffers}] $buffers $flops $gates $area]

@@ -10,7 +10,7 @@ define run_synth
 	SYNTH_MACRO_LEFS="$(6)" SYNTH_BLACKBOXES="$(7)" SYNTH_KEEP="$(8)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	SLOW_LIB=$(SLOW_LIB) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) \
 	$(SYNTH) --run-record $(2)/record.json $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
-	@grep -E 'FLOW-040|PROOF-001' $(2)/synth.log
+	@grep -E 'FLOW-040|PROOF-001|^SYNTH ' $(2)/synth.log
 endef
 
 # PLACE AND ROUTE
