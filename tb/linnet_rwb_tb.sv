@@ -1,0 +1,2157 @@
+module linnet_rwb_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rwb_model::*;
+
+  localparam int WINDOWS = 6;
+
+  typedef enum int {
+    ENABLE_OFF,
+    ENABLE_ON,
+    ENABLE_CHANGING
+  } enable_t;
+
+  // CLOCKS AND PORTS
+  real core_period;
+  real hit_period;
+  real link_period;
+  real bx_period;
+  real cfg_period;
+
+  logic         clk_core;
+  logic         clk_hit;
+  logic         clk_link;
+  logic         clk_bx;
+  logic         clk_cfg;
+  logic         rst_core_n;
+  logic         rst_hit_n;
+  logic         rst_link_n;
+  logic         rst_bx_n;
+  logic         rst_cfg_n;
+  logic [7:0]   hit_valid;
+  logic [255:0] hit_data;
+  logic         link_valid;
+  logic         link_first;
+  logic [63:0]  link_data;
+  logic         trg_accept;
+  logic         trg_bcr;
+  logic         cfg_req;
+  logic         cfg_write;
+  logic [7:0]   cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+  logic         scan_en;
+  logic         test_mode;
+  logic [22:0]  scan_in;
+  logic [22:0]  scan_out;
+
+  linnet_rwb dut (
+    .clk_core   (clk_core),
+    .clk_hit    (clk_hit),
+    .clk_link   (clk_link),
+    .clk_bx     (clk_bx),
+    .clk_cfg    (clk_cfg),
+    .rst_core_n (rst_core_n),
+    .rst_hit_n  (rst_hit_n),
+    .rst_link_n (rst_link_n),
+    .rst_bx_n   (rst_bx_n),
+    .rst_cfg_n  (rst_cfg_n),
+    .hit_valid  (hit_valid),
+    .hit_data   (hit_data),
+    .link_valid (link_valid),
+    .link_first (link_first),
+    .link_data  (link_data),
+    .trg_accept (trg_accept),
+    .trg_bcr    (trg_bcr),
+    .cfg_req    (cfg_req),
+    .cfg_write  (cfg_write),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ack    (cfg_ack),
+    .cfg_rdata  (cfg_rdata),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // BENCH STATE
+  rwb_model      model;
+  rwb_scoreboard board;
+  rwb_random     random;
+  string         test_name;
+  int            seed;
+  int            bench_errors;
+  bit            monitor_on;       // outputs are judged once the first reset has acted
+  real           watchdog_us;
+
+  // crossing copy
+  int            bench_abs;        // crossings since the start, never reset
+  int            bench_count;      // copy of bx_count in the current clk_bx cycle
+  bit [1:0]      bx_release;       // copy of the clk_bx reset synchronizer
+  bit            bx_armed;         // arm and preset seen in clk_bx
+  int            bx_preset;
+  enable_t       enable_state;
+  int            count_at[int];
+  real           crossing_time[int];
+
+  // hit traffic
+  int            rate[LANES];      // hits per 100 crossings
+  int            channel_span;     // channels used per lane
+  int            error_rate;       // channel errors per 1000 crossings and lane
+  int            late_rate;        // late or early hits per 1000 crossings and lane
+  bit            traffic_on;
+  bit            hits_blocked;
+  bit            hits_uncertain;
+  bit            lanes_full;       // every lane sends in every cycle
+  int            planned[int];     // abs*8 + lane: exact hit count of a crossing
+  rwb_hit        normal_plan[LANES][$];
+  rwb_hit        special_plan[LANES][$];
+  hit_kind_t     special_kind[LANES][$];
+  int            forced_hits[LANES];
+  int            forced_dropped[LANES]; // hits the lane must not take
+  int            hits_skipped;
+
+  // triggers
+  int            trigger_plan[$];
+  int            bcr_plan[$];
+  bit            lost_plan[int];
+  bit            optional_plan[int];
+  bit            measure_plan[int];
+  bit            triggers_uncertain;
+  bit            triggers_closed;
+  bit            content_uncertain;
+  bit            link_zone;        // events may commit while the link is in reset
+  int            auto_spacing;     // crossings between background triggers
+  int            lost_certain;
+
+  // link monitor
+  bit            link_in_event;
+  bit [63:0]     link_header;
+  word_queue_t   link_words;
+  rwb_expect     link_entry;
+  bit            link_cut_allowed;
+  int            link_low_cycles;
+  int            link_after_release;
+  real           core_reset_fall;
+  int            build_sum;
+  int            build_count;
+  int            build_by_width[int];
+  int            count_by_width[int];
+
+  // register port monitor
+  bit            cfg_ack_seen;
+  bit [31:0]     cfg_rdata_seen;
+  real           cfg_reset_rise;
+
+  // CLOCK GENERATION
+  initial begin : clocks
+    real phase_hit;
+    real phase_link;
+    real phase_bx;
+    real phase_cfg;
+    rwb_random phases;
+    core_period = 7.8125;
+    hit_period  = 12.5;
+    link_period = 12.5;
+    bx_period   = 25.0;
+    cfg_period  = 100.0;
+    seed        = 1;
+    test_name   = "basic";
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test_name));
+    if (test_name == "phase")
+      bx_period = 25.00625;
+    phases     = new(seed * 7 + 3);
+    phase_hit  = phases.below(1000) * hit_period / 1000.0;
+    phase_link = phases.below(1000) * link_period / 1000.0;
+    phase_bx   = phases.below(1000) * bx_period / 1000.0;
+    phase_cfg  = phases.below(1000) * cfg_period / 1000.0;
+    clk_core   = 0;
+    clk_hit    = 0;
+    clk_link   = 0;
+    clk_bx     = 0;
+    clk_cfg    = 0;
+    fork
+      forever #(core_period / 2.0) clk_core = ~clk_core;
+      begin
+        #(phase_hit);
+        forever #(hit_period / 2.0) clk_hit = ~clk_hit;
+      end
+      begin
+        #(phase_link);
+        forever #(link_period / 2.0) clk_link = ~clk_link;
+      end
+      begin
+        #(phase_bx);
+        forever #(bx_period / 2.0) clk_bx = ~clk_bx;
+      end
+      begin
+        #(phase_cfg);
+        forever #(cfg_period / 2.0) clk_cfg = ~clk_cfg;
+      end
+    join
+  end
+
+  // WATCHDOG
+  initial begin
+    watchdog_us = 900.0;
+    #1;
+    while ($realtime < watchdog_us * 1000.0)
+      #1000;
+    $display("BENCH FAIL watchdog at %0.1f us in test %s", $realtime / 1000.0, test_name);
+    $finish;
+  end
+
+  // CROSSING COPY
+  // The copy follows the specification: bx_count is 0 while the synchronized reset is asserted, runs on
+  // from the second edge after the pin rises, and takes the preset in the cycle after an armed pulse.
+  always @(negedge rst_bx_n) begin
+    bx_release  = 2'b00;
+    bench_count = 0;
+  end
+
+  always @(posedge clk_bx) begin
+    bit running;
+    running = bx_release[1];
+    bx_release = {bx_release[0], rst_bx_n === 1'b1};
+    if (test_mode === 1'b1)
+      running = rst_bx_n === 1'b1;
+    if (!running)
+      bench_count = 0;
+    else if (trg_bcr === 1'b1 && bx_armed && enable_state == ENABLE_OFF) begin
+      bench_count = bx_preset;
+      bx_armed    = 0;
+      count_loaded();
+    end
+    else
+      bench_count = (bench_count + 1) & 16'hFFFF;
+    bench_abs++;
+    count_at[bench_abs]      = bench_count;
+    crossing_time[bench_abs] = $realtime;
+    plan_crossing();
+  end
+
+  // A load restarts the ring, so hits from a few crossings before it until the restart ends are uncertain.
+  function automatic void count_loaded();
+    model.restart();
+    model.mark_uncertain($realtime - 4.0 * bx_period);
+    hits_uncertain    = 1;
+    content_uncertain = 1;
+  endfunction
+
+  function automatic int count_of(int abs);
+    int delta;
+    delta = abs - bench_abs;
+    return (bench_count + delta) & 16'hFFFF;
+  endfunction
+
+  // HIT PLANNING
+  function automatic bit [31:0] random_payload(int lane, int crossing_count);
+    int channel;
+    channel = 32 * lane + random.below(channel_span);
+    return lane_word(channel, crossing_count, random.below(1024), random.below(64));
+  endfunction
+
+  function automatic void plan_crossing();
+    int target;
+    target = bench_abs + 1;
+    if (auto_spacing > 0 && bench_abs % auto_spacing == 0 && enable_state == ENABLE_ON)
+      if (trigger_plan.size() == 0 || trigger_plan[trigger_plan.size() - 1] < target)
+        trigger_plan.push_back(target);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int count;
+      int key;
+      key   = target * 8 + lane;
+      count = 0;
+      if (planned.exists(key)) begin
+        count = planned[key];
+        planned.delete(key);
+      end
+      else if (traffic_on && !hits_blocked) begin
+        count = rate[lane] / 100;
+        if (random.below(100) < rate[lane] % 100)
+          count++;
+      end
+      for (int index = 0; index < count; index++) begin
+        rwb_hit hit;
+        hit = make_hit(random_payload(lane, 0), lane, 0, target);
+        normal_plan[lane].push_back(hit);
+      end
+      if (traffic_on && !hits_blocked) begin
+        if (random.below(1000) < error_rate)
+          add_special(lane, HIT_CHANNEL);
+        if (random.below(1000) < late_rate)
+          add_special(lane, HIT_LATE);
+      end
+    end
+  endfunction
+
+  function automatic void add_special(int lane, hit_kind_t kind);
+    rwb_hit hit;
+    hit = new(32'h0, lane, 0, 0, 0);
+    special_plan[lane].push_back(hit);
+    special_kind[lane].push_back(kind);
+  endfunction
+
+  // LANE DRIVERS
+  // A hit is sent only while its crossing is inside the accept range with a crossing of margin on each
+  // side, since the core count lags the bench copy by one to three crossings and the lane path adds more.
+  function automatic int lead_low();
+    return -(model.settings.accept - 2);
+  endfunction
+
+  always @(negedge clk_hit) begin
+    bit [7:0]   valid;
+    bit [255:0] data;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rwb_hit    hit;
+      hit_kind_t kind;
+      bit        send;
+      send = 0;
+      data[32*lane +: 32] = random.next();
+      if (forced_dropped[lane] > 0) begin
+        valid[lane] = 1;
+        data[32*lane +: 32] = random_payload(lane, count_of(bench_abs));
+        forced_dropped[lane]--;
+        continue;
+      end
+      if (forced_hits[lane] > 0) begin
+        hit  = make_hit(random_payload(lane, count_of(bench_abs)), lane, count_of(bench_abs), bench_abs);
+        kind = HIT_NORMAL;
+        send = 1;
+        forced_hits[lane]--;
+      end
+      else if (special_plan[lane].size() > 0 && !hits_blocked) begin
+        int crossing_abs;
+        int channel;
+        hit  = special_plan[lane].pop_front();
+        kind = special_kind[lane].pop_front();
+        crossing_abs = bench_abs;
+        if (kind == HIT_LATE)
+          crossing_abs = random.chance(50) ? bench_abs - (model.settings.accept + 3) : bench_abs + 6;
+        channel = 32 * lane + random.below(32);
+        if (kind == HIT_CHANNEL)
+          channel = 32 * ((lane + 1 + random.below(7)) % 8) + random.below(32);
+        hit.abs      = crossing_abs;
+        hit.crossing = count_of(crossing_abs);
+        hit.word     = lane_word(channel, hit.crossing, random.below(1024), random.below(64));
+        send = 1;
+      end
+      else begin
+        while (normal_plan[lane].size() > 0 && normal_plan[lane][0].abs - bench_abs < lead_low()) begin
+          void'(normal_plan[lane].pop_front());
+          hits_skipped++;
+        end
+        if (normal_plan[lane].size() > 0 && normal_plan[lane][0].abs - bench_abs <= 1 && !hits_blocked) begin
+          hit  = normal_plan[lane].pop_front();
+          kind = HIT_NORMAL;
+          hit.crossing  = count_of(hit.abs);
+          hit.word[23:16] = hit.crossing[7:0];
+          send = 1;
+        end
+        else if (lanes_full && !hits_blocked) begin
+          hit  = make_hit(random_payload(lane, count_of(bench_abs)), lane, count_of(bench_abs), bench_abs);
+          kind = HIT_NORMAL;
+          send = 1;
+        end
+      end
+      valid[lane] = send;
+      if (send) begin
+        hit.uncertain = hits_uncertain;
+        data[32*lane +: 32] = hit.word;
+        model.add_hit(hit, kind, $realtime);
+      end
+    end
+    hit_valid = valid;
+    hit_data  = data;
+  end
+
+  // TRIGGER DRIVER
+  always @(negedge clk_bx) begin
+    bit accept;
+    bit pulse;
+    accept = 0;
+    pulse  = 0;
+    while (trigger_plan.size() > 0 && trigger_plan[0] < bench_abs)
+      void'(trigger_plan.pop_front());
+    if (trigger_plan.size() > 0 && trigger_plan[0] == bench_abs) begin
+      void'(trigger_plan.pop_front());
+      accept = 1;
+      take_trigger(bench_abs);
+    end
+    while (bcr_plan.size() > 0 && bcr_plan[0] < bench_abs)
+      void'(bcr_plan.pop_front());
+    if (bcr_plan.size() > 0 && bcr_plan[0] == bench_abs) begin
+      void'(bcr_plan.pop_front());
+      pulse = 1;
+      if (triggers_closed || triggers_uncertain)
+        model.bcr_uncertain++;
+      else
+        model.bcr_pulses++;
+    end
+    trg_accept = accept;
+    trg_bcr    = pulse;
+  end
+
+  function automatic void take_trigger(int abs);
+    rwb_expect entry;
+    bit        uncertain;
+    if (enable_state == ENABLE_OFF || triggers_closed)
+      return;
+    uncertain = enable_state == ENABLE_CHANGING || triggers_uncertain;
+    if (uncertain)
+      model.triggers_uncertain++;
+    else
+      model.triggers++;
+    if (lost_plan.exists(abs)) begin
+      lost_certain++;
+      board.add_loss(crossing_time[abs], crossing_time[abs], 1);
+      return;
+    end
+    entry              = model.expect_event(bench_count, abs);
+    entry.trigger_time = crossing_time[abs];
+    entry.optional     = uncertain || optional_plan.exists(abs);
+    entry.untaken      = uncertain;
+    entry.droppable    = link_zone;
+    entry.crowded      = board.outstanding() >= WINDOWS;
+    entry.measure      = measure_plan.exists(abs);
+    if (content_uncertain)
+      foreach (entry.risk[offset])
+        entry.risk[offset] = 1;
+    board.push(entry);
+  endfunction
+
+  function automatic void plan_trigger(int abs);
+    if (trigger_plan.size() > 0 && trigger_plan[trigger_plan.size() - 1] >= abs)
+      bench_fail($sformatf("trigger at crossing %0d planned out of order", abs));
+    else
+      trigger_plan.push_back(abs);
+  endfunction
+
+  // LINK MONITOR
+  // Outputs are sampled 1 ns after the edge, when every register output has settled.
+  always @(posedge clk_link) begin
+    #1;
+    if (rst_link_n !== 1'b1)
+      link_after_release = 0;
+    else if (link_after_release < 100)
+      link_after_release++;
+    if (monitor_on)
+      link_check();
+  end
+
+  always @(negedge rst_link_n) begin
+    link_cut_allowed = 1;
+    if (link_in_event)
+      close_event(0);
+  end
+
+  always @(negedge rst_core_n) begin
+    core_reset_fall  = $realtime;
+    link_cut_allowed = 1;
+    if (link_in_event)
+      close_event(0);
+  end
+
+  function automatic void link_check();
+    if (link_valid !== 1'b1 && link_valid !== 1'b0) begin
+      bench_fail("link_valid unknown");
+      return;
+    end
+    if (link_valid === 1'b1 && link_after_release <= 2)
+      bench_fail("link word while rst_link_n is asserted or within two cycles of its release");
+    if (link_valid === 1'b1 && rst_core_n !== 1'b1 && $realtime - core_reset_fall > 4.0 * link_period)
+      bench_fail("link word while clk_core is in reset");
+    if (link_valid !== 1'b1)
+      return;
+    if (link_first === 1'b1) begin
+      if (link_in_event)
+        close_event(0);
+      link_header   = link_data;
+      link_in_event = 1;
+      link_words.delete();
+      link_entry       = board.match(link_header, $realtime);
+      link_cut_allowed = 0;
+      if (link_header[35:27] == 0)
+        close_event(1);
+    end
+    else if (link_first !== 1'b0)
+      bench_fail("link_first unknown with link_valid");
+    else if (!link_in_event)
+      bench_fail($sformatf("data word %h outside an event", link_data));
+    else begin
+      link_words.push_back(link_data);
+      if (link_words.size() == link_header[35:27])
+        close_event(1);
+    end
+  endfunction
+
+  function automatic void close_event(bit complete);
+    int error_mark;
+    link_in_event = 0;
+    if (!complete && !link_cut_allowed)
+      bench_fail($sformatf("event %0d cut after %0d words with no reset", link_header[63:48], link_words.size()));
+    if (link_entry == null)
+      return;
+    if (!complete && !link_entry.droppable)
+      bench_fail($sformatf("event %0d cut although no reset could drop it", link_header[63:48]));
+    settle_risk(link_entry);
+    error_mark = board.error_count;
+    board.check_event(link_entry, link_header, link_words, complete);
+    if (complete && link_entry.measure && board.error_count == error_mark && link_header[26:17] == 50) begin
+      build_sum   += link_header[12:0];
+      build_count += 1;
+      build_by_width[link_entry.width] += link_header[12:0];
+      count_by_width[link_entry.width] += 1;
+    end
+    link_entry = null;
+  endfunction
+
+  // A bin is at risk when a hit of it was uncertain or its previous turn may have been freed late.
+  function automatic void settle_risk(rwb_expect entry);
+    for (int offset = 0; offset < entry.width; offset++) begin
+      int  bin_abs;
+      real arrival;
+      bin_abs = entry.first_abs + offset;
+      arrival = crossing_time.exists(bin_abs - 3) ? crossing_time[bin_abs - 3] : 0.0;
+      if (board.free_late(bin_abs, arrival, bx_period))
+        entry.risk[offset] = 1;
+      for (int tile = 0; tile < TILES; tile++)
+        foreach (entry.hits[tile*MAX_WIDTH + offset][slot])
+          if (entry.hits[tile*MAX_WIDTH + offset][slot].uncertain)
+            entry.risk[offset] = 1;
+    end
+  endfunction
+
+  // REGISTER PORT MONITOR
+  bit cfg_access_write;
+
+  always @(posedge clk_cfg) begin
+    #1;
+    if (monitor_on && rst_cfg_n === 1'b1) begin
+      if (cfg_ack !== 1'b0 && cfg_ack !== 1'b1)
+        bench_fail("cfg_ack unknown");
+      else begin
+        if (cfg_ack && !cfg_ack_seen && !cfg_req)
+          bench_fail("cfg_ack rose without a request");
+        if (!cfg_ack && cfg_ack_seen && cfg_req)
+          bench_fail("cfg_ack fell while the request was held");
+        if (cfg_ack && cfg_ack_seen && !cfg_access_write && cfg_rdata !== cfg_rdata_seen)
+          bench_fail("cfg_rdata changed while cfg_ack was high");
+        if (cfg_ack && !cfg_ack_seen && rst_core_n !== 1'b1 && $realtime - core_reset_fall > 4.0 * cfg_period)
+          bench_fail("access completed while clk_core was in reset");
+      end
+    end
+    else if (monitor_on && cfg_ack === 1'b1)
+      bench_fail("cfg_ack high while rst_cfg_n is asserted");
+    cfg_ack_seen   = cfg_ack === 1'b1;
+    cfg_rdata_seen = cfg_rdata;
+  end
+
+  // REGISTER PORT DRIVER
+  task automatic cfg_access(input bit write, input int index, input bit [31:0] data, output bit [31:0] value,
+                            output bit done, input bit at_once = 0);
+    int cycles;
+    done  = 0;
+    value = 0;
+    if (!at_once)
+      @(negedge clk_cfg);
+    cfg_access_write = write;
+    cfg_write = write;
+    cfg_addr  = index[7:0];
+    cfg_wdata = data;
+    cfg_req   = 1;
+    cycles    = 0;
+    do begin
+      @(negedge clk_cfg);
+      cycles++;
+    end while (cfg_ack !== 1'b1 && cycles < 400 && rst_cfg_n === 1'b1);
+    if (cfg_ack !== 1'b1) begin
+      if (rst_cfg_n === 1'b1)
+        bench_fail($sformatf("no acknowledge for register %0d", index));
+      cfg_req = 0;
+      return;
+    end
+    value   = cfg_rdata;
+    cfg_req = 0;
+    cycles  = 0;
+    do begin
+      @(negedge clk_cfg);
+      cycles++;
+    end while (cfg_ack !== 1'b0 && cycles < 400);
+    if (cfg_ack !== 1'b0)
+      bench_fail($sformatf("acknowledge of register %0d never fell", index));
+    cfg_write = random.next();
+    cfg_addr  = random.next();
+    cfg_wdata = random.next();
+    done = 1;
+  endtask
+
+  task automatic cfg_read(input int index, output bit [31:0] value);
+    bit done;
+    cfg_access(0, index, 32'h0, value, done);
+  endtask
+
+  task automatic cfg_write_reg(input int index, input bit [31:0] data);
+    bit [31:0] value;
+    bit        done;
+    cfg_access(1, index, data, value, done);
+  endtask
+
+  task automatic expect_reg(input int index, input bit [31:0] expected, input string what);
+    bit [31:0] value;
+    cfg_read(index, value);
+    if (value !== expected)
+      bench_fail($sformatf("register %0d (%s) reads %h, expected %h", index, what, value, expected));
+  endtask
+
+  // HELPERS
+  function automatic void bench_fail(string message);
+    bench_errors++;
+    if (bench_errors <= 40)
+      $display("BENCH ERROR %0.1f ns %s", $realtime, message);
+  endfunction
+
+  task automatic wait_crossings(int count);
+    repeat (count)
+      @(posedge clk_bx);
+  endtask
+
+  task automatic wait_core(int count);
+    repeat (count)
+      @(posedge clk_core);
+  endtask
+
+  function automatic real minimum_reset(int domain);
+    real own;
+    case (domain)
+      0:       own = core_period;
+      1:       own = hit_period;
+      2:       own = link_period;
+      3:       own = bx_period;
+      default: own = cfg_period;
+    endcase
+    return 8.0 * ((own > core_period) ? own : core_period);
+  endfunction
+
+  // Enable or disable triggers and wait until clk_bx has seen the change.
+  task automatic set_enable(bit on, bit arm);
+    enable_state = ENABLE_CHANGING;
+    cfg_write_reg(REG_CONTROL, {30'h0, arm, on});
+    wait_crossings(10);
+    enable_state = on ? ENABLE_ON : ENABLE_OFF;
+    if (arm) begin
+      bx_armed  = 1;
+      bx_preset = model.settings.bcr_preset;
+    end
+  endtask
+
+  // Write the window registers (triggers off, idle) in an order that keeps every step legal, and check them.
+  task automatic set_window(int offset, int width_m1, int accept, int pileup);
+    bit hits_before;
+    int order[6][3];
+    int chosen;
+    hits_before  = hits_blocked;
+    hits_blocked = 1;
+    wait_crossings(4);
+    order  = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+    chosen = 0;
+    for (int option = 5; option >= 0; option--) begin
+      int  values[3];
+      bit  legal;
+      values = '{model.settings.offset, model.settings.width_m1, model.settings.accept};
+      legal  = 1;
+      for (int step = 0; step < 3; step++) begin
+        case (order[option][step])
+          0:       values[0] = offset;
+          1:       values[1] = width_m1;
+          default: values[2] = accept;
+        endcase
+        legal &= rwb_settings::legal(values[0], values[1], values[2]);
+      end
+      if (legal)
+        chosen = option;
+    end
+    for (int step = 0; step < 3; step++)
+      case (order[chosen][step])
+        0:       cfg_write_reg(REG_OFFSET, offset);
+        1:       cfg_write_reg(REG_WIDTH, width_m1);
+        default: cfg_write_reg(REG_ACCEPT, accept);
+      endcase
+    cfg_write_reg(REG_PILEUP, pileup);
+    model.settings.offset   = offset;
+    model.settings.width_m1 = width_m1;
+    model.settings.accept   = accept;
+    model.settings.pileup   = pileup;
+    expect_reg(REG_OFFSET, offset, "OFFSET");
+    expect_reg(REG_WIDTH, width_m1, "WIDTH");
+    expect_reg(REG_ACCEPT, accept, "ACCEPT");
+    expect_reg(REG_PILEUP, pileup, "PILEUP");
+    expect_reg(REG_STATUS, 0, "STATUS after window writes");
+    wait_crossings(4);
+    hits_blocked = hits_before;
+  endtask
+
+  // Wait for the ring restart to be seen and to end.
+  task automatic wait_restart();
+    bit [31:0] status;
+    bit        seen;
+    int        polls;
+    seen  = 0;
+    polls = 0;
+    do begin
+      cfg_read(REG_STATUS, status);
+      if (status[2])
+        seen = 1;
+      polls++;
+    end while (status[2] && polls < 100);
+    if (!seen)
+      bench_fail("STATUS[2] never showed the restart");
+    if (status[2])
+      bench_fail("restart did not end");
+    wait_crossings(2);
+    hits_uncertain    = 0;
+    content_uncertain = 0;
+  endtask
+
+  // Wait until every mandatory event has arrived and the block is idle.
+  task automatic drain(real limit_us);
+    real       start;
+    bit [31:0] status;
+    start = $realtime;
+    while (board.mandatory_left() > 0 && $realtime - start < limit_us * 1000.0)
+      wait_crossings(8);
+    if (board.mandatory_left() > 0)
+      bench_fail($sformatf("%0d events still missing after %0.1f us", board.mandatory_left(), limit_us));
+    do begin
+      cfg_read(REG_STATUS, status);
+    end while (status[0] && $realtime - start < limit_us * 1000.0);
+    if (status[0])
+      bench_fail("STATUS[0] still busy after the drain");
+    repeat (200)
+      @(posedge clk_link);
+    while (link_in_event && $realtime - start < limit_us * 1000.0)
+      @(posedge clk_link);
+  endtask
+
+  function automatic void stop_traffic();
+    traffic_on = 0;
+    lanes_full = 0;
+  endfunction
+
+  function automatic void set_rates(int low, int high);
+    for (int lane = 0; lane < LANES; lane++)
+      rate[lane] = random.range(low, high);
+  endfunction
+
+  // COUNTER CHECKS
+  task automatic check_range(int index, rwb_range expected, string what);
+    bit [31:0] value;
+    cfg_read(index, value);
+    if (!expected.holds(value))
+      bench_fail($sformatf("register %0d (%s) reads %0d, expected %s", index, what, value, expected.show()));
+  endtask
+
+  function automatic int event_words(rwb_expect entry, bit high);
+    int words;
+    words = 1;
+    for (int tile = 0; tile < TILES; tile++) begin
+      int hits;
+      hits = 0;
+      for (int offset = 0; offset < entry.width; offset++) begin
+        int count;
+        count = entry.hits[tile*MAX_WIDTH + offset].size();
+        if (count > SLOTS)
+          count = SLOTS;
+        if (high || !entry.risk[offset])
+          hits += count;
+      end
+      words += (hits + 1) / 2;
+    end
+    return words;
+  endfunction
+
+  // Every counter is compared once traffic has stopped. Where a reset or a late free left the fate of a hit
+  // or trigger open, the counter must lie between the counts with and without it.
+  task automatic check_counters();
+    int        events_low;
+    int        events_high;
+    int        lost_low;
+    int        lost_high;
+    int        dropped_low;
+    int        dropped_high;
+    int        read_low[TILES];
+    int        read_high[TILES];
+    bit        read_seen[int];
+    bit [31:0] triggers;
+    bit [31:0] events;
+    bit [31:0] lost;
+    bit [31:0] crossing;
+    int        count_start;
+    rwb_range  expected;
+
+    // events and triggers
+    board.check_losses();
+    events_low   = 0;
+    events_high  = 0;
+    lost_low     = lost_certain;
+    lost_high    = lost_certain;
+    dropped_low  = board.words_cut;
+    dropped_high = board.words_cut;
+    for (int tile = 0; tile < TILES; tile++) begin
+      read_low[tile]  = 0;
+      read_high[tile] = 0;
+    end
+    foreach (board.history[index]) begin
+      rwb_expect entry;
+      entry = board.history[index];
+      if (entry.seen) begin
+        events_low++;
+        events_high++;
+        for (int tile = 0; tile < TILES; tile++)
+          for (int offset = 0; offset < entry.width; offset++)
+            if (entry.delivered[tile*MAX_WIDTH + offset] > 0) begin
+              int key;
+              key = (entry.first_abs + offset + 1000000) * 4 + tile;
+              read_high[tile]++;
+              if (!read_seen.exists(key))
+                read_low[tile]++;
+              read_seen[key] = 1;
+            end
+        continue;
+      end
+      settle_risk(entry);
+      if (entry.optional && !entry.droppable && !entry.untaken)
+        lost_low++;
+      if (entry.optional)
+        lost_high++;
+      if (entry.droppable && !entry.optional) begin
+        events_low++;
+        dropped_low += event_words(entry, 0);
+      end
+      if (entry.droppable) begin
+        events_high++;
+        dropped_high += event_words(entry, 1);
+        for (int tile = 0; tile < TILES; tile++)
+          for (int offset = 0; offset < entry.width; offset++)
+            if (entry.hits[tile*MAX_WIDTH + offset].size() > 0)
+              read_high[tile]++;
+      end
+    end
+
+    expected = new(model.triggers, model.triggers + model.triggers_uncertain);
+    check_range(REG_TRIGGERS, expected, "TRIGGERS");
+    expected = new(lost_low, lost_high);
+    check_range(REG_TRIGGERS_LOST, expected, "TRIGGERS_LOST");
+    expected = new(events_low, events_high);
+    check_range(REG_EVENTS, expected, "EVENTS");
+    expected = new(model.bcr_pulses, model.bcr_pulses + model.bcr_uncertain);
+    check_range(REG_BCR_PULSES, expected, "BCR_PULSES");
+    expected = new(dropped_low, dropped_high);
+    check_range(REG_LINK_DROPPED, expected, "LINK_DROPPED");
+    cfg_read(REG_TRIGGERS, triggers);
+    cfg_read(REG_EVENTS, events);
+    cfg_read(REG_TRIGGERS_LOST, lost);
+    if (triggers != events + lost)
+      bench_fail($sformatf("TRIGGERS %0d is not EVENTS %0d plus TRIGGERS_LOST %0d", triggers, events, lost));
+
+    // crossing count
+    count_start = bench_count;
+    cfg_read(REG_CROSSING, crossing);
+    if (((crossing - count_start + 4) & 16'hFFFF) > ((bench_count - count_start + 4) & 16'hFFFF))
+      bench_fail($sformatf("CROSSING reads %0d while the bench count went from %0d to %0d", crossing, count_start, bench_count));
+
+    // tile counters
+    for (int tile = 0; tile < TILES; tile++)
+      check_tile(tile, read_low[tile], read_high[tile]);
+  endtask
+
+  task automatic check_tile(int tile, int read_low, int read_high);
+    int        channel_low[2];
+    int        channel_high[2];
+    int        late_low;
+    int        late_high;
+    int        certain;
+    int        uncertain;
+    int        stored_low;
+    int        stored_high;
+    int        overflow_low;
+    int        overflow_high;
+    int        loss_high;
+    int        bins_certain[string];
+    int        bins_all[string];
+    bit        bins_risky[string];
+    bit [31:0] counter[8];
+    int        sum;
+    rwb_range  expected;
+    string     name;
+
+    for (int lane = 0; lane < 2; lane++) begin
+      channel_low[lane]  = 0;
+      channel_high[lane] = 0;
+    end
+    late_low      = 0;
+    late_high     = 0;
+    certain       = 0;
+    uncertain     = 0;
+    foreach (model.history[index]) begin
+      rwb_hit hit;
+      string  key;
+      hit = model.history[index];
+      if (hit.tile() != tile)
+        continue;
+      case (hit.kind)
+        HIT_CHANNEL: begin
+          channel_high[hit.lane % 2]++;
+          if (!hit.uncertain)
+            channel_low[hit.lane % 2]++;
+        end
+        HIT_LATE: begin
+          late_high++;
+          if (!hit.uncertain)
+            late_low++;
+        end
+        default: ;
+      endcase
+      if (hit.kind == HIT_NORMAL && hit.uncertain)
+        late_high++;
+      case (hit.kind)
+        HIT_CHANNEL, HIT_LATE: ;
+        default: begin
+          key = $sformatf("%0d/%0d", hit.epoch, hit.abs);
+          if (!bins_all.exists(key)) begin
+            bins_all[key]     = 0;
+            bins_certain[key] = 0;
+            bins_risky[key]   = board.free_late(hit.abs, crossing_time.exists(hit.abs - 3) ? crossing_time[hit.abs - 3] : 0.0,
+                                                bx_period);
+          end
+          bins_all[key]++;
+          if (hit.uncertain) begin
+            uncertain++;
+            bins_risky[key] = 1;
+          end
+          else begin
+            certain++;
+            bins_certain[key]++;
+          end
+        end
+      endcase
+    end
+
+    stored_low    = 0;
+    stored_high   = 0;
+    overflow_low  = 0;
+    overflow_high = 0;
+    loss_high     = 0;
+    foreach (bins_all[key]) begin
+      if (bins_risky[key]) begin
+        stored_high   += (bins_all[key] > SLOTS) ? SLOTS : bins_all[key];
+        overflow_high += (bins_all[key] > SLOTS) ? bins_all[key] - SLOTS : 0;
+        loss_high     += bins_all[key];
+      end
+      else begin
+        stored_low    += (bins_certain[key] > SLOTS) ? SLOTS : bins_certain[key];
+        overflow_low  += (bins_certain[key] > SLOTS) ? bins_certain[key] - SLOTS : 0;
+      end
+    end
+
+    for (int index = 0; index < 8; index++)
+      cfg_read(REG_TILE_BASE + 8*tile + index, counter[index]);
+    name = $sformatf("tile %0d", tile);
+    expected = new(channel_low[0], channel_high[0]);
+    check_value(counter[STAT_CHANNEL_LANE0], expected, {name, " channel errors lane 0"});
+    expected = new(channel_low[1], channel_high[1]);
+    check_value(counter[STAT_CHANNEL_LANE1], expected, {name, " channel errors lane 1"});
+    expected = new(0, loss_high);
+    check_value(counter[STAT_FIFO_DROP], expected, {name, " lane FIFO drops"});
+    expected = new(late_low, late_high);
+    check_value(counter[STAT_LATE], expected, {name, " late hits"});
+    expected = new(overflow_low, overflow_low + overflow_high);
+    check_value(counter[STAT_OVERFLOW], expected, {name, " bin overflow drops"});
+    expected = new(0, loss_high);
+    check_value(counter[STAT_LOST], expected, {name, " lost drops"});
+    expected = new(stored_low, stored_low + stored_high);
+    check_value(counter[STAT_STORED], expected, {name, " hits stored"});
+    expected = new(read_low, read_high);
+    check_value(counter[STAT_BINS_READ], expected, {name, " bins read"});
+    sum = counter[STAT_FIFO_DROP] + counter[STAT_OVERFLOW] + counter[STAT_LOST] + counter[STAT_STORED];
+    if (certain + uncertain < COUNTER_MAX && (sum < certain || sum > certain + uncertain))
+      bench_fail($sformatf("%s: %0d hits judged, %0d..%0d sent", name, sum, certain, certain + uncertain));
+  endtask
+
+  function automatic void check_value(bit [31:0] value, rwb_range expected, string what);
+    if (!expected.holds(value))
+      bench_fail($sformatf("%s is %0d, expected %s", what, value, expected.show()));
+  endfunction
+
+  // RESETS
+  // Domains are numbered core, hit, link, bx, cfg. Each assert updates what the bench expects, and each
+  // release is placed a quarter cycle after an edge of its own clock, so that the first cycle after it is known.
+  task automatic assert_domain(int domain);
+    case (domain)
+      0: begin
+        if (link_entry != null)
+          link_entry.droppable = 1;
+        model.core_reset();
+        board.core_reset($realtime);
+        lost_certain       = 0;
+        enable_state       = ENABLE_OFF;
+        bx_armed           = 0;
+        triggers_closed    = 1;
+        hits_uncertain     = 1;
+        content_uncertain  = 1;
+        rst_core_n         = 0;
+      end
+      1: begin
+        model.mark_uncertain($realtime - 16.0 * hit_period);
+        hits_uncertain = 1;
+        rst_hit_n      = 0;
+      end
+      2: begin
+        if (link_entry != null)
+          link_entry.droppable = 1;
+        board.make_droppable();
+        link_zone  = 1;
+        rst_link_n = 0;
+      end
+      3: begin
+        foreach (board.entries[index])
+          if (board.entries[index].kind == ENTRY_EVENT) begin
+            board.entries[index].optional = 1;
+            board.entries[index].crowded  = 1;
+          end
+        board.add_loss($realtime - 10.0 * bx_period, $realtime + 20000.0, 0);
+        model.restart();
+        model.mark_uncertain($realtime - 16.0 * hit_period);
+        triggers_closed   = 1;
+        hits_uncertain    = 1;
+        content_uncertain = 1;
+        rst_bx_n          = 0;
+      end
+      default: begin
+        rst_cfg_n = 0;
+      end
+    endcase
+  endtask
+
+  task automatic release_domain(int domain);
+    case (domain)
+      0: begin
+        @(posedge clk_core);
+        #(core_period / 4.0);
+        rst_core_n = 1;
+      end
+      1: begin
+        @(posedge clk_hit);
+        #(hit_period / 4.0);
+        rst_hit_n = 1;
+      end
+      2: begin
+        @(posedge clk_link);
+        #(link_period / 4.0);
+        rst_link_n = 1;
+      end
+      3: begin
+        @(posedge clk_bx);
+        #(bx_period / 4.0);
+        rst_bx_n = 1;
+      end
+      default: begin
+        @(posedge clk_cfg);
+        #(cfg_period / 4.0);
+        rst_cfg_n = 1;
+      end
+    endcase
+  endtask
+
+  // After the pins rise: ports reopen within the bounds of the specification, then the ring restarts.
+  task automatic recover(bit [4:0] mask);
+    if (mask[0] || mask[3]) begin
+      @(posedge clk_bx);
+      triggers_closed    = 0;
+      triggers_uncertain = 1;
+      wait_crossings(12);
+      triggers_uncertain = 0;
+    end
+    if (mask[1])
+      repeat (12)
+        @(posedge clk_hit);
+    if (mask[2])
+      repeat (30)
+        @(posedge clk_link);
+    if (mask[0])
+      board.flush_to_reset();
+    if (mask[0] || mask[3])
+      wait_restart();
+    else
+      hits_uncertain = 0;
+    if (mask[2] || mask[0])
+      link_zone = 0;
+  endtask
+
+  task automatic reset_all(real length);
+    for (int domain = 0; domain < 5; domain++)
+      assert_domain(domain);
+    #(length);
+    for (int domain = 0; domain < 5; domain++)
+      release_domain(domain);
+  endtask
+
+  // Program the window registers again after a core reset and start triggers.
+  task automatic restore(int offset, int width_m1, int accept, int pileup, bit enable);
+    set_window(offset, width_m1, accept, pileup);
+    if (enable)
+      set_enable(1, 0);
+  endtask
+
+  // POWER-UP
+  task automatic power_up();
+    rst_core_n = 0;
+    rst_hit_n  = 0;
+    rst_link_n = 0;
+    rst_bx_n   = 0;
+    rst_cfg_n  = 0;
+    hit_valid  = 0;
+    hit_data   = 0;
+    trg_accept = 0;
+    trg_bcr    = 0;
+    cfg_req    = 0;
+    cfg_write  = 0;
+    cfg_addr   = 0;
+    cfg_wdata  = 0;
+    scan_en    = 0;
+    test_mode  = 0;
+    scan_in    = 0;
+    #200;
+    monitor_on = 1;
+    #(minimum_reset(4) + 100.0);
+    model.core_reset();
+    board.core_reset($realtime);
+    for (int domain = 4; domain >= 0; domain--)
+      release_domain(domain);
+    hits_uncertain = 1;
+    wait_crossings(10);
+    board.flush_to_reset();
+    expect_reg(REG_ID, ID_VALUE, "ID");
+    wait_restart();
+  endtask
+
+  // STIMULUS HELPERS
+  function automatic void set_traffic(int low, int high, int span, int errors, int lates);
+    set_rates(low, high);
+    channel_span = span;
+    error_rate   = errors;
+    late_rate    = lates;
+    traffic_on   = 1;
+  endfunction
+
+  // Exact hit counts for every bin and lane of a coming window.
+  function automatic void plan_window(int trigger_abs, int total, int cap);
+    int first;
+    int width;
+    first = trigger_abs - model.settings.offset;
+    width = model.settings.width();
+    if (total > width * LANES * cap)
+      total = width * LANES * cap;
+    for (int offset = 0; offset < width; offset++)
+      for (int lane = 0; lane < LANES; lane++)
+        planned[(first + offset) * 8 + lane] = 0;
+    for (int index = 0; index < total; index++) begin
+      int key;
+      do
+        key = (first + random.below(width)) * 8 + random.below(LANES);
+      while (planned[key] >= cap);
+      planned[key]++;
+    end
+  endfunction
+
+  function automatic void insert_trigger(int abs);
+    int position;
+    position = 0;
+    while (position < trigger_plan.size() && trigger_plan[position] < abs)
+      position++;
+    if (position < trigger_plan.size() && trigger_plan[position] == abs)
+      return;
+    trigger_plan.insert(position, abs);
+  endfunction
+
+  task automatic wait_triggers_sent();
+    while (trigger_plan.size() > 0)
+      wait_crossings(4);
+  endtask
+
+  // Present a hit on every lane in the first clk_hit cycle from now, without the model: it must be dropped.
+  task automatic hit_first_cycle();
+    if (clk_hit === 1'b1) begin
+      for (int lane = 0; lane < LANES; lane++)
+        forced_dropped[lane] = 1;
+    end
+    else begin
+      hit_valid = 8'hFF;
+      for (int lane = 0; lane < LANES; lane++)
+        hit_data[32*lane +: 32] = random_payload(lane, count_of(bench_abs));
+    end
+  endtask
+
+  // Present a trigger in the first clk_bx cycle from now: it must not be taken.
+  task automatic trigger_first_cycle();
+    if (clk_bx === 1'b1)
+      insert_trigger(bench_abs);
+    else
+      trg_accept = 1;
+  endtask
+
+  // ORDINARY TRAFFIC
+  task automatic test_basic();
+    for (int phase = 0; phase < 2; phase++) begin
+      int offset;
+      int width_m1;
+      int accept;
+      int pileup;
+      int trigger;
+      if (seed == 1 && phase == 0) begin
+        offset   = 64;
+        width_m1 = 7;
+        accept   = 4;
+        pileup   = 2;
+      end
+      else begin
+        width_m1 = random.below(16);
+        accept   = random.range(2, 8);
+        pileup   = random.below(16);
+        offset   = random.range(width_m1 + 1 + accept, 150);
+      end
+      set_traffic(20, 160, random.range(4, 32), 8, 8);
+      set_window(offset, width_m1, accept, pileup);
+      wait_crossings(20);
+      set_enable(1, 0);
+      trigger = bench_abs + 8;
+      for (int index = 0; index < 40; index++) begin
+        if (random.chance(15))
+          trigger += random.range(1, width_m1 + 1);
+        else
+          trigger += random.range(width_m1 + 3, 3 * width_m1 + 40);
+        plan_trigger(trigger);
+      end
+      wait_triggers_sent();
+      wait_crossings(20);
+      set_enable(0, 0);
+      drain(100.0);
+    end
+    stop_traffic();
+  endtask
+
+  // SUSTAINED WORKLOAD
+  task automatic test_workload();
+    real start;
+    start = $realtime;
+    set_traffic(60, 100, 32, 0, 0);
+    for (int phase = 0; phase < 2; phase++) begin
+      int width_m1;
+      int spacing;
+      int trigger;
+      width_m1 = (phase == 0) ? 7 : 15;
+      spacing  = (phase == 0) ? 44 : 56;
+      set_window(64, width_m1, 4, 2);
+      set_enable(1, 0);
+      trigger = bench_abs + 80;
+      for (int index = 0; index < 20; index++) begin
+        trigger += spacing;
+        plan_window(trigger, 50, 2);
+        measure_plan[trigger] = 1;
+        plan_trigger(trigger);
+      end
+      wait_triggers_sent();
+      wait_crossings(40);
+      set_enable(0, 0);
+      drain(50.0);
+    end
+    stop_traffic();
+    foreach (count_by_width[width])
+      $display("window_cycles at width %0d: %0.2f over %0d events", width,
+               real'(build_by_width[width]) / count_by_width[width], count_by_width[width]);
+    if (build_count < 36)
+      bench_fail($sformatf("only %0d isolated 50-hit events measured", build_count));
+    if (build_count > 0)
+      $display("FIGURE window_cycles %0.2f", real'(build_sum) / build_count);
+    $display("FIGURE cycles %0d", int'(($realtime - start) / core_period));
+  endtask
+
+  // OVERLAPPING WINDOWS
+  task automatic test_overlap();
+    int trigger;
+
+    // seven windows of 16 bins, the last waits for a context
+    set_traffic(60, 120, 8, 4, 4);
+    set_window(64, 15, 4, 3);
+    set_enable(1, 0);
+    trigger = bench_abs + 40;
+    for (int burst = 0; burst < 3; burst++) begin
+      int step;
+      step = burst + 1;
+      for (int index = 0; index < 7 + burst; index++)
+        plan_trigger(trigger + index * step);
+      trigger += 120;
+    end
+    wait_triggers_sent();
+    wait_crossings(30);
+    set_enable(0, 0);
+    drain(100.0);
+
+    // single-bin windows committed back to back
+    set_window(20, 0, 4, 0);
+    set_enable(1, 0);
+    trigger = bench_abs + 30;
+    for (int burst = 0; burst < 4; burst++) begin
+      for (int index = 0; index < 12; index++)
+        plan_trigger(trigger + index);
+      trigger += 40 + random.below(7);
+    end
+    wait_triggers_sent();
+    wait_crossings(30);
+    set_enable(0, 0);
+    drain(100.0);
+
+    // hits of tile 0 only, at most two a bin so that all land in bank 0, with late windows reading again
+    stop_traffic();
+    for (int lane = 0; lane < LANES; lane++)
+      rate[lane] = (lane < 2) ? 100 : 0;
+    channel_span = 32;
+    error_rate   = 0;
+    late_rate    = 0;
+    traffic_on   = 1;
+    set_window(64, 15, 4, 2);
+    set_enable(1, 0);
+    trigger = bench_abs + 40;
+    for (int burst = 0; burst < 3; burst++) begin
+      for (int index = 0; index < 9; index++)
+        plan_trigger(trigger + 2 * index);
+      trigger += 90;
+    end
+    wait_triggers_sent();
+    wait_crossings(30);
+    set_enable(0, 0);
+    drain(100.0);
+    stop_traffic();
+  endtask
+
+  // LIMITS
+  task automatic test_limits();
+    int trigger;
+
+    // channel errors and late hits
+    set_traffic(40, 80, 32, 100, 100);
+    set_enable(1, 0);
+    trigger = bench_abs + 20;
+    for (int index = 0; index < 25; index++) begin
+      trigger += random.range(12, 30);
+      plan_trigger(trigger);
+    end
+    wait_triggers_sent();
+    wait_crossings(20);
+    set_enable(0, 0);
+    drain(50.0);
+
+    // bin overflow: 10, 9 and 8 hits of one tile in one bin
+    set_traffic(20, 40, 32, 0, 0);
+    set_enable(1, 0);
+    trigger = bench_abs + 80;
+    for (int index = 0; index < 12; index++) begin
+      int first;
+      trigger += 40;
+      first = trigger - 64;
+      plan_window(trigger, 20, 1);
+      for (int crossing = first - 3; crossing <= first + 10; crossing++)
+        for (int lane = 0; lane < LANES; lane++)
+          if (crossing < first || crossing > first + 7)
+            planned[crossing * 8 + lane] = 0;
+      for (int tile = 0; tile < TILES; tile++) begin
+        int crossing;
+        crossing = first + random.below(8);
+        for (int neighbour = crossing - 2; neighbour <= crossing + 2; neighbour++) begin
+          planned[neighbour * 8 + 2 * tile]     = 0;
+          planned[neighbour * 8 + 2 * tile + 1] = 0;
+        end
+        planned[crossing * 8 + 2 * tile]     = 4 + random.below(2);
+        planned[crossing * 8 + 2 * tile + 1] = 4 + random.below(2);
+      end
+      plan_trigger(trigger);
+    end
+    wait_triggers_sent();
+    wait_crossings(20);
+    set_enable(0, 0);
+    drain(50.0);
+
+    // every lane busy in every cycle
+    stop_traffic();
+    lanes_full = 1;
+    set_enable(1, 0);
+    trigger = bench_abs + 70;
+    for (int index = 0; index < 8; index++) begin
+      trigger += 40;
+      plan_trigger(trigger);
+    end
+    wait_triggers_sent();
+    lanes_full = 0;
+    wait_crossings(20);
+    set_enable(0, 0);
+    drain(50.0);
+
+    // pending queue full: triggers 0 to 13 fit, 14 cannot, later ones may
+    set_traffic(20, 50, 32, 0, 0);
+    set_window(64, 15, 4, 2);
+    set_enable(1, 0);
+    trigger = bench_abs + 30;
+    for (int index = 0; index < 18; index++) begin
+      if (index == 14)
+        lost_plan[trigger + index] = 1;
+      if (index > 14)
+        optional_plan[trigger + index] = 1;
+      plan_trigger(trigger + index);
+    end
+    plan_trigger(trigger + 200);
+    wait_triggers_sent();
+    wait_crossings(20);
+    set_enable(0, 0);
+    drain(100.0);
+
+    // offset at both bounds, and other accept ranges
+    set_window(12, 7, 4, 2);
+    set_enable(1, 0);
+    trigger = bench_abs + 20;
+    for (int index = 0; index < 12; index++) begin
+      trigger += random.range(10, 30);
+      plan_trigger(trigger);
+    end
+    wait_triggers_sent();
+    wait_crossings(20);
+    set_enable(0, 0);
+    drain(50.0);
+    set_window(231, 7, 4, 2);
+    set_enable(1, 0);
+    trigger = bench_abs + 20;
+    for (int index = 0; index < 8; index++) begin
+      trigger += random.range(30, 60);
+      plan_trigger(trigger);
+    end
+    wait_triggers_sent();
+    wait_crossings(20);
+    set_enable(0, 0);
+    drain(50.0);
+    set_traffic(30, 60, 32, 20, 60);
+    set_window(40, 3, 2, 1);
+    set_enable(1, 0);
+    trigger = bench_abs + 20;
+    for (int index = 0; index < 10; index++) begin
+      trigger += random.range(10, 30);
+      plan_trigger(trigger);
+    end
+    wait_triggers_sent();
+    wait_crossings(20);
+    set_enable(0, 0);
+    drain(50.0);
+    set_window(40, 5, 10, 6);
+    set_enable(1, 0);
+    trigger = bench_abs + 20;
+    for (int index = 0; index < 10; index++) begin
+      trigger += random.range(10, 30);
+      plan_trigger(trigger);
+    end
+    wait_triggers_sent();
+    wait_crossings(20);
+    set_enable(0, 0);
+    drain(50.0);
+    stop_traffic();
+  endtask
+
+  // RING WRAP WITH WINDOWS HELD
+  // Full lanes make every event 129 words, so the event buffer fills and the later windows hold their bins
+  // for hundreds of crossings. The trigger 260 crossings after the last of the burst covers bins that one of
+  // them still holds in the previous turn.
+  task automatic test_ring();
+    int        trigger;
+    bit [31:0] status;
+    set_window(160, 15, 4, 2);
+    lanes_full   = 1;
+    channel_span = 32;
+    wait_crossings(20);
+    set_enable(1, 0);
+    trigger = bench_abs + 200;
+    for (int index = 0; index < 10; index++)
+      plan_trigger(trigger + 3 * index);
+    plan_trigger(trigger + 27 + 260);
+    plan_trigger(trigger + 27 + 263);
+    plan_trigger(trigger + 27 + 266);
+    wait_triggers_sent();
+    wait_crossings(4);
+    set_enable(0, 0);
+
+    // writes refused while windows are in flight
+    cfg_read(REG_STATUS, status);
+    if (!status[0])
+      bench_fail("STATUS[0] not busy while windows are held");
+    cfg_write_reg(REG_OFFSET, 100);
+    expect_reg(REG_OFFSET, 160, "OFFSET after a refused write");
+    cfg_read(REG_STATUS, status);
+    if (status[1:0] != 2'b11)
+      bench_fail($sformatf("STATUS reads %h after a write refused while busy", status));
+    cfg_write_reg(REG_STATUS, 32'h0000_0001);
+    cfg_read(REG_STATUS, status);
+    if (!status[1])
+      bench_fail("STATUS[1] cleared by writing 1 to bit 0");
+    cfg_write_reg(REG_STATUS, 32'h0000_0002);
+    cfg_read(REG_STATUS, status);
+    if (status[1])
+      bench_fail("STATUS[1] not cleared by writing 1 to it");
+
+    wait_crossings(300);
+    lanes_full = 0;
+    drain(200.0);
+  endtask
+
+  // REGISTER PORT
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [31:0] first;
+    int        unlisted[6];
+
+    // reset values
+    expect_reg(REG_ID, ID_VALUE, "ID");
+    expect_reg(REG_CONTROL, 0, "CONTROL");
+    expect_reg(REG_OFFSET, 64, "OFFSET");
+    expect_reg(REG_WIDTH, 7, "WIDTH");
+    expect_reg(REG_ACCEPT, 4, "ACCEPT");
+    expect_reg(REG_PILEUP, 2, "PILEUP");
+    expect_reg(REG_BCR_PRESET, 0, "BCR_PRESET");
+    expect_reg(REG_STATUS, 0, "STATUS");
+    for (int index = REG_TRIGGERS; index <= REG_LINK_DROPPED; index++)
+      expect_reg(index, 0, "counter");
+    unlisted = '{14, 15, 48, 63, 128, 255};
+    foreach (unlisted[index])
+      expect_reg(unlisted[index], 0, "unlisted index");
+
+    // writes that change nothing
+    cfg_write_reg(REG_ID, 32'h0);
+    expect_reg(REG_ID, ID_VALUE, "ID after a write");
+    foreach (unlisted[index]) begin
+      cfg_write_reg(unlisted[index], 32'hFFFF_FFFF);
+      expect_reg(unlisted[index], 0, "unlisted index after a write");
+    end
+    cfg_write_reg(REG_TRIGGERS, 32'h5);
+    cfg_write_reg(REG_CROSSING, 32'h5);
+    expect_reg(REG_TRIGGERS, 0, "TRIGGERS after a write");
+    expect_reg(REG_STATUS, 0, "STATUS after writes to read-only registers");
+
+    // unused bits
+    cfg_write_reg(REG_OFFSET, 32'hFFFF_FF50);
+    expect_reg(REG_OFFSET, 32'h50, "OFFSET");
+    cfg_write_reg(REG_WIDTH, 32'hFFFF_FFF3);
+    expect_reg(REG_WIDTH, 32'h3, "WIDTH");
+    cfg_write_reg(REG_ACCEPT, 32'hFFFF_FFF6);
+    expect_reg(REG_ACCEPT, 32'h6, "ACCEPT");
+    cfg_write_reg(REG_PILEUP, 32'hFFFF_FFFF);
+    expect_reg(REG_PILEUP, 32'hF, "PILEUP");
+    cfg_write_reg(REG_BCR_PRESET, 32'hFFFF_1234);
+    expect_reg(REG_BCR_PRESET, 32'h1234, "BCR_PRESET");
+    cfg_write_reg(REG_CONTROL, 32'hFFFF_FFFC);
+    expect_reg(REG_CONTROL, 0, "CONTROL");
+    expect_reg(REG_STATUS, 0, "STATUS after legal writes");
+
+    // offset bounds at width 4 and accept 6: 10 to 235
+    cfg_write_reg(REG_OFFSET, 9);
+    expect_reg(REG_OFFSET, 32'h50, "OFFSET after a write below the bound");
+    expect_reg(REG_STATUS, 2, "STATUS after a refused write");
+    cfg_write_reg(REG_STATUS, 0);
+    expect_reg(REG_STATUS, 2, "STATUS after writing 0");
+    cfg_write_reg(REG_STATUS, 2);
+    expect_reg(REG_STATUS, 0, "STATUS after clearing");
+    cfg_write_reg(REG_OFFSET, 10);
+    expect_reg(REG_OFFSET, 10, "OFFSET at its lower bound");
+    cfg_write_reg(REG_ACCEPT, 7);
+    expect_reg(REG_ACCEPT, 6, "ACCEPT that breaks the lower bound");
+    expect_reg(REG_STATUS, 2, "STATUS after a refused ACCEPT");
+    cfg_write_reg(REG_STATUS, 2);
+    cfg_write_reg(REG_OFFSET, 235);
+    expect_reg(REG_OFFSET, 235, "OFFSET at its upper bound");
+    cfg_write_reg(REG_OFFSET, 236);
+    expect_reg(REG_OFFSET, 235, "OFFSET above the upper bound");
+    cfg_write_reg(REG_OFFSET, 255);
+    expect_reg(REG_OFFSET, 235, "OFFSET 255");
+    cfg_write_reg(REG_WIDTH, 15);
+    expect_reg(REG_WIDTH, 3, "WIDTH that breaks the upper bound");
+    expect_reg(REG_STATUS, 2, "STATUS after refused writes");
+    cfg_write_reg(REG_STATUS, 32'hFFFF_FFFF);
+    expect_reg(REG_STATUS, 0, "STATUS after clearing");
+    cfg_write_reg(REG_ACCEPT, 15);
+    expect_reg(REG_ACCEPT, 15, "ACCEPT 15");
+
+    // refused while triggers are enabled, even when legal
+    model.settings.offset   = 235;
+    model.settings.width_m1 = 3;
+    model.settings.accept   = 15;
+    model.settings.pileup   = 15;
+    set_window(20, 7, 4, 2);
+    set_enable(1, 0);
+    cfg_write_reg(REG_OFFSET, 100);
+    expect_reg(REG_OFFSET, 20, "OFFSET written with triggers enabled");
+    cfg_read(REG_STATUS, value);
+    if (value[1] != 1'b1)
+      bench_fail("write with triggers enabled not flagged");
+    expect_reg(REG_CONTROL, 1, "CONTROL with triggers enabled");
+    set_enable(0, 0);
+    cfg_write_reg(REG_STATUS, 2);
+    expect_reg(REG_STATUS, 0, "STATUS after disable and clear");
+    set_window(64, 7, 4, 2);
+
+    // triggers while disabled are not taken
+    set_traffic(40, 80, 32, 0, 0);
+    for (int index = 0; index < 5; index++)
+      plan_trigger(bench_abs + 20 + 10 * index);
+    wait_triggers_sent();
+    wait_crossings(100);
+    expect_reg(REG_TRIGGERS, 0, "TRIGGERS after triggers while disabled");
+
+    // arm, load with the preset and restart
+    model.settings.bcr_preset = 16'h1234;
+    set_enable(0, 1);
+    expect_reg(REG_CONTROL, 2, "CONTROL while armed");
+    bcr_plan.push_back(bench_abs + 5);
+    wait_crossings(8);
+    wait_restart();
+    expect_reg(REG_CONTROL, 0, "CONTROL after the load");
+
+    // crossing count moves with the bench copy
+    cfg_read(REG_CROSSING, first);
+    wait_crossings(100);
+    cfg_read(REG_CROSSING, value);
+    if (((value - first) & 16'hFFFF) < 95 || ((value - first) & 16'hFFFF) > 140)
+      bench_fail($sformatf("CROSSING moved from %0d to %0d over about 100 crossings", first, value));
+
+    // a few events, then the counters
+    set_enable(1, 0);
+    for (int index = 0; index < 6; index++)
+      plan_trigger(bench_abs + 30 + 25 * index);
+    wait_triggers_sent();
+    wait_crossings(20);
+    set_enable(0, 0);
+    drain(50.0);
+    stop_traffic();
+  endtask
+
+  // BUNCH COUNTER RESET
+  task automatic test_bcr();
+    int pulse;
+    int preset;
+    preset = random.range(1000, 60000);
+    cfg_write_reg(REG_BCR_PRESET, preset);
+    model.settings.bcr_preset = preset;
+    set_window(30, 3, 4, 2);
+    set_enable(0, 1);
+    pulse = bench_abs + 5;
+    bcr_plan.push_back(pulse);
+    wait_crossings(8);
+    wait_restart();
+    expect_reg(REG_CONTROL, 0, "CONTROL after the load");
+
+    // pulses every 3,564 crossings with triggers just after each one
+    set_traffic(20, 40, 32, 0, 0);
+    set_enable(1, 1);
+    expect_reg(REG_CONTROL, 3, "CONTROL armed with triggers enabled");
+    pulse = bench_abs + 40;
+    for (int orbit = 0; orbit < 2; orbit++) begin
+      bcr_plan.push_back(pulse);
+      plan_trigger(pulse);
+      plan_trigger(pulse + 1);
+      plan_trigger(pulse + 3);
+      plan_trigger(pulse + 12);
+      for (int index = 1; index < 8; index++)
+        plan_trigger(pulse + 12 + index * 400 + random.below(100));
+      pulse += 3564;
+    end
+    bcr_plan.push_back(pulse);
+    plan_trigger(pulse + 2);
+    wait_triggers_sent();
+    wait_crossings(20);
+    expect_reg(REG_CONTROL, 3, "CONTROL after pulses with triggers enabled");
+
+    // disabled again: the next pulse loads
+    set_enable(0, 0);
+    drain(50.0);
+    expect_reg(REG_CONTROL, 2, "CONTROL with the arm kept");
+    bcr_plan.push_back(bench_abs + 10);
+    wait_crossings(14);
+    wait_restart();
+    expect_reg(REG_CONTROL, 0, "CONTROL after the second load");
+    set_enable(1, 0);
+    for (int index = 0; index < 6; index++)
+      plan_trigger(bench_abs + 40 + 30 * index);
+    wait_triggers_sent();
+    wait_crossings(20);
+    set_enable(0, 0);
+    drain(50.0);
+    stop_traffic();
+  endtask
+
+  // TRIGGER PHASE SWEEP
+  // clk_bx runs 0.025% slow, so triggers 40 crossings apart step by 0.25 ns against clk_core.
+  task automatic test_phase();
+    int trigger;
+    stop_traffic();
+    set_window(20, 3, 4, 0);
+    set_enable(1, 0);
+    trigger = bench_abs + 40;
+    for (int index = 0; index < 34; index++) begin
+      int first;
+      trigger += 40;
+      first = trigger - 20;
+      for (int lane = 0; lane < LANES; lane++)
+        planned[first * 8 + lane] = random.below(3);
+      plan_trigger(trigger);
+    end
+    wait_triggers_sent();
+    wait_crossings(20);
+    set_enable(0, 0);
+    drain(50.0);
+  endtask
+
+  // EACH RESET ALONE
+  task automatic test_reset_alone();
+    bit [31:0] value;
+    bit        done;
+    int        waited;
+    set_traffic(40, 80, 16, 5, 5);
+    set_enable(1, 0);
+    auto_spacing = 23;
+    wait_crossings(150);
+
+    // rst_cfg_n with a read in flight, then an access in the first cycle after it
+    fork
+      cfg_read(REG_ID, value);
+    join_none
+    repeat (2)
+      @(posedge clk_cfg);
+    assert_domain(4);
+    #(minimum_reset(4));
+    release_domain(4);
+    cfg_access(0, REG_OFFSET, 0, value, done, 1);
+    if (!done || value != 64)
+      bench_fail($sformatf("first access after rst_cfg_n: done %0b, OFFSET %0d", done, value));
+    wait_crossings(60);
+
+    // rst_hit_n, with hits in the first cycle after it that must be dropped
+    @(negedge clk_hit);
+    hits_blocked = 1;
+    assert_domain(1);
+    #(minimum_reset(1));
+    release_domain(1);
+    hit_first_cycle();
+    repeat (10)
+      @(posedge clk_hit);
+    hits_uncertain = 0;
+    hits_blocked   = 0;
+    wait_crossings(60);
+
+    // rst_link_n in mid-event
+    waited = 0;
+    while (!(link_in_event && link_words.size() >= 2) && waited < 4000) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    assert_domain(2);
+    #(minimum_reset(2));
+    release_domain(2);
+    recover(5'b00100);
+    wait_crossings(60);
+
+    // rst_bx_n, with a trigger in the first cycle after it that must not be taken
+    @(negedge clk_bx);
+    assert_domain(3);
+    #(minimum_reset(3));
+    release_domain(3);
+    trigger_first_cycle();
+    recover(5'b01000);
+    wait_crossings(80);
+
+    // rst_core_n, with a hit, a trigger and a register write in the first cycle after it
+    @(negedge clk_core);
+    assert_domain(0);
+    #(minimum_reset(0));
+    release_domain(0);
+    fork
+      hit_first_cycle();
+      trigger_first_cycle();
+    join
+    cfg_access(1, REG_BCR_PRESET, 32'h0000_5A5A, value, done, 1);
+    if (!done)
+      bench_fail("first access after rst_core_n did not complete");
+    recover(5'b00001);
+    expect_reg(REG_BCR_PRESET, 32'h5A5A, "BCR_PRESET written in the first cycle after rst_core_n");
+    model.settings.bcr_preset = 32'h5A5A;
+    restore(64, 7, 4, 2, 1);
+    wait_crossings(150);
+
+    auto_spacing = 0;
+    set_enable(0, 0);
+    drain(100.0);
+    stop_traffic();
+  endtask
+
+  // RESETS ACROSS TRANSFERS
+  task automatic test_reset_sweep();
+    bit [31:0] value;
+    bit [31:0] before_stored[2];
+    bit [31:0] before_dropped[2];
+    bit [31:0] after_stored[2];
+    bit [31:0] after_dropped[2];
+    bit        done;
+    int        waited;
+
+    // rst_hit_n one core cycle later each time after a hit on lanes 0 and 7
+    stop_traffic();
+    for (int step = 0; step < 10; step++) begin
+      for (int index = 0; index < 2; index++) begin
+        cfg_read(REG_TILE_BASE + 24*index + STAT_STORED, before_stored[index]);
+        cfg_read(REG_TILE_BASE + 24*index + STAT_FIFO_DROP, before_dropped[index]);
+      end
+      @(posedge clk_hit);
+      #(hit_period / 4.0);
+      forced_hits[0] = 1;
+      forced_hits[7] = 1;
+      @(negedge clk_hit);
+      #(step * core_period + 0.5);
+      model.mark_uncertain($realtime - 4.0 * hit_period);
+      rst_hit_n = 0;
+      #(minimum_reset(1));
+      release_domain(1);
+      repeat (12)
+        @(posedge clk_hit);
+      for (int index = 0; index < 2; index++) begin
+        int delta;
+        cfg_read(REG_TILE_BASE + 24*index + STAT_STORED, after_stored[index]);
+        cfg_read(REG_TILE_BASE + 24*index + STAT_FIFO_DROP, after_dropped[index]);
+        delta = (after_stored[index] - before_stored[index]) + (after_dropped[index] - before_dropped[index]);
+        if (delta > 1 || (step >= 8 && after_stored[index] - before_stored[index] != 1))
+          bench_fail($sformatf("hit before rst_hit_n by %0d core cycles: stored +%0d, dropped +%0d", step,
+                               after_stored[index] - before_stored[index], after_dropped[index] - before_dropped[index]));
+      end
+    end
+    hits_uncertain = 0;
+
+    // rst_core_n at each half cycle of a register read
+    set_window(100, 7, 4, 2);
+    for (int step = 0; step < 12; step++) begin
+      fork
+        begin
+          cfg_access(0, REG_OFFSET, 0, value, done);
+          if (!done || (value != 100 && value != 64))
+            bench_fail($sformatf("read around rst_core_n at step %0d: done %0b, OFFSET %0d", step, done, value));
+        end
+        begin
+          @(negedge clk_cfg);
+          #(step * cfg_period * 0.5 + 1.0);
+          assert_domain(0);
+          #(minimum_reset(0));
+          release_domain(0);
+        end
+      join
+      recover(5'b00001);
+      set_window(100, 7, 4, 2);
+    end
+
+    // rst_core_n at each half cycle of a register write
+    for (int step = 0; step < 12; step++) begin
+      fork
+        begin
+          cfg_access(1, REG_BCR_PRESET, step + 1, value, done);
+          if (!done)
+            bench_fail($sformatf("write around rst_core_n at step %0d did not complete", step));
+        end
+        begin
+          @(negedge clk_cfg);
+          #(step * cfg_period * 0.5 + 1.0);
+          assert_domain(0);
+          #(minimum_reset(0));
+          release_domain(0);
+        end
+      join
+      recover(5'b00001);
+      cfg_read(REG_BCR_PRESET, value);
+      if (value != 0 && value != step + 1)
+        bench_fail($sformatf("BCR_PRESET %0d after a write around rst_core_n at step %0d", value, step));
+    end
+
+    // rst_cfg_n at each cycle of a write; the host gives the access up
+    for (int step = 0; step < 8; step++) begin
+      cfg_write_reg(REG_BCR_PRESET, 500 + step);
+      fork
+        cfg_access(1, REG_BCR_PRESET, 100 + step, value, done);
+        begin
+          @(negedge clk_cfg);
+          repeat (step)
+            @(posedge clk_cfg);
+          #(cfg_period / 8.0);
+          assert_domain(4);
+          #(minimum_reset(4));
+          release_domain(4);
+        end
+      join
+      cfg_access(0, REG_BCR_PRESET, 0, value, done, 1);
+      if (!done || (value != 100 + step && value != 500 + step))
+        bench_fail($sformatf("BCR_PRESET %0d after a write cut by rst_cfg_n at step %0d", value, step));
+    end
+
+    // rst_bx_n at each core cycle after a trigger
+    set_traffic(30, 60, 32, 0, 0);
+    set_window(64, 3, 4, 2);
+    set_enable(1, 0);
+    for (int step = 0; step < 10; step++) begin
+      int trigger;
+      trigger = bench_abs + 30;
+      plan_trigger(trigger);
+      while (bench_abs < trigger)
+        @(posedge clk_bx);
+      #(step * core_period + 0.5);
+      assert_domain(3);
+      #(minimum_reset(3));
+      release_domain(3);
+      recover(5'b01000);
+      wait_crossings(20);
+    end
+
+    // rst_link_n at each word of an event
+    set_window(64, 15, 4, 2);
+    set_traffic(80, 120, 32, 0, 0);
+    for (int step = 0; step < 10; step++) begin
+      plan_trigger(bench_abs + 20);
+      waited = 0;
+      while (!(link_in_event && link_words.size() >= 3 * step) && waited < 4000) begin
+        @(posedge clk_link);
+        waited++;
+      end
+      #(link_period / 3.0);
+      assert_domain(2);
+      #(minimum_reset(2));
+      release_domain(2);
+      recover(5'b00100);
+      wait_crossings(20);
+    end
+    set_enable(0, 0);
+    drain(100.0);
+    stop_traffic();
+  endtask
+
+  // RESETS TOGETHER
+  task automatic test_reset_together();
+    set_traffic(40, 100, 16, 5, 5);
+    set_enable(1, 0);
+    auto_spacing = 19;
+    wait_crossings(100 + random.below(100));
+
+    for (int round = 0; round < 6; round++) begin
+      bit [4:0] mask;
+      int       order[5];
+      real      longest;
+      mask = (round == 0) ? 5'b11111 : random.range(1, 31);
+      if ($countones(mask) < 2)
+        mask |= 5'b00001 << random.below(5);
+      order = '{0, 1, 2, 3, 4};
+      for (int index = 4; index > 0; index--) begin
+        int other;
+        int swap;
+        other        = random.below(index + 1);
+        swap         = order[index];
+        order[index] = order[other];
+        order[other] = swap;
+      end
+      if (round == 2)
+        test_mode = 1;
+
+      // assert in a random order
+      longest = 0.0;
+      for (int index = 0; index < 5; index++)
+        if (mask[order[index]]) begin
+          #(random.below(60));
+          assert_domain(order[index]);
+          if (minimum_reset(order[index]) > longest)
+            longest = minimum_reset(order[index]);
+        end
+      #(longest);
+
+      // release in another order
+      for (int index = 4; index >= 0; index--)
+        if (mask[order[index]]) begin
+          #(random.below(60));
+          release_domain(order[index]);
+        end
+      if (round == 2) begin
+        wait_crossings(20);
+        test_mode = 0;
+      end
+      recover(mask);
+      if (mask[0])
+        restore(64, 7, 4, 2, 1);
+      wait_crossings(100 + random.below(150));
+    end
+
+    auto_spacing = 0;
+    set_enable(0, 0);
+    drain(100.0);
+    stop_traffic();
+  endtask
+
+  // MODEL SELF-CHECK
+  // One event built by hand from the formats, then the same event spoiled in six ways, each of which the
+  // checks must reject.
+  function automatic rwb_expect known_event(rwb_model probe);
+    rwb_hit hit;
+    probe.settings.offset   = 10;
+    probe.settings.width_m1 = 3;
+    probe.settings.pileup   = 1;
+    hit = make_hit(lane_word(3, 100, 'h155, 'h2A), 0, 100, 100);
+    probe.add_hit(hit, HIT_NORMAL, 0.0);
+    hit = make_hit(lane_word(3, 100, 'h0F0, 'h01), 0, 100, 100);
+    probe.add_hit(hit, HIT_NORMAL, 0.0);
+    hit = make_hit(lane_word(33, 101, 'h3FF, 'h3F), 1, 101, 101);
+    probe.add_hit(hit, HIT_NORMAL, 0.0);
+    hit = make_hit(lane_word(160, 103, 'h001, 'h00), 5, 103, 103);
+    probe.add_hit(hit, HIT_NORMAL, 0.0);
+    hit = make_hit(lane_word(161, 99, 'h002, 'h02), 5, 99, 99);
+    probe.add_hit(hit, HIT_NORMAL, 0.0);
+    return probe.expect_event(110, 110);
+  endfunction
+
+  function automatic int judge(bit [63:0] header, word_queue_t words, bit quiet = 1);
+    rwb_model      probe;
+    rwb_scoreboard judged;
+    rwb_expect     entry;
+    probe         = new();
+    judged        = new();
+    judged.quiet  = quiet;
+    entry         = known_event(probe);
+    judged.push(entry);
+    entry = judged.match(header, 0.0);
+    if (entry != null)
+      judged.check_event(entry, header, words, 1);
+    return judged.error_count;
+  endfunction
+
+  function automatic void self_check();
+    rwb_model    probe;
+    word_queue_t good;
+    word_queue_t made;
+    word_queue_t bad;
+    bit [63:0]   header;
+    probe  = new();
+    good   = '{64'hC003_3C01_8003_556A, 64'h0000_0000_8121_FFFF, 64'h0000_0000_83A0_0040};
+    made   = known_event(probe).exact_words();
+    header = {16'd0, 12'd110, 9'd3, 10'd4, 4'b0000, 13'd5};
+    if (made != good) begin
+      bench_fail("model builds the known event wrongly");
+      foreach (made[index])
+        $display("  word %0d %h", index, made[index]);
+    end
+    if (judge(header, good, 0) != 0)
+      bench_fail("checks reject the known event");
+    bad = good;
+    bad[0][62] = 1'b0;
+    if (judge(header, bad) == 0)
+      bench_fail("checks accept a missing pileup flag");
+    bad = good;
+    bad[0] = {good[0][31:0], good[0][63:32]};
+    if (judge(header, bad) == 0)
+      bench_fail("checks accept hits of one lane out of order");
+    if (judge({header[63:27], 10'd5, header[16:0]}, good) == 0)
+      bench_fail("checks accept a wrong hit count");
+    bad = '{good[0], {good[2][31:0], good[1][31:0]}};
+    if (judge({header[63:36], 9'd2, header[26:0]}, bad) == 0)
+      bench_fail("checks accept a tile part without its half-empty word");
+    bad = good;
+    bad[2][27:24] = 4'd2;
+    if (judge(header, bad) == 0)
+      bench_fail("checks accept a wrong crossing offset");
+    bad = good;
+    bad[2][63:32] = output_hit(lane_word(161, 99, 'h002, 'h02), 3, 0);
+    if (judge({header[63:27], 10'd5, header[16:0]}, bad) == 0)
+      bench_fail("checks accept a hit from outside the window");
+    if (bench_errors == 0)
+      $display("model self-check passed");
+  endfunction
+
+  // MAIN
+  initial begin : main
+    bench_errors       = 0;
+    model              = new();
+    board              = new();
+    monitor_on         = 0;
+    bench_abs          = 0;
+    bench_count        = 0;
+    bx_release         = 0;
+    bx_armed           = 0;
+    bx_preset          = 0;
+    enable_state       = ENABLE_OFF;
+    traffic_on         = 0;
+    hits_blocked       = 0;
+    hits_uncertain     = 0;
+    lanes_full         = 0;
+    channel_span       = 32;
+    error_rate         = 0;
+    late_rate          = 0;
+    hits_skipped       = 0;
+    triggers_uncertain = 0;
+    triggers_closed    = 0;
+    content_uncertain  = 0;
+    link_zone          = 0;
+    auto_spacing       = 0;
+    lost_certain       = 0;
+    link_in_event      = 0;
+    link_entry         = null;
+    link_cut_allowed   = 0;
+    link_after_release = 0;
+    core_reset_fall    = 0.0;
+    build_sum          = 0;
+    build_count        = 0;
+    cfg_ack_seen       = 0;
+    cfg_rdata_seen     = 0;
+    cfg_access_write   = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rate[lane]           = 0;
+      forced_hits[lane]    = 0;
+      forced_dropped[lane] = 0;
+    end
+    #0.5;
+    random = new(seed);
+    self_check();
+    power_up();
+
+    case (test_name)
+      "basic":          test_basic();
+      "workload":       test_workload();
+      "overlap":        test_overlap();
+      "limits":         test_limits();
+      "ring":           test_ring();
+      "registers":      test_registers();
+      "bcr":            test_bcr();
+      "phase":          test_phase();
+      "reset_alone":    test_reset_alone();
+      "reset_sweep":    test_reset_sweep();
+      "reset_together": test_reset_together();
+      default:          bench_fail({"unknown test ", test_name});
+    endcase
+
+    check_counters();
+    if (hits_skipped > 0)
+      $display("note: %0d planned hits found no lane slot in time and were not sent", hits_skipped);
+    $display("%0d events checked, %0.1f us simulated", board.events_seen, $realtime / 1000.0);
+    if (bench_errors == 0 && board.error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d bench errors, %0d event errors", bench_errors, board.error_count);
+    $finish;
+  end
+
+endmodule
