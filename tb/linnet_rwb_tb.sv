@@ -79,9 +79,9 @@ module linnet_rwb_tb;
   );
 
   // BENCH STATE
-  rwb_model      model;
-  rwb_scoreboard board;
-  rwb_random     random;
+  rwb_model      model  = new();
+  rwb_scoreboard board  = new();
+  rwb_random     random = new(1);
   string         test_name;
   int            seed;
   int            bench_errors;
@@ -522,7 +522,7 @@ module linnet_rwb_tb;
       if (board.free_late(bin_abs, arrival, bx_period))
         entry.risk[offset] = 1;
       for (int tile = 0; tile < TILES; tile++)
-        foreach (entry.hits[tile*MAX_WIDTH + offset][slot])
+        for (int slot = 0; slot < entry.hits[tile*MAX_WIDTH + offset].size(); slot++)
           if (entry.hits[tile*MAX_WIDTH + offset][slot].uncertain)
             entry.risk[offset] = 1;
     end
@@ -1111,22 +1111,6 @@ module linnet_rwb_tb;
 
   // POWER-UP
   task automatic power_up();
-    rst_core_n = 0;
-    rst_hit_n  = 0;
-    rst_link_n = 0;
-    rst_bx_n   = 0;
-    rst_cfg_n  = 0;
-    hit_valid  = 0;
-    hit_data   = 0;
-    trg_accept = 0;
-    trg_bcr    = 0;
-    cfg_req    = 0;
-    cfg_write  = 0;
-    cfg_addr   = 0;
-    cfg_wdata  = 0;
-    scan_en    = 0;
-    test_mode  = 0;
-    scan_in    = 0;
     #200;
     monitor_on = 1;
     #(minimum_reset(4) + 100.0);
@@ -2084,9 +2068,23 @@ module linnet_rwb_tb;
 
   // MAIN
   initial begin : main
+    rst_core_n         = 0;
+    rst_hit_n          = 0;
+    rst_link_n         = 0;
+    rst_bx_n           = 0;
+    rst_cfg_n          = 0;
+    hit_valid          = 0;
+    hit_data           = 0;
+    trg_accept         = 0;
+    trg_bcr            = 0;
+    cfg_req            = 0;
+    cfg_write          = 0;
+    cfg_addr           = 0;
+    cfg_wdata          = 0;
+    scan_en            = 0;
+    test_mode          = 0;
+    scan_in            = 0;
     bench_errors       = 0;
-    model              = new();
-    board              = new();
     monitor_on         = 0;
     bench_abs          = 0;
     bench_count        = 0;

@@ -279,7 +279,7 @@ package rwb_model;
         holding = 0;
         last_seen.delete();
         for (int offset = 0; offset < width; offset++) begin
-          foreach (hits[tile*MAX_WIDTH + offset][index]) begin
+          for (int index = 0; index < hits[tile*MAX_WIDTH + offset].size(); index++) begin
             rwb_hit    hit;
             bit        pileup_flag;
             bit [31:0] word;
@@ -374,7 +374,7 @@ package rwb_model;
           int key;
           key = tile*65536 + ((event_expect.first + offset) & 16'hFFFF);
           if (store.exists(key))
-            foreach (store[key][index])
+            for (int index = 0; index < store[key].size(); index++)
               event_expect.hits[tile*MAX_WIDTH + offset].push_back(store[key][index]);
         end
       return event_expect;
@@ -745,9 +745,9 @@ package rwb_model;
           received_count = received[index].size();
           entry.delivered[index] = received_count;
           risk           = entry.risk[offset];
-          foreach (entry.hits[index][slot])
+          for (int slot = 0; slot < entry.hits[index].size(); slot++)
             expected_lane[entry.hits[index][slot].lane % 2].push_back(entry.hits[index][slot].payload());
-          foreach (received[index][slot]) begin
+          for (int slot = 0; slot < received[index].size(); slot++) begin
             bit [31:0] hit;
             hit = received[index][slot];
             received_lane[hit[21]].push_back({hit[23:16], hit[15:0]});
@@ -805,7 +805,7 @@ package rwb_model;
       for (int tile = 0; tile < TILES; tile++) begin
         int last_seen[int];
         for (int offset = 0; offset < entry.width; offset++)
-          foreach (received[tile*MAX_WIDTH + offset][slot]) begin
+          for (int slot = 0; slot < received[tile*MAX_WIDTH + offset].size(); slot++) begin
             bit [31:0] hit;
             int        channel;
             bit        expected;
