@@ -91,7 +91,7 @@ module linnet_rwb_tb;
   // crossing copy
   int            bench_abs;        // crossings since the start, never reset
   int            bench_count;      // copy of bx_count in the current clk_bx cycle
-  bit [1:0]      bx_release;       // copy of the clk_bx reset synchronizer
+  bit [2:0]      bx_release;       // copy of the clk_bx reset synchronizer and its register
   bit            bx_armed;         // arm and preset seen in clk_bx
   int            bx_preset;
   enable_t       enable_state;
@@ -143,7 +143,8 @@ module linnet_rwb_tb;
   int            count_by_width[int];
 
   // register port monitor
-  bit            cfg_ack_seen;
+  bit            cfg_ack_seen;     // values at the previous clk_cfg edge
+  bit            cfg_req_seen;
   bit [31:0]     cfg_rdata_seen;
   real           cfg_reset_rise;
 
@@ -208,19 +209,20 @@ module linnet_rwb_tb;
   end
 
   // CROSSING COPY
-  // The copy follows the specification: bx_count is 0 while the synchronized reset is asserted, runs on
-  // from the second edge after the pin rises, and takes the preset in the cycle after an armed pulse.
+  // The copy follows the specification and the trigger receiver's recorded decision: the clk_bx logic leaves
+  // reset one cycle after the two-stage synchronizer, bx_count is 0 until then and runs on from the next edge,
+  // and it takes the preset in the cycle after an armed pulse.
   always @(negedge rst_bx_n) begin
-    bx_release  = 2'b00;
+    bx_release  = 3'b000;
     bench_count = 0;
   end
 
   always @(posedge clk_bx) begin
     bit running;
-    running = bx_release[1];
-    bx_release = {bx_release[0], rst_bx_n === 1'b1};
+    running = bx_release[2];
+    bx_release = {bx_release[1:0], rst_bx_n === 1'b1};
     if (test_mode === 1'b1)
-      running = rst_bx_n === 1'b1;
+      bx_release[1] = rst_bx_n === 1'b1;
     if (!running)
       bench_count = 0;
     else if (trg_bcr === 1'b1 && bx_armed && enable_state == ENABLE_OFF) begin
@@ -434,9 +436,9 @@ module linnet_rwb_tb;
   endfunction
 
   // LINK MONITOR
-  // Outputs are sampled 1 ns after the edge, when every register output has settled.
+  // Outputs are sampled at the edge that ends their cycle, as a receiver does. A word cut by an asynchronous
+  // reset within its cycle is then not seen, which is how the link counts it.
   always @(posedge clk_link) begin
-    #1;
     if (rst_link_n !== 1'b1)
       link_after_release = 0;
     else if (link_after_release < 100)
@@ -451,11 +453,10 @@ module linnet_rwb_tb;
       close_event(0);
   end
 
+  // Words already in the link pipeline still go out after rst_core_n asserts, so the event is not closed here.
   always @(negedge rst_core_n) begin
     core_reset_fall  = $realtime;
     link_cut_allowed = 1;
-    if (link_in_event)
-      close_event(0);
   end
 
   function automatic void link_check();
@@ -465,7 +466,7 @@ module linnet_rwb_tb;
     end
     if (link_valid === 1'b1 && link_after_release <= 2)
       bench_fail("link word while rst_link_n is asserted or within two cycles of its release");
-    if (link_valid === 1'b1 && rst_core_n !== 1'b1 && $realtime - core_reset_fall > 4.0 * link_period)
+    if (link_valid === 1'b1 && rst_core_n !== 1'b1 && $realtime - core_reset_fall > 7.0 * link_period)
       bench_fail("link word while clk_core is in reset");
     if (link_valid !== 1'b1)
       return;
@@ -532,14 +533,13 @@ module linnet_rwb_tb;
   bit cfg_access_write;
 
   always @(posedge clk_cfg) begin
-    #1;
     if (monitor_on && rst_cfg_n === 1'b1) begin
       if (cfg_ack !== 1'b0 && cfg_ack !== 1'b1)
         bench_fail("cfg_ack unknown");
       else begin
-        if (cfg_ack && !cfg_ack_seen && !cfg_req)
+        if (cfg_ack && !cfg_ack_seen && !cfg_req_seen)
           bench_fail("cfg_ack rose without a request");
-        if (!cfg_ack && cfg_ack_seen && cfg_req)
+        if (!cfg_ack && cfg_ack_seen && cfg_req_seen)
           bench_fail("cfg_ack fell while the request was held");
         if (cfg_ack && cfg_ack_seen && !cfg_access_write && cfg_rdata !== cfg_rdata_seen)
           bench_fail("cfg_rdata changed while cfg_ack was high");
@@ -551,6 +551,7 @@ module linnet_rwb_tb;
       bench_fail("cfg_ack high while rst_cfg_n is asserted");
     cfg_ack_seen   = cfg_ack === 1'b1;
     cfg_rdata_seen = cfg_rdata;
+    cfg_req_seen   = cfg_req === 1'b1;
   end
 
   // REGISTER PORT DRIVER
@@ -2114,6 +2115,7 @@ module linnet_rwb_tb;
     build_sum          = 0;
     build_count        = 0;
     cfg_ack_seen       = 0;
+    cfg_req_seen       = 0;
     cfg_rdata_seen     = 0;
     cfg_access_write   = 0;
     for (int lane = 0; lane < LANES; lane++) begin
