@@ -1,0 +1,34 @@
+include = "signoff/linnet_rwb.limits.toml"
+design = "designs/linnet_rwb.json"
+patience = 3
+
+[files]
+synth = "build/linnet_rwb/synth.v"
+def = "build/linnet_rwb/final.def"
+gds = "build/linnet_rwb/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "rwb_tile"
+lef = "build/rwb_tile/views/rwb_tile.lef"
+gds = "build/rwb_tile/final.gds"
+lib = { slow = "build/rwb_tile/views/rwb_tile_slow.lib", fast = "build/rwb_tile/views/rwb_tile_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/linnet_rwb.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/linnet_rwb.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
