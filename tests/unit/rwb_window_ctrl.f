@@ -1,0 +1,4 @@
+rtl/rwb_clock_gate.sv
+rtl/rwb_overlap_tracker.sv
+rtl/rwb_reclaimer.sv
+rtl/rwb_window_ctrl.sv
