@@ -1,10 +1,11 @@
 # PROTOCOL MODELS
 MODEL_DIR := build/model
-MODEL_NAMES := rwb_bin_messages
+MODEL_NAMES := rwb_bin_messages rwb_read_pipeline
 MODEL_THREADS := 2
 
 # Planted faults, as model:BUG value, each of which must fail
-MODEL_BUGS := rwb_bin_messages:1 rwb_bin_messages:2 rwb_bin_messages:3 rwb_bin_messages:4
+MODEL_BUGS := rwb_bin_messages:1 rwb_bin_messages:2 rwb_bin_messages:3 rwb_bin_messages:4 \
+	rwb_read_pipeline:1 rwb_read_pipeline:2
 
 .PHONY: model model-bugs
 
