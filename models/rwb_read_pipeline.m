@@ -576,6 +576,9 @@ ruleset entry : 0..2; hit : 0..2; drain : boolean do
         assert !exists w : Context do live(w) & covers(windows[w].first, x) endexists
                "bin freed while a window holds it";
         assert freed_turn[b] = turn_of(x) "bin freed twice in a turn";
+        assert !(pending & covers(plus(pending_at, -OFFSET), x))
+               & !(calc & covers(plus(calc_at, -OFFSET), x))
+               "bin of a waiting trigger freed";
         free_reg := true;
         free_bin := b;
         free_turn := turn_of(plus(x, BINS));
