@@ -990,3 +990,58 @@ Merge
 - Assertions stop a word sent without a credit, a tile sending more words for a window
   than it reported, a write outside its window's region, and a start to a busy context or
   into a full commit queue.
+
+Window control
+--------------
+
+- The pending queue holds ``WINDOWS`` + 2 triggers behind the window calculator, which
+  holds one more. The queue moves into the calculator in the cycle the calculator's
+  trigger is claimed, so a full queue still takes an accept in that cycle. An accept that
+  finds the queue full is lost.
+- The calculator holds the trigger's crossing T and its first crossing F = T - OFFSET.
+  The claim is decided one cycle after the calculator is loaded and comes from a register,
+  so the tracker has decoded its range by then. The claim takes the lowest free context.
+  The tiles get the claim one register later than the tracker, so a claim passes as many
+  registers from the tracker's count to a tile as a free does from the reclaimer's
+  decision, and the tiles see claims and frees in the order the top made them. At most
+  one claim is made every two cycles.
+- Every loss (a full queue, triggers dropped by a restart, or an entry marked
+  ``entry_dropped``) sets the lost-trigger flag of the next window claimed. A loss in the
+  cycle of a claim goes to the window after it. ``count_lost`` gives the triggers lost in
+  each cycle, up to ``WINDOWS`` + 3 in a restart.
+- The first entry after a core reset and every entry with ``load`` set restart the ring.
+  The pending queue and the calculator are emptied, a claim already decided still goes
+  ahead, and an accept in the restarting entry waits. No claim is decided from the
+  restarting entry until ``bin_restart`` falls. Windows in flight start as soon as they
+  are allocated.
+- The hold given to the reclaimer is the oldest waiting trigger not accepted during a
+  restart (see `Reclaimer`_).
+- The four size reports are summed in two registered steps, and the room is checked in
+  the next cycle against a registered copy of 512 less the words between the allocation
+  pointer and ``link_pointer``. A window is allocated once all four reports are in and
+  1 + words fit, in claim order, at most one every three cycles.
+- A window starts in claim order once it is allocated and its last crossing L is at or
+  below ``horizon`` (L + OFFSET <= t), compared one cycle ahead, and while the merge is
+  ready. At most one window starts every two cycles, so the merge's ready never misses a
+  start in flight. ``win_start`` to the tiles and the start to the merge leave in the same
+  cycle.
+- Each context (range, trigger, flags, reports and allocation) sits behind its own
+  ``rwb_clock_gate``. Its enable register is set in the cycle before each write, which is
+  why the size reports and the allocation reach a context one cycle after they are known.
+  An assertion stops a context write with its gate closed.
+- STATUS[0] takes ``window_busy``, which is high while a trigger waits or a context holds
+  a window.
+
+Top level
+---------
+
+- Every ``clk_core`` port of a tile has a register on the top side, one copy per tile.
+  Valid and level signals are reset with ``rst_core_n``, and the fields that go with a
+  valid (claim, free, start, size report, word) load only with it. ``bin_restart`` resets
+  high, so the tiles drop hits until the first restart has ended.
+- The lanes go straight from the top pins to the tiles, which register them.
+- The window contexts' gates are the top's regional clock gates. The merge's per-window
+  registers have enables, for the fine-grained gates that synthesis adds.
+- ``entry_enabled`` is used only inside the trigger receiver, and ``words_free`` is not
+  used, since the window control keeps its own allocation pointer against
+  ``link_pointer``.
