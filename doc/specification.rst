@@ -1019,7 +1019,7 @@ Window control
 - The four size reports are summed in two registered steps, and the room is checked in
   the next cycle against a registered copy of 512 less the words between the allocation
   pointer and ``link_pointer``. A window is allocated once all four reports are in and
-  1 + words fit, in claim order, at most one every three cycles.
+  1 + words fit, in claim order, at most one every two cycles.
 - A window starts in claim order once it is allocated and its last crossing L is at or
   below ``horizon`` (L + OFFSET <= t), compared one cycle ahead, and while the merge is
   ready. At most one window starts every two cycles, so the merge's ready never misses a
