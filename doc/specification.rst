@@ -836,8 +836,39 @@ a link reset the core drops events as they commit, so no window waits for the li
 Protocol model findings
 =======================
 
-The findings of the bin protocol models, and what their writer had to decide, are
-recorded here.
+Two Murphi models check the bin protocol (``make model``, outside CI). The message
+model has one tile, the trigger source, the pending queue, the contexts, the reference
+counts, the reclaimer and the merge, and treats any message that a state does not expect
+as an error. The cycle model follows the tile read pipeline and the top's window flow one
+core cycle per rule. Their sizes, run times and what they leave out are given in the
+models' own notes. Both ran clean, and each planted fault was caught. They settled these
+rules, which the RTL follows:
+
+- The reclaimer's pass never waits at a held bin. It marks the bin deferred and frees it
+  when its reference count reaches zero. A pass that waits deadlocks in the message
+  model, and in the design it would fall a turn behind.
+- The reclaimer treats a bin claimed in the previous cycle as held, because the tracker
+  counts a claim one cycle after it. Otherwise a trigger that waited in the calculator
+  for a context can lose its first bin.
+- Every top-to-tile signal of the window flow (``bin_crossing``, claim, start and free)
+  passes the same number of registers, so a tile sees a claim only once its own crossing
+  count has reached the trigger, and its size report is final.
+- A tile reads a window only until it has delivered as many hits as its size report
+  counted. The remaining bins are empty or stale and are not read. The tile's state for
+  the window ends when its last word leaves the read-ahead, so the top can claim the
+  context again after the header without a last-word marker on ``rd_``.
+- The turn check at read time agrees with the sizing. A bin of the window's own turn is
+  held from the claim on, gets no more hits and cannot be freed. A bin sized as stale
+  holds no hits of the window's turn, even if it is freed before the read.
+- A bin read is delivered to every started window whose next bin it is and which has
+  room for its words, counting the words already reserved by reads in flight. A window
+  without room keeps its next bin and reads it again on its own.
+- Events commit in claim order.
+
+The counterexamples became three bench cases: a window held over a turn with a later
+trigger covering its bins (stale flag, later events complete), a trigger claimed after a
+wait in the calculator whose first bin the pass reaches in the next cycle, and two
+windows sharing bins with the merge held off so that a read-ahead fills.
 
 Implementation decisions
 ========================
