@@ -42,12 +42,14 @@ module rwb_merge
   localparam int QUEUE_DEPTH  = 8;
   localparam int QUEUE_BITS   = 3;
   localparam int BUILD_BITS   = 13;
+  localparam int CONTEXTS     = 1 << WIN_BITS;   // contexts a WIN_BITS id can name
 
   // WORD ADDRESSES
   // A word gets its address as it arrives, from its window's next address in
   // its tile part. The arbitration then never waits on that sum.
   logic [WINDOWS-1:0][TILES-1:0][ADDRESS_BITS-1:0] next_address_q;
   logic [WINDOWS-1:0][TILES-1:0][PART_BITS-1:0]    arrivals_left_q;
+  logic [CONTEXTS-1:0][TILES-1:0][ADDRESS_BITS-1:0] next_address_view;
   logic [TILES-1:0][ADDRESS_BITS-1:0]              arrival_address;
   logic [TILES-1:0][ADDRESS_BITS-1:0]              start_address;
   logic                                            place_valid_q;
@@ -55,9 +57,13 @@ module rwb_merge
   logic [ADDRESS_BITS-1:0]                         place_base_q;
   logic [TILES-2:0][PART_BITS-1:0]                 place_words_q;
 
+  // Ids beyond WINDOWS read as 0 here and in the other views, so no read
+  // goes past the end of an array.
+  assign next_address_view = (CONTEXTS*TILES*ADDRESS_BITS)'(next_address_q);
+
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      arrival_address[t] = next_address_q[rd_id[t]][t];
+      arrival_address[t] = next_address_view[rd_id[t]][t];
     end
   end
 
@@ -118,6 +124,9 @@ module rwb_merge
   logic [TILES-1:0][63:0]                            head_data_q;
   logic [TILES-1:0]                                  pop;
   logic [WINDOWS-1:0][QUEUE_BITS-1:0]                window_slot_q;
+  logic [CONTEXTS-1:0][QUEUE_BITS-1:0]               window_slot_view;
+
+  assign window_slot_view = (CONTEXTS*QUEUE_BITS)'(window_slot_q);
 
   for (genvar t = 0; t < TILES; t++) begin : g_buffer
     logic [RD_CREDITS-1:0][WIN_BITS-1:0]     store_id_q;
@@ -182,7 +191,7 @@ module rwb_merge
         head_data_q[t]    <= rd_data[t];
       end
       if (from_store || bypass) begin
-        head_slot_q[t] <= window_slot_q[load_id];
+        head_slot_q[t] <= window_slot_view[load_id];
       end
     end
 
@@ -278,7 +287,7 @@ module rwb_merge
   logic [WIN_BITS-1:0]                               data_id;
   logic [ADDRESS_BITS-1:0]                           data_address;
   logic [63:0]                                       data_word;
-  logic [WINDOWS-1:0]                                last_word;
+  logic [CONTEXTS-1:0]                               last_word;
   logic                                              data_last;
 
   always_comb begin
@@ -295,6 +304,7 @@ module rwb_merge
   end
 
   always_comb begin
+    last_word = '0;
     for (int w = 0; w < WINDOWS; w++) begin
       last_word[w] = unwritten_q[w] == EVENT_BITS'(1);
     end
@@ -429,7 +439,7 @@ module rwb_merge
         queue_done_q[queue_tail_q[QUEUE_BITS-1:0]]   <= 1'b0;
       end
       if (header_go) begin
-        queue_done_q[window_slot_q[header_id]] <= 1'b1;
+        queue_done_q[window_slot_view[header_id]] <= 1'b1;
       end
       commit_event <= commit;
       if (commit) begin
@@ -446,9 +456,11 @@ module rwb_merge
   end
 
   // CHECKS
-  logic [ADDRESS_BITS-1:0] data_offset;
+  logic [ADDRESS_BITS-1:0]                   data_offset;
+  logic [CONTEXTS-1:0][ADDRESS_BITS-1:0]     header_address_view;
 
-  assign data_offset = data_address - header_address_q[data_id];
+  assign header_address_view = (CONTEXTS*ADDRESS_BITS)'(header_address_q);
+  assign data_offset         = data_address - header_address_view[data_id];
 
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n)

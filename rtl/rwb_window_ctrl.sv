@@ -71,6 +71,8 @@ module rwb_window_ctrl
   localparam int DEPTH_BITS  = $clog2(DEPTH + 1);
   localparam int INDEX_BITS  = $clog2(DEPTH);
   localparam int ORDER_BITS  = $clog2(WINDOWS);
+  localparam int CONTEXTS    = 1 << WIN_BITS;   // contexts a WIN_BITS id can name
+  localparam int ORDERS      = 1 << ORDER_BITS;
   localparam int EVENT_ROOM  = 512;
 
   function automatic logic [INDEX_BITS-1:0] next_index(input logic [INDEX_BITS-1:0] index);
@@ -200,21 +202,36 @@ module rwb_window_ctrl
   // The oldest trigger not yet claimed holds the reclaimer's pass. Triggers
   // taken during a restart are left out. They stand at the front, and their
   // windows end before the restart's end less ACCEPT, so the restart has
-  // already cleared or dropped every hit they could read.
-  always_comb begin
-    logic                  found;
-    logic [INDEX_BITS-1:0] index;
-    found         = candidate_valid_q && !candidate_stale_q;
-    hold_crossing = candidate_crossing_q;
-    index         = queue_head_q;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (!found && DEPTH_BITS'(i) < queue_count_q && !queue_stale_q[index]) begin
-        found         = 1'b1;
-        hold_crossing = queue_crossing_q[index];
-      end
-      index = next_index(index);
+  // already cleared or dropped every hit they could read. Counting them keeps
+  // the hold one multiplexer deep.
+  logic [DEPTH_BITS-1:0] stale_count_q;
+  logic [DEPTH_BITS:0]   live_sum;
+  logic [INDEX_BITS-1:0] live_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_count_q <= '0;
+    end else if (restart_cause) begin
+      stale_count_q <= DEPTH_BITS'(queue_push);
+    end else if (queue_push && restarting && !(queue_pop && queue_stale_q[queue_head_q])) begin
+      stale_count_q <= stale_count_q + DEPTH_BITS'(1);
+    end else if (queue_pop && queue_stale_q[queue_head_q] && !(queue_push && restarting)) begin
+      stale_count_q <= stale_count_q - DEPTH_BITS'(1);
     end
-    hold_valid = found;
+  end
+
+  assign live_sum   = (DEPTH_BITS+1)'(queue_head_q) + (DEPTH_BITS+1)'(stale_count_q);
+  assign live_index = (live_sum >= (DEPTH_BITS+1)'(DEPTH)) ? INDEX_BITS'(live_sum - (DEPTH_BITS+1)'(DEPTH))
+                                                          : INDEX_BITS'(live_sum);
+
+  always_comb begin
+    if (candidate_valid_q && !candidate_stale_q) begin
+      hold_valid    = 1'b1;
+      hold_crossing = candidate_crossing_q;
+    end else begin
+      hold_valid    = queue_count_q > stale_count_q;
+      hold_crossing = queue_crossing_q[live_index];
+    end
   end
 
   // LOST TRIGGERS
@@ -331,6 +348,7 @@ module rwb_window_ctrl
   // Contexts in claim order. Allocation and start both take them from here,
   // so events keep the order of their triggers.
   logic [WINDOWS-1:0][WIN_BITS-1:0] order_q;
+  logic [ORDERS-1:0][WIN_BITS-1:0]  order_view;
   logic [ORDER_BITS-1:0]            order_start_q;
   logic [ORDER_BITS-1:0]            order_allocate_q;
   logic [ORDER_BITS-1:0]            order_tail_q;
@@ -375,21 +393,23 @@ module rwb_window_ctrl
     end
   end
 
+  assign order_view = (ORDERS*WIN_BITS)'(order_q);
+
   // ===========================================================================
   // WINDOW CONTEXTS
   // ===========================================================================
 
-  logic [WINDOWS-1:0][COUNT_BITS-1:0]             context_first;
-  logic [WINDOWS-1:0][COUNT_BITS-1:0]             context_last;
-  logic [WINDOWS-1:0][11:0]                       context_trigger;
-  logic [WINDOWS-1:0]                             context_lost;
-  logic [WINDOWS-1:0][TILES-1:0][7:0]             context_hits;
-  logic [WINDOWS-1:0][TILES-1:0]                  context_reported;
-  logic [WINDOWS-1:0][2:0]                        context_flags;
-  logic [WINDOWS-1:0][POINTER_BITS-1:0]           context_base;
-  logic [WINDOWS-1:0][TILES-1:0][PART_BITS-1:0]   context_words;
-  logic [WINDOWS-1:0][EVENT_BITS-1:0]             context_total;
-  logic [WINDOWS-1:0][HITS_BITS-1:0]              context_hit_sum;
+  logic [CONTEXTS-1:0][COUNT_BITS-1:0]            context_first;
+  logic [CONTEXTS-1:0][COUNT_BITS-1:0]            context_last;
+  logic [CONTEXTS-1:0][11:0]                      context_trigger;
+  logic [CONTEXTS-1:0]                            context_lost;
+  logic [CONTEXTS-1:0][TILES-1:0][7:0]            context_hits;
+  logic [CONTEXTS-1:0][TILES-1:0]                 context_reported;
+  logic [CONTEXTS-1:0][2:0]                       context_flags;
+  logic [CONTEXTS-1:0][POINTER_BITS-1:0]          context_base;
+  logic [CONTEXTS-1:0][TILES-1:0][PART_BITS-1:0]  context_words;
+  logic [CONTEXTS-1:0][EVENT_BITS-1:0]            context_total;
+  logic [CONTEXTS-1:0][HITS_BITS-1:0]             context_hit_sum;
   logic [WINDOWS-1:0][TILES-1:0]                  report_match;
   logic [WINDOWS-1:0][2:0]                        report_flags;
 
@@ -524,6 +544,22 @@ module rwb_window_ctrl
     /* verilator lint_on SYNCASYNCNET */
   end
 
+  // Ids beyond WINDOWS read as empty contexts, so no read of a context goes
+  // past the end of its array.
+  for (genvar w = WINDOWS; w < CONTEXTS; w++) begin : g_spare
+    assign context_first[w]    = '0;
+    assign context_last[w]     = '0;
+    assign context_trigger[w]  = '0;
+    assign context_lost[w]     = 1'b0;
+    assign context_hits[w]     = '0;
+    assign context_reported[w] = '0;
+    assign context_flags[w]    = '0;
+    assign context_base[w]     = '0;
+    assign context_words[w]    = '0;
+    assign context_total[w]    = '0;
+    assign context_hit_sum[w]  = '0;
+  end
+
   // ===========================================================================
   // ALLOCATION
   // ===========================================================================
@@ -541,7 +577,7 @@ module rwb_window_ctrl
   logic [POINTER_BITS:0]           room_q;
   logic [TILES-1:0][PART_BITS-1:0] part_words;
 
-  assign allocate_id = order_q[order_allocate_q];
+  assign allocate_id = order_view[order_allocate_q];
 
   always_comb begin
     for (int tile = 0; tile < TILES; tile++) begin
@@ -609,6 +645,11 @@ module rwb_window_ctrl
   logic [WIN_BITS-1:0]   start_context;
   logic [WINDOWS-1:0]    placed_q;
   logic [WINDOWS-1:0]    past_q;
+  logic [CONTEXTS-1:0]   placed_view;
+  logic [CONTEXTS-1:0]   past_view;
+
+  assign placed_view = CONTEXTS'(placed_q);
+  assign past_view   = CONTEXTS'(past_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -622,8 +663,8 @@ module rwb_window_ctrl
     end
   end
 
-  assign start_context = order_q[order_start_q];
-  assign start_go      = (unstarted_q != '0) && placed_q[start_context] && past_q[start_context]
+  assign start_context = order_view[order_start_q];
+  assign start_go      = (unstarted_q != '0) && placed_view[start_context] && past_view[start_context]
                        && start_ready && !start_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -680,6 +721,9 @@ module rwb_window_ctrl
 
   assert property (@(posedge clk) disable iff (!rst_n) !(claim_valid_q && restart_busy))
     else $error("claim during a restart");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(stale_count_q > queue_count_q))
+    else $error("more triggers marked stale than wait in the queue");
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
