@@ -26,9 +26,9 @@ set BANK_FENCE_DENSITY 0.45
 set IO_PLACER_H Metal3
 set IO_PLACER_V Metal4
 set IO_PIN_PITCH 0.96
-# The band's area at 62% until the top's own synthesis measures it: about 31,000 cells and the two event-buffer
-# SRAMs of 0.1507 mm2, from the first estimate of the top.
-set TOP_BAND_AREA 1.35e6
+# The band's area at 62%, from the top's own synthesis: 733,000 um2 of cells, 8,481 flops that grow by the scan
+# swap, and the two event-buffer SRAMs.
+set TOP_BAND_AREA 1.87e6
 # Flops grow from 49.0 to 63.5 um2 when they become scan flops, after the core has been sized.
 set SCAN_FLOP_GROWTH 14.52
 
