@@ -60,3 +60,12 @@ endef
 
 comma := ,
 space := $(empty) $(empty)
+
+# TOOL CHECK
+# Every tool that the flow and the checks call must be on the path; CI fails here rather than part-way.
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad yosys verilator signoff; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools-check: all tools found"
