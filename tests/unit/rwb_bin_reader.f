@@ -1,0 +1,2 @@
+rtl/rwb_clock_gate.sv
+rtl/rwb_bin_reader.sv
