@@ -8,6 +8,7 @@ SRAM_2P := RM_IHPSG13_2P_512x32_c2_bm_bist
 
 include tools/tools.mk
 -include models/model.mk
+include ci.mk
 
 .PHONY: all synth floorplan pdn place cts route finish views images trial FORCE
 all: place

@@ -1,0 +1,21 @@
+#!/bin/sh
+# Runs one CI step under a key of signoff/pending: ci_step.sh KEY COMMAND...
+# A failing step passes CI only while signoff/pending lists its key, and a listed step that passes fails CI,
+# so that the row is removed.
+key=$1
+shift
+row=$(grep -E "^$key[[:space:]]" signoff/pending 2>/dev/null | head -1)
+if "$@"; then
+    if [ -n "$row" ]; then
+        echo "ci $key: passes but is still listed in signoff/pending; remove the row"
+        exit 1
+    fi
+    echo "ci $key: pass"
+    exit 0
+fi
+if [ -n "$row" ]; then
+    echo "ci $key: FAIL, open in signoff/pending: ${row#"$key"}"
+    exit 0
+fi
+echo "ci $key: FAIL"
+exit 1
