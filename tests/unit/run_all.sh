@@ -10,9 +10,8 @@ for list in tests/unit/*.f; do
 
     # runner by the SRAM models the bench needs
     case $name in
-        rwb_bank|rwb_bin_reader) runner=tests/unit/run_tile_kit.sh ;;
         rwb_event_buffer) runner=tests/unit/run_kit.sh ;;
-        *) runner=tests/unit/run.sh ;;
+        *) runner=tests/unit/run_tile_kit.sh ;;
     esac
 
     log=build/unit/$name.log
