@@ -9,6 +9,10 @@ gds = "build/rwb_tile/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The tile is tested inside the top's bench, which also builds the event buffer's SRAMs.
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rwb_tile.func.sdc"]

@@ -1,0 +1,11 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner with 5% OCV
+and the specified uncertainty. Hold before the clock tree is not judged.
+
+===== ========== ============ ========== ========= ========= ========== ========= ===================
+run   level      stage        WNS (ns)   TNS (ns)  hold (ns) overflow   DRC       area
+===== ========== ============ ========== ========= ========= ========== ========= ===================
+r01   rwb_tile   place        +0.300     0         -0.455    not run    not run   2.61 mm2 die, 66%
+===== ========== ============ ========== ========= ========= ========== ========= ===================

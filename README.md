@@ -1,0 +1,73 @@
+# Linnet-RWB
+
+Linnet-RWB is the readout-window buffer of the timing-layer hit concentrator. Eight 32-bit
+hit lanes feed four identical hardened tiles (`rwb_tile`), each sorting its hits by bunch
+crossing into a ring of 256 bins held in four 256x64 SRAMs. The top (`linnet_rwb`) turns
+each trigger accept into a window of bins, reads each claimed bin once for every window
+that shares it, merges the tiles' words into an event buffer of two 512x32 two-port SRAMs
+and drains it to the link, one 64-bit word per link cycle. The block is built in IHP
+SG13G2 with `clk_core` at 128 MHz.
+
+![rwb_tile after placement](runs/r01_tile_place/place.png)
+
+The specification is `doc/specification.rst`, the ports and registers are in
+`doc/interface.rst`, the review table is `doc/design_review.rst` and the integration notes
+are `doc/integration.rst`.
+
+## Status
+
+The RTL of every unit is written and the design is built at full size (`WINDOWS` = 6).
+The design is **not signed off**. Figures below come from commit `91944c0` unless a row
+names another, and each names its run record under `runs/`.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| clk_core setup, tile, placed, slow corner, 5% OCV | WNS >= -0.39 ns at placement, 0 at sign-off | see `runs/README.rst` | r02 |
+| clk_hit setup, tile, placed | WNS >= 0 | see `runs/README.rst` | r02 |
+| tile cells after synthesis | planned 25,000 (lock: 50,000) | 63,887 (59,814 without buffers), 11,425 flops | r01 |
+| tile utilization at floorplan | 62% | 61.9% | r01 |
+| top level placed at 128 MHz | WNS >= -0.39 ns | open | |
+| `window_cycles` (bench) | <= 28 | open: the bench fails | |
+| flops behind clock gates | >= 90% | not measured | |
+| clk_core insertion delay, skew | <= 5.1 ns, 0.8 ns block, 0.5 ns tile | not measured | |
+| static IR drop | tile 2%, top 1% | not measured | |
+| sign-off, both levels | SIGNOFF PASS | not run past lock, design and bench | |
+
+Closed:
+
+- RTL of all units, both protocol models (`make model`), eleven unit testbenches, the
+  top-level testbench and reference model, constraints by level and mode, and the flow
+  from synthesis to placement for both levels, with scan swap and stitching.
+- Tile synthesis and placement at full size.
+
+Open:
+
+- The top-level bench fails 9 of its 11 runs (`signoff/pending`), so coverage, mutants
+  and gate-level simulation do not run yet.
+- The tile is about 2.5 times its planned size. A trial synthesis gave the bin reader
+  19,840 / 35,023 / 40,509 cells at `WINDOWS` = 3 / 6 / 7. `WINDOWS` is still 6.
+- Fine-grained clock gating, the clk_core trunk, routing, GDS and sign-off at both levels.
+
+## Building and testing
+
+`make test` is the test command; CI runs it through `.ci/run`. It checks the tools,
+parses the documents, runs the unit testbenches (`tests/unit/run_all.sh`), runs the
+sign-off command's lock, design and bench checks on both levels, builds both levels to
+placement, runs the early constraint checks on each placed level, holds the placement to
+the floorplan and scan rules, and proves the synthesized netlists equal to the RTL.
+A step listed in `signoff/pending` is reported as open and does not fail CI. A listed step
+that passes does fail it, so that its row is removed.
+
+Other targets: `make rwb_tile-place`, `make linnet_rwb-place` (and `-synth`, `-floorplan`,
+`-pdn`, `-cts`), `make views` (the tile's abstract for the top), `make trial WINDOWS=N`,
+`make model` (the protocol models, outside CI), `make images`.
+
+Build outputs go to `build/`. On a development machine `build/` can be a link to a cache
+folder, so that a fresh clone starts empty.
+
+## Tools
+
+The project needs the machine's `signoff` command for sign-off, OpenROAD for pictures,
+Yosys and Verilator. Synthesis, place and route, simulation and the equivalence check are
+run by the tools named in `tools/README.rst`, which also gives their versions and which
+tool runs each step. Everything that names them lives in `tools/`.
