@@ -22,10 +22,10 @@ names another, and each names its run record under `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup, tile, placed, slow corner, 5% OCV | WNS >= -0.39 ns at placement, 0 at sign-off | see `runs/README.rst` | r02 |
-| clk_hit setup, tile, placed | WNS >= 0 | see `runs/README.rst` | r02 |
+| clk_core setup, tile, placed, slow corner, 5% OCV | WNS >= -0.39 ns at placement, 0 at sign-off | +0.300 ns, TNS 0 | r01 |
+| clk_hit setup, tile, placed | WNS >= 0 | +2.353 ns, TNS 0 | r01 |
 | tile cells after synthesis | planned 25,000 (lock: 50,000) | 63,887 (59,814 without buffers), 11,425 flops | r01 |
-| tile utilization at floorplan | 62% | 61.9% | r01 |
+| tile utilization at floorplan | 62% | 61.9% (66% after placement) | r01 |
 | top level placed at 128 MHz | WNS >= -0.39 ns | open | |
 | `window_cycles` (bench) | <= 28 | open: the bench fails | |
 | flops behind clock gates | >= 90% | not measured | |
