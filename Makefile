@@ -10,7 +10,7 @@ include tools/tools.mk
 -include models/model.mk
 include ci.mk
 
-.PHONY: all synth floorplan pdn place cts route finish views images trial FORCE
+.PHONY: all synth floorplan pdn place cts route finish views images trial check-floorplan FORCE
 all: place
 
 # SOURCES
@@ -128,7 +128,13 @@ trial: $(TRIAL)/rwb_pkg.sv
 	$(call run_synth,rwb_tile,$(TRIAL),$(TRIAL)/rwb_pkg.sv $(filter-out rtl/rwb_pkg.sv,$(rwb_tile_RTL)),constraints/rwb_tile.func.sdc,$(rwb_tile_MACRO_LIBS),$(rwb_tile_MACRO_LEFS),,$(rwb_tile_KEEP))
 
 # CHECKS
-check-floorplan: build/rwb_tile/place.odb
-	$(call run_pnr,rwb_tile,../scripts/check_floorplan,check_floorplan)
+# The floorplan and scan rules, held against each level's floorplan and placement.
+check-floorplan: build/rwb_tile/place.odb build/linnet_rwb/place.odb
+	@for level in $(LEVELS); do for stage in floorplan place; do \
+	    LEVEL=$$level STAGE=$$stage QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/check_floorplan.tcl \
+	        > build/$$level/reports/check.$$stage.log 2>&1; status=$$?; \
+	    grep -E '^(FAIL|CHECK) ' build/$$level/reports/check.$$stage.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done; done
 
 FORCE:

@@ -321,7 +321,7 @@ proc clock_port {iterm} {
 set inversions 0
 proc flop_behind {net} {
     global inversions
-    for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    for {set depth 0} {$net ne "NULL" && $depth < 256} {incr depth} {
         set driver [driver_of $net]
         if {$driver eq ""} {
             return ""
@@ -343,7 +343,7 @@ proc flop_behind {net} {
 
 # The input port that reaches this net through buffers and inverters alone.
 proc port_behind {net} {
-    for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    for {set depth 0} {$net ne "NULL" && $depth < 256} {incr depth} {
         if {[llength [$net getBTerms]]} {
             return [[lindex [$net getBTerms] 0] getName]
         }
@@ -424,7 +424,7 @@ if {$stage ni {floorplan pdn}} {
                 set port [expr {7 + 4 * $tile + $chain}]
                 set out_net [[$block findBTerm "scan_out\[$port\]"] getNet]
                 set driver [driver_of $out_net]
-                for {set depth 0} {$driver ne "" && [regexp {^sg13g2_(buf|inv)} [[[$driver getInst] getMaster] getName]] && $depth < 16} {incr depth} {
+                for {set depth 0} {$driver ne "" && [regexp {^sg13g2_(buf|inv)} [[[$driver getInst] getMaster] getName]] && $depth < 256} {incr depth} {
                     set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
                 }
                 set joined_out [expr {$driver ne "" && [$driver getInst] eq $inst && [[$driver getMTerm] getName] eq "scan_out\[$chain\]"}]
