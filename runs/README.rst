@@ -8,4 +8,5 @@ and the specified uncertainty. Hold before the clock tree is not judged.
 run   level      stage        WNS (ns)   TNS (ns)  hold (ns) overflow   DRC       area
 ===== ========== ============ ========== ========= ========= ========== ========= ===================
 r01   rwb_tile   place        +0.300     0         -0.455    not run    not run   2.61 mm2 die, 66%
+r02   linnet_rwb place        -0.832     -4.014    -0.553    not run    not run   12.86 mm2 die, band 62.5%
 ===== ========== ============ ========== ========= ========= ========== ========= ===================
