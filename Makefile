@@ -107,8 +107,9 @@ synth floorplan pdn place cts route: %: $(foreach level,$(LEVELS),$(level)-%)
 images: $(foreach level,$(LEVELS),$(level)-images)
 
 # TILE VIEWS
-# The views come from the placed tile until the tile has a routed database.
-VIEW_STAGE ?= place
+# The views come from the tile's clock tree stage until the tile has a routed database, so that the top sees the
+# tile's own clock latency.
+VIEW_STAGE ?= cts
 build/rwb_tile/views.stamp: build/rwb_tile/$(VIEW_STAGE).odb flow/views.tcl constraints/rwb_tile.sdc $(FLOW_COMMON) FORCE
 	$(call stamp,$(PNR) $(VIEW_STAGE))
 $(TILE_VIEWS) &: build/rwb_tile/views.stamp

@@ -4,9 +4,11 @@ Runs
 One row for each run that decided something. Slacks are at the slow corner with 5% OCV
 and the specified uncertainty. Hold before the clock tree is not judged.
 
-===== ========== ============ ========== ========= ========= ========== ========= ===================
+===== ========== ============ ========== ========= ========= ========== ========= ==========================
 run   level      stage        WNS (ns)   TNS (ns)  hold (ns) overflow   DRC       area
-===== ========== ============ ========== ========= ========= ========== ========= ===================
+===== ========== ============ ========== ========= ========= ========== ========= ==========================
 r01   rwb_tile   place        +0.300     0         -0.455    not run    not run   2.61 mm2 die, 66%
 r02   linnet_rwb place        -0.832     -4.014    -0.553    not run    not run   12.86 mm2 die, band 62.5%
-===== ========== ============ ========== ========= ========= ========== ========= ===================
+r03   rwb_tile   global route +0.697     0         +0.101    84% over   not run   2.61 mm2 die, 65%
+r04   linnet_rwb place        +0.744     0         -0.571    not run    not run   12.9 mm2 die, 62% band
+===== ========== ============ ========== ========= ========= ========== ========= ==========================
