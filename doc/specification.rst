@@ -996,6 +996,12 @@ Reclaimer
   the newest crossings lose their hits.
 - ``horizon`` is t - OFFSET, registered. The window control starts a window once its
   last crossing is at or below it.
+- When OFFSET is raised from a to b, the pass has already freed the crossings up to
+  t - a into their next turn. A trigger at T whose window begins below the write's
+  t - a therefore reads those bins as stale, which holds for the triggers of the first
+  b - a crossings after the write. The pass then waits until t - b reaches it, and since
+  the ring still holds 256 crossings ahead of it, no hit is lost meanwhile. Lowering
+  OFFSET has no such effect.
 
 Merge
 -----
