@@ -50,7 +50,7 @@ define run_equivalence
 	"  - ['equivalence/reference.v', 'equivalence/reference.v.boxes']" \
 	"  - ['equivalence/netlist.v', 'equivalence/reference.v.boxes']" \
 	"verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
-	"liberty_files: ['$(SLOW_LIB)'$(foreach lib,$(4),$(comma) '$(lib)')]" \
+	"liberty_files: ['$(SLOW_LIB)'$(foreach lib,$(4),$(comma) '$(realpath $(lib))')]" \
 	"mode: replace" "golden_x: free" "coarse_cells: true" "control_rule: off" \
 	"clock: [$(subst $(space),$(comma) ,$(strip $(5)))]" "constants: {scan_en: 0}" \
 	"hints: ['stages']" "budget_wall_s: $(EQUIV_WALL)" "report_json: equivalence/report.json" > $(3)/equivalence.yaml
