@@ -31,7 +31,7 @@ rwb_tile_VIEWS :=
 
 # The tile is read from its own abstract at the top, and its RTL only declares the ports of the black box.
 TILE_VIEWS := build/rwb_tile/views/rwb_tile.lef build/rwb_tile/views/rwb_tile_slow.lib \
-	build/rwb_tile/views/rwb_tile_fast.lib
+	build/rwb_tile/views/rwb_tile_fast.lib build/rwb_tile/views/rwb_tile_typ.lib
 linnet_rwb_RTL := $(SHARED_RTL) $(TOP_UNITS) rtl/rwb_tile.sv
 linnet_rwb_MACRO_LIBS := $(KIT)/sg13g2_sram/lib/$(SRAM_2P)_slow_1p08V_125C.lib build/rwb_tile/views/rwb_tile_slow.lib
 linnet_rwb_MACRO_LEFS := $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef build/rwb_tile/views/rwb_tile.lef
@@ -115,6 +115,7 @@ build/rwb_tile/views.stamp: build/rwb_tile/$(VIEW_STAGE).odb flow/views.tcl cons
 $(TILE_VIEWS) &: build/rwb_tile/views.stamp
 	$(call run_pnr,rwb_tile,views,views.slow,CORNER=slow VIEW_STAGE=$(VIEW_STAGE))
 	$(call run_pnr,rwb_tile,views,views.fast,CORNER=fast VIEW_STAGE=$(VIEW_STAGE))
+	$(call run_pnr,rwb_tile,views,views.typ,CORNER=typ VIEW_STAGE=$(VIEW_STAGE))
 views: $(TILE_VIEWS)
 
 # TRIAL SYNTHESIS

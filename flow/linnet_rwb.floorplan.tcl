@@ -203,6 +203,11 @@ foreach inst [$block getInsts] {
         set used [expr {$used + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }
 }
-puts "FLOORPLAN band utilization [format %.2f [expr {100 * $used / ($core_width * ($tile_bottom - $core_bottom))}]]%"
+set band_top 0
+foreach row [$block getRows] {
+    set band_top [expr {max($band_top, [[$row getBBox] yMax])}]
+}
+set row_area [expr {$core_width * ($band_top / double($dbu) - $core_bottom)}]
+puts "FLOORPLAN band utilization [format %.2f [expr {100 * $used / $row_area}]]% over its rows"
 
 save_stage floorplan

@@ -41,7 +41,7 @@ proc die_excess {width core_area} {
     set height [expr {$core_area / ($width - 2 * $margin_x) + 2 * $margin_y}]
     set die_width [expr {4 * $width + 3 * $TILE_CHANNEL + 2 * $TOP_CORE_MARGIN}]
     set band [expr {$TOP_BAND_AREA / ($die_width - 2 * $TOP_CORE_MARGIN)}]
-    set die_height [expr {$height + $band + 2 * $TOP_CORE_MARGIN}]
+    set die_height [expr {$height + $band + 3.78 + 2 * $TOP_CORE_MARGIN}]
     return [expr {$die_width - 2 * $die_height}]
 }
 set low 300.0
@@ -76,8 +76,10 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # BANK SRAMS
-# The four SRAMs stand turned by 90 degrees along the north edge, in two facing pairs: bank 0 faces bank 1 across
-# the west channel and bank 2 faces bank 3 across the east channel. Banks 1 and 2 stand back to back.
+# The four SRAMs stand turned by 90 degrees along the north edge, in two facing pairs against the west and east
+# edges: bank 0 faces bank 1 across the west channel and bank 2 faces bank 3 across the east channel. Each
+# channel holds the fences of its two banks and a lane for their buses south. The open region between the pairs
+# joins the main logic over its full width.
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $SRAM_SP} {
@@ -94,21 +96,6 @@ set sram_height [expr {[$sram_master getWidth] / double($dbu)}]
 if {$core_height < $sram_height + 2 * $MACRO_PLACE_HALO} {
     error "the core is [format %.1f $core_height] um tall, too short for the turned SRAMs of [format %.1f $sram_height] um"
 }
-set back_gap [expr {2 * $MACRO_PLACE_HALO}]
-set channel [expr {($core_width - 4 * $sram_width - $back_gap) / 2}]
-set sram_bottom [expr {$row_height * floor(($core_top - $sram_height - $core_bottom) / $row_height) + $core_bottom}]
-set sram_left [list \
-    $core_left \
-    [expr {$core_left + $sram_width + $channel}] \
-    [expr {$core_left + 2 * $sram_width + $channel + $back_gap}] \
-    [expr {$core_right - $sram_width}]]
-foreach name $srams x $sram_left orientation {R90 R270 R90 R270} {
-    set x [expr {$site_width * floor(($x - $core_left) / $site_width) + $core_left}]
-    place_macro -macro_name $name -location [list $x $sram_bottom] -orientation $orientation -exact
-    [$block findInst $name] setPlacementStatus FIRM
-}
-cut_rows -halo_width_x 2.4 -halo_width_y 3.78 -row_min_width 30
-puts "FLOORPLAN bank channels [format %.2f $channel] um wide, SRAMs from y [format %.2f $sram_bottom]"
 
 # BANK FENCES
 # Each bank's logic is fenced against its SRAM's pin edge, over the SRAM's height, since nothing can cross an
@@ -129,9 +116,28 @@ foreach inst [$block getInsts] {
 if {[dict size $bank_area] != 4} {
     error "found cells of [dict size $bank_area] banks, the netlist must keep rwb_bank apart"
 }
+set fence_width 0.0
+dict for {bank area} $bank_area {
+    set fence_width [expr {max($fence_width, $site_width * ceil($area / $BANK_FENCE_DENSITY / $sram_height / $site_width))}]
+}
+set channel [expr {2 * $fence_width + $BANK_CHANNEL_LANE}]
+
+set sram_bottom [expr {$row_height * floor(($core_top - $sram_height - $core_bottom) / $row_height) + $core_bottom}]
+set sram_left [list \
+    $core_left \
+    [expr {$core_left + $sram_width + $channel}] \
+    [expr {$core_right - 2 * $sram_width - $channel}] \
+    [expr {$core_right - $sram_width}]]
+foreach name $srams x $sram_left orientation {R90 R270 R90 R270} {
+    set x [expr {$site_width * floor(($x - $core_left) / $site_width) + $core_left}]
+    place_macro -macro_name $name -location [list $x $sram_bottom] -orientation $orientation -exact
+    [$block findInst $name] setPlacementStatus FIRM
+}
+cut_rows -halo_width_x 2.4 -halo_width_y 3.78 -row_min_width 30
+puts "FLOORPLAN bank channels [format %.2f $channel] um wide, fences [format %.2f $fence_width] um, SRAMs from y [format %.2f $sram_bottom]"
+
 foreach name $srams bank {0 1 2 3} {
     set box [[$block findInst $name] getBBox]
-    set fence_width [expr {$site_width * ceil([dict get $bank_area $bank] / $BANK_FENCE_DENSITY / $sram_height / $site_width)}]
     set bottom [expr {[$box yMin] / double($dbu)}]
     set top [expr {[$box yMax] / double($dbu)}]
     if {[[$block findInst $name] getOrient] eq "R90"} {

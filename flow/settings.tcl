@@ -23,12 +23,13 @@ set TILE_CHANNEL 20.0
 set TOP_CORE_MARGIN 30.0
 set MACRO_PLACE_HALO 10.0
 set BANK_FENCE_DENSITY 0.45
+set BANK_CHANNEL_LANE 40.0
 set IO_PLACER_H Metal3
 set IO_PLACER_V Metal4
 set IO_PIN_PITCH 0.96
-# The band's area at 62%, from the top's own synthesis: 733,000 um2 of cells, 8,481 flops that grow by the scan
+# The band's area at 62%, from the top's own synthesis: 729,500 um2 of cells, 8,481 flops that grow by the scan
 # swap, and the two event-buffer SRAMs.
-set TOP_BAND_AREA 1.87e6
+set TOP_BAND_AREA 1.861e6
 # Flops grow from 49.0 to 63.5 um2 when they become scan flops, after the core has been sized.
 set SCAN_FLOP_GROWTH 14.52
 
