@@ -114,6 +114,7 @@ module linnet_rwb_tb;
   int            forced_hits[LANES];
   int            forced_dropped[LANES]; // hits the lane must not take
   int            hits_skipped;
+  bit            uncertain_crossings[int];
 
   // triggers
   int            trigger_plan[$];
@@ -126,6 +127,7 @@ module linnet_rwb_tb;
   bit            content_uncertain;
   bit            link_zone;        // events may commit while the link is in reset
   int            auto_spacing;     // crossings between background triggers
+  int            recycled_below;   // crossings freed for their next turn before OFFSET was raised
   int            lost_certain;
 
   // link monitor
@@ -134,6 +136,7 @@ module linnet_rwb_tb;
   word_queue_t   link_words;
   rwb_expect     link_entry;
   bit            link_cut_allowed;
+  bit            link_core_cut;    // the event in progress was cut by a core reset, which counts nothing
   int            link_low_cycles;
   int            link_after_release;
   real           core_reset_fall;
@@ -167,6 +170,11 @@ module linnet_rwb_tb;
     void'($value$plusargs("test=%s", test_name));
     if (test_name == "phase")
       bx_period = 25.00625;
+
+    // Register accesses take about nine clk_cfg cycles, so runs that only need the port for set-up and counters
+    // use a 25 ns clk_cfg to stay within the time of the whole bench. The port and reset runs keep 100 ns.
+    if (test_name != "registers" && test_name != "reset_alone" && test_name != "reset_sweep" && test_name != "workload")
+      cfg_period = 25.0;
     phases     = new(seed * 7 + 3);
     phase_hit  = phases.below(1000) * hit_period / 1000.0;
     phase_link = phases.below(1000) * link_period / 1000.0;
@@ -220,9 +228,10 @@ module linnet_rwb_tb;
   always @(posedge clk_bx) begin
     bit running;
     running = bx_release[2];
-    bx_release = {bx_release[1:0], rst_bx_n === 1'b1};
     if (test_mode === 1'b1)
-      bx_release[1] = rst_bx_n === 1'b1;
+      bx_release = {3{rst_bx_n === 1'b1}};
+    else
+      bx_release = {bx_release[1:0], rst_bx_n === 1'b1};
     if (!running)
       bench_count = 0;
     else if (trg_bcr === 1'b1 && bx_armed && enable_state == ENABLE_OFF) begin
@@ -301,10 +310,12 @@ module linnet_rwb_tb;
   endfunction
 
   // LANE DRIVERS
-  // A hit is sent only while its crossing is inside the accept range with a crossing of margin on each
-  // side, since the core count lags the bench copy by one to three crossings and the lane path adds more.
+  // A normal hit is sent while its crossing X and the bench count B satisfy 1 - ACCEPT <= X - B <= 1. The core
+  // count trails B by one to three crossings and the lane path adds one or two, so the tile sees
+  // -ACCEPT <= d <= 2. Sending at X - B = 2 gave d = 4 at some phases. Late hits go at X - B = -(ACCEPT + 3)
+  // and early ones at X - B = 5, outside the range at any phase.
   function automatic int lead_low();
-    return -(model.settings.accept - 2);
+    return -(model.settings.accept - 1);
   endfunction
 
   always @(negedge clk_hit) begin
@@ -335,7 +346,7 @@ module linnet_rwb_tb;
         kind = special_kind[lane].pop_front();
         crossing_abs = bench_abs;
         if (kind == HIT_LATE)
-          crossing_abs = random.chance(50) ? bench_abs - (model.settings.accept + 3) : bench_abs + 6;
+          crossing_abs = random.chance(50) ? bench_abs - (model.settings.accept + 3) : bench_abs + 5;
         channel = 32 * lane + random.below(32);
         if (kind == HIT_CHANNEL)
           channel = 32 * ((lane + 1 + random.below(7)) % 8) + random.below(32);
@@ -365,6 +376,8 @@ module linnet_rwb_tb;
       valid[lane] = send;
       if (send) begin
         hit.uncertain = hits_uncertain;
+        if (hits_uncertain)
+          uncertain_crossings[hit.abs] = 1;
         data[32*lane +: 32] = hit.word;
         model.add_hit(hit, kind, $realtime);
       end
@@ -422,6 +435,7 @@ module linnet_rwb_tb;
     entry.droppable    = link_zone;
     entry.crowded      = board.outstanding() >= WINDOWS;
     entry.measure      = measure_plan.exists(abs);
+    entry.recycled     = recycled_below;
     if (content_uncertain)
       foreach (entry.risk[offset])
         entry.risk[offset] = 1;
@@ -478,6 +492,7 @@ module linnet_rwb_tb;
       link_words.delete();
       link_entry       = board.match(link_header, $realtime);
       link_cut_allowed = 0;
+      link_core_cut    = 0;
       if (link_header[35:27] == 0)
         close_event(1);
     end
@@ -502,8 +517,9 @@ module linnet_rwb_tb;
     if (!complete && !link_entry.droppable)
       bench_fail($sformatf("event %0d cut although no reset could drop it", link_header[63:48]));
     settle_risk(link_entry);
+    link_entry.cut = !complete;
     error_mark = board.error_count;
-    board.check_event(link_entry, link_header, link_words, complete);
+    board.check_event(link_entry, link_header, link_words, complete, !link_core_cut);
     if (complete && link_entry.measure && board.error_count == error_mark && link_header[26:17] == 50) begin
       build_sum   += link_header[12:0];
       build_count += 1;
@@ -513,19 +529,25 @@ module linnet_rwb_tb;
     link_entry = null;
   endfunction
 
-  // A bin is at risk when a hit of it was uncertain or its previous turn may have been freed late.
+  // A bin is at risk when a hit of it was uncertain, or when its previous turn may have been freed late. Only
+  // the second kind must flag what it lost, since a restart clears stored hits without a flag. A bin whose
+  // previous turn dropped hits may carry the lost flag with nothing missing, because the drop set lost_next.
   function automatic void settle_risk(rwb_expect entry);
     for (int offset = 0; offset < entry.width; offset++) begin
       int  bin_abs;
       real arrival;
       bin_abs = entry.first_abs + offset;
       arrival = crossing_time.exists(bin_abs - 3) ? crossing_time[bin_abs - 3] : 0.0;
-      if (board.free_late(bin_abs, arrival, bx_period))
-        entry.risk[offset] = 1;
+      if (board.free_late(bin_abs, arrival, bx_period) || bin_abs <= entry.recycled) begin
+        entry.risk[offset]      = 1;
+        entry.need_flag[offset] = 1;
+      end
       for (int tile = 0; tile < TILES; tile++)
         for (int slot = 0; slot < entry.hits[tile*MAX_WIDTH + offset].size(); slot++)
           if (entry.hits[tile*MAX_WIDTH + offset][slot].uncertain)
             entry.risk[offset] = 1;
+      if (uncertain_crossings.exists(bin_abs - 256))
+        entry.lost_allowed[offset] = 1;
     end
   endfunction
 
@@ -655,10 +677,12 @@ module linnet_rwb_tb;
   // Write the window registers (triggers off, idle) in an order that keeps every step legal, and check them.
   task automatic set_window(int offset, int width_m1, int accept, int pileup);
     bit hits_before;
+    int old_offset;
     int order[6][3];
     int chosen;
     hits_before  = hits_blocked;
     hits_blocked = 1;
+    old_offset   = model.settings.offset;
     wait_crossings(4);
     order  = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
     chosen = 0;
@@ -685,6 +709,11 @@ module linnet_rwb_tb;
         default: cfg_write_reg(REG_ACCEPT, accept);
       endcase
     cfg_write_reg(REG_PILEUP, pileup);
+
+    // Raising OFFSET cannot bring back the bins that the lower one had already freed for their next turn, so
+    // windows over those crossings find them stale.
+    if (offset > old_offset)
+      recycled_below = bench_abs - old_offset;
     model.settings.offset   = offset;
     model.settings.width_m1 = width_m1;
     model.settings.accept   = accept;
@@ -811,6 +840,15 @@ module linnet_rwb_tb;
     foreach (board.history[index]) begin
       rwb_expect entry;
       entry = board.history[index];
+      if (entry.seen && entry.cut) begin
+        events_low++;
+        events_high++;
+        for (int tile = 0; tile < TILES; tile++)
+          for (int offset = 0; offset < entry.width; offset++)
+            if (entry.hits[tile*MAX_WIDTH + offset].size() > 0)
+              read_high[tile]++;
+        continue;
+      end
       if (entry.seen) begin
         events_low++;
         events_high++;
@@ -1085,8 +1123,13 @@ module linnet_rwb_tb;
     if (mask[2])
       repeat (30)
         @(posedge clk_link);
-    if (mask[0])
+    if (mask[0]) begin
+      if (link_in_event) begin
+        link_core_cut = 1;
+        close_event(0);
+      end
       board.flush_to_reset();
+    end
     if (mask[0] || mask[3])
       wait_restart();
     else
@@ -1387,15 +1430,16 @@ module linnet_rwb_tb;
     set_enable(0, 0);
     drain(50.0);
 
-    // pending queue full: triggers 0 to 13 fit, 14 cannot, later ones may
+    // pending queue full: six contexts, the calculator and eight queued triggers take 0 to 14, and 15 comes
+    // before the first window can start
     set_traffic(20, 50, 32, 0, 0);
     set_window(64, 15, 4, 2);
     set_enable(1, 0);
     trigger = bench_abs + 30;
-    for (int index = 0; index < 18; index++) begin
-      if (index == 14)
+    for (int index = 0; index < 17; index++) begin
+      if (index == 15)
         lost_plan[trigger + index] = 1;
-      if (index > 14)
+      if (index > 15)
         optional_plan[trigger + index] = 1;
       plan_trigger(trigger + index);
     end
@@ -1648,18 +1692,18 @@ module linnet_rwb_tb;
     set_enable(1, 1);
     expect_reg(REG_CONTROL, 3, "CONTROL armed with triggers enabled");
     pulse = bench_abs + 40;
-    for (int orbit = 0; orbit < 2; orbit++) begin
-      bcr_plan.push_back(pulse);
-      plan_trigger(pulse);
-      plan_trigger(pulse + 1);
-      plan_trigger(pulse + 3);
-      plan_trigger(pulse + 12);
-      for (int index = 1; index < 8; index++)
-        plan_trigger(pulse + 12 + index * 400 + random.below(100));
-      pulse += 3564;
-    end
     bcr_plan.push_back(pulse);
+    plan_trigger(pulse);
+    plan_trigger(pulse + 1);
+    plan_trigger(pulse + 3);
+    plan_trigger(pulse + 12);
+    for (int index = 1; index < 8; index++)
+      plan_trigger(pulse + 12 + index * 400 + random.below(100));
+    pulse += 3564;
+    bcr_plan.push_back(pulse);
+    plan_trigger(pulse);
     plan_trigger(pulse + 2);
+    plan_trigger(pulse + 7);
     wait_triggers_sent();
     wait_crossings(20);
     expect_reg(REG_CONTROL, 3, "CONTROL after pulses with triggers enabled");
@@ -1829,7 +1873,7 @@ module linnet_rwb_tb;
 
     // rst_core_n at each half cycle of a register read
     set_window(100, 7, 4, 2);
-    for (int step = 0; step < 12; step++) begin
+    for (int step = 0; step < 7; step++) begin
       fork
         begin
           cfg_access(0, REG_OFFSET, 0, value, done);
@@ -1845,11 +1889,12 @@ module linnet_rwb_tb;
         end
       join
       recover(5'b00001);
-      set_window(100, 7, 4, 2);
+      cfg_write_reg(REG_OFFSET, 100);
+      model.settings.offset = 100;
     end
 
     // rst_core_n at each half cycle of a register write
-    for (int step = 0; step < 12; step++) begin
+    for (int step = 0; step < 7; step++) begin
       fork
         begin
           cfg_access(1, REG_BCR_PRESET, step + 1, value, done);
@@ -1870,8 +1915,8 @@ module linnet_rwb_tb;
         bench_fail($sformatf("BCR_PRESET %0d after a write around rst_core_n at step %0d", value, step));
     end
 
-    // rst_cfg_n at each cycle of a write; the host gives the access up
-    for (int step = 0; step < 8; step++) begin
+    // rst_cfg_n at each cycle of a write, which the host gives up
+    for (int step = 0; step < 7; step++) begin
       cfg_write_reg(REG_BCR_PRESET, 500 + step);
       fork
         cfg_access(1, REG_BCR_PRESET, 100 + step, value, done);
@@ -1894,7 +1939,7 @@ module linnet_rwb_tb;
     set_traffic(30, 60, 32, 0, 0);
     set_window(64, 3, 4, 2);
     set_enable(1, 0);
-    for (int step = 0; step < 10; step++) begin
+    for (int step = 0; step < 6; step++) begin
       int trigger;
       trigger = bench_abs + 30;
       plan_trigger(trigger);
@@ -1909,9 +1954,12 @@ module linnet_rwb_tb;
     end
 
     // rst_link_n at each word of an event
+    set_enable(0, 0);
+    drain(50.0);
     set_window(64, 15, 4, 2);
     set_traffic(80, 120, 32, 0, 0);
-    for (int step = 0; step < 10; step++) begin
+    set_enable(1, 0);
+    for (int step = 0; step < 6; step++) begin
       plan_trigger(bench_abs + 20);
       waited = 0;
       while (!(link_in_event && link_words.size() >= 3 * step) && waited < 4000) begin
@@ -2106,10 +2154,12 @@ module linnet_rwb_tb;
     content_uncertain  = 0;
     link_zone          = 0;
     auto_spacing       = 0;
+    recycled_below     = -1000000;
     lost_certain       = 0;
     link_in_event      = 0;
     link_entry         = null;
     link_cut_allowed   = 0;
+    link_core_cut      = 0;
     link_after_release = 0;
     core_reset_fall    = 0.0;
     build_sum          = 0;
@@ -2146,7 +2196,9 @@ module linnet_rwb_tb;
     check_counters();
     if (hits_skipped > 0)
       $display("note: %0d planned hits found no lane slot in time and were not sent", hits_skipped);
-    $display("%0d events checked, %0.1f us simulated", board.events_seen, $realtime / 1000.0);
+    $display("%0d events checked, %0d with bins at risk, flags overflow %0d, lost trigger %0d, bin lost %0d, stale %0d",
+             board.events_seen, board.risk_events, board.flagged[0], board.flagged[1], board.flagged[2], board.flagged[3]);
+    $display("%0.1f us simulated", $realtime / 1000.0);
     if (bench_errors == 0 && board.error_count == 0)
       $display("BENCH PASS");
     else

@@ -227,16 +227,20 @@ package rwb_model;
     int          pileup;
     rwb_hit      hits[TILES*MAX_WIDTH][$];  // index tile*16 + offset, in send order
     bit          risk[MAX_WIDTH];           // bin may have lost hits or be stale
+    bit          need_flag[MAX_WIDTH];      // and must then carry the lost or stale flag
+    bit          lost_allowed[MAX_WIDTH];   // lost flag allowed with nothing missing
     bit          optional;                  // trigger may have been lost
     bit          untaken;                   // the accept itself may not have been taken
     bit          droppable;                 // event may be dropped or cut at the link
     bit          crowded;                   // trigger may have waited for a context
     bit          lost;                      // skipped as a lost trigger
     bit          seen;
+    bit          cut;                       // seen, but the link stopped inside it
     real         header_time;  // ns
     int          data_words;                // from the header that was seen
     bit          lost_flag;                 // lost-trigger flag of the header
     bit          measure;                   // isolated event of the workload
+    int          recycled;                  // bins at or below this crossing were freed under a lower OFFSET
     int          delivered[TILES*MAX_WIDTH];  // hits received per bin
 
     function new(entry_kind_t kind);
@@ -247,15 +251,20 @@ package rwb_model;
       crowded     = 0;
       lost        = 0;
       seen        = 0;
+      cut         = 0;
       header_time  = 0;
       trigger_time = 0;
       data_words   = 0;
       lost_flag    = 0;
       measure      = 0;
+      recycled     = -1000000;
       foreach (delivered[index])
         delivered[index] = 0;
-      foreach (risk[offset])
-        risk[offset] = 0;
+      foreach (risk[offset]) begin
+        risk[offset]         = 0;
+        need_flag[offset]    = 0;
+        lost_allowed[offset] = 0;
+      end
     endfunction
 
     function int expected_hits(int tile, int offset);
@@ -408,11 +417,16 @@ package rwb_model;
     int        skipped_either;  // entries skipped that may be lost or dropped
     int        skipped_dropped; // entries skipped that could only be dropped
     int        words_cut;       // words of seen events that never arrived
+    int        risk_events;     // events checked with some bin at risk
+    int        flagged[4];      // events with overflow, lost trigger, bin lost and stale set
     bit        quiet;
 
     function new();
       error_count  = 0;
       events_seen  = 0;
+      risk_events  = 0;
+      foreach (flagged[index])
+        flagged[index] = 0;
       quiet        = 0;
       reset_counts(0);
     endfunction
@@ -515,7 +529,8 @@ package rwb_model;
         end
       end
       if (found < 0) begin
-        fail($sformatf("unexpected event %0d with trigger crossing %0d", header[63:48], field));
+        fail($sformatf("unexpected event %0d with trigger crossing %0d%s", header[63:48], field,
+                       entries.size() > 0 ? $sformatf(" (next expected %0d)", entries[0].trigger & 12'hFFF) : ""));
         return null;
       end
 
@@ -638,7 +653,7 @@ package rwb_model;
     endfunction
 
     // Split received words into hits and compare with the expectation.
-    function void check_event(rwb_expect entry, bit [63:0] header, word_queue_t words, bit complete);
+    function void check_event(rwb_expect entry, bit [63:0] header, word_queue_t words, bit complete, bit counted = 1);
       bit [31:0] received[TILES*MAX_WIDTH][$];
       int        tile_hits[TILES];
       int        current_tile;
@@ -650,7 +665,8 @@ package rwb_model;
       name = $sformatf("event %0d (trigger %0d)", header[63:48], entry.trigger);
 
       if (!complete) begin
-        words_cut += int'(header[35:27]) - words.size();
+        if (counted)
+          words_cut += int'(header[35:27]) - words.size();
         return;
       end
 
@@ -728,9 +744,11 @@ package rwb_model;
     function void check_bins(rwb_expect entry, bit [63:0] header, ref bit [31:0] received[TILES*MAX_WIDTH][$], input string name);
       bit model_overflow;
       bit short_bin;
+      bit lost_allowed;
       bit risk_any;
       model_overflow = 0;
       short_bin      = 0;
+      lost_allowed   = 0;
       risk_any       = entry.any_risk();
       for (int tile = 0; tile < TILES; tile++)
         for (int offset = 0; offset < entry.width; offset++) begin
@@ -754,8 +772,10 @@ package rwb_model;
           end
           if (expected_count > SLOTS)
             model_overflow = 1;
-          if (received_count < expected_count && received_count < SLOTS)
+          if (received_count < expected_count && received_count < SLOTS && entry.need_flag[offset])
             short_bin = 1;
+          if (entry.lost_allowed[offset])
+            lost_allowed = 1;
           if (received_count > SLOTS)
             fail($sformatf("%s tile %0d offset %0d has %0d hits", name, tile, offset, received_count));
 
@@ -777,10 +797,15 @@ package rwb_model;
         end
 
       // flags
+      for (int index = 0; index < 4; index++)
+        if (header[16 - index])
+          flagged[index]++;
+      if (risk_any)
+        risk_events++;
       if (!risk_any) begin
         if (header[16] != model_overflow)
           fail($sformatf("%s overflow flag %0b, expected %0b", name, header[16], model_overflow));
-        if (header[14])
+        if (header[14] && !lost_allowed)
           fail($sformatf("%s bin lost flag set", name));
         if (header[13])
           fail($sformatf("%s stale flag set", name));
