@@ -38,14 +38,16 @@ endef
 EQUIV := eqcheck
 EQUIV_WALL ?= 3600
 
-# run_equivalence: top, sources, synthesis folder, macro Liberty, clocks
+# run_equivalence: top, sources, synthesis folder, macro Liberty, clocks, netlist
 # The proof runs in the real folder of the synthesis run, with its inputs one folder below, since the checker
-# refuses paths through a link and inputs in its working folder.
+# refuses paths through a link and inputs in its working folder. A layout netlist has its chains stitched, so the
+# copy that is proved has its scan outputs cut off and tied to 0 as in the RTL, and scan_en is held at 0.
 define run_equivalence
 	@mkdir -p $(3)/equivalence
 	$(SYNTH) ref --top $(1) --lib $(SLOW_LIB) $(foreach lib,$(4),--lib $(lib)) --ignore-assertions \
 	-o $(3)/equivalence/reference.v $(2) > $(3)/equivalence/reference.log 2>&1
-	cp $(3)/synth.v $(3)/equivalence/netlist.v
+	sed -E $(if $(filter %synth.v,$(6)),'',"s/\.([A-Z_]+)\(scan_out\[([0-9]+)\]\)/.\1()/g; s/^( *)output \[([0-9]+):0\] scan_out;/&\n\1assign scan_out = {{\2{1'b0}}, 1'b0};/") \
+	$(6) > $(3)/equivalence/netlist.v
 	printf '%s\n' "input_paths:" \
 	"  - ['equivalence/reference.v', 'equivalence/reference.v.boxes']" \
 	"  - ['equivalence/netlist.v', 'equivalence/reference.v.boxes']" \
@@ -53,7 +55,8 @@ define run_equivalence
 	"liberty_files: ['$(SLOW_LIB)'$(foreach lib,$(4),$(comma) '$(realpath $(lib))')]" \
 	"mode: replace" "golden_x: free" "coarse_cells: true" "control_rule: off" \
 	"clock: [$(subst $(space),$(comma) ,$(strip $(5)))]" "constants: {scan_en: 0}" \
-	"hints: ['stages']" "budget_wall_s: $(EQUIV_WALL)" "report_json: equivalence/report.json" > $(3)/equivalence.yaml
+	$(if $(filter %synth.v,$(6)),"hints: ['stages']") "budget_wall_s: $(EQUIV_WALL)" \
+	"report_json: equivalence/report.json" > $(3)/equivalence.yaml
 	cd $$(realpath $(3)) && $(EQUIV) --config equivalence.yaml > equivalence/equivalence.log 2>&1; \
 	status=$$?; tail -3 equivalence/equivalence.log; exit $$status
 endef
