@@ -90,7 +90,7 @@ build/$(1)/route.odb: build/$(1)/route.stamp
 build/$(1)/%.png: build/$(1)/%.odb flow/image.tcl
 	LEVEL=$(1) STAGE=$$* IMAGE=$$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > build/$(1)/logs/image.$$*.log 2>&1
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-images $(1)-equivalence
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-images $(1)-equivalence $(1)-equivalence-place
 $(1)-synth: build/$(1)/synth.v
 $(1)-floorplan: build/$(1)/floorplan.odb
 $(1)-pdn: build/$(1)/pdn.odb
@@ -99,7 +99,9 @@ $(1)-cts: build/$(1)/cts.odb
 $(1)-route: build/$(1)/route.odb
 $(1)-images: build/$(1)/floorplan.png build/$(1)/pdn.png build/$(1)/place.png
 $(1)-equivalence: build/$(1)/synth.v
-	$$(call run_equivalence,$(1),$$($(1)_RTL),build/$(1)/synth,$$($(1)_MACRO_LIBS),$$($(1)_CLOCKS))
+	$$(call run_equivalence,$(1),$$($(1)_RTL),build/$(1)/synth,$$($(1)_MACRO_LIBS),$$($(1)_CLOCKS),build/$(1)/synth.v)
+$(1)-equivalence-place: build/$(1)/place.odb
+	$$(call run_equivalence,$(1),$$($(1)_RTL),build/$(1)/synth,$$($(1)_MACRO_LIBS),$$($(1)_CLOCKS),build/$(1)/place.v)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 

@@ -52,6 +52,7 @@ proc save_stage {stage} {
     global build
     write_db $build/$stage.odb
     write_def $build/$stage.def
+    write_verilog $build/$stage.v
 }
 
 # Worst and total slack by capturing clock, setup and hold.
