@@ -11,4 +11,6 @@ r01   rwb_tile   place        +0.300     0         -0.455    not run    not run 
 r02   linnet_rwb place        -0.832     -4.014    -0.553    not run    not run   12.86 mm2 die, band 62.5%
 r03   rwb_tile   global route +0.697     0         +0.101    84% over   not run   2.61 mm2 die, 65%
 r04   linnet_rwb place        +0.744     0         -0.571    not run    not run   12.9 mm2 die, 62% band
+r05   rwb_tile   clock tree   +0.536     0         +0.100    not run    not run   2.60 mm2 die, 66%
+r05   linnet_rwb place        -0.847     -0.847    -0.527    not run    not run   12.9 mm2 die, band 62.2%
 ===== ========== ============ ========== ========= ========= ========== ========= ==========================
