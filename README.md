@@ -8,7 +8,7 @@ that shares it, merges the tiles' words into an event buffer of two 512x32 two-p
 and drains it to the link, one 64-bit word per link cycle. The block is built in IHP
 SG13G2 with `clk_core` at 128 MHz.
 
-![linnet_rwb after placement, the four tiles along the north and the band with the event-buffer SRAMs along the south](runs/r02_top_place/place.png)
+![linnet_rwb after placement, the four tiles along the north and the band with the event-buffer SRAMs along the south](runs/r05_top_place/place.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the integration notes
@@ -17,22 +17,24 @@ are `doc/integration.rst`.
 ## Status
 
 The RTL of every unit is written and the design is built at full size (`WINDOWS` = 6).
-The design is **not signed off**. Figures below come from commit `91944c0` unless a row
-names another, and each names its run record under `runs/`.
+The design is **not signed off**. Figures below come from commit `a2685a6` and name their
+run record under `runs/` (slow corner, 5% OCV, the specified uncertainty).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup, tile, placed, slow corner, 5% OCV | WNS >= -0.39 ns at placement, 0 at sign-off | +0.300 ns, TNS 0 | r01 |
-| clk_hit setup, tile, placed | WNS >= 0 | +2.353 ns, TNS 0 | r01 |
+| clk_core setup, tile, placed | WNS >= -0.39 ns at placement | +0.423 ns, TNS 0 | r05 |
+| clk_core setup and hold, tile, clock tree | >= 0 | +0.536 ns, hold +0.100 ns | r05 |
+| clk_hit setup and hold, tile, clock tree | >= 0 | +0.078 ns, hold +0.117 ns | r05 |
+| clk_core latency and skew, tile | <= 5.1 ns, skew <= 0.5 ns | 1.90 to 2.06 ns, 161 ps (one corner) | r05 |
 | tile cells after synthesis | planned 25,000 (lock: 50,000) | 63,887 (59,814 without buffers), 11,425 flops | r01 |
-| tile utilization at floorplan | 62% | 61.9% (66% after placement) | r01 |
-| clk_core setup, top, placed, slow corner, 5% OCV | WNS >= -0.39 ns at placement | -0.832 ns, TNS -4.014 ns (15 endpoints: core reset to the tiles, reclaimer pick) | r02 |
-| other clocks, top, placed | WNS >= 0 | clk_hit +3.044, clk_link +3.059, clk_bx +6.752, clk_cfg +6.843 ns | r02 |
-| top die | twice as wide as tall, band at 62% | 5071.20 x 2536.38 um, band 62.5% (the floorplan check reads 63.10%) | r02 |
+| tile die, utilization at floorplan | 62% | 1,238.4 x 2,101.7 um, 62.00% | r05 |
+| tile global route | no overflow | 84% of the edges over, does not route | r03 |
+| clk_core setup, top, placed | WNS >= -0.39 ns at placement | -0.847 ns (1 end: core reset into `u_tile3`) | r05 |
+| top die | twice as wide as tall, band at 62% | 5,073.1 x 2,536.4 um, 62.16% of the band | r05 |
 | top cells after synthesis | planned 31,000 (lock: 62,000) | 44,435 (42,035 without buffers), 8,481 flops | r02 |
+| placed netlists against the RTL | equivalent | equivalent at both levels | r05 |
 | `window_cycles` (bench) | <= 28 | open: the bench fails | |
 | flops behind clock gates | >= 90% | not measured | |
-| clk_core insertion delay, skew | <= 5.1 ns, 0.8 ns block, 0.5 ns tile | not measured | |
 | static IR drop | tile 2%, top 1% | not measured | |
 | sign-off, both levels | SIGNOFF PASS | not run past lock, design and bench | |
 
@@ -40,9 +42,8 @@ Closed:
 
 - RTL of all units, both protocol models (`make model`), eleven unit testbenches, the
   top-level testbench and reference model, constraints by level and mode, and the flow
-  from synthesis to placement for both levels, with scan swap and stitching.
-- Synthesis and placement of both levels at full size, the tile's abstract placed four
-  times in the top. The tile's synthesized netlist is proved equal to its RTL.
+  from synthesis to placement for both levels (the tile to its clock tree), with scan swap
+  and stitching. The tile's abstract is placed four times in the top.
 
 Open:
 
@@ -50,9 +51,9 @@ Open:
   and gate-level simulation do not run yet.
 - The tile is about 2.5 times its planned size. A trial synthesis gave the bin reader
   19,840 / 35,023 / 40,509 cells at `WINDOWS` = 3 / 6 / 7. `WINDOWS` is still 6.
-- The top misses the placed clk_core bound (r02); the fix is planned in its record.
-- The CI steps listed in `signoff/pending`: the top's early check, the top's floorplan
-  utilization and the top's equivalence proof.
+- The top misses the placed clk_core bound on the core reset across the band (r05), and
+  the tile does not route (r03).
+- The CI steps listed in `signoff/pending`.
 - Fine-grained clock gating, the clk_core trunk, routing, GDS and sign-off at both levels.
 
 ## Building and testing
