@@ -88,15 +88,16 @@ if {$sdc_mode eq "func"} {
 
 # SCAN PORTS
 # The top's chains 0 to 6 shift on clk_core (0 to 2), clk_hit, clk_link, clk_bx and clk_cfg. Tile T's chains enter
-# at 7 + 4T, three on clk_core and one on clk_hit. The scan ports carry nothing in func mode, so there the whole
-# period is left to the path inside, and shift mode times them against the tester's budget.
+# at 7 + 4T, three on clk_core and one on clk_hit. The scan ports carry nothing in func mode, so there they keep
+# only 0.5 ns outside and leave the rest of the period to the paths that cross the die, and shift mode times them
+# against the tester's budget.
 set chain_clocks {clk_core clk_core clk_core clk_hit clk_link clk_bx clk_cfg}
 for {set tile 0} {$tile < 4} {incr tile} {
     lappend chain_clocks clk_core clk_core clk_core clk_hit
 }
 for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
     set clock [lindex $chain_clocks $chain]
-    set scan_budget [expr {$sdc_mode eq "func" ? 0.0 : 20.0}]
+    set scan_budget [expr {$sdc_mode eq "func" ? 0.5 : 20.0}]
     set_input_delay {*}[at_mean_arrival $clock] -max $scan_budget [get_ports "scan_in[$chain]"]
     set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports "scan_in[$chain]"]
     set_output_delay {*}[at_mean_arrival $clock] -max $scan_budget [get_ports "scan_out[$chain]"]

@@ -79,17 +79,19 @@ if {$sdc_mode eq "func"} {
 }
 
 # SCAN PORTS
-# Chains 0 to 2 shift on clk_core and chain 3 on clk_hit. The scan ports carry nothing in func mode, so there the
-# whole period is left to the path inside, and shift mode times them against the tester's budget.
+# Chains 0 to 2 shift on clk_core and chain 3 on clk_hit. In func mode they keep the half period of their clock,
+# like the other ports.
 if {$sdc_mode eq "func"} {
-    set scan_budget 0.0
+    set scan_budget(clk_core) [expr {0.5 * $core_period}]
+    set scan_budget(clk_hit) [expr {0.5 * $hit_period}]
 } else {
-    set scan_budget 20.0
+    set scan_budget(clk_core) 20.0
+    set scan_budget(clk_hit) 20.0
 }
 foreach {chain clock} {0 clk_core 1 clk_core 2 clk_core 3 clk_hit} {
-    set_input_delay {*}[at_mean_arrival $clock] -max $scan_budget [get_ports "scan_in[$chain]"]
+    set_input_delay {*}[at_mean_arrival $clock] -max $scan_budget($clock) [get_ports "scan_in[$chain]"]
     set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports "scan_in[$chain]"]
-    set_output_delay {*}[at_mean_arrival $clock] -max $scan_budget [get_ports "scan_out[$chain]"]
+    set_output_delay {*}[at_mean_arrival $clock] -max $scan_budget($clock) [get_ports "scan_out[$chain]"]
     set_output_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports "scan_out[$chain]"]
 }
 

@@ -7,9 +7,9 @@ changes came before this run:
 
 - The tile's views are written from its clock-tree stage (``VIEW_STAGE = cts``), one corner a session and
   without driving cells, so each pin's arcs count the tile's own clock latency of 1.97 to 2.12 ns.
-- In func mode the scan ports get no outside budget, since they carry nothing there. Shift mode keeps the
-  20 ns budgets. The tile chains' outputs cross the die from the east tiles to the west pins, which half a
-  clk_core period could not hold.
+- In func mode the top's scan ports keep 0.5 ns outside, since they carry nothing there. Shift mode keeps
+  the 20 ns budgets. The tile chains' outputs cross the die from the east tiles to the west pins, which half a
+  clk_core period could not hold. The tile's own scan ports keep half a period, as its sign-off table asks.
 
 The die is 5,071.2 x 2,536.4 um, twice as wide as tall, with the band 370.4 um tall at 62.2% utilization after
 the scan swap. The event-buffer SRAMs stand between the pin groups of tiles 1 and 2 and of tiles 2 and 3, and
