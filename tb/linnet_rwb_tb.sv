@@ -140,6 +140,7 @@ module linnet_rwb_tb;
   int            link_low_cycles;
   int            link_after_release;
   real           core_reset_fall;
+  real           last_header;      // time of the last complete event
   int            build_sum;
   int            build_count;
   int            build_by_width[int];
@@ -298,6 +299,8 @@ module linnet_rwb_tb;
           add_special(lane, HIT_CHANNEL);
         if (random.below(1000) < late_rate)
           add_special(lane, HIT_LATE);
+        if (random.below(1000) < late_rate)
+          add_special(lane, HIT_NORMAL);
       end
     end
   endfunction
@@ -310,12 +313,12 @@ module linnet_rwb_tb;
   endfunction
 
   // LANE DRIVERS
-  // A normal hit is sent while its crossing X and the bench count B satisfy 1 - ACCEPT <= X - B <= 1. The core
-  // count trails B by one to three crossings and the lane path adds one or two, so the tile sees
-  // -ACCEPT <= d <= 2. Sending at X - B = 2 gave d = 4 at some phases. Late hits go at X - B = -(ACCEPT + 3)
-  // and early ones at X - B = 5, outside the range at any phase.
+  // A normal hit for crossing X is sent while the bench count B gives -(ACCEPT + 1) <= X - B <= 1. On the RTL the
+  // tile judged every hit at d = X - B + 1 or X - B + 2: hits at X - B = 2 came out late at some clock phases,
+  // and none at X - B = -(ACCEPT + 1) over all runs, so both ends of the accept range are reached. Late hits go
+  // at X - B = -(ACCEPT + 3) and early ones at X - B = 3.
   function automatic int lead_low();
-    return -(model.settings.accept - 1);
+    return -(model.settings.accept + 1);
   endfunction
 
   always @(negedge clk_hit) begin
@@ -345,8 +348,10 @@ module linnet_rwb_tb;
         hit  = special_plan[lane].pop_front();
         kind = special_kind[lane].pop_front();
         crossing_abs = bench_abs;
+        if (kind == HIT_NORMAL)
+          crossing_abs = bench_abs + lead_low();
         if (kind == HIT_LATE)
-          crossing_abs = random.chance(50) ? bench_abs - (model.settings.accept + 3) : bench_abs + 5;
+          crossing_abs = random.chance(50) ? bench_abs - (model.settings.accept + 3) : bench_abs + 3;
         channel = 32 * lane + random.below(32);
         if (kind == HIT_CHANNEL)
           channel = 32 * ((lane + 1 + random.below(7)) % 8) + random.below(32);
@@ -491,7 +496,7 @@ module linnet_rwb_tb;
       link_in_event = 1;
       link_words.delete();
       link_entry       = board.match(link_header, $realtime);
-      link_cut_allowed = 0;
+      link_cut_allowed = rst_core_n !== 1'b1 || $realtime - core_reset_fall < 8.0 * link_period;
       link_core_cut    = 0;
       if (link_header[35:27] == 0)
         close_event(1);
@@ -520,6 +525,12 @@ module linnet_rwb_tb;
     link_entry.cut = !complete;
     error_mark = board.error_count;
     board.check_event(link_entry, link_header, link_words, complete, !link_core_cut);
+    // With one data word the header follows in the next cycle, unless another window's header competes.
+    if (complete && link_words.size() == 1 && link_header[12:0] != 2 && $realtime - last_header > 500.0 &&
+        (board.entries.size() == 0 || board.entries[0].trigger_time > link_entry.trigger_time + 500.0))
+      bench_fail($sformatf("event %0d of one data word has build time %0d", link_header[63:48], link_header[12:0]));
+    if (complete)
+      last_header = $realtime;
     if (complete && link_entry.measure && board.error_count == error_mark && link_header[26:17] == 50) begin
       build_sum   += link_header[12:0];
       build_count += 1;
@@ -1398,15 +1409,25 @@ module linnet_rwb_tb;
         for (int lane = 0; lane < LANES; lane++)
           if (crossing < first || crossing > first + 7)
             planned[crossing * 8 + lane] = 0;
+      // 8 to 10 hits of one tile in one bin, split so that either lane can bring the hit that overflows, or
+      // 9 hits on one lane alone
       for (int tile = 0; tile < TILES; tile++) begin
         int crossing;
-        crossing = first + random.below(8);
-        for (int neighbour = crossing - 2; neighbour <= crossing + 2; neighbour++) begin
+        int lane_zero;
+        int total;
+        crossing  = first + random.below(8);
+        total     = random.range(8, 10);
+        lane_zero = random.range(total - 6, 6);
+        if (random.chance(20)) begin
+          total     = 9;
+          lane_zero = random.chance(50) ? 9 : 0;
+        end
+        for (int neighbour = crossing - 3; neighbour <= crossing + 3; neighbour++) begin
           planned[neighbour * 8 + 2 * tile]     = 0;
           planned[neighbour * 8 + 2 * tile + 1] = 0;
         end
-        planned[crossing * 8 + 2 * tile]     = 4 + random.below(2);
-        planned[crossing * 8 + 2 * tile + 1] = 4 + random.below(2);
+        planned[crossing * 8 + 2 * tile]     = lane_zero;
+        planned[crossing * 8 + 2 * tile + 1] = total - lane_zero;
       end
       plan_trigger(trigger);
     end
@@ -1727,7 +1748,8 @@ module linnet_rwb_tb;
   endtask
 
   // TRIGGER PHASE SWEEP
-  // clk_bx runs 0.025% slow, so triggers 40 crossings apart step by 0.25 ns against clk_core.
+  // clk_bx runs 0.025% slow, so triggers 40 crossings apart step by 0.25 ns against clk_core. Every second
+  // event holds one or two hits on one lane, one data word.
   task automatic test_phase();
     int trigger;
     stop_traffic();
@@ -1739,7 +1761,9 @@ module linnet_rwb_tb;
       trigger += 40;
       first = trigger - 20;
       for (int lane = 0; lane < LANES; lane++)
-        planned[first * 8 + lane] = random.below(3);
+        planned[first * 8 + lane] = (index % 2 == 0) ? random.below(3) : 0;
+      if (index % 2 == 1)
+        planned[first * 8 + random.below(LANES)] = random.range(1, 2);
       plan_trigger(trigger);
     end
     wait_triggers_sent();
@@ -1935,17 +1959,18 @@ module linnet_rwb_tb;
         bench_fail($sformatf("BCR_PRESET %0d after a write cut by rst_cfg_n at step %0d", value, step));
     end
 
-    // rst_bx_n at each core cycle after a trigger
+    // rst_bx_n from the trigger's own crossing until its window is claimed and waits to start, five core cycles
+    // apart, so that the restart meets the trigger in the FIFO, in the queue and in flight
     set_traffic(30, 60, 32, 0, 0);
     set_window(64, 3, 4, 2);
     set_enable(1, 0);
-    for (int step = 0; step < 6; step++) begin
+    for (int step = 0; step < 8; step++) begin
       int trigger;
       trigger = bench_abs + 30;
       plan_trigger(trigger);
       while (bench_abs < trigger)
         @(posedge clk_bx);
-      #(step * core_period + 0.5);
+      #(step * 5.0 * core_period + 0.5);
       assert_domain(3);
       #(minimum_reset(3));
       release_domain(3);
@@ -2162,6 +2187,7 @@ module linnet_rwb_tb;
     link_core_cut      = 0;
     link_after_release = 0;
     core_reset_fall    = 0.0;
+    last_header        = 0.0;
     build_sum          = 0;
     build_count        = 0;
     cfg_ack_seen       = 0;

@@ -612,7 +612,8 @@ package rwb_model;
           rwb_expect candidate;
           candidate = history[event_index];
           if (!candidate.seen) begin
-            open_case = 1;
+            if (candidate.droppable)
+              open_case = 1;
             continue;
           end
           if (candidate.header_time <= at) begin
