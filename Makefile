@@ -41,6 +41,8 @@ linnet_rwb_CLOCKS := clk_core clk_hit clk_link clk_bx clk_cfg
 linnet_rwb_VIEWS := $(TILE_VIEWS)
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
+rwb_tile_SDC := constraints/rwb_tile.sdc constraints/rwb_tile.func.sdc
+linnet_rwb_SDC := constraints/linnet_rwb.sdc constraints/linnet_rwb.func.sdc
 LEVELS := rwb_tile linnet_rwb
 
 # STAMPS
@@ -62,7 +64,7 @@ build/$(1)/synth.v: build/$(1)/synth.stamp
 	cp build/$(1)/synth/synth.v $$@
 
 build/$(1)/floorplan.stamp: build/$(1)/synth.v flow/$(1).floorplan.tcl flow/scan.tcl $$(FLOW_COMMON) \
-		constraints/$(1).sdc $$($(1)_VIEWS) FORCE
+		$$($(1)_SDC) $$($(1)_VIEWS) FORCE
 	$$(call stamp,$$(PNR))
 build/$(1)/floorplan.odb: build/$(1)/floorplan.stamp
 	$$(call run_pnr,$(1),$(1).floorplan,floorplan)
@@ -72,17 +74,17 @@ build/$(1)/pdn.stamp: build/$(1)/floorplan.odb flow/$(1).pdn.tcl $$(FLOW_COMMON)
 build/$(1)/pdn.odb: build/$(1)/pdn.stamp
 	$$(call run_pnr,$(1),$(1).pdn,pdn)
 
-build/$(1)/place.stamp: build/$(1)/pdn.odb flow/place.tcl flow/scan.tcl $$(FLOW_COMMON) FORCE
+build/$(1)/place.stamp: build/$(1)/pdn.odb flow/place.tcl flow/scan.tcl $$(FLOW_COMMON) $$($(1)_SDC) FORCE
 	$$(call stamp,$$(PNR))
 build/$(1)/place.odb: build/$(1)/place.stamp
 	$$(call run_pnr,$(1),place,place)
 
-build/$(1)/cts.stamp: build/$(1)/place.odb flow/cts.tcl $$(FLOW_COMMON) FORCE
+build/$(1)/cts.stamp: build/$(1)/place.odb flow/cts.tcl $$(FLOW_COMMON) $$($(1)_SDC) FORCE
 	$$(call stamp,$$(PNR))
 build/$(1)/cts.odb: build/$(1)/cts.stamp
 	$$(call run_pnr,$(1),cts,cts)
 
-build/$(1)/route.stamp: build/$(1)/cts.odb flow/route.tcl $$(FLOW_COMMON) FORCE
+build/$(1)/route.stamp: build/$(1)/cts.odb flow/route.tcl $$(FLOW_COMMON) $$($(1)_SDC) FORCE
 	$$(call stamp,$$(PNR))
 build/$(1)/route.odb: build/$(1)/route.stamp
 	$$(call run_pnr,$(1),route,route)
@@ -112,7 +114,7 @@ images: $(foreach level,$(LEVELS),$(level)-images)
 # The views come from the tile's clock tree stage until the tile has a routed database, so that the top sees the
 # tile's own clock latency.
 VIEW_STAGE ?= cts
-build/rwb_tile/views.stamp: build/rwb_tile/$(VIEW_STAGE).odb flow/views.tcl constraints/rwb_tile.sdc $(FLOW_COMMON) FORCE
+build/rwb_tile/views.stamp: build/rwb_tile/$(VIEW_STAGE).odb flow/views.tcl $(rwb_tile_SDC) $(FLOW_COMMON) FORCE
 	$(call stamp,$(PNR) $(VIEW_STAGE))
 $(TILE_VIEWS) &: build/rwb_tile/views.stamp
 	$(call run_pnr,rwb_tile,views,views.slow,CORNER=slow VIEW_STAGE=$(VIEW_STAGE))

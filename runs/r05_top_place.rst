@@ -36,7 +36,9 @@ The top's one failing end is the synchronized core reset into the far tile::
 In r04 the same end met by +0.74 ns. The reset reaches every flop of the band and the four tiles' pins
 through one buffer tree, and its branch to ``u_tile3`` takes 5.15 ns of buffers across the die, so it moves by
 more than a nanosecond with any small change of the floorplan. It needs the register beside each tile's pin
-group that r02 asks for.
+group that r02 asks for. A rebuild after the scan budgets of 62bdce1 gave the tile +0.419 ns at placement and
++0.561 ns (clk_hit +0.059 ns) after its tree, and the top +0.740 ns, with the same reset end now meeting: the
+end moves by 1.6 ns between builds that differ only in the scan ports' budgets.
 
 The equivalence proofs hold ``scan_en`` at 0, cut the stitched scan outputs off the netlist copy and tie them
 to 0 as the RTL does; the tiles and SRAMs are compared at their pins.
