@@ -17,7 +17,17 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "rwb_tile"
 lef = "build/rwb_tile/views/rwb_tile.lef"
 gds = "build/rwb_tile/final.gds"
-lib = { slow = "build/rwb_tile/views/rwb_tile_slow.lib", fast = "build/rwb_tile/views/rwb_tile_fast.lib" }
+lib = { slow = "build/rwb_tile/views/rwb_tile_slow.lib", typical = "build/rwb_tile/views/rwb_tile_typ.lib", fast = "build/rwb_tile/views/rwb_tile_fast.lib" }
+
+# SCAN PORTS IN FUNC MODE
+# The scan ports carry nothing in func mode, so the constraints give them only a nominal delay outside.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
 
 [[mode]]
 name = "func"
