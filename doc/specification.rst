@@ -890,6 +890,11 @@ Trigger receiver
   middle of a cycle when the reset asserts. The pins are sampled in the same cycle as the
   reset, but no entry is written from that cycle on, so no trigger of the reset is taken.
   The release comes one ``clk_bx`` cycle after the synchronizer's.
+- The count register holds the count of the cycle whose pins are sampled beside it, so
+  each entry pairs ``accept`` and ``bcr`` with the count of their own cycle. After a
+  ``clk_bx`` reset the count stays 0 for the last cycle of the reset and the first cycle
+  after it, which are both crossing 0, and an armed pulse puts the preset into the entry
+  of the next cycle.
 - ``load`` is also set on the first entry after any cycle whose entry was not written
   (a flush on either side, or a full FIFO). The first entry after a core reset therefore
   carries ``load`` as well.

@@ -199,18 +199,25 @@ module rwb_trigger_rx (
 
   assign count_load = bcr_pin && armed_bx && !enabled_bx;
 
+  // crossing is the count of the cycle whose pins accept_pin and bcr_pin hold, so each entry pairs the pins with
+  // the count of their own cycle. It holds 0 for the first two cycles after the reset, which are the cycle that
+  // ends with the release and the first one after it, both crossing 0 of the specification.
+  logic count_run;
+
   always_ff @(posedge clk_bx) begin
     if (bx_reset) begin
       accept_pin <= 1'b0;
       bcr_pin    <= 1'b0;
       enabled_bx <= 1'b0;
       crossing   <= '0;
+      count_run  <= 1'b0;
       load_mark  <= 1'b1;
     end else begin
       accept_pin <= trg_accept;
       bcr_pin    <= trg_bcr;
       enabled_bx <= enable_bx;
-      crossing   <= count_load ? preset_copy : crossing + 16'd1;
+      crossing   <= count_load ? preset_copy : crossing + {15'd0, count_run};
+      count_run  <= 1'b1;
       load_mark  <= count_load || !write_enable;
     end
   end

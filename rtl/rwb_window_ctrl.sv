@@ -190,8 +190,13 @@ module rwb_window_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
+  // Reset, so that the claim's bin and crossing are known before the first trigger.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_stale_q    <= 1'b0;
+      candidate_crossing_q <= '0;
+      candidate_first_q    <= '0;
+    end else if (queue_pop) begin
       candidate_stale_q    <= queue_stale_q[queue_head_q];
       candidate_crossing_q <= queue_crossing_q[queue_head_q];
       candidate_first_q    <= pop_first;

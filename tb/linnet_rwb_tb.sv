@@ -313,12 +313,11 @@ module linnet_rwb_tb;
   endfunction
 
   // LANE DRIVERS
-  // A normal hit for crossing X is sent while the bench count B gives -(ACCEPT + 1) <= X - B <= 1. On the RTL the
-  // tile judged every hit at d = X - B + 1 or X - B + 2: hits at X - B = 2 came out late at some clock phases,
-  // and none at X - B = -(ACCEPT + 1) over all runs, so both ends of the accept range are reached. Late hits go
-  // at X - B = -(ACCEPT + 3) and early ones at X - B = 3.
+  // A normal hit for crossing X is sent while the bench count B gives -(ACCEPT + 2) <= X - B <= 0. The core count
+  // trails B by two or three crossings when the tile judges the hit, so d = X - B + 2 or X - B + 3, and both ends
+  // of the accept range are reached. Late hits go at X - B = -(ACCEPT + 4) and early ones at X - B = 3.
   function automatic int lead_low();
-    return -(model.settings.accept + 1);
+    return -(model.settings.accept + 2);
   endfunction
 
   always @(negedge clk_hit) begin
@@ -351,7 +350,7 @@ module linnet_rwb_tb;
         if (kind == HIT_NORMAL)
           crossing_abs = bench_abs + lead_low();
         if (kind == HIT_LATE)
-          crossing_abs = random.chance(50) ? bench_abs - (model.settings.accept + 3) : bench_abs + 3;
+          crossing_abs = random.chance(50) ? bench_abs - (model.settings.accept + 4) : bench_abs + 3;
         channel = 32 * lane + random.below(32);
         if (kind == HIT_CHANNEL)
           channel = 32 * ((lane + 1 + random.below(7)) % 8) + random.below(32);
@@ -365,7 +364,7 @@ module linnet_rwb_tb;
           void'(normal_plan[lane].pop_front());
           hits_skipped++;
         end
-        if (normal_plan[lane].size() > 0 && normal_plan[lane][0].abs - bench_abs <= 1 && !hits_blocked) begin
+        if (normal_plan[lane].size() > 0 && normal_plan[lane][0].abs - bench_abs <= 0 && !hits_blocked) begin
           hit  = normal_plan[lane].pop_front();
           kind = HIT_NORMAL;
           hit.crossing  = count_of(hit.abs);
