@@ -34,7 +34,7 @@ parameter override and learns its index from ``tile_id``.
      - value
      - meaning
    * - ``WINDOWS``
-     - 6
+     - 3
      - windows in flight (accepted 3 to 7, see `Windows in flight`_)
    * - ``WIN_BITS``
      - 3
@@ -660,13 +660,15 @@ about 21 crossings. The link drains two words per crossing, so 28-word events ca
 each other no faster than one per 14 crossings, and about two windows are in flight on
 average.
 
-We use ``WINDOWS`` = 6, which lets a burst of four more triggers be claimed at once
-while two windows are in flight, so that overlapping windows share their reads. A further
+Three windows are the least that cover the average and one burst trigger. A further
 trigger waits in the pending queue (``WINDOWS`` + 2 deep) and is lost only when the queue
-is full. Three windows are the least that cover the average and one burst trigger. Seven
-keeps the estimated total near 137,000 cells, below the 150,000 that sign-off of one
-level is planned for. ``WINDOWS`` is set from the first synthesis, at 3 and at 7, to
-come nearest the planned cells.
+is full.
+
+``WINDOWS`` was set from the first synthesis of the tile, at 3, 6 and 7 windows. The tile
+came to 48,332 cells at 3 windows, 63,887 at 6 and 68,975 at 7, so each window costs about
+5,200 cells and 990 flops in every tile, more than three times the estimate below. Three
+windows come nearest the planned 25,000 cells a tile, and the tile is still about twice
+that size. We use ``WINDOWS`` = 3 and report the difference rather than cutting function.
 
 Each window costs the following state in every tile. The flop counts are estimates.
 

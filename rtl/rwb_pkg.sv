@@ -5,7 +5,7 @@ package rwb_pkg;
   /* verilator lint_off UNUSEDPARAM */
 
   // WINDOW AND RING SIZES
-  localparam int WINDOWS     = 6;   // windows in flight, accepted 3..7
+  localparam int WINDOWS     = 3;   // windows in flight, accepted 3..7
   localparam int WIN_BITS    = 3;   // window context id width
   localparam int COUNT_BITS  = 16;  // core crossing count
   localparam int TURN_BITS   = 4;   // turn kept per bin: crossing[11:8]

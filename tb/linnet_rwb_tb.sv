@@ -5,7 +5,8 @@ module linnet_rwb_tb;
 
   import rwb_model::*;
 
-  localparam int WINDOWS = 6;
+  // The number of windows in flight is a build parameter of the block, taken from its package.
+  localparam int WINDOWS = rwb_pkg::WINDOWS;
 
   typedef enum int {
     ENABLE_OFF,
@@ -1450,16 +1451,16 @@ module linnet_rwb_tb;
     set_enable(0, 0);
     drain(50.0);
 
-    // pending queue full: six contexts, the calculator and eight queued triggers take 0 to 14, and 15 comes
-    // before the first window can start
+    // pending queue full: WINDOWS contexts, the calculator and WINDOWS + 2 queued triggers take the first
+    // 2 * WINDOWS + 3, and the next comes before the first window can start
     set_traffic(20, 50, 32, 0, 0);
     set_window(64, 15, 4, 2);
     set_enable(1, 0);
     trigger = bench_abs + 30;
     for (int index = 0; index < 17; index++) begin
-      if (index == 15)
+      if (index == 2 * WINDOWS + 3)
         lost_plan[trigger + index] = 1;
-      if (index > 15)
+      if (index > 2 * WINDOWS + 3)
         optional_plan[trigger + index] = 1;
       plan_trigger(trigger + index);
     end
