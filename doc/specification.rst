@@ -397,6 +397,13 @@ Each reset pin is synchronized once per domain in the top by ``rwb_reset_sync``
 ``rst_core_n`` and ``rst_hit_n`` reach the tiles on their ports of the same name and are
 not synchronized again. In ``test_mode`` each synchronized reset follows its pin.
 
+The synchronized core reset is released through two more ``clk_core`` stages on every
+path, so that no release path has to cross the die and a reset tree in one cycle. Each
+tile takes one stage in the top, placed beside its pins, and one of its own behind its
+``rst_core_n`` port. The band takes two stages of its own. Every ``clk_core`` register
+therefore leaves reset in the same cycle, four core edges after the pin rises. The stages
+assert asynchronously with the synchronizer and are bypassed in ``test_mode``.
+
 FIFO pointers and the handshake flops are plain flops whose next state depends on the
 synchronized reset level. An asynchronous assert therefore never moves a pointer.
 
@@ -517,19 +524,19 @@ taken or dropped. The register port waits instead, since the host holds its requ
      - 9 clk_hit cycles (7 clk_hit + 3 clk_core)
    * - hit lanes
      - rst_core_n
-     - 12 clk_hit cycles (6 clk_core + 8 clk_hit), then the restart
+     - 13 clk_hit cycles (8 clk_core + 8 clk_hit), then the restart
    * - triggers
      - rst_bx_n
      - 8 clk_bx cycles (7 clk_bx + 3 clk_core), then the restart
    * - triggers
      - rst_core_n
-     - 10 clk_bx cycles (6 clk_core + 8 clk_bx)
+     - 11 clk_bx cycles (8 clk_core + 8 clk_bx)
    * - link
      - rst_link_n
      - 9 clk_link cycles
    * - link
      - rst_core_n
-     - 12 clk_link cycles
+     - 14 clk_link cycles (8 clk_core + 9 clk_link)
    * - register port
      - rst_cfg_n
      - 6 clk_cfg cycles

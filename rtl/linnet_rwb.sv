@@ -46,6 +46,7 @@ module linnet_rwb
   // RESET SYNCHRONIZERS
   // ===========================================================================
 
+  logic core_sync_n;
   logic core_reset_n;
   logic hit_reset_n;
   logic link_reset_n;
@@ -56,8 +57,29 @@ module linnet_rwb
     .clk       (clk_core),
     .rst_n_in  (rst_core_n),
     .test_mode (test_mode),
-    .rst_n_out (core_reset_n)
+    .rst_n_out (core_sync_n)
   );
+
+  // CORE RESET STAGES
+  // The core reset is released through two more stages on every path. Each tile takes one stage placed beside its
+  // pins and one of its own, and the band takes two, so that no release path crosses the die and a reset tree in
+  // one cycle, and every clk_core register leaves reset in the same cycle.
+  logic [1:0]       band_reset_stage;
+  logic [TILES-1:0] tile_reset_stage;
+  logic [TILES-1:0] tile_core_reset_n;
+
+  always_ff @(posedge clk_core or negedge core_sync_n) begin
+    if (!core_sync_n) begin
+      band_reset_stage <= '0;
+      tile_reset_stage <= '0;
+    end else begin
+      band_reset_stage <= {band_reset_stage[0], 1'b1};
+      tile_reset_stage <= '1;
+    end
+  end
+
+  assign core_reset_n      = test_mode ? core_sync_n : band_reset_stage[1];
+  assign tile_core_reset_n = test_mode ? {TILES{core_sync_n}} : tile_reset_stage;
 
   rwb_reset_sync u_reset_hit (
     .clk       (clk_hit),
@@ -496,7 +518,7 @@ module linnet_rwb
   rwb_tile u_tile0 (
     .clk_core        (clk_core),
     .clk_hit         (clk_hit),
-    .rst_core_n      (core_reset_n),
+    .rst_core_n      (tile_core_reset_n[0]),
     .rst_hit_n       (hit_reset_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
@@ -533,7 +555,7 @@ module linnet_rwb
   rwb_tile u_tile1 (
     .clk_core        (clk_core),
     .clk_hit         (clk_hit),
-    .rst_core_n      (core_reset_n),
+    .rst_core_n      (tile_core_reset_n[1]),
     .rst_hit_n       (hit_reset_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
@@ -570,7 +592,7 @@ module linnet_rwb
   rwb_tile u_tile2 (
     .clk_core        (clk_core),
     .clk_hit         (clk_hit),
-    .rst_core_n      (core_reset_n),
+    .rst_core_n      (tile_core_reset_n[2]),
     .rst_hit_n       (hit_reset_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
@@ -607,7 +629,7 @@ module linnet_rwb
   rwb_tile u_tile3 (
     .clk_core        (clk_core),
     .clk_hit         (clk_hit),
-    .rst_core_n      (core_reset_n),
+    .rst_core_n      (tile_core_reset_n[3]),
     .rst_hit_n       (hit_reset_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),

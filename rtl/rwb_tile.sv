@@ -9,8 +9,8 @@ module rwb_tile
   /* verilator lint_on SYNCASYNCNET */
   input  logic                   rst_hit_n,
   input  logic                   scan_en,
-  /* verilator lint_off UNUSEDSIGNAL */      // test_mode and scan_in are used once the chains are stitched
   input  logic                   test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */      // scan_in is used once the chains are stitched
   input  logic [TILE_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [TILE_CHAINS-1:0] scan_out,
@@ -49,6 +49,22 @@ module rwb_tile
   output logic [15:0]            stat_data
 );
 
+  // RESET STAGE
+  // The tile's registers leave reset from a register of its own, so that the release path from the top ends at
+  // one flop beside the pin.
+  logic core_reset_stage;
+  logic core_reset_n;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_reset_stage <= 1'b0;
+    end else begin
+      core_reset_stage <= 1'b1;
+    end
+  end
+
+  assign core_reset_n = test_mode ? rst_core_n : core_reset_stage;
+
   // ===========================================================================
   // INPUT REGISTERS
   // ===========================================================================
@@ -69,8 +85,8 @@ module rwb_tile
   logic                  credit_q;
   logic [2:0]            stat_sel_q;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       crossing_q    <= '0;
       restart_q     <= 1'b0;
       free_valid_q  <= 1'b0;
@@ -117,8 +133,8 @@ module rwb_tile
   logic [11:0]           claim_first;
   logic [3:0]            claim_width;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       claim_wait_valid <= 1'b0;
       claim_wait_id    <= '0;
       claim_wait_first <= '0;
@@ -160,8 +176,8 @@ module rwb_tile
                        || claim_valid || win_start_valid || bin_free_valid || rd_credit
                        || writer_busy || (|bank_busy) || window_busy || size_valid_q || rd_valid_q;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       gate_enable <= 1'b0;
       awake       <= 1'b0;
     end else begin
@@ -185,8 +201,8 @@ module rwb_tile
   logic [7:0]         size_hits_q;
   logic [WIN_BITS-1:0] rd_id_q;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       window_open <= '0;
       for (int w = 0; w < WINDOWS; w++) begin
         words_left[w] <= 7'd0;
@@ -230,7 +246,7 @@ module rwb_tile
       .hit_valid     (hit_valid[l]),
       .hit_data      (hit_data[32*l +: 32]),
       .clk_core      (clk_core),
-      .rst_core_n    (rst_core_n),
+      .rst_core_n    (core_reset_n),
       .out_valid     (lane_valid[l]),
       .out_hit       (lane_hit[32*l +: 32]),
       .out_take      (lane_take[l]),
@@ -260,7 +276,7 @@ module rwb_tile
 
   rwb_bin_writer u_writer (
     .clk            (clk_tile),
-    .rst_n          (rst_core_n),
+    .rst_n          (core_reset_n),
     .hit_valid      (lane_valid),
     .hit_data       (lane_hit),
     .hit_take       (writer_take),
@@ -304,7 +320,7 @@ module rwb_tile
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
     rwb_bank u_bank (
       .clk           (clk_tile),
-      .rst_n         (rst_core_n),
+      .rst_n         (core_reset_n),
       .scan_en       (scan_en),
       .wake          (window_busy || read_request),
       .wq_valid      (wq_valid[k]),
@@ -322,7 +338,7 @@ module rwb_tile
     );
   end
 
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!core_reset_n)
                    bank_data_valid == {BANKS{bank_data_valid[0]}})
     else $error("bank reads out of step");
 
@@ -341,7 +357,7 @@ module rwb_tile
 
   rwb_bin_reader u_reader (
     .clk                (clk_tile),
-    .rst_n              (rst_core_n),
+    .rst_n              (core_reset_n),
     .scan_en            (scan_en),
     .cfg_pileup         (pileup_q),
     .bin_count          (bin_count),
@@ -377,8 +393,8 @@ module rwb_tile
   logic [2:0]  size_flags_q;
   logic [63:0] rd_data_q;
 
-  always_ff @(posedge clk_tile or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_tile or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       size_valid_q <= 1'b0;
       size_id_q    <= '0;
       size_hits_q  <= '0;
@@ -421,8 +437,8 @@ module rwb_tile
   assign increment[STAT_STORED]        = stored_count;
   assign increment[STAT_BINS_READ]     = {1'b0, bins_read};
 
-  always_ff @(posedge clk_tile or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_tile or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       for (int i = 0; i < 8; i++) begin
         counter[i] <= 16'd0;
       end
@@ -438,8 +454,8 @@ module rwb_tile
   end
 
   // The select register and this one run on the ungated clock, so a read needs no wake.
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       stat_data <= 16'd0;
     end else begin
       stat_data <= counter[stat_sel_q];
