@@ -59,6 +59,7 @@
   "instance": "dut.u_tile0",
   "plusargs": [
    "+test=basic +seed=1",
+   "+test=basic +seed=2",
    "+test=workload +seed=2",
    "+test=overlap +seed=3",
    "+test=limits +seed=4",
