@@ -28,10 +28,15 @@ endef
 # SIMULATION
 SIM := poppy
 SIM_SEED ?= 1
+SIM_THREADS ?= 2
 
-# run_sim: testbench top, file list, log
+# run_sim: testbench top, file list, log, plusargs
+# The simulator runs in four states and compiles with the kit's functional cell models. Its exit code does not
+# tell a failed bench, so the caller reads the log.
 define run_sim
-	$(SIM) sim -f $(2) --top $(1) --seed $(SIM_SEED) > $(3) 2>&1
+	@mkdir -p $(dir $(3)) build/sim/cache
+	$(SIM) sim -f $(2) --top $(1) --seed $(SIM_SEED) -DFUNCTIONAL --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	--cache build/sim/cache $(4) > $(3) 2>&1
 endef
 
 # EQUIVALENCE
