@@ -4,9 +4,9 @@
 CI_OUT := build/ci
 CI_LEVELS := rwb_tile linnet_rwb
 
-.PHONY: test test-docs test-units test-bench test-flow test-early test-floorplan test-equivalence
+.PHONY: test test-docs test-units test-bench test-sim test-flow test-early test-floorplan test-equivalence
 
-test: tools-check test-docs test-units test-bench test-flow test-early test-floorplan test-equivalence
+test: tools-check test-docs test-units test-bench test-sim test-flow test-early test-floorplan test-equivalence
 	@echo "make test: all steps ran"
 
 test-docs:
@@ -19,6 +19,19 @@ test-bench:
 	@for level in $(CI_LEVELS); do \
 	    signoff run signoff/$$level.toml --only lock,design,bench -j 8 --out $(CI_OUT)/$$level.bench || exit 1; \
 	done
+
+# FOUR-STATE BENCH
+# The bench's runs again in the simulator, which keeps unknown values, so an X that two-state simulation hides
+# fails a run. Each run is named by its plusargs, as in the sign-off (test=basic,seed=1).
+SIM_RUNS := $(shell python3 scripts/bench_runs.py designs/linnet_rwb.json | sed 's/^+//; s/ +/,/g')
+SIM_LOGS := $(foreach run,$(SIM_RUNS),build/sim/$(run).log)
+SIM_SOURCES := $(shell grep -v '^-' tb/linnet_rwb.f)
+
+build/sim/%.log: tb/linnet_rwb.f $(SIM_SOURCES)
+	$(call run_sim,linnet_rwb_tb,tb/linnet_rwb.f,$@,$(patsubst %,+%,$(subst $(comma),$(space),$*)) +period_ns=7.8125)
+
+test-sim: $(SIM_LOGS)
+	sh scripts/ci_step.sh bench-four-state sh scripts/bench_verdict.sh $(SIM_LOGS)
 
 test-flow: place
 
