@@ -293,6 +293,12 @@ with ``link_valid`` low can occur between the words of one event, so a receiver 
 count words by ``link_valid``. After a link or core reset the first word sent is always a
 header.
 
+A core reset cuts the event that is being sent. The link learns of the reset through the
+crossing's flush, so it stops sending within 8 ``clk_link`` cycles after ``rst_core_n``
+falls, and the words sent until then belong to an event that ends early. The receiver
+finds it because the next header arrives before the word count of the cut event is
+reached, and it discards that event.
+
 Registers
 =========
 
