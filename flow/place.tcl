@@ -8,20 +8,19 @@ foreach {layer adjustment} $LAYER_ADJUSTMENT {
 }
 set_placement_padding -global -left $CELL_PAD_IN_SITES -right $CELL_PAD_IN_SITES
 
-# FIRST PLACEMENT
+# GLOBAL PLACEMENT
 global_placement -skip_io -density $PLACE_DENSITY
+global_placement -skip_initial_place -timing_driven -routability_driven -density $PLACE_DENSITY
 
 # SCAN CHAINS
-# Chains are stitched on the rough placement, so that each one walks its own strip of the core.
+# Chains are stitched on the final global placement, so that each link joins neighbours. Stitched on the first
+# placement, the links had grown to 290 um on average once the timed placement had moved the flops.
 set chains [dict get {rwb_tile {clk_core 3 clk_hit 1} linnet_rwb {clk_core 3 clk_hit 1 clk_link 1 clk_bx 1 clk_cfg 1}} $level]
 set lengths [stitch_chains $chains 40000]
 puts "PLACE scan chain lengths $lengths"
 if {$level eq "linnet_rwb"} {
     join_tile_chains 7 4
 }
-
-# TIMING-DRIVEN PLACEMENT
-global_placement -skip_initial_place -timing_driven -routability_driven -density $PLACE_DENSITY
 
 # REPAIR
 estimate_parasitics -placement

@@ -126,7 +126,7 @@ proc order_chain {flops band} {
         lappend keyed [list $row $along $inst]
     }
     set ordered {}
-    foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         lappend ordered [lindex $entry 2]
     }
     return $ordered
