@@ -25,6 +25,12 @@ define run_pnr
 	@grep -E '^(FLOORPLAN|PLACE|CTS|ROUTE|VIEWS) ' build/$(1)/logs/$(3).log || true
 endef
 
+# run_check_pnr: check script, log, further environment
+# A check that reads a layout database runs on two threads, with its own log.
+define run_check_pnr
+	$(3) $(PNR) -threads 2 -no_init -no_splash -exit -log $(2) $(1) > /dev/null 2>&1
+endef
+
 # SIMULATION
 SIM := poppy
 SIM_SEED ?= 1
@@ -37,6 +43,12 @@ define run_sim
 	@mkdir -p $(dir $(3)) build/sim/cache
 	$(SIM) sim -f $(2) --top $(1) --seed $(SIM_SEED) -DFUNCTIONAL --timescale 1ns/1ps --threads $(SIM_THREADS) \
 	--cache build/sim/cache $(4) > $(3) 2>&1
+endef
+
+# run_check_sim: testbench top, file list, log, and netlist for a gate-level run
+# A netlist starts from X on the kit's cell models, with their specify blocks left out.
+define run_check_sim
+	$(call run_sim,$(1),$(2),$(3),$(if $(filter netlist,$(4)),-nospecify))
 endef
 
 # EQUIVALENCE
