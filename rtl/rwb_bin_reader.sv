@@ -725,33 +725,59 @@ module rwb_bin_reader
     logic                 after_last_q;
     logic                 odd_reserved_q;
     logic [3:0]           reserved_q;
-    logic [3:0]           after_offset;
-    logic [15:0]          need;
-    logic [4:0]           seek_from;
-    logic [15:0]          seek_mask;
-    logic [3:0]           seek_offset;
+    logic [SPAN-1:0]      beyond_q;              // offsets not yet found, all of them until the first seek
+    logic [SPAN-1:0]      need;
+    logic [SPAN/4-1:0]    seek_any;
+    logic [SPAN-1:0]      seek_pick;
+    logic [3:0]           low_column   [SPAN];
+    logic [SPAN-1:0]      carry_column;
+    logic [SPAN-1:0]      seek_rest;
+    logic [3:0]           seek_low;
+    logic                 seek_carry;
+    logic [3:0]           seek_count;
     logic [7:0]           seek_bin;
     logic                 step;
 
+    // The offsets still to read are kept as a mask, loaded with every offset that holds hits as the
+    // size is written. A seek takes the lowest offset of the mask and clears it, and the bin is put
+    // together from one-hot selections of values that depend on first_bin alone.
     always_comb begin
       for (int o = 0; o < SPAN; o++) begin
-        need[o] = counts[o] != 4'd0;
+        need[o] = (counts[o] | size2_rotated[4*o +: 4]) != 4'd0;
       end
-      if (init_first) begin
-        seek_from = 5'd0;
-      end else if (after_has_q) begin
-        seek_from = {1'b0, after_offset} + 5'd1;
-      end else begin
-        seek_from = 5'd16;
+
+      // lowest offset in two levels of four
+      for (int g = 0; g < SPAN/4; g++) begin
+        seek_any[g] = |beyond_q[4*g +: 4];
       end
-      seek_mask   = need & (16'hFFFF << seek_from);
-      seek_offset = 4'd0;
-      for (int o = SPAN - 1; o >= 0; o--) begin
-        if (seek_mask[o]) begin
-          seek_offset = 4'(o);
+      for (int o = 0; o < SPAN; o++) begin
+        logic [3:0] group_mask;
+        logic [3:0] lane_mask;
+        group_mask   = 4'((5'd1 << (o / 4)) - 5'd1);
+        lane_mask    = 4'((5'd1 << (o % 4)) - 5'd1);
+        seek_pick[o] = beyond_q[o] && ((seek_any & group_mask) == 4'd0)
+                       && ((beyond_q[4*(o/4) +: 4] & lane_mask) == 4'd0);
+      end
+      seek_rest = beyond_q & ~seek_pick;
+
+      for (int o = 0; o < SPAN; o++) begin
+        logic [4:0] sum;
+        sum             = {1'b0, first_bin[3:0]} + 5'(o);
+        low_column[o]   = sum[3:0];
+        carry_column[o] = sum[4];
+      end
+      for (int k = 0; k < 4; k++) begin
+        logic [SPAN-1:0] column;
+        logic [SPAN-1:0] count_column;
+        for (int o = 0; o < SPAN; o++) begin
+          column[o]       = low_column[o][k];
+          count_column[o] = counts[o][k];
         end
+        seek_low[k]   = |(seek_pick & column);
+        seek_count[k] = |(seek_pick & count_column);
       end
-      seek_bin = first_bin + {4'd0, seek_offset};
+      seek_carry = |(seek_pick & carry_column);
+      seek_bin   = {first_bin[7:4] + {3'd0, seek_carry}, seek_low};
     end
 
     assign step = init_second || advance[w];
@@ -763,7 +789,7 @@ module rwb_bin_reader
         next_count_q   <= '0;
         next_last_q    <= 1'b0;
         after_has_q    <= 1'b0;
-        after_offset   <= '0;
+        beyond_q       <= '0;
         after_bin_q    <= '0;
         after_count_q  <= '0;
         after_last_q   <= 1'b0;
@@ -773,6 +799,9 @@ module rwb_bin_reader
         if (claim_here[w]) begin
           next_has_q  <= 1'b0;
           after_has_q <= 1'b0;
+          beyond_q    <= '0;
+        end else if (size_write) begin
+          beyond_q <= need;
         end else if (init_first || step) begin
           if (step) begin
             next_has_q   <= after_has_q;
@@ -780,11 +809,11 @@ module rwb_bin_reader
             next_count_q <= after_count_q;
             next_last_q  <= after_last_q;
           end
-          after_has_q   <= seek_mask != 16'd0;
-          after_offset  <= seek_offset;
+          after_has_q   <= beyond_q != '0;
+          beyond_q      <= seek_rest;
           after_bin_q   <= seek_bin;
-          after_count_q <= counts[seek_offset];
-          after_last_q  <= (seek_mask & (seek_mask - 16'd1)) == 16'd0;
+          after_count_q <= seek_count;
+          after_last_q  <= seek_rest == '0;
         end
 
         if (claim_here[w]) begin
