@@ -46,9 +46,11 @@ define run_sim
 endef
 
 # run_check_sim: testbench top, file list, log, and netlist for a gate-level run
-# A netlist starts from X on the kit's cell models, with their specify blocks left out.
+# One shell command, so that a check can read its status. A netlist starts from X on the kit's cell models, with
+# their specify blocks left out. CHECK_TIMEOUT ends a run that hangs.
+CHECK_TIMEOUT ?= 1800
 define run_check_sim
-	$(call run_sim,$(1),$(2),$(3),$(if $(filter netlist,$(4)),-nospecify))
+mkdir -p $(dir $(3)) build/sim/cache && timeout $(CHECK_TIMEOUT) $(SIM) sim -f $(2) --top $(1) --seed $(SIM_SEED) -DFUNCTIONAL --timescale 1ns/1ps --threads $(SIM_THREADS) --cache build/sim/cache $(if $(filter netlist,$(4)),-nospecify) > $(3) 2>&1
 endef
 
 # EQUIVALENCE
