@@ -9,6 +9,7 @@ SRAM_2P := RM_IHPSG13_2P_512x32_c2_bm_bist
 include tools/tools.mk
 -include models/model.mk
 include ci.mk
+-include checks.mk
 
 .PHONY: all synth floorplan pdn place cts route finish views images trial check-floorplan FORCE
 all: place

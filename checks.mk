@@ -1,0 +1,40 @@
+# PROJECT CHECKS
+# Each check reads the outputs of one stage, place by default (CHECK_STAGE=cts or route for later ones), or the
+# files named on the command line, and writes under build/checks.
+CHECKS := build/checks
+CHECK_STAGE ?= place
+TILE_NETLIST ?= build/rwb_tile/$(CHECK_STAGE).v
+TOP_NETLIST ?= build/linnet_rwb/$(CHECK_STAGE).v
+TILE_LEF ?= build/rwb_tile/views/rwb_tile.lef
+CHECK_LEFS = $(SC_LEF) $(KIT)/sg13g2_sram/lef/$(SRAM_SP).lef $(KIT)/sg13g2_sram/lef/$(SRAM_2P).lef $(TILE_LEF)
+CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/$(SRAM_SP).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/$(SRAM_2P).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: checks-ci check-scan check-scan-rwb_tile check-scan-linnet_rwb
+
+# CONTINUOUS INTEGRATION
+# What CI builds reaches placement, which is all that scan shift, reset and clock gating read.
+checks-ci: place
+	@status=0; for check in scan-rwb_tile scan-linnet_rwb; do \
+	    sh scripts/ci_step.sh check-$$check $(MAKE) --no-print-directory check-$$check || status=1; \
+	done; exit $$status
+
+# SCAN SHIFT
+# Every chain is shifted on its own clock alone, and its length is where the pattern comes out again. The top
+# shifts with the tile's netlist linked into its four instances.
+check-scan: check-scan-rwb_tile check-scan-linnet_rwb
+
+check-scan-rwb_tile: SCAN_NETLISTS = $(TILE_NETLIST)
+check-scan-rwb_tile: SCAN_ARGS = --netlist $(TILE_NETLIST)
+check-scan-linnet_rwb: SCAN_NETLISTS = $(TOP_NETLIST) $(TILE_NETLIST)
+check-scan-linnet_rwb: SCAN_ARGS = --netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST)
+check-scan-rwb_tile check-scan-linnet_rwb: check-scan-%:
+	@mkdir -p $(CHECKS)/scan
+	python3 scripts/scan_shift_tb.py $(SCAN_ARGS) $(addprefix --lef ,$(CHECK_LEFS)) --out $(CHECKS)/scan/$*_tb.sv
+	@printf '%s\n' $(CHECKS)/scan/$*_tb.sv $(SCAN_NETLISTS) $(addprefix -v ,$(SRAM_MODELS) $(CELL_MODELS)) \
+	    > $(CHECKS)/scan/$*.f
+	@start=$$(date +%s); $(call run_check_sim,scan_shift_tb,$(CHECKS)/scan/$*.f,$(CHECKS)/scan/$*.log,netlist); \
+	    status=$$?; grep -E '^(chain|PASS|FAIL)|FAIL scan' $(CHECKS)/scan/$*.log; \
+	    echo "scan shift $*: $$(( $$(date +%s) - start )) s"; \
+	    [ $$status -eq 0 ] && grep -q '^PASS scan shift' $(CHECKS)/scan/$*.log && ! grep -q FAIL $(CHECKS)/scan/$*.log
