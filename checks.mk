@@ -11,12 +11,12 @@ CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/$(SRAM_SP).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/$(SRAM_2P).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: checks-ci check-scan check-scan-rwb_tile check-scan-linnet_rwb
+.PHONY: checks-ci check-scan check-scan-rwb_tile check-scan-linnet_rwb check-clock-gating
 
 # CONTINUOUS INTEGRATION
 # What CI builds reaches placement, which is all that scan shift, reset and clock gating read.
 checks-ci: place
-	@status=0; for check in scan-rwb_tile scan-linnet_rwb; do \
+	@status=0; for check in scan-rwb_tile scan-linnet_rwb clock-gating; do \
 	    sh scripts/ci_step.sh check-$$check $(MAKE) --no-print-directory check-$$check || status=1; \
 	done; exit $$status
 
@@ -38,3 +38,11 @@ check-scan-rwb_tile check-scan-linnet_rwb: check-scan-%:
 	    status=$$?; grep -E '^(chain|PASS|FAIL)|FAIL scan' $(CHECKS)/scan/$*.log; \
 	    echo "scan shift $*: $$(( $$(date +%s) - start )) s"; \
 	    [ $$status -eq 0 ] && grep -q '^PASS scan shift' $(CHECKS)/scan/$*.log && ! grep -q FAIL $(CHECKS)/scan/$*.log
+
+# CLOCK GATING
+# The share of flops behind a clock gate, per level and over the block with the tile counted four times.
+check-clock-gating:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/check_clock_gating.py --tile $(TILE_NETLIST) --top $(TOP_NETLIST) \
+	    $(addprefix --lef ,$(CHECK_LEFS)) > $(CHECKS)/clock_gating.log; status=$$?; \
+	    cat $(CHECKS)/clock_gating.log; exit $$status
