@@ -11,12 +11,13 @@ CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
 SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/$(SRAM_SP).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT)/sg13g2_sram/verilog/$(SRAM_2P).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: checks-ci check-scan check-scan-rwb_tile check-scan-linnet_rwb check-clock-gating
+.PHONY: checks-ci check-scan check-scan-rwb_tile check-scan-linnet_rwb check-reset check-reset-rwb_tile \
+	check-reset-linnet_rwb check-clock-gating
 
 # CONTINUOUS INTEGRATION
 # What CI builds reaches placement, which is all that scan shift, reset and clock gating read.
 checks-ci: place
-	@status=0; for check in scan-rwb_tile scan-linnet_rwb clock-gating; do \
+	@status=0; for check in scan-rwb_tile scan-linnet_rwb reset-rwb_tile reset-linnet_rwb clock-gating; do \
 	    sh scripts/ci_step.sh check-$$check $(MAKE) --no-print-directory check-$$check || status=1; \
 	done; exit $$status
 
@@ -38,6 +39,21 @@ check-scan-rwb_tile check-scan-linnet_rwb: check-scan-%:
 	    status=$$?; grep -E '^(chain|PASS|FAIL)|FAIL scan' $(CHECKS)/scan/$*.log; \
 	    echo "scan shift $*: $$(( $$(date +%s) - start )) s"; \
 	    [ $$status -eq 0 ] && grep -q '^PASS scan shift' $(CHECKS)/scan/$*.log && ! grep -q FAIL $(CHECKS)/scan/$*.log
+
+# FOUR-STATE RESET
+# The RTL starts from X, all resets are applied and released, and the control outputs and a named set of control
+# registers of every unit (scripts/reset_tb.sv) must be known a few cycles later.
+RESET_RTL ?= $(SHARED_RTL) $(TILE_UNITS) $(TOP_UNITS)
+check-reset: check-reset-rwb_tile check-reset-linnet_rwb
+
+check-reset-rwb_tile: RESET_TOP = reset_tile_tb
+check-reset-linnet_rwb: RESET_TOP = reset_top_tb
+check-reset-rwb_tile check-reset-linnet_rwb: check-reset-%:
+	@mkdir -p $(CHECKS)/reset
+	@printf '%s\n' $(RESET_RTL) $(addprefix -v ,$(SRAM_MODELS) $(CELL_MODELS)) scripts/reset_tb.sv > $(CHECKS)/reset/$*.f
+	@start=$$(date +%s); $(call run_check_sim,$(RESET_TOP),$(CHECKS)/reset/$*.f,$(CHECKS)/reset/$*.log); \
+	    status=$$?; grep -E 'FAIL|PASS' $(CHECKS)/reset/$*.log; echo "reset $*: $$(( $$(date +%s) - start )) s"; \
+	    [ $$status -eq 0 ] && grep -q '^PASS reset' $(CHECKS)/reset/$*.log && ! grep -q FAIL $(CHECKS)/reset/$*.log
 
 # CLOCK GATING
 # The share of flops behind a clock gate, per level and over the block with the tile counted four times.
