@@ -26,7 +26,9 @@ add_pdn_stripe -grid core -layer Metal5 -width $PDN_M5_WIDTH -pitch $PDN_M5_PITC
     -offset [expr {2 * $row_height - $PDN_M5_WIDTH / 2}] -spacing [expr {7 * $row_height - $PDN_M5_WIDTH}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $PDN_TM1_WIDTH -pitch $PDN_TM1_PITCH -offset [expr {$PDN_TM1_PITCH / 4}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+# A Metal5 strap runs along its rail, so a full via array there would be a wall of Metal2 to Metal4 across the
+# tile that no vertical wire can cross. A few cuts in one place tie each strap to its rail.
+add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # BANK SRAM GRID
