@@ -242,7 +242,7 @@ module rwb_bin_writer
       freed_turn[l]  = free_match[l] ? free_turn : current_turn[l];
 
       judged[l]     = alloc_valid[l] && !alloc_late[l] && !alloc_restart[l];
-      turn_match[l] = alloc_hit_turn[l] == freed_turn[l];
+      turn_match[l] = free_match[l] ? (alloc_hit_turn[l] == free_turn) : (alloc_hit_turn[l] == current_turn[l]);
     end
   end
 
@@ -250,23 +250,39 @@ module rwb_bin_writer
 
   // Lane 0 takes slot count and lane 1 the next one when both hit one bin. Both
   // slots of one word share a bank, so lane 1 then waits a cycle when count is even.
+  // Lane 1 and both new counts are worked out for every outcome of lane 0 and picked
+  // late, because this cycle closes the loop through the update registers.
+  logic [3:0] follow_slot;
+  logic       follow;                        // lane 1 takes the slot after lane 0's
+  logic       follow_candidate;
+  logic       follow_room;
+  logic       own_candidate;
+  logic       own_room;
+  logic       same_bank;
+  logic [LANES-1:0] step_one;
+  logic [LANES-1:0] step_two;
+
   always_comb begin
     slot[0]      = freed_count[0];
     candidate[0] = judged[0] && turn_match[0] && !slot[0][3];
     bank[0]      = slot[0][2:1];
     room[0]      = wq_room[bank[0]];
+    store[0]     = candidate[0] && room[0];
 
-    if (same_bin && candidate[0] && room[0]) begin
-      slot[1] = freed_count[0] + 4'd1;
-    end else begin
-      slot[1] = freed_count[1];
-    end
-    candidate[1] = judged[1] && turn_match[1] && !slot[1][3];
+    follow_slot      = freed_count[0] + 4'd1;
+    follow_candidate = judged[1] && turn_match[1] && !follow_slot[3];
+    follow_room      = wq_room[follow_slot[2:1]];
+    own_candidate    = judged[1] && turn_match[1] && !freed_count[1][3];
+    own_room         = wq_room[freed_count[1][2:1]];
+
+    follow       = same_bin && store[0];
+    slot[1]      = follow ? follow_slot : freed_count[1];
+    candidate[1] = follow ? follow_candidate : own_candidate;
     bank[1]      = slot[1][2:1];
-    room[1]      = wq_room[bank[1]];
-
-    store    = candidate & room;
-    conflict = store[0] && store[1] && (bank[0] == bank[1]);
+    room[1]      = follow ? follow_room : own_room;
+    store[1]     = candidate[1] && room[1];
+    same_bank    = follow ? !freed_count[0][0] : (freed_count[1][2:1] == freed_count[0][2:1]);
+    conflict     = store[0] && store[1] && same_bank;
 
     allocate[0] = store[0] && !(conflict && !same_bin && lane1_first);
     allocate[1] = store[1] && !(conflict && (same_bin || !lane1_first));
@@ -276,8 +292,19 @@ module rwb_bin_writer
     bin_full   = judged & turn_match & {slot[1][3], slot[0][3]};
     wrong_turn = judged & ~turn_match;
 
-    count_after[0] = freed_count[0] + {3'd0, allocate[0]} + {3'd0, same_bin && allocate[1]};
-    count_after[1] = freed_count[1] + {3'd0, allocate[1]} + {3'd0, same_bin && allocate[0]};
+    step_two[0] = allocate[0] && same_bin && allocate[1];
+    step_one[0] = allocate[0] ^ (same_bin && allocate[1]);
+    step_two[1] = step_two[0];
+    step_one[1] = allocate[1] ^ (same_bin && allocate[0]);
+    for (int l = 0; l < LANES; l++) begin
+      if (step_two[l]) begin
+        count_after[l] = freed_count[l] + 4'd2;
+      end else if (step_one[l]) begin
+        count_after[l] = freed_count[l] + 4'd1;
+      end else begin
+        count_after[l] = freed_count[l];
+      end
+    end
   end
 
   // ALLOCATION REGISTERS
