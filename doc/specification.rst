@@ -995,9 +995,14 @@ Reclaimer
   gets the turn after its latest pass. When the pass and a deferred bin both need the
   free port in one cycle they take turns, and a pass that only defers its bin never
   waits.
-- A deferred bin freed after a release reaches the free port four cycles after
-  ``release_valid`` (the tracker's delay, the count, the choice and the check) and the
-  tile's input register two cycles later.
+- The choice of the next deferred bin takes two cycles. The first registers the
+  candidates and the groups of 16 bins that hold one, and the second takes the oldest
+  group and the lowest bin in it, leaving out the bins at the pass pointer and at the
+  pick of that cycle. A deferred bin freed after a release therefore reaches the free
+  port five cycles after ``release_valid`` (the tracker's delay, the count, two for the
+  choice and the check) and the tile's input register two cycles later. A burst of
+  deferred bins is still freed one per cycle, except that a cycle is lost when the only
+  candidate of the chosen group is the bin being freed.
 - The restart waits for ``restart_request``, then until every reference count is zero,
   and then frees one bin per cycle in crossing order, starting with the crossing
   t + ``AHEAD`` - 255 of the first cycle. It ends in the first cycle in which the bins hold

@@ -40,20 +40,6 @@ module rwb_reclaimer
     return index;
   endfunction
 
-  // The encoder is split into 16 groups so that its depth stays near two
-  // 16-input encoders and a 16-way multiplexer.
-  function automatic logic [BIN_BITS-1:0] lowest_of_256(input logic [BINS-1:0] bits);
-    logic [GROUPS-1:0]      group_any;
-    logic [GROUPS-1:0][3:0] group_low;
-    logic [3:0]             group;
-    for (int g = 0; g < GROUPS; g++) begin
-      group_any[g] = |bits[g*GROUP_BINS +: GROUP_BINS];
-      group_low[g] = lowest_of_16(bits[g*GROUP_BINS +: GROUP_BINS]);
-    end
-    group = lowest_of_16(group_any);
-    return {group, group_low[group]};
-  endfunction
-
   state_t                state_q;
   logic [COUNT_BITS-1:0] pass_q;          // next crossing to pass, bins hold pass_q .. pass_q + 255
   logic                  hold_valid_q;
@@ -222,7 +208,6 @@ module rwb_reclaimer
   // Bins at or above the pass pointer were passed a turn earlier than those
   // below it, so they go first.
   logic [BINS-1:0] older;
-  logic [BINS-1:0] older_candidates;
 
   always_comb begin
     for (int b = 0; b < BINS; b++) begin
@@ -230,8 +215,72 @@ module rwb_reclaimer
     end
   end
 
-  assign candidates       = deferred_q & bin_idle & ~pick_mask & ~pass_mask;
-  assign older_candidates = candidates & older;
+  assign candidates = deferred_q & bin_idle & ~pick_mask & ~pass_mask;
+
+  // The pick takes two cycles. The first registers the candidates and which groups
+  // of 16 bins hold one. The second takes the group, oldest first, and the lowest
+  // bin in it, after it has taken out the bins at the pass pointer and at the pick
+  // of that cycle, which the registered candidates cannot know yet.
+  logic [BINS-1:0]        candidates_q;
+  logic [GROUPS-1:0]      group_older_q;
+  logic [GROUPS-1:0]      group_any_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidates_q  <= '0;
+      group_older_q <= '0;
+      group_any_q   <= '0;
+    end else begin
+      candidates_q <= candidates;
+      for (int g = 0; g < GROUPS; g++) begin
+        group_older_q[g] <= |(candidates[g*GROUP_BINS +: GROUP_BINS] & older[g*GROUP_BINS +: GROUP_BINS]);
+        group_any_q[g]   <= |candidates[g*GROUP_BINS +: GROUP_BINS];
+      end
+    end
+  end
+
+  logic                   use_older;
+  logic [3:0]             older_group;
+  logic [3:0]             any_group;
+  logic [GROUPS-1:0]      older_found;
+  logic [GROUPS-1:0]      any_found;
+  logic [GROUPS-1:0][3:0] older_low;
+  logic [GROUPS-1:0][3:0] any_low;
+
+  // Masks within a group, from the low half of each pointer
+  logic [GROUP_BINS-1:0] pass_in_group;
+  logic [GROUP_BINS-1:0] pass_and_above;
+  logic [GROUP_BINS-1:0] pick_in_group;
+
+  assign pass_in_group  = GROUP_BINS'(1) << pass_q[3:0];
+  assign pass_and_above = {GROUP_BINS{1'b1}} << pass_q[3:0];
+  assign pick_in_group  = pick_valid_q ? (GROUP_BINS'(1) << pick_q[3:0]) : '0;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [GROUP_BINS-1:0] bits;
+      logic [GROUP_BINS-1:0] older_bits;
+      logic                  pass_here;
+      pass_here  = pass_q[BIN_BITS-1:4] == 4'(g);
+      bits       = candidates_q[g*GROUP_BINS +: GROUP_BINS]
+                   & ~((pick_q[BIN_BITS-1:4] == 4'(g)) ? pick_in_group : '0)
+                   & ~(pass_here ? pass_in_group : '0);
+      if (pass_here) begin
+        older_bits = bits & pass_and_above;
+      end else if (4'(g) > pass_q[BIN_BITS-1:4]) begin
+        older_bits = bits;
+      end else begin
+        older_bits = '0;
+      end
+      older_found[g] = older_bits != '0;
+      any_found[g]   = bits != '0;
+      older_low[g]   = lowest_of_16(older_bits);
+      any_low[g]     = lowest_of_16(bits);
+    end
+    use_older   = group_older_q != '0;
+    older_group = lowest_of_16(group_older_q);
+    any_group   = lowest_of_16(group_any_q);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -239,9 +288,14 @@ module rwb_reclaimer
       pick_valid_q <= 1'b0;
       pick_q       <= '0;
     end else begin
-      deferred_q   <= deferred_next;
-      pick_valid_q <= |candidates;
-      pick_q       <= (older_candidates != '0) ? lowest_of_256(older_candidates) : lowest_of_256(candidates);
+      deferred_q <= deferred_next;
+      if (use_older) begin
+        pick_valid_q <= older_found[older_group];
+        pick_q       <= {older_group, older_low[older_group]};
+      end else begin
+        pick_valid_q <= any_found[any_group];
+        pick_q       <= {any_group, any_low[any_group]};
+      end
     end
   end
 
