@@ -274,6 +274,8 @@ module rwb_merge
   // A window is done when its last data word is written, which the count of
   // words still to write tells without looking at the tiles.
   logic [WINDOWS-1:0]                                active_q;
+  logic [CONTEXTS-1:0]                               active_view;
+  logic [CONTEXTS-1:0]                               written_view;
   logic [WINDOWS-1:0][EVENT_BITS-1:0]                unwritten_q;
   logic [WINDOWS-1:0][ADDRESS_BITS-1:0]              header_address_q;
   logic [WINDOWS-1:0][15:0]                          event_number_q;
@@ -310,7 +312,9 @@ module rwb_merge
     end
   end
 
-  assign data_last = last_word[data_id];
+  assign data_last    = last_word[data_id];
+  assign active_view  = CONTEXTS'(active_q);
+  assign written_view = CONTEXTS'(written_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -320,20 +324,24 @@ module rwb_merge
       event_counter_q <= '0;
     end else begin
       if (start_valid) begin
-        active_q[start_id]  <= 1'b1;
-        due_q[start_id]     <= (start_total == '0);
-        written_q[start_id] <= 1'b0;
-        event_counter_q     <= event_counter_q + 16'd1;
+        event_counter_q <= event_counter_q + 16'd1;
       end
-      if (data_go) begin
-        written_q[data_id] <= 1'b1;
-        if (data_last) begin
-          due_q[data_id] <= 1'b1;
+      for (int w = 0; w < WINDOWS; w++) begin
+        if (start_valid && (start_id == WIN_BITS'(w))) begin
+          active_q[w]  <= 1'b1;
+          due_q[w]     <= (start_total == '0);
+          written_q[w] <= 1'b0;
         end
-      end
-      if (header_go) begin
-        active_q[header_id] <= 1'b0;
-        due_q[header_id]    <= 1'b0;
+        if (data_go && (data_id == WIN_BITS'(w))) begin
+          written_q[w] <= 1'b1;
+          if (data_last) begin
+            due_q[w] <= 1'b1;
+          end
+        end
+        if (header_go && (header_id == WIN_BITS'(w))) begin
+          active_q[w] <= 1'b0;
+          due_q[w]    <= 1'b0;
+        end
       end
     end
   end
@@ -388,7 +396,7 @@ module rwb_merge
     header_word[HDR_LOST_TRIGGER]                = flags_q[header_id][2];
     header_word[HDR_BIN_LOST]                    = flags_q[header_id][1];
     header_word[HDR_STALE]                       = flags_q[header_id][0];
-    header_word[HDR_BUILD_MSB:HDR_BUILD_LSB]     = written_q[header_id] ? build_q[header_id] : BUILD_BITS'(1);
+    header_word[HDR_BUILD_MSB:HDR_BUILD_LSB]     = written_view[header_id] ? build_q[header_id] : BUILD_BITS'(1);
   end
 
   // EVENT BUFFER WRITE
@@ -464,11 +472,11 @@ module rwb_merge
 
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !(data_go && (!active_q[data_id] || unwritten_q[data_id] == '0
+                   !(data_go && (!active_view[data_id] || unwritten_q[data_id] == '0
                                  || data_offset == '0 || data_offset > ADDRESS_BITS'(total_q[data_id]))))
     else $error("merge write of window %0d leaves its region", data_id);
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(start_valid && (active_q[start_id] || !start_ready)))
+  assert property (@(posedge clk) disable iff (!rst_n) !(start_valid && (active_view[start_id] || !start_ready)))
     else $error("window %0d started while its context or the commit queue is busy", start_id);
   /* verilator lint_on SYNCASYNCNET */
 

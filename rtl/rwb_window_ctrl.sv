@@ -266,6 +266,7 @@ module rwb_window_ctrl
   // to the tiles one register later than to the tracker, which makes it pass
   // as many registers as a free from the reclaimer and keeps their order.
   logic [WINDOWS-1:0]  busy_q;
+  logic [CONTEXTS-1:0] busy_view;
   logic [WIN_BITS-1:0] claim_id_q;
   logic                claim_go;
   logic [WIN_BITS-1:0] free_context;
@@ -279,7 +280,8 @@ module rwb_window_ctrl
     end
   end
 
-  assign claim_go = candidate_valid_q && !claim_valid_q && !(&busy_q) && !restarting;
+  assign busy_view = CONTEXTS'(busy_q);
+  assign claim_go  = candidate_valid_q && !claim_valid_q && !(&busy_q) && !restarting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -289,11 +291,15 @@ module rwb_window_ctrl
     end else begin
       claim_valid_q <= claim_go;
       if (claim_go) begin
-        claim_id_q           <= free_context;
-        busy_q[free_context] <= 1'b1;
+        claim_id_q <= free_context;
       end
-      if (release_valid) begin
-        busy_q[release_id] <= 1'b0;
+      for (int w = 0; w < WINDOWS; w++) begin
+        if (claim_go && (free_context == WIN_BITS'(w))) begin
+          busy_q[w] <= 1'b1;
+        end
+        if (release_valid && (release_id == WIN_BITS'(w))) begin
+          busy_q[w] <= 1'b0;
+        end
       end
     end
   end
@@ -676,11 +682,13 @@ module rwb_window_ctrl
     if (!rst_n) begin
       placed_q <= '0;
     end else begin
-      if (place_valid_q) begin
-        placed_q[place_id_q] <= 1'b1;
-      end
-      if (start_go) begin
-        placed_q[start_context] <= 1'b0;
+      for (int w = 0; w < WINDOWS; w++) begin
+        if (place_valid_q && (place_id_q == WIN_BITS'(w))) begin
+          placed_q[w] <= 1'b1;
+        end
+        if (start_go && (start_context == WIN_BITS'(w))) begin
+          placed_q[w] <= 1'b0;
+        end
       end
     end
   end
@@ -721,7 +729,7 @@ module rwb_window_ctrl
 
   // CHECKS
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) !(release_valid && !busy_q[release_id]))
+  assert property (@(posedge clk) disable iff (!rst_n) !(release_valid && !busy_view[release_id]))
     else $error("release of context %0d, which holds no window", release_id);
 
   assert property (@(posedge clk) disable iff (!rst_n) !(claim_valid_q && restart_busy))
