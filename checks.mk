@@ -12,7 +12,7 @@ SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/$(SRAM_SP).v $(KIT)/sg13g2_sram/verilog
 	$(KIT)/sg13g2_sram/verilog/$(SRAM_2P).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 .PHONY: checks-ci check-scan check-scan-rwb_tile check-scan-linnet_rwb check-reset check-reset-rwb_tile \
-	check-reset-linnet_rwb check-clock-gating
+	check-reset-linnet_rwb check-clock-gating check-clock-latency
 
 # CONTINUOUS INTEGRATION
 # What CI builds reaches placement, which is all that scan shift, reset and clock gating read.
@@ -62,3 +62,25 @@ check-clock-gating:
 	@python3 scripts/check_clock_gating.py --tile $(TILE_NETLIST) --top $(TOP_NETLIST) \
 	    $(addprefix --lef ,$(CHECK_LEFS)) > $(CHECKS)/clock_gating.log; status=$$?; \
 	    cat $(CHECKS)/clock_gating.log; exit $$status
+
+# CLOCK LATENCY AND SKEW
+# After the clock tree or routing, one session a corner and level, on placement estimates unless LATENCY_TILE_SPEF
+# and LATENCY_TOP_SPEF name extracted parasitics. The top's tile rows add the tile's own arrivals,
+# from the tile's database, to the arrival at each instance's clock pin. The table goes with the hand-off.
+LATENCY_STAGE ?= cts
+TILE_DATABASE ?= build/rwb_tile/$(LATENCY_STAGE).odb
+TOP_DATABASE ?= build/linnet_rwb/$(LATENCY_STAGE).odb
+check-clock-latency:
+	@mkdir -p $(CHECKS)/latency
+	@rm -f $(CHECKS)/latency/*.rows $(CHECKS)/latency/clock_latency.rst
+	@start=$$(date +%s); status=0; for level in rwb_tile linnet_rwb; do for corner in slow fast; do \
+	    database=$(TILE_DATABASE); spef=$(LATENCY_TILE_SPEF); \
+	    [ $$level = rwb_tile ] || { database=$(TOP_DATABASE); spef=$(LATENCY_TOP_SPEF); }; \
+	    $(call run_check_pnr,scripts/clock_latency.tcl,$(CHECKS)/latency/$$level.$$corner.log,LEVEL=$$level \
+	        CORNER=$$corner DATABASE=$$database SPEF=$$spef TILE_LEF=$(TILE_LEF) \
+	        TILE_ROWS=$(CHECKS)/latency/rwb_tile.$$corner.rows OUT=$(CHECKS)/latency/$$level.$$corner.rows) || status=1; \
+	    grep -E '^(PASS|FAIL)|rror' $(CHECKS)/latency/$$level.$$corner.log || { echo "FAIL no result in $(CHECKS)/latency/$$level.$$corner.log"; status=1; }; \
+	done; done; \
+	python3 scripts/latency_table.py --out $(CHECKS)/latency/clock_latency.rst $$(for rows in rwb_tile.slow \
+	    rwb_tile.fast linnet_rwb.slow linnet_rwb.fast; do ls $(CHECKS)/latency/$$rows.rows 2>/dev/null; done) || status=1; \
+	echo "clock latency: $$(( $$(date +%s) - start )) s, table in $(CHECKS)/latency/clock_latency.rst"; exit $$status

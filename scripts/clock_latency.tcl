@@ -1,0 +1,190 @@
+source flow/settings.tcl
+
+set level $::env(LEVEL)
+set corner $::env(CORNER)
+set database $::env(DATABASE)
+set out $::env(OUT)
+set max_latency 5.1
+set max_block_skew 0.8
+set max_tile_skew 0.5
+set failures 0
+
+proc verdict {ok text} {
+    global failures
+    if {$ok} {
+        puts "PASS $text"
+    } else {
+        puts "FAIL $text"
+        incr failures
+    }
+}
+
+# DESIGN
+# One corner a session, so that every arrival below belongs to it.
+read_lef $TECH_LEF
+read_lef $SC_LEF
+if {$level eq "rwb_tile"} {
+    set macro_lefs [list $KIT/sg13g2_sram/lef/$SRAM_SP.lef]
+    set macro_libs [list $KIT/sg13g2_sram/lib/${SRAM_SP}_$CORNER_SUFFIX($corner).lib]
+} else {
+    set macro_lefs [list $KIT/sg13g2_sram/lef/$SRAM_2P.lef $::env(TILE_LEF)]
+    set macro_libs [list $KIT/sg13g2_sram/lib/${SRAM_2P}_$CORNER_SUFFIX($corner).lib \
+        [file dirname $::env(TILE_LEF)]/rwb_tile_$corner.lib]
+}
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+read_liberty $LIB_FILES($corner)
+foreach lib $macro_libs {
+    read_liberty $lib
+}
+if {[file extension $database] eq ".def"} {
+    read_def $database
+} else {
+    read_db $database
+}
+
+# The tile is measured from its clock pin, without the driving cell that its constraints put there.
+set ::clock_tree_built 1
+set ::rwb_abstract_views 1
+read_sdc constraints/$level.func.sdc
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    set parasitics "SPEF [file tail $::env(SPEF)]"
+} else {
+    source $PLATFORM_DIR/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
+
+# TREE
+# A clock port that still drives more than the library's fanout limit of 8 has no tree.
+set block [ord::get_db_block]
+set root [[$block findBTerm clk_core] getNet]
+set fanout [llength [$root getITerms]]
+if {$fanout > 8} {
+    puts "FAIL clk_core of $level drives $fanout pins directly: [file tail $database] has no clock tree"
+    exit 1
+}
+
+# SINKS
+proc late {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival > 1e20} {
+        return ""
+    }
+    return $arrival
+}
+
+set regions {}
+set unclocked 0
+# A two-port SRAM with one port on clk_core lists its other clock pin too.
+foreach pin [get_pins [all_registers -clock clk_core -clock_pins]] {
+    if {"clk_core" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+        continue
+    }
+    set arrival [late $pin]
+    if {$arrival eq ""} {
+        incr unclocked
+        continue
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match RM_* $master]} {
+        dict lappend regions "SRAM clock pins" $arrival
+        puts "$level [get_full_name $pin] at $corner: [format %.3f $arrival] ns"
+    } elseif {$master eq "rwb_tile"} {
+        continue
+    } elseif {$level eq "rwb_tile"} {
+        dict lappend regions "tile flops" $arrival
+    } else {
+        dict lappend regions "band flops" $arrival
+    }
+}
+if {$unclocked} {
+    puts "FAIL $unclocked clk_core sinks of $level have no clock arrival"
+    exit 1
+}
+if {![dict exists $regions "SRAM clock pins"]} {
+    puts "FAIL no SRAM clock pin on clk_core in $level"
+    exit 1
+}
+
+# The tile's own sinks come from its database, measured at the same corner from its clock pin, and are shifted
+# by the arrival at each instance's pin.
+set rows {}
+proc row {region count low high} {
+    global rows corner
+    lappend rows [list $region $corner $count $low $high]
+}
+
+if {$level eq "rwb_tile"} {
+    set all {}
+    dict for {region arrivals} $regions {
+        set all [concat $all $arrivals]
+        row $region [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+    }
+    row "whole tile" [llength $all] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]
+} else {
+    set tile_rows [open $::env(TILE_ROWS)]
+    set inside ""
+    foreach line [split [read $tile_rows] \n] {
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq "whole tile" && [lindex $fields 1] eq $corner} {
+            set inside $fields
+        }
+    }
+    close $tile_rows
+    if {$inside eq ""} {
+        puts "FAIL no $corner row for the whole tile in $::env(TILE_ROWS)"
+        exit 1
+    }
+    lassign $inside - - tile_count tile_low tile_high
+    set all {}
+    dict for {region arrivals} $regions {
+        set all [concat $all $arrivals]
+        row $region [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+    }
+    set count [llength $all]
+    set low [tcl::mathfunc::min {*}$all]
+    set high [tcl::mathfunc::max {*}$all]
+    for {set tile 0} {$tile < 4} {incr tile} {
+        set pin_arrival [late [get_pins u_tile$tile/clk_core]]
+        if {$pin_arrival eq ""} {
+            puts "FAIL u_tile$tile/clk_core has no clock arrival"
+            exit 1
+        }
+        set tile_min [expr {$pin_arrival + $tile_low}]
+        set tile_max [expr {$pin_arrival + $tile_high}]
+        row "u_tile$tile" $tile_count $tile_min $tile_max
+        incr count $tile_count
+        set low [expr {min($low, $tile_min)}]
+        set high [expr {max($high, $tile_max)}]
+    }
+    row "whole block" $count $low $high
+}
+
+# LIMITS
+foreach entry $rows {
+    lassign $entry region - count low high
+    set skew [expr {$high - $low}]
+    verdict [expr {$high <= $max_latency}] \
+        "$level $region at $corner: insertion [format %.3f $low] to [format %.3f $high] ns, limit $max_latency"
+    if {[string match u_tile* $region] || $region eq "whole tile"} {
+        verdict [expr {$skew <= $max_tile_skew}] \
+            "$level $region at $corner: skew [format %.3f $skew] ns, limit $max_tile_skew within a tile"
+    } elseif {$region eq "whole block"} {
+        verdict [expr {$skew <= $max_block_skew}] \
+            "$level $region at $corner: skew [format %.3f $skew] ns, limit $max_block_skew across the block"
+    }
+}
+
+set file [open $out w]
+foreach entry $rows {
+    lassign $entry region corner count low high
+    puts $file [join [list $region $corner $count [format %.3f $low] [format %.3f $high] \
+        [format %.3f [expr {$high - $low}]] $parasitics [file tail $database]] \t]
+}
+close $file
+if {$failures} {
+    exit 1
+}
