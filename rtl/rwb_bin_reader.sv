@@ -462,10 +462,10 @@ module rwb_bin_reader
           words            = words_now[w];
         end
         // The word sent this cycle frees its place late in the cycle, so it only picks
-        // between two bounds.
+        // between two bounds, both compared ahead of it.
         post_fill[o][w]    = {1'b0, fill} + {2'd0, words};
         candidate[o][w]    = started[w] && !prepare[w] && post_has[o][w]
-                             && (post_fill[o][w] <= (pop[w] ? 5'(DEPTH + 1) : 5'(DEPTH)));
+                             && (pop[w] ? (post_fill[o][w] <= 5'(DEPTH + 1)) : (post_fill[o][w] <= 5'(DEPTH)));
       end
 
       choice[o]       = (post_busy[o] == 2'd0) ? oldest(candidate[o], older) : '0;
@@ -480,9 +480,15 @@ module rwb_bin_reader
 
       // Every started window waiting on the same bin takes the read. No turn compare is
       // needed, because a window counts a bin only if it held the window's turn at sizing,
-      // and such a bin stays held, so windows that wait on one bin wait on one turn.
+      // and such a bin stays held, so windows that wait on one bin wait on one turn. The
+      // bins are compared in pairs beside the choice, not with the chosen bin after it.
       for (int w = 0; w < WINDOWS; w++) begin
-        choice_deliver[o][w] = (|choice[o]) && candidate[o][w] && (post_bin[o][w] == choice_bin[o]);
+        logic shared;
+        shared = 1'b0;
+        for (int v = 0; v < WINDOWS; v++) begin
+          shared = shared || (choice[o][v] && (post_bin[o][v] == post_bin[o][w]));
+        end
+        choice_deliver[o][w] = candidate[o][w] && shared;
       end
     end
   end
