@@ -3,6 +3,7 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 SC_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+KLAYOUT_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 SRAM_SP := RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_2P := RM_IHPSG13_2P_512x32_c2_bm_bist
 
@@ -11,7 +12,7 @@ include tools/tools.mk
 include ci.mk
 -include checks.mk
 
-.PHONY: all synth floorplan pdn place cts route finish views images trial check-floorplan FORCE
+.PHONY: all synth floorplan pdn place cts route eco final gds views images trial check-floorplan FORCE
 all: place
 
 # SOURCES
@@ -29,6 +30,7 @@ rwb_tile_BLACKBOXES :=
 rwb_tile_KEEP := rwb_bank
 rwb_tile_CLOCKS := clk_core clk_hit
 rwb_tile_VIEWS :=
+rwb_tile_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_SP).gds
 
 # The tile is read from its own abstract at the top, and its RTL only declares the ports of the black box.
 TILE_VIEWS := build/rwb_tile/views/rwb_tile.lef build/rwb_tile/views/rwb_tile_slow.lib \
@@ -40,6 +42,8 @@ linnet_rwb_BLACKBOXES := rwb_tile
 linnet_rwb_KEEP :=
 linnet_rwb_CLOCKS := clk_core clk_hit clk_link clk_bx clk_cfg
 linnet_rwb_VIEWS := $(TILE_VIEWS)
+linnet_rwb_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_2P).gds \
+	build/rwb_tile/final.gds
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 rwb_tile_SDC := constraints/rwb_tile.sdc constraints/rwb_tile.func.sdc
@@ -90,16 +94,37 @@ build/$(1)/route.stamp: build/$(1)/cts.odb flow/route.tcl $$(FLOW_COMMON) $$($(1
 build/$(1)/route.odb: build/$(1)/route.stamp
 	$$(call run_pnr,$(1),route,route)
 
+build/$(1)/eco.stamp: build/$(1)/route.odb flow/eco.tcl $$(FLOW_COMMON) $$($(1)_SDC) FORCE
+	$$(call stamp,$$(PNR))
+build/$(1)/eco.odb: build/$(1)/eco.stamp
+	$$(call run_pnr,$(1),eco,eco)
+
+build/$(1)/final.stamp: build/$(1)/eco.odb flow/final.tcl $$(FLOW_COMMON) $$($(1)_SDC) FORCE
+	$$(call stamp,$$(PNR))
+build/$(1)/final.odb build/$(1)/final.def &: build/$(1)/final.stamp
+	$$(call run_pnr,$(1),final,final)
+
+# The stream is merged from the final DEF and the cells' own layouts, with the kit's layer map.
+build/$(1)/final.gds: build/$(1)/final.def flow/gds.py $$($(1)_GDS)
+	klayout -b -r flow/gds.py -rd def_file=$$< -rd out_file=$$@ -rd layer_map=$(KLAYOUT_MAP) \
+	    -rd lefs="$(TECH_LEF) $(SC_LEF) $$($(1)_MACRO_LEFS)" -rd cells="$$($(1)_GDS)" \
+	    > build/$(1)/logs/gds.log 2>&1 || (tail -20 build/$(1)/logs/gds.log; exit 1)
+	@grep '^GDS ' build/$(1)/logs/gds.log
+
 build/$(1)/%.png: build/$(1)/%.odb flow/image.tcl
 	LEVEL=$(1) STAGE=$$* IMAGE=$$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > build/$(1)/logs/image.$$*.log 2>&1
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-images $(1)-equivalence $(1)-equivalence-place
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-images \
+	$(1)-equivalence $(1)-equivalence-place
 $(1)-synth: build/$(1)/synth.v
 $(1)-floorplan: build/$(1)/floorplan.odb
 $(1)-pdn: build/$(1)/pdn.odb
 $(1)-place: build/$(1)/place.odb
 $(1)-cts: build/$(1)/cts.odb
 $(1)-route: build/$(1)/route.odb
+$(1)-eco: build/$(1)/eco.odb
+$(1)-final: build/$(1)/final.def
+$(1)-gds: build/$(1)/final.gds
 $(1)-images: build/$(1)/floorplan.png build/$(1)/pdn.png build/$(1)/place.png
 $(1)-equivalence: build/$(1)/synth.v
 	$$(call run_equivalence,$(1),$$($(1)_RTL),build/$(1)/synth,$$($(1)_MACRO_LIBS),$$($(1)_CLOCKS),build/$(1)/synth.v)
@@ -108,13 +133,13 @@ $(1)-equivalence-place: build/$(1)/place.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-synth floorplan pdn place cts route: %: $(foreach level,$(LEVELS),$(level)-%)
+synth floorplan pdn place cts route eco final gds: %: $(foreach level,$(LEVELS),$(level)-%)
 images: $(foreach level,$(LEVELS),$(level)-images)
 
 # TILE VIEWS
-# The views come from the tile's clock tree stage until the tile has a routed database, so that the top sees the
-# tile's own clock latency.
-VIEW_STAGE ?= cts
+# The views come from the tile's routed and extracted database, so that the top sees the tile's own clock latency.
+# VIEW_STAGE=cts gives earlier views for a top that starts before the tile is routed.
+VIEW_STAGE ?= final
 build/rwb_tile/views.stamp: build/rwb_tile/$(VIEW_STAGE).odb flow/views.tcl $(rwb_tile_SDC) $(FLOW_COMMON) FORCE
 	$(call stamp,$(PNR) $(VIEW_STAGE))
 $(TILE_VIEWS) &: build/rwb_tile/views.stamp

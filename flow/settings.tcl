@@ -27,9 +27,9 @@ set BANK_CHANNEL_LANE 40.0
 set IO_PLACER_H Metal3
 set IO_PLACER_V Metal4
 set IO_PIN_PITCH 0.96
-# The band's area at 62%, from the top's own synthesis: 729,500 um2 of cells, 8,481 flops that grow by the scan
-# swap, and the two event-buffer SRAMs.
-set TOP_BAND_AREA 1.861e6
+# The band's area at 62%, from the top's own synthesis at three windows: 698,600 um2 of cells, 8,171 flops that
+# grow by the scan swap, and the two event-buffer SRAMs.
+set TOP_BAND_AREA 1.804e6
 # Flops grow from 49.0 to 63.5 um2 when they become scan flops, after the core has been sized.
 set SCAN_FLOP_GROWTH 14.52
 
@@ -62,3 +62,7 @@ set SETUP_SLACK_MARGIN 0.0
 set MIN_ROUTING_LAYER Metal2
 set MAX_ROUTING_LAYER Metal5
 set LAYER_ADJUSTMENT {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set DIODE_CELL sg13g2_antennanp
+# Decap cells break the kit's rule M1.b, so the rows are filled with plain fill cells alone.
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set ANTENNA_ROUNDS 3

@@ -10,7 +10,11 @@ if {$::env(VIEW_STAGE) ne "place"} {
     set ::clock_tree_built 1
     read_sdc constraints/$level.func.sdc
 }
-estimate_parasitics -placement
+if {$::env(VIEW_STAGE) in {route final eco}} {
+    extract_parasitics -for_timing -ext_model_file $PLATFORM_DIR/IHP_rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 set views $build/views
 file mkdir $views
