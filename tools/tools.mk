@@ -22,7 +22,7 @@ define run_pnr
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	$(4) LEVEL=$(1) $(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit \
 	-log build/$(1)/logs/$(3).log flow/$(2).tcl > /dev/null 2>&1 || (tail -30 build/$(1)/logs/$(3).log; exit 1)
-	@grep -E '^(FLOORPLAN|PLACE|CTS|ROUTE|VIEWS) ' build/$(1)/logs/$(3).log || true
+	@grep -E '^(FLOORPLAN|PLACE|CTS|ROUTE|FINAL|ECO|VIEWS) ' build/$(1)/logs/$(3).log || true
 endef
 
 # run_check_pnr: check script, log, further environment
