@@ -888,8 +888,7 @@ subsection per unit. These are still to be recorded:
 - depth of the lane FIFOs, and how a lane FIFO drop reaches the counter in clk_core,
 - depth and threshold of the bank write queue,
 - whether the second stage of ``rwb_sync`` has a reset,
-- the tile's wake logic for its entry gate,
-- the reader's choice of the next bin when several windows have room.
+- the tile's wake logic for its entry gate.
 
 Trigger receiver
 ----------------
@@ -1087,6 +1086,17 @@ Window control
   An assertion stops a context write with its gate closed.
 - STATUS[0] takes ``window_busy``, which is high while a trigger waits or a context holds
   a window.
+
+Bin reader
+----------
+
+- Sizing takes the claim that has waited longest and reads one aligned strip of 8 bins
+  per cycle. A window of W bins from bin F is sized in ceil((F mod 8 + W) / 8) cycles,
+  one to three, and its size report leaves the tile three cycles after its last strip
+  (the strip register, the report register and the tile's output register). A strip of
+  8 bins keeps the selection from the 256 bin states at 80 bits.
+- A read goes to the oldest started window that has room for the words of its next
+  bin, and every other such window whose next bin is the same takes it too.
 
 Top level
 ---------

@@ -176,25 +176,28 @@ module rwb_bin_reader
   // SIZING
   // ===========================================================================
 
-  // Group stage: the oldest claim still to size takes one aligned group of 16 bins per
-  // cycle. A window of up to 16 bins covers at most two groups, and only the wrap from
-  // group 15 to group 0 moves it into the next turn.
-  logic [WINDOWS-1:0]         size_select;
-  logic [7:0]                 size_first;
-  logic [TURN_BITS-1:0]       size_turn;
-  logic [3:0]                 size_width;
-  logic                       size_phase;
-  logic [3:0]                 group;
-  logic [TURN_BITS-1:0]       group_expected;
-  logic [SPAN*4-1:0]          group_count;
-  logic [SPAN*TURN_BITS-1:0]  group_turn;
-  logic [SPAN-1:0]            group_overflow;
-  logic [SPAN-1:0]            group_lost;
-  logic [SPAN*4-1:0]          group_matched;
-  logic                       group_stale;
-  logic                       group_lost_any;
-  logic                       group_overflow_any;
-  logic                       size_last;
+  // Strip stage: the oldest claim still to size takes one aligned strip of 8 bins per
+  // cycle. A window of up to 16 bins covers at most three strips, and only the wrap from
+  // strip 31 to strip 0 moves it into the next turn. A strip rather than a whole group of
+  // 16 keeps the selection from the 256 bin states half as wide.
+  localparam int STRIP = 8;
+
+  logic [WINDOWS-1:0]          size_select;
+  logic [7:0]                  size_first;
+  logic [TURN_BITS-1:0]        size_turn;
+  logic [3:0]                  size_width;
+  logic [1:0]                  size_step;        // strips of the claim already sized
+  logic [5:0]                  strip;            // strip index, bit 5 the wrap
+  logic [TURN_BITS-1:0]        strip_expected;
+  logic [STRIP*4-1:0]          strip_count;
+  logic [STRIP*TURN_BITS-1:0]  strip_turn;
+  logic [STRIP-1:0]            strip_overflow;
+  logic [STRIP-1:0]            strip_lost;
+  logic [STRIP*4-1:0]          strip_matched;
+  logic                        strip_stale;
+  logic                        strip_lost_any;
+  logic                        strip_overflow_any;
+  logic                        size_last;
 
   always_comb begin
     size_select = oldest(size_pending, older);
@@ -209,66 +212,68 @@ module rwb_bin_reader
       end
     end
 
-    group          = size_first[7:4] + {3'd0, size_phase};
-    group_expected = size_turn + {{(TURN_BITS-1){1'b0}}, size_phase && (group == 4'd0)};
-    group_count    = bin_count[SPAN*4*int'(group) +: SPAN*4];
-    group_turn     = bin_turn[SPAN*TURN_BITS*int'(group) +: SPAN*TURN_BITS];
-    group_overflow = bin_overflow[SPAN*int'(group) +: SPAN];
-    group_lost     = bin_lost[SPAN*int'(group) +: SPAN];
+    strip          = {1'b0, size_first[7:3]} + {4'd0, size_step};
+    strip_expected = size_turn + {{(TURN_BITS-1){1'b0}}, strip[5]};
+    strip_count    = bin_count[STRIP*4*int'(strip[4:0]) +: STRIP*4];
+    strip_turn     = bin_turn[STRIP*TURN_BITS*int'(strip[4:0]) +: STRIP*TURN_BITS];
+    strip_overflow = bin_overflow[STRIP*int'(strip[4:0]) +: STRIP];
+    strip_lost     = bin_lost[STRIP*int'(strip[4:0]) +: STRIP];
 
-    group_stale        = 1'b0;
-    group_lost_any     = 1'b0;
-    group_overflow_any = 1'b0;
-    for (int j = 0; j < SPAN; j++) begin
-      logic [3:0] offset;
+    strip_stale        = 1'b0;
+    strip_lost_any     = 1'b0;
+    strip_overflow_any = 1'b0;
+    for (int j = 0; j < STRIP; j++) begin
+      logic [5:0] offset;
       logic       covered;
       logic       match;
-      offset  = 4'(j) - size_first[3:0];
-      covered = (size_phase ? (4'(j) < size_first[3:0]) : (4'(j) >= size_first[3:0]))
-                && (offset <= size_width);
-      match   = group_turn[TURN_BITS*j +: TURN_BITS] == group_expected;
-      group_matched[4*j +: 4] = (covered && match) ? group_count[4*j +: 4] : 4'd0;
-      group_stale        = group_stale || (covered && !match);
-      group_lost_any     = group_lost_any || (covered && match && group_lost[j]);
-      group_overflow_any = group_overflow_any || (covered && match && group_overflow[j]);
+      offset  = {1'b0, size_step, 3'(j)} - {3'd0, size_first[2:0]};
+      covered = !offset[5] && (offset[4:0] <= {1'b0, size_width});
+      match   = strip_turn[TURN_BITS*j +: TURN_BITS] == strip_expected;
+      strip_matched[4*j +: 4] = (covered && match) ? strip_count[4*j +: 4] : 4'd0;
+      strip_stale        = strip_stale || (covered && !match);
+      strip_lost_any     = strip_lost_any || (covered && match && strip_lost[j]);
+      strip_overflow_any = strip_overflow_any || (covered && match && strip_overflow[j]);
     end
 
-    size_last = size_phase || (({1'b0, size_first[3:0]} + {1'b0, size_width}) < 5'd16);
+    size_last = ({2'd0, size_first[2:0]} + {1'b0, size_width}) < {size_step + 2'd1, 3'd0};
   end
 
   logic                size2_valid;
   logic [WIN_BITS-1:0] size2_id;
-  logic                size2_opening;            // first group of its claim
+  logic                size2_opening;            // first strip of its claim
   logic                size2_last;
-  logic [3:0]          size2_shift;
-  logic [SPAN*4-1:0]   size2_counts;
+  logic [1:0]          size2_step;
+  logic [2:0]          size2_shift;
+  logic [STRIP*4-1:0]  size2_counts;
   logic [2:0]          size2_flags;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      size_phase    <= 1'b0;
+      size_step     <= 2'd0;
       size2_valid   <= 1'b0;
       size2_id      <= '0;
       size2_opening <= 1'b0;
       size2_last    <= 1'b0;
+      size2_step    <= '0;
       size2_shift   <= '0;
       size2_counts  <= '0;
       size2_flags   <= '0;
     end else begin
       size2_valid <= |size_select;
       if (|size_select) begin
-        size_phase    <= !size_last;
+        size_step     <= size_last ? 2'd0 : size_step + 2'd1;
         size2_id      <= encode(size_select);
-        size2_opening <= !size_phase;
+        size2_opening <= size_step == 2'd0;
         size2_last    <= size_last;
-        size2_shift   <= size_first[3:0];
-        size2_counts  <= group_matched;
-        size2_flags   <= {group_stale, group_lost_any, group_overflow_any};
+        size2_step    <= size_step;
+        size2_shift   <= size_first[2:0];
+        size2_counts  <= strip_matched;
+        size2_flags   <= {strip_stale, strip_lost_any, strip_overflow_any};
       end
     end
   end
 
-  // Sum stage: the group's counts are added, and they are also rotated into the window's
+  // Sum stage: the strip's counts are added, and they are also moved to the window's
   // offsets, which keeps a count per offset for the reads.
   logic [7:0]        size_sum;
   logic [7:0]        size_total;
@@ -279,15 +284,19 @@ module rwb_bin_reader
 
   always_comb begin
     size_sum = '0;
-    for (int j = 0; j < SPAN; j++) begin
+    for (int j = 0; j < STRIP; j++) begin
       size_sum = size_sum + {4'd0, size2_counts[4*j +: 4]};
     end
     size_total  = (size2_opening ? 8'd0 : size_accumulator) + size_sum;
     flags_total = (size2_opening ? 3'd0 : flags_accumulator) | size2_flags;
     for (int o = 0; o < SPAN; o++) begin
-      logic [3:0] source;
-      source                  = size2_shift + 4'(o);
-      size2_rotated[4*o +: 4] = size2_counts[4*source +: 4];
+      logic [4:0] place;                         // bin of offset o, counted from the first strip
+      place = {1'b0, 4'(o)} + {2'd0, size2_shift};
+      if (place[4:3] == size2_step) begin
+        size2_rotated[4*o +: 4] = size2_counts[4*place[2:0] +: 4];
+      end else begin
+        size2_rotated[4*o +: 4] = 4'd0;
+      end
     end
   end
 
