@@ -1325,7 +1325,9 @@ module linnet_rwb_tb;
   task automatic test_overlap();
     int trigger;
 
-    // seven windows of 16 bins, the last waits for a context
+    // WINDOWS + 1 to WINDOWS + 3 windows of 16 bins, so that the last ones wait for a context. A burst of about
+    // 60-word events takes some 25 crossings a window to merge and drain, so the bursts are spaced by that much
+    // to keep the triggers within the pending queue.
     set_traffic(60, 120, 8, 4, 4);
     set_window(64, 15, 4, 3);
     set_enable(1, 0);
@@ -1333,21 +1335,22 @@ module linnet_rwb_tb;
     for (int burst = 0; burst < 3; burst++) begin
       int step;
       step = burst + 1;
-      for (int index = 0; index < 7 + burst; index++)
+      for (int index = 0; index < WINDOWS + 1 + burst; index++)
         plan_trigger(trigger + index * step);
-      trigger += 120;
+      trigger += 40 + 25 * (WINDOWS + 3);
     end
     wait_triggers_sent();
     wait_crossings(30);
     set_enable(0, 0);
     drain(100.0);
 
-    // single-bin windows committed back to back
+    // single-bin windows committed back to back, 2 * WINDOWS on consecutive crossings, which the contexts, the
+    // calculator and the pending queue hold with three to spare
     set_window(20, 0, 4, 0);
     set_enable(1, 0);
     trigger = bench_abs + 30;
     for (int burst = 0; burst < 4; burst++) begin
-      for (int index = 0; index < 12; index++)
+      for (int index = 0; index < 2 * WINDOWS; index++)
         plan_trigger(trigger + index);
       trigger += 40 + random.below(7);
     end
@@ -1368,7 +1371,7 @@ module linnet_rwb_tb;
     set_enable(1, 0);
     trigger = bench_abs + 40;
     for (int burst = 0; burst < 3; burst++) begin
-      for (int index = 0; index < 9; index++)
+      for (int index = 0; index < WINDOWS + 3; index++)
         plan_trigger(trigger + 2 * index);
       trigger += 90;
     end
@@ -1522,21 +1525,26 @@ module linnet_rwb_tb;
   // RING WRAP WITH WINDOWS HELD
   // Full lanes make every event 129 words, so the event buffer fills and the later windows hold their bins
   // for hundreds of crossings. The trigger 260 crossings after the last of the burst covers bins that one of
-  // them still holds in the previous turn.
+  // them still holds in the previous turn. No window finishes within the burst, so the burst stays one below
+  // what the contexts, the calculator and the pending queue hold together.
   task automatic test_ring();
     int        trigger;
+    int        burst;
+    int        last;
     bit [31:0] status;
     set_window(160, 15, 4, 2);
     lanes_full   = 1;
     channel_span = 32;
     wait_crossings(20);
     set_enable(1, 0);
+    burst   = (2 * WINDOWS + 2 < 10) ? 2 * WINDOWS + 2 : 10;
     trigger = bench_abs + 200;
-    for (int index = 0; index < 10; index++)
+    for (int index = 0; index < burst; index++)
       plan_trigger(trigger + 3 * index);
-    plan_trigger(trigger + 27 + 260);
-    plan_trigger(trigger + 27 + 263);
-    plan_trigger(trigger + 27 + 266);
+    last = trigger + 3 * (burst - 1);
+    plan_trigger(last + 260);
+    plan_trigger(last + 263);
+    plan_trigger(last + 266);
     wait_triggers_sent();
     wait_crossings(4);
     set_enable(0, 0);
