@@ -29,19 +29,32 @@ module rwb_reclaimer
   localparam int GROUPS     = 16;
   localparam int GROUP_BINS = BINS / GROUPS;
 
-  function automatic logic [3:0] lowest_of_16(input logic [15:0] bits);
-    logic [3:0] index;
-    index = '0;
-    for (int i = 15; i >= 0; i--) begin
-      if (bits[i]) begin
-        index = 4'(i);
-      end
+  // The lowest set bit as a one-hot, in two levels of four so that no bit waits on a
+  // chain through the bits below it.
+  function automatic logic [15:0] lowest_of_16(input logic [15:0] bits);
+    logic [3:0] quad_any;
+    for (int q = 0; q < 4; q++) begin
+      quad_any[q] = |bits[4*q +: 4];
     end
-    return index;
+    for (int i = 0; i < 16; i++) begin
+      lowest_of_16[i] = bits[i] && ((quad_any & 4'((5'd1 << (i / 4)) - 5'd1)) == 4'd0)
+                        && ((bits[4*(i/4) +: 4] & 4'((5'd1 << (i % 4)) - 5'd1)) == 4'd0);
+    end
+  endfunction
+
+  function automatic logic [3:0] index_of_16(input logic [15:0] one_hot);
+    for (int k = 0; k < 4; k++) begin
+      logic [15:0] column;
+      for (int i = 0; i < 16; i++) begin
+        column[i] = i[k];
+      end
+      index_of_16[k] = |(one_hot & column);
+    end
   endfunction
 
   state_t                state_q;
   logic [COUNT_BITS-1:0] pass_q;          // next crossing to pass, bins hold pass_q .. pass_q + 255
+  logic [BIN_BITS-1:0]   pass_bin_q;      // copy of pass_q[7:0] for the pick's second cycle
   logic                  hold_valid_q;
   logic [COUNT_BITS-1:0] hold_first_q;
   logic                  all_idle_q;
@@ -130,6 +143,7 @@ module rwb_reclaimer
     if (!rst_n) begin
       state_q       <= WAIT_REQUEST;
       pass_q        <= '0;
+      pass_bin_q    <= '0;
     end else if (restart_request) begin
       state_q <= DRAIN;
     end else begin
@@ -140,19 +154,22 @@ module rwb_reclaimer
         DRAIN: begin
           if (all_idle_q) begin
             state_q <= SWEEP;
-            pass_q  <= crossing + COUNT_BITS'(AHEAD) - COUNT_BITS'(511);
+            pass_q     <= crossing + COUNT_BITS'(AHEAD) - COUNT_BITS'(511);
+            pass_bin_q <= BIN_BITS'(crossing + COUNT_BITS'(AHEAD) - COUNT_BITS'(511));
           end
         end
         SWEEP: begin
           if (sweep_done) begin
             state_q <= RUN;
           end else begin
-            pass_q <= pass_q + COUNT_BITS'(1);
+            pass_q     <= pass_q + COUNT_BITS'(1);
+            pass_bin_q <= pass_bin_q + BIN_BITS'(1);
           end
         end
         RUN: begin
           if (pass_take) begin
-            pass_q <= pass_q + COUNT_BITS'(1);
+            pass_q     <= pass_q + COUNT_BITS'(1);
+            pass_bin_q <= pass_bin_q + BIN_BITS'(1);
           end
         end
         default: begin
@@ -172,6 +189,7 @@ module rwb_reclaimer
   logic [BINS-1:0]     deferred_next;
   logic                pick_valid_q;
   logic [BIN_BITS-1:0] pick_q;
+  logic [BIN_BITS-1:0] pick_bin_q;              // copy of pick_q for the pick's second cycle
   logic [BINS-1:0]     pick_mask;
   logic [BINS-1:0]     pass_mask;
   logic [BINS-1:0]     candidates;
@@ -224,6 +242,7 @@ module rwb_reclaimer
   logic [BINS-1:0]        candidates_q;
   logic [GROUPS-1:0]      group_older_q;
   logic [GROUPS-1:0]      group_any_q;
+  logic                   use_older;        // some candidate is at or above the pass
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -239,47 +258,53 @@ module rwb_reclaimer
     end
   end
 
-  logic                   use_older;
-  logic [3:0]             older_group;
-  logic [3:0]             any_group;
-  logic [GROUPS-1:0]      older_found;
-  logic [GROUPS-1:0]      any_found;
-  logic [GROUPS-1:0][3:0] older_low;
-  logic [GROUPS-1:0][3:0] any_low;
+  logic [GROUPS-1:0]      group_choice;     // one-hot
+  logic [GROUPS-1:0]      group_found;
+  logic [GROUPS-1:0][3:0] group_low;
+  logic                   choice_found;
+  logic [3:0]             choice_low;
 
   // Masks within a group, from the low half of each pointer
   logic [GROUP_BINS-1:0] pass_in_group;
   logic [GROUP_BINS-1:0] pass_and_above;
   logic [GROUP_BINS-1:0] pick_in_group;
 
-  assign pass_in_group  = GROUP_BINS'(1) << pass_q[3:0];
-  assign pass_and_above = {GROUP_BINS{1'b1}} << pass_q[3:0];
-  assign pick_in_group  = pick_valid_q ? (GROUP_BINS'(1) << pick_q[3:0]) : '0;
+  assign pass_in_group  = GROUP_BINS'(1) << pass_bin_q[3:0];
+  assign pass_and_above = {GROUP_BINS{1'b1}} << pass_bin_q[3:0];
+  assign pick_in_group  = pick_valid_q ? (GROUP_BINS'(1) << pick_bin_q[3:0]) : '0;
+
+  // Only the group of the pass pointer holds bins on both sides of it, so only that
+  // group needs a second search for its bins at or above the pointer.
+  logic [GROUP_BINS-1:0] pass_group_bits;
+  logic                  pass_group_chosen;
 
   always_comb begin
+    pass_group_bits = '0;
     for (int g = 0; g < GROUPS; g++) begin
       logic [GROUP_BINS-1:0] bits;
-      logic [GROUP_BINS-1:0] older_bits;
-      logic                  pass_here;
-      pass_here  = pass_q[BIN_BITS-1:4] == 4'(g);
-      bits       = candidates_q[g*GROUP_BINS +: GROUP_BINS]
-                   & ~((pick_q[BIN_BITS-1:4] == 4'(g)) ? pick_in_group : '0)
-                   & ~(pass_here ? pass_in_group : '0);
-      if (pass_here) begin
-        older_bits = bits & pass_and_above;
-      end else if (4'(g) > pass_q[BIN_BITS-1:4]) begin
-        older_bits = bits;
-      end else begin
-        older_bits = '0;
+      bits = candidates_q[g*GROUP_BINS +: GROUP_BINS]
+             & ~((pick_bin_q[BIN_BITS-1:4] == 4'(g)) ? pick_in_group : '0)
+             & ~((pass_bin_q[BIN_BITS-1:4] == 4'(g)) ? pass_in_group : '0);
+      if (pass_bin_q[BIN_BITS-1:4] == 4'(g)) begin
+        pass_group_bits = bits & pass_and_above;
       end
-      older_found[g] = older_bits != '0;
-      any_found[g]   = bits != '0;
-      older_low[g]   = lowest_of_16(older_bits);
-      any_low[g]     = lowest_of_16(bits);
+      group_found[g] = bits != '0;
+      group_low[g]   = index_of_16(lowest_of_16(bits));
     end
-    use_older   = group_older_q != '0;
-    older_group = lowest_of_16(group_older_q);
-    any_group   = lowest_of_16(group_any_q);
+
+    use_older         = group_older_q != '0;
+    group_choice      = lowest_of_16(use_older ? group_older_q : group_any_q);
+    pass_group_chosen = use_older && (group_choice == (GROUPS'(1) << pass_bin_q[BIN_BITS-1:4]));
+    if (pass_group_chosen) begin
+      choice_found = pass_group_bits != '0;
+      choice_low   = index_of_16(lowest_of_16(pass_group_bits));
+    end else begin
+      choice_found = |(group_choice & group_found);
+      choice_low   = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        choice_low = choice_low | (group_choice[g] ? group_low[g] : 4'd0);
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -287,17 +312,18 @@ module rwb_reclaimer
       deferred_q   <= '0;
       pick_valid_q <= 1'b0;
       pick_q       <= '0;
+      pick_bin_q   <= '0;
     end else begin
-      deferred_q <= deferred_next;
-      if (use_older) begin
-        pick_valid_q <= older_found[older_group];
-        pick_q       <= {older_group, older_low[older_group]};
-      end else begin
-        pick_valid_q <= any_found[any_group];
-        pick_q       <= {any_group, any_low[any_group]};
-      end
+      deferred_q   <= deferred_next;
+      pick_valid_q <= choice_found;
+      pick_q       <= {index_of_16(group_choice), choice_low};
+      pick_bin_q   <= {index_of_16(group_choice), choice_low};
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (pass_bin_q == pass_q[BIN_BITS-1:0]) && (pick_bin_q == pick_q))
+    else $error("pointer copies of the pick differ from their pointers");
 
   // FREE PORT
   logic [TURN_BITS-1:0] pass_turn;
