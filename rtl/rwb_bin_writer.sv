@@ -85,13 +85,16 @@ module rwb_bin_writer
       for (int b = 0; b < BINS; b++) begin
         if (lane0_update[b]) begin
           count[b] <= update_count[0];
-          turn[b]  <= update_turn[0];
         end else if (lane1_update[b]) begin
           count[b] <= update_count[1];
-          turn[b]  <= update_turn[1];
         end else if (freeing[b]) begin
           count[b] <= 4'd0;
-          turn[b]  <= update_free_turn;
+        end
+
+        // Only a free changes a turn. A lane's update carries the turn after the free,
+        // which the free port writes at the same edge, so the lanes need no turn port.
+        if (freeing[b]) begin
+          turn[b] <= update_free_turn;
         end
 
         overflow[b]  <= (freeing[b] ? 1'b0 : overflow[b])
@@ -439,6 +442,16 @@ module rwb_bin_writer
                 || (lost_count != 2'd0) || (stored_count != 2'd0);
 
   // ASSERTIONS
+  // The forwarded turn of every lane update must be the turn that the bin holds after
+  // this edge, since the lanes no longer write it.
+  for (genvar l = 0; l < LANES; l++) begin : g_turn_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !update_valid[l]
+                     || (update_turn[l] == ((update_free && (update_free_bin == update_bin[l]))
+                                            ? update_free_turn : turn[update_bin[l]])))
+      else $error("lane %0d would write a turn that no free gave", l);
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(issue_valid[0] && issue_valid[1] && (issue_bank[0] == issue_bank[1])))
     else $error("two writes issued to one bank in one cycle");
