@@ -42,3 +42,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# DIRECTED CASES
+# The directed cases of the second design review run in the same testbench outside its twelve runs.
+[[extra_bench]]
+top = "linnet_rwb_tb"
+files = ["tb/rwb_model.sv", "tb/linnet_rwb_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=bank_starvation +seed=21",
+  "+test=count_jump +seed=21",
+  "+test=hit_reset_mid_fifo +seed=21",
+  "+test=reset_link_mid_event +seed=21",
+  "+test=reset_core_register +seed=21",
+]

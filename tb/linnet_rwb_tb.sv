@@ -126,6 +126,7 @@ module linnet_rwb_tb;
   bit            triggers_uncertain;
   bit            triggers_closed;
   bit            content_uncertain;
+  bit            queue_risk;       // bins may lose hits to a full write queue, with their lost flag
   bit            link_zone;        // events may commit while the link is in reset
   int            auto_spacing;     // crossings between background triggers
   int            recycled_below;   // crossings freed for their next turn before OFFSET was raised
@@ -152,6 +153,7 @@ module linnet_rwb_tb;
   bit            cfg_req_seen;
   bit [31:0]     cfg_rdata_seen;
   real           cfg_reset_rise;
+  real           cfg_ack_rise;
 
   // CLOCK GENERATION
   initial begin : clocks
@@ -175,7 +177,8 @@ module linnet_rwb_tb;
 
     // Register accesses take about nine clk_cfg cycles, so runs that only need the port for set-up and counters
     // use a 25 ns clk_cfg to stay within the time of the whole bench. The port and reset runs keep 100 ns.
-    if (test_name != "registers" && test_name != "reset_alone" && test_name != "reset_sweep" && test_name != "workload")
+    if (test_name != "registers" && test_name != "reset_alone" && test_name != "reset_sweep" && test_name != "workload" &&
+        test_name != "reset_core_register")
       cfg_period = 25.0;
     phases     = new(seed * 7 + 3);
     phase_hit  = phases.below(1000) * hit_period / 1000.0;
@@ -444,6 +447,11 @@ module linnet_rwb_tb;
     if (content_uncertain)
       foreach (entry.risk[offset])
         entry.risk[offset] = 1;
+    if (queue_risk)
+      foreach (entry.risk[offset]) begin
+        entry.risk[offset]      = 1;
+        entry.need_flag[offset] = 1;
+      end
     board.push(entry);
   endfunction
 
@@ -586,6 +594,9 @@ module linnet_rwb_tb;
     cfg_rdata_seen = cfg_rdata;
     cfg_req_seen   = cfg_req === 1'b1;
   end
+
+  always @(posedge cfg_ack)
+    cfg_ack_rise = $realtime;
 
   // REGISTER PORT DRIVER
   task automatic cfg_access(input bit write, input int index, input bit [31:0] data, output bit [31:0] value,
@@ -2070,6 +2081,409 @@ module linnet_rwb_tb;
     stop_traffic();
   endtask
 
+  // DIRECTED CASES
+  task automatic read_tile_counters(input int tile, output bit [31:0] counter[8]);
+    for (int index = 0; index < 8; index++)
+      cfg_read(REG_TILE_BASE + 8*tile + index, counter[index]);
+  endtask
+
+  function automatic int delivered_hits(rwb_expect entry);
+    int total;
+    total = 0;
+    foreach (entry.delivered[index])
+      total += entry.delivered[index];
+    return total;
+  endfunction
+
+  function automatic int expected_total(rwb_expect entry);
+    int total;
+    total = 0;
+    for (int index = 0; index < TILES*MAX_WIDTH; index++)
+      total += entry.hits[index].size();
+    return total;
+  endfunction
+
+  // Bank starvation. Both lanes of tile 0 carry one hit per crossing and the other tiles are quiet, so every bin
+  // holds two hits, both in bank 0. Twelve accepts on consecutive crossings leave the later windows waiting for
+  // a context and then reading 16 bins of bank 0 again while new hits need the same bank. A hit may be dropped
+  // for a full write queue only if it is counted as lost and its event carries the bin-lost flag.
+  task automatic test_bank_starvation();
+    int        trigger;
+    int        history_start;
+    int        entry_start;
+    int        sent;
+    int        stored;
+    int        lost;
+    int        missing_total;
+    int        missing[int];
+    int        events;
+    int        kept;
+    bit [31:0] start_counts[8];
+    bit [31:0] end_counts[8];
+
+    stop_traffic();
+    set_window(64, 15, 4, 2);
+    for (int lane = 0; lane < LANES; lane++)
+      rate[lane] = (lane < 2) ? 100 : 0;
+    channel_span = 32;
+    error_rate   = 0;
+    late_rate    = 0;
+    read_tile_counters(0, start_counts);
+    history_start  = model.history.size();
+    entry_start    = board.history.size();
+    hits_uncertain = 1;
+    queue_risk     = 1;
+    traffic_on     = 1;
+    set_enable(1, 0);
+
+    // the contexts, the calculator and the pending queue hold 2 * WINDOWS + 3, and no window can end within
+    // the twelve crossings, so any accept beyond that is lost
+    trigger = bench_abs + 90;
+    kept    = 0;
+    for (int index = 0; index < 12; index++) begin
+      if (index >= 2 * WINDOWS + 3)
+        lost_plan[trigger + index] = 1;
+      else
+        kept++;
+      plan_trigger(trigger + index);
+    end
+    wait_triggers_sent();
+    wait_crossings(150);
+    stop_traffic();
+    wait_crossings(20);
+    set_enable(0, 0);
+    drain(100.0);
+    hits_uncertain = 0;
+    queue_risk     = 0;
+    read_tile_counters(0, end_counts);
+
+    // every hit of tile 0 is stored or counted lost
+    sent = 0;
+    for (int index = history_start; index < model.history.size(); index++)
+      if (model.history[index].tile() == 0)
+        sent++;
+    stored = end_counts[STAT_STORED] - start_counts[STAT_STORED];
+    lost   = end_counts[STAT_LOST] - start_counts[STAT_LOST];
+    if (stored + lost != sent)
+      bench_fail($sformatf("bank_starvation: tile 0 stored %0d and lost %0d of %0d hits sent", stored, lost, sent));
+    for (int index = STAT_FIFO_DROP; index <= STAT_OVERFLOW; index++)
+      if (end_counts[index] != start_counts[index])
+        bench_fail($sformatf("bank_starvation: tile 0 counter %0d moved from %0d to %0d", index, start_counts[index], end_counts[index]));
+
+    // a bin gives the same hits to every window, and what it lacks was counted
+    missing_total = 0;
+    events        = 0;
+    for (int index = entry_start; index < board.history.size(); index++) begin
+      rwb_expect entry;
+      entry = board.history[index];
+      if (!entry.seen || entry.cut)
+        continue;
+      events++;
+      for (int offset = 0; offset < entry.width; offset++) begin
+        int bin_abs;
+        int lack;
+        bin_abs = entry.first_abs + offset;
+        lack    = entry.expected_hits(0, offset) - entry.delivered[offset];
+        if (!missing.exists(bin_abs)) begin
+          missing[bin_abs] = lack;
+          missing_total   += lack;
+        end
+        else if (missing[bin_abs] != lack)
+          bench_fail($sformatf("bank_starvation: bin of crossing %0d lacks %0d hits in one window and %0d in another",
+                               bin_abs, missing[bin_abs], lack));
+      end
+    end
+    if (events != kept)
+      bench_fail($sformatf("bank_starvation: %0d events of %0d accepts kept", events, kept));
+    if (missing_total > lost)
+      bench_fail($sformatf("bank_starvation: %0d hits missing from read bins, %0d counted lost", missing_total, lost));
+    $display("bank_starvation: %0d events, tile 0 sent %0d hits, stored %0d, lost %0d, %0d missing from read bins, %0d bin reads",
+             events, sent, stored, lost, missing_total, end_counts[STAT_BINS_READ] - start_counts[STAT_BINS_READ]);
+  endtask
+
+  // Pending triggers beyond the oldest WINDOWS may sit in the queue that a restart drops.
+  function automatic void restart_ahead();
+    int kept;
+    kept = 0;
+    foreach (board.entries[index])
+      if (board.entries[index].kind == ENTRY_EVENT) begin
+        board.entries[index].optional = kept >= WINDOWS;
+        board.entries[index].crowded  = 1;
+        kept++;
+      end
+    board.add_loss($realtime - 10.0 * bx_period, $realtime + 20000.0, 0);
+  endfunction
+
+  // Crossing count jumps. The count runs up to 0x05F0 (turn 5, with bins ahead already in turn 6) with hits
+  // and windows in flight, and then loads 0, first by an armed trg_bcr with triggers disabled and then by
+  // rst_bx_n alone. The windows in flight must end, and windows over every bin after the jump must hold the
+  // hits sent for them.
+  task automatic test_count_jump();
+    set_window(64, 15, 4, 2);
+    for (int round = 0; round < 2; round++) begin
+      int burst_start;
+      int after_start;
+      int first;
+      int nonempty;
+      int expected_nonempty;
+      int in_flight;
+      int burst_seen;
+      string name;
+      name = (round == 0) ? "count_jump load" : "count_jump rst_bx_n";
+      set_traffic(60, 100, 32, 0, 0);
+      set_enable(1, 0);
+      auto_spacing = 37;
+      while (bench_count < 16'h0590)
+        wait_crossings(1);
+      auto_spacing = 0;
+      wait_crossings(10);
+
+      // windows in flight at the jump
+      burst_start = bench_abs + 6;
+      for (int index = 0; index < 2 * WINDOWS + 2; index++)
+        plan_trigger(burst_start + 2 * index);
+      wait_triggers_sent();
+      if (round == 0) begin
+        cfg_write_reg(REG_BCR_PRESET, 0);
+        model.settings.bcr_preset = 0;
+        set_enable(0, 1);
+      end
+      if (bench_count >= 16'h05EF)
+        bench_fail($sformatf("%s: count already at %0h before the jump", name, bench_count));
+      while (bench_count < 16'h05EF)
+        @(posedge clk_bx);
+      in_flight = board.outstanding();
+      if (round == 0) begin
+        restart_ahead();
+        bcr_plan.push_back(bench_abs + 1);
+        wait_crossings(4);
+        wait_restart();
+      end
+      else begin
+        @(posedge clk_bx);
+        @(negedge clk_bx);
+        assert_domain(3);
+        restart_ahead();
+        #(minimum_reset(3));
+        release_domain(3);
+        recover(5'b01000);
+      end
+
+      // contiguous windows over a whole ring after the restart, at a rate the link can drain
+      after_start = board.history.size();
+      burst_seen  = 0;
+      foreach (board.history[index])
+        if (board.history[index].trigger_abs >= burst_start && board.history[index].seen)
+          burst_seen++;
+      set_rates(20, 40);
+      set_enable(1, 0);
+      first = bench_abs + 64 + 30;
+      for (int index = 0; index < 34; index++)
+        plan_trigger(first + 16 * index);
+      wait_triggers_sent();
+      wait_crossings(20);
+      set_enable(0, 0);
+      drain(100.0);
+      nonempty          = 0;
+      expected_nonempty = 0;
+      for (int index = after_start; index < board.history.size(); index++) begin
+        rwb_expect entry;
+        entry = board.history[index];
+        if (expected_total(entry) > 0)
+          expected_nonempty++;
+        if (entry.seen && !entry.cut && delivered_hits(entry) > 0)
+          nonempty++;
+      end
+      if (expected_nonempty < 30 || nonempty < expected_nonempty)
+        bench_fail($sformatf("%s: %0d events after the jump hold hits, %0d should", name, nonempty, expected_nonempty));
+      $display("%s: %0d of %0d burst windows in flight at the jump, %0d delivered before its restart ended, %0d events after it hold hits",
+               name, in_flight, 2 * WINDOWS + 2, burst_seen, nonempty);
+    end
+    stop_traffic();
+  endtask
+
+  // rst_hit_n alone while every lane FIFO is empty with its pointers mid-range. Each lane has sent a count of
+  // hits that is no multiple of 16 both since power-up and since its last reset, and no hit may be stored twice.
+  // The reset comes eight clk_hit cycles after the last hit, when every entry has reached the core (three core
+  // cycles), and ACCEPT is 15, so that an entry read a second time after the flush would still be accepted.
+  task automatic test_hit_reset_mid_fifo();
+    bit [31:0] start_counts[TILES];
+    bit [31:0] end_counts[TILES];
+    int        expected[TILES];
+    int        since_start[LANES];
+    int        since_reset[LANES];
+
+    stop_traffic();
+    set_window(64, 15, 15, 2);
+    set_enable(1, 0);
+    foreach (since_start[lane]) begin
+      since_start[lane] = 0;
+      since_reset[lane] = 0;
+    end
+    for (int round = 0; round < 6; round++) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        cfg_read(REG_TILE_BASE + 8*tile + STAT_STORED, start_counts[tile]);
+        expected[tile] = 0;
+      end
+      plan_trigger(bench_abs + 64);
+      @(negedge clk_hit);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int count;
+        count = 1 + (3 * round + 5 * lane) % 15;
+        while ((since_start[lane] + count) % 16 == 0 || (since_reset[lane] + count) % 16 == 0)
+          count++;
+        forced_hits[lane]  = count;
+        since_start[lane] += count;
+        since_reset[lane]  = 0;
+        expected[lane / 2] += count;
+      end
+      do
+        @(posedge clk_hit);
+      while (forced_hits.sum() != 0);
+      repeat (8)
+        @(posedge clk_hit);
+
+      @(negedge clk_hit);
+      assert_domain(1);
+      #(minimum_reset(1));
+      release_domain(1);
+      repeat (12)
+        @(posedge clk_hit);
+      hits_uncertain = 0;
+
+      // hits after the reset, in another window
+      plan_trigger(bench_abs + 64);
+      @(negedge clk_hit);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int count;
+        count = 2 + (round + lane) % 5;
+        forced_hits[lane]  = count;
+        since_start[lane] += count;
+        since_reset[lane]  = count;
+        expected[lane / 2] += count;
+      end
+      repeat (40)
+        @(posedge clk_hit);
+      wait_crossings(4);
+      for (int tile = 0; tile < TILES; tile++) begin
+        cfg_read(REG_TILE_BASE + 8*tile + STAT_STORED, end_counts[tile]);
+        if (end_counts[tile] - start_counts[tile] != expected[tile])
+          bench_fail($sformatf("hit_reset_mid_fifo round %0d: tile %0d stored %0d hits of %0d sent around rst_hit_n",
+                               round, tile, end_counts[tile] - start_counts[tile], expected[tile]));
+      end
+      wait_crossings(70);
+    end
+
+    // every reset together, then ordinary traffic
+    set_traffic(30, 60, 32, 0, 0);
+    auto_spacing = 23;
+    wait_crossings(100);
+    for (int domain = 0; domain < 5; domain++)
+      assert_domain(domain);
+    #(minimum_reset(4));
+    for (int domain = 4; domain >= 0; domain--)
+      release_domain(domain);
+    recover(5'b11111);
+    restore(64, 7, 4, 2, 1);
+    wait_crossings(200);
+    auto_spacing = 0;
+    set_enable(0, 0);
+    drain(100.0);
+    stop_traffic();
+  endtask
+
+  // rst_link_n alone while an event goes out and the next is half written, with the committed pointer moved on
+  // to another place in the buffer each round. The link must resume at a header of a new event, and the
+  // half-written event arrives whole or is dropped and counted in LINK_DROPPED.
+  task automatic test_reset_link_mid_event();
+    int delivered;
+    set_window(64, 15, 4, 2);
+    set_traffic(80, 120, 32, 0, 0);
+    set_enable(1, 0);
+    delivered = 0;
+    for (int round = 0; round < 10; round++) begin
+      int        first;
+      int        waited;
+      rwb_expect second;
+      repeat (1 + random.below(3)) begin
+        plan_trigger(bench_abs + 30);
+        wait_triggers_sent();
+        wait_crossings(random.range(30, 50));
+      end
+      first = bench_abs + 30;
+      plan_trigger(first);
+      plan_trigger(first + 2);
+      waited = 0;
+      while (!(link_in_event && link_entry != null && link_entry.trigger_abs == first) && waited < 8000) begin
+        @(posedge clk_link);
+        waited++;
+      end
+      if (waited >= 8000)
+        bench_fail($sformatf("reset_link_mid_event round %0d: the first event never reached the link", round));
+      second = null;
+      foreach (board.entries[index])
+        if (board.entries[index].kind == ENTRY_EVENT && board.entries[index].trigger_abs == first + 2)
+          second = board.entries[index];
+      #(round * 6 * core_period + 1.0);
+      assert_domain(2);
+      #(minimum_reset(2));
+      release_domain(2);
+      recover(5'b00100);
+      wait_crossings(60);
+      if (second != null && second.seen && !second.cut)
+        delivered++;
+    end
+    set_enable(0, 0);
+    drain(100.0);
+    stop_traffic();
+    $display("reset_link_mid_event: the second event arrived whole in %0d of 10 rounds", delivered);
+  endtask
+
+  // rst_core_n at 4 ns steps across a read of a tile counter, from before the request reaches clk_core until
+  // after its acknowledge. The read must return the count or the cleared 0, and the acknowledge must rise
+  // within six clk_cfg cycles of the pin's release when the access waited.
+  task automatic test_reset_core_register();
+    stop_traffic();
+    for (int step = 0; step < 30; step++) begin
+      int        tile;
+      int        index;
+      bit [31:0] known;
+      bit [31:0] value;
+      bit        done;
+      real       release_time;
+      tile  = step % TILES;
+      index = REG_TILE_BASE + 8*tile + STAT_STORED;
+      @(negedge clk_hit);
+      forced_hits[2*tile]     = 3;
+      forced_hits[2*tile + 1] = 2;
+      repeat (20)
+        @(posedge clk_hit);
+      cfg_read(index, known);
+      if (known == 0)
+        bench_fail($sformatf("reset_core_register step %0d: tile %0d stored nothing", step, tile));
+      release_time = 0.0;
+      fork
+        cfg_access(0, index, 0, value, done);
+        begin
+          @(negedge clk_cfg);
+          #(230.0 + 4.0 * step);
+          assert_domain(0);
+          #(minimum_reset(0));
+          release_domain(0);
+          release_time = $realtime;
+        end
+      join
+      if (!done)
+        bench_fail($sformatf("reset_core_register step %0d: read of tile %0d did not complete", step, tile));
+      else if (value != known && value != 0)
+        bench_fail($sformatf("reset_core_register step %0d: tile %0d read %0d, expected %0d or 0", step, tile, value, known));
+      else if (cfg_ack_rise > release_time && cfg_ack_rise - release_time > 6.0 * cfg_period)
+        bench_fail($sformatf("reset_core_register step %0d: acknowledge %0.1f ns after the release", step,
+                             cfg_ack_rise - release_time));
+      recover(5'b00001);
+    end
+  endtask
+
   // MODEL SELF-CHECK
   // One event built by hand from the formats, then the same event spoiled in six ways, each of which the
   // checks must reject.
@@ -2148,6 +2562,26 @@ module linnet_rwb_tb;
       $display("model self-check passed");
   endfunction
 
+  // DIRECTED CASE PROCESS
+  // The directed cases run in a process of their own, because the simulator builds each process as one function
+  // with every task inlined, and one function for all tests compiles very slowly.
+  bit case_start;
+  bit case_done;
+
+  initial begin : directed
+    case_start = 0;
+    case_done  = 0;
+    wait (case_start);
+    case (test_name)
+      "bank_starvation":      test_bank_starvation();
+      "count_jump":           test_count_jump();
+      "hit_reset_mid_fifo":   test_hit_reset_mid_fifo();
+      "reset_link_mid_event": test_reset_link_mid_event();
+      default:                test_reset_core_register();
+    endcase
+    case_done = 1;
+  end
+
   // MAIN
   initial begin : main
     rst_core_n         = 0;
@@ -2185,6 +2619,8 @@ module linnet_rwb_tb;
     triggers_uncertain = 0;
     triggers_closed    = 0;
     content_uncertain  = 0;
+    queue_risk         = 0;
+    cfg_ack_rise       = 0.0;
     link_zone          = 0;
     auto_spacing       = 0;
     recycled_below     = -1000000;
@@ -2224,6 +2660,10 @@ module linnet_rwb_tb;
       "reset_alone":    test_reset_alone();
       "reset_sweep":    test_reset_sweep();
       "reset_together": test_reset_together();
+      "bank_starvation", "count_jump", "hit_reset_mid_fifo", "reset_link_mid_event", "reset_core_register": begin
+        case_start = 1;
+        wait (case_done);
+      end
       default:          bench_fail({"unknown test ", test_name});
     endcase
 

@@ -1,0 +1,13 @@
+#!/bin/sh
+# Runs one directed case of the testbench: run_case.sh NAME OUT
+name=$1
+out=$2
+log=$out/$name.log
+"$out/obj/Vlinnet_rwb_tb" +test="$name" +seed=21 +period_ns=7.8125 > "$log" 2>&1
+if grep -q '^BENCH PASS' "$log" && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
+    echo "case $name: pass"
+    exit 0
+fi
+echo "case $name: FAIL (see $log)"
+grep -m 5 'BENCH ERROR' "$log"
+exit 1
