@@ -84,7 +84,7 @@ build/$(1)/place.stamp: build/$(1)/pdn.odb flow/place.tcl flow/scan.tcl $$(FLOW_
 build/$(1)/place.odb: build/$(1)/place.stamp
 	$$(call run_pnr,$(1),place,place)
 
-build/$(1)/cts.stamp: build/$(1)/place.odb flow/cts.tcl $$(FLOW_COMMON) $$($(1)_SDC) FORCE
+build/$(1)/cts.stamp: build/$(1)/place.odb flow/cts.tcl $$(wildcard flow/$(1).trunk.tcl) $$(FLOW_COMMON) $$($(1)_SDC) FORCE
 	$$(call stamp,$$(PNR))
 build/$(1)/cts.odb: build/$(1)/cts.stamp
 	$$(call run_pnr,$(1),cts,cts)

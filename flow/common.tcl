@@ -112,4 +112,61 @@ proc report_stage {stage} {
     report_checks -path_delay max -group_path_count 20 -format end > $reports/$stage.ends.rpt
     report_checks -path_delay max -group_path_count 10 > $reports/$stage.max.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.drv.rpt
+    report_checks -path_delay min -group_path_count 20 -format end > $reports/$stage.min.rpt
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set table [open $reports/$stage.latency.rpt w]
+        puts $table [clock_latency_table]
+        close $table
+    }
+}
+
+# Clock arrival at every register and macro clock pin, by clock and region, late at the slow corner and early at
+# the fast one. A region is the pin's top instance, or the tile or bank it lies in.
+proc clock_latency_table {} {
+    set rows {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set pins [get_pins -quiet [all_registers -clock $name -clock_pins]]
+        foreach inst [get_cells -quiet -filter "is_macro == 1" *] {
+            foreach pin [get_pins -quiet -of_objects $inst -filter "is_clock == 1"] {
+                if {[lsearch -exact [get_name [get_property $pin clocks]] $name] >= 0} {
+                    lappend pins $pin
+                }
+            }
+        }
+        array unset late
+        array unset early
+        foreach pin $pins {
+            set path [get_full_name $pin]
+            set region top
+            if {![regexp {^(g_bank\[[0-9]\]|g_lane\[[0-9]\]|u_tile[0-9])} $path -> region]} {
+                regexp {^([^./]+)\.[^/]*/} $path -> region
+            }
+            set max [get_property $pin arrival_max_rise]
+            set min [get_property $pin arrival_min_rise]
+            if {$max eq "" || $min eq ""} {
+                continue
+            }
+            lappend late($region) $max
+            lappend early($region) $min
+        }
+        set all_late {}
+        set all_early {}
+        foreach region [lsort [array names late]] {
+            set sorted_late [lsort -real $late($region)]
+            set sorted_early [lsort -real $early($region)]
+            lappend all_late {*}$late($region)
+            lappend all_early {*}$early($region)
+            lappend rows [format "%-9s %-24s %6d %8.3f %8.3f %8.3f %8.3f" $name $region [llength $sorted_late] \
+                [lindex $sorted_late 0] [lindex $sorted_late end] [lindex $sorted_early 0] [lindex $sorted_early end]]
+        }
+        if {[llength $all_late]} {
+            set all_late [lsort -real $all_late]
+            set all_early [lsort -real $all_early]
+            lappend rows [format "%-9s %-24s %6d %8.3f %8.3f %8.3f %8.3f" $name ALL [llength $all_late] \
+                [lindex $all_late 0] [lindex $all_late end] [lindex $all_early 0] [lindex $all_early end]]
+        }
+    }
+    set header [format "%-9s %-24s %6s %8s %8s %8s %8s" clock region pins slow_min slow_max fast_min fast_max]
+    return [join [concat [list $header] $rows] \n]
 }

@@ -4,8 +4,9 @@ import sys
 import klayout.db as db
 
 
-def words(name):
-    return [word for word in globals()[name].split() if word]
+# The LEF/DEF reader resolves relative paths from the DEF's folder, so every path is made absolute.
+def paths(name):
+    return [os.path.abspath(word) for word in globals()[name].split()]
 
 
 # READ THE LAYOUT
@@ -14,10 +15,10 @@ def words(name):
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.map_file = layer_map
-config.lef_files = words("lefs")
+config.lef_files = paths("lefs")
 config.read_lef_with_def = False
 config.macro_resolution_mode = 0
-config.macro_layout_files = words("cells")
+config.macro_layout_files = paths("cells")
 config.produce_lef_pins = True
 layout = db.Layout()
 layout.read(def_file, options)
