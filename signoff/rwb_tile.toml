@@ -53,3 +53,34 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# The tile keeps only bits [11:0] of the crossing count, its bin and turn, while the port carries the whole count.
+[[allow]]
+what = "unread_input"
+names = ["bin_crossing[12]", "bin_crossing[13]", "bin_crossing[14]", "bin_crossing[15]"]
+reason = "the bin writer judges hits on the bin and turn bits [11:0] alone; bits [15:12] of the port are unused by design"
+
+# CROSSINGS
+# Each lane FIFO passes its Gray pointers, the drop count and the flush handshake between clk_hit and clk_core
+# through two-stage synchronizers, and its words are read only once the synchronized write pointer covers them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane.drop_gray", "g_lane[*].u_lane.flush", "g_lane[*].u_lane.read_gray", "g_lane[*].u_lane.request", "g_lane[*].u_lane.write_gray"]
+reason = "Gray pointers, Gray drop count and the flush request and acknowledge of each lane FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane.entries"]
+to = ["g_lane[*].u_lane.channel_error", "g_lane[*].u_lane.out_hit", "g_lane[*].u_lane.out_valid", "g_lane[*].u_lane.read_gray"]
+reason = "lane FIFO words, read in clk_core only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "static"
+from = ["tile_id"]
+to = ["g_lane[*].u_lane.entries"]
+reason = "tile_id is tied at the top and never changes"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode is held at 0 in func mode and changes only between test sessions"
