@@ -2147,8 +2147,15 @@ module linnet_rwb_tb;
         kept++;
       plan_trigger(trigger + index);
     end
+
+    // later windows over the crossings whose hits arrive while the burst reads, so that a hit dropped there
+    // shows on the link too. They follow once the burst has left the pending queue.
+    for (int index = 0; index < 9; index++) begin
+      plan_trigger(trigger + 72 + 16 * index);
+      kept++;
+    end
     wait_triggers_sent();
-    wait_crossings(150);
+    wait_crossings(20);
     stop_traffic();
     wait_crossings(20);
     set_enable(0, 0);
