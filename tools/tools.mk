@@ -26,9 +26,10 @@ define run_pnr
 endef
 
 # run_check_pnr: check script, log, further environment
-# A check that reads a layout database runs on two threads, with its own log.
+# A check that reads a layout database runs on CHECK_THREADS threads, with its own log.
+CHECK_THREADS ?= 2
 define run_check_pnr
-	$(3) $(PNR) -threads 2 -no_init -no_splash -exit -log $(2) $(1) > /dev/null 2>&1
+	$(3) $(PNR) -threads $(CHECK_THREADS) -no_init -no_splash -exit -log $(2) $(1) > /dev/null 2>&1
 endef
 
 # SIMULATION
