@@ -713,8 +713,7 @@ the start and that hit there are
 
 At OFFSET = 255 - W - ``MARGIN`` this is D = ``MARGIN`` + 2 - ``AHEAD`` = 15 crossings, or
 at least 47 core cycles (48 less one for the phase of the count). The isolated 50-hit
-window needs 42 cycles from the start to the free of bin F (planned stage counts, to be
-confirmed by the RTL):
+window needs 45 cycles from the start to the free of bin F (stage counts of the RTL):
 
 ======================================================= ======
 step                                                    cycles
@@ -724,18 +723,20 @@ start condition seen and ``win_start`` registered       2
 first bin request to the merge register                 7
 data words (at most 27)                                 27
 header write                                            1
-release and the reclaimer's decision                    2
+release and the reclaimer's two-cycle pick              5
 free through the top and tile registers                 2
-total                                                   42
+total                                                   45
 ======================================================= ======
 
 With one cycle for the phase of the count, ``MARGIN`` >= ``AHEAD`` - 2 +
-ceil((42 + 1) / 3.2) = 15. We take 16 for one crossing of
-spare. For W of 1 to 3 the start waits for the claim, size report and allocation
-(about 7 cycles) rather than for the last bin. The time from the accept to the first
-hit of the next turn is 14 + W crossings at the bound, which still covers a 50-hit
-window (49 cycles against at least 50 at W = 2). A one-bin window holds at most 16
-words.
+ceil((45 + 1) / 3.2) = 16, so we take 16, which leaves two cycles of spare. For W of
+1 to 3 the start waits for the claim, size report and allocation (about 8 cycles, one
+more when the window crosses an 8-bin strip) rather than for the last bin. The time
+from the accept to the first hit of the next turn is 14 + W crossings at the bound. A
+50-hit window of W = 2 at the bound needs about 53 cycles against at least 50, so its
+first bin can still be held when the next turn's first hits arrive. A one-bin window
+holds at most 16 words and is covered. ``MARGIN`` = 17 would cover W = 2 too, at the
+cost of one crossing of the OFFSET range; we keep 16 and rely on the rule below.
 
 Larger windows, or windows delayed behind others, can still hold their first bin into
 its next turn at offsets near the bound. The hits dropped then are counted and set the
