@@ -2,7 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. Slacks are at the slow corner with 5% OCV
-and the specified uncertainty. Hold before the clock tree is not judged.
+and the specified uncertainty. Hold before the clock tree is not judged. Routed rows give the
+flow's own figures on extracted wires, the DRC count of the router's checker, and utilization at
+the floorplan and after routing; the sign-off's own figures are in each record.
 
 ===== ========== ============ ========== ========= ========= ========== ========= ==========================
 run   level      stage        WNS (ns)   TNS (ns)  hold (ns) overflow   DRC       area
@@ -13,4 +15,6 @@ r03   rwb_tile   global route +0.697     0         +0.101    84% over   not run 
 r04   linnet_rwb place        +0.744     0         -0.571    not run    not run   12.9 mm2 die, 62% band
 r05   rwb_tile   clock tree   +0.536     0         +0.100    not run    not run   2.60 mm2 die, 66%
 r05   linnet_rwb place        -0.847     -0.847    -0.527    not run    not run   12.9 mm2 die, band 62.2%
+r06   rwb_tile   routed       +0.922     0         +0.110    0%         0         2.11 mm2 die, 62% / 66%
+r07   linnet_rwb routed       +1.747     0         +0.149    0%         0         10.78 mm2 die, band 61.9%
 ===== ========== ============ ========== ========= ========= ========== ========= ==========================
