@@ -8,7 +8,7 @@ that shares it, merges the tiles' words into an event buffer of two 512x32 two-p
 and drains it to the link, one 64-bit word per link cycle. The block is built in IHP
 SG13G2 with `clk_core` at 128 MHz.
 
-![linnet_rwb after placement, the four tiles along the north and the band with the event-buffer SRAMs along the south](runs/r05_top_place/place.png)
+![linnet_rwb after routing, the four tiles along the north and the band along the south](runs/r07_top_route/final.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the integration notes
@@ -17,21 +17,24 @@ are `doc/integration.rst`.
 ## Status
 
 The RTL of every unit is written and the design is built at full size (`WINDOWS` = 6).
-The design is **not signed off**. Figures below come from commit `a2685a6` and name their
-run record under `runs/` (slow corner, 5% OCV, the specified uncertainty).
+The design is **not signed off**. Figures below name their run record under `runs/` (slow
+corner, 5% OCV, the specified uncertainty). Those of r06 come from commit `58f3d01` and those
+of r07 from `884b97e`, older ones from `a2685a6`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup, tile, placed | WNS >= -0.39 ns at placement | +0.423 ns, TNS 0 | r05 |
-| clk_core setup and hold, tile, clock tree | >= 0 | +0.536 ns, hold +0.100 ns | r05 |
-| clk_hit setup and hold, tile, clock tree | >= 0 | +0.078 ns, hold +0.117 ns | r05 |
-| clk_core latency and skew, tile | <= 5.1 ns, skew <= 0.5 ns | 1.90 to 2.06 ns, 161 ps (one corner) | r05 |
-| tile cells after synthesis | planned 25,000 (lock: 50,000) | 63,887 (59,814 without buffers), 11,425 flops | r01 |
-| tile die, utilization at floorplan | 62% | 1,238.4 x 2,101.7 um, 62.00% | r05 |
-| tile global route | no overflow | 84% of the edges over, does not route | r03 |
-| clk_core setup, top, placed | WNS >= -0.39 ns at placement | -0.847 ns (1 end: core reset into `u_tile3`) | r05 |
-| top die | twice as wide as tall, band at 62% | 5,073.1 x 2,536.4 um, 62.16% of the band | r05 |
-| top cells after synthesis | planned 31,000 (lock: 62,000) | 44,435 (42,035 without buffers), 8,481 flops | r02 |
+| clk_core setup, tile, placed | WNS >= -0.39 ns at placement | +1.194 ns, TNS 0 | r06 |
+| clk_core setup and hold, tile, routed (sign-off timing) | >= 0 | +0.82 ns, hold +0.58 ns at the slow corner; every corner and mode passes | r06 |
+| clk_hit setup and hold, tile, routed (flow extraction) | >= 0 | +0.581 ns, hold +0.162 ns | r06 |
+| clk_core latency and skew, tile flops | <= 5.1 ns, skew <= 0.5 ns | 1.75 to 1.96 ns slow, 0.68 to 0.77 ns fast, skew 0.21 ns | r06 |
+| tile cells after synthesis | planned 25,000 (lock: 50,000) | 48,030 (45,117 without buffers), 8,471 flops | r06 |
+| tile die, utilization at floorplan | 62% | 1,131.4 x 1,867.3 um, 61.94% (66% routed) | r06 |
+| tile routing | no overflow, no violation | 0% over, 0 router violations, 0 antenna violations | r06 |
+| clk_core setup, top, placed | WNS >= -0.39 ns at placement | +1.995 ns, TNS 0 | r07 |
+| setup and hold, top, routed (sign-off timing) | >= 0 | +1.521 ns, hold +0.120 ns, every corner and mode | r07 |
+| clk_core latency and skew, block | <= 5.1 ns, skew <= 0.8 ns | 2.85 to 3.21 ns slow, tiles' flops counted, skew 0.36 ns | r07 |
+| top die | twice as wide as tall, band at 62% | 4,645.0 x 2,320.9 um, 61.88% of the band | r07 |
+| top cells after synthesis | planned 31,000 (lock: 62,000) | 41,227 (38,864 without buffers), 7,947 flops | r07 |
 | placed netlists against the RTL | equivalent | equivalent at both levels | r05 |
 | `window_cycles` (bench) | <= 28 | open: the bench fails | |
 | flops behind clock gates | >= 90% | not measured | |
