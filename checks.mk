@@ -1,6 +1,6 @@
 # PROJECT CHECKS
-# Each check reads the outputs of one stage, place by default (CHECK_STAGE=cts or route for later ones), or the
-# files named on the command line, and writes under build/checks.
+# Each check reads the outputs of one stage, place by default (CHECK_STAGE=cts, route or final for later ones), or
+# the files named on the command line, and writes under build/checks.
 CHECKS := build/checks
 CHECK_STAGE ?= place
 TILE_NETLIST ?= build/rwb_tile/$(CHECK_STAGE).v
@@ -12,7 +12,8 @@ SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/$(SRAM_SP).v $(KIT)/sg13g2_sram/verilog
 	$(KIT)/sg13g2_sram/verilog/$(SRAM_2P).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 .PHONY: checks-ci check-scan check-scan-rwb_tile check-scan-linnet_rwb check-reset check-reset-rwb_tile \
-	check-reset-linnet_rwb check-clock-gating check-clock-latency
+	check-reset-linnet_rwb check-clock-gating check-clock-latency \
+	check-flat-timing check-spef checks-route
 
 # CONTINUOUS INTEGRATION
 # What CI builds reaches placement, which is all that scan shift, reset and clock gating read.
@@ -84,3 +85,42 @@ check-clock-latency:
 	python3 scripts/latency_table.py --out $(CHECKS)/latency/clock_latency.rst $$(for rows in rwb_tile.slow \
 	    rwb_tile.fast linnet_rwb.slow linnet_rwb.fast; do ls $(CHECKS)/latency/$$rows.rows 2>/dev/null; done) || status=1; \
 	echo "clock latency: $$(( $$(date +%s) - start )) s, table in $(CHECKS)/latency/clock_latency.rst"; exit $$status
+
+# FLAT TIMING
+# The top linked flat with the tile's netlist in its four instances, each level with its own parasitics, timed for
+# setup and hold at the slow and fast corners under the top's func constraints. TILE_SPEF and TOP_SPEF name one file
+# for both corners or a slow and a fast one. check-spef extracts them from a routed database of the stage, or
+# estimates them from the placement of an earlier one.
+FLAT_STAGE ?= final
+TILE_FLAT_NETLIST ?= build/rwb_tile/$(FLAT_STAGE).v
+TOP_FLAT_NETLIST ?= build/linnet_rwb/$(FLAT_STAGE).v
+TILE_SPEF ?= $(CHECKS)/spef/rwb_tile.$(FLAT_STAGE).spef
+TOP_SPEF ?= $(CHECKS)/spef/linnet_rwb.$(FLAT_STAGE).spef
+check-flat-timing:
+	@mkdir -p $(CHECKS)/flat
+	@start=$$(date +%s); $(call run_check_pnr,scripts/flat_timing.tcl,$(CHECKS)/flat/flat_timing.log,\
+	    TILE_NETLIST=$(TILE_FLAT_NETLIST) TOP_NETLIST=$(TOP_FLAT_NETLIST) TILE_SPEF="$(TILE_SPEF)" \
+	    TOP_SPEF="$(TOP_SPEF)" OUT=$(CHECKS)/flat); status=$$?; \
+	    grep -E '^(PASS|FAIL|STEP|  )|rror|^unannotated' $(CHECKS)/flat/flat_timing.log; \
+	    echo "flat timing: $$(( $$(date +%s) - start )) s, reports in $(CHECKS)/flat"; \
+	    [ $$status -eq 0 ] && ! grep -q '^FAIL' $(CHECKS)/flat/flat_timing.log
+
+SPEF_TILE_DATABASE ?= build/rwb_tile/$(FLAT_STAGE).odb
+SPEF_TOP_DATABASE ?= build/linnet_rwb/$(FLAT_STAGE).odb
+check-spef:
+	@mkdir -p $(CHECKS)/spef
+	@for level in rwb_tile linnet_rwb; do \
+	    database=$(SPEF_TILE_DATABASE); [ $$level = rwb_tile ] || database=$(SPEF_TOP_DATABASE); \
+	    $(call run_check_pnr,scripts/write_spef.tcl,$(CHECKS)/spef/$$level.$(FLAT_STAGE).log,LEVEL=$$level \
+	        DATABASE=$$database TILE_LEF=$(TILE_LEF) \
+	        SPEF=$(CHECKS)/spef/$$level.$(FLAT_STAGE).spef) || { tail -5 $(CHECKS)/spef/$$level.$(FLAT_STAGE).log; exit 1; }; \
+	    grep -E '^SPEF ' $(CHECKS)/spef/$$level.$(FLAT_STAGE).log; \
+	done
+
+# AFTER ROUTING
+# The final databases are extracted once, and latency and flat timing read the same parasitics.
+checks-route:
+	@status=0; $(MAKE) --no-print-directory check-spef || exit 1; \
+	$(MAKE) --no-print-directory check-clock-latency LATENCY_STAGE=$(FLAT_STAGE) LATENCY_TILE_SPEF=$(TILE_SPEF) \
+	    LATENCY_TOP_SPEF=$(TOP_SPEF) || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing || status=1; exit $$status
