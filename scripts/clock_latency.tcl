@@ -77,6 +77,7 @@ proc late {pin} {
 }
 
 set regions {}
+set named {}
 set unclocked 0
 # A two-port SRAM with one port on clk_core lists its other clock pin too.
 foreach pin [get_pins [all_registers -clock clk_core -clock_pins]] {
@@ -99,6 +100,11 @@ foreach pin [get_pins [all_registers -clock clk_core -clock_pins]] {
     } else {
         dict lappend regions "band flops" $arrival
     }
+    lappend named [list [get_full_name $pin] $arrival]
+}
+set named [lsort -real -index 1 $named]
+foreach entry [concat [lrange $named 0 2] [lrange $named end-2 end]] {
+    puts "$level sink [lindex $entry 0] at $corner: [format %.3f [lindex $entry 1]] ns"
 }
 if {$unclocked} {
     puts "FAIL $unclocked clk_core sinks of $level have no clock arrival"
