@@ -1,12 +1,19 @@
 # CONTINUOUS INTEGRATION
-# make test is what CI runs on every landing: lock, design and bench at both levels, the full-size flow as far as
-# it goes, the early constraint checks on each placed level, the floorplan and scan rules, and equivalence.
+# make test is what CI runs on every landing: lock, design and bench at both levels with coverage and mutants at
+# the top, the bench again in four states, the directed review cases, the full-size flow as far as placement, the
+# early constraint checks on each placed level, the floorplan and scan rules, the project's own checks on the
+# placed levels (scan shift, four-state reset, clock gating share), and equivalence.
 CI_OUT := build/ci
 CI_LEVELS := rwb_tile linnet_rwb
+CI_CHECKS_rwb_tile := lock,design,bench
+CI_CHECKS_linnet_rwb := lock,design,bench,coverage,mutants
+
+-include tests/cases/cases.mk
 
 .PHONY: test test-docs test-units test-bench test-sim test-flow test-early test-floorplan test-equivalence
 
-test: tools-check test-docs test-units test-bench test-sim test-flow test-early test-floorplan test-equivalence
+test: tools-check test-docs test-units test-bench test-sim test-cases test-flow test-early test-floorplan \
+		test-equivalence checks-ci
 	@echo "make test: all steps ran"
 
 test-docs:
@@ -16,9 +23,8 @@ test-units:
 	sh tests/unit/run_all.sh
 
 test-bench:
-	@for level in $(CI_LEVELS); do \
-	    signoff run signoff/$$level.toml --only lock,design,bench -j 8 --out $(CI_OUT)/$$level.bench || exit 1; \
-	done
+	signoff run signoff/rwb_tile.toml --only $(CI_CHECKS_rwb_tile) -j 8 --out $(CI_OUT)/rwb_tile.bench
+	signoff run signoff/linnet_rwb.toml --only $(CI_CHECKS_linnet_rwb) -j 8 --out $(CI_OUT)/linnet_rwb.bench
 
 # FOUR-STATE BENCH
 # The bench's runs again in the simulator, which keeps unknown values, so an X that two-state simulation hides
