@@ -12,7 +12,8 @@ SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/$(SRAM_SP).v $(KIT)/sg13g2_sram/verilog
 	$(KIT)/sg13g2_sram/verilog/$(SRAM_2P).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 .PHONY: checks-ci check-scan check-scan-rwb_tile check-scan-linnet_rwb check-reset check-reset-rwb_tile \
-	check-reset-linnet_rwb check-clock-gating check-clock-latency \
+	check-reset-linnet_rwb check-reset-gates check-reset-gates-rwb_tile \
+	check-reset-gates-linnet_rwb check-clock-gating check-clock-latency \
 	check-flat-timing check-spef checks-route
 
 # CONTINUOUS INTEGRATION
@@ -55,6 +56,23 @@ check-reset-rwb_tile check-reset-linnet_rwb: check-reset-%:
 	@start=$$(date +%s); $(call run_check_sim,$(RESET_TOP),$(CHECKS)/reset/$*.f,$(CHECKS)/reset/$*.log); \
 	    status=$$?; grep -E 'FAIL|PASS' $(CHECKS)/reset/$*.log; echo "reset $*: $$(( $$(date +%s) - start )) s"; \
 	    [ $$status -eq 0 ] && grep -q '^PASS reset' $(CHECKS)/reset/$*.log && ! grep -q FAIL $(CHECKS)/reset/$*.log
+
+# The same testbench on the netlists, with the tile's netlist linked into the top, checks the control outputs alone,
+# since the registers lose their RTL names in synthesis.
+check-reset-gates: check-reset-gates-rwb_tile check-reset-gates-linnet_rwb
+
+check-reset-gates-rwb_tile: RESET_TOP = reset_tile_tb
+check-reset-gates-rwb_tile: RESET_NETLISTS = $(TILE_NETLIST)
+check-reset-gates-linnet_rwb: RESET_TOP = reset_top_tb
+check-reset-gates-linnet_rwb: RESET_NETLISTS = $(TOP_NETLIST) $(TILE_NETLIST)
+check-reset-gates-rwb_tile check-reset-gates-linnet_rwb: check-reset-gates-%:
+	@mkdir -p $(CHECKS)/reset
+	@printf '%s\n' -DNETLIST $(RESET_NETLISTS) $(addprefix -v ,$(SRAM_MODELS) $(CELL_MODELS)) scripts/reset_tb.sv \
+	    > $(CHECKS)/reset/$*.gates.f
+	@start=$$(date +%s); $(call run_check_sim,$(RESET_TOP),$(CHECKS)/reset/$*.gates.f,$(CHECKS)/reset/$*.gates.log,netlist); \
+	    status=$$?; grep -E 'FAIL|PASS' $(CHECKS)/reset/$*.gates.log; \
+	    echo "reset of the $* netlist: $$(( $$(date +%s) - start )) s"; \
+	    [ $$status -eq 0 ] && grep -q '^PASS reset' $(CHECKS)/reset/$*.gates.log && ! grep -q FAIL $(CHECKS)/reset/$*.gates.log
 
 # CLOCK GATING
 # The share of flops behind a clock gate, per level and over the block with the tile counted four times.

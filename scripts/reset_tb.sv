@@ -114,7 +114,9 @@ module reset_tile_tb;
     @(posedge clk_hit);
     #0.5 rst_hit_n = 1'b1;
     repeat (20) @(posedge clk_hit);
+`ifndef NETLIST
     `TILE_CONTROL(dut)
+`endif
     repeat (20) @(posedge clk_core);
     if (failures == 0) begin
       $display("PASS reset of rwb_tile: %0d control registers and the valid outputs known", checked);
@@ -216,6 +218,7 @@ module reset_top_tb;
     #8 rst_cfg_n = 1'b1;
     repeat (20) @(posedge clk_cfg);
 
+`ifndef NETLIST
     `CONTROL(dut.band_reset_stage)
     `CONTROL(dut.tile_reset_stage)
     `CONTROL(dut.tile_claim_valid)
@@ -254,6 +257,9 @@ module reset_top_tb;
     `CONTROL(dut.u_window.report_valid_q)
     `CONTROL(dut.u_window.place_valid_q)
     `CONTROL(dut.u_window.gate_enable_q)
+    `CONTROL(dut.u_window.room_q)
+    `CONTROL(dut.u_window.allocate_pointer_q)
+    `CONTROL(dut.u_event_buffer.sent_view)
     `CONTROL(dut.u_tracker.release_pending_q)
     `CONTROL(dut.u_reclaimer.hold_valid_q)
     `CONTROL(dut.u_reclaimer.pick_valid_q)
@@ -266,6 +272,7 @@ module reset_top_tb;
     `TILE_CONTROL(dut.u_tile1)
     `TILE_CONTROL(dut.u_tile2)
     `TILE_CONTROL(dut.u_tile3)
+`endif
 
     repeat (100) @(posedge clk_core);
     if (failures == 0) begin
