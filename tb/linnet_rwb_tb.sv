@@ -2450,6 +2450,7 @@ module linnet_rwb_tb;
   // after its acknowledge. The read must return the count or the cleared 0, and the acknowledge must rise
   // within six clk_cfg cycles of the pin's release when the access waited.
   task automatic test_reset_core_register();
+    int release_cycles[2];
     stop_traffic();
     for (int step = 0; step < 30; step++) begin
       int        tile;
@@ -2489,6 +2490,39 @@ module linnet_rwb_tb;
                              cfg_ack_rise - release_time));
       recover(5'b00001);
     end
+
+    // rst_cfg_n with a read waiting at its release, once through the synchronizer and once in test_mode, where
+    // the synchronized reset follows its pin, so the acknowledge comes exactly two clk_cfg cycles sooner
+    for (int mode = 0; mode < 2; mode++) begin
+      @(posedge clk_cfg);
+      test_mode = mode;
+      assert_domain(4);
+      cfg_access_write = 0;
+      cfg_write        = 0;
+      cfg_addr         = REG_ID;
+      cfg_req          = 1;
+      #(minimum_reset(4));
+      release_domain(4);
+      release_cycles[mode] = 0;
+      while (cfg_ack !== 1'b1 && release_cycles[mode] < 40) begin
+        @(posedge clk_cfg);
+        release_cycles[mode]++;
+      end
+      #1;
+      if (cfg_ack !== 1'b1 || cfg_rdata !== ID_VALUE)
+        bench_fail($sformatf("reset_core_register: read waiting at the release of rst_cfg_n in mode %0d: ack %b, ID %h",
+                             mode, cfg_ack, cfg_rdata));
+      @(negedge clk_cfg);
+      cfg_req = 0;
+      while (cfg_ack === 1'b1)
+        @(negedge clk_cfg);
+      test_mode = 0;
+    end
+    if (release_cycles[1] != release_cycles[0] - 2)
+      bench_fail($sformatf("reset_core_register: acknowledge %0d clk_cfg cycles after rst_cfg_n in test_mode, %0d without",
+                           release_cycles[1], release_cycles[0]));
+    $display("reset_core_register: acknowledge %0d clk_cfg cycles after rst_cfg_n, %0d in test_mode",
+             release_cycles[0], release_cycles[1]);
   endtask
 
   // MODEL SELF-CHECK
