@@ -84,8 +84,8 @@ proc is_scan_flop {inst} {
     return [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]
 }
 
-# A flop is the first stage of a synchronizer where its data comes, through buffers, from a flop of another clock
-# or from a tie cell.
+# A flop is the first stage of a synchronizer where its data comes, through buffers or inverters, from a flop of
+# another clock or from a tie cell. Repair buffers some tie nets with pairs of inverters.
 proc first_stage {inst domain} {
     set net [[$inst findITerm D] getNet]
     for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
@@ -106,7 +106,7 @@ proc first_stage {inst domain} {
         if {[string match sg13g2_*df* $master]} {
             return [expr {[clock_source [$source findITerm CLK]] ne $domain}]
         }
-        if {![string match sg13g2_buf_* $master]} {
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
             return 0
         }
         set net [[$source findITerm A] getNet]
