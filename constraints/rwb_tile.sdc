@@ -20,12 +20,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Scan shift holds scan_en high, and the tester keeps both resets released while it shifts. The tile has no use
-# for test_mode, since its resets come synchronized from the top.
+# Scan shift holds scan_en and test_mode high, and the tester keeps both resets released while it shifts. In
+# test_mode the core reset passes the tile's own reset stage.
 if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
 } else {
     set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports rst_core_n]
     set_case_analysis 1 [get_ports rst_hit_n]
 }
