@@ -63,10 +63,37 @@ clk_hit     +2.187     +0.353     +0.399     +0.581     +0.162
 =========== ========== ========== ========== ========== ==========
 
 Sign-off's own timing of an earlier build of the same flow (``--only slack,electrical``) gave setup
-+0.312 ns and hold +0.034 ns, and passed both checks. Clock arrival at the tile's flops, slow corner: clk_core
++0.312 ns and hold +0.034 ns, and passed both checks.
+
+The whole sign-off ran on this build (``signoff run signoff/rwb_tile.toml -j 4``, 100 minutes up to the
+gate-level runs). Every layout, deck and timing check passed: placement, macros, grid, routing, antenna,
+power, IR drop, DRC with the kit's extra rules, LVS, parasitics, corners, slack, clocks, electrical and sdc,
+as did lock, design, size, equivalence and coverage. Its figures:
+
+=========================== ==========================================
+item                        sign-off
+=========================== ==========================================
+setup, func                 +0.822 ns slow, +1.902 typical, +2.481 fast
+hold, func                  +0.214 ns fast, +0.353 typical, +0.583 slow
+setup and hold, shift       +45.47 ns, +0.492 ns
+static IR drop              VSS 1.50%, VDD 0.94% (limit 2%)
+=========================== ==========================================
+
+What failed, and why:
+
+- structure: ``bin_crossing[15:12]`` are not read, since the tile keeps only the bin and turn bits. They are
+  now listed under ``[[allow]]``.
+- crossings: the lane FIFOs' pointers, handshakes and words had no ``[[crossing]]`` entry. They are now
+  listed.
+- bench: the pending row ``rwb_tile:bench`` no longer fails, so sign-off asks for its removal.
+- rtl: 43 registers of the reader's sizing differ from the RTL, because the reader's sizing by strips of 8 bins
+  and the writer's turn writes landed after this build. The tile was rebuilt from them (r08).
+- gatesim: every run from a random start (seed 3) stops on the trigger FIFO's assertion
+  (``rwb_trigger_rx.sv:287``, write pointer moved by more than one step), in the top's RTL and not in the
+  tile. Clock arrival at the tile's flops, slow corner: clk_core
 1.75 to 1.96 ns (skew 0.21 ns), clk_hit 0.96 to 0.98 ns. The bank SRAMs' clock pins are reached earlier than
 the flops (0.89 ns against about 1.9 ns after the tree), which the read path from each SRAM to the register
 beside it uses.
 
-Cell area grew from 64% at placement to 66% after routing and repair. Not run here: IR drop and the full
-sign-off, which r07 records.
+Cell area grew from 64% at placement to 66% after routing and repair. Not run: mutants, stopped after
+100 minutes so that the top could be signed off.
