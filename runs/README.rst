@@ -17,4 +17,6 @@ r05   rwb_tile   clock tree   +0.536     0         +0.100    not run    not run 
 r05   linnet_rwb place        -0.847     -0.847    -0.527    not run    not run   12.9 mm2 die, band 62.2%
 r06   rwb_tile   routed       +0.922     0         +0.110    0%         0         2.11 mm2 die, 62% / 66%
 r07   linnet_rwb routed       +1.747     0         +0.149    0%         0         10.78 mm2 die, band 61.9%
+r08   rwb_tile   routed       +0.760     0         +0.106    0%         0         2.07 mm2 die, 62% / 67%
+r08   linnet_rwb routed       +1.924     0         +0.120    0%         0         10.63 mm2 die, band 61.3%
 ===== ========== ============ ========== ========= ========= ========== ========= ==========================

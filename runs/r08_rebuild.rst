@@ -1,0 +1,41 @@
+r08: both levels rebuilt from the reader's and writer's wire fixes
+==================================================================
+
+Two RTL changes landed after r06 and r07: the reader sizes a claim from aligned strips of 8 bins (80 bits out
+of the 256 bin states instead of 160), and the writer writes each bin's turn from the free port alone, so the
+lanes' turn buses no longer fan out to all 256 bins. The tile fell from 48,030 to 45,632 cells (43,214 without
+buffers, 8,471 flops) and the top's synthesis gave 41,847 cells (39,258 without buffers, 7,963 flops). Both
+levels were rebuilt by ``make linnet_rwb-gds`` at commit ``320ebd8`` with the flow of r06 and r07, and the
+top's chains now keep off synchronizer first stages behind inverter pairs (``u_reset_cfg.stage1`` ended the
+clk_cfg chain in r07).
+
+.. image:: r08_rebuild/top.png
+   :width: 400
+
+============================== ===================== =====================
+item                           rwb_tile              linnet_rwb
+============================== ===================== =====================
+die (um)                       1,122.7 x 1,844.6     4,610.4 x 2,305.8
+utilization at the floorplan   61.98%                61.32% of the band
+utilization routed             67%                   not measured
+clk_core WNS, placement        +1.227                +1.874
+clk_core WNS, clock tree       +0.326                +2.039
+clk_core WNS, global route     +0.173                +1.748
+clk_core WNS, extracted        +0.760                +1.924
+hold WNS, extracted            +0.106                +0.120
+global route                   free tracks on every  free tracks on every
+                               edge                  edge
+detailed route violations      0                     0
+antenna violations             0                     0
+routed wire                    4.18 m                4.10 m
+============================== ===================== =====================
+
+clk_core arrival at the slow corner: the tile's flops 1.77 to 1.99 ns (0.70 to 0.78 at the fast corner), the
+top's band 3.00 to 3.18 ns, the tiles' clock pins 1.02 to 1.24 ns, so the tiles' flops at 2.79 to 3.23 ns and
+the block's registers within 0.44 ns. The event-buffer SRAMs' clock pins are reached at 1.13 ns.
+
+The tile's sign-off checks on this build (``--only slack,electrical,constrained,structure,crossings,rtl,equiv``)
+passed structure, equivalence, crossings, rtl, constrained, electrical and slack, now that the unread crossing
+bits and the lane FIFO crossings are listed and test_mode is held by case analysis. Sign-off's timing gives
+setup +0.212 ns and hold +0.057 ns over every corner and mode, and its figures are recorded in
+``runs/signoff.csv``.

@@ -8,7 +8,7 @@ that shares it, merges the tiles' words into an event buffer of two 512x32 two-p
 and drains it to the link, one 64-bit word per link cycle. The block is built in IHP
 SG13G2 with `clk_core` at 128 MHz.
 
-![linnet_rwb after routing, the four tiles along the north and the band along the south](runs/r07_top_route/final.png)
+![linnet_rwb after routing, the four tiles along the north and the band along the south](runs/r08_rebuild/top.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the integration notes
@@ -18,35 +18,36 @@ are `doc/integration.rst`.
 
 The RTL of every unit is written and the design is built at full size (`WINDOWS` = 6).
 The design is **not signed off**. Figures below name their run record under `runs/` (slow
-corner, 5% OCV, the specified uncertainty). Those of r06 come from commit `58f3d01` and those
-of r07 from `884b97e`, older ones from `a2685a6`.
+corner, 5% OCV, the specified uncertainty). Those of r08 come from commit `320ebd8`, those of
+r06 from `58f3d01` and older ones from `a2685a6`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup, tile, placed | WNS >= -0.39 ns at placement | +1.194 ns, TNS 0 | r06 |
-| clk_core setup and hold, tile, routed (sign-off timing) | >= 0 | +0.82 ns, hold +0.58 ns at the slow corner; every corner and mode passes | r06 |
-| clk_hit setup and hold, tile, routed (flow extraction) | >= 0 | +0.581 ns, hold +0.162 ns | r06 |
-| clk_core latency and skew, tile flops | <= 5.1 ns, skew <= 0.5 ns | 1.75 to 1.96 ns slow, 0.68 to 0.77 ns fast, skew 0.21 ns | r06 |
-| tile cells after synthesis | planned 25,000 (lock: 50,000) | 48,030 (45,117 without buffers), 8,471 flops | r06 |
-| tile die, utilization at floorplan | 62% | 1,131.4 x 1,867.3 um, 61.94% (66% routed) | r06 |
-| tile routing | no overflow, no violation | 0% over, 0 router violations, 0 antenna violations | r06 |
-| clk_core setup, top, placed | WNS >= -0.39 ns at placement | +1.995 ns, TNS 0 | r07 |
+| clk_core setup, tile, placed | WNS >= -0.39 ns at placement | +1.227 ns, TNS 0 | r08 |
+| setup and hold, tile, routed (sign-off timing) | >= 0 | +0.212 ns, hold +0.057 ns over every corner and mode | r08 |
+| clk_hit setup and hold, tile, routed (flow extraction) | >= 0 | +0.444 ns, hold +0.162 ns | r08 |
+| clk_core latency and skew, tile flops | <= 5.1 ns, skew <= 0.5 ns | 1.77 to 1.99 ns slow, 0.70 to 0.78 ns fast, skew 0.22 ns | r08 |
+| tile cells after synthesis | planned 25,000 (lock: 50,000) | 45,632 (43,214 without buffers), 8,471 flops | r08 |
+| tile die, utilization at floorplan | 62% | 1,122.7 x 1,844.6 um, 61.98% (67% routed) | r08 |
+| tile routing | no overflow, no violation | 0% over, 0 router violations, 0 antenna violations; DRC and LVS pass | r08, r06 |
+| clk_core setup, top, placed | WNS >= -0.39 ns at placement | +1.874 ns, TNS 0 | r08 |
 | setup and hold, top, routed (sign-off timing) | >= 0 | +1.521 ns, hold +0.120 ns, every corner and mode | r07 |
-| clk_core latency and skew, block | <= 5.1 ns, skew <= 0.8 ns | 2.85 to 3.21 ns slow, tiles' flops counted, skew 0.36 ns | r07 |
-| top die | twice as wide as tall, band at 62% | 4,645.0 x 2,320.9 um, 61.88% of the band | r07 |
-| top cells after synthesis | planned 31,000 (lock: 62,000) | 41,227 (38,864 without buffers), 7,947 flops | r07 |
+| clk_core latency and skew, block | <= 5.1 ns, skew <= 0.8 ns | 2.79 to 3.23 ns slow, tiles' flops counted, skew 0.44 ns | r08 |
+| top die | twice as wide as tall, band at 62% | 4,610.4 x 2,305.8 um, 61.32% of the band | r08 |
+| top cells after synthesis | planned 31,000 (lock: 62,000) | 41,847 (39,258 without buffers), 7,963 flops | r08 |
 | placed netlists against the RTL | equivalent | equivalent at both levels | r05 |
 | `window_cycles` (bench) | <= 28 | open: the bench fails | |
 | flops behind clock gates | >= 90% | not measured | |
-| static IR drop | tile 2%, top 1% | not measured | |
+| static IR drop | tile 2%, top 1% | tile 1.50% (VSS), 0.94% (VDD); top not measured | r06 |
 | sign-off, both levels | SIGNOFF PASS | not run past lock, design and bench | |
 
 Closed:
 
 - RTL of all units, both protocol models (`make model`), eleven unit testbenches, the
   top-level testbench and reference model, constraints by level and mode, and the flow
-  from synthesis to placement for both levels (the tile to its clock tree), with scan swap
-  and stitching. The tile's abstract is placed four times in the top.
+  from synthesis to GDS for both levels (`make linnet_rwb-gds`), with scan swap and
+  stitching, the top's planned clk_core trunk, an ECO stage on extracted wires, and the
+  tile's views from its routed database. The routed tile is placed four times in the top.
 
 Open:
 
@@ -54,10 +55,8 @@ Open:
   and gate-level simulation do not run yet.
 - The tile is about 2.5 times its planned size. A trial synthesis gave the bin reader
   19,840 / 35,023 / 40,509 cells at `WINDOWS` = 3 / 6 / 7. `WINDOWS` is still 6.
-- The top misses the placed clk_core bound on the core reset across the band (r05), and
-  the tile does not route (r03).
 - The CI steps listed in `signoff/pending`.
-- Fine-grained clock gating, the clk_core trunk, routing, GDS and sign-off at both levels.
+- Sign-off at both levels: the checks listed in `signoff/pending`.
 
 ## Building and testing
 
