@@ -514,9 +514,12 @@ Where requests meet
        it, a few ``clk_bx`` cycles after the write.
    * - register access during a core reset
      - The access waits and is performed within 3 core cycles after the core's
-       synchronized reset is released, on the reset values. An access that the core had
-       performed before the reset completes normally with its read data, and its write
-       is then overwritten by the reset.
+       synchronized reset is released, on the reset values, and ``cfg_ack`` rises
+       within 6 ``clk_cfg`` cycles after ``rst_core_n`` rises. An access whose answer
+       had already crossed back to ``clk_cfg`` before the reset completes with that
+       answer. One that the core had performed but whose answer had not yet crossed
+       back is performed again after the release, so a read returns the value after the
+       reset and a write is applied again and holds.
    * - register access during ``rst_cfg_n``
      - The access is abandoned and ``cfg_ack`` stays low. If the host still holds
        ``cfg_req`` after the reset, the access is started again, so a write can be
