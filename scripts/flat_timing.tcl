@@ -75,6 +75,14 @@ step "parasitics read"
 set ::clock_tree_built 1
 read_sdc constraints/linnet_rwb.func.sdc
 
+# The lanes cross between clk_hit and clk_core inside the tiles. The top's constraints leave these crossings to
+# the tile's, which bound each by one clk_core period with no hold check, so the flat design takes the same bounds.
+set core_period [get_property [get_clocks clk_core] period]
+foreach {from to} {clk_hit clk_core clk_core clk_hit} {
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks $from] -to [get_clocks $to]
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+
 step "constraints read"
 
 # Every driven net must carry parasitics, or its wire counts as nothing. The estimate leaves out nets that hold a
