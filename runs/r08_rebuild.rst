@@ -39,3 +39,18 @@ passed structure, equivalence, crossings, rtl, constrained, electrical and slack
 bits and the lane FIFO crossings are listed and test_mode is held by case analysis. Sign-off's timing gives
 setup +0.212 ns and hold +0.057 ns over every corner and mode, and its figures are recorded in
 ``runs/signoff.csv``.
+
+The top's sign-off ran without the bench's checks (``--only design,logic,layout,decks,timing,project
+--record -j 4``), since the bench, coverage, mutants and gate-level runs take over 90 minutes and are the
+same bench as the tile's. Lock, design, size, placement, structure, antenna, grid, equivalence, crossings,
+routing and rtl passed, the crossings now listed in its configuration. LVS stopped on the tile::
+
+    error inside/rwb_tile: nothing shows that this macro is clean: give its SPICE as netlist, or give its
+    gds and sign that off first
+
+The tile's DRC (main rules) and LVS were then run on this build's GDS and passed, and LVS of the top then
+passed too (11 of 11 items, the tile taken as clean from that run).
+Sign-off's timing of the top, per corner: func setup +2.314 ns slow, +4.382 typical,
++5.537 fast, func hold +0.246 ns fast, shift hold +0.237 ns typical. Not finished when this record was written:
+the top's DRC on the 10.6 mm2 die (over 40 minutes), power and IR drop of the top, and the
+stricter antenna deck on the top's GDS (TopMetal2 reached after an hour).
