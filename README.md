@@ -31,7 +31,7 @@ r06 from `58f3d01` and older ones from `a2685a6`.
 | tile die, utilization at floorplan | 62% | 1,122.7 x 1,844.6 um, 61.98% (67% routed) | r08 |
 | tile routing | no overflow, no violation | 0% over, 0 router violations, 0 antenna violations; DRC and LVS pass | r08, r06 |
 | clk_core setup, top, placed | WNS >= -0.39 ns at placement | +1.874 ns, TNS 0 | r08 |
-| setup and hold, top, routed (sign-off timing) | >= 0 | +1.521 ns, hold +0.120 ns, every corner and mode | r07 |
+| setup and hold, top, routed (sign-off timing) | >= 0 | +2.31 ns, hold +0.24 ns, every corner and mode read | r08 |
 | clk_core latency and skew, block | <= 5.1 ns, skew <= 0.8 ns | 2.79 to 3.23 ns slow, tiles' flops counted, skew 0.44 ns | r08 |
 | top die | twice as wide as tall, band at 62% | 4,610.4 x 2,305.8 um, 61.32% of the band | r08 |
 | top cells after synthesis | planned 31,000 (lock: 62,000) | 41,847 (39,258 without buffers), 7,963 flops | r08 |
@@ -39,7 +39,7 @@ r06 from `58f3d01` and older ones from `a2685a6`.
 | `window_cycles` (bench) | <= 28 | open: the bench fails | |
 | flops behind clock gates | >= 90% | not measured | |
 | static IR drop | tile 2%, top 1% | tile 1.50% (VSS), 0.94% (VDD); top not measured | r06 |
-| sign-off, both levels | SIGNOFF PASS | not run past lock, design and bench | |
+| sign-off, both levels | SIGNOFF PASS | not signed off: every layout, deck and timing check of the tile passes; the top passes LVS, routing, antenna, grid, crossings and timing, with DRC, power and IR drop not finished; `signoff/pending` lists the rest | r06, r08 |
 
 Closed:
 
