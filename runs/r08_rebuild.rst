@@ -51,6 +51,7 @@ routing and rtl passed, the crossings now listed in its configuration. LVS stopp
 The tile's DRC (main rules) and LVS were then run on this build's GDS and passed, and LVS of the top then
 passed too (11 of 11 items, the tile taken as clean from that run).
 Sign-off's timing of the top, per corner: func setup +2.314 ns slow, +4.382 typical,
-+5.537 fast, func hold +0.246 ns fast, shift hold +0.237 ns typical. Not finished when this record was written:
-the top's DRC on the 10.6 mm2 die (over 40 minutes), power and IR drop of the top, and the
-stricter antenna deck on the top's GDS (TopMetal2 reached after an hour).
++5.537 fast, func hold +0.246 ns fast, shift hold +0.237 ns typical. The top's DRC on the 10.6 mm2 die had
+not ended after 80 minutes and was stopped, so DRC, power and IR drop of the top were not judged. The kit's
+antenna deck, made stricter so that a gate joined to its driver only on a higher metal counts without that
+driver's diffusion, found no marker on the top's GDS (73 minutes).
