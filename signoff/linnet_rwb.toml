@@ -67,3 +67,34 @@ reason = "every writable register lies in cfg_wdata[15:0]; bits [31:16] of a wri
 # with the main rules as at a release; the tile's own run keeps the extra rules inside each tile.
 [decks]
 extra_rules = false
+
+# CROSSINGS
+# Gray pointers, flush handshakes and the register port's request and acknowledge levels pass two-stage
+# synchronizers; data that crosses with them is held until the synchronized level or pointer covers it.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_buffer.committed_gray", "u_event_buffer.flush_m", "u_event_buffer.request_s", "u_event_buffer.sent_gray", "u_regs.access_ack", "u_regs.access_request", "u_trigger.arm_done", "u_trigger.arm_request", "u_trigger.enable_sent", "u_trigger.flush_m", "u_trigger.read_gray", "u_trigger.request_s", "u_trigger.write_gray"]
+reason = "Gray pointers of the trigger FIFO and the event buffer, their flush handshakes, the register port's level handshake and the trigger's arm and enable levels"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_hit_n", "rst_link_n", "rst_bx_n", "rst_cfg_n"]
+reason = "each reset pin is released through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_trigger.storage"]
+to = ["u_trigger.arm_state", "u_trigger.enabled_seen", "u_trigger.entry_accept", "u_trigger.entry_bcr", "u_trigger.entry_count", "u_trigger.entry_load"]
+reason = "trigger FIFO words, read in clk_core only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_trigger.preset_hold"]
+to = ["u_trigger.preset_copy"]
+reason = "the BCR preset is held in clk_core while the arm request crosses, and copied in clk_bx once the request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.address_pin", "u_regs.write_pin", "u_regs.wdata_pin", "u_regs.read_hold"]
+to = ["u_regs.access_address", "u_regs.access_write", "u_regs.access_wdata", "u_regs.cfg_rdata"]
+reason = "the register port's address, write data and read data are held while the request or acknowledge level crosses"
