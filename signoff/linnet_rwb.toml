@@ -64,7 +64,7 @@ names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cf
 reason = "every writable register lies in cfg_wdata[15:0]; bits [31:16] of a write are ignored by the register map"
 
 # The kit's extra DRC rules run on one core and take over an hour on a die of this size, so the top is checked
-# with the main rules as at a release; the tile's own run keeps the extra rules inside each tile.
+# with the main rules as at a release. The extra rules passed inside the first routed tile only.
 [decks]
 extra_rules = false
 
