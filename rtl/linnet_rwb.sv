@@ -213,6 +213,7 @@ module linnet_rwb
     .rst_bx_n       (bx_reset_n),
     .clk_core       (clk_core),
     .rst_core_n     (core_reset_n),
+    .scan_en        (scan_en),
     .trg_accept     (trg_accept),
     .trg_bcr        (trg_bcr),
     .trigger_enable (trigger_enable),
@@ -286,6 +287,7 @@ module linnet_rwb
   rwb_overlap_tracker u_tracker (
     .clk           (clk_core),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .claim_first   (claim_first),
     .claim_width   (claim_width),
     .claim_valid   (claim_valid),
@@ -298,6 +300,7 @@ module linnet_rwb
   rwb_reclaimer u_reclaimer (
     .clk             (clk_core),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .crossing        (crossing),
     .cfg_offset      (cfg_offset),
     .hold_valid      (hold_valid),
@@ -318,6 +321,7 @@ module linnet_rwb
   rwb_merge u_merge (
     .clk           (clk_core),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .start_valid   (start_valid),
     .start_id      (start_id),
     .start_base    (start_base),
@@ -345,6 +349,7 @@ module linnet_rwb
     .rst_core_n     (core_reset_n),
     .clk_link       (clk_link),
     .rst_link_n     (link_reset_n),
+    .scan_en        (scan_en),
     .write_valid    (write_valid),
     .write_address  (write_address),
     .write_data     (write_data),
@@ -362,6 +367,7 @@ module linnet_rwb
   rwb_link_tx u_link (
     .clk_link    (clk_link),
     .rst_link_n  (link_reset_n),
+    .scan_en     (scan_en),
     .read_ready  (read_ready),
     .read_enable (read_enable),
     .read_data   (read_data),
@@ -381,6 +387,7 @@ module linnet_rwb
     .rst_cfg_n      (cfg_reset_n),
     .clk_core       (clk_core),
     .rst_core_n     (core_reset_n),
+    .scan_en        (scan_en),
     .cfg_req        (cfg_req),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),

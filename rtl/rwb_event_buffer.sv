@@ -4,6 +4,7 @@ module rwb_event_buffer (
   input  logic        rst_core_n,
   input  logic        clk_link,
   input  logic        rst_link_n,
+  input  logic        scan_en,
 
   // MERGE, CLK_CORE
   input  logic        write_valid,

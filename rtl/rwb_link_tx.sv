@@ -2,6 +2,7 @@
 module rwb_link_tx (
   input  logic        clk_link,
   input  logic        rst_link_n,
+  input  logic        scan_en,
 
   // EVENT BUFFER
   input  logic        read_ready,

@@ -12,6 +12,7 @@ module rwb_merge
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   input  logic                          start_valid,
   input  logic [WIN_BITS-1:0]           start_id,

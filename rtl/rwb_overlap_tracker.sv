@@ -4,6 +4,7 @@ module rwb_overlap_tracker
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic [BIN_BITS-1:0] claim_first,
   input  logic [3:0]          claim_width,    // width - 1

@@ -4,6 +4,7 @@ module rwb_reclaimer
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic [COUNT_BITS-1:0] crossing,
   input  logic [7:0]            cfg_offset,

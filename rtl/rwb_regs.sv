@@ -6,6 +6,7 @@ module rwb_regs #(
   input  logic        rst_cfg_n,
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
 
   // REGISTER PORT, CLK_CFG
   input  logic        cfg_req,

@@ -4,6 +4,7 @@ module rwb_trigger_rx (
   input  logic        rst_bx_n,
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
 
   // TRIGGER PINS, CLK_BX
   input  logic        trg_accept,
