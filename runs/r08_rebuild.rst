@@ -55,3 +55,23 @@ Sign-off's timing of the top, per corner: func setup +2.314 ns slow, +4.382 typi
 not ended after 80 minutes and was stopped, so DRC, power and IR drop of the top were not judged. The kit's
 antenna deck, made stricter so that a gate joined to its driver only on a higher metal counts without that
 driver's diffusion, found no marker on the top's GDS (73 minutes).
+
+The top's DRC, power and IR drop were run again on the same build, alone on the machine
+(``--only drc,power,ir -j 4``, 23 minutes), and all three passed::
+
+    PASS  drc          3 of 3 items passed, 1107 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  power        7 of 7 items passed, 1159 s
+            note: the power of rwb_tile is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    PASS  ir           2 of 2 items passed, 1385 s
+
+============================== ==========================================
+item                           linnet_rwb (r08)
+============================== ==========================================
+DRC markers (main rules)       0 (590 rules)
+power, workload seed 2, typ    56.47 mW (clock 17.70, sequential 36.96)
+static IR drop                 VDD 0.050%, VSS 0.050% (limit 1%)
+============================== ==========================================
+
+The tile's own run on this build had no power figure, so the top's power and IR drop leave out the four tiles'
+current. They are judged again after the tile's whole run, which gives the tile's power to the top.
