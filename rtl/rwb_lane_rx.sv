@@ -3,6 +3,7 @@ module rwb_lane_rx #(
   parameter bit LANE = 1'b0                  // tile lane index
 ) (
   input  logic        clk_hit,
+  input  logic        scan_en,
   // The handshake and pointer flops read the reset level as data on purpose, and
   // the checks are disabled in reset.
   /* verilator lint_off SYNCASYNCNET */
@@ -58,7 +59,17 @@ module rwb_lane_rx #(
     end
   end
 
-  always_ff @(posedge clk_hit) begin
+  // The word is read only under capture_valid, so it loads with hit_valid alone.
+  logic capture_clk;
+
+  rwb_clock_gate u_capture_gate (
+    .clk         (clk_hit),
+    .enable      (hit_valid),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture_hit <= hit_data;
   end
 
@@ -152,10 +163,18 @@ module rwb_lane_rx #(
 
   // FIFO STORAGE
   logic [32:0] entries [8];
+  logic [7:0]  entry_clk;
 
-  always_ff @(posedge clk_hit) begin
-    if (write) begin
-      entries[write_bin[2:0]] <= {channel_bad, capture_hit};
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    rwb_clock_gate u_gate (
+      .clk         (clk_hit),
+      .enable      (write && (write_bin[2:0] == 3'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      entries[e] <= {channel_bad, capture_hit};
     end
   end
 

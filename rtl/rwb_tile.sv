@@ -241,6 +241,7 @@ module rwb_tile
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     rwb_lane_rx #(.LANE(l[0])) u_lane (
       .clk_hit       (clk_hit),
+      .scan_en       (scan_en),
       .rst_hit_n     (rst_hit_n),
       .tile_id       (tile_id),
       .hit_valid     (hit_valid[l]),
