@@ -40,9 +40,18 @@ module rwb_overlap_tracker
   logic [BINS-1:0]     claim_mask_q;
   logic                claim_range_new;
 
+  logic                clk_claim;
+
   assign claim_range_new = (claim_first != claim_first_q) || (claim_width != claim_width_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rwb_clock_gate u_claim_gate (
+    .clk         (clk),
+    .enable      (claim_range_new),
+    .test_enable (scan_en),
+    .gated_clk   (clk_claim)
+  );
+
+  always_ff @(posedge clk_claim or negedge rst_n) begin
     if (!rst_n) begin
       claim_first_q <= '0;
       claim_width_q <= '0;
@@ -60,6 +69,7 @@ module rwb_overlap_tracker
   // claimed again before the count has dropped.
   logic                release_pending_q;
   logic [BINS-1:0]     release_mask_q;
+  logic                clk_release;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,7 +79,14 @@ module rwb_overlap_tracker
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rwb_clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      (release_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_release)
+  );
+
+  always_ff @(posedge clk_release or negedge rst_n) begin
     if (!rst_n) begin
       release_mask_q <= '0;
     end else if (release_valid) begin
@@ -105,15 +122,28 @@ module rwb_overlap_tracker
     end
   end
 
-  // Groups of 16 bins share one enable so that synthesis can gate them together.
+  // Each group of 16 bins has its own clock gate, open for a claim or release
+  // that touches the group.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic                                clk_group;
+    logic [GROUP_BINS-1:0][REF_BITS-1:0] count_group_q;
+
+    rwb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_active[g]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_group)
+    );
+
+    always_ff @(posedge clk_group or negedge rst_n) begin
       if (!rst_n) begin
-        count_q[g*GROUP_BINS +: GROUP_BINS] <= '0;
+        count_group_q <= '0;
       end else if (group_active[g]) begin
-        count_q[g*GROUP_BINS +: GROUP_BINS] <= count_next[g*GROUP_BINS +: GROUP_BINS];
+        count_group_q <= count_next[g*GROUP_BINS +: GROUP_BINS];
       end
     end
+
+    assign count_q[g*GROUP_BINS +: GROUP_BINS] = count_group_q;
   end
 
   // IDLE BINS
