@@ -140,7 +140,21 @@ module rwb_reclaimer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The pointer moves only while draining, sweeping or with the pass open,
+  // and the state only on a request or while draining or sweeping.
+  logic pass_enable;
+  logic clk_pass;
+
+  assign pass_enable = restart_request || (state_q == DRAIN) || (state_q == SWEEP) || pass_open;
+
+  rwb_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (pass_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_pass)
+  );
+
+  always_ff @(posedge clk_pass or negedge rst_n) begin
     if (!rst_n) begin
       state_q       <= WAIT_REQUEST;
       pass_q        <= '0;
@@ -245,18 +259,50 @@ module rwb_reclaimer
   logic [GROUPS-1:0]      group_any_q;
   logic                   use_older;        // some candidate is at or above the pass
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      candidates_q  <= '0;
-      group_older_q <= '0;
-      group_any_q   <= '0;
-    end else begin
-      candidates_q <= candidates;
-      for (int g = 0; g < GROUPS; g++) begin
-        group_older_q[g] <= |(candidates[g*GROUP_BINS +: GROUP_BINS] & older[g*GROUP_BINS +: GROUP_BINS]);
-        group_any_q[g]   <= |candidates[g*GROUP_BINS +: GROUP_BINS];
+  // GROUP GATES
+  // Each group of 16 bins keeps its deferred bits and its registered
+  // candidates behind one gate. A group only changes on a drain, on the pass
+  // or the pick in that group, or while it holds a deferred bin or a
+  // registered candidate. Otherwise its candidates are zero and stay zero.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic                  group_enable;
+    logic                  clk_group;
+    logic [GROUP_BINS-1:0] deferred_group_q;
+    logic [GROUP_BINS-1:0] candidates_group_q;
+    logic                  older_group_q;
+    logic                  any_group_q;
+
+    assign group_enable = (state_q == DRAIN)
+                       || (pass_open && pass_bin_q[BIN_BITS-1:4] == 4'(g))
+                       || ((state_q == RUN) && pick_valid_q && pick_bin_q[BIN_BITS-1:4] == 4'(g))
+                       || (deferred_q[g*GROUP_BINS +: GROUP_BINS] != '0)
+                       || group_any_q[g];
+
+    rwb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_enable),
+      .test_enable (scan_en),
+      .gated_clk   (clk_group)
+    );
+
+    always_ff @(posedge clk_group or negedge rst_n) begin
+      if (!rst_n) begin
+        deferred_group_q   <= '0;
+        candidates_group_q <= '0;
+        older_group_q      <= 1'b0;
+        any_group_q        <= 1'b0;
+      end else begin
+        deferred_group_q   <= deferred_next[g*GROUP_BINS +: GROUP_BINS];
+        candidates_group_q <= candidates[g*GROUP_BINS +: GROUP_BINS];
+        older_group_q      <= |(candidates[g*GROUP_BINS +: GROUP_BINS] & older[g*GROUP_BINS +: GROUP_BINS]);
+        any_group_q        <= |candidates[g*GROUP_BINS +: GROUP_BINS];
       end
     end
+
+    assign deferred_q[g*GROUP_BINS +: GROUP_BINS]   = deferred_group_q;
+    assign candidates_q[g*GROUP_BINS +: GROUP_BINS] = candidates_group_q;
+    assign group_older_q[g]                         = older_group_q;
+    assign group_any_q[g]                           = any_group_q;
   end
 
   logic [GROUPS-1:0]      group_choice;     // one-hot
@@ -308,14 +354,26 @@ module rwb_reclaimer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // With no registered candidate the pick loads zeros, so its gate stays
+  // closed once the pick is zero.
+  logic pick_enable;
+  logic clk_pick;
+
+  assign pick_enable = (group_any_q != '0) || pick_valid_q || (pick_q != '0);
+
+  rwb_clock_gate u_pick_gate (
+    .clk         (clk),
+    .enable      (pick_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_pick)
+  );
+
+  always_ff @(posedge clk_pick or negedge rst_n) begin
     if (!rst_n) begin
-      deferred_q   <= '0;
       pick_valid_q <= 1'b0;
       pick_q       <= '0;
       pick_bin_q   <= '0;
     end else begin
-      deferred_q   <= deferred_next;
       pick_valid_q <= choice_found;
       pick_q       <= {index_of_16(group_choice), choice_low};
       pick_bin_q   <= {index_of_16(group_choice), choice_low};
@@ -329,11 +387,22 @@ module rwb_reclaimer
   // FREE PORT
   logic [TURN_BITS-1:0] pass_turn;
   logic [TURN_BITS-1:0] pick_turn;
+  logic                 free_enable;
+  logic                 clk_free;
 
   assign pass_turn = pass_q[BIN_BITS +: TURN_BITS] + TURN_BITS'(1);
   assign pick_turn = (pick_q < pass_q[BIN_BITS-1:0]) ? pass_turn : pass_q[BIN_BITS +: TURN_BITS];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign free_enable = (state_q == SWEEP) || pass_open || ((state_q == RUN) && pick_valid_q) || free_valid;
+
+  rwb_clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (free_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_free)
+  );
+
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       free_valid <= 1'b0;
       free_index <= '0;
