@@ -97,17 +97,30 @@ module rwb_window_ctrl
   assign restart_request = restart_cause;
   assign restarting      = restart_cause || restart_busy;
 
+  logic clk_entry;
+
+  rwb_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_entry)
+  );
+
+  always_ff @(posedge clk_entry or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_entry_q <= 1'b0;
+      crossing     <= '0;
+    end else if (entry_valid) begin
+      seen_entry_q <= 1'b1;
+      crossing     <= entry_count;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seen_entry_q  <= 1'b0;
-      crossing      <= '0;
       count_trigger <= 1'b0;
       count_bcr     <= 1'b0;
     end else begin
-      if (entry_valid) begin
-        seen_entry_q <= 1'b1;
-        crossing     <= entry_count;
-      end
       count_trigger <= entry_valid && entry_accept;
       count_bcr     <= entry_valid && entry_bcr;
     end
@@ -147,7 +160,37 @@ module rwb_window_ctrl
                      : '0;
   assign pop_first   = queue_crossing_q[queue_head_q] - COUNT_BITS'(cfg_offset);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The pointers, the count and the stale count move only on a restart, a
+  // push or a pop.
+  logic queue_enable;
+  logic clk_queue;
+  logic clk_store;
+  logic clk_candidate;
+
+  assign queue_enable = restart_cause || queue_push || queue_pop;
+
+  rwb_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_queue)
+  );
+
+  rwb_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (queue_push),
+    .test_enable (scan_en),
+    .gated_clk   (clk_store)
+  );
+
+  rwb_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (queue_pop),
+    .test_enable (scan_en),
+    .gated_clk   (clk_candidate)
+  );
+
+  always_ff @(posedge clk_queue or negedge rst_n) begin
     if (!rst_n) begin
       queue_head_q  <= '0;
       queue_tail_q  <= '0;
@@ -171,7 +214,7 @@ module rwb_window_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_store) begin
     if (queue_push) begin
       queue_crossing_q[restart_cause ? '0 : queue_tail_q] <= entry_count;
       queue_stale_q[restart_cause ? '0 : queue_tail_q]    <= restarting;
@@ -191,7 +234,7 @@ module rwb_window_ctrl
   end
 
   // Reset, so that the claim's bin and crossing are known before the first trigger.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_candidate or negedge rst_n) begin
     if (!rst_n) begin
       candidate_stale_q    <= 1'b0;
       candidate_crossing_q <= '0;
@@ -213,7 +256,7 @@ module rwb_window_ctrl
   logic [DEPTH_BITS:0]   live_sum;
   logic [INDEX_BITS-1:0] live_index;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_queue or negedge rst_n) begin
     if (!rst_n) begin
       stale_count_q <= '0;
     end else if (restart_cause) begin
@@ -270,6 +313,7 @@ module rwb_window_ctrl
   logic [WIN_BITS-1:0] claim_id_q;
   logic                claim_go;
   logic [WIN_BITS-1:0] free_context;
+  logic                clk_claim;      // claim_valid_q, for the tiles' claim and the claim order
 
   always_comb begin
     free_context = '0;
@@ -316,7 +360,14 @@ module rwb_window_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  rwb_clock_gate u_claim_gate (
+    .clk         (clk),
+    .enable      (claim_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_claim)
+  );
+
+  always_ff @(posedge clk_claim) begin
     if (claim_valid_q) begin
       win_claim_id    <= claim_id_q;
       win_claim_first <= candidate_first_q[11:0];
@@ -342,8 +393,17 @@ module rwb_window_ctrl
     end
   end
 
+  logic clk_report;
+
+  rwb_clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (win_size_valid != '0),
+    .test_enable (scan_en),
+    .gated_clk   (clk_report)
+  );
+
   for (genvar tile = 0; tile < TILES; tile++) begin : g_report
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_report) begin
       if (win_size_valid[tile]) begin
         report_id_q[tile]    <= win_size_id[tile];
         report_hits_q[tile]  <= win_size_hits[tile];
@@ -367,8 +427,17 @@ module rwb_window_ctrl
   logic [ORDER_BITS:0]              unstarted_q;
   logic                             allocate_go;
   logic                             start_go;
+  logic                             clk_order;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The allocation pointer shares this gate, as it moves with allocate_go.
+  rwb_clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (claim_valid_q || allocate_go || start_go),
+    .test_enable (scan_en),
+    .gated_clk   (clk_order)
+  );
+
+  always_ff @(posedge clk_order or negedge rst_n) begin
     if (!rst_n) begin
       order_start_q    <= '0;
       order_allocate_q <= '0;
@@ -398,7 +467,7 @@ module rwb_window_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_claim) begin
     if (claim_valid_q) begin
       order_q[order_tail_q] <= claim_id_q;
     end
@@ -587,6 +656,11 @@ module rwb_window_ctrl
   logic [POINTER_BITS-1:0]         allocate_pointer_q;
   logic [POINTER_BITS:0]           room_q;
   logic [TILES-1:0][PART_BITS-1:0] part_words;
+  logic                            parts_load_q;
+  logic                            sized_load_q;
+  logic                            clk_parts;
+  logic                            clk_sized;
+  logic                            clk_place;
 
   assign allocate_id = order_view[order_allocate_q];
 
@@ -606,9 +680,42 @@ module rwb_window_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    parts_words_q   <= part_words;
-    parts_hits_q    <= context_hits[allocate_id];
+  // PIPELINE GATES
+  // The parts stage reads the contexts and the claim order, which change only
+  // at an edge where a context gate, a claim or an allocation was enabled. It
+  // loads in the cycle after such an edge, and the sums one cycle later, so
+  // every stage holds the same values as one loaded every cycle. Both flags
+  // reset high so that the stages load through and after a reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parts_load_q <= 1'b1;
+      sized_load_q <= 1'b1;
+    end else begin
+      parts_load_q <= (gate_enable_q != '0) || claim_valid_q || allocate_go;
+      sized_load_q <= parts_load_q;
+    end
+  end
+
+  rwb_clock_gate u_parts_gate (
+    .clk         (clk),
+    .enable      (parts_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_parts)
+  );
+
+  rwb_clock_gate u_sized_gate (
+    .clk         (clk),
+    .enable      (sized_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_sized)
+  );
+
+  always_ff @(posedge clk_parts) begin
+    parts_words_q <= part_words;
+    parts_hits_q  <= context_hits[allocate_id];
+  end
+
+  always_ff @(posedge clk_sized) begin
     sized_words_q   <= parts_words_q;
     sized_total_q   <= EVENT_BITS'(parts_words_q[0]) + EVENT_BITS'(parts_words_q[1])
                      + EVENT_BITS'(parts_words_q[2]) + EVENT_BITS'(parts_words_q[3]);
@@ -622,19 +729,30 @@ module rwb_window_ctrl
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      allocate_pointer_q <= '0;
-      place_valid_q      <= 1'b0;
-      room_q             <= '0;
+      place_valid_q <= 1'b0;
+      room_q        <= '0;
     end else begin
       room_q        <= (POINTER_BITS+1)'(EVENT_ROOM) - (POINTER_BITS+1)'(POINTER_BITS'(allocate_pointer_q - link_pointer));
       place_valid_q <= allocate_go;
-      if (allocate_go) begin
-        allocate_pointer_q <= allocate_pointer_q + POINTER_BITS'(sized_total_q) + POINTER_BITS'(1);
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_order or negedge rst_n) begin
+    if (!rst_n) begin
+      allocate_pointer_q <= '0;
+    end else if (allocate_go) begin
+      allocate_pointer_q <= allocate_pointer_q + POINTER_BITS'(sized_total_q) + POINTER_BITS'(1);
+    end
+  end
+
+  rwb_clock_gate u_place_gate (
+    .clk         (clk),
+    .enable      (allocate_go),
+    .test_enable (scan_en),
+    .gated_clk   (clk_place)
+  );
+
+  always_ff @(posedge clk_place) begin
     if (allocate_go) begin
       place_id_q      <= allocate_id;
       place_base_q    <= allocate_pointer_q;
@@ -658,6 +776,7 @@ module rwb_window_ctrl
   logic [WINDOWS-1:0]    past_q;
   logic [CONTEXTS-1:0]   placed_view;
   logic [CONTEXTS-1:0]   past_view;
+  logic                  clk_start;
 
   assign placed_view = CONTEXTS'(placed_q);
   assign past_view   = CONTEXTS'(past_q);
@@ -701,7 +820,14 @@ module rwb_window_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  rwb_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_go),
+    .test_enable (scan_en),
+    .gated_clk   (clk_start)
+  );
+
+  always_ff @(posedge clk_start) begin
     if (start_go) begin
       start_id      <= start_context;
       start_base    <= context_base[start_context];
