@@ -78,12 +78,21 @@ module rwb_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_valid) begin
-      place_id_q    <= start_id;
-      place_base_q  <= start_base[ADDRESS_BITS-1:0] + ADDRESS_BITS'(1);
-      place_words_q <= start_words[TILES-2:0];
-    end
+  // Where a gate's enable is the whole load condition of its registers, they
+  // carry no enable of their own and load on every edge of the gated clock.
+  logic start_clk;
+
+  rwb_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_valid),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    place_id_q    <= start_id;
+    place_base_q  <= start_base[ADDRESS_BITS-1:0] + ADDRESS_BITS'(1);
+    place_words_q <= start_words[TILES-2:0];
   end
 
   always_comb begin
@@ -95,16 +104,37 @@ module rwb_merge
   end
 
   for (genvar w = 0; w < WINDOWS; w++) begin : g_address
+    logic             address_clk;
+    logic             place_match;
+    logic [TILES-1:0] arrival_match;
+
+    assign place_match = place_valid_q && place_id_q == WIN_BITS'(w);
+
+    for (genvar t = 0; t < TILES; t++) begin : g_match
+      assign arrival_match[t] = rd_valid[t] && rd_id[t] == WIN_BITS'(w);
+    end
+
+    rwb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (place_match || arrival_match != '0),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
     for (genvar t = 0; t < TILES; t++) begin : g_part
-      always_ff @(posedge clk) begin
-        if (place_valid_q && place_id_q == WIN_BITS'(w)) begin
-          next_address_q[w][t] <= start_address[t];
-        end else if (rd_valid[t] && rd_id[t] == WIN_BITS'(w)) begin
-          next_address_q[w][t] <= next_address_q[w][t] + ADDRESS_BITS'(1);
+      logic [ADDRESS_BITS-1:0] address_q;
+
+      always_ff @(posedge address_clk) begin
+        if (place_match) begin
+          address_q <= start_address[t];
+        end else if (arrival_match[t]) begin
+          address_q <= address_q + ADDRESS_BITS'(1);
         end
       end
 
-      // Kept for the region check only.
+      assign next_address_q[w][t] = address_q;
+
+      // Kept for the region check only, so synthesis removes it and it needs no gate.
       always_ff @(posedge clk) begin
         if (start_valid && start_id == WIN_BITS'(w)) begin
           arrivals_left_q[w][t] <= start_words[t];
@@ -133,6 +163,11 @@ module rwb_merge
     logic [RD_CREDITS-1:0][WIN_BITS-1:0]     store_id_q;
     logic [RD_CREDITS-1:0][ADDRESS_BITS-1:0] store_address_q;
     logic [RD_CREDITS-1:0][63:0]             store_data_q;
+    logic [WIN_BITS-1:0]                     id_q;        // head register
+    logic [QUEUE_BITS-1:0]                   slot_q;
+    logic [ADDRESS_BITS-1:0]                 address_q;
+    logic [63:0]                             data_q;
+    logic                                    head_clk;
     logic [BUFFER_BITS-1:0]                  write_pointer_q;
     logic [BUFFER_BITS-1:0]                  read_pointer_q;
     logic [BUFFER_BITS:0]                    stored_q;
@@ -173,30 +208,57 @@ module rwb_merge
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (store_write) begin
-        store_id_q[write_pointer_q]      <= rd_id[t];
-        store_address_q[write_pointer_q] <= arrival_address[t];
-        store_data_q[write_pointer_q]    <= rd_data[t];
+    // STORE ENTRIES
+    for (genvar e = 0; e < RD_CREDITS; e++) begin : g_entry
+      logic                    entry_clk;
+      logic [WIN_BITS-1:0]     entry_id_q;
+      logic [ADDRESS_BITS-1:0] entry_address_q;
+      logic [63:0]             entry_data_q;
+
+      rwb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (store_write && write_pointer_q == BUFFER_BITS'(e)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_id_q      <= rd_id[t];
+        entry_address_q <= arrival_address[t];
+        entry_data_q    <= rd_data[t];
       end
+
+      assign store_id_q[e]      = entry_id_q;
+      assign store_address_q[e] = entry_address_q;
+      assign store_data_q[e]    = entry_data_q;
     end
 
-    always_ff @(posedge clk) begin
+    // HEAD REGISTER
+    rwb_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (from_store || bypass),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
       if (from_store) begin
-        head_id_q[t]      <= store_id_q[read_pointer_q];
-        head_address_q[t] <= store_address_q[read_pointer_q];
-        head_data_q[t]    <= store_data_q[read_pointer_q];
-      end else if (bypass) begin
-        head_id_q[t]      <= rd_id[t];
-        head_address_q[t] <= arrival_address[t];
-        head_data_q[t]    <= rd_data[t];
+        id_q      <= store_id_q[read_pointer_q];
+        address_q <= store_address_q[read_pointer_q];
+        data_q    <= store_data_q[read_pointer_q];
+      end else begin
+        id_q      <= rd_id[t];
+        address_q <= arrival_address[t];
+        data_q    <= rd_data[t];
       end
-      if (from_store || bypass) begin
-        head_slot_q[t] <= window_slot_view[load_id];
-      end
+      slot_q <= window_slot_view[load_id];
     end
 
-    assign head_valid_q[t] = head_q;
+    assign head_valid_q[t]   = head_q;
+    assign head_id_q[t]      = id_q;
+    assign head_slot_q[t]    = slot_q;
+    assign head_address_q[t] = address_q;
+    assign head_data_q[t]    = data_q;
 
     /* verilator lint_off SYNCASYNCNET */
     assert property (@(posedge clk) disable iff (!rst_n)
@@ -317,16 +379,20 @@ module rwb_merge
   assign active_view  = CONTEXTS'(active_q);
   assign written_view = CONTEXTS'(written_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
-      active_q        <= '0;
-      due_q           <= '0;
-      written_q       <= '0;
       event_counter_q <= '0;
     end else begin
-      if (start_valid) begin
-        event_counter_q <= event_counter_q + 16'd1;
-      end
+      event_counter_q <= event_counter_q + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q  <= '0;
+      due_q     <= '0;
+      written_q <= '0;
+    end else begin
       for (int w = 0; w < WINDOWS; w++) begin
         if (start_valid && (start_id == WIN_BITS'(w))) begin
           active_q[w]  <= 1'b1;
@@ -347,41 +413,85 @@ module rwb_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_valid) begin
-      window_slot_q[start_id]    <= queue_tail_q[QUEUE_BITS-1:0];
-      header_address_q[start_id] <= start_base[ADDRESS_BITS-1:0];
-      event_number_q[start_id]   <= event_counter_q;
-      trigger_q[start_id]        <= start_trigger;
-      total_q[start_id]          <= start_total;
-      hits_q[start_id]           <= start_hits;
-      flags_q[start_id]          <= start_flags;
+  // WINDOW RECORD
+  for (genvar w = 0; w < WINDOWS; w++) begin : g_record
+    logic                    record_clk;
+    logic [QUEUE_BITS-1:0]   slot_q;
+    logic [ADDRESS_BITS-1:0] address_q;
+    logic [15:0]             number_q;
+    logic [11:0]             trigger_word_q;
+    logic [EVENT_BITS-1:0]   words_q;
+    logic [HITS_BITS-1:0]    hit_count_q;
+    logic [3:0]              flag_bits_q;
+
+    rwb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (start_valid && start_id == WIN_BITS'(w)),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      slot_q         <= queue_tail_q[QUEUE_BITS-1:0];
+      address_q      <= start_base[ADDRESS_BITS-1:0];
+      number_q       <= event_counter_q;
+      trigger_word_q <= start_trigger;
+      words_q        <= start_total;
+      hit_count_q    <= start_hits;
+      flag_bits_q    <= start_flags;
     end
+
+    assign window_slot_q[w]    = slot_q;
+    assign header_address_q[w] = address_q;
+    assign event_number_q[w]   = number_q;
+    assign trigger_q[w]        = trigger_word_q;
+    assign total_q[w]          = words_q;
+    assign hits_q[w]           = hit_count_q;
+    assign flags_q[w]          = flag_bits_q;
   end
 
-  for (genvar w = 0; w < WINDOWS; w++) begin : g_unwritten
-    always_ff @(posedge clk) begin
-      if (start_valid && start_id == WIN_BITS'(w)) begin
-        unwritten_q[w] <= start_total;
-      end else if (data_go && data_id == WIN_BITS'(w)) begin
-        unwritten_q[w] <= unwritten_q[w] - EVENT_BITS'(1);
-      end
-    end
-  end
-
-  // BUILD TIME
-  // The counter reads 2 in the cycle after the first data word, so at the
-  // header it holds the cycles from the first write to the header inclusive.
+  // WORD COUNT AND BUILD TIME
+  // The gate opens while the window is active or any head holds a word, which
+  // covers every write below without waiting on the arbitration. The counter
+  // reads 2 in the cycle after the first data word, so at the header it holds
+  // the cycles from the first write to the header inclusive.
   for (genvar w = 0; w < WINDOWS; w++) begin : g_build
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        build_q[w] <= '0;
-      end else if (data_go && data_id == WIN_BITS'(w) && !written_q[w]) begin
-        build_q[w] <= BUILD_BITS'(2);
-      end else if (written_q[w] && active_q[w] && build_q[w] != '1) begin
-        build_q[w] <= build_q[w] + BUILD_BITS'(1);
+    logic                  build_clk;
+    logic                  start_match;
+    logic                  data_match;
+    logic [EVENT_BITS-1:0] unwritten_count_q;
+    logic [BUILD_BITS-1:0] build_count_q;
+
+    assign start_match = start_valid && start_id == WIN_BITS'(w);
+    assign data_match  = data_go && data_id == WIN_BITS'(w);
+
+    rwb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (start_match || active_q[w] || head_valid_q != '0),
+      .test_enable (scan_en),
+      .gated_clk   (build_clk)
+    );
+
+    always_ff @(posedge build_clk) begin
+      if (start_match) begin
+        unwritten_count_q <= start_total;
+      end else if (data_match) begin
+        unwritten_count_q <= unwritten_count_q - EVENT_BITS'(1);
       end
     end
+
+    always_ff @(posedge build_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        build_count_q <= '0;
+      end else if (data_match && !written_q[w]) begin
+        build_count_q <= BUILD_BITS'(2);
+      end else if (written_q[w] && active_q[w] && build_count_q != '1) begin
+        build_count_q <= build_count_q + BUILD_BITS'(1);
+      end
+    end
+
+    assign unwritten_q[w] = unwritten_count_q;
+    assign build_q[w]     = build_count_q;
   end
 
   // HEADER
@@ -409,11 +519,20 @@ module rwb_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_clk;
+
+  rwb_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (header_go || data_go),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (header_go) begin
       write_address <= header_address_q[header_id];
       write_data    <= header_word;
-    end else if (data_go) begin
+    end else begin
       write_address <= data_address;
       write_data    <= data_word;
     end
@@ -435,33 +554,50 @@ module rwb_merge
   end
 
   // COMMIT
+  logic commit_clk;
+
+  rwb_clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (commit),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_head_q <= '0;
-      queue_tail_q <= '0;
       queue_done_q <= '0;
-      commit_point <= '0;
       commit_event <= 1'b0;
     end else begin
       if (start_valid) begin
-        queue_tail_q                                 <= queue_tail_q + (QUEUE_BITS+1)'(1);
-        queue_done_q[queue_tail_q[QUEUE_BITS-1:0]]   <= 1'b0;
+        queue_done_q[queue_tail_q[QUEUE_BITS-1:0]] <= 1'b0;
       end
       if (header_go) begin
         queue_done_q[window_slot_view[header_id]] <= 1'b1;
       end
       commit_event <= commit;
-      if (commit) begin
-        queue_head_q <= queue_head_q + (QUEUE_BITS+1)'(1);
-        commit_point <= queue_end_q[queue_head_q[QUEUE_BITS-1:0]];
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_valid) begin
-      queue_end_q[queue_tail_q[QUEUE_BITS-1:0]] <= start_base + POINTER_BITS'(1) + POINTER_BITS'(start_total);
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_tail_q <= '0;
+    end else begin
+      queue_tail_q <= queue_tail_q + (QUEUE_BITS+1)'(1);
     end
+  end
+
+  always_ff @(posedge commit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head_q <= '0;
+      commit_point <= '0;
+    end else begin
+      queue_head_q <= queue_head_q + (QUEUE_BITS+1)'(1);
+      commit_point <= queue_end_q[queue_head_q[QUEUE_BITS-1:0]];
+    end
+  end
+
+  always_ff @(posedge start_clk) begin
+    queue_end_q[queue_tail_q[QUEUE_BITS-1:0]] <= start_base + POINTER_BITS'(1) + POINTER_BITS'(start_total);
   end
 
   // CHECKS
