@@ -36,6 +36,7 @@ module rwb_lane_rx_tb;
   rwb_lane_rx #(.LANE(LANE)) dut (
     .clk_hit       (clk_hit),
     .rst_hit_n     (rst_hit_n),
+    .scan_en       (1'b0),
     .tile_id       (TILE),
     .hit_valid     (hit_valid),
     .hit_data      (hit_data),

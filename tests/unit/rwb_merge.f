@@ -1,1 +1,2 @@
+rtl/rwb_clock_gate.sv
 rtl/rwb_merge.sv

@@ -32,6 +32,7 @@ module rwb_merge_tb;
   rwb_merge dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .start_valid   (start_valid),
     .start_id      (start_id),
     .start_base    (start_base),

@@ -18,6 +18,7 @@ module rwb_overlap_tracker_tb;
   rwb_overlap_tracker dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .claim_first   (claim_first),
     .claim_width   (claim_width),
     .claim_valid   (claim_valid),

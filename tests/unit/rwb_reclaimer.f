@@ -1,2 +1,3 @@
+rtl/rwb_clock_gate.sv
 rtl/rwb_overlap_tracker.sv
 rtl/rwb_reclaimer.sv

@@ -27,6 +27,7 @@ module rwb_reclaimer_tb;
   rwb_overlap_tracker tracker (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .claim_first   (claim_first),
     .claim_width   (claim_width),
     .claim_valid   (claim_valid),
