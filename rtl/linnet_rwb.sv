@@ -477,7 +477,19 @@ module linnet_rwb
       end
     end
 
-    always_ff @(posedge clk_core) begin
+    logic toward_enable;
+    logic toward_clk;
+
+    assign toward_enable = free_valid || claim_out_valid || start_out_valid;
+
+    rwb_clock_gate u_toward_gate (
+      .clk         (clk_core),
+      .enable      (toward_enable),
+      .test_enable (scan_en),
+      .gated_clk   (toward_clk)
+    );
+
+    always_ff @(posedge toward_clk) begin
       if (free_valid) begin
         tile_free_index[tile] <= free_index;
         tile_free_turn[tile]  <= free_turn;
@@ -505,7 +517,19 @@ module linnet_rwb
       end
     end
 
-    always_ff @(posedge clk_core) begin
+    logic from_enable;
+    logic from_clk;
+
+    assign from_enable = tile_size_valid[tile] || tile_rd_valid[tile];
+
+    rwb_clock_gate u_from_gate (
+      .clk         (clk_core),
+      .enable      (from_enable),
+      .test_enable (scan_en),
+      .gated_clk   (from_clk)
+    );
+
+    always_ff @(posedge from_clk) begin
       if (tile_size_valid[tile]) begin
         size_id[tile]    <= tile_size_id[tile];
         size_hits[tile]  <= tile_size_hits[tile];

@@ -113,7 +113,16 @@ module rwb_event_buffer (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  logic write_clk;
+
+  rwb_clock_gate u_write_gate (
+    .clk         (clk_core),
+    .enable      (write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (write_valid) begin
       write_address_q <= write_address;
       write_data_q    <= write_data;

@@ -69,7 +69,16 @@ module rwb_link_tx (
     end
   end
 
-  always_ff @(posedge clk_link) begin
+  logic data_clk;
+
+  rwb_clock_gate u_data_gate (
+    .clk         (clk_link),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (word_load) begin
       link_data <= read_data;
     end

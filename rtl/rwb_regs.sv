@@ -301,22 +301,40 @@ module rwb_regs #(
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      trigger_q      <= 1'b0;
-      lost_q         <= '0;
-      event_q        <= 1'b0;
-      bcr_q          <= 1'b0;
-      dropped_q      <= '0;
-      triggers_count <= '0;
-      lost_count     <= '0;
-      events_count   <= '0;
-      bcr_count      <= '0;
-      dropped_count  <= '0;
+      trigger_q <= 1'b0;
+      lost_q    <= '0;
+      event_q   <= 1'b0;
+      bcr_q     <= 1'b0;
+      dropped_q <= '0;
     end else begin
       trigger_q <= count_trigger;
       lost_q    <= count_lost;
       event_q   <= count_event;
       bcr_q     <= count_bcr;
       dropped_q <= count_dropped;
+    end
+  end
+
+  logic counter_enable;
+  logic counter_clk;
+
+  assign counter_enable = trigger_q || lost_q != '0 || event_q || bcr_q || dropped_q != '0;
+
+  rwb_clock_gate u_counter_gate (
+    .clk         (clk_core),
+    .enable      (counter_enable),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      triggers_count <= '0;
+      lost_count     <= '0;
+      events_count   <= '0;
+      bcr_count      <= '0;
+      dropped_count  <= '0;
+    end else begin
       if (trigger_q) begin
         triggers_count <= triggers_count + 32'd1;
       end
@@ -367,7 +385,16 @@ module rwb_regs #(
   assign tile_index  = 2'(access_address[5:3] - 3'd2);
   assign tile_value  = stat_data[16*tile_index +: 16];
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  logic read_clk;
+
+  rwb_clock_gate u_read_gate (
+    .clk         (clk_core),
+    .enable      (perform || finish),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_value <= '0;
     end else if (perform) begin
@@ -376,7 +403,7 @@ module rwb_regs #(
   end
 
   // read_hold is not reset, so that data of an access completed before a core reset survives it.
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge read_clk) begin
     if (finish) begin
       read_hold <= tile_access ? {16'd0, tile_value} : read_value;
     end

@@ -275,7 +275,17 @@ module rwb_trigger_rx (
     write_gray   <= write_gray_next;
   end
 
-  always_ff @(posedge clk_bx) begin
+  // FIFO STORE
+  logic storage_clk;
+
+  rwb_clock_gate u_storage_gate (
+    .clk         (clk_bx),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
     if (write_enable) begin
       storage[write_binary[PTR_BITS-2:0]] <= {crossing, accept_pin && enabled_bx, bcr_pin, load_mark, enabled_bx};
     end
