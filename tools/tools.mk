@@ -56,16 +56,21 @@ endef
 
 # EQUIVALENCE
 EQUIV := eqcheck
-EQUIV_WALL ?= 3600
+EQUIV_WALL ?= 1800
+EQUIV_THREADS ?= 8
 
 # run_equivalence: top, sources, synthesis folder, macro Liberty, clocks, netlist
 # The proof runs in the real folder of the synthesis run, with its inputs one folder below, since the checker
 # refuses paths through a link and inputs in its working folder. A layout netlist has its chains stitched, so the
 # copy that is proved has its scan outputs cut off and tied to 0 as in the RTL, and scan_en is held at 0.
+# An x of the RTL may take any value that serves (golden_x: dont_care). The window control reads its five-entry
+# trigger queue with a three-bit index, which a simulator answers with x past the end and synthesis with any
+# value. The head never passes the end after a reset, but the proof starts the RTL from any state, where the two
+# cannot agree. The reads that give an x are listed after the verdict, so that a new one is seen.
 define run_equivalence
 	@mkdir -p $(3)/equivalence
 	$(SYNTH) ref --top $(1) --lib $(SLOW_LIB) $(foreach lib,$(4),--lib $(lib)) --ignore-assertions \
-	-o $(3)/equivalence/reference.v $(2) > $(3)/equivalence/reference.log 2>&1
+	--findings $(3)/equivalence/reference.findings -o $(3)/equivalence/reference.v $(2) > $(3)/equivalence/reference.log 2>&1
 	sed -E $(if $(filter %synth.v,$(6)),'',"s/\.([A-Z_]+)\(scan_out\[([0-9]+)\]\)/.\1()/g; s/^( *)output \[([0-9]+):0\] scan_out;/&\n\1assign scan_out = {{\2{1'b0}}, 1'b0};/") \
 	$(6) > $(3)/equivalence/netlist.v
 	printf '%s\n' "input_paths:" \
@@ -73,12 +78,13 @@ define run_equivalence
 	"  - ['equivalence/netlist.v', 'equivalence/reference.v.boxes']" \
 	"verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
 	"liberty_files: ['$(SLOW_LIB)'$(foreach lib,$(4),$(comma) '$(realpath $(lib))')]" \
-	"mode: replace" "golden_x: free" "coarse_cells: true" "control_rule: off" \
+	"mode: replace" "golden_x: dont_care" "coarse_cells: true" "control_rule: off" \
 	"clock: [$(subst $(space),$(comma) ,$(strip $(5)))]" "constants: {scan_en: 0}" \
-	$(if $(filter %synth.v,$(6)),"hints: ['stages']") "budget_wall_s: $(EQUIV_WALL)" \
+	$(if $(filter %synth.v,$(6)),"hints: ['stages']") "budget_wall_s: $(EQUIV_WALL)" "threads: $(EQUIV_THREADS)" \
 	"report_json: equivalence/report.json" > $(3)/equivalence.yaml
 	cd $$(realpath $(3)) && $(EQUIV) --config equivalence.yaml > equivalence/equivalence.log 2>&1; \
-	status=$$?; tail -3 equivalence/equivalence.log; exit $$status
+	status=$$?; tail -3 equivalence/equivalence.log; \
+	grep -E '^x |can pass the end' equivalence/reference.findings | sed 's/^/x of the reference: /'; exit $$status
 endef
 
 comma := ,
