@@ -175,60 +175,47 @@ module rwb_event_buffer (
   assign take_pointer = (master_state == M_FLUSH) && request_seen;
   assign core_flush   = core_reset || reset_pending;
 
-  // The state resets to the flush that a core reset starts anyway, so that it is known from the first cycle.
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      master_state <= M_FLUSH;
-      flush_m      <= 1'b1;
-      phase_count  <= '0;
-    end else begin
-      unique case (master_state)
-        M_RUN: begin
-          if (core_flush || request_core) begin
-            master_state <= M_FLUSH;
-            flush_m      <= 1'b1;
-          end
-        end
-        M_FLUSH: begin
-          if (request_seen && !request_core && !core_reset) begin
-            master_state <= M_HOLD;
-            phase_count  <= '0;
-          end
-        end
-        M_HOLD: begin
-          phase_count <= phase_count + 4'd1;
-          if (phase_count == HOLD_LAST) begin
-            master_state <= M_LOW;
-            flush_m      <= 1'b0;
-            phase_count  <= '0;
-          end
-        end
-        M_LOW: begin
-          if (phase_count != LOW_LAST) begin
-            phase_count <= phase_count + 4'd1;
-          end else if (core_flush || request_core) begin
-            master_state <= M_FLUSH;
-            flush_m      <= 1'b1;
-          end else if (sent_core_binary == committed_binary) begin
-            master_state <= M_RUN;
-          end
-        end
-        default: begin
+  always_ff @(posedge clk_core) begin
+    unique case (master_state)
+      M_RUN: begin
+        if (core_flush || request_core) begin
           master_state <= M_FLUSH;
           flush_m      <= 1'b1;
+          request_seen <= 1'b0;
         end
-      endcase
-    end
-  end
-
-  // The request flag is cleared whenever the master is out of the flush, and has no reset, so that it still sees a
-  // request that comes and goes while the core is held in reset.
-  always_ff @(posedge clk_core) begin
-    if (master_state != M_FLUSH || (request_seen && !request_core && !core_reset)) begin
-      request_seen <= 1'b0;
-    end else begin
-      request_seen <= request_seen || request_core;
-    end
+      end
+      M_FLUSH: begin
+        request_seen <= request_seen || request_core;
+        if (request_seen && !request_core && !core_reset) begin
+          master_state <= M_HOLD;
+          phase_count  <= '0;
+        end
+      end
+      M_HOLD: begin
+        phase_count <= phase_count + 4'd1;
+        if (phase_count == HOLD_LAST) begin
+          master_state <= M_LOW;
+          flush_m      <= 1'b0;
+          phase_count  <= '0;
+        end
+      end
+      M_LOW: begin
+        if (phase_count != LOW_LAST) begin
+          phase_count <= phase_count + 4'd1;
+        end else if (core_flush || request_core) begin
+          master_state <= M_FLUSH;
+          flush_m      <= 1'b1;
+          request_seen <= 1'b0;
+        end else if (sent_core_binary == committed_binary) begin
+          master_state <= M_RUN;
+        end
+      end
+      default: begin
+        master_state <= M_FLUSH;
+        flush_m      <= 1'b1;
+        request_seen <= 1'b0;
+      end
+    endcase
   end
 
   // COMMITTED POINTER
@@ -337,46 +324,38 @@ module rwb_event_buffer (
   assign leave = (slave_state == S_WAIT) && !flush_link;
 
   // The request rises one cycle after the link stops, because the last word on the pins is counted at the edge
-  // that stops it. The core then sees the final sent pointer before it sees the request. The reset value is the
-  // request that a link reset raises anyway.
-  always_ff @(posedge clk_link or negedge rst_link_n) begin
-    if (!rst_link_n) begin
-      slave_state      <= S_REQUEST;
-      request_s        <= 1'b1;
-      slave_held       <= 1'b0;
-      slave_flush_seen <= 1'b0;
-    end else begin
-      unique case (slave_state)
-        S_RUN: begin
-          if (link_reset || flush_link) begin
-            slave_state      <= S_REQUEST;
-            request_s        <= 1'b0;
-            slave_held       <= 1'b0;
-            slave_flush_seen <= flush_link;
-          end
-        end
-        S_REQUEST: begin
-          request_s        <= 1'b1;
-          slave_held       <= request_s;
-          slave_flush_seen <= slave_flush_seen || flush_link;
-          if (slave_held && slave_flush_seen && !link_reset) begin
-            slave_state <= S_WAIT;
-            request_s   <= 1'b0;
-          end
-        end
-        S_WAIT: begin
-          if (leave) begin
-            slave_state <= S_RUN;
-          end
-        end
-        default: begin
+  // that stops it. The core then sees the final sent pointer before it sees the request.
+  always_ff @(posedge clk_link) begin
+    unique case (slave_state)
+      S_RUN: begin
+        if (link_reset || flush_link) begin
           slave_state      <= S_REQUEST;
-          request_s        <= 1'b1;
+          request_s        <= 1'b0;
           slave_held       <= 1'b0;
-          slave_flush_seen <= 1'b0;
+          slave_flush_seen <= flush_link;
         end
-      endcase
-    end
+      end
+      S_REQUEST: begin
+        request_s        <= 1'b1;
+        slave_held       <= request_s;
+        slave_flush_seen <= slave_flush_seen || flush_link;
+        if (slave_held && slave_flush_seen && !link_reset) begin
+          slave_state <= S_WAIT;
+          request_s   <= 1'b0;
+        end
+      end
+      S_WAIT: begin
+        if (leave) begin
+          slave_state <= S_RUN;
+        end
+      end
+      default: begin
+        slave_state      <= S_REQUEST;
+        request_s        <= 1'b1;
+        slave_held       <= 1'b0;
+        slave_flush_seen <= 1'b0;
+      end
+    endcase
   end
 
   assign read_stop = (slave_state != S_RUN) || link_reset || flush_link;
