@@ -29,6 +29,7 @@ module rwb_event_buffer_tb;
     .rst_core_n     (rst_core_n),
     .clk_link       (clk_link),
     .rst_link_n     (rst_link_n),
+    .scan_en        (1'b0),
     .write_valid    (write_valid),
     .write_address  (write_address),
     .write_data     (write_data),

@@ -70,7 +70,7 @@ module rwb_overlap_tracker_tb;
     for (int b = 0; b < BINS; b++) begin
       count[b] = 0;
     end
-    rst_n         = 1'b0;
+    rst_n         = 1'b1;
     claim_first   = '0;
     claim_width   = '0;
     claim_valid   = 1'b0;
@@ -78,6 +78,8 @@ module rwb_overlap_tracker_tb;
     release_first = '0;
     release_width = '0;
     held_once     = 1'b0;
+    // The reset falls after time zero, so that registers behind a closed clock gate see its edge.
+    #1 rst_n = 1'b0;
     repeat (3) @(posedge clk);
     #1 rst_n = 1'b1;
 

@@ -1,2 +1,3 @@
+rtl/rwb_clock_gate.sv
 tests/unit/rwb_sync_skew.sv
 rtl/rwb_regs.sv

@@ -41,6 +41,7 @@ module rwb_regs_tb;
     .rst_cfg_n      (rst_cfg_n),
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
+    .scan_en        (1'b0),
     .cfg_req        (cfg_req),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),

@@ -28,6 +28,7 @@ module rwb_trigger_rx_tb;
     .rst_bx_n       (rst_bx_n),
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
+    .scan_en        (1'b0),
     .trg_accept     (trg_accept),
     .trg_bcr        (trg_bcr),
     .trigger_enable (trigger_enable),
