@@ -460,9 +460,6 @@ module linnet_rwb
         tile_claim_valid[tile] <= 1'b0;
         tile_start_valid[tile] <= 1'b0;
         tile_credit[tile]      <= 1'b0;
-        tile_crossing[tile]    <= '0;
-        tile_accept[tile]      <= '0;
-        tile_pileup[tile]      <= '0;
         tile_stat_sel[tile]    <= '0;
       end else begin
         tile_restart[tile]     <= restart_busy;
@@ -470,10 +467,33 @@ module linnet_rwb
         tile_claim_valid[tile] <= claim_out_valid;
         tile_start_valid[tile] <= start_out_valid;
         tile_credit[tile]      <= word_credit[tile];
-        tile_crossing[tile]    <= crossing;
-        tile_accept[tile]      <= cfg_accept;
-        tile_pileup[tile]      <= cfg_pileup;
         tile_stat_sel[tile]    <= stat_sel;
+      end
+    end
+
+    // The crossing count, the accept range and the pileup limit are loaded only when they change.
+    logic count_enable;
+    logic count_clk;
+
+    assign count_enable = (crossing != tile_crossing[tile]) || (cfg_accept != tile_accept[tile])
+                          || (cfg_pileup != tile_pileup[tile]);
+
+    rwb_clock_gate u_count_gate (
+      .clk         (clk_core),
+      .enable      (count_enable),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        tile_crossing[tile] <= '0;
+        tile_accept[tile]   <= '0;
+        tile_pileup[tile]   <= '0;
+      end else begin
+        tile_crossing[tile] <= crossing;
+        tile_accept[tile]   <= cfg_accept;
+        tile_pileup[tile]   <= cfg_pileup;
       end
     end
 
@@ -509,11 +529,30 @@ module linnet_rwb
       if (!core_reset_n) begin
         size_valid[tile] <= 1'b0;
         word_valid[tile] <= 1'b0;
-        stat_data[tile]  <= '0;
       end else begin
         size_valid[tile] <= tile_size_valid[tile];
         word_valid[tile] <= tile_rd_valid[tile];
-        stat_data[tile]  <= tile_stat_data[tile];
+      end
+    end
+
+    // The selected counter is loaded only when it changes.
+    logic stat_enable;
+    logic stat_clk;
+
+    assign stat_enable = tile_stat_data[tile] != stat_data[tile];
+
+    rwb_clock_gate u_stat_gate (
+      .clk         (clk_core),
+      .enable      (stat_enable),
+      .test_enable (scan_en),
+      .gated_clk   (stat_clk)
+    );
+
+    always_ff @(posedge stat_clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        stat_data[tile] <= '0;
+      end else begin
+        stat_data[tile] <= tile_stat_data[tile];
       end
     end
 
