@@ -76,9 +76,11 @@ foreach net $region_nets {
 }
 
 # GATED BRANCHES
-# The tree builder does not balance the trees behind the window contexts' clock gates against the rest of their
-# region, so their registers came out 0.8 ns behind the band's. After the tree is built, each gate's clock input is
-# moved up its region's tree to the buffer whose output leaves the gated registers nearest the region's own.
+# The tree builder takes a clock gate's input as a leaf of its region and builds the tree behind the gate apart,
+# so the gated registers come out later than the region's own by that tree's insertion delay (0.8 ns behind the
+# band's in an early build). After the tree is built, each gate's clock input is moved up its region's tree to the
+# buffer whose output leaves the gated registers nearest the region's ungated ones. A gate's registers are found
+# by tracing its output through the buffers below it.
 proc tree_buffers {net} {
     set found {}
     set nets [list $net]
@@ -100,64 +102,105 @@ proc tree_buffers {net} {
     return $found
 }
 
+proc tree_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    foreach buffer [tree_buffers $net] {
+        lappend nets [[$buffer findITerm X] getNet]
+    }
+    foreach current $nets {
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
 proc clock_arrival {pin_name} {
-    return [get_property [get_pins [string map {[ \\[ ] \\]} $pin_name]] arrival_max_rise]
+    return [get_property [get_pins [string map {[ \\[ ] \\] \\ ""} $pin_name]] arrival_max_rise]
+}
+
+proc iterm_arrival {iterm} {
+    return [clock_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc median {values} {
+    set values [lsort -real $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
 }
 
 proc balance_gated_branches {region_nets} {
     set block [ord::get_db_block]
     estimate_parasitics -placement
+
+    # Region buffers and the ungated leaves
     set buffers {}
-    foreach net $region_nets {
-        lappend buffers {*}[tree_buffers $net]
-    }
     set leaves {}
-    foreach pin [get_pins -quiet [all_registers -clock clk_core -clock_pins]] {
-        lappend leaves [get_property $pin arrival_max_rise]
+    foreach net $region_nets {
+        foreach buffer [tree_buffers $net] {
+            set box [$buffer getBBox]
+            lappend buffers [list $buffer [clock_arrival [$buffer getName]/X] [$box xMin] [$box yMin]]
+        }
+        foreach iterm [tree_sinks $net] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master getName] ne "sg13g2_slgcp_1" && [$master getType] ne "BLOCK"} {
+                set arrival [iterm_arrival $iterm]
+                if {$arrival ne ""} {
+                    lappend leaves $arrival
+                }
+            }
+        }
     }
-    set leaves [lsort -real $leaves]
-    set target [lindex $leaves [expr {[llength $leaves] / 2}]]
+    set target [median $leaves]
+    puts [format "CTS gated branches: %d buffers, %d ungated leaves, target %.2f ns" [llength $buffers] \
+        [llength $leaves] $target]
+
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
             continue
         }
-        set gate [string map {\\ ""} [$inst getName]]
+        set gate [$inst getName]
         set input [clock_arrival $gate/CLK]
         set behind {}
-        set context [string range $gate 0 [string last .u_gate $gate]]
-        foreach pin [get_pins -quiet [all_registers -clock clk_core -clock_pins]] {
-            if {[string equal -length [string length $context] $context [get_full_name $pin]]} {
-                lappend behind [get_property $pin arrival_max_rise]
+        foreach iterm [tree_sinks [[$inst findITerm GCLK] getNet]] {
+            set arrival [iterm_arrival $iterm]
+            if {$arrival ne ""} {
+                lappend behind $arrival
             }
         }
         if {![llength $behind] || $input eq ""} {
             continue
         }
-        set behind [lsort -real $behind]
-        set insertion [expr {[lindex $behind [expr {[llength $behind] / 2}]] - $input}]
+        set insertion [expr {[median $behind] - $input}]
         set wanted [expr {$target - $insertion}]
+        if {$insertion < 0.3 || $input - $wanted < 0.1} {
+            continue
+        }
         set gate_x [[$inst getBBox] xMin]
         set gate_y [[$inst getBBox] yMin]
         set best ""
         set best_cost 1e9
-        foreach buffer $buffers {
-            set arrival [clock_arrival [$buffer getName]/X]
-            set x [[$buffer getBBox] xMin]
-            set y [[$buffer getBBox] yMin]
+        foreach entry $buffers {
+            lassign $entry buffer arrival x y
             set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0}]
             set cost [expr {abs($arrival + 0.0005 * $distance - $wanted)}]
             if {$distance < 400 && $cost < $best_cost} {
                 set best $buffer
+                set best_arrival $arrival
                 set best_cost $cost
             }
         }
-        if {$best eq "" || $insertion < 0.3} {
+        if {$best eq ""} {
             continue
         }
         set clock_pin [$inst findITerm CLK]
         $clock_pin disconnect
         $clock_pin connect [[$best findITerm X] getNet]
         puts [format "CTS gate %s: input %.2f ns, its registers %.2f ns later, moved to %s at %.2f ns" $gate $input \
-            $insertion [$best getName] [clock_arrival [$best getName]/X]]
+            $insertion [$best getName] $best_arrival]
     }
 }
