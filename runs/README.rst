@@ -20,4 +20,6 @@ r07   linnet_rwb routed       +1.747     0         +0.149    0%         0       
 r08   rwb_tile   routed       +0.760     0         +0.106    0%         0         2.07 mm2 die, 62% / 67%
 r08   linnet_rwb routed       +1.924     0         +0.120    0%         0         10.63 mm2 die, band 61.3%
 r09   both       routed       +0.760     0         +0.106    not run    not run   flat timing of r08, own checks
+r10   rwb_tile   routed       +0.62      0         +0.10     0%         0         2.06 mm2 die, 62% / 67%
+r10   linnet_rwb routed       +1.19      0         +0.11     0%         0         10.59 mm2 die, band 58.1%
 ===== ========== ============ ========== ========= ========= ========== ========= ==========================

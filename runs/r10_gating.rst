@@ -1,0 +1,84 @@
+r10: both levels rebuilt with the clock gates in the RTL
+=========================================================
+
+The clock-gating check of r08 found 89.15% of the tile's flops behind a gate, 4.76% of the top's and 73.12% of
+the block's, against the 90% of the requirements. Synthesis's own gating could not reach the top's stores,
+counters and pipelines, so the gates went into the RTL through the clock-gate wrapper, each group of registers
+behind a gate whose enable is exactly the condition under which the group may change:
+
+- tile: each lane FIFO entry by its slot's write and the capture word by ``hit_valid``, in clk_hit;
+- merge: the start record, the per-window addresses, records, counts and build times, each input-buffer entry
+  and head, the event-buffer write and the commit pointer;
+- overlap tracker, reclaimer and window control: the claim range, release mask and reference counts in groups of
+  16 bins, the reclaimer's pass, pick and deferred bits in groups of 16, the window control's queue, candidate,
+  claim, reports, allocation, placement and start;
+- top: the data registers beside each tile's pins, the crossing count, accept range, pileup limit and selected
+  counter (loaded when they change), the register port's counters and read value, the trigger FIFO store, the
+  event buffer's write register and the link word.
+
+Synchronizer and reset stages stay ungated. Every gate takes ``scan_en`` as its test enable. Both levels were
+rebuilt by ``make linnet_rwb-gds`` at commit ``6c1d1f7`` (18 minutes on 8 threads), with the gated branches of
+the top's trunk found by tracing each gate's output tree.
+
+.. image:: r10_gating/top.png
+   :width: 400
+
+Results
+-------
+
+============================== ===================== ===================== =====================
+item                           rwb_tile r08          rwb_tile r10          linnet_rwb r10
+============================== ===================== ===================== =====================
+cells after synthesis          45,632                44,829                33,540 (r08: 41,847)
+clock gates                    8                     26                    120 (r08: 3)
+flops behind a gate            89.15%                96.14%                90.61% (r08: 4.76%)
+die (um)                       1,122.7 x 1,844.6     1,120.3 x 1,840.9     4,600.8 x 2,302.0
+utilization at the floorplan   61.98%                61.95%                58.10% of the band
+clk_core WNS, placement        +1.227                +1.58                 +1.75
+clk_core WNS, clock tree       +0.326                +0.39                 +1.26
+clk_core WNS, global route     +0.173                +0.31                 +1.08
+WNS, extracted                 +0.760                +0.62                 +1.19
+hold WNS, extracted            +0.106                +0.10                 +0.11
+detailed route violations      0                     0                     0
+antenna violations             0                     0                     0
+============================== ===================== ===================== =====================
+
+Over the block, with the tile counted four times, 95.09% of the flops are behind a gate (39,793 of 41,849). The
+check reads the placed netlists::
+
+    level                           flops    gated    share
+    rwb_tile                         8471     8144   96.14%
+    linnet_rwb                       7965     7217   90.61%
+    all, tile counted 4 times       41849    39793   95.09%
+
+The top's synthesized netlist is now proved equal to the RTL in 15 s, and the tile's too. The four-state bench,
+the directed cases, the unit benches, scan shift of every chain at both levels, the four-state reset check of the
+RTL and the gating check pass on this RTL.
+
+Clock latency and skew
+----------------------
+
+``make checks-route`` on the final databases (extracted with the platform's rules)::
+
+    linnet_rwb band flops      slow   7455  2.921    4.474    1.553
+    linnet_rwb u_tile0         slow   7839  2.735    2.943    0.208
+    linnet_rwb whole block     slow   38813 2.735    4.474    1.739
+    linnet_rwb whole block     fast   38813 1.265    1.969    0.704
+    PASS linnet_rwb whole block at slow: insertion 2.735 to 4.474 ns, limit 5.1
+    FAIL linnet_rwb whole block at slow: skew 1.739 ns, limit 0.8 across the block
+
+Insertion delay and the skew within each tile (0.208 ns slow) pass. The block's skew at the slow corner does
+not: in r08 the band's registers arrived at 3.00 to 3.18 ns, and they now spread from 2.92 to 4.47 ns. Most of
+the band's registers are now behind 120 gates instead of 3, and the trunk script moves each gate's clock input up
+its region's tree to make up for the tree behind it. The gates' inputs came out of the tree builder at about
+3.5 ns against 3.02 ns for the region's ungated leaves, and after the moves the gated registers still land
+anywhere from 0.1 ns early to 1.45 ns late. A try that let each tree buffer take at most three moved gates gave
+the same spread (2.69 to 4.44 ns) and was not kept. Timing closes in spite of the skew, with +1.19 ns of setup and
++0.11 ns of hold on extracted wires, but the limit of 0.8 ns across the block is missed and stays open. Building
+the band's tree through the gates in one pass, so that the builder balances them, is the next step.
+
+The event buffer's SRAM clock pins are now reached at 3.48 to 3.62 ns (1.13 ns in r08), later than the r08 plan
+of an early macro clock, since the band's whole tree is deeper.
+
+Not run on this build: the flow's own figures stand; sign-off's timing, DRC, LVS, power and IR drop were not run
+on it before the records were written.
