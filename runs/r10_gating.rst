@@ -77,6 +77,17 @@ the same spread (2.69 to 4.44 ns) and was not kept. Timing closes in spite of th
 +0.11 ns of hold on extracted wires, but the limit of 0.8 ns across the block is missed and stays open. Building
 the band's tree through the gates in one pass, so that the builder balances them, is the next step.
 
+Flat timing
+-----------
+
+The top's final netlist with its four routed tiles linked flat, each level's own parasitics
+(``make checks-route``, 822 s on two threads)::
+
+    PASS setup at slow: worst 0.953 ns, total 0.000 ns, 0 endpoints below 0
+    PASS hold at slow: worst 0.150 ns, total 0.000 ns, 0 endpoints below 0
+    PASS setup at fast: worst 4.871 ns, total 0.000 ns, 0 endpoints below 0
+    PASS hold at fast: worst 0.060 ns, total 0.000 ns, 0 endpoints below 0
+
 The event buffer's SRAM clock pins are now reached at 3.48 to 3.62 ns (1.13 ns in r08), later than the r08 plan
 of an early macro clock, since the band's whole tree is deeper.
 

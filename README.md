@@ -44,7 +44,7 @@ its floorplan.
 | setup and hold, top, routed (flow extraction) | >= 0 | +1.19 ns, hold +0.11 ns | r10 |
 | setup and hold, top, routed (sign-off timing) | >= 0 | +2.31 ns, hold +0.24 ns, every corner and mode read | r08 |
 | top DRC, power, IR drop (sign-off) | no marker, IR drop <= 1% | 0 markers, 56.47 mW, 0.05% without the tiles' current | r08 |
-| flat timing, top with its four routed tiles (own check) | >= 0 | setup +0.760 ns, hold +0.275 ns slow; setup +4.803 ns, hold +0.106 ns fast | r09 |
+| flat timing, top with its four routed tiles (own check) | >= 0 | setup +0.953 ns, hold +0.150 ns slow; setup +4.871 ns, hold +0.060 ns fast | r10 |
 | clk_core insertion delay (own check) | <= 5.1 ns | 2.74 to 4.47 ns slow, 1.27 to 1.97 ns fast | r10 |
 | clk_core skew (own check) | <= 0.8 ns across the block, <= 0.5 ns in a tile | 1.739 ns slow (missed), 0.704 ns fast; 0.208 ns in each tile | r10 |
 | top die | twice as wide as tall, band at 62% | 4,600.8 x 2,302.0 um, 58.10% of the band | r10 |
