@@ -211,6 +211,16 @@ module linnet_rwb_tb;
     join
   end
 
+  // ASSERTIONS BEFORE RESET
+  // Every reset is low from time 0, but the first edges of each clock still act on the random power-up state, so
+  // the design's assertions are held off until four cycles of the slowest clock (clk_cfg) have passed in reset.
+  initial begin : assertion_control
+    $assertoff(0, dut);
+    #1;
+    #(4.0 * cfg_period);
+    $asserton(0, dut);
+  end
+
   // WATCHDOG
   initial begin
     watchdog_us = 900.0;
