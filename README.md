@@ -47,7 +47,7 @@ its floorplan.
 | flat timing, top with its four routed tiles (own check) | >= 0 | setup +0.953 ns, hold +0.150 ns slow; setup +4.871 ns, hold +0.060 ns fast | r10 |
 | clk_core insertion delay (own check) | <= 5.1 ns | 2.74 to 4.47 ns slow, 1.27 to 1.97 ns fast | r10 |
 | clk_core skew (own check) | <= 0.8 ns across the block, <= 0.5 ns in a tile | 1.739 ns slow (missed), 0.704 ns fast; 0.208 ns in each tile | r10 |
-| top die | twice as wide as tall, band at 62% | 4,600.8 x 2,302.0 um, 58.10% of the band | r10 |
+| top die | twice as wide as tall, band at 62% | 4,600.8 x 2,302.0 um, 58.10% of the band (missed) | r10 |
 | top cells after synthesis | planned 31,000 (lock: 62,000) | 33,540 (31,900 without buffers), 7,965 flops, 120 clock gates | r10 |
 | flops behind clock gates (own check) | >= 90% per level and in all | tile 96.14%, top 90.61%, block 95.09% | r10 |
 | equivalence of the synthesized netlists | proved | tile and top proved | r10 RTL |
@@ -79,6 +79,9 @@ Open:
 - Clock skew across the block at the slow corner is 1.739 ns against 0.8 ns (r10): the
   band's registers, now nearly all behind 120 gates, arrive from 2.92 to 4.47 ns. Timing
   closes in spite of it.
+- The band is at 58.10% of its rows against 62% (r10), since the clock gates cut the top
+  from 41,847 to 33,540 cells while the outline stays set by the tiles, the 20 um channels
+  and the 2:1 aspect. Channels of about 5 um would bring it back to 62%.
 - Sign-off: no whole run on r10 at either level. On earlier builds the tile's gate-level
   runs from a random start stopped on the trigger FIFO's assertion, and the tile's own
   mutant draw reached 24 of 30 (r06). `signoff/pending` lists what fails.
