@@ -81,7 +81,10 @@ Open:
   closes in spite of it.
 - The band is at 58.10% of its rows against 62% (r10), since the clock gates cut the top
   from 41,847 to 33,540 cells while the outline stays set by the tiles, the 20 um channels
-  and the 2:1 aspect. Channels of about 5 um would bring it back to 62%.
+  and the 2:1 aspect. Each channel carries the TopMetal1 strap pair that ties the band's
+  grid to the tiles' (10.4 um plus spacing), and even 14.4 um channels would leave the
+  band at about 59.9%, so the outline and the band's utilization cannot both be met as
+  the tiles stand.
 - Sign-off: no whole run on r10 at either level. On earlier builds the tile's gate-level
   runs from a random start stopped on the trigger FIFO's assertion, and the tile's own
   mutant draw reached 24 of 30 (r06). `signoff/pending` lists what fails.
