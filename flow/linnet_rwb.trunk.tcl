@@ -140,7 +140,13 @@ proc balance_gated_branches {region_nets} {
     # Region buffers and the ungated leaves
     set buffers {}
     set leaves {}
+    set region_gates {}
     foreach net $region_nets {
+        foreach iterm [tree_sinks $net] {
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+                lappend region_gates [[$iterm getInst] getName]
+            }
+        }
         foreach buffer [tree_buffers $net] {
             set box [$buffer getBBox]
             lappend buffers [list $buffer [clock_arrival [$buffer getName]/X] [$box xMin] [$box yMin]]
@@ -164,6 +170,11 @@ proc balance_gated_branches {region_nets} {
             continue
         }
         set gate [$inst getName]
+
+        # Only the gates of the clk_core regions move, so that no gate changes its clock.
+        if {$gate ni $region_gates} {
+            continue
+        }
         set input [clock_arrival $gate/CLK]
         set behind {}
         foreach iterm [tree_sinks [[$inst findITerm GCLK] getNet]] {
