@@ -173,9 +173,15 @@ module rwb_lane_rx #(
       .gated_clk   (entry_clk[e])
     );
 
+    // Each entry is a register of its own on its own gated clock, so that the array is read as wires and not
+    // as one memory with eight write clocks.
+    logic [32:0] entry_q;
+
     always_ff @(posedge entry_clk[e]) begin
-      entries[e] <= {channel_bad, capture_hit};
+      entry_q <= {channel_bad, capture_hit};
     end
+
+    assign entries[e] = entry_q;
   end
 
   // ===========================================================================
