@@ -91,5 +91,40 @@ The top's final netlist with its four routed tiles linked flat, each level's own
 The event buffer's SRAM clock pins are now reached at 3.48 to 3.62 ns (1.13 ns in r08), later than the r08 plan
 of an early macro clock, since the band's whole tree is deeper.
 
-Not run on this build: the flow's own figures stand; sign-off's timing, DRC, LVS, power and IR drop were not run
-on it before the records were written.
+The tile's whole sign-off
+-------------------------
+
+``signoff run signoff/rwb_tile.toml -j 4`` on this build took 74 minutes::
+
+    SIGNOFF FAIL rwb_tile (not signed off): 26 passed; failed: gatesim, rtl, record; not applicable: frozen,
+    rebuilt, levels, goals, faults
+
+============================== ==============================================================
+item                           rwb_tile r10, sign-off
+============================== ==============================================================
+setup, func                    +0.503 ns slow, +1.741 typical, +2.467 fast
+hold, func                     +0.086 ns fast, +0.171 typical, +0.309 slow
+setup and hold, shift          +25.94 ns, +0.086 ns
+power, workload seed 2, typ    32.90 mW (clock 9.75, sequential 21.30)
+static IR drop                 VDD 0.65%, VSS 0.94% (limit 2%)
+DRC (main rules), LVS          pass, pass
+coverage                       lines 99.35%, branches 98.91%
+mutants                        26 of 30, 15 of 20 in control logic (pass)
+clk_core skew in the tile      0.151 ns
+============================== ==============================================================
+
+Every layout, deck and timing check passed, as did lock, design, bench, size, structure, equivalence,
+crossings, coverage and mutants. What failed:
+
+- gatesim: every run fails from the second and third random starts, on the synthesized and the final netlist,
+  with ``restart did not end``. The trigger FIFO's flush handshake, which the top's RTL brings into the tile's
+  runs, can stay in its flush from a random power-up state, so the top never leaves its restart. The bench now
+  holds the assertions off until the resets have acted, which removes the stops at the first edges but not this.
+- rtl: an error, not a mismatch. The lane FIFO's entries, each written on its own gated clock, were read by the
+  check's RTL reader as one memory with eight write clocks, which no library maps (``$mem_v2``). Each entry is
+  now a register of its own inside its generate block (commit ``f9a8781``), and the check run alone on the same
+  r10 netlist then passed::
+
+      PASS  rtl          6 of 6 items passed, 136 s
+- record: ``runs/signoff.csv`` still holds r08's figures (setup +0.212 ns), and a run with ``--record`` was not
+  made.

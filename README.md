@@ -35,11 +35,11 @@ its floorplan.
 |---|---|---|---|
 | clk_core setup, tile, placed | WNS >= -0.39 ns at placement | +1.58 ns, TNS 0 | r10 |
 | setup and hold, tile, routed (flow extraction) | >= 0 | +0.62 ns, hold +0.10 ns | r10 |
-| setup and hold, tile, routed (sign-off timing) | >= 0 | +0.212 ns, hold +0.057 ns over every corner and mode | r08 |
+| setup and hold, tile, routed (sign-off timing) | >= 0 | +0.503 ns, hold +0.086 ns over every corner and mode | r10 |
 | tile cells after synthesis | planned 25,000 (lock: 50,000) | 44,829 (42,095 without buffers), 8,471 flops, 26 clock gates | r10 |
 | tile die, utilization at floorplan | 62% | 1,120.3 x 1,840.9 um, 61.95% (67% routed) | r10 |
 | tile routing | no overflow, no violation | 0 router violations, 0 antenna violations | r10 |
-| tile DRC and LVS (sign-off) | pass | pass | r08, r06 |
+| tile DRC and LVS (sign-off) | pass | pass | r10 |
 | clk_core setup, top, placed | WNS >= -0.39 ns at placement | +1.75 ns, TNS 0 | r10 |
 | setup and hold, top, routed (flow extraction) | >= 0 | +1.19 ns, hold +0.11 ns | r10 |
 | setup and hold, top, routed (sign-off timing) | >= 0 | +2.31 ns, hold +0.24 ns, every corner and mode read | r08 |
@@ -57,8 +57,8 @@ its floorplan.
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 17 of 20 (survivors in the reader's sizing, the tracker's count and the register port's read data) | r10 RTL |
 | directed cases of the second review | pass | 5 of 5 pass | bench, r10 RTL |
 | scan shift, both levels (own check) | every chain shifts | tile chains 2,611 to 2,612 (clk_core) and 636 (clk_hit); the top's own chains and the four tiles shift | r10 place, and in CI |
-| static IR drop | tile 2%, top 1% | tile 1.50% (VSS), 0.94% (VDD); top 0.05% without the tiles' current | r06, r08 |
-| sign-off, both levels | SIGNOFF PASS | not signed off: every layout, deck and timing check of the tile passed on r06 and r08; the top passed every layout, deck and timing check on r08 (DRC, power and IR drop in a later run); neither level has had a whole run on r10; `signoff/pending` lists the rest | r06, r08 |
+| static IR drop | tile 2%, top 1% | tile 0.94% (VSS), 0.65% (VDD); top 0.05% without the tiles' current | r10, r08 |
+| sign-off, both levels | SIGNOFF PASS | not signed off: the tile's whole run on r10 passed 26 checks, every layout, deck and timing check among them, and failed gatesim, rtl and record; the top passed every layout, deck and timing check on r08 and has had no whole run on r10; `signoff/pending` lists the rest | r10, r08 |
 
 Closed:
 
@@ -85,9 +85,10 @@ Open:
   grid to the tiles' (10.4 um plus spacing), and even 14.4 um channels would leave the
   band at about 59.9%, so the outline and the band's utilization cannot both be met as
   the tiles stand.
-- Sign-off: no whole run on r10 at either level. On earlier builds the tile's gate-level
-  runs from a random start stopped on the trigger FIFO's assertion, and the tile's own
-  mutant draw reached 24 of 30 (r06). `signoff/pending` lists what fails.
+- Sign-off: the tile's whole run on r10 fails gatesim (every run from the second and third
+  random starts ends with the restart never over, from the trigger FIFO's handshake below),
+  rtl (since mended in the RTL and passed when run again alone) and record. The top
+  has had no whole run on r10. `signoff/pending` lists what fails.
 - The trigger FIFO's flush handshake can end without a real exchange from a random
   power-up state, leaving the write pointer's binary and Gray copies apart; the assertion
   that catches it is right. The event buffer's flush handshake has no reset on its state
