@@ -21,8 +21,8 @@ in flight (`WINDOWS` = 3). Both levels are routed to GDS. The design is **not si
 off**. Figures below name their run record under `runs/` (slow corner, 5% OCV, the
 specified uncertainty). Those of r10 come from commit `6c1d1f7` (layout, the RTL with its
 clock gates), those of r08 from `320ebd8` and those of r06 from `58f3d01`. After r10 the lane
-FIFO's entries were recoded as one register each (commit `f9a8781`), the same logic, which the
-sign-off's RTL check proved against r10's tile netlist. The bench
+FIFO's entries were recoded as one register each (commit `f9a8781`), the same logic, on which the
+sign-off's RTL check passed against r10's tile netlist. The bench
 figures come from commit `1cbdcb7`, coverage and mutants marked r10 RTL from `3d7efcd`,
 the own checks on r08 (r09) from `d5b37e2`.
 
