@@ -164,6 +164,7 @@ module rwb_trigger_rx (
         end
       end
       S_REQUEST: begin
+        request_s        <= 1'b1;
         slave_held       <= 1'b1;
         slave_flush_seen <= slave_flush_seen || flush_bx;
         if (slave_held && slave_flush_seen && !bx_reset) begin
@@ -171,8 +172,15 @@ module rwb_trigger_rx (
           request_s   <= 1'b0;
         end
       end
+      // A reset here restarts the request at once rather than after flush_bx falls. From power-up, flush_bx can
+      // stay high for good while the core waits for a request, and the pointer is only cleared in S_REQUEST.
       S_WAIT: begin
-        if (!flush_bx) begin
+        if (bx_reset) begin
+          slave_state      <= S_REQUEST;
+          request_s        <= 1'b1;
+          slave_held       <= 1'b0;
+          slave_flush_seen <= flush_bx;
+        end else if (!flush_bx) begin
           slave_state <= S_RUN;
         end
       end
@@ -343,6 +351,7 @@ module rwb_trigger_rx (
         end
       end
       M_FLUSH: begin
+        flush_m      <= 1'b1;
         request_seen <= request_seen || request_core;
         if (request_seen && !request_core && !core_reset) begin
           master_state <= M_HOLD;
@@ -351,7 +360,7 @@ module rwb_trigger_rx (
       end
       M_HOLD: begin
         phase_count <= phase_count + 4'd1;
-        if (phase_count == HOLD_LAST) begin
+        if (phase_count >= HOLD_LAST) begin
           master_state <= M_LOW;
           flush_m      <= 1'b0;
           phase_count  <= '0;
@@ -359,7 +368,7 @@ module rwb_trigger_rx (
       end
       M_LOW: begin
         phase_count <= phase_count + 4'd1;
-        if (phase_count == LOW_LAST) begin
+        if (phase_count >= LOW_LAST) begin
           if (core_reset || reset_pending || request_core) begin
             master_state <= M_FLUSH;
             flush_m      <= 1'b1;

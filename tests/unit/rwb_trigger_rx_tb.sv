@@ -217,6 +217,11 @@ module rwb_trigger_rx_tb;
 
   initial begin
     errors          = 0;
+    entries         = 0;
+    accepts         = 0;
+    loads           = 0;
+    bx_cycle        = 0;
+    last_count      = '0;
     traffic         = 1'b0;
     accept_percent  = 30;
     bcr_period      = 0;
@@ -233,6 +238,46 @@ module rwb_trigger_rx_tb;
     rst_core_n      = 1'b0;
     for (int index = 0; index < 65536; index++) begin
       recorded[index] = 1'b0;
+    end
+
+    // RANDOM START
+    // Run with +verilator+rand+reset+2 and a seed, so that every flop starts random. Both resets are held as the
+    // top's bench holds them, and the entries after the release must then follow without a gap or a stray load.
+    if ($test$plusargs("random_start")) begin
+      fork
+        begin
+          #20us;
+          $fatal(1, "FAIL rwb_trigger_rx_tb random start: %0d entries by 20 us, the flush did not end", entries);
+        end
+      join_none
+
+      // The first edges act on random state before the resets reach the flops, so the receiver's assertions are
+      // held off until both resets have been applied for a few cycles of each clock.
+      $assertoff(0, dut);
+      #100ns;
+      $asserton(0, dut);
+      #400ns;
+      rst_core_n = 1'b1;
+      rst_bx_n   = 1'b1;
+      wait_entries(4);
+      if (armed || trigger_busy) begin
+        fail("armed or busy after reset from a random start");
+      end
+      traffic = 1'b1;
+      check_rate(100);
+      set_enable(1'b1);
+      check_rate(200);
+      if (accepts < 20) begin
+        fail($sformatf("only %0d accepts after a random start", accepts));
+      end
+      traffic = 1'b0;
+      $display("entries %0d, accepts %0d, loads %0d", entries, accepts, loads);
+      if (errors == 0) begin
+        $display("PASS rwb_trigger_rx_tb random start");
+      end else begin
+        $fatal(1, "FAIL rwb_trigger_rx_tb random start: %0d errors", errors);
+      end
+      $finish;
     end
 
     // POWER-UP
