@@ -427,7 +427,13 @@ the flush ``flush_m`` from M to S, each through ``rwb_sync``.
    fall. After it falls, ``flush_m`` stays low for at least 12 core cycles, so that the
    slowest S (clk_bx, 3 cycles of 25 ns) always sees the fall.
 #. S runs again when it sees ``flush_m`` low. S raises ``req_s`` only from running, so
-   an interrupted cycle always completes before the next one starts.
+   an interrupted cycle always completes before the next one starts. The one exception
+   is a reset of S while it waits for ``flush_m`` to fall: S then raises ``req_s`` again
+   at once, because from a power-up state ``flush_m`` may stay high until M sees a
+   request.
+#. Each side holds its own signal high in the state that raised it, and counts the low
+   time of ``flush_m`` to at least its last value, so that the exchange completes from
+   any power-up state of the handshake flops.
 
 For the event buffer the core keeps its pointers and regions through a link reset. While
 the link is flushing, the core drops each event as it commits (its words counted in
