@@ -10,29 +10,31 @@ foreach {layer adjustment} $LAYER_ADJUSTMENT {
 # The library's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8 sinks. Where the level has a
 # planned trunk, the tree is built only on the nets that the trunk leaves, on those behind the clock gates and on
 # the other clocks, since the builder would buffer the trunk again.
-set tree_nets {}
+set tree_options [list -buf_list $CTS_BUF_LIST -root_buf [lindex $CTS_BUF_LIST end] \
+    -sink_clustering_enable -sink_clustering_size $CTS_CLUSTER_SIZE \
+    -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER -max_skew $CTS_MAX_SKEW -balance_levels]
 if {[file exists flow/$level.trunk.tcl]} {
     source flow/$level.trunk.tcl
+    detailed_placement
+
+    # The trees behind the clock gates are built first and kept. The regions are built after them, so that the
+    # builder balances each gate's input against the delay of the finished tree behind it. Built in one pass, the
+    # gate counted as a plain leaf and its registers landed up to 1.5 ns late.
+    set gated_nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+            lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
+    clock_tree_synthesis {*}$tree_options -clk_nets $gated_nets
+
     set tree_nets [lmap net $region_nets {$net getName}]
     foreach port {clk_hit clk_link clk_bx clk_cfg} {
         lappend tree_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]
     }
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-            lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-        }
-    }
-    detailed_placement
-}
-set tree_options [list -buf_list $CTS_BUF_LIST -root_buf [lindex $CTS_BUF_LIST end] \
-    -sink_clustering_enable -sink_clustering_size $CTS_CLUSTER_SIZE \
-    -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER -max_skew $CTS_MAX_SKEW -balance_levels]
-if {[llength $tree_nets]} {
-    lappend tree_options -clk_nets $tree_nets
-}
-clock_tree_synthesis {*}$tree_options
-if {[llength [info procs balance_gated_branches]]} {
-    balance_gated_branches $region_nets
+    clock_tree_synthesis {*}$tree_options -clk_nets $tree_nets
+} else {
+    clock_tree_synthesis {*}$tree_options
 }
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
