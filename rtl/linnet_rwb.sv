@@ -482,6 +482,7 @@ module linnet_rwb
       .clk         (clk_core),
       .enable      (count_enable),
       .test_enable (scan_en),
+      .reset_n     (core_reset_n),
       .gated_clk   (count_clk)
     );
 
@@ -506,6 +507,7 @@ module linnet_rwb
       .clk         (clk_core),
       .enable      (toward_enable),
       .test_enable (scan_en),
+      .reset_n     (core_reset_n),
       .gated_clk   (toward_clk)
     );
 
@@ -545,6 +547,7 @@ module linnet_rwb
       .clk         (clk_core),
       .enable      (stat_enable),
       .test_enable (scan_en),
+      .reset_n     (core_reset_n),
       .gated_clk   (stat_clk)
     );
 
@@ -565,6 +568,7 @@ module linnet_rwb
       .clk         (clk_core),
       .enable      (from_enable),
       .test_enable (scan_en),
+      .reset_n     (core_reset_n),
       .gated_clk   (from_clk)
     );
 

@@ -118,6 +118,7 @@ module rwb_bank (
     .clk         (clk),
     .enable      (gate_enable),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (bank_clk)
   );
 

@@ -692,6 +692,7 @@ module rwb_bin_reader
       .clk         (clk),
       .enable      (gate_enable),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gated_clk   (window_clk)
     );
 

@@ -119,6 +119,7 @@ module rwb_event_buffer (
     .clk         (clk_core),
     .enable      (write_valid),
     .test_enable (scan_en),
+    .reset_n     (rst_core_n),
     .gated_clk   (write_clk)
   );
 

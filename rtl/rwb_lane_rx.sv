@@ -66,6 +66,7 @@ module rwb_lane_rx #(
     .clk         (clk_hit),
     .enable      (hit_valid),
     .test_enable (scan_en),
+    .reset_n     (1'b1),
     .gated_clk   (capture_clk)
   );
 
@@ -165,11 +166,14 @@ module rwb_lane_rx #(
   logic [32:0] entries [8];
   logic [7:0]  entry_clk;
 
+  // The entries have no reset and the core side may read them while clk_hit is in reset, so their gates, unlike
+  // the others, stay closed during a reset.
   for (genvar e = 0; e < 8; e++) begin : g_entry
     rwb_clock_gate u_gate (
       .clk         (clk_hit),
       .enable      (write && (write_bin[2:0] == 3'(e))),
       .test_enable (scan_en),
+      .reset_n     (1'b1),
       .gated_clk   (entry_clk[e])
     );
 

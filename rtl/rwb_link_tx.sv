@@ -75,6 +75,7 @@ module rwb_link_tx (
     .clk         (clk_link),
     .enable      (word_load),
     .test_enable (scan_en),
+    .reset_n     (rst_link_n),
     .gated_clk   (data_clk)
   );
 

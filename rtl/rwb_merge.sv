@@ -86,6 +86,7 @@ module rwb_merge
     .clk         (clk),
     .enable      (start_valid),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (start_clk)
   );
 
@@ -118,6 +119,7 @@ module rwb_merge
       .clk         (clk),
       .enable      (place_match || arrival_match != '0),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gated_clk   (address_clk)
     );
 
@@ -219,6 +221,7 @@ module rwb_merge
         .clk         (clk),
         .enable      (store_write && write_pointer_q == BUFFER_BITS'(e)),
         .test_enable (scan_en),
+        .reset_n     (rst_n),
         .gated_clk   (entry_clk)
       );
 
@@ -238,6 +241,7 @@ module rwb_merge
       .clk         (clk),
       .enable      (from_store || bypass),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gated_clk   (head_clk)
     );
 
@@ -428,6 +432,7 @@ module rwb_merge
       .clk         (clk),
       .enable      (start_valid && start_id == WIN_BITS'(w)),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gated_clk   (record_clk)
     );
 
@@ -469,6 +474,7 @@ module rwb_merge
       .clk         (clk),
       .enable      (start_match || active_q[w] || head_valid_q != '0),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gated_clk   (build_clk)
     );
 
@@ -525,6 +531,7 @@ module rwb_merge
     .clk         (clk),
     .enable      (header_go || data_go),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (write_clk)
   );
 
@@ -560,6 +567,7 @@ module rwb_merge
     .clk         (clk),
     .enable      (commit),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (commit_clk)
   );
 

@@ -48,6 +48,7 @@ module rwb_overlap_tracker
     .clk         (clk),
     .enable      (claim_range_new),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (clk_claim)
   );
 
@@ -83,6 +84,7 @@ module rwb_overlap_tracker
     .clk         (clk),
     .enable      (release_valid),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (clk_release)
   );
 
@@ -132,6 +134,7 @@ module rwb_overlap_tracker
       .clk         (clk),
       .enable      (group_active[g]),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gated_clk   (clk_group)
     );
 

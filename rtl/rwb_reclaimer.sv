@@ -151,6 +151,7 @@ module rwb_reclaimer
     .clk         (clk),
     .enable      (pass_enable),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (clk_pass)
   );
 
@@ -282,6 +283,7 @@ module rwb_reclaimer
       .clk         (clk),
       .enable      (group_enable),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gated_clk   (clk_group)
     );
 
@@ -365,6 +367,7 @@ module rwb_reclaimer
     .clk         (clk),
     .enable      (pick_enable),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (clk_pick)
   );
 
@@ -399,6 +402,7 @@ module rwb_reclaimer
     .clk         (clk),
     .enable      (free_enable),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (clk_free)
   );
 

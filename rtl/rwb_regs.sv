@@ -324,6 +324,7 @@ module rwb_regs #(
     .clk         (clk_core),
     .enable      (counter_enable),
     .test_enable (scan_en),
+    .reset_n     (rst_core_n),
     .gated_clk   (counter_clk)
   );
 
@@ -391,6 +392,7 @@ module rwb_regs #(
     .clk         (clk_core),
     .enable      (perform || finish),
     .test_enable (scan_en),
+    .reset_n     (rst_core_n),
     .gated_clk   (read_clk)
   );
 

@@ -190,6 +190,7 @@ module rwb_tile
     .clk         (clk_core),
     .enable      (gate_enable),
     .test_enable (scan_en),
+    .reset_n     (core_reset_n),
     .gated_clk   (clk_tile)
   );
 

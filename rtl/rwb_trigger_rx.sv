@@ -290,6 +290,7 @@ module rwb_trigger_rx (
     .clk         (clk_bx),
     .enable      (write_enable),
     .test_enable (scan_en),
+    .reset_n     (rst_bx_n),
     .gated_clk   (storage_clk)
   );
 

@@ -103,6 +103,7 @@ module rwb_window_ctrl
     .clk         (clk),
     .enable      (entry_valid),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (clk_entry)
   );
 
@@ -173,6 +174,7 @@ module rwb_window_ctrl
     .clk         (clk),
     .enable      (queue_enable),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (clk_queue)
   );
 
@@ -180,6 +182,7 @@ module rwb_window_ctrl
     .clk         (clk),
     .enable      (queue_push),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (clk_store)
   );
 
@@ -187,6 +190,7 @@ module rwb_window_ctrl
     .clk         (clk),
     .enable      (queue_pop),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (clk_candidate)
   );
 
@@ -364,6 +368,7 @@ module rwb_window_ctrl
     .clk         (clk),
     .enable      (claim_valid_q),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (clk_claim)
   );
 
@@ -399,6 +404,7 @@ module rwb_window_ctrl
     .clk         (clk),
     .enable      (win_size_valid != '0),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (clk_report)
   );
 
@@ -434,6 +440,7 @@ module rwb_window_ctrl
     .clk         (clk),
     .enable      (claim_valid_q || allocate_go || start_go),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (clk_order)
   );
 
@@ -559,6 +566,7 @@ module rwb_window_ctrl
       .clk         (clk),
       .enable      (gate_enable_q[w]),
       .test_enable (scan_en),
+      .reset_n     (rst_n),
       .gated_clk   (clk_context)
     );
 
@@ -700,6 +708,7 @@ module rwb_window_ctrl
     .clk         (clk),
     .enable      (parts_load_q),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (clk_parts)
   );
 
@@ -707,6 +716,7 @@ module rwb_window_ctrl
     .clk         (clk),
     .enable      (sized_load_q),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (clk_sized)
   );
 
@@ -749,6 +759,7 @@ module rwb_window_ctrl
     .clk         (clk),
     .enable      (allocate_go),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (clk_place)
   );
 
@@ -824,6 +835,7 @@ module rwb_window_ctrl
     .clk         (clk),
     .enable      (start_go),
     .test_enable (scan_en),
+    .reset_n     (rst_n),
     .gated_clk   (clk_start)
   );
 
