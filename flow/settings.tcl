@@ -27,9 +27,10 @@ set BANK_CHANNEL_LANE 40.0
 set IO_PLACER_H Metal3
 set IO_PLACER_V Metal4
 set IO_PIN_PITCH 0.96
-# The band's area at 62%, from the top's own synthesis at three windows: 698,600 um2 of cells, 8,171 flops that
-# grow by the scan swap, and the two event-buffer SRAMs.
-set TOP_BAND_AREA 1.804e6
+# The band's area at 62%, from the top's own synthesis at three windows with its clock gates: 627,300 um2 of
+# cells, 7,965 flops that grow by the scan swap, and the two event-buffer SRAMs. The tile's width is derived from
+# it, so it must follow the top's synthesis for the band to stay at 62%.
+set TOP_BAND_AREA 1.685e6
 # Flops grow from 49.0 to 63.5 um2 when they become scan flops, after the core has been sized.
 set SCAN_FLOP_GROWTH 14.52
 
