@@ -176,8 +176,15 @@ module rwb_event_buffer (
   assign take_pointer = (master_state == M_FLUSH) && request_seen;
   assign core_flush   = core_reset || reset_pending;
 
+  // The reset level takes the master to M_FLUSH from any state, so that the flops are known within a cycle of it.
+  // A reset that cuts M_HOLD or M_LOW keeps request_seen, because the slave may then wait in S_WAIT without a new
+  // request and the flush must end on the one already seen.
   always_ff @(posedge clk_core) begin
-    unique case (master_state)
+    if (core_reset) begin
+      master_state <= M_FLUSH;
+      flush_m      <= 1'b1;
+      request_seen <= (master_state != M_RUN) && (request_seen || request_core);
+    end else unique case (master_state)
       M_RUN: begin
         if (core_flush || request_core) begin
           master_state <= M_FLUSH;
@@ -326,8 +333,15 @@ module rwb_event_buffer (
 
   // The request rises one cycle after the link stops, because the last word on the pins is counted at the edge
   // that stops it. The core then sees the final sent pointer before it sees the request.
+  // The reset level takes the slave to S_REQUEST from any state. From S_RUN the request still rises a cycle later,
+  // and from S_WAIT it rises at once.
   always_ff @(posedge clk_link) begin
-    unique case (slave_state)
+    if (link_reset) begin
+      slave_state      <= S_REQUEST;
+      request_s        <= slave_state != S_RUN;
+      slave_held       <= (slave_state == S_REQUEST) && request_s;
+      slave_flush_seen <= flush_link || ((slave_state == S_REQUEST) && slave_flush_seen);
+    end else unique case (slave_state)
       S_RUN: begin
         if (link_reset || flush_link) begin
           slave_state      <= S_REQUEST;

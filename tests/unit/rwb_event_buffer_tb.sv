@@ -200,11 +200,13 @@ module rwb_event_buffer_tb;
     end
   end
 
+  logic        outputs_settled;         // cleared for the first edges of a random start
+
   always @(posedge clk_link) begin
     if ($isunknown({link_valid, link_first}) && rst_link_n) begin
       fail("link control output unknown");
     end
-    if (!rst_link_n && link_valid) begin
+    if (!rst_link_n && link_valid && outputs_settled) begin
       fail("link word while clk_link is in reset");
     end
     if (!rst_core_n) begin
@@ -219,7 +221,7 @@ module rwb_event_buffer_tb;
         idle_with_data++;
       end
     end
-    if (link_valid) begin
+    if (link_valid && outputs_settled) begin
       sent_words++;
       if (link_first) begin
         headers++;
@@ -305,8 +307,54 @@ module rwb_event_buffer_tb;
     measure         = 1'b0;
     core_reset_seen = 1'b0;
     merge_busy      = 1'b0;
+    outputs_settled = 1'b1;
     rst_core_n      = 1'b0;
     rst_link_n      = 1'b0;
+
+    // RANDOM START
+    // Run with +verilator+rand+reset+2 and a seed, so that every flop starts random. Both resets are held 500 ns,
+    // and after the release the buffer must be empty and carry traffic word for word.
+    if ($test$plusargs("random_start")) begin
+      fork
+        begin
+          #40us;
+          $fatal(1, "FAIL rwb_event_buffer_tb random start: %0d of %0d words sent by 40 us", sent_words,
+                 words_committed);
+        end
+      join_none
+
+      // The first edges act on random state before the resets reach the flops, so the buffer's assertions and the
+      // link checker are held off until both resets have been applied for a few cycles of each clock.
+      outputs_settled = 1'b0;
+      $assertoff(0, dut_buffer);
+      #100ns;
+      $asserton(0, dut_buffer);
+      outputs_settled = 1'b1;
+      #400ns;
+      rst_core_n = 1'b1;
+      rst_link_n = 1'b1;
+      core_cycles(60);
+      if (words_free != 10'd512 || link_pointer != 10'd0 || dut_buffer.master_state != 0) begin
+        fail($sformatf("after a random start: %0d words free, link pointer %0d, master state %0d", words_free,
+                       link_pointer, dut_buffer.master_state));
+      end
+      merge_on = 1'b1;
+      core_cycles(2000);
+      drain();
+      if (words_free != 10'd512 || sent_words != words_committed || dropped_total != 0) begin
+        fail($sformatf("random start: %0d words free, %0d sent and %0d dropped of %0d", words_free, sent_words,
+                       dropped_total, words_committed));
+      end
+      $display("random start: %0d committed, %0d sent, %0d headers", words_committed, sent_words, headers);
+      if (errors == 0) begin
+        $display("PASS rwb_event_buffer_tb random start");
+      end else begin
+        $fatal(1, "FAIL rwb_event_buffer_tb random start: %0d errors", errors);
+      end
+      $finish;
+    end
+
+    // POWER-UP
     #150ns;
     rst_link_n = 1'b1;
     #20ns;
