@@ -148,6 +148,22 @@ module rwb_window_ctrl
   logic                             accept_lost;
   logic [DEPTH_BITS:0]              dropped;
   logic [COUNT_BITS-1:0]            pop_first;
+  logic [COUNT_BITS-1:0]            head_crossing;
+  logic                             head_stale;
+
+  // HEAD ENTRY
+  // A head past the last entry never occurs after reset. It reads entry 0 rather than the x of an index out of
+  // range, so that the netlist can be proved against the RTL without treating that x as a don't-care.
+  always_comb begin
+    head_crossing = queue_crossing_q[0];
+    head_stale    = queue_stale_q[0];
+    for (int entry = 1; entry < DEPTH; entry++) begin
+      if (queue_head_q == INDEX_BITS'(entry)) begin
+        head_crossing = queue_crossing_q[entry];
+        head_stale    = queue_stale_q[entry];
+      end
+    end
+  end
 
   // A restart drops every waiting trigger but one being claimed in the same
   // cycle. The queue pops into the calculator as the calculator empties, so
@@ -159,7 +175,7 @@ module rwb_window_ctrl
   assign dropped     = restart_cause
                      ? (DEPTH_BITS+1)'(queue_count_q) + (DEPTH_BITS+1)'(candidate_valid_q && !claim_valid_q)
                      : '0;
-  assign pop_first   = queue_crossing_q[queue_head_q] - COUNT_BITS'(cfg_offset);
+  assign pop_first   = head_crossing - COUNT_BITS'(cfg_offset);
 
   // The pointers, the count and the stale count move only on a restart, a
   // push or a pop.
@@ -244,8 +260,8 @@ module rwb_window_ctrl
       candidate_crossing_q <= '0;
       candidate_first_q    <= '0;
     end else if (queue_pop) begin
-      candidate_stale_q    <= queue_stale_q[queue_head_q];
-      candidate_crossing_q <= queue_crossing_q[queue_head_q];
+      candidate_stale_q    <= head_stale;
+      candidate_crossing_q <= head_crossing;
       candidate_first_q    <= pop_first;
     end
   end
@@ -265,9 +281,9 @@ module rwb_window_ctrl
       stale_count_q <= '0;
     end else if (restart_cause) begin
       stale_count_q <= DEPTH_BITS'(queue_push);
-    end else if (queue_push && restarting && !(queue_pop && queue_stale_q[queue_head_q])) begin
+    end else if (queue_push && restarting && !(queue_pop && head_stale)) begin
       stale_count_q <= stale_count_q + DEPTH_BITS'(1);
-    end else if (queue_pop && queue_stale_q[queue_head_q] && !(queue_push && restarting)) begin
+    end else if (queue_pop && head_stale && !(queue_push && restarting)) begin
       stale_count_q <= stale_count_q - DEPTH_BITS'(1);
     end
   end
