@@ -298,7 +298,12 @@ module rwb_window_ctrl
       hold_crossing = candidate_crossing_q;
     end else begin
       hold_valid    = queue_count_q > stale_count_q;
-      hold_crossing = queue_crossing_q[live_index];
+      hold_crossing = queue_crossing_q[0];
+      for (int entry = 1; entry < DEPTH; entry++) begin
+        if (live_index == INDEX_BITS'(entry)) begin
+          hold_crossing = queue_crossing_q[entry];
+        end
+      end
     end
   end
 
