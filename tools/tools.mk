@@ -63,10 +63,8 @@ EQUIV_THREADS ?= 8
 # The proof runs in the real folder of the synthesis run, with its inputs one folder below, since the checker
 # refuses paths through a link and inputs in its working folder. A layout netlist has its chains stitched, so the
 # copy that is proved has its scan outputs cut off and tied to 0 as in the RTL, and scan_en is held at 0.
-# An x of the RTL may take any value that serves (golden_x: dont_care). The window control reads its five-entry
-# trigger queue with a three-bit index, which a simulator answers with x past the end and synthesis with any
-# value. The head never passes the end after a reset, but the proof starts the RTL from any state, where the two
-# cannot agree. The reads that give an x are listed after the verdict, so that a new one is seen.
+# An x of the RTL stays free (golden_x: free), so the netlist must match every value it could take. The reads
+# that give an x are listed after the verdict, so that a new one is seen.
 define run_equivalence
 	@mkdir -p $(3)/equivalence
 	$(SYNTH) ref --top $(1) --lib $(SLOW_LIB) $(foreach lib,$(4),--lib $(lib)) --ignore-assertions \
@@ -78,7 +76,7 @@ define run_equivalence
 	"  - ['equivalence/netlist.v', 'equivalence/reference.v.boxes']" \
 	"verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
 	"liberty_files: ['$(SLOW_LIB)'$(foreach lib,$(4),$(comma) '$(realpath $(lib))')]" \
-	"mode: replace" "golden_x: dont_care" "coarse_cells: true" "control_rule: off" \
+	"mode: replace" "golden_x: free" "coarse_cells: true" "control_rule: off" \
 	"clock: [$(subst $(space),$(comma) ,$(strip $(5)))]" "constants: {scan_en: 0}" \
 	$(if $(filter %synth.v,$(6)),"hints: ['stages']") "budget_wall_s: $(EQUIV_WALL)" "threads: $(EQUIV_THREADS)" \
 	"report_json: equivalence/report.json" > $(3)/equivalence.yaml
