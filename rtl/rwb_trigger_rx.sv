@@ -342,8 +342,15 @@ module rwb_trigger_rx (
     reset_pending <= core_reset || (reset_pending && master_state != M_FLUSH);
   end
 
+  // The reset level takes the master to M_FLUSH from any state, so that the flops are known within a cycle of it.
+  // A reset that cuts M_HOLD or M_LOW keeps request_seen, because the slave may then wait in S_WAIT without a new
+  // request and the flush must end on the one already seen.
   always_ff @(posedge clk_core) begin
-    unique case (master_state)
+    if (core_reset) begin
+      master_state <= M_FLUSH;
+      flush_m      <= 1'b1;
+      request_seen <= (master_state != M_RUN) && (request_seen || request_core);
+    end else unique case (master_state)
       M_RUN: begin
         if (core_reset || reset_pending || request_core) begin
           master_state <= M_FLUSH;
