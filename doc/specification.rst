@@ -434,6 +434,9 @@ the flush ``flush_m`` from M to S, each through ``rwb_sync``.
 #. Each side holds its own signal high in the state that raised it, and counts the low
    time of ``flush_m`` to at least its last value, so that the exchange completes from
    any power-up state of the handshake flops.
+#. A reset of M takes M to its flush from any state. A reset that cuts the low time of
+   ``flush_m`` short keeps the request M has already seen, because S may then wait with
+   its request low and the flush ends on that request.
 
 For the event buffer the core keeps its pointers and regions through a link reset. While
 the link is flushing, the core drops each event as it commits (its words counted in
@@ -588,6 +591,11 @@ The enable path runs from a leaf at 4.9 ns to a gate whose next edge arrives at
 logic is allowed there. Hold at the gate has about 3 ns of margin. The tile's input
 registers and the logic that wakes a tile hang on the ungated branch and are balanced
 with the leaves.
+
+Every clock gate is held open while its domain is in reset, so that the registers behind
+it see clock edges during the reset. The lane FIFO's entries are the exception: they have
+no reset and the core side may read them while ``clk_hit`` is in reset, so their gates
+stay closed.
 
 Floorplan
 =========
