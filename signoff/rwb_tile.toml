@@ -62,7 +62,7 @@ reason = "the bin writer judges hits on the bin and turn bits [11:0] alone; bits
 
 # CROSSINGS
 # Each lane FIFO passes its Gray pointers, the drop count and the flush handshake between clk_hit and clk_core
-# through two-stage synchronizers, and its words are read only once the synchronized write pointer covers them.
+# through two-stage synchronizers, and its entries are read only once the synchronized write pointer covers them.
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane[*].u_lane.drop_gray", "g_lane[*].u_lane.flush", "g_lane[*].u_lane.read_gray", "g_lane[*].u_lane.request", "g_lane[*].u_lane.write_gray"]
@@ -70,14 +70,14 @@ reason = "Gray pointers, Gray drop count and the flush request and acknowledge o
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_lane[*].u_lane.entries"]
+from = ["g_lane[*].u_lane.g_entry[*].entry_q"]
 to = ["g_lane[*].u_lane.channel_error", "g_lane[*].u_lane.out_hit", "g_lane[*].u_lane.out_valid", "g_lane[*].u_lane.read_gray"]
 reason = "lane FIFO words, read in clk_core only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "static"
 from = ["tile_id"]
-to = ["g_lane[*].u_lane.entries"]
+to = ["g_lane[*].u_lane.g_entry[*].entry_q"]
 reason = "tile_id is tied at the top and never changes"
 
 [[crossing]]
