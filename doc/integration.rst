@@ -7,6 +7,23 @@ south edge facing that block and its trigger, register and test pins on the west
 It is delivered as one hardened block (``linnet_rwb``) that contains four instances of
 the hardened tile ``rwb_tile``.
 
+Outline
+=======
+
+The die is sized from the placed cell and macro area at 62% utilization and is twice as
+wide as tall. The figures below are those of the current build (run r11).
+
+=================== ========================== ==========================================
+item                size                       note
+=================== ========================== ==========================================
+``linnet_rwb`` die  4,570.08 x 2,286.90 um     10.45 mm2, ratio 1.998
+``rwb_tile`` die    1,112.64 x 1,848.42 um     four in a row along the north edge, R0
+tile channels       19.68 um                   between neighbouring tiles
+band                south of the tiles         61.98% utilization at the floorplan
+=================== ========================== ==========================================
+
+Signals route on Metal2 to Metal5. The block's power grid is on TopMetal1 and TopMetal2.
+
 Clocks
 ======
 

@@ -22,4 +22,6 @@ r08   linnet_rwb routed       +1.924     0         +0.120    0%         0       
 r09   both       routed       +0.760     0         +0.106    not run    not run   flat timing of r08, own checks
 r10   rwb_tile   routed       +0.62      0         +0.10     0%         0         2.06 mm2 die, 62% / 67%
 r10   linnet_rwb routed       +1.19      0         +0.11     0%         0         10.59 mm2 die, band 58.1%
+r11   rwb_tile   routed       +1.03      0         +0.11     0%         0         2.06 mm2 die, 62% / 67%
+r11   linnet_rwb routed       +1.16      0         +0.13     0%         0         10.45 mm2 die, band 62.0%
 ===== ========== ============ ========== ========= ========= ========== ========= ==========================
