@@ -18,7 +18,15 @@ report_stage eco.before
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design
+
+# Sign-off reads the slow corner with the extraction rules' capacitance scaled by 1.12, so at the top a net that
+# the flow finds just under a limit can be over it there (a tile's output pin at 300.9 fF of 300 in r11). The top
+# repairs to 15% under each capacitance limit. The tile's nets passed sign-off without it.
+if {$level eq "linnet_rwb"} {
+    repair_design -cap_margin 15
+} else {
+    repair_design
+}
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 set_case_analysis 0 [get_ports scan_en]
