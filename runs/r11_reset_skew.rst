@@ -108,3 +108,60 @@ Mutants that survive in the tile (the bar is met): the bank's address match of b
 whose write is still queued), the reader's age bits, lane 0's lost flag for one bin, two in the lane FIFO's
 flush handshake, and two that change only timing or power in banks 2 and 3. The bank and reader survivors want
 stimulus that the bench does not yet give. The lane handshake survivors were not studied.
+
+The top's whole sign-off
+------------------------
+
+``signoff run signoff/linnet_rwb.toml -j 5 --record`` ran on this build beside the tile's run and took 133
+minutes::
+
+    SIGNOFF FAIL linnet_rwb (not signed off): 26 passed; failed: drc, lvs, electrical, levels; not applicable:
+    frozen, rebuilt, faults, record
+
+============================== ===================== ==============================================
+item                           linnet_rwb r08        linnet_rwb r11, sign-off
+============================== ===================== ==============================================
+setup, func and shift          +2.31 ns              +0.866 ns slow, +5.045 fast
+hold, func and shift           +0.24 ns              +0.086 ns (fast)
+power, workload, typ           56.47 mW (band only)  148.18 mW, the four tiles at 33.46 mW each included
+static IR drop                 0.05%                 0.044% (limit 1%), the tiles' current not included
+gate-level runs (gatesim)      not run               24 of 24 pass, random starts included
+coverage                       98.37% / 96.25%       lines 98.16%, branches 97.32%
+mutants                        29 of 30, 17 of 20    29 of 30, 18 of 20 in control logic (pass)
+clk_core skew at the top       not read              0.374 ns (the top's own registers)
+============================== ===================== ==============================================
+
+What failed, and why:
+
+- drc and lvs: the tile's own whole run, started at the same time, had not written its PASS when these two
+  checks began, so the top's DRC looked inside the tile and flagged 16,384 off-grid metal1 pin shapes of the
+  single-port SRAMs (which the tile's own DRC treats as the kit's black boxes), and LVS found nothing that showed
+  the tile clean. In r08, run after the tile's report, both passed with the tile taken as checked.
+- electrical: one pin over its capacitance limit at the slow corner, ``u_tile2/rd_data[55]`` at 300.9 fF of
+  300 fF (the tile's output limit in its timing view). The flow's repair reads the extraction rules' nominal
+  capacitance, and sign-off reads it scaled by 1.12 at the slow corner. The ECO stage now repairs the top's nets
+  to 15% under each capacitance limit (commit ``bc92d65``). Rebuilt at eight threads, the tile's layout came out
+  byte for byte the same, and the top's ECO buffered that one net (r11e).
+- levels: the check itself passed by the end of the run; it failed only because ``signoff/pending`` still listed
+  it. The row is removed.
+
+The whole run was started again on r11e and stopped before the end of the working session, since it could not
+finish in time. On r11e the checks that the ECO touches were run on their own (figures below).
+
+r11e: the top's ECO stage again
+-------------------------------
+
+``make linnet_rwb-gds PNR_THREADS=8`` at commit ``bc92d65`` on r11's build ran the tile's ECO stage again with
+the same result (its final DEF and views unchanged byte for byte) and the top's ECO, final and GDS stages. The
+ECO found one capacitance violation and inserted one buffer. The flow's figures are unchanged (+1.16 ns, hold
++0.13 ns, 0 router and antenna violations). Checks run on their own on r11e, with the tile's whole-run report in
+place::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed       setup +0.866 ns, hold +0.086 ns
+    PASS  corners, parasitics, routing, antenna
+    PASS  drc          3 of 3 items passed         the tile taken as checked by its own run
+    PASS  lvs          11 of 11 items passed
+
+Every check of the top has now passed on r11 or on r11e, but not in one whole run on r11e, so the top is not
+signed off. A whole run on r11e was under way when the working session ended and did not finish.

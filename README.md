@@ -8,7 +8,7 @@ that shares it, merges the tiles' words into an event buffer of two 512x32 two-p
 and drains it to the link, one 64-bit word per link cycle. The block is built in IHP
 SG13G2 with `clk_core` at 128 MHz.
 
-![linnet_rwb after routing, the four tiles along the north and the band along the south](runs/r10_gating/top.png)
+![linnet_rwb after routing, the four tiles along the north and the band along the south](runs/r11_reset_skew/top.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the integration notes
@@ -17,91 +17,93 @@ are `doc/integration.rst`.
 ## Status
 
 The RTL of every unit is written and the design is built at full size with three windows
-in flight (`WINDOWS` = 3). Both levels are routed to GDS. The design is **not signed
-off**. Figures below name their run record under `runs/` (slow corner, 5% OCV, the
-specified uncertainty). Those of r10 come from commit `6c1d1f7` (layout, the RTL with its
-clock gates), those of r08 from `320ebd8` and those of r06 from `58f3d01`. After r10 the lane
-FIFO's entries were recoded as one register each (commit `f9a8781`), the same logic, on which the
-sign-off's RTL check passed against r10's tile netlist. The bench
-figures come from commit `1cbdcb7`, coverage and mutants marked r10 RTL from `3d7efcd`,
-the own checks on r08 (r09) from `d5b37e2`.
+in flight (`WINDOWS` = 3). Both levels are routed to GDS. The tile is signed off
+(SIGNOFF PASS on r11); the top, and so the block, is **not signed off** yet, as the table
+and the open items say. Figures below name their run
+record under `runs/` (slow corner, 5% OCV, the specified uncertainty). Those of r11 come
+from the content of commit `11f7337` (RTL and flow), which later commits change only in
+documents, records and sign-off configuration, except the top's ECO margin of commit
+`bc92d65`, which gives r11e (the top's ECO stage run again on r11, the tile unchanged);
+those of r08 from `320ebd8`. The bench
+figures come from commit `1cbdcb7`, coverage and mutants marked r11 from the sign-off's
+whole runs on r11.
 
 **RTL freeze** was declared at commit `bc119c7`. Since then an RTL change needs a reason
 from a report, a review or a failing test, named in its commit: the clock gates of r10
-came from the clock-gating check. The die outline for integration is 4,600.8 x 2,302.0 um
-(r10), twice as wide as tall, with the four tiles of 1,120.3 x 1,840.9 um in a row along
-the north edge, 20 um channels between them and the band below. The tile is at 61.95% at
-its floorplan.
+came from the clock-gating check, and the changes of r11 from the tile's gate-level runs,
+the four-state reset check of the top's netlist and the equivalence check. The die
+outline for integration is 4,570.1 x 2,286.9 um (r11, ratio 1.998), with the four tiles
+of 1,112.6 x 1,848.4 um in a row along the north edge, 19.7 um channels between them and
+the band below at 61.98% utilization at its floorplan. The tile is at 61.92% at its
+floorplan. `doc/integration.rst` gives the outline.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup, tile, placed | WNS >= -0.39 ns at placement | +1.58 ns, TNS 0 | r10 |
-| setup and hold, tile, routed (flow extraction) | >= 0 | +0.62 ns, hold +0.10 ns | r10 |
-| setup and hold, tile, routed (sign-off timing) | >= 0 | +0.503 ns, hold +0.086 ns over every corner and mode | r10 |
-| tile cells after synthesis | planned 25,000 (lock: 50,000) | 44,829 (42,095 without buffers), 8,471 flops, 26 clock gates | r10 |
-| tile die, utilization at floorplan | 62% | 1,120.3 x 1,840.9 um, 61.95% (67% routed) | r10 |
-| tile routing | no overflow, no violation | 0 router violations, 0 antenna violations | r10 |
-| tile DRC and LVS (sign-off) | pass | pass | r10 |
-| clk_core setup, top, placed | WNS >= -0.39 ns at placement | +1.75 ns, TNS 0 | r10 |
-| setup and hold, top, routed (flow extraction) | >= 0 | +1.19 ns, hold +0.11 ns | r10 |
-| setup and hold, top, routed (sign-off timing) | >= 0 | +2.31 ns, hold +0.24 ns, every corner and mode read | r08 |
-| top DRC, power, IR drop (sign-off) | no marker, IR drop <= 1% | 0 markers, 56.47 mW, 0.05% without the tiles' current | r08 |
-| flat timing, top with its four routed tiles (own check) | >= 0 | setup +0.953 ns, hold +0.150 ns slow; setup +4.871 ns, hold +0.060 ns fast | r10 |
-| clk_core insertion delay (own check) | <= 5.1 ns | 2.74 to 4.47 ns slow, 1.27 to 1.97 ns fast | r10 |
-| clk_core skew (own check) | <= 0.8 ns across the block, <= 0.5 ns in a tile | 1.739 ns slow (missed), 0.704 ns fast; 0.208 ns in each tile | r10 |
-| top die | twice as wide as tall, band at 62% | 4,600.8 x 2,302.0 um, 58.10% of the band (missed) | r10 |
-| top cells after synthesis | planned 31,000 (lock: 62,000) | 33,540 (31,900 without buffers), 7,965 flops, 120 clock gates | r10 |
-| flops behind clock gates (own check) | >= 90% per level and in all | tile 96.14%, top 90.61%, block 95.09% | r10 |
-| equivalence of the synthesized netlists | proved | tile and top proved | r10 RTL |
-| `window_cycles` (bench) | <= 28 | 26.98 (27.07 in four-state simulation) | bench |
-| bench runs | 12 runs pass, under 40 s | 12 of 12 pass at three windows, 20.4 s | bench |
-| coverage | 90% of lines and branches | lines 98.37%, branches 96.25% | r10 RTL |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 17 of 20 (survivors in the reader's sizing, the tracker's count and the register port's read data) | r10 RTL |
-| directed cases of the second review | pass | 5 of 5 pass | bench, r10 RTL |
-| scan shift, both levels (own check) | every chain shifts | tile chains 2,611 to 2,612 (clk_core) and 636 (clk_hit); the top's own chains and the four tiles shift | r10 place, and in CI |
-| static IR drop | tile 2%, top 1% | tile 0.94% (VSS), 0.65% (VDD); top 0.05% without the tiles' current | r10, r08 |
-| sign-off, both levels | SIGNOFF PASS | not signed off: the tile's whole run on r10 passed 26 checks, every layout, deck and timing check among them, and failed gatesim, rtl and record; the top passed every layout, deck and timing check on r08 and has had no whole run on r10; `signoff/pending` lists the rest | r10, r08 |
+| clk_core setup, tile, placed | WNS >= -0.39 ns at placement | +1.40 ns, TNS 0 | r11 |
+| setup and hold, tile, routed (flow extraction) | >= 0 | +1.03 ns, hold +0.11 ns | r11 |
+| setup and hold, tile, routed (sign-off timing) | >= 0 | +0.826 ns, hold +0.076 ns over every corner and mode | r11 |
+| tile cells after synthesis | planned 25,000 (lock: 50,000) | 44,359 (42,052 without buffers), 8,471 flops, 26 clock gates | r11 |
+| tile die, utilization at floorplan | 62% | 1,112.6 x 1,848.4 um, 61.92% (67% routed) | r11 |
+| tile routing | no overflow, no violation | 0 router violations, 0 antenna violations | r11 |
+| tile DRC and LVS (sign-off) | pass | pass | r11 |
+| tile power, workload (sign-off) | none set | 33.46 mW | r11 |
+| clk_core setup, top, placed | WNS >= -0.39 ns at placement | +1.71 ns, TNS 0 | r11 |
+| setup and hold, top, routed (flow extraction) | >= 0 | +1.16 ns, hold +0.13 ns | r11 |
+| setup and hold, top, routed (sign-off timing) | >= 0 | +0.866 ns, hold +0.086 ns over every corner and mode (the same on r11e) | r11 |
+| top DRC, power, IR drop (sign-off) | no marker, IR drop <= 1% | DRC and LVS pass (r11e, checks run on their own); power 148.18 mW with the four tiles, IR drop 0.044% without the tiles' current | r11 |
+| flat timing, top with its four routed tiles (own check) | >= 0 | setup +1.141 ns, hold +0.271 ns slow; setup +4.953 ns, hold +0.109 ns fast | r11 |
+| clk_core insertion delay (own check) | <= 5.1 ns | 2.705 to 3.251 ns slow, 1.200 to 1.421 ns fast | r11 |
+| clk_core skew (own check) | <= 0.8 ns across the block, <= 0.5 ns in a tile | 0.547 ns slow, 0.221 ns fast; 0.269 ns in each tile | r11 |
+| top die | twice as wide as tall, band at 62% | 4,570.1 x 2,286.9 um, 61.98% of the band | r11 |
+| top cells after synthesis | planned 31,000 (lock: 62,000) | 33,444 (31,892 without buffers), 7,965 flops, 120 clock gates | r11 |
+| flops behind clock gates (own check) | >= 90% per level and in all | tile 96.14%, top 90.61%, block 95.09% | r11 |
+| four-state reset, RTL and netlists (own check) | no control output unknown | pass on the RTL and on both levels' final netlists | r11 |
+| equivalence of the synthesized netlists | proved | tile and top proved, RTL x taken as free | r11 RTL |
+| `window_cycles` (bench) | <= 28 | 26.98 | r11 |
+| bench runs | 12 runs pass, under 40 s | 12 of 12 pass at three windows; gate-level runs from random starts pass at the tile | r11 |
+| coverage | 90% of lines and branches | top lines 98.16%, branches 97.32%; tile lines 99.35%, branches 98.91% | r11 |
+| mutants | 26 of 30, 14 of 20 in control logic | top 29 of 30, 18 of 20; tile 26 of 30, 16 of 20 | r11 |
+| directed cases of the second review | pass | 5 of 5 pass | r11 RTL |
+| scan shift, both levels (own check) | every chain shifts | tile chains 2,611 to 2,612 (clk_core) and 636 (clk_hit); the top's own chains and the four tiles shift | r11 place, and in CI |
+| static IR drop | tile 2%, top 1% | tile 1.33%; top 0.044% without the tiles' current | r11 |
+| sign-off, both levels | SIGNOFF PASS | tile: SIGNOFF PASS on r11. Top: not signed off. Its whole run on r11 passed 26 checks and failed drc and lvs (run before the tile's report existed), electrical (one pin at 300.9 of 300 fF, mended by the ECO margin in r11e) and levels (a stale pending row). On r11e, electrical, slack, corners, parasitics, routing and antenna pass when run on their own; DRC and LVS pass on r11e with the tile taken as checked by its own run. Every top check has passed on r11 or r11e, but not in one whole run on r11e | r11 |
 
 Closed:
 
 - RTL of all units at three windows, with clock gates behind the wrapper on nearly every
-  register group, both protocol models (`make model`), eleven unit testbenches, the
-  top-level testbench and reference model (twelve runs), directed runs for the five cases
-  of the second review, coverage and mutants above their bars.
+  register group (each held open while its domain is in reset, except the lane FIFO
+  entries'), both protocol models (`make model`), eleven unit testbenches, the top-level
+  testbench and reference model (twelve runs), directed runs for the five cases of the
+  second review, coverage and mutants above their bars.
 - Constraints by level and mode, and the flow from synthesis to GDS for both levels
   (`make linnet_rwb-gds`, 18 minutes), with scan swap and stitching, the top's planned
-  clk_core trunk, an ECO stage on extracted wires, and the tile's views from its routed
-  database. The routed tile is placed four times in the top.
-- The project's own checks: scan shift, four-state reset (RTL), clock-gating share, clock
-  latency and skew by region, and flat timing across the hierarchy (`checks.mk`).
+  clk_core trunk with the gated trees built before the regions, an ECO stage on extracted
+  wires, and the tile's views from its routed database. The routed tile is placed four
+  times in the top.
+- The project's own checks: scan shift, four-state reset (RTL and netlists), clock-gating
+  share, clock latency and skew by region, flat timing across the hierarchy, and the
+  floorplan and scan rules (`checks.mk`). All pass on r11.
 - Equivalence of both synthesized netlists to the RTL.
+- The tile's whole sign-off on r11: SIGNOFF PASS, figures in `runs/signoff.csv`.
 
 Open:
 
-- Clock skew across the block at the slow corner is 1.739 ns against 0.8 ns (r10): the
-  band's registers, now nearly all behind 120 gates, arrive from 2.92 to 4.47 ns. Timing
-  closes in spite of it.
-- The band is at 58.10% of its rows against 62% (r10), since the clock gates cut the top
-  from 41,847 to 33,540 cells while the outline stays set by the tiles, the 20 um channels
-  and the 2:1 aspect. Each channel carries the TopMetal1 strap pair that ties the band's
-  grid to the tiles' (10.4 um plus spacing), and even 14.4 um channels would leave the
-  band at about 59.9%, so the outline and the band's utilization cannot both be met as
-  the tiles stand.
-- Sign-off: the tile's whole run on r10 fails gatesim (every run from the second and third
-  random starts ends with the restart never over, from the trigger FIFO's handshake below),
-  rtl (since mended in the RTL and passed when run again alone) and record. The top
-  has had no whole run on r10. `signoff/pending` lists what fails.
-- The trigger FIFO's flush handshake can end without a real exchange from a random
-  power-up state, leaving the write pointer's binary and Gray copies apart; the assertion
-  that catches it is right. The event buffer's flush handshake has no reset on its state
-  flops, so the reset check on the top's netlist from X fails there (a first fix broke
-  the event buffer's word count across link resets and was taken back).
-- The window control's five-entry pending queue is read through a three-bit head, so
-  heads 5 to 7 read past its end; after reset the head never passes 4, and the
-  equivalence check takes that x as free to match.
+- The top is not signed off on its final layout (r11e). Its whole run on r11 failed only
+  checks that are explained and mended (`runs/r11_reset_skew.rst`), and the checks that
+  the ECO touches pass on r11e when run on their own, but a whole run of the top on r11e
+  has not finished. Until it does, the block is not signed off.
 - The tile is about 1.8 times its planned size at the smallest number of windows.
 - The OFFSET upper bound covers isolated windows of four bins or more; a 50-hit window of
   two bins at the bound can lose hits of the next turn, which are counted and flagged.
+- Weaknesses of the bench that surviving mutants show: no run reads a bin of banks 1 to 3
+  while a write to it is still queued, none claims and releases one bin in the same cycle,
+  and the lane FIFO's handshake survivors were not studied. The register port's read data
+  may change while `cfg_ack` is low, which the interface leaves open, so no bench check
+  can hold it.
+- A core reset during the trigger FIFO's or the event buffer's `flush_m` low time raises
+  `flush_m` again at once, so that low time can be shorter than 12 core cycles; the
+  handshake still ends on the request already seen. Only the bench's random resets reach
+  this case.
 
 ## Building and testing
 
