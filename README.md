@@ -24,9 +24,9 @@ record under `runs/` (slow corner, 5% OCV, the specified uncertainty). Those of 
 from the content of commit `11f7337` (RTL and flow), which later commits change only in
 documents, records and sign-off configuration, except the top's ECO margin of commit
 `bc92d65`, which gives r11e (the top's ECO stage run again on r11, the tile unchanged);
-those of r08 from `320ebd8`. The bench
-figures come from commit `1cbdcb7`, coverage and mutants marked r11 from the sign-off's
-whole runs on r11.
+those of r08 from `320ebd8`. The bench, coverage and mutant figures marked r11 come from
+the sign-off's whole runs on r11, and the directed cases from a clean-clone CI run at
+commit `9d37075`.
 
 **RTL freeze** was declared at commit `bc119c7`. Since then an RTL change needs a reason
 from a report, a review or a failing test, named in its commit: the clock gates of r10
@@ -63,7 +63,7 @@ floorplan. `doc/integration.rst` gives the outline.
 | bench runs | 12 runs pass, under 40 s | 12 of 12 pass at three windows; gate-level runs from random starts pass at the tile | r11 |
 | coverage | 90% of lines and branches | top lines 98.16%, branches 97.32%; tile lines 99.35%, branches 98.91% | r11 |
 | mutants | 26 of 30, 14 of 20 in control logic | top 29 of 30, 18 of 20; tile 26 of 30, 16 of 20 | r11 |
-| directed cases of the second review | pass | 5 of 5 pass | r11 RTL |
+| directed cases of the second review | pass | 5 of 5 pass | r11 RTL, CI |
 | scan shift, both levels (own check) | every chain shifts | tile chains 2,611 to 2,612 (clk_core) and 636 (clk_hit); the top's own chains and the four tiles shift | r11 place, and in CI |
 | static IR drop | tile 2%, top 1% | tile 1.33%; top 0.044% without the tiles' current | r11 |
 | sign-off, both levels | SIGNOFF PASS | tile: SIGNOFF PASS on r11. Top: not signed off. Its whole run on r11 passed 26 checks and failed drc and lvs (run before the tile's report existed), electrical (one pin at 300.9 of 300 fF, mended by the ECO margin in r11e) and levels (a stale pending row). On r11e, electrical, slack, corners, parasitics, routing and antenna pass when run on their own; DRC and LVS pass on r11e with the tile taken as checked by its own run. Every top check has passed on r11 or r11e, but not in one whole run on r11e | r11 |
@@ -99,7 +99,8 @@ Open:
   while a write to it is still queued, none claims and releases one bin in the same cycle,
   and the lane FIFO's handshake survivors were not studied. The register port's read data
   may change while `cfg_ack` is low, which the interface leaves open, so no bench check
-  can hold it.
+  can hold it. A clock gate held open whatever the reset survives too, since only a random
+  power-up state shows it and the bench starts from zeros.
 - A core reset during the trigger FIFO's or the event buffer's `flush_m` low time raises
   `flush_m` again at once, so that low time can be shorter than 12 core cycles; the
   handshake still ends on the request already seen. Only the bench's random resets reach
