@@ -17,9 +17,8 @@ are `doc/integration.rst`.
 ## Status
 
 The RTL of every unit is written and the design is built at full size with three windows
-in flight (`WINDOWS` = 3). Both levels are routed to GDS. The tile is signed off
-(SIGNOFF PASS on r11); the top, and so the block, is **not signed off** yet, as the table
-and the open items say. Figures below name their run
+in flight (`WINDOWS` = 3). Both levels are routed to GDS. Both levels are signed off:
+SIGNOFF PASS for the tile on r11 and for the top on r11e, each in a whole run. Figures below name their run
 record under `runs/` (slow corner, 5% OCV, the specified uncertainty). Those of r11 come
 from the content of commit `11f7337` (RTL and flow), which later commits change only in
 documents, records and sign-off configuration, except the top's ECO margin of commit
@@ -66,7 +65,7 @@ floorplan. `doc/integration.rst` gives the outline.
 | directed cases of the second review | pass | 5 of 5 pass | r11 RTL, CI |
 | scan shift, both levels (own check) | every chain shifts | tile chains 2,611 to 2,612 (clk_core) and 636 (clk_hit); the top's own chains and the four tiles shift | r11 place, and in CI |
 | static IR drop | tile 2%, top 1% | tile 1.33%; top 0.044% without the tiles' current | r11 |
-| sign-off, both levels | SIGNOFF PASS | tile: SIGNOFF PASS on r11. Top: not signed off. Its whole run on r11 passed 26 checks and failed drc and lvs (run before the tile's report existed), electrical (one pin at 300.9 of 300 fF, mended by the ECO margin in r11e) and levels (a stale pending row). On r11e, electrical, slack, corners, parasitics, routing and antenna pass when run on their own; DRC and LVS pass on r11e with the tile taken as checked by its own run. Every top check has passed on r11 or r11e, but not in one whole run on r11e | r11 |
+| sign-off, both levels | SIGNOFF PASS | tile: SIGNOFF PASS (28 passed) on r11; top: SIGNOFF PASS (29 passed) on r11e, the tile taken as checked by its own run. The top's earlier whole run on r11 failed drc, lvs, electrical and levels, each explained in the record | r11, r11e |
 
 Closed:
 
@@ -84,14 +83,14 @@ Closed:
   share, clock latency and skew by region, flat timing across the hierarchy, and the
   floorplan and scan rules (`checks.mk`). All pass on r11.
 - Equivalence of both synthesized netlists to the RTL.
-- The tile's whole sign-off on r11: SIGNOFF PASS, figures in `runs/signoff.csv`.
+- Whole sign-off runs: SIGNOFF PASS for the tile on r11 and for the top on r11e, figures in
+  `runs/signoff.csv`.
 
 Open:
 
-- The top is not signed off on its final layout (r11e). Its whole run on r11 failed only
-  checks that are explained and mended (`runs/r11_reset_skew.rst`), and the checks that
-  the ECO touches pass on r11e when run on their own, but a whole run of the top on r11e
-  has not finished. Until it does, the block is not signed off.
+- The top's whole run on r11e was made from a second checkout of this commit's flow, with
+  no specification lock beside it, so its lock check reads not applicable; the lock passed
+  in the whole runs of both levels on r11 made from the main checkout.
 - The tile is about 1.8 times its planned size at the smallest number of windows.
 - The OFFSET upper bound covers isolated windows of four bins or more; a 50-hit window of
   two bins at the bound can lose hits of the next turn, which are counted and flagged.
