@@ -92,3 +92,14 @@ load_ff = 20
 [[goal]]
 figure = "bench_window_cycles"
 max = 28
+
+# Outline at RTL freeze: 4,570.08 x 2,286.90 um, twice as wide as tall, at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10452000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.98
+max = 2.02

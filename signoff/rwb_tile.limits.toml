@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
+
+# Outline at RTL freeze: 1,112.64 x 1,848.42 um at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2057000
