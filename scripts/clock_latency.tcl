@@ -76,6 +76,49 @@ proc late {pin} {
     return $arrival
 }
 
+# PORT REGISTERS
+# A tile's input registers are the clk_core flops that its data inputs reach, and its output registers those that
+# reach its outputs. Clocks, resets, scan, test_mode and the tied tile_id are left out.
+set input_registers {}
+set output_registers {}
+if {$level eq "rwb_tile"} {
+    set data_inputs {}
+    foreach port [all_inputs] {
+        if {![regexp {^(clk_|rst_|scan_|test_mode|tile_id)} [get_name $port]]} {
+            lappend data_inputs $port
+        }
+    }
+    set data_outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_* [get_name $port]]} {
+            lappend data_outputs $port
+        }
+    }
+    foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        dict set input_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        dict set output_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+
+# REGIONS
+# The band's regions follow its units, and the top's own registers carry the ports toward and from the tiles.
+proc band_region {name} {
+    switch -regexp -- $name {
+        {^(u_trigger|u_regs|u_window|u_reset_[a-z]+)\.} { return "band west (trigger, registers, windows)" }
+        {^(u_tracker|u_reclaimer|u_merge)\.} { return "band middle (tracker, reclaimer, merge)" }
+        {^(u_event_buffer|u_link)\.} { return "band east (event buffer, link)" }
+        default { return "band tile ports" }
+    }
+}
+
 set regions {}
 set named {}
 set unclocked 0
@@ -89,17 +132,24 @@ foreach pin [get_pins [all_registers -clock clk_core -clock_pins]] {
         incr unclocked
         continue
     }
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match RM_* $master]} {
-        dict lappend regions "SRAM clock pins" $arrival
-        puts "$level [get_full_name $pin] at $corner: [format %.3f $arrival] ns"
-    } elseif {$master eq "rwb_tile"} {
+    set cell [get_cells -of_objects $pin]
+    set cell_name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {$master eq "rwb_tile"} {
         continue
-    } elseif {$level eq "rwb_tile"} {
-        dict lappend regions "tile flops" $arrival
+    } elseif {[string match RM_* $master]} {
+        set region [expr {$level eq "rwb_tile" ? "bank SRAM clock pins" : "event-buffer SRAM clock pins"}]
+        puts "$level [get_full_name $pin] at $corner: [format %.3f $arrival] ns"
+    } elseif {$level ne "rwb_tile"} {
+        set region [band_region $cell_name]
+    } elseif {[dict exists $input_registers $cell_name]} {
+        set region "input registers"
+    } elseif {[dict exists $output_registers $cell_name]} {
+        set region "output registers"
     } else {
-        dict lappend regions "band flops" $arrival
+        set region "other flops"
     }
+    dict lappend regions $region $arrival
     lappend named [list [get_full_name $pin] $arrival]
 }
 set named [lsort -real -index 1 $named]
@@ -110,9 +160,17 @@ if {$unclocked} {
     puts "FAIL $unclocked clk_core sinks of $level have no clock arrival"
     exit 1
 }
-if {![dict exists $regions "SRAM clock pins"]} {
-    puts "FAIL no SRAM clock pin on clk_core in $level"
-    exit 1
+if {$level eq "rwb_tile"} {
+    set expected {"bank SRAM clock pins" "input registers" "output registers" "other flops"}
+} else {
+    set expected {"band west (trigger, registers, windows)" "band middle (tracker, reclaimer, merge)"
+        "band east (event buffer, link)" "band tile ports" "event-buffer SRAM clock pins"}
+}
+foreach region $expected {
+    if {![dict exists $regions $region]} {
+        puts "FAIL no clk_core sink of $level in the region $region"
+        exit 1
+    }
 }
 
 # The tile's own sinks come from its database, measured at the same corner from its clock pin, and are shifted
@@ -123,41 +181,48 @@ proc row {region count low high} {
     lappend rows [list $region $corner $count $low $high]
 }
 
+set all {}
+foreach region $expected {
+    set arrivals [dict get $regions $region]
+    set all [concat $all $arrivals]
+    row $region [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+set count [llength $all]
+set low [tcl::mathfunc::min {*}$all]
+set high [tcl::mathfunc::max {*}$all]
 if {$level eq "rwb_tile"} {
-    set all {}
-    dict for {region arrivals} $regions {
-        set all [concat $all $arrivals]
-        row $region [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
-    }
-    row "whole tile" [llength $all] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]
+    row "whole tile" $count $low $high
 } else {
-    set tile_rows [open $::env(TILE_ROWS)]
+    set tile_regions {}
     set inside ""
+    set tile_rows [open $::env(TILE_ROWS)]
     foreach line [split [read $tile_rows] \n] {
         set fields [split $line \t]
-        if {[lindex $fields 0] eq "whole tile" && [lindex $fields 1] eq $corner} {
+        if {[lindex $fields 1] ne $corner} {
+            continue
+        }
+        if {[lindex $fields 0] eq "whole tile"} {
             set inside $fields
+        } else {
+            lappend tile_regions $fields
         }
     }
     close $tile_rows
-    if {$inside eq ""} {
-        puts "FAIL no $corner row for the whole tile in $::env(TILE_ROWS)"
+    if {$inside eq "" || ![llength $tile_regions]} {
+        puts "FAIL no $corner rows for the tile in $::env(TILE_ROWS)"
         exit 1
     }
     lassign $inside - - tile_count tile_low tile_high
-    set all {}
-    dict for {region arrivals} $regions {
-        set all [concat $all $arrivals]
-        row $region [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
-    }
-    set count [llength $all]
-    set low [tcl::mathfunc::min {*}$all]
-    set high [tcl::mathfunc::max {*}$all]
     for {set tile 0} {$tile < 4} {incr tile} {
         set pin_arrival [late [get_pins u_tile$tile/clk_core]]
         if {$pin_arrival eq ""} {
             puts "FAIL u_tile$tile/clk_core has no clock arrival"
             exit 1
+        }
+        foreach fields $tile_regions {
+            lassign $fields region - region_count region_low region_high
+            row "u_tile$tile $region" $region_count [expr {$pin_arrival + $region_low}] \
+                [expr {$pin_arrival + $region_high}]
         }
         set tile_min [expr {$pin_arrival + $tile_low}]
         set tile_max [expr {$pin_arrival + $tile_high}]
@@ -175,7 +240,7 @@ foreach entry $rows {
     set skew [expr {$high - $low}]
     verdict [expr {$high <= $max_latency}] \
         "$level $region at $corner: insertion [format %.3f $low] to [format %.3f $high] ns, limit $max_latency"
-    if {[string match u_tile* $region] || $region eq "whole tile"} {
+    if {[regexp {^u_tile[0-9]$} $region] || $region eq "whole tile"} {
         verdict [expr {$skew <= $max_tile_skew}] \
             "$level $region at $corner: skew [format %.3f $skew] ns, limit $max_tile_skew within a tile"
     } elseif {$region eq "whole block"} {
