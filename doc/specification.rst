@@ -621,18 +621,81 @@ along the south edge that spans the die.
 
 The pin order is given in the Linnet-RWB integration notes.
 
-The sizes below are estimates from the cell estimates and the macro sizes in the kit.
-They are replaced by the measured area at RTL freeze.
+Size and area by unit
+---------------------
 
-=================================== ===================
-item                                estimate
-=================================== ===================
-256x64 SRAM                         784 x 119 um, 0.093 mm2
-512x32 two-port SRAM                685 x 220 um, 0.151 mm2
-tile, 62% with its four SRAMs       about 1.85 mm2 (1.05 x 1.75 mm)
-top band, 62% with two SRAMs        about 1.7 mm2 (0.40 mm tall)
-die                                 about 4.3 x 2.15 mm, 9.2 mm2
-=================================== ===================
+The plan sized the block from estimates: about 25,000 cells for a tile and 31,000 for the
+top, about 131,000 in all, at six windows in flight. Synthesis of the frozen RTL at three
+windows, the smallest accepted number, gives a tile of 44,359 cells and a top of 33,444
+(run r11, the cell reports of each level's synthesis). The planned size is therefore
+corrected to about 44,400 cells for ``rwb_tile`` and about 33,400 for ``linnet_rwb`` at
+three windows. That is about 211,000 cells in all, counting each tile four times and
+taking the tile instances out of the top's count. The die follows from that area at 62%.
+
+=============================== ====================== ============================================
+item                            planned (estimate)     measured (r11)
+=============================== ====================== ============================================
+``rwb_tile`` cells              25,000                 44,359 (8,471 flops, 26 clock gates)
+``linnet_rwb`` cells            31,000                 33,444 (7,965 flops, 120 clock gates)
+256x64 SRAM                     784 x 119 um           784 x 119 um, 0.093 mm2
+512x32 two-port SRAM            685 x 220 um           685 x 220 um, 0.151 mm2
+tile die                        about 1.05 x 1.75 mm   1,112.64 x 1,848.42 um, 2.06 mm2, 61.92%
+top die                         about 4.3 x 2.15 mm    4,570.08 x 2,286.90 um, 10.45 mm2
+band                            about 0.40 mm tall     408.24 um to the tiles, 61.98%
+=============================== ====================== ============================================
+
+The tables below split each level's synthesized netlist by unit with
+``scripts/area_breakdown.py``. A register or a kept module counts with the unit of its
+instance path. A combinational cell counts with the unit whose registers, macros or kept
+modules it feeds, and as shared when it feeds several units or only the outputs. The
+script holds its counts to the same run's cell report. Areas are cell areas after
+synthesis, before placement, buffering and the clock tree.
+
+====================================== ======== ======= ====== ============
+``rwb_tile`` unit                      cells    flops   gates  area (um2)
+====================================== ======== ======= ====== ============
+bin reader (``u_reader``)              18,596   3,303   3      298,183
+bin writer (``u_writer``)              17,362   3,066   0      278,251
+banks 0 to 3, logic (``g_bank``)       3,944    972     4      74,206
+lane FIFOs 0 and 1 (``g_lane``)        1,823    774     18     48,301
+tile ports, statistics, entry gate     2,302    356     1      36,997
+shared and output buffers              328      0       0      2,961
+four 256x64 SRAMs                      4        0       0      372,722
+whole tile                             44,359   8,471   26     1,111,621
+====================================== ======== ======= ====== ============
+
+The writer's bin table (count, turn and three flags for each of 256 bins) is 2,816 of its
+3,066 flops. In the reader each window holds a read-ahead FIFO of 472 flops and a pileup
+table of 320.
+
+====================================== ======== ======= ====== ============
+``linnet_rwb`` unit                    cells    flops   gates  area (um2)
+====================================== ======== ======= ====== ============
+merge (``u_merge``)                    8,366    3,403   48     215,965
+overlap tracker (``u_tracker``)        7,316    1,293   18     119,522
+reclaimer (``u_reclaimer``)            7,083    636     19     91,684
+window control (``u_window``)          3,850    899     14     70,639
+register block (``u_regs``)            1,583    377     2      29,940
+trigger receiver (``u_trigger``)       1,286    303     1      23,490
+event buffer, logic                    982      301     1      21,102
+link transmitter (``u_link``)          273      77      1      5,460
+reset synchronizers                    10       10      0      490
+tile ports and their gates             1,918    666     16     45,037
+shared and output buffers              771      0       0      5,507
+two 512x32 two-port SRAMs              2        0       0      301,300
+four ``rwb_tile`` instances            4        0       0      7,856,813
+whole top                              33,444   7,965   120    8,786,948
+====================================== ======== ======= ====== ============
+
+A window in flight costs 5,452 cells, 997 flops and 90,927 um2 in every tile. We measured
+it as the difference between the tile's synthesis at three windows (r11) and a trial at
+four (``make trial WINDOWS=4`` on the same RTL, 49,811 cells and 9,468 flops). Of that,
+the reader takes 4,895 cells and 989 flops and the tile's port logic 487 cells and 8
+flops. The other units differ by 50 cells or fewer each. The flops per window are close
+to the estimate of 913 in the derivation of windows in flight, but the logic around them
+is about 3.6 times the estimated 1,500 cells. Four tiles therefore pay about 21,800 cells
+for each window. The top's cost of a window was not measured, since the trial target
+builds the tile only.
 
 Power grid
 ==========
