@@ -5,24 +5,84 @@ Linnet-RWB integration notes
 Linnet-RWB sits in the strip above the link block, with its lanes and link word on the
 south edge facing that block and its trigger, register and test pins on the west edge.
 It is delivered as one hardened block (``linnet_rwb``) that contains four instances of
-the hardened tile ``rwb_tile``.
+the hardened tile ``rwb_tile``. The figures below are those of the current build, run r11
+for the tile and r11e for the top (the top's ECO stage run again on r11), unless a row
+names another run.
 
-Outline
-=======
+Outline and placement
+=====================
 
 The die is sized from the placed cell and macro area at 62% utilization and is twice as
-wide as tall. The figures below are those of the current build (run r11).
+wide as tall. The block is placed unmirrored (R0). The origin of every coordinate below
+is the die's south-west corner.
 
 =================== ========================== ==========================================
 item                size                       note
 =================== ========================== ==========================================
 ``linnet_rwb`` die  4,570.08 x 2,286.90 um     10.45 mm2, ratio 1.998
-``rwb_tile`` die    1,112.64 x 1,848.42 um     four in a row along the north edge, R0
+``rwb_tile`` die    1,112.64 x 1,848.42 um     2.06 mm2, four in a row along the north edge
 tile channels       19.68 um                   between neighbouring tiles
 band                south of the tiles         61.98% utilization at the floorplan
 =================== ========================== ==========================================
 
-Signals route on Metal2 to Metal5. The block's power grid is on TopMetal1 and TopMetal2.
+The tiles and the event buffer's SRAMs are fixed as follows (lower-left corner, R0).
+
+======================================== ==================================== ==================
+instance                                 master                               origin (um)
+======================================== ==================================== ==================
+``u_tile0``                              ``rwb_tile``                         (30.24, 408.24)
+``u_tile1``                              ``rwb_tile``                         (1,162.56, 408.24)
+``u_tile2``                              ``rwb_tile``                         (2,294.88, 408.24)
+``u_tile3``                              ``rwb_tile``                         (3,427.20, 408.24)
+``u_event_buffer.u_sram_high.u_macro``   ``RM_IHPSG13_2P_512x32_c2_bm_bist``  (1,941.60, 177.66)
+``u_event_buffer.u_sram_low.u_macro``    ``RM_IHPSG13_2P_512x32_c2_bm_bist``  (3,073.92, 177.66)
+======================================== ==================================== ==================
+
+The tiles end 30.24 um inside the west, east and north edges. The band below them, from
+the south edge to y = 408.24 um, holds the top's logic and the two event-buffer SRAMs.
+
+Signals route on Metal2 to Metal5. The block's power grid is on TopMetal1 and TopMetal2,
+so chip wiring may not cross the block on any layer.
+
+Pins and their order
+====================
+
+Signal pins are on Metal4 along the south edge (0.96 um pitch within a group) and on
+Metal3 along the west edge (0.84 um pitch). The north and east edges carry no signal
+pins.
+
+South edge, west to east:
+
+- lanes 0 to 7, each lane's 33 pins together (``hit_valid[L]``, then ``hit_data[32L]``
+  to ``hit_data[32L+31]``), lanes 2T and 2T+1 under tile T,
+- ``clk_core`` at the middle of the edge (x = 2,284.80 um), between lanes 3 and 4, with
+  ``clk_hit`` just east of it (x = 2,288.64 um),
+- ``clk_link``, then the link word (``link_valid``, ``link_first``, ``link_data[0]`` to
+  ``link_data[63]``) east of lane 7.
+
+================== ===================== =========================
+group              first pin             x from to (um)
+================== ===================== =========================
+lanes 0 and 1      ``hit_valid[0]``      483.36 to 545.76
+lanes 2 and 3      ``hit_valid[2]``      1,615.68 to 1,678.08
+clocks             ``clk_core``          2,284.80 to 2,288.64
+lanes 4 and 5      ``hit_valid[4]``      2,748.00 to 2,810.40
+lanes 6 and 7      ``hit_valid[6]``      3,880.32 to 3,942.72
+link               ``clk_link``          3,962.88 to 4,026.24
+================== ===================== =========================
+
+West edge, south to north, from y = 163.80 um to 273.84 um:
+
+- ``clk_bx``, ``trg_accept``, ``trg_bcr``,
+- ``clk_cfg``, ``cfg_req``, ``cfg_write``, ``cfg_addr[0]`` to ``cfg_addr[7]``,
+  ``cfg_wdata[0]`` to ``cfg_wdata[31]``, ``cfg_ack``, ``cfg_rdata[0]`` to
+  ``cfg_rdata[31]``,
+- ``rst_core_n``, ``rst_hit_n``, ``rst_link_n``, ``rst_bx_n``, ``rst_cfg_n``,
+- ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[22]``, ``scan_out[0]`` to
+  ``scan_out[22]``.
+
+The LEF view gives every pin's shape. The ports themselves are described in the
+Linnet-RWB interface, section Top ports.
 
 Clocks
 ======
@@ -41,8 +101,9 @@ resets are asserted.
    * - clk_core
      - 128 MHz
      - chip clock generator
-     - middle of the south edge, with an insertion delay near 5 ns and at most 5.1 ns
-       to match the link block
+     - middle of the south edge. The block's own insertion delay is 2.705 to 3.251 ns at
+       the slow corner and 1.200 to 1.421 ns at the fast one (r11), within the specified
+       5.1 ns.
    * - clk_hit
      - 80 MHz
      - link block receivers
@@ -63,59 +124,102 @@ resets are asserted.
      - register host
      - west edge
 
-Skew of ``clk_core`` is at most 0.8 ns across the block and 0.5 ns within a tile.
+Skew of ``clk_core`` is at most 0.8 ns across the block and 0.5 ns within a tile. The
+latency check measured 0.547 ns across the block and 0.269 ns within each tile at the
+slow corner (r11). The block's timing views include its clock tree in every arc, so the
+chip balances its ``clk_core`` tree to the block's pin. The clk_core latency by region is
+given in the section clk_core latency and skew below.
 
 Resets
 ======
 
-The five resets are active low with asynchronous assert. Each is synchronized inside
-the block, so the chip may drive them from any clock or none. Each pin must stay low for
-at least the time below, and the resets may be asserted and released in any order.
+The five resets are active low with asynchronous assert. Each is synchronized inside the
+block, so the chip may drive them from any clock or none. Each pin must stay low for at
+least the time below, and the resets may be asserted and released in any order. The
+minimum is 8 cycles of the reset's own clock, which covers the synchronizers and the
+first half of every flush handshake from any power-up state.
 
-========== ========== ======================= =====================================
-reset      minimum    domain                  ports reopen within, after the pin rises
-========== ========== ======================= =====================================
-rst_core_n 62.5 ns    clk_core, top and tiles 12 clk_hit, 10 clk_bx, 12 clk_link
-rst_hit_n  100 ns     clk_hit                 9 clk_hit cycles
-rst_link_n 100 ns     clk_link                9 clk_link cycles
-rst_bx_n   200 ns     clk_bx                  8 clk_bx cycles
-rst_cfg_n  800 ns     clk_cfg                 6 clk_cfg cycles
-========== ========== ======================= =====================================
+========== ========== ==================================================================
+reset      minimum    ports closed, from the pin rising
+========== ========== ==================================================================
+rst_core_n 62.5 ns    hit lanes 13 clk_hit cycles, triggers 11 clk_bx cycles, link 14
+                      clk_link cycles, and a waiting register access is performed within
+                      3 core cycles of the core's release
+rst_hit_n  100 ns     hit lanes 9 clk_hit cycles
+rst_link_n 100 ns     link 9 clk_link cycles
+rst_bx_n   200 ns     triggers 8 clk_bx cycles
+rst_cfg_n  800 ns     register port 6 clk_cfg cycles
+========== ========== ==================================================================
 
-A core reset or a ``clk_bx`` reset is followed by a restart of the ring of about 370
-core cycles, during which hits are dropped and triggers wait. A link reset drops the
-committed words not yet sent, and the link resumes with a header.
+A transfer in the first cycle after the pin rises is never taken, and one after the
+bound is always taken. In between it may be taken or dropped. The register port waits
+instead, since the host holds ``cfg_req``.
 
-Pin order
-=========
+What each reset does alone at the ports:
 
-South edge, west to east:
+- ``rst_core_n`` stops the core, the tiles and the event buffer. The link sends nothing
+  while the core is in reset, and every word in the event buffer and every lane and
+  trigger entry in flight is dropped without a count. After the release a restart of the
+  ring follows (about 370 core cycles), during which hits are dropped and counted as lost
+  and triggers wait in the pending queue. Event numbers start again at 0, and the first
+  word sent is a header. A register access waits and ``cfg_ack`` rises within 6
+  ``clk_cfg`` cycles after the pin rises.
+- ``rst_hit_n`` closes the lanes. The lane FIFO entries in flight are dropped and counted
+  as lane FIFO drops, and hits that arrive during the reset are dropped and not counted.
+  Triggers and the link carry on.
+- ``rst_link_n`` stops the link at once. Committed words not yet sent are dropped and
+  counted in LINK_DROPPED, and so is every event that commits while the link is in reset.
+  Events not yet committed are kept, so a long link reset holds no bins, and the first
+  word after the reset is a header.
+- ``rst_bx_n`` clears the crossing count to 0 and the trigger capture. The trigger FIFO is
+  flushed, the next event has its lost-trigger flag set, and the core restarts the ring as
+  after a core reset.
+- ``rst_cfg_n`` abandons an access in flight at the register port, and ``cfg_ack``
+  stays low. If the host still holds ``cfg_req`` after the reset, the access is started
+  again, so a write can be performed twice.
 
-- lanes 0 to 7, each lane's 33 pins together (``hit_valid[L]``, then ``hit_data[32L]``
-  to ``hit_data[32L+31]``), lanes 2T and 2T+1 under tile T,
-- ``clk_core`` at the middle of the edge, between lanes 3 and 4, with ``clk_hit`` just
-  east of it,
-- ``clk_link``, then the link word (``link_valid``, ``link_first``, ``link_data[0]`` to
-  ``link_data[63]``) east of lane 7.
-
-West edge, south to north:
-
-- ``clk_bx``, ``trg_accept``, ``trg_bcr``,
-- ``clk_cfg``, ``cfg_req``, ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``,
-  ``cfg_ack``, ``cfg_rdata[31:0]``,
-- ``rst_core_n``, ``rst_hit_n``, ``rst_link_n``, ``rst_bx_n``, ``rst_cfg_n``,
-- ``scan_en``, ``test_mode``, ``scan_in[22:0]``, ``scan_out[22:0]``.
-
-The north and east edges carry no signal pins.
+The Linnet-RWB specification, section Resets, gives the handshakes behind these times.
 
 Power
 =====
 
 The block has one supply pair, VDD and VSS, and every SRAM's VDDARRAY is joined to VDD
-inside. The block's supply pins are on TopMetal2, over the top's grid on TopMetal1 and
-TopMetal2. Inside, the tiles have their grid on Metal5 and TopMetal1, and the top joins
-their TopMetal1 pins from TopMetal2. Signals route up to Metal5 and the grid fills
-TopMetal1 and TopMetal2, so no chip wiring may cross the block. The block's own static
+inside. Both pins are straps on TopMetal2 that run east to west across the die.
+
+=========== ========= ======================================== ===============================
+pin         straps    position (um)                            size (um)
+=========== ========= ======================================== ===============================
+VDD         44        y = 67.74 + 50k, k = 0 to 43 (centres)   4 wide, x from 30.24 to 4,539.84
+VSS         45        y = 42.74 + 50k, k = 0 to 44 (centres)   4 wide, x from 30.24 to 4,539.84
+=========== ========= ======================================== ===============================
+
+Inside, the tiles have their grid on Metal5 and TopMetal1, and the top joins their
+TopMetal1 pins from TopMetal2. The top's own grid is on TopMetal1 and TopMetal2, with a
+Metal5 grid over the event-buffer SRAMs.
+
+Feeding the straps
+------------------
+
+The static IR drop of the top, 0.044% on VDD and 0.034% on VSS (sign-off on r11e, limit
+1%), holds when the chip feeds every strap along its whole length, for example by bumps
+or pad openings along each strap at a pitch much shorter than the die. The sign-off
+feeds each strap over its whole pin shape, which stands for such a connection. The figure
+counts the whole block's 148.18 mW, the four tiles' 33.46 mW each included, which each
+tile draws at its own TopMetal1 pins (27.9 mA per rail per tile). The drop from a tile's
+pins to its cells is the tile's own, 1.33% (r11), so a tile cell sees at most about
+1.4% from the block's pins.
+
+A chip that joins the straps only at the die's east and west edges leaves each strap
+4,509.6 um long between its feeds. The estimate for that case, with the same power and
+layout, is 0.41% on VDD (4.94 mV) and 0.39% on VSS (4.63 mV), both worst at
+``u_tile1`` in the middle of the die (run r12, an estimate from the sign-off's power and
+drop checks with feed points at the straps' ends). Such a connection still meets the
+top's 1%, and with the tile's own 1.33% a tile cell then sees about 1.75%, within the 3%
+per rail. A chip that feeds the straps at fewer points than both ends of every strap is
+not covered by either figure.
+
+Signals route up to Metal5 and the grid fills TopMetal1 and
+TopMetal2, so no chip wiring may cross the block. The block's own static
 IR drop stays within 3% per rail (2% in a tile and 1% in the top), counted from its
 supply pins.
 
@@ -146,54 +250,189 @@ The Makefile builds the views of each level from its routed layout.
 clk_core latency and skew
 =========================
 
-The table is filled from the clock tree runs of each level. Latency is from the
-``clk_core`` pin of the block, and skew is the spread within each region.
+Latency is counted from the block's ``clk_core`` pin to each clock pin, late and rising,
+at the slow and fast corners with the constraints' 5% derate. The rows follow the
+regions of the layout:
+
+- the band's flops in three regions by unit (west: trigger, registers and windows,
+  middle: tracker, reclaimer and merge, east: event buffer and link) and the top's own
+  registers toward and from the tiles,
+- the event buffer's two SRAM clock pins in a row of their own,
+- for each tile, its bank SRAM clock pins, its input registers (the flops that its data
+  inputs reach), its output registers (the flops that reach its outputs), its other
+  flops and the whole tile,
+- the whole block last.
+
+A tile's rows add the tile's own arrivals, measured in the tile's database from its
+clock pin at the same corner, to the arrival at that instance's pin. The limits are
+5.1 ns of insertion delay, 0.5 ns of skew within a tile and 0.8 ns across the block.
+``make checks-route`` measures the rows on the final layouts, and
+``scripts/latency_table.py --notes doc/integration.rst`` writes them into the table
+below, which it replaces whole.
+
+.. clk_core latency table, generated: begin
+
+This table is generated by ``scripts/latency_table.py`` from the clock latency check on
+the final layouts. It has not yet been generated for this release, so its figures read
+open. The r11 check gave 2.705 to 3.251 ns (slow) and 1.200 to 1.421 ns (fast) for the
+whole block, in rows that did not yet split the tiles' port registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 40 12 15 9 15 9
 
    * - region
+     - sinks
      - slow, min to max (ns)
      - slow skew (ns)
      - fast, min to max (ns)
      - fast skew (ns)
-   * - top, west (trigger, registers, windows)
+   * - band west (trigger, registers, windows)
      - open
      - open
      - open
      - open
-   * - top, middle (tracker, reclaimer, merge)
+     - open
+   * - band middle (tracker, reclaimer, merge)
      - open
      - open
      - open
      - open
-   * - top, east (event buffer, link crossing)
+     - open
+   * - band east (event buffer, link)
      - open
      - open
      - open
      - open
-   * - top, regional gate enable registers
+     - open
+   * - band tile ports
      - open
      - open
      - open
      - open
-   * - tile 0 to 3, input registers
+     - open
+   * - event-buffer SRAM clock pins
      - open
      - open
      - open
      - open
-   * - tile 0 to 3, banks and SRAM pins
+     - open
+   * - u_tile0 bank SRAM clock pins
      - open
      - open
      - open
      - open
-   * - tile 0 to 3, windows and main logic
+     - open
+   * - u_tile0 input registers
      - open
      - open
      - open
      - open
-   * - tile 0 to 3, regional gate enable registers
+     - open
+   * - u_tile0 output registers
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - u_tile0 other flops
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - u_tile0
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - u_tile1 bank SRAM clock pins
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - u_tile1 input registers
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - u_tile1 output registers
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - u_tile1 other flops
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - u_tile1
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - u_tile2 bank SRAM clock pins
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - u_tile2 input registers
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - u_tile2 output registers
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - u_tile2 other flops
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - u_tile2
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - u_tile3 bank SRAM clock pins
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - u_tile3 input registers
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - u_tile3 output registers
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - u_tile3 other flops
+     - open
+     - open
+     - open
+     - open
+     - open
+   * - u_tile3
+     - open
      - open
      - open
      - open
@@ -203,9 +442,12 @@ The table is filled from the clock tree runs of each level. Latency is from the
      - open
      - open
      - open
+     - open
 
-Modes
-=====
+.. clk_core latency table, generated: end
+
+Scan and test modes
+===================
 
 =========== ========== ========== =====================================================
 mode        scan_en    test_mode  clocks
@@ -214,7 +456,49 @@ mode        scan_en    test_mode  clocks
 ``shift``   1          1          every clock at 20 MHz from its own pin, resets high
 =========== ========== ========== =====================================================
 
-In ``shift`` the 23 chains shift through ``scan_in`` and ``scan_out``, each in one clock
-domain (the order is in the Linnet-RWB interface, section Top ports). Every clock gate
-is open while ``scan_en`` is high, and in ``test_mode`` each synchronized reset follows
-its pin.
+In ``shift`` the 23 chains shift from ``scan_in`` to ``scan_out`` of the same index, each
+in one clock domain and clocked by that domain's pin. Every clock gate is open while
+``scan_en`` is high, and in ``test_mode`` each synchronized reset follows its pin, so the
+reset pins must stay high while a pattern is shifted. The chains are stitched by location
+in the flow, and the RTL ties ``scan_out`` to 0, so only the layout netlist shifts.
+
+============================== ========= ========= ======================================
+chains                         pins      clock     flops per chain
+============================== ========= ========= ======================================
+top, 0 to 2                    [2:0]     clk_core  2,485
+top, 3                         [3]       clk_hit   2
+top, 4                         [4]       clk_link  213
+top, 5                         [5]       clk_bx    229
+top, 6                         [6]       clk_cfg   66
+tile T, chains 0 to 2          [7+4T] to clk_core  2,611, 2,612 and 2,612
+                               [9+4T]
+tile T, chain 3                [10+4T]   clk_hit   636
+============================== ========= ========= ======================================
+
+The lengths are those printed by the scan shift check (``make check-scan``) on the placed
+layouts. They add up to the flop counts of r11's synthesis (7,965 in the top and 8,471
+in each tile). The longest chain, 2,612 flops, takes 131 us to load at 20 MHz.
+``scan_en`` and ``test_mode`` are static in ``func`` and carry only the nominal delay of
+the constraints there.
+
+Known limits of this release
+============================
+
+- The tile is about 1.8 times its planned size and the die 10.45 mm2 against about
+  6 mm2 planned, at three windows in flight (the smallest accepted number). The
+  specification's area section gives the breakdown.
+- The IR figures hold only with every TopMetal2 strap fed along its length (see Power).
+  Fed at the east and west edges alone, the straps drop an estimated 0.41% (r12).
+- Power (148.18 mW) comes from a workload simulated without cell delays, so glitch power
+  is left out.
+- The top's DRC was run with the kit's main rules. The extra rules ran on the first
+  routed tile only.
+- The OFFSET upper bound covers isolated windows of four bins or more. A 50-hit window
+  of two bins at the bound can lose hits of the next turn, which are counted and
+  flagged.
+- A core reset during the low time of the trigger FIFO's or the event buffer's
+  ``flush_m`` raises it again at once, so that low time can be shorter than 12 core
+  cycles. The handshake still ends on the request already seen.
+- ``cfg_rdata`` may change while ``cfg_ack`` is low.
+- The latency of ``clk_hit`` to the lane capture registers is an estimate, since the
+  latency check measures ``clk_core`` only.
