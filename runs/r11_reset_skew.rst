@@ -124,12 +124,15 @@ item                           linnet_rwb r08        linnet_rwb r11, sign-off
 setup, func and shift          +2.31 ns              +0.866 ns slow, +5.045 fast
 hold, func and shift           +0.24 ns              +0.086 ns (fast)
 power, workload, typ           56.47 mW (band only)  148.18 mW, the four tiles at 33.46 mW each included
-static IR drop                 0.05%                 0.044% (limit 1%), the tiles' current not included
+static IR drop                 0.05%                 0.044% (limit 1%), the tiles' current drawn at their pins
 gate-level runs (gatesim)      not run               24 of 24 pass, random starts included
 coverage                       98.37% / 96.25%       lines 98.16%, branches 97.32%
 mutants                        29 of 30, 17 of 20    29 of 30, 18 of 20 in control logic (pass)
 clk_core skew at the top       not read              0.374 ns (the top's own registers)
 ============================== ===================== ==============================================
+
+The drop check draws each tile's 33.46 mW at that tile's TopMetal1 supply pins, so the top's IR figure
+includes the tiles' current up to their pins. Only the drop inside a tile is left to the tile's own run (see r12).
 
 What failed, and why:
 

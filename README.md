@@ -49,7 +49,7 @@ floorplan. `doc/integration.rst` gives the outline.
 | clk_core setup, top, placed | WNS >= -0.39 ns at placement | +1.71 ns, TNS 0 | r11 |
 | setup and hold, top, routed (flow extraction) | >= 0 | +1.16 ns, hold +0.13 ns | r11 |
 | setup and hold, top, routed (sign-off timing) | >= 0 | +0.866 ns, hold +0.086 ns over every corner and mode (the same on r11e) | r11 |
-| top DRC, power, IR drop (sign-off) | no marker, IR drop <= 1% | DRC and LVS pass (r11e, checks run on their own); power 148.18 mW with the four tiles, IR drop 0.044% without the tiles' current | r11 |
+| top DRC, power, IR drop (sign-off) | no marker, IR drop <= 1% | DRC and LVS pass (r11e, checks run on their own); power 148.18 mW with the four tiles, IR drop 0.044% with the tiles' current drawn at their pins | r11 |
 | flat timing, top with its four routed tiles (own check) | >= 0 | setup +1.141 ns, hold +0.271 ns slow; setup +4.953 ns, hold +0.109 ns fast | r11 |
 | clk_core insertion delay (own check) | <= 5.1 ns | 2.705 to 3.251 ns slow, 1.200 to 1.421 ns fast | r11 |
 | clk_core skew (own check) | <= 0.8 ns across the block, <= 0.5 ns in a tile | 0.547 ns slow, 0.221 ns fast; 0.269 ns in each tile | r11 |
@@ -64,7 +64,7 @@ floorplan. `doc/integration.rst` gives the outline.
 | mutants | 26 of 30, 14 of 20 in control logic | top 29 of 30, 18 of 20; tile 26 of 30, 16 of 20 | r11 |
 | directed cases of the second review | pass | 5 of 5 pass | r11 RTL, CI |
 | scan shift, both levels (own check) | every chain shifts | tile chains 2,611 to 2,612 (clk_core) and 636 (clk_hit); the top's own chains and the four tiles shift | r11 place, and in CI |
-| static IR drop | tile 2%, top 1% | tile 1.33%; top 0.044% without the tiles' current | r11 |
+| static IR drop | tile 2%, top 1% | tile 1.33%; top 0.044% with the tiles' current, straps fed along their length; 0.41% (estimate) with the straps fed only at the east and west edges | r11, r12 |
 | sign-off, both levels | SIGNOFF PASS | tile: SIGNOFF PASS (28 passed) on r11; top: SIGNOFF PASS (29 passed) on r11e, the tile taken as checked by its own run. The top's earlier whole run on r11 failed drc, lvs, electrical and levels, each explained in the record | r11, r11e |
 
 Closed:
