@@ -475,9 +475,11 @@ tile T, chains 0 to 2          [7+4T] to clk_core  2,611, 2,612 and 2,612
 tile T, chain 3                [10+4T]   clk_hit   636
 ============================== ========= ========= ======================================
 
-The lengths are those printed by the scan shift check (``make check-scan``) on the placed
-layouts. They add up to the flop counts of r11's synthesis (7,965 in the top and 8,471
-in each tile). The longest chain, 2,612 flops, takes 131 us to load at 20 MHz.
+The lengths are those of the scan shift check on the final netlists of r11e and of the
+r11 tile (``make check-scan-linnet_rwb CHECK_STAGE=final``, 59 s), which shifted all 23
+chains through the top with the tile's netlist in its four instances. They add up to
+the flop counts of r11's synthesis (7,965 in the top and 8,471 in each tile). The
+longest chain, 2,612 flops, takes 131 us to load at 20 MHz.
 ``scan_en`` and ``test_mode`` are static in ``func`` and carry only the nominal delay of
 the constraints there.
 
