@@ -9,46 +9,29 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
-# MEASURED AREA
-set cell_area 0.0
-set macro_area 0.0
-set flops 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    if {[$master getName] eq "rwb_tile"} {
-        continue
-    }
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-    if {[scan_master [$master getName]] ne ""} {
-        incr flops
-    }
-}
-set scan_area [expr {$cell_area + $flops * $SCAN_FLOP_GROWTH}]
-set band_area [expr {($scan_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
-puts "FLOORPLAN band cells [format %.0f $cell_area] um2, $flops flops, with scan [format %.0f $scan_area] um2, SRAMs [format %.0f $macro_area] um2, band at 62% [format %.0f $band_area] um2"
-
 # DIE
-# Four tiles in a row with their channels set the width, and the die is half as tall as it is wide. The band
+# The die is the frozen outline. Four tiles in a row with their channels fill the core's width, and the band
 # below the tiles takes the rest of the height.
 set tile_master [$db findMaster rwb_tile]
 set tile_width [expr {[$tile_master getWidth] / double($dbu)}]
 set tile_height [expr {[$tile_master getHeight] / double($dbu)}]
+if {abs($tile_width - $TILE_DIE_WIDTH) > 1e-3 || abs($tile_height - $TILE_DIE_HEIGHT) > 1e-3} {
+    error "the tile's abstract is [format %.2f $tile_width] x [format %.2f $tile_height] um, not the frozen $TILE_DIE_WIDTH x $TILE_DIE_HEIGHT um"
+}
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {$site_width * ceil($TOP_CORE_MARGIN / $site_width)}]
 set margin_y [expr {$row_height * ceil($TOP_CORE_MARGIN / $row_height)}]
 set channel [expr {$site_width * floor($TILE_CHANNEL / $site_width)}]
 set core_width [expr {4 * $tile_width + 3 * $channel}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set core_height [expr {$row_height * round(($die_width / 2 - 2 * $margin_y) / $row_height)}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set die_width $TOP_DIE_WIDTH
+set die_height $TOP_DIE_HEIGHT
+set core_height [expr {$row_height * floor(($die_height - 2 * $margin_y) / $row_height + 1e-6)}]
+if {abs($core_width + 2 * $margin_x - $die_width) > 1e-3 || abs($core_height + 2 * $margin_y - $die_height) > 1e-3} {
+    error "the die of $die_width x $die_height um does not hold four tiles with [format %.2f $channel] um channels on the row grid"
+}
 set band_height [expr {$core_height - $tile_height}]
-puts "FLOORPLAN die [format %.2f $die_width] x [format %.2f $die_height] um, band [format %.2f $band_height] um tall, [format %.0f [expr {$band_height * $core_width}]] um2 against [format %.0f $band_area] um2 needed"
+puts "FLOORPLAN die [format %.2f $die_width] x [format %.2f $die_height] um, band [format %.2f $band_height] um tall, [format %.0f [expr {$band_height * $core_width}]] um2"
 
 set core_left $margin_x
 set core_bottom $margin_y

@@ -8,56 +8,19 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# MEASURED AREA
-set cell_area 0.0
-set macro_area 0.0
-set flops 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-    if {[scan_master [$master getName]] ne ""} {
-        incr flops
-    }
-}
-set scan_area [expr {$cell_area + $flops * $SCAN_FLOP_GROWTH}]
-set core_area [expr {($scan_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
-puts "FLOORPLAN cells [format %.0f $cell_area] um2, $flops flops, with scan [format %.0f $scan_area] um2, macros [format %.0f $macro_area] um2, core [format %.0f $core_area] um2"
-
 # TILE SHAPE
+# The die is the frozen outline, and the core lies inside it on the site and row grid.
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {$site_width * ceil($TILE_CORE_MARGIN / $site_width)}]
 set margin_y [expr {$row_height * ceil($TILE_CORE_MARGIN / $row_height)}]
-
-# Four tiles stand in a row with channels between them, and the band below spans the die. The tile's width is the
-# one at which the die comes out twice as wide as tall.
-proc die_excess {width core_area} {
-    global margin_x margin_y TILE_CHANNEL TOP_CORE_MARGIN TOP_BAND_AREA
-    set height [expr {$core_area / ($width - 2 * $margin_x) + 2 * $margin_y}]
-    set die_width [expr {4 * $width + 3 * $TILE_CHANNEL + 2 * $TOP_CORE_MARGIN}]
-    set band [expr {$TOP_BAND_AREA / ($die_width - 2 * $TOP_CORE_MARGIN)}]
-    set die_height [expr {$height + $band + 3.78 + 2 * $TOP_CORE_MARGIN}]
-    return [expr {$die_width - 2 * $die_height}]
+set die_width $TILE_DIE_WIDTH
+set die_height $TILE_DIE_HEIGHT
+set core_width [expr {$site_width * floor(($die_width - 2 * $margin_x) / $site_width + 1e-6)}]
+set core_height [expr {$row_height * floor(($die_height - 2 * $margin_y) / $row_height + 1e-6)}]
+if {abs($core_width + 2 * $margin_x - $die_width) > 1e-3 || abs($core_height + 2 * $margin_y - $die_height) > 1e-3} {
+    error "the tile die of $die_width x $die_height um is off the site and row grid"
 }
-set low 300.0
-set high 4000.0
-for {set step 0} {$step < 60} {incr step} {
-    set middle [expr {($low + $high) / 2}]
-    if {[die_excess $middle $core_area] > 0} {
-        set high $middle
-    } else {
-        set low $middle
-    }
-}
-set core_width [expr {$site_width * ceil(($low - 2 * $margin_x) / $site_width)}]
-set core_height [expr {$row_height * ceil($core_area / $core_width / $row_height)}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 puts "FLOORPLAN tile die [format %.2f $die_width] x [format %.2f $die_height] um, core [format %.2f $core_width] x [format %.2f $core_height] um"
 
 set core_left $margin_x

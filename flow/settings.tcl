@@ -27,12 +27,16 @@ set BANK_CHANNEL_LANE 40.0
 set IO_PLACER_H Metal3
 set IO_PLACER_V Metal4
 set IO_PIN_PITCH 0.96
-# The band's area at 62%, from the top's own synthesis at three windows with its clock gates: 627,300 um2 of
-# cells, 7,965 flops that grow by the scan swap, and the two event-buffer SRAMs. The tile's width is derived from
-# it, so it must follow the top's synthesis for the band to stay at 62%.
-set TOP_BAND_AREA 1.685e6
-# Flops grow from 49.0 to 63.5 um2 when they become scan flops, after the core has been sized.
+# Flops grow from 49.0 to 63.5 um2 when they become scan flops, after the bank fences have been sized.
 set SCAN_FLOP_GROWTH 14.52
+
+# OUTLINE
+# The die sizes are frozen for integration. They were derived once from the synthesized area at 62%, and a later
+# synthesis changes the utilization, not the outline.
+set TILE_DIE_WIDTH 1112.64
+set TILE_DIE_HEIGHT 1848.42
+set TOP_DIE_WIDTH 4570.08
+set TOP_DIE_HEIGHT 2286.90
 
 # POWER GRID
 set PDN_RAIL_WIDTH 0.44
