@@ -165,7 +165,7 @@ check-floorplan: build/rwb_tile/place.odb build/linnet_rwb/place.odb
 	@for level in $(LEVELS); do for stage in floorplan place; do \
 	    LEVEL=$$level STAGE=$$stage QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/check_floorplan.tcl \
 	        > build/$$level/reports/check.$$stage.log 2>&1; status=$$?; \
-	    grep -E '^(FAIL|CHECK) ' build/$$level/reports/check.$$stage.log; \
+	    grep -E '^(FAIL|CHECK) |^PASS .*(utilization at|frozen outline)' build/$$level/reports/check.$$stage.log; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done; done
 

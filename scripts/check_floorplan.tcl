@@ -43,20 +43,37 @@ verdict [expr {$MIN_ROUTING_LAYER eq "Metal2" && $MAX_ROUTING_LAYER eq "Metal5"}
     "signal routing layers are $MIN_ROUTING_LAYER to $MAX_ROUTING_LAYER"
 verdict [expr {$TILE_CHANNEL <= 25.0}] "tile channel setting is $TILE_CHANNEL um"
 
+# OUTLINE
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+if {$level eq "rwb_tile"} {
+    set outline [list $TILE_DIE_WIDTH $TILE_DIE_HEIGHT]
+} else {
+    set outline [list $TOP_DIE_WIDTH $TOP_DIE_HEIGHT]
+}
+verdict [expr {abs($die_width - [lindex $outline 0]) < 0.005 && abs($die_height - [lindex $outline 1]) < 0.005}] \
+    "die is [format %.2f $die_width] x [format %.2f $die_height] um, frozen outline [join $outline { x }] um"
+if {$level eq "linnet_rwb"} {
+    set ratio [expr {$die_width / $die_height}]
+    verdict [expr {abs($ratio - 2.0) <= 0.02}] "die ratio is [format %.3f $ratio]"
+}
+
 # UTILIZATION
 # Measured on the floorplan, after the scan swap and before any buffer is added. At the top the 62% holds for the
-# band below the tiles, with its own cells and SRAMs.
-set used 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getName] ne "rwb_tile"} {
-        set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
-    }
-}
-set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+# band below the tiles, with its own cells and SRAMs. The outline is frozen, so a synthesis that moves either
+# figure by more than two points fails here rather than in a new outline.
 if {$stage eq "floorplan"} {
-    set free $core_area
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] ne "rwb_tile"} {
+            set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+    set free [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+    set region tile
     if {$level eq "linnet_rwb"} {
+        set region band
         set tile_bottom $core_top
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] getName] eq "rwb_tile"} {
@@ -66,15 +83,8 @@ if {$stage eq "floorplan"} {
         set free [expr {($core_right - $core_left) * ($tile_bottom - $core_bottom)}]
     }
     set utilization [expr {100.0 * $used / $free}]
-    verdict [expr {abs($utilization - 62.0) <= 1.0}] "utilization at the floorplan is [format %.2f $utilization]%"
-}
-
-# OUTLINE
-set die_width [expr {$die_right - $die_left}]
-set die_height [expr {$die_top - $die_bottom}]
-if {$level eq "linnet_rwb"} {
-    set ratio [expr {$die_width / $die_height}]
-    verdict [expr {abs($ratio - 2.0) <= 0.02}] "die is [format %.1f $die_width] x [format %.1f $die_height] um, ratio [format %.3f $ratio]"
+    verdict [expr {abs($utilization - $CORE_UTILIZATION) <= 2.0}] \
+        "$region utilization at the floorplan is [format %.2f $utilization]% of [format %.0f $free] um2, [format %.0f $used] um2 of cells and macros"
 }
 
 # MACROS
