@@ -600,8 +600,8 @@ stay closed.
 Floorplan
 =========
 
-The die is twice as wide as tall, sized at RTL freeze from the placed cell and macro
-area at 62% utilization. The four tiles stand in a row along the north, 0 to 3 from west
+The die is twice as wide as tall, sized at RTL freeze from the synthesized cell and
+macro area at 62% utilization. The four tiles stand in a row along the north, 0 to 3 from west
 to east, all unmirrored, with channels of at most 25 um between them. The top is a band
 along the south edge that spans the die.
 
@@ -620,6 +620,51 @@ along the south edge that spans the die.
   the trunk lie.
 
 The pin order is given in the Linnet-RWB integration notes.
+
+Outline
+-------
+
+The outline is frozen for integration: the tile is 1,112.64 x 1,848.42 um and the die
+is 4,570.08 x 2,286.90 um. The floorplan scripts take these sizes as numbers, so a new
+synthesis moves the utilization and never the outline. The floorplan rules check
+reports the utilization of the tile and of the band at this outline, and fails where
+either is more than two points from 62%, in which case the outline must be derived
+again.
+
+We derived the outline from the r11 synthesis at three windows, with every flop counted
+at its scan flop's area (14.52 um2 more). The tile's core holds its cells and its four
+SRAMs at 62%. Its width is the one at which the die comes out twice as wide as tall,
+with four tiles and three 20 um channels across the top's core and the band below them
+at the band's area at 62%. The band's area in that solve was 1.685 mm2, taken from
+the top's synthesis just before r11 (627,300 um2 of cells). The width and height are
+then rounded up to the placement grid of 0.48 um sites and 3.78 um rows. The core
+margins are 10.08 x 11.34 um in the tile (21 sites, 3 rows) and 30.24 um in the top
+(63 sites, 8 rows), and a channel is 19.68 um (41 sites).
+
+=========================================== =========================================
+item                                        r11
+=========================================== =========================================
+tile cells, synthesized                     739,375 um2, 8,471 flops
+tile cells with scan flops                  862,374 um2
+four 256x64 SRAMs (784 x 119 um each)       372,722 um2
+tile core at 62%                            1,992,091 um2
+tile width for a die twice as wide as tall  1,112.19 um
+tile core on the grid                       1,092.48 x 1,825.74 um (2,276 sites, 483 rows)
+tile die                                    1,112.64 x 1,848.42 um, 2.0566 mm2
+tile utilization at the floorplan           61.92%
+band cells, synthesized                     629,007 um2, 7,965 flops
+band cells with scan flops                  744,659 um2
+two 512x32 SRAMs (685 x 220 um each)        301,300 um2
+band at 62%                                 1,687,031 um2
+top core                                    4,509.60 x 2,226.42 um (four tiles, three channels, 589 rows)
+die                                         4,570.08 x 2,286.90 um, 10.4514 mm2, ratio 1.998
+band                                        4,509.60 x 378.00 um
+band utilization at the floorplan           61.98%
+=========================================== =========================================
+
+The die height is the row count nearest to half the die width. The figures come from
+the floorplan logs of r11, and a rebuild of r11 with the frozen sizes gives the same
+floorplan databases at both levels.
 
 Size and area by unit
 ---------------------
