@@ -32,6 +32,7 @@ module rwb_trigger_rx (
   localparam int ENTRY_BITS  = 20;
   localparam logic [3:0] HOLD_LAST = 4'd2;   // flush_m held 3 cycles after the pointer is taken
   localparam logic [3:0] LOW_LAST  = 4'd11;  // flush_m low 12 cycles, seen by the slowest clk_bx
+  localparam logic [3:0] SETTLE_LAST = 4'd8;  // flush held 9 cycles past a reset that cut the low time
 
   typedef enum logic [1:0] {
     M_RUN,
@@ -331,6 +332,7 @@ module rwb_trigger_rx (
   master_state_t       master_state;
   logic [3:0]          phase_count;
   logic                request_seen;
+  logic                low_cut;
   logic                reset_pending;
   logic                read_run;
   logic                take_pointer;
@@ -345,25 +347,36 @@ module rwb_trigger_rx (
   // The reset level takes the master to M_FLUSH from any state, so that the flops are known within a cycle of it.
   // A reset that cuts M_HOLD or M_LOW keeps request_seen, because the slave may then wait in S_WAIT without a new
   // request and the flush must end on the one already seen.
+  // A reset in M_LOW may also come after the slave saw flush_m fall and started writing. The flush then lasts 9
+  // cycles past the reset, so at least 17 from its rise, while that slave stops and raises a new request within 16
+  // (4 clk_bx and 3 core edges). The pointer is therefore never taken while the slave still writes an entry of the
+  // reset, which the core would read after it.
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       master_state <= M_FLUSH;
       flush_m      <= 1'b1;
       request_seen <= (master_state != M_RUN) && (request_seen || request_core);
+      low_cut      <= (master_state == M_LOW) || (master_state == M_FLUSH && low_cut);
+      phase_count  <= '0;
     end else unique case (master_state)
       M_RUN: begin
         if (core_reset || reset_pending || request_core) begin
           master_state <= M_FLUSH;
           flush_m      <= 1'b1;
           request_seen <= 1'b0;
+          low_cut      <= 1'b0;
         end
       end
       M_FLUSH: begin
         flush_m      <= 1'b1;
         request_seen <= request_seen || request_core;
-        if (request_seen && !request_core && !core_reset) begin
+        if (phase_count < SETTLE_LAST) begin
+          phase_count <= phase_count + 4'd1;
+        end
+        if (request_seen && !request_core && !core_reset && (!low_cut || phase_count >= SETTLE_LAST)) begin
           master_state <= M_HOLD;
           phase_count  <= '0;
+          low_cut      <= 1'b0;
         end
       end
       M_HOLD: begin
@@ -381,6 +394,7 @@ module rwb_trigger_rx (
             master_state <= M_FLUSH;
             flush_m      <= 1'b1;
             request_seen <= 1'b0;
+            low_cut      <= 1'b0;
           end else begin
             master_state <= M_RUN;
           end
@@ -390,6 +404,7 @@ module rwb_trigger_rx (
         master_state <= M_FLUSH;
         flush_m      <= 1'b1;
         request_seen <= 1'b0;
+        low_cut      <= 1'b0;
       end
     endcase
   end

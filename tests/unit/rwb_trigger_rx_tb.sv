@@ -215,8 +215,368 @@ module rwb_trigger_rx_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------------------------------------------
+  // HANDSHAKE SWEEP
+  // ---------------------------------------------------------------------------------------------------------------
+
+  localparam realtime CORE_PERIOD  = 2 * CORE_HALF;
+  localparam realtime CORE_MINIMUM = 8 * CORE_PERIOD;
+  localparam realtime BX_MINIMUM   = 16 * BX_HALF;
+
+  // WRITE TAGS
+  // Every FIFO write is numbered, and the bench follows the number to the entry that returns it. A number that a
+  // read skips must be flagged by entry_dropped on that entry, unless it was written before the core first left
+  // its flush after a core reset that came since the previous read, since a core reset drops entries without a
+  // count.
+  logic        sweep_on;
+  logic        tags_on;                   // from the first entry after power-up
+  int          write_tag;
+  int          slot_tag [8];
+  logic [15:0] tag_count [int];
+  logic        tag_in_reset [int];        // written while rst_core_n was low
+  int          reset_writes;
+  int          reset_writes_read;
+  logic        write_seen;
+  logic [2:0]  write_slot;
+  logic [15:0] write_crossing;
+
+  always @(negedge clk_bx) begin
+    write_seen     = dut.write_enable === 1'b1;
+    write_slot     = dut.write_binary[2:0];
+    write_crossing = dut.crossing;
+  end
+
+  // PORT REOPENING
+  // Once the bound of the last reset has passed, every clk_bx cycle must write an entry until the next reset. The
+  // bounds count from the pin, whose synchronizer and stages release this unit at least 3 core or 1 clk_bx
+  // periods later, so that lag is taken off.
+  // A write takes the pins of the cycle before it, so a write is missed only from one cycle after the bound.
+  realtime     open_deadline;
+  realtime     open_until;
+  realtime     release_time;
+  logic        release_known;
+  realtime     first_write_delay;
+  int          closed_late;
+
+  always @(posedge clk_bx) begin
+    if (write_seen) begin
+      write_tag++;
+      slot_tag[write_slot] = write_tag;
+      tag_count[write_tag] = write_crossing;
+      tag_in_reset[write_tag] = !rst_core_n;
+      if (sweep_on && !rst_core_n) begin
+        reset_writes++;
+      end
+      if (release_known) begin
+        first_write_delay = $realtime - release_time;
+        release_known     = 1'b0;
+      end
+    end else if (sweep_on && $realtime > open_deadline + 2 * BX_HALF && $realtime < open_until) begin
+      closed_late++;
+    end
+  end
+
+  logic        read_seen;
+  logic [2:0]  read_slot;
+  logic        read_pending;
+  int          read_tag;
+  int          last_tag;
+  int          cover_tag;
+  logic        cover_open;
+  int          master_last;
+  int          duplicated;
+  int          lost_unflagged;
+  int          skipped_flagged;
+  int          skipped_core;
+
+  logic        reset_since_read;
+
+  always @(negedge rst_core_n) begin
+    cover_open       = 1'b1;
+    reset_since_read = 1'b1;
+  end
+
+  always @(negedge clk_core) begin
+    read_seen = dut.read === 1'b1;
+    read_slot = dut.read_binary[2:0];
+    if (cover_open && rst_core_n && master_last == 1 && dut.master_state == 2) begin
+      cover_tag  = write_tag + 1;
+      cover_open = 1'b0;
+    end
+    master_last = dut.master_state;
+  end
+
+  task automatic check_tag(input int tag);
+    if (last_tag >= 0 && tag <= last_tag) begin
+      duplicated++;
+      fail($sformatf("entry of write %0d (count %0d) read again after write %0d", tag, entry_count, last_tag));
+    end else if (last_tag >= 0) begin
+      for (int skipped = last_tag + 1; skipped < tag; skipped++) begin
+        if (entry_dropped) begin
+          skipped_flagged++;
+        end else if (skipped < cover_tag && reset_since_read) begin
+          skipped_core++;
+        end else begin
+          lost_unflagged++;
+          fail($sformatf("write %0d (count %0d) never read and entry_dropped low", skipped, tag_count[skipped]));
+        end
+      end
+    end
+    if (tag_in_reset[tag]) begin
+      reset_writes_read++;
+      fail($sformatf("write %0d (count %0d, accept %0b, enabled %0b) made during a core reset was read after it",
+                     tag, entry_count, entry_accept, entry_enabled));
+    end
+    if (entry_count !== tag_count[tag]) begin
+      fail($sformatf("entry count %0d, write %0d held count %0d", entry_count, tag, tag_count[tag]));
+    end
+    if (tag > last_tag) begin
+      last_tag = tag;
+    end
+    reset_since_read = 1'b0;
+  endtask
+
+  // The entry at the outputs is checked against the write that the previous edge read.
+  always @(posedge clk_core) begin
+    if (tags_on && read_pending && entry_valid && rst_core_n) begin
+      check_tag(read_tag);
+    end
+    read_pending = read_seen && dut.core_live === 1'b1;
+    read_tag     = slot_tag[read_slot];
+  end
+
+  // LOW TIME
+  int          low_cycles;
+  int          shortest_low;
+  int          cut_lows;
+
+  always @(posedge clk_core) begin
+    if (dut.flush_m === 1'b0) begin
+      low_cycles++;
+    end else begin
+      if (sweep_on && low_cycles > 0 && low_cycles < 12) begin
+        cut_lows++;
+        if (low_cycles < shortest_low) begin
+          shortest_low = low_cycles;
+        end
+      end
+      low_cycles = 0;
+    end
+  end
+
+  // RESET DRIVERS
+  // Overlapping holds of one reset merge into one longer reset.
+  int          core_holds;
+  int          bx_holds;
+  int          slave_requests;
+
+  always @(posedge dut.request_s) begin
+    slave_requests++;
+  end
+
+  task automatic hold_core_reset(input realtime length);
+    realtime bound;
+    core_holds++;
+    rst_core_n = 1'b0;
+    have_last  = 1'b0;
+    loads_allowed++;
+    #length;
+    core_holds--;
+    if (core_holds == 0) begin
+      rst_core_n    = 1'b1;
+      release_time  = $realtime;
+      release_known = 1'b1;
+      bound         = 11 * 2 * BX_HALF - 3 * CORE_PERIOD;
+      if (open_deadline < $realtime + bound) begin
+        open_deadline = $realtime + bound;
+      end
+    end
+  endtask
+
+  task automatic hold_bx_reset(input realtime length);
+    bx_holds++;
+    rst_bx_n  = 1'b0;
+    have_last = 1'b0;
+    loads_allowed++;
+    #length;
+    bx_holds--;
+    if (bx_holds == 0) begin
+      rst_bx_n      = 1'b1;
+      release_time  = $realtime;
+      release_known = 1'b1;
+      if (open_deadline < $realtime + 7 * 2 * BX_HALF) begin
+        open_deadline = $realtime + 7 * 2 * BX_HALF;
+      end
+    end
+  endtask
+
+  // ONE CASE
+  // initiator: 0 rst_core_n, 1 rst_bx_n. reference: 0 the last hold cycle before flush_m falls, 1 request_s rises,
+  // 2 request_s falls. The core reset asserts offset core cycles and phase after the reference.
+  int          sweep_cases;
+  int          merged_cases;
+  int          second_requests;
+  int          slow_cases;
+  realtime     slowest_write;
+
+  task automatic sweep_case(input int initiator, input int reference, input int offset, input realtime phase,
+                            input logic together);
+    int      errors_then;
+    int      requests_then;
+    int      closed_then;
+    int      guard;
+    logic    found;
+    errors_then   = errors;
+    requests_then = slave_requests;
+    open_deadline = 0;
+    open_until    = 0;
+    bx_cycles($urandom_range(30, 10));
+    #($urandom_range(20000, 0) * 1ps);
+
+    fork
+      if (initiator == 0) begin
+        hold_core_reset(CORE_MINIMUM);
+      end else begin
+        hold_bx_reset(BX_MINIMUM);
+      end
+    join_none
+
+    found = 1'b0;
+    guard = 0;
+    while (!found && guard < 1000) begin
+      @(posedge clk_core);
+      #0.1ns;
+      guard++;
+      unique case (reference)
+        0: found = dut.master_state == 2 && dut.phase_count >= dut.HOLD_LAST && rst_core_n;
+        1: found = dut.request_s === 1'b1;
+        default: found = dut.request_s === 1'b0 && dut.slave_state == 2 && rst_bx_n;
+      endcase
+    end
+    if (!found) begin
+      fail("sweep reference never reached");
+    end
+
+    // The request reference is found at the first core edge after it changed.
+    if (reference == 0) begin
+      #((offset + 1) * CORE_PERIOD + phase - 0.1ns);
+    end else begin
+      #(offset * CORE_PERIOD + phase - 0.1ns);
+    end
+    if (!rst_core_n) begin
+      merged_cases++;
+    end
+    fork
+      hold_core_reset(CORE_MINIMUM);
+      if (together) begin
+        hold_bx_reset(BX_MINIMUM);
+      end
+    join_none
+    #1ns;
+    while (core_holds != 0 || bx_holds != 0) begin
+      core_cycles(1);
+    end
+    open_until  = open_deadline + 40 * 2 * BX_HALF;
+    closed_then = closed_late;
+
+    guard = 0;
+    while (!(dut.master_state == 0 && dut.slave_state == 0) && guard < 4000) begin
+      core_cycles(1);
+      guard++;
+    end
+    if (guard >= 4000) begin
+      fail($sformatf("handshake not complete 31 us after the resets (master %0d, slave %0d)", dut.master_state,
+                     dut.slave_state));
+    end
+    bx_cycles(4);
+    check_rate(30);
+    while ($realtime < open_until) begin
+      bx_cycles(1);
+    end
+    if (closed_late != closed_then) begin
+      fail($sformatf("%0d clk_bx cycles without an entry after the reopening bound", closed_late - closed_then));
+    end
+    if (first_write_delay > slowest_write) begin
+      slowest_write = first_write_delay;
+    end
+    sweep_cases++;
+    if (slave_requests - requests_then > 1) begin
+      second_requests++;
+    end
+    if (errors != errors_then) begin
+      $display("  in case initiator %0d, reference %0d, offset %0d, phase %0.1f ns, together %0b, %0d requests",
+               initiator, reference, offset, phase, together, slave_requests - requests_then);
+    end
+  endtask
+
+  task automatic handshake_sweep();
+    realtime phases [2] = '{1.0ns, 4.9ns};
+    sweep_cases    = 0;
+    merged_cases   = 0;
+    second_requests = 0;
+    reset_writes   = 0;
+    reset_writes_read = 0;
+    duplicated     = 0;
+    lost_unflagged = 0;
+    skipped_flagged = 0;
+    skipped_core   = 0;
+    shortest_low   = 1000;
+    cut_lows       = 0;
+    closed_late    = 0;
+    slowest_write  = 0;
+    traffic        = 1'b1;
+    set_enable(1'b1);
+    bx_cycles(20);
+    sweep_on = 1'b1;
+    for (int together = 0; together < 2; together++) begin
+      for (int initiator = 0; initiator < 2; initiator++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          for (int offset = -1; offset <= 12; offset++) begin
+            sweep_case(initiator, 0, offset, phases[phase], together[0]);
+          end
+          for (int reference = 1; reference < 3; reference++) begin
+            for (int offset = 0; offset <= 5; offset++) begin
+              sweep_case(initiator, reference, offset, phases[phase], together[0]);
+            end
+          end
+        end
+      end
+    end
+    sweep_on = 1'b0;
+    $display("handshake sweep: %0d cases (%0d with the core still in reset), %0d cut low times, shortest %0d cycles",
+             sweep_cases, merged_cases, cut_lows, shortest_low);
+    $display("handshake sweep: %0d duplicated, %0d lost unflagged, %0d skipped and flagged, %0d dropped by a core reset",
+             duplicated, lost_unflagged, skipped_flagged, skipped_core);
+    $display("handshake sweep: %0d cases with a second request, %0d writes in a core reset, %0d of them read",
+             second_requests, reset_writes, reset_writes_read);
+    $display("handshake sweep: %0d cycles closed after the bound, first write at most %0.1f ns after a release",
+             closed_late, slowest_write);
+  endtask
+
   initial begin
     errors          = 0;
+    sweep_on        = 1'b0;
+    tags_on         = 1'b0;
+    duplicated      = 0;
+    lost_unflagged  = 0;
+    skipped_flagged = 0;
+    skipped_core    = 0;
+    closed_late     = 0;
+    write_tag       = 0;
+    read_pending    = 1'b0;
+    last_tag        = -1;
+    cover_tag       = 0;
+    cover_open      = 1'b0;
+    reset_since_read = 1'b0;
+    master_last     = 0;
+    low_cycles      = 0;
+    core_holds      = 0;
+    bx_holds        = 0;
+    slave_requests  = 0;
+    release_known   = 1'b0;
+    open_deadline   = 0;
+    open_until      = 0;
+    first_write_delay = 0;
     entries         = 0;
     accepts         = 0;
     loads           = 0;
@@ -286,6 +646,7 @@ module rwb_trigger_rx_tb;
     #37ns;
     rst_bx_n = 1'b1;
     wait_entries(4);
+    tags_on = 1'b1;
     if (armed || trigger_busy) begin
       fail("armed or busy after reset");
     end
@@ -409,6 +770,10 @@ module rwb_trigger_rx_tb;
     if (preset_loads != 2) begin
       fail($sformatf("%0d preset loads, expected 2", preset_loads));
     end
+
+    // HANDSHAKE SWEEP
+    handshake_sweep();
+    traffic = 1'b0;
     $display("entries %0d, accepts %0d, loads %0d", entries, accepts, loads);
     if (errors == 0) begin
       $display("PASS rwb_trigger_rx_tb");
