@@ -267,10 +267,24 @@ module rwb_event_buffer (
   // LINK POINTER AND DROPS
   // During a link flush the core counts every committed word as dropped and hands its space back at once. A core
   // reset clears the view to the commit point, 0, without a count.
+  // The link's sent pointer still counts the old ring until the flush after a core reset takes the pointers, and a
+  // link request can arrive after the reset level has gone. The view is held at the cleared commit point until that
+  // take, so that only the words committed since the release are counted, rather than the distance back to the old
+  // pointer. Only the reset level itself clears without a count, so an event committed in the cycle after the
+  // release is counted too.
   logic [PTR_BITS-1:0] sent_view_next;
   logic                count_drop;
+  logic                view_cleared;
 
-  assign count_drop = take_pointer && !core_flush;
+  assign count_drop = take_pointer && !core_reset;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      view_cleared <= 1'b1;
+    end else if (take_pointer) begin
+      view_cleared <= 1'b0;
+    end
+  end
 
   always_comb begin
     sent_view_next = sent_view;
@@ -279,7 +293,11 @@ module rwb_event_buffer (
         sent_view_next = sent_core_binary;
       end
       M_FLUSH: begin
-        sent_view_next = (take_pointer || core_flush) ? commit_target : sent_core_binary;
+        if (take_pointer || core_reset) begin
+          sent_view_next = commit_target;
+        end else if (!view_cleared) begin
+          sent_view_next = sent_core_binary;
+        end
       end
       default: begin
         sent_view_next = sent_view;

@@ -101,13 +101,15 @@ module rwb_event_buffer_tb;
   logic        merge_on;
   int          words_committed;
   int          committed_events [int];  // epoch * 65536 + number -> data words
+  int          committed_by_epoch [int];  // words with headers
 
   task automatic core_cycles(input int count);
     repeat (count) @(posedge clk_core);
     #0.5ns;
   endtask
 
-  // A core reset in the middle of an event abandons it, as the merge's own reset does.
+  // A core reset in the middle of an event abandons it, as the merge's own reset does, also one that came and went
+  // while the model waited.
   task automatic write_word(input logic [9:0] address, input logic [63:0] data);
     write_valid   = 1'b1;
     write_address = address[8:0];
@@ -119,12 +121,14 @@ module rwb_event_buffer_tb;
   task automatic build_event();
     int         words;
     int         number;
+    int         start_epoch;
     logic [9:0] base;
+    start_epoch = epoch;
     words  = ($urandom_range(9) == 0) ? $urandom_range(256, 100) : $urandom_range(max_words);
     number = event_number;
     while (10'(alloc_pointer + 10'(words + 1) - link_pointer) > 10'd512) begin
       core_cycles(1);
-      if (!rst_core_n) begin
+      if (!rst_core_n || epoch != start_epoch) begin
         return;
       end
     end
@@ -135,15 +139,16 @@ module rwb_event_buffer_tb;
       while ($urandom_range(99) < idle_percent) begin
         core_cycles(1);
       end
-      if (!rst_core_n) begin
+      if (!rst_core_n || epoch != start_epoch) begin
         return;
       end
       write_word(base + 10'(index + 1), data_word(epoch, number, index));
     end
-    if (!rst_core_n) begin
+    if (!rst_core_n || epoch != start_epoch) begin
       return;
     end
     committed_events[epoch * 65536 + number] = words;
+    committed_by_epoch[epoch] += words + 1;
     words_committed += words + 1;
     // The header write and the commit fall in one cycle, as the merge does it.
     write_valid    = 1'b1;
@@ -285,8 +290,269 @@ module rwb_event_buffer_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------------------------------------------
+  // HANDSHAKE SWEEP
+  // ---------------------------------------------------------------------------------------------------------------
+
+  localparam realtime CORE_PERIOD  = 2 * CORE_HALF;
+  localparam realtime CORE_MINIMUM = 8 * CORE_PERIOD;
+  localparam realtime LINK_MINIMUM = 16 * LINK_HALF;
+
+  // WORD ACCOUNTS
+  // Words are counted by epoch: committed by the merge model, sent at the link by the epoch of their header, and
+  // dropped as dropped_words reports them while the core runs. An epoch that no core reset cut must balance.
+  logic        sweep_on;
+  int          sent_by_epoch [int];
+  int          dropped_by_epoch [int];
+  logic        delivered [int];
+  int          duplicated;
+
+  function automatic int words_of(ref int counts [int], input int key);
+    return counts.exists(key) ? counts[key] : 0;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (sweep_on && rst_core_n && dropped_words != '0) begin
+      dropped_by_epoch[epoch] += int'(dropped_words);
+    end
+  end
+
+  always @(posedge clk_link) begin
+    if (sweep_on && link_valid && outputs_settled) begin
+      if (link_first) begin
+        if (delivered.exists(int'(link_data[47:36]) * 65536 + int'(link_data[63:48]))) begin
+          duplicated++;
+          fail($sformatf("event %0d of epoch %0d sent twice", link_data[63:48], link_data[47:36]));
+        end
+        delivered[int'(link_data[47:36]) * 65536 + int'(link_data[63:48])] = 1'b1;
+        sent_by_epoch[int'(link_data[47:36])] += 1;
+      end else begin
+        sent_by_epoch[link_epoch] += 1;
+      end
+    end
+  end
+
+  // LOW TIME
+  int          low_cycles;
+  int          shortest_low;
+  int          cut_lows;
+
+  always @(posedge clk_core) begin
+    if (dut_buffer.flush_m === 1'b0 && dut_buffer.master_state == 3) begin
+      low_cycles++;
+    end else begin
+      if (sweep_on && low_cycles > 0 && low_cycles < 12) begin
+        cut_lows++;
+        if (low_cycles < shortest_low) begin
+          shortest_low = low_cycles;
+        end
+      end
+      low_cycles = 0;
+    end
+  end
+
+  int          slave_requests;
+
+  always @(posedge dut_buffer.request_s) begin
+    slave_requests++;
+  end
+
+  // RESET DRIVERS
+  // Overlapping holds of one reset merge into one longer reset. A core reset clears the merge model as its own
+  // reset does. The link must be done with the cut event 8 link cycles after the core reset asserts, after which
+  // the next word must be a header.
+  int          core_holds;
+  int          link_holds;
+
+  task automatic hold_core_reset(input realtime length);
+    if (core_holds == 0) begin
+      rst_core_n     = 1'b0;
+      write_valid    = 1'b0;
+      commit_pointer = '0;
+      alloc_pointer  = '0;
+      event_number   = 0;
+      epoch++;
+      fork
+        begin
+          #(16 * LINK_HALF);
+          in_event    = 1'b0;
+          link_epoch  = epoch;
+          link_number = -1;
+        end
+      join_none
+    end
+    core_holds++;
+    #length;
+    core_holds--;
+    if (core_holds == 0) begin
+      rst_core_n = 1'b1;
+    end
+  endtask
+
+  // A link reset that falls on a link edge would race the checker, so it moves 0.1 ns off the edge.
+  task automatic hold_link_reset(input realtime length);
+    real since_edge;
+    since_edge = $realtime - 1.7 - LINK_HALF;
+    since_edge = since_edge - 2 * LINK_HALF * $floor(since_edge / (2 * LINK_HALF));
+    if (since_edge < 0.05 || since_edge > 2 * LINK_HALF - 0.05) begin
+      #0.1ns;
+    end
+    link_holds++;
+    rst_link_n = 1'b0;
+    #length;
+    link_holds--;
+    if (link_holds == 0) begin
+      in_event   = 1'b0;
+      rst_link_n = 1'b1;
+    end
+  endtask
+
+  // ONE CASE
+  // initiator: 0 rst_core_n, 1 rst_link_n. reference: 0 the last hold cycle before flush_m falls, 1 request_s rises,
+  // 2 request_s falls. The core reset asserts offset core cycles and phase after the reference.
+  int          sweep_cases;
+  int          merged_cases;
+  int          second_requests;
+  int          cut_epochs;
+
+  task automatic sweep_case(input int initiator, input int reference, input int offset, input realtime phase,
+                            input logic together);
+    int      errors_then;
+    int      requests_then;
+    int      guard;
+    int      epoch_before;
+    logic    found;
+    errors_then   = errors;
+    requests_then = slave_requests;
+    merge_on      = 1'b1;
+    core_cycles($urandom_range(300, 40));
+    #($urandom_range(7000, 0) * 1ps);
+
+    fork
+      if (initiator == 0) begin
+        hold_core_reset(CORE_MINIMUM);
+      end else begin
+        hold_link_reset(LINK_MINIMUM);
+      end
+    join_none
+
+    found = 1'b0;
+    guard = 0;
+    while (!found && guard < 2000) begin
+      @(posedge clk_core);
+      #0.1ns;
+      guard++;
+      unique case (reference)
+        0: found = dut_buffer.master_state == 2 && dut_buffer.phase_count == dut_buffer.HOLD_LAST && rst_core_n;
+        1: found = dut_buffer.request_s === 1'b1;
+        default: found = dut_buffer.request_s === 1'b0 && dut_buffer.slave_state == 2 && rst_link_n;
+      endcase
+    end
+    if (!found) begin
+      fail("sweep reference never reached");
+    end
+
+    if (reference == 0) begin
+      #((offset + 1) * CORE_PERIOD + phase - 0.1ns);
+    end else begin
+      #(offset * CORE_PERIOD + phase - 0.1ns);
+    end
+    if (!rst_core_n) begin
+      merged_cases++;
+    end
+    epoch_before = epoch;
+    fork
+      hold_core_reset(CORE_MINIMUM);
+      if (together) begin
+        hold_link_reset(LINK_MINIMUM);
+      end
+    join_none
+    #1ns;
+    while (core_holds != 0 || link_holds != 0) begin
+      core_cycles(1);
+    end
+
+    guard = 0;
+    while (!(dut_buffer.master_state == 0 && dut_buffer.slave_state == 0) && guard < 4000) begin
+      core_cycles(1);
+      guard++;
+    end
+    if (guard >= 4000) begin
+      fail($sformatf("handshake not complete 31 us after the resets (master %0d, slave %0d)",
+                     dut_buffer.master_state, dut_buffer.slave_state));
+    end
+
+    core_cycles(400);
+    drain();
+    if (words_free != 10'd512) begin
+      fail($sformatf("%0d words free after the drain", words_free));
+    end
+    if (words_of(committed_by_epoch, epoch) != words_of(sent_by_epoch, epoch) + words_of(dropped_by_epoch, epoch)) begin
+      fail($sformatf("epoch %0d: %0d words committed, %0d sent and %0d dropped", epoch,
+                     words_of(committed_by_epoch, epoch), words_of(sent_by_epoch, epoch),
+                     words_of(dropped_by_epoch, epoch)));
+    end
+    for (int cut = epoch_before - 1; cut < epoch; cut++) begin
+      if (words_of(sent_by_epoch, cut) + words_of(dropped_by_epoch, cut) > words_of(committed_by_epoch, cut)) begin
+        fail($sformatf("cut epoch %0d: %0d words committed, %0d sent and %0d dropped", cut,
+                       words_of(committed_by_epoch, cut), words_of(sent_by_epoch, cut),
+                       words_of(dropped_by_epoch, cut)));
+      end
+      cut_epochs++;
+    end
+    sweep_cases++;
+    if (slave_requests - requests_then > 1) begin
+      second_requests++;
+    end
+    if (errors != errors_then) begin
+      $display("  in case initiator %0d, reference %0d, offset %0d, phase %0.1f ns, together %0b, %0d requests",
+               initiator, reference, offset, phase, together, slave_requests - requests_then);
+    end
+  endtask
+
+  task automatic handshake_sweep();
+    realtime phases [2] = '{1.0ns, 4.9ns};
+    sweep_cases     = 0;
+    merged_cases    = 0;
+    second_requests = 0;
+    cut_epochs      = 0;
+    duplicated      = 0;
+    shortest_low    = 1000;
+    cut_lows        = 0;
+    idle_percent    = 30;
+    max_words       = 20;
+    link_epoch      = epoch;
+    link_number     = -1;
+    in_event        = 1'b0;
+    sweep_on        = 1'b1;
+    for (int together = 0; together < 2; together++) begin
+      for (int initiator = 0; initiator < 2; initiator++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          for (int offset = -1; offset <= 13; offset++) begin
+            sweep_case(initiator, 0, offset, phases[phase], together[0]);
+          end
+          for (int reference = 1; reference < 3; reference++) begin
+            for (int offset = 0; offset <= 5; offset++) begin
+              sweep_case(initiator, reference, offset, phases[phase], together[0]);
+            end
+          end
+        end
+      end
+    end
+    sweep_on = 1'b0;
+    $display("handshake sweep: %0d cases (%0d with the core still in reset), %0d cut low times, shortest %0d cycles",
+             sweep_cases, merged_cases, cut_lows, shortest_low);
+    $display("handshake sweep: %0d cases with a second request, %0d events sent twice, %0d cut epochs checked",
+             second_requests, duplicated, cut_epochs);
+  endtask
+
   initial begin
     errors          = 0;
+    sweep_on        = 1'b0;
+    core_holds      = 0;
+    link_holds      = 0;
+    low_cycles      = 0;
+    slave_requests  = 0;
     epoch           = 0;
     event_number    = 0;
     alloc_pointer   = '0;
@@ -451,6 +717,10 @@ module rwb_event_buffer_tb;
     if (link_pointer != commit_pointer || words_free != 10'd512) begin
       fail("buffer not empty at the end");
     end
+
+    // HANDSHAKE SWEEP
+    handshake_sweep();
+    drain();
 
     $display("%0d words sent, %0d headers", sent_words, headers);
     if (errors == 0) begin
