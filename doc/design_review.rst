@@ -214,3 +214,43 @@ Second review
        +seed=10`` at each half cycle of a read and a write
      - passes. Whether an access performed before the reset is repeated after it is
        not specified
+
+Flush handshake under a core reset
+==================================
+
+These rows come from the handshake sweeps of the unit benches, which place ``rst_core_n``
+at its minimum length in each core cycle of ``flush_m``'s low time and of the request's
+crossing, alone and with the partner's reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 18 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - H1
+     - A core reset in the trigger FIFO's low time, after ``clk_bx`` had seen
+       ``flush_m`` fall, let the core leave its flush before the writer stopped. An entry
+       written during the core reset, with its accept and ``enabled`` set, was read after
+       the reset and became a trigger.
+     - high
+     - After a reset that finds it in the low time, the core holds its flush 9 cycles
+       past the reset level, longer than the writer takes to stop and raise a new
+       request.
+     - trigger receiver unit bench, handshake sweep (208 cases)
+     - passes: no entry of a core reset is read after it in 12 seeds, where 7 of 8 seeds
+       read one before the fix
+   * - H2
+     - After a core reset whose link request crossed after the reset level had gone, the
+       event buffer took the link's old sent pointer as its view and reported a drop of up
+       to 1,023 words (693 in one case), and it passed an event committed just after the release as sent
+       without a count.
+     - medium
+     - The core's view of the link stays at the cleared commit point until the flush
+       takes the pointers, and only the reset level clears it without a count.
+     - event buffer unit bench, handshake sweep (216 cases), words balanced by epoch
+     - passes in 12 seeds, where one run had 58 miscounted epochs before the fix

@@ -562,3 +562,9 @@ Where requests meet
      - The link sends nothing while the core is in reset. Every word in the event buffer
        and every lane and trigger entry in flight is dropped without a count. After the
        restart, event numbers start again at 0, and the first word sent is a header.
+   * - trigger or link traffic during a core reset that cuts a flush short
+     - A trigger that reaches the trigger FIFO while the core's synchronized reset is
+       asserted is dropped without a count, also when the reset falls into the low time
+       of the FIFO's flush, and is never passed on after the reset. LINK_DROPPED
+       counts from 0 after the reset and takes only the words of events committed after
+       the release.

@@ -425,7 +425,8 @@ the flush ``flush_m`` from M to S, each through ``rwb_sync``.
    ``req_s`` for at least two of its own cycles.
 #. M drops ``flush_m`` once its own reset has ended and it has seen ``req_s`` rise and
    fall. After it falls, ``flush_m`` stays low for at least 12 core cycles, so that the
-   slowest S (clk_bx, 3 cycles of 25 ns) always sees the fall.
+   slowest S (clk_bx, 3 cycles of 25 ns) always sees the fall. Only a reset of M cuts
+   this low time short (item 8).
 #. S runs again when it sees ``flush_m`` low. S raises ``req_s`` only from running, so
    an interrupted cycle always completes before the next one starts. The one exception
    is a reset of S while it waits for ``flush_m`` to fall: S then raises ``req_s`` again
@@ -445,6 +446,46 @@ LINK_DROPPED) and reuses its region, so a long link reset holds no bins. Before 
 there until it sees the link read pointer equal to it. The link loads its read pointer
 from the committed pointer when it leaves the flush, so it resumes with a header. A core
 reset clears both sides to 0.
+
+Core reset in the low time
+--------------------------
+
+A core reset raises ``flush_m`` two core edges after it asserts, whatever state M is in.
+A reset that asserts in the last hold cycle or in the low time therefore leaves
+``flush_m`` low for 1 to 11 core cycles instead of 12 (a reset in one of the last two low
+cycles still lets all 12 pass). S may or may not have seen the fall, and both cases end
+on the request M saw before the reset.
+
+- An S that missed the fall still waits with its request low, and it runs once M drops
+  ``flush_m`` after the reset.
+- An S that saw the fall runs until it sees ``flush_m`` high again, then stops and raises
+  a new request, which M waits out before it takes the pointers. Such an S raises its
+  request within 16 core edges of the rise of ``flush_m``: 4 ``clk_bx`` edges to see
+  ``flush_m`` and raise ``req_s``, and 3 core edges for ``req_s`` to cross, each
+  synchronizer resolving one edge late at worst.
+
+For the trigger FIFO the S that saw the fall may write entries while the core is in
+reset. So that none of them is read after the reset, M holds its flush for 9 core cycles
+after the reset level falls when the reset found it in the low time, which is 17 edges or
+more after ``flush_m`` rose. The read pointer is then always taken from a stopped writer.
+Every entry written during the reset is dropped without a count, and no entry is read
+twice, because the reader takes the writer's pointer only with the writer stopped and then
+reads only what the writer writes after it.
+
+For the event buffer the committed pointer is frozen from the hold until the link has
+loaded it, so a link that leaves the flush in a cut low time loads the frozen value and
+has nothing to read. Under its reset the core then sets the committed pointer to 0, and
+its low time ends only when it sees the link's sent pointer equal to it, which takes one
+more exit of the link from its flush, now with the value 0. After a core reset the core
+keeps its view of the link at the cleared commit point until the flush takes the
+pointers, because the link's sent pointer still counts the old ring until then. Only the
+words committed after the release are counted in LINK_DROPPED, and no word is sent twice
+or dropped without a count, apart from those of the reset itself.
+
+The unit benches of the trigger receiver and the event buffer place a core reset of
+minimum length in each core cycle of the low time and of the request's crossing, alone
+and with the partner's reset, and check each of these cases, together with the trigger
+port's reopening bound after ``rst_core_n``.
 
 Effect of each reset
 --------------------
