@@ -85,6 +85,12 @@ Closed:
 - Equivalence of both synthesized netlists to the RTL.
 - Whole sign-off runs: SIGNOFF PASS for the tile on r11 and for the top on r11e, figures in
   `runs/signoff.csv`.
+- A core reset during the trigger FIFO's or the event buffer's `flush_m` low time raises
+  `flush_m` again two core edges after it asserts, so that low time can be as short as one
+  core cycle. The handshake ends on the request already seen, after waiting out a new
+  request of a side that saw the fall. The unit benches place a core reset in each core
+  cycle of the low time and of the request's crossing, and the two faults they found are
+  fixed (`doc/design_review.rst`, rows H1 and H2).
 
 Open:
 
@@ -100,10 +106,8 @@ Open:
   may change while `cfg_ack` is low, which the interface leaves open, so no bench check
   can hold it. A clock gate held open whatever the reset survives too, since only a random
   power-up state shows it and the bench starts from zeros.
-- A core reset during the trigger FIFO's or the event buffer's `flush_m` low time raises
-  `flush_m` again at once, so that low time can be shorter than 12 core cycles; the
-  handshake still ends on the request already seen. Only the bench's random resets reach
-  this case.
+- A core reset during the lane FIFOs' `flush_m` low time is reached only by the bench's
+  random resets. The trigger FIFO and the event buffer are swept in their unit benches.
 
 ## Building and testing
 
