@@ -100,7 +100,7 @@ First review
        offset from 20 to 100 in traffic made the next trigger claim freed bins and send
        an empty event with no counter moved.
      - medium
-     - OFFSET is taken only in W + ACCEPT to 255 - W - MARGIN. OFFSET, WIDTH, ACCEPT and
+     - OFFSET is taken only in W + ACCEPT to 255 - 6 W - MARGIN. OFFSET, WIDTH, ACCEPT and
        PILEUP are written only with triggers disabled and no window in flight. Other
        writes are refused and flagged.
      - ``+test=registers +seed=6``, writes of OFFSET 255 and of 20 to 100 with triggers

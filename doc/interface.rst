@@ -411,12 +411,13 @@ Refusal rule
 A write to a register marked RW* is applied only when CONTROL[0] is 0, STATUS[0] is 0,
 and the values that would result satisfy
 
-  WIDTH + 1 + ACCEPT <= OFFSET <= 255 - (WIDTH + 1) - MARGIN, with MARGIN = 16.
+  WIDTH + 1 + ACCEPT <= OFFSET <= 255 - 6 (WIDTH + 1) - MARGIN, with MARGIN = 15.
 
 Otherwise it changes nothing and sets STATUS[1]. The rule is judged with the written
 field (for example OFFSET[7:0]) and the current values of the other registers. A refused
 write still completes at the port. With the reset values (OFFSET 64, WIDTH 7, ACCEPT 4)
-the rule holds, since 12 <= 64 <= 231.
+the rule holds, since 12 <= 64 <= 192. The upper bound is derived in the specification's
+section Offset bounds, and ranges from 234 at WIDTH 0 to 144 at WIDTH 15.
 
 Register port protocol
 ======================

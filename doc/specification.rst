@@ -49,8 +49,8 @@ parameter override and learns its index from ``tile_id``.
      - 3
      - crossings a hit may lead the core count
    * - ``MARGIN``
-     - 16
-     - offset upper bound is 255 - width - ``MARGIN`` (see `Offset bounds`_)
+     - 15
+     - offset upper bound is 255 - 6 x width - ``MARGIN`` (see `Offset bounds`_)
    * - ``RD_CREDITS``
      - 8
      - words of the top's input buffer per tile (see `Read-ahead and credits`_)
@@ -859,7 +859,9 @@ tile is about 25,000 cells and the top about 31,000, about 131,000 in all (estim
 Offset bounds
 -------------
 
-The register block takes OFFSET only in W + ACCEPT <= OFFSET <= 255 - W - ``MARGIN``.
+The register block takes OFFSET only in W + ACCEPT <= OFFSET <= 255 - 6 W - ``MARGIN``,
+with ``MARGIN`` = 15, so the largest OFFSET is 234 at W = 1, 192 at W = 8 and 144 at
+W = 16.
 
 The lower bound makes the size reports final. The last bin of a window accepted at
 count t0 is L = t0 - OFFSET + W - 1. It takes its last hit at count L + ACCEPT, which is
@@ -868,41 +870,85 @@ one crossing (three core cycles) before the claim, which covers the bin writer's
 from acceptance to the count.
 
 The upper bound keeps the first bin F of an isolated window from being needed by its
-next turn before the window has released it. The first hit of crossing F + 256 is
-accepted at count F + 256 - ``AHEAD``. The window starts at count L + OFFSET, so between
-the start and that hit there are
+next turn before the window has released it, for every width and with every bin full.
+The first hit of crossing F + 256 is judged at count F + 256 - ``AHEAD`` = T - OFFSET +
+253, where T is the trigger's crossing. The count and the free reach the tile through
+the same two registers, so we compare both at the tile's input registers. Counted from
+the edge at which the core reads the trigger's FIFO entry, the tile's count reaches
+T - OFFSET + 253 no earlier than cycle
 
-  D = 256 - ``AHEAD`` - (W - 1) - OFFSET crossings.
+  A = 2 + 3.2 (253 - OFFSET)
 
-At OFFSET = 255 - W - ``MARGIN`` this is D = ``MARGIN`` + 2 - ``AHEAD`` = 15 crossings, or
-at least 47 core cycles (48 less one for the phase of the count). The isolated 50-hit
-window needs 45 cycles from the start to the free of bin F (stage counts of the RTL):
+(three register stages, less one cycle for the phase of the count). The free of F must
+reach the tile by then. The hit itself is judged against the turn one cycle later, which
+we keep as spare.
 
-======================================================= ======
-step                                                    cycles
-======================================================= ======
-start condition seen and ``win_start`` registered       2
-``win_start`` at the tile input register                1
-first bin request to the merge register                 7
-data words (at most 27)                                 27
-header write                                            1
-release and the reclaimer's two-cycle pick              5
-free through the top and tile registers                 2
-total                                                   45
-======================================================= ======
+The worst case is a window of full bins, 8 hits per bin in each tile. Its event holds
+16 W data words, which the merge writes at one word per core cycle. At 128 MHz and 40 MHz
+16 core cycles are exactly 5 crossings, so each bin adds 5 crossings of writing and one
+crossing of window span. We therefore put a width term of 6 W into the bound. A flat
+margin would have to cover W = 16, about 89 crossings, and would take the same from
+every narrow window.
 
-With one cycle for the phase of the count, ``MARGIN`` >= ``AHEAD`` - 2 +
-ceil((45 + 1) / 3.2) = 16, so we take 16, which leaves two cycles of spare. For W of
-1 to 3 the start waits for the claim, size report and allocation (about 8 cycles, one
-more when the window crosses an 8-bin strip) rather than for the last bin. The time
-from the accept to the first hit of the next turn is 14 + W crossings at the bound. A
-50-hit window of W = 2 at the bound needs about 53 cycles against at least 50, so its
-first bin can still be held when the next turn's first hits arrive. A one-bin window
-holds at most 16 words and is covered. ``MARGIN`` = 17 would cover W = 2 too, at the
-cost of one crossing of the OFFSET range; we keep 16 and rely on the rule below.
+The stage counts of the RTL, in core cycles from the same edge, are these.
 
-Larger windows, or windows delayed behind others, can still hold their first bin into
-its next turn at offsets near the bound. The hits dropped then are counted and set the
+======================================================= ==============================
+step                                                    cycle
+======================================================= ==============================
+claim to the tracker (queue, calculator, claim)         3
+claim at the tile's input register                      6
+claim at the bin reader (claim delay)                   8
+size report at the tile's output register               13, 14 across an 8-bin strip
+reports in the top, summed, room checked, allocated     18
+start to the merge and ``win_start`` (narrow window)    21
+start (wide window), after the count reaches L + OFFSET 3.2 (W - 1) + 5 at the latest
+first event-buffer write                                start + 12
+header write and ``release_valid``                      first write + 16 W
+free of F leaves the reclaimer                          release + 5
+free at the tile's input register                       release + 7
+======================================================= ==============================
+
+The reclaimer's pass can take the free port in the cycle of the pick, and the pick loses
+a cycle when its group's only candidate is the bin being freed, so we allow three cycles
+more for the free. A narrow window (W of 1 to 6) starts once it is allocated, which gives
+the free at cycle 21 + 1 + 12 + 16 W + 7 + 3 = 44 + 16 W at the latest. A wide window
+starts on its last crossing, which gives 3.2 (W - 1) + 27 + 16 W. With the bound at
+equality, 253 - OFFSET = 6 W + ``MARGIN`` - 2, and the free must come by A:
+
+- narrow: 44 + 16 W <= 2 + 3.2 (6 W + ``MARGIN`` - 2), so ``MARGIN`` >= 15.1 - W, which
+  W = 1 sets at 14.1,
+- wide: 3.2 (W - 1) + 27 + 16 W <= 2 + 3.2 (6 W + ``MARGIN`` - 2), so ``MARGIN`` >= 8.8
+  for every W.
+
+We take ``MARGIN`` = 15. A one-bin window then has 2.8 cycles of spare beyond the
+allowances above, and wider windows have more, up to six crossings for W of 7 and above.
+A rule with a separate constant for wide windows would give those crossings back to the
+OFFSET range, at the cost of a second comparison in the register block and a rule that
+is harder to state, so we keep one constant.
+
+We checked the stage counts on the RTL by tracing the directed run ``+test=offset_bound``
+with ``MARGIN`` set to 0 in a copy of the package, at seeds 1, 2, 3 and 21. Every width
+lost the next turn's first hits there, and the free of F reached the tile this many cycles
+after the count:
+
+=========== ============ ==============
+W           seed 21      seeds 1 to 3
+=========== ============ ==============
+1           40           40
+2           37           41
+3           34           38
+8           23           23
+16          23           23 or 24
+=========== ============ ==============
+
+The seeds of 41 cycles at W = 2 combine the extra cycle of the strip with three cycles of
+the pick. 15 crossings are at least 48 cycles, which covers each of these with at least
+seven cycles to spare. At the bound itself the same run loses no hit at any of the five
+widths (see the testbench notes).
+
+Windows delayed behind others can still hold their first bin into its next turn at
+offsets near the bound, for example behind a full event buffer, a wait for a context or
+reads shared with other windows. The hits dropped then are counted as lost and set the
 bin-lost flag of the next turn's events, so no loss goes unflagged.
 
 Read-ahead and credits
@@ -999,8 +1045,8 @@ blockers (up to 257 words each). At ``WINDOWS`` = 7 this is 512 + 16 x 257 = 4,6
 or 2,312 crossings at two words per crossing. With the start waits and pipelines the
 bound is about 2,340 crossings.
 
-The bin is then freed by count X + 238 + 2,340 = X + 2,578 at the latest (OFFSET is at
-most 238), while the aliasing hit of crossing X + 4,096 is accepted no earlier than count
+The bin is then freed by count X + 234 + 2,340 = X + 2,574 at the latest (OFFSET is at
+most 234), while the aliasing hit of crossing X + 4,096 is accepted no earlier than count
 X + 4,093. Four bits leave about 1,500 crossings of margin, and three bits (alias at
 X + 2,045) would not be enough. The bound holds while ``rst_link_n`` is released. During
 a link reset the core drops events as they commit, so no window waits for the link. All

@@ -10,7 +10,7 @@ package rwb_pkg;
   localparam int COUNT_BITS  = 16;  // core crossing count
   localparam int TURN_BITS   = 4;   // turn kept per bin: crossing[11:8]
   localparam int AHEAD       = 3;   // crossings a hit may lead the core count
-  localparam int MARGIN      = 16;  // offset upper bound is 255 - width - MARGIN
+  localparam int MARGIN      = 15;  // offset upper bound is 255 - 6 x width - MARGIN
   localparam int RD_CREDITS  = 8;   // words of the top's input buffer per tile
 
   // SCAN CHAINS

@@ -223,7 +223,7 @@ module rwb_regs #(
   assign busy = window_busy || trigger_busy;
 
   // REFUSAL RULE
-  // The rule is judged on the values the write would leave: W + ACCEPT <= OFFSET <= 255 - W - MARGIN, W = WIDTH + 1.
+  // The rule is judged on the values the write would leave: W + ACCEPT <= OFFSET <= 255 - 6 W - MARGIN, W = WIDTH + 1.
   logic       window_write;
   logic [7:0] next_offset;
   logic [3:0] next_width;
@@ -238,7 +238,7 @@ module rwb_regs #(
   assign next_width   = access_address == REG_WIDTH ? access_wdata[3:0] : width_value;
   assign next_accept  = access_address == REG_ACCEPT ? access_wdata[3:0] : accept_value;
   assign lower_bound  = 10'(next_width) + 10'd1 + 10'(next_accept);
-  assign upper_sum    = 10'(next_offset) + 10'(next_width) + 10'd1 + 10'(MARGIN);
+  assign upper_sum    = 10'(next_offset) + 10'd6 * (10'(next_width) + 10'd1) + 10'(MARGIN);
   assign rule_holds   = lower_bound <= 10'(next_offset) && upper_sum <= 10'd255;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin

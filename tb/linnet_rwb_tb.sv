@@ -1284,7 +1284,7 @@ module linnet_rwb_tb;
         width_m1 = random.below(16);
         accept   = random.range(2, 8);
         pileup   = random.below(16);
-        offset   = random.range(width_m1 + 1 + accept, 150);
+        offset   = random.range(width_m1 + 1 + accept, (rwb_settings::upper(width_m1) < 150) ? rwb_settings::upper(width_m1) : 150);
       end
       set_traffic(20, 160, random.range(4, 32), 8, 8);
       set_window(offset, width_m1, accept, pileup);
@@ -1506,7 +1506,7 @@ module linnet_rwb_tb;
     wait_crossings(20);
     set_enable(0, 0);
     drain(50.0);
-    set_window(231, 7, 4, 2);
+    set_window(rwb_settings::upper(7), 7, 4, 2);
     set_enable(1, 0);
     trigger = bench_abs + 20;
     for (int index = 0; index < 8; index++) begin
@@ -1553,7 +1553,7 @@ module linnet_rwb_tb;
     int        burst;
     int        last;
     bit [31:0] status;
-    set_window(160, 15, 4, 2);
+    set_window(144, 15, 4, 2);
     lanes_full   = 1;
     channel_span = 32;
     wait_crossings(20);
@@ -1575,7 +1575,7 @@ module linnet_rwb_tb;
     if (!status[0])
       bench_fail("STATUS[0] not busy while windows are held");
     cfg_write_reg(REG_OFFSET, 100);
-    expect_reg(REG_OFFSET, 160, "OFFSET after a refused write");
+    expect_reg(REG_OFFSET, 144, "OFFSET after a refused write");
     cfg_read(REG_STATUS, status);
     if (status[1:0] != 2'b11)
       bench_fail($sformatf("STATUS reads %h after a write refused while busy", status));
@@ -1641,7 +1641,7 @@ module linnet_rwb_tb;
     expect_reg(REG_CONTROL, 0, "CONTROL");
     expect_reg(REG_STATUS, 0, "STATUS after legal writes");
 
-    // offset bounds at width 4 and accept 6: 10 to 235
+    // offset bounds at width 4 and accept 6: 10 to 216
     cfg_write_reg(REG_OFFSET, 9);
     expect_reg(REG_OFFSET, 32'h50, "OFFSET after a write below the bound");
     expect_reg(REG_STATUS, 2, "STATUS after a refused write");
@@ -1655,12 +1655,12 @@ module linnet_rwb_tb;
     expect_reg(REG_ACCEPT, 6, "ACCEPT that breaks the lower bound");
     expect_reg(REG_STATUS, 2, "STATUS after a refused ACCEPT");
     cfg_write_reg(REG_STATUS, 2);
-    cfg_write_reg(REG_OFFSET, 235);
-    expect_reg(REG_OFFSET, 235, "OFFSET at its upper bound");
-    cfg_write_reg(REG_OFFSET, 236);
-    expect_reg(REG_OFFSET, 235, "OFFSET above the upper bound");
+    cfg_write_reg(REG_OFFSET, 216);
+    expect_reg(REG_OFFSET, 216, "OFFSET at its upper bound");
+    cfg_write_reg(REG_OFFSET, 217);
+    expect_reg(REG_OFFSET, 216, "OFFSET above the upper bound");
     cfg_write_reg(REG_OFFSET, 255);
-    expect_reg(REG_OFFSET, 235, "OFFSET 255");
+    expect_reg(REG_OFFSET, 216, "OFFSET 255");
     cfg_write_reg(REG_WIDTH, 15);
     expect_reg(REG_WIDTH, 3, "WIDTH that breaks the upper bound");
     expect_reg(REG_STATUS, 2, "STATUS after refused writes");
@@ -1670,7 +1670,7 @@ module linnet_rwb_tb;
     expect_reg(REG_ACCEPT, 15, "ACCEPT 15");
 
     // refused while triggers are enabled, even when legal
-    model.settings.offset   = 235;
+    model.settings.offset   = 216;
     model.settings.width_m1 = 3;
     model.settings.accept   = 15;
     model.settings.pileup   = 15;

@@ -27,7 +27,7 @@ package rwb_model;
   localparam int LANES       = 8;
   localparam int SLOTS       = 8;
   localparam int MAX_WIDTH   = 16;
-  localparam int MARGIN      = 16;
+  localparam int MARGIN      = 15;
   localparam int AHEAD       = 3;
   localparam int COUNTER_MAX = 65535;
   localparam int BUILD_MAX   = 8191;
@@ -139,8 +139,13 @@ package rwb_model;
       return width_m1 + 1;
     endfunction
 
+    // Largest OFFSET taken at this width: 255 - 6 W - MARGIN.
+    static function int upper(int width_m1);
+      return 255 - 6 * (width_m1 + 1) - MARGIN;
+    endfunction
+
     static function bit legal(int offset, int width_m1, int accept);
-      return (width_m1 + 1 + accept <= offset) && (offset <= 255 - (width_m1 + 1) - MARGIN);
+      return (width_m1 + 1 + accept <= offset) && (offset <= upper(width_m1));
     endfunction
 
     function rwb_settings copy();

@@ -215,7 +215,7 @@ module rwb_regs_tb;
   logic       model_enable;
 
   function automatic logic rule(input int offset, input int width, input int accept);
-    return width + 1 + accept <= offset && offset <= 255 - (width + 1) - MARGIN;
+    return width + 1 + accept <= offset && offset <= 255 - 6 * (width + 1) - MARGIN;
   endfunction
 
   task automatic model_reset();
@@ -281,10 +281,13 @@ module rwb_regs_tb;
 
   logic [31:0] value;
 
-  // Writes at and beside the bounds W + ACCEPT <= OFFSET <= 255 - W - MARGIN, from OFFSET 64, WIDTH 7, ACCEPT 4.
+  // Writes at and beside the bounds W + ACCEPT <= OFFSET <= 255 - 6 W - MARGIN, from OFFSET 64, WIDTH 7, ACCEPT 4.
+  localparam int UPPER_8  = 255 - 6 * 8 - MARGIN;
+  localparam int UPPER_16 = 255 - 6 * 16 - MARGIN;
+
   logic [7:0] boundary_address [12] = '{8'd2, 8'd2, 8'd2, 8'd2, 8'd3, 8'd2, 8'd3, 8'd4, 8'd4, 8'd2, 8'd2, 8'd5};
-  logic [31:0] boundary_data   [12] = '{32'd12, 32'd11, 32'd231, 32'd232, 32'd15, 32'd223, 32'd15, 32'd15,
-                                        32'd14, 32'd30, 32'd31, 32'd9};
+  logic [31:0] boundary_data   [12] = '{32'd12, 32'd11, 32'(UPPER_8), 32'(UPPER_8 + 1), 32'd15, 32'(UPPER_16),
+                                        32'd15, 32'd15, 32'd14, 32'd30, 32'd31, 32'd9};
 
   initial begin
     errors         = 0;
