@@ -104,8 +104,10 @@ First review
        PILEUP are written only with triggers disabled and no window in flight. Other
        writes are refused and flagged.
      - ``+test=registers +seed=6``, writes of OFFSET 255 and of 20 to 100 with triggers
-       enabled, both refused, and ``+test=ring +seed=5``, a write refused while windows
-       are in flight
+       enabled, both refused, ``+test=ring +seed=5``, a write refused while windows
+       are in flight, and ``+test=offset_bound +seed=21`` (directed), isolated windows
+       of full bins at the upper bound for widths 1, 2, 3, 8 and 16, every hit
+       delivered and no flag set, with a write one above the bound refused
    * - R9
      - With ``trg_bcr`` every 3,564 crossings the count ran 234, 235, 0. A trigger at
        count 10 with offset 30 then claimed bins 236 to 239, which were never filled.

@@ -44,7 +44,8 @@ stage = "layout"
 reason = "scan chains are stitched after placement"
 
 # DIRECTED CASES
-# The directed cases of the second design review run in the same testbench outside its twelve runs.
+# The directed cases of the second design review and the OFFSET upper bound run in the same testbench outside its
+# twelve runs.
 [[extra_bench]]
 top = "linnet_rwb_tb"
 files = ["tb/rwb_model.sv", "tb/linnet_rwb_tb.sv"]
@@ -55,6 +56,7 @@ plusargs = [
   "+test=hit_reset_mid_fifo +seed=21",
   "+test=reset_link_mid_event +seed=21",
   "+test=reset_core_register +seed=21",
+  "+test=offset_bound +seed=21",
 ]
 
 # No writable register is wider than 16 bits, so the upper half of the write data is never read.

@@ -2535,6 +2535,118 @@ module linnet_rwb_tb;
              release_cycles[0], release_cycles[1]);
   endtask
 
+  // OFFSET AT ITS UPPER BOUND
+  // Isolated windows of 1, 2, 3, 8 and 16 bins at the largest OFFSET that the register block takes, with every
+  // bin of the window and of the same bins one turn later full (8 hits a tile). ACCEPT is 15 so that two lanes
+  // can fill 16 bins. The next turn's first hits go out as early as the bench sends any hit, so a first bin that
+  // its window still held would lose them. Every hit must be stored and delivered and no flag set, although the
+  // bench's own rule marks the second window's bins at risk.
+  bit offset_start;
+  bit offset_done;
+
+  initial begin : offset_case
+    offset_start = 0;
+    offset_done  = 0;
+    wait (offset_start);
+    test_offset_bound();
+    offset_done = 1;
+  end
+
+  task automatic test_offset_bound();
+    int widths[5];
+    widths = '{1, 2, 3, 8, 16};
+    stop_traffic();
+    foreach (widths[index]) begin
+      int        width;
+      int        offset;
+      int        first;
+      int        trigger;
+      int        entry_start;
+      int        flags_before[4];
+      int        skipped_before;
+      int        events;
+      int        delivered;
+      int        expected;
+      bit [31:0] value;
+      int        counts_before[TILES*8];
+
+      width  = widths[index];
+      offset = rwb_settings::upper(width - 1);
+      set_window(offset, width - 1, 15, 2);
+      if (rwb_settings::legal(offset + 1, width - 1, 15))
+        bench_fail($sformatf("offset_bound: OFFSET %0d is not the upper bound at width %0d", offset, width));
+      cfg_write_reg(REG_OFFSET, offset + 1);
+      expect_reg(REG_OFFSET, offset, "OFFSET one above the upper bound");
+      cfg_write_reg(REG_STATUS, 32'h0000_0002);
+      for (int counter = 0; counter < TILES*8; counter++) begin
+        cfg_read(REG_TILE_BASE + counter, value);
+        counts_before[counter] = value;
+      end
+      entry_start    = board.history.size();
+      flags_before   = board.flagged;
+      skipped_before = hits_skipped;
+      set_enable(1, 0);
+
+      first   = bench_abs + 40;
+      trigger = first + offset;
+      for (int turn = 0; turn < 2; turn++)
+        for (int bin = 0; bin < width; bin++)
+          for (int lane = 0; lane < LANES; lane++)
+            planned[(first + 256 * turn + bin) * 8 + lane] = SLOTS / 2;
+      plan_trigger(trigger);
+      plan_trigger(trigger + 256);
+      wait_triggers_sent();
+      wait_crossings(20);
+      set_enable(0, 0);
+      drain(100.0);
+
+      // both events whole
+      events    = 0;
+      delivered = 0;
+      expected  = 0;
+      for (int entry_index = entry_start; entry_index < board.history.size(); entry_index++) begin
+        rwb_expect entry;
+        entry = board.history[entry_index];
+        if (!entry.seen || entry.cut) begin
+          bench_fail($sformatf("offset_bound: width %0d, event of trigger %0d not received whole", width, entry.trigger_abs));
+          continue;
+        end
+        events++;
+        for (int tile = 0; tile < TILES; tile++)
+          for (int bin = 0; bin < width; bin++) begin
+            expected  += entry.expected_hits(tile, bin);
+            delivered += entry.delivered[tile*MAX_WIDTH + bin];
+            if (entry.expected_hits(tile, bin) != SLOTS || entry.delivered[tile*MAX_WIDTH + bin] != SLOTS)
+              bench_fail($sformatf("offset_bound: width %0d, trigger %0d, tile %0d, bin %0d: %0d hits sent, %0d delivered",
+                                   width, entry.trigger_abs, tile, bin, entry.expected_hits(tile, bin),
+                                   entry.delivered[tile*MAX_WIDTH + bin]));
+          end
+      end
+      if (events != 2)
+        bench_fail($sformatf("offset_bound: width %0d, %0d events of 2", width, events));
+      for (int flag = 0; flag < 4; flag++)
+        if (board.flagged[flag] != flags_before[flag])
+          bench_fail($sformatf("offset_bound: width %0d, header flag %0d set in %0d events", width, 16 - flag,
+                               board.flagged[flag] - flags_before[flag]));
+      if (hits_skipped != skipped_before)
+        bench_fail($sformatf("offset_bound: width %0d, %0d planned hits not sent", width, hits_skipped - skipped_before));
+
+      // nothing late, lost or dropped, and every hit stored
+      for (int tile = 0; tile < TILES; tile++)
+        for (int counter = 0; counter < 8; counter++) begin
+          int moved;
+          cfg_read(REG_TILE_BASE + 8*tile + counter, value);
+          moved = value - counts_before[8*tile + counter];
+          if (counter == STAT_STORED && moved != 2 * width * SLOTS)
+            bench_fail($sformatf("offset_bound: width %0d, tile %0d stored %0d hits of %0d", width, tile, moved, 2 * width * SLOTS));
+          if (counter >= STAT_FIFO_DROP && counter <= STAT_LOST && moved != 0)
+            bench_fail($sformatf("offset_bound: width %0d, tile %0d counter %0d moved by %0d", width, tile, counter, moved));
+        end
+      $display("offset_bound: width %0d at OFFSET %0d, %0d events, %0d of %0d hits delivered", width, offset, events,
+               delivered, expected);
+    end
+  endtask
+
   // MODEL SELF-CHECK
   // One event built by hand from the formats, then the same event spoiled in six ways, each of which the
   // checks must reject.
@@ -2714,6 +2826,10 @@ module linnet_rwb_tb;
       "bank_starvation", "count_jump", "hit_reset_mid_fifo", "reset_link_mid_event", "reset_core_register": begin
         case_start = 1;
         wait (case_done);
+      end
+      "offset_bound": begin
+        offset_start = 1;
+        wait (offset_done);
       end
       default:          bench_fail({"unknown test ", test_name});
     endcase

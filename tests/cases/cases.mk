@@ -3,7 +3,7 @@
 # key case-NAME of signoff/pending, so that a listed miss is reported as open and does not fail the step.
 CASES_OUT   := build/cases
 CASES_BENCH := $(CASES_OUT)/obj/Vlinnet_rwb_tb
-CASES       := bank_starvation count_jump hit_reset_mid_fifo reset_link_mid_event reset_core_register
+CASES       := bank_starvation count_jump hit_reset_mid_fifo reset_link_mid_event reset_core_register offset_bound
 
 .PHONY: test-cases
 
