@@ -108,7 +108,7 @@ Top ports
      - out
      - 32
      - clk_cfg
-     - read data, valid while ``cfg_ack`` is high
+     - read data, changes only as ``cfg_ack`` rises
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -427,7 +427,7 @@ The port is a four-phase handshake sampled on the rising edge of ``clk_cfg``.
 #. The host raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable,
    and holds them stable until ``cfg_ack`` rises.
 #. The block performs the access in ``clk_core`` and raises ``cfg_ack``. For a read,
-   ``cfg_rdata`` is valid while ``cfg_ack`` is high.
+   ``cfg_rdata`` holds the register's value from that edge on.
 #. The host drops ``cfg_req``.
 #. The block drops ``cfg_ack``. The host raises the next ``cfg_req`` only after
    ``cfg_ack`` is low.
@@ -435,6 +435,13 @@ The port is a four-phase handshake sampled on the rising edge of ``clk_cfg``.
 The front end passes each access to ``clk_core`` by a request level and returns it by an
 acknowledge level. A read returns the register value of the core cycle in which the
 access is performed. No access is performed while ``clk_core`` is in reset.
+
+``cfg_rdata`` changes only at the ``clk_cfg`` edge at which ``cfg_ack`` rises, and
+``rst_cfg_n`` clears it to 0. It therefore holds the data of the last access while
+``cfg_ack`` is high, after ``cfg_ack`` falls and through the next access until that
+access's ``cfg_ack`` rises, and a core reset leaves it as it was. The host may sample it
+in any cycle from the rise of ``cfg_ack`` until it raises the next ``cfg_req``. After a
+write it carries no meaning, although it follows the same rule.
 
 Timing at the pins
 ==================

@@ -608,6 +608,45 @@ module linnet_rwb_tb;
   always @(posedge cfg_ack)
     cfg_ack_rise = $realtime;
 
+  // REGISTER READ DATA RULE
+  // cfg_rdata may change only at the clk_cfg edge at which cfg_ack rises, and otherwise holds the data of the
+  // last access. The rule is a function, so that it is seen to reject bad samples before the run starts.
+  bit        rdata_cut;                    // rst_cfg_n asserted since the last clk_cfg edge
+  bit        rdata_ack_before;
+  bit [31:0] rdata_before;
+
+  function automatic bit rdata_rule_holds(bit ack_before, bit ack_now, logic [31:0] data_before, logic [31:0] data_now);
+    return data_now === data_before || (ack_now && !ack_before);
+  endfunction
+
+  initial begin : rdata_rule_check
+    rdata_cut        = 1;
+    rdata_ack_before = 0;
+    rdata_before     = 0;
+    #0.6;
+    if (!rdata_rule_holds(0, 1, 32'h0, 32'h5) || !rdata_rule_holds(1, 1, 32'h5, 32'h5))
+      bench_fail("read data rule rejects a good sample");
+    if (rdata_rule_holds(0, 0, 32'h5, 32'h7))
+      bench_fail("read data rule accepts a change while cfg_ack is low");
+    if (rdata_rule_holds(1, 1, 32'h5, 32'h7))
+      bench_fail("read data rule accepts a change while cfg_ack is high");
+    if (rdata_rule_holds(1, 0, 32'h5, 32'h7))
+      bench_fail("read data rule accepts a change as cfg_ack falls");
+  end
+
+  always @(negedge rst_cfg_n)
+    rdata_cut = 1;
+
+  always @(posedge clk_cfg) begin
+    if (monitor_on && rst_cfg_n === 1'b1 && !rdata_cut
+        && !rdata_rule_holds(rdata_ack_before, cfg_ack === 1'b1, rdata_before, cfg_rdata))
+      bench_fail($sformatf("cfg_rdata changed from %h to %h with cfg_ack %0b before and %0b now", rdata_before,
+                           cfg_rdata, rdata_ack_before, cfg_ack));
+    rdata_cut        = 0;
+    rdata_ack_before = cfg_ack === 1'b1;
+    rdata_before     = cfg_rdata;
+  end
+
   // REGISTER PORT DRIVER
   task automatic cfg_access(input bit write, input int index, input bit [31:0] data, output bit [31:0] value,
                             output bit done, input bit at_once = 0);

@@ -206,6 +206,14 @@ module rwb_regs_tb;
     end
   end
 
+  // READ DATA RULE
+  // cfg_rdata changes only at the clk_cfg edge at which cfg_ack rises.
+  always @(posedge clk_cfg) begin
+    if (rst_cfg_n && $past(rst_cfg_n) && cfg_rdata !== $past(cfg_rdata) && !(cfg_ack && !$past(cfg_ack))) begin
+      fail($sformatf("read data changed from %h to %h without a rising acknowledge", $past(cfg_rdata), cfg_rdata));
+    end
+  end
+
   // REFUSAL MODEL
   logic [7:0] model_offset;
   logic [3:0] model_width;
