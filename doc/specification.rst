@@ -867,7 +867,7 @@ The lower bound makes the size reports final. The last bin of a window accepted 
 count t0 is L = t0 - OFFSET + W - 1. It takes its last hit at count L + ACCEPT, which is
 t0 - 1 or earlier when OFFSET >= W + ACCEPT. Every bin of the window is closed at least
 one crossing (three core cycles) before the claim, which covers the bin writer's path
-from acceptance to the count.
+from acceptance to the count (see `Hit path`_).
 
 The upper bound keeps the first bin F of an isolated window from being needed by its
 next turn before the window has released it, for every width and with every bin full.
@@ -950,6 +950,45 @@ Windows delayed behind others can still hold their first bin into its next turn 
 offsets near the bound, for example behind a full event buffer, a wait for a context or
 reads shared with other windows. The hits dropped then are counted as lost and set the
 bin-lost flag of the next turn's events, so no loss goes unflagged.
+
+Hit path
+--------
+
+A hit reaches its bin's count one ``clk_hit`` cycle and at most six ``clk_core`` cycles
+after the ``clk_hit`` edge that samples it at the tile's pins, 59.4 ns. A synchronizer
+stage that resolves late adds one core cycle, 67.2 ns. The lanes have no register in the
+top, so the bound holds from the top's pins as well.
+
+====== ============= ================================================================
+edge   clock         stage
+====== ============= ================================================================
+H1     clk_hit       capture register samples ``hit_valid`` and ``hit_data``
+H2     clk_hit       lane FIFO entry written, write pointer advanced
+C1     clk_core      first synchronizer stage of the write pointer (first edge after H2)
+C2     clk_core      second stage, the entry is popped
+C3     clk_core      lane output register, the tile's entry gate enable registered
+C4     clk_core      allocation register, distance judged against the tile's count
+C5     clk_core      update and issue registers, turn judged with a free applied first
+C6     clk_core      bin count, flags and turn written, the hit enters its bank's queue
+====== ============= ================================================================
+
+The bound assumes that the writer takes the hit's lane in every cycle. The writer holds
+one lane for a cycle when both lanes store into one bank in the same cycle, and every
+such hold adds one core cycle to the hit held and to the hits behind it in its lane.
+Hits that queue in the lane FIFO wait for those ahead of them, and a full FIFO drops the
+hit and counts it.
+
+The SRAM write follows at C7 unless a read takes the bank first. A read of the same bin is
+refused while its write is queued, so a read never misses a hit that the count includes.
+
+The unit testbench of the hit path (``rwb_hit_path``) drives a tile with isolated hits
+and bursts on both lanes, measures every hit from H1 to the edge that writes its count,
+and fails when a hit takes longer than the bound plus one core cycle for each hold of its
+lane. ``clk_hit`` runs 0.01% slow there, so the phase against ``clk_core`` drifts over
+every value. On the RTL its 2,000 hits take at most 59.36 ns when never held, against
+59.38 ns, and 585 hits held for bank conflicts take up to 70.27 ns, each within its own
+bound. With the bound one core cycle shorter (``+tighten=1``) it fails on 1,517 hits.
+The late synchronizer cycle is not simulated, so the bench holds the six-cycle bound.
 
 Read-ahead and credits
 ----------------------
