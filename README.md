@@ -98,13 +98,14 @@ Open:
   no specification lock beside it, so its lock check reads not applicable; the lock passed
   in the whole runs of both levels on r11 made from the main checkout.
 - The tile is about 1.8 times its planned size at the smallest number of windows.
-- The OFFSET upper bound covers isolated windows of four bins or more; a 50-hit window of
-  two bins at the bound can lose hits of the next turn, which are counted and flagged.
+- The OFFSET upper bound (255 - 6 W - 15) covers isolated windows of every width with full
+  bins (directed run `offset_bound`); windows delayed behind others near the bound can
+  still lose hits of the next turn, which are counted and flagged.
 - Weaknesses of the bench that surviving mutants show: no run reads a bin of banks 1 to 3
   while a write to it is still queued, none claims and releases one bin in the same cycle,
   and the lane FIFO's handshake survivors were not studied. The register port's read data
-  may change while `cfg_ack` is low, which the interface leaves open, so no bench check
-  can hold it. A clock gate held open whatever the reset survives too, since only a random
+  now changes only as `cfg_ack` rises and the bench checks it, which fails on the
+  register survivor planted by hand; the mutant check has not been run again. A clock gate held open whatever the reset survives too, since only a random
   power-up state shows it and the bench starts from zeros.
 - A core reset during the lane FIFOs' `flush_m` low time is reached only by the bench's
   random resets. The trigger FIFO and the event buffer are swept in their unit benches.
