@@ -11,6 +11,7 @@ include tools/tools.mk
 -include models/model.mk
 include ci.mk
 -include checks.mk
+include signoff.mk
 
 .PHONY: all synth floorplan pdn place cts route eco final gds views images trial check-floorplan FORCE
 all: place
