@@ -126,7 +126,33 @@ does not fail CI. A listed step that passes does fail it, so that its row is rem
 Other targets: `make rwb_tile-place`, `make linnet_rwb-gds` (and `-synth`, `-floorplan`,
 `-pdn`, `-cts`, `-route`, `-final`), `make views` (the tile's abstract for the top),
 `make trial WINDOWS=N`, `make model` (the protocol models, outside CI), `make images`,
-`make checks-route` (clock latency and flat timing on the routed levels).
+`make checks-route` (clock latency and flat timing on the routed levels), `make signoff` and
+`make release` (below).
+
+`make signoff` is the sign-off of the block. From an empty `build/` it builds both levels
+to GDS, the tile's views and the ECO stages included, runs `signoff run` whole on the tile
+(`-j 6`) and then on the top (`-j 8`) with `--record`, and runs the project's own checks
+on the final layouts: the floorplan and scan rules, scan shift at both levels, four-state
+reset on the RTL and on both final netlists, the clock-gating share, and `checks-route`
+(clock latency and skew, flat timing). The top is built, and the own checks run, while the
+tile's sign-off runs. It should take about two hours, an estimate from its parts (the
+tile's whole run took 54 minutes on r11, the top's 53 minutes at `-j 10` on r11e, and the
+own checks 24 minutes on the r11 layouts). The lock
+check passes only in a checkout with the specification lock beside it.
+
+Each step writes one line such as `VERDICT linnet_rwb SIGNOFF PASS` or
+`VERDICT check-scan-rwb_tile PASS`, and its log goes to `build/signoff/logs/`. The lines
+are collected in `build/signoff/summary.txt`, which ends with the overall verdict, and the
+target fails when any step fails or did not run. A failing own check whose key is listed
+in `signoff/pending` is reported as open, as in CI, and a listed check that passes fails
+until its row is removed. Thread counts are fixed in `signoff.mk` (the flow at eight
+threads, checks and simulations at two), so that the runs fit the machine side by side.
+
+`RELEASE=1` adds `--release` to both runs and lets nothing stay open, and `make release`
+runs `make signoff RELEASE=1` and then `make handoff`. To try the target out,
+`SIGNOFF_ONLY=lock,design` narrows both runs and `SIGNOFF_CHECKS` the own checks. Such a
+run is partial, records nothing and writes its reports to `build/signoff/NAME.only`. The
+sign-off command refuses a narrowed release.
 
 Build outputs go to `build/`. On a development machine `build/` can be a link to a cache
 folder, so that a fresh clone starts empty.
