@@ -699,11 +699,13 @@ two 512x32 SRAMs (685 x 220 um each)        301,300 um2
 band at 62%                                 1,687,031 um2
 top core                                    4,509.60 x 2,226.42 um (four tiles, three channels, 589 rows)
 die                                         4,570.08 x 2,286.90 um, 10.4514 mm2, ratio 1.998
-band                                        4,509.60 x 378.00 um
-band utilization at the floorplan           61.98%
+band                                        4,509.60 x 378.00 um, rows 374.22 um tall
+band utilization at the floorplan           61.98% of its rows (1,687,583 um2)
 =========================================== =========================================
 
-The die height is the row count nearest to half the die width. The figures come from
+The die height is the row count nearest to half the die width. The band's rows stop one
+row below the tiles, because the rows are cut with a halo of 3.78 um about every macro, so
+its utilization is measured over the rows. The figures come from
 the floorplan logs of r11, and a rebuild of r11 with the frozen sizes gives the same
 floorplan databases at both levels.
 
