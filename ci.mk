@@ -1,19 +1,25 @@
 # CONTINUOUS INTEGRATION
 # make test is what CI runs on every landing: lock, design and bench at both levels with coverage and mutants at
-# the top, the bench again in four states, the directed review cases, the full-size flow as far as placement, the
-# early constraint checks on each placed level, the floorplan and scan rules, the project's own checks on the
-# placed levels (scan shift, four-state reset, clock gating share), and equivalence.
+# the top, the bench again in four states, the directed review cases, the full-size flow through detailed routing
+# and its final stage at both levels, the early constraint checks on each placed level, the floorplan and scan
+# rules, the checks of each routed level, equivalence of each final netlist, and the project's own checks on the
+# placed levels (scan shift, four-state reset, clock gating share).
 CI_OUT := build/ci
 CI_LEVELS := rwb_tile linnet_rwb
 CI_CHECKS_rwb_tile := lock,design,bench
 CI_CHECKS_linnet_rwb := lock,design,bench,coverage,mutants
 
+# The bench's sign-off runs need no layout, so under make -j they go side by side with the flow. They take 6
+# threads beside the flow's 8.
+CI_BENCH_JOBS ?= 6
+
 -include tests/cases/cases.mk
 
-.PHONY: test test-docs test-units test-bench test-sim test-flow test-early test-floorplan test-equivalence
+.PHONY: test test-docs test-units test-bench test-sim test-flow test-early test-floorplan test-routed \
+	test-equivalence $(foreach level,$(CI_LEVELS),test-routed-$(level) test-equivalence-$(level) $(level)-equivalence-final)
 
-test: tools-check test-docs test-units test-bench test-sim test-cases test-flow test-early test-floorplan \
-		test-equivalence checks-ci
+test: tools-check test-docs test-flow test-routed test-early test-floorplan test-equivalence checks-ci \
+		test-units test-bench test-sim test-cases
 	@echo "make test: all steps ran"
 
 test-docs:
@@ -23,8 +29,8 @@ test-units:
 	sh tests/unit/run_all.sh
 
 test-bench:
-	signoff run signoff/rwb_tile.toml --only $(CI_CHECKS_rwb_tile) -j 8 --out $(CI_OUT)/rwb_tile.bench
-	signoff run signoff/linnet_rwb.toml --only $(CI_CHECKS_linnet_rwb) -j 8 --out $(CI_OUT)/linnet_rwb.bench
+	signoff run signoff/rwb_tile.toml --only $(CI_CHECKS_rwb_tile) -j $(CI_BENCH_JOBS) --out $(CI_OUT)/rwb_tile.bench
+	signoff run signoff/linnet_rwb.toml --only $(CI_CHECKS_linnet_rwb) -j $(CI_BENCH_JOBS) --out $(CI_OUT)/linnet_rwb.bench
 
 # FOUR-STATE BENCH
 # The bench's runs again in the simulator, which keeps unknown values, so an X that two-state simulation hides
@@ -39,7 +45,12 @@ build/sim/%.log: tb/linnet_rwb.f $(SIM_SOURCES)
 test-sim: $(SIM_LOGS)
 	sh scripts/ci_step.sh bench-four-state sh scripts/bench_verdict.sh $(SIM_LOGS)
 
-test-flow: place
+# FLOW
+# Both levels through detailed routing, the ECO and the final stage, the tile and its views first. The top's
+# synthesis waits for the tile's, since under make -j the two would otherwise take 8 threads each at once.
+test-flow: final
+
+build/linnet_rwb/synth.stamp: | build/rwb_tile/synth.v
 
 test-early: place
 	@for level in $(CI_LEVELS); do \
@@ -50,7 +61,30 @@ test-early: place
 test-floorplan: place
 	sh scripts/ci_step.sh floorplan-rules $(MAKE) check-floorplan
 
-test-equivalence: synth
-	@for level in $(CI_LEVELS); do \
-	    sh scripts/ci_step.sh equivalence-$$level $(MAKE) $$level-equivalence || exit 1; \
-	done
+# ROUTED CHECKS
+# One session reads each final database and judges every check below, each under its own key of signoff/pending
+# (routed-LEVEL-CHECK). A check that the session did not reach has no PASS line and fails.
+ROUTED_CHECKS := constraints placement macros supply grid routing drc antenna constrained slack
+
+test-routed: $(foreach level,$(CI_LEVELS),test-routed-$(level))
+
+$(foreach level,$(CI_LEVELS),test-routed-$(level)): test-routed-%: build/%/final.def
+	@mkdir -p $(CI_OUT)/$*.routed
+	@start=$$(date +%s); $(call run_check_pnr,scripts/check_routed.tcl,$(CI_OUT)/$*.routed/check.log,LEVEL=$* \
+	    DATABASE=build/$*/final.odb OUT=$(CI_OUT)/$*.routed); \
+	    grep -E '^(PASS|FAIL) ' $(CI_OUT)/$*.routed/check.log; \
+	    echo "routed checks $*: $$(( $$(date +%s) - start )) s, log in $(CI_OUT)/$*.routed/check.log"
+	@status=0; for check in $(ROUTED_CHECKS); do \
+	    sh scripts/ci_step.sh routed-$*-$$check sh -c "grep -q '^PASS $$check:' $(CI_OUT)/$*.routed/check.log && \
+	        ! grep -q '^FAIL $$check:' $(CI_OUT)/$*.routed/check.log" || status=1; \
+	done; exit $$status
+
+# EQUIVALENCE
+# The last netlist of the flow, the final one, is proved equal to the RTL at each level.
+test-equivalence: $(foreach level,$(CI_LEVELS),test-equivalence-$(level))
+
+$(foreach level,$(CI_LEVELS),test-equivalence-$(level)): test-equivalence-%: build/%/final.def
+	sh scripts/ci_step.sh equivalence-$* $(MAKE) --no-print-directory $*-equivalence-final
+
+$(foreach level,$(CI_LEVELS),$(level)-equivalence-final): %-equivalence-final: build/%/final.def
+	$(call run_equivalence,$*,$($*_RTL),build/$*/synth,$($*_MACRO_LIBS),$($*_CLOCKS),build/$*/final.v)
