@@ -82,7 +82,17 @@ define run_equivalence
 	"report_json: equivalence/report.json" > $(3)/equivalence.yaml
 	cd $$(realpath $(3)) && $(EQUIV) --config equivalence.yaml > equivalence/equivalence.log 2>&1; \
 	status=$$?; tail -3 equivalence/equivalence.log; \
-	grep -E '^x |can pass the end' equivalence/reference.findings | sed 's/^/x of the reference: /'; exit $$status
+	grep -E '^x |can pass the end' equivalence/reference.findings | sed 's/^/x of the reference: /'; \
+	$(if $(filter %synth.v,$(6)),,$(call equivalence_dropped)) exit $$status
+endef
+
+# The checker drops instances without outputs from the netlist and counts them in its verdict. In a layout netlist
+# they must be the fill cells and nothing else, or part of the logic went unproved.
+define equivalence_dropped
+dropped=$$(sed -nE 's/.*instances dropped: [0-9]+ in the golden, ([0-9]+) in the candidate.*/\1/p' equivalence/equivalence.log); \
+	fill=$$(grep -cE '^ *sg13g2_fill_[0-9]+ ' equivalence/netlist.v); \
+	echo "instances dropped from the netlist: $${dropped:-none read}, fill cells: $$fill"; \
+	[ "$$dropped" = "$$fill" ] || status=1;
 endef
 
 comma := ,
