@@ -10,7 +10,7 @@ CI_CHECKS_rwb_tile := lock,design,bench
 CI_CHECKS_linnet_rwb := lock,design,bench,coverage,mutants
 
 # The bench's sign-off runs need no layout, so under make -j they go side by side with the flow. They take 6
-# threads beside the flow's 8.
+# threads beside the flow's 8, and they start first of the bench's steps because they take the longest.
 CI_BENCH_JOBS ?= 6
 
 -include tests/cases/cases.mk
@@ -19,7 +19,7 @@ CI_BENCH_JOBS ?= 6
 	test-equivalence $(foreach level,$(CI_LEVELS),test-routed-$(level) test-equivalence-$(level) $(level)-equivalence-final)
 
 test: tools-check test-docs test-flow test-routed test-early test-floorplan test-equivalence checks-ci \
-		test-units test-bench test-sim test-cases
+		test-bench test-units test-sim test-cases
 	@echo "make test: all steps ran"
 
 test-docs:
