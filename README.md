@@ -112,16 +112,8 @@ Open:
 
 ## Building and testing
 
-`make test` is the test command; CI runs it through `.ci/run`. It checks the tools,
-parses the documents, runs the unit testbenches (`tests/unit/run_all.sh`), runs the
-sign-off command's lock, design and bench checks on both levels with coverage and mutants
-at the top, runs the bench again in four-state simulation, runs the directed cases of the
-second review, builds both levels to placement (the tile through routing, since the top
-reads its routed views), runs the early constraint checks on each placed level, holds the
-placement to the floorplan and scan rules, proves the synthesized netlists equal to the
-RTL, and runs the project's checks that read the placed levels (scan shift, four-state
-reset, clock-gating share). A step listed in `signoff/pending` is reported as open and
-does not fail CI. A listed step that passes does fail it, so that its row is removed.
+`make test` is the test command, and CI runs it through `.ci/run` on a clean clone. The
+CI section below lists its steps.
 
 Other targets: `make rwb_tile-place`, `make linnet_rwb-gds` (and `-synth`, `-floorplan`,
 `-pdn`, `-cts`, `-route`, `-final`), `make views` (the tile's abstract for the top),
@@ -156,6 +148,91 @@ sign-off command refuses a narrowed release.
 
 Build outputs go to `build/`. On a development machine `build/` can be a link to a cache
 folder, so that a fresh clone starts empty.
+
+## Continuous integration
+
+CI installs the few packages it needs and runs `make -j 2 test` (`CI_JOBS` sets the count).
+The flow's steps and the equivalence take 8 threads each, the bench's sign-off runs 6
+beside them, the build of the directed cases' testbench 3, and the checks and simulations 2. The steps are:
+
+- the tool check and the documents' syntax,
+- the sign-off command's lock, design and bench checks at both levels, with coverage and
+  mutants at the top,
+- the unit testbenches, the bench again in four-state simulation and the directed cases
+  of the second review,
+- the flow at full size through detailed routing, the ECO and the final stage, the tile
+  and its views first and then the top,
+- the sign-off command's early checks on each placed level, and the floorplan and scan
+  rules held against both levels' floorplans and placements,
+- the routed checks of each final database (`scripts/check_routed.tcl`), each under its
+  own key `routed-LEVEL-CHECK`,
+- the equivalence of each final netlist to the RTL, with scan held off,
+- the project's checks on the placed levels (scan shift, four-state reset, clock-gating
+  share).
+
+A step listed in `signoff/pending` is reported as open and does not fail CI. A listed step
+that passes does fail it, so that its row is removed.
+
+The routed checks read the final database in one session and fail on any of the
+following:
+
+| check | fails on |
+|---|---|
+| constraints | an object query that matches nothing, or a command left with an empty list, while the constraints are read |
+| placement | an illegal cell placement (`check_placement`) |
+| macros | a macro unplaced, outside the die, off the manufacturing grid, in an orientation its LEF does not allow, or overlapping another |
+| supply | a supply pin of any instance off a supply net |
+| grid | a supply net whose shapes are not one connected grid (`check_power_grid`) |
+| routing | a signal net with two or more pins and no wires |
+| drc | a violation found by the router's rule check, run again on the final wires |
+| antenna | a net with an antenna violation |
+| constrained | an unconstrained endpoint (an input that drives nothing is counted apart as unread) |
+| slack | negative setup or hold slack on the extracted wires, slow and fast corners, functional mode |
+
+We saw each of these but the antenna check fail on a spoiled copy of the tile's final
+database or constraints (a bank SRAM moved onto another, a flop's VDD pin cut, a lone VDD
+shape, one net's wires removed, a Metal2 obstruction, a false path to a missing pin, the
+core outputs' delays removed, 2 ns more setup uncertainty). The antenna check was not
+spoiled, since the tile has no diodes to take away. A net that is routed to only some of
+its pins passes the routing check, and only the sign-off's routing check finds it.
+
+### Step times
+
+Measured in run ci-1, a clean clone of commit `7705aa7` run by `.ci/run` with an empty
+`HOME` and `CI_JOBS=1`, so that every step ran alone on its own thread count. The later
+commit that starts the bench's sign-off runs ahead of the unit benches changes only the
+order of the steps. Both final DEF files of that run are byte for byte
+those of r11 (tile) and r11e (top).
+
+| step | time |
+|---|---|
+| packages, tool check, documents | 7 s |
+| tile synthesis | 19 s |
+| tile floorplan to final (placement 30 s, clock tree 50 s, routing 59 s, ECO 31 s, final 23 s) | 3 min 15 s |
+| tile views, three corners | 52 s |
+| top synthesis | 14 s |
+| top floorplan to final (placement 23 s, clock tree 2 min 21 s, routing 2 min 25 s, ECO 1 min 39 s, final 1 min 39 s) | 8 min 29 s |
+| routed checks, tile and top | 43 s and 3 min 29 s |
+| early checks, tile and top | 1 min 32 s and 1 min 26 s |
+| floorplan and scan rules | 1 min 12 s |
+| equivalence of the final netlists, tile and top | 16 s and 14 s |
+| scan shift, four-state reset, clock-gating share | 1 min 2 s |
+| unit testbenches | 4 min 12 s |
+| tile lock, design and bench (6 threads) | 5 min 45 s |
+| top lock, design, bench, coverage and mutants (6 threads) | 23 min 44 s |
+| bench in four-state simulation | 55 s |
+| directed cases, with their testbench build | 6 min 10 s |
+| whole run, one step at a time | 64 min 1 s |
+
+The layout steps together took 23 min 7 s and the bench's sign-off runs 29 min 29 s.
+Under `make -j 2` the two go side by side and the unit benches, four-state runs and
+directed cases follow the layout, so we expect about 35 minutes. That figure is derived
+from the times above and was not measured, and it leaves out any slowdown of two steps
+sharing the machine. CI misses its 30-minute aim mainly on the top's bench sign-off
+(its bench passed after 9 min, coverage after 16 and mutants after 24, side by side within
+the one run), then on the top's flow and on the directed cases' testbench build (5 min
+53 s of their 6 min 10 s). Of the top's routed checks, 171 s go to reading its constraints, whose
+clock arrivals need a timed design.
 
 ## Tools
 
