@@ -46,6 +46,15 @@ define run_sim
 	--cache build/sim/cache $(4) > $(3) 2>&1
 endef
 
+# run_sim_random: testbench top, file list, log, design module, start number, plusargs
+# Every register of the design module starts from a random two-state value drawn from the start number, while the
+# testbench stays in four states. As with run_sim, the caller reads the log for the verdict.
+define run_sim_random
+	@mkdir -p $(dir $(3)) build/sim/cache
+	$(SIM) sim -f $(2) --top $(1) --seed $(SIM_SEED) -DFUNCTIONAL --timescale 1ns/1ps --threads $(SIM_THREADS) \
+	--cache build/sim/cache --two-state=random:$(5) --two-state-module $(4) $(6) > $(3) 2>&1
+endef
+
 # run_check_sim: testbench top, file list, log, and netlist for a gate-level run
 # One shell command, so that a check can read its status. A netlist starts from X on the kit's cell models, with
 # their specify blocks left out. CHECK_TIMEOUT ends a run that hangs.
