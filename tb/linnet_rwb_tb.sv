@@ -1440,6 +1440,7 @@ module linnet_rwb_tb;
     set_enable(0, 0);
     drain(100.0);
     stop_traffic();
+    reuse_oldest_context();
   endtask
 
   // LIMITS
@@ -1920,6 +1921,7 @@ module linnet_rwb_tb;
     set_enable(0, 0);
     drain(100.0);
     stop_traffic();
+    restart_drop_flag();
   endtask
 
   // RESETS ACROSS TRANSFERS
@@ -2128,6 +2130,68 @@ module linnet_rwb_tb;
     set_enable(0, 0);
     drain(100.0);
     stop_traffic();
+  endtask
+
+  // CONTEXT REUSE AND RESTART DROPS
+  // WINDOWS + 1 overlapping windows two crossings apart, with hits only in the two bins that the newest window
+  // with a context holds alone. The empty older windows end first, the last trigger takes the oldest context
+  // again while the newest is still delivering, and no claim follows, so the reader's order of its windows must
+  // hold across a reused context for the run to drain.
+  task automatic reuse_oldest_context();
+    int trigger;
+    int owned;
+    stop_traffic();
+    channel_span = 32;
+    set_window(64, 15, 4, 3);
+    set_enable(1, 0);
+    trigger = bench_abs + 100;
+    owned   = trigger + 2 * (WINDOWS - 1) - 64 + 14;
+    for (int abs = trigger - 64; abs <= trigger + 2 * WINDOWS - 64 + 15; abs++)
+      for (int lane = 0; lane < LANES; lane++)
+        planned[abs * 8 + lane] = (abs == owned || abs == owned + 1) ? 4 : 0;
+    for (int index = 0; index <= WINDOWS; index++)
+      plan_trigger(trigger + 2 * index);
+    wait_triggers_sent();
+    wait_crossings(30);
+    set_enable(0, 0);
+    drain(100.0);
+  endtask
+
+  // A clk_bx reset restarts the ring from count 0. A hit on lane 0 of every tile for crossing 64 arrives while
+  // the restart runs, after its first free of bin 64 and before its last, and is dropped with lost and lost_next
+  // set. The last free copies lost_next into lost, so the window that follows must carry the bin-lost flag.
+  task automatic restart_drop_flag();
+    int trigger;
+    stop_traffic();
+    auto_spacing = 0;
+    set_window(64, 7, 4, 2);
+    set_enable(1, 0);
+    wait_crossings(20);
+    @(negedge clk_bx);
+    assert_domain(3);
+    #(minimum_reset(3));
+    release_domain(3);
+    fork
+      recover(5'b01000);
+      begin
+        do begin
+          @(posedge clk_bx);
+          #1;
+        end while (!(bx_release[2] && bench_count == 64));
+        for (int lane = 0; lane < LANES; lane += 2)
+          forced_hits[lane] = 1;
+        trigger = bench_abs + 126 - bench_count;
+        plan_trigger(trigger);
+        while (bench_abs <= trigger)
+          @(posedge clk_bx);
+        foreach (board.entries[index])
+          if (board.entries[index].kind == ENTRY_EVENT && board.entries[index].trigger_abs == trigger)
+            board.entries[index].lost_required = 1;
+      end
+    join
+    wait_crossings(40);
+    set_enable(0, 0);
+    drain(100.0);
   endtask
 
   // DIRECTED CASES

@@ -247,6 +247,7 @@ package rwb_model;
     bit          measure;                   // isolated event of the workload
     int          recycled;                  // bins at or below this crossing were freed under a lower OFFSET
     int          delivered[TILES*MAX_WIDTH];  // hits received per bin
+    bit          lost_required;             // a hit of the window was dropped in a restart
 
     function new(entry_kind_t kind);
       this.kind   = kind;
@@ -263,6 +264,7 @@ package rwb_model;
       lost_flag    = 0;
       measure      = 0;
       recycled     = -1000000;
+      lost_required = 0;
       foreach (delivered[index])
         delivered[index] = 0;
       foreach (risk[offset]) begin
@@ -822,6 +824,11 @@ package rwb_model;
         if (short_bin && !header[14] && !header[13])
           fail($sformatf("%s lost hits with neither lost nor stale flag", name));
       end
+
+      // REQUIRED LOST FLAG
+      // A hit dropped during a restart sets lost and lost_next, so its bin is flagged through the next free.
+      if (entry.lost_required && !header[14])
+        fail($sformatf("%s bin lost flag clear after a hit dropped in the restart", name));
     endfunction
 
     function bit uncertain_overflow(rwb_expect entry);
