@@ -19,7 +19,8 @@ CI_BENCH_JOBS ?= 6
 	test-equivalence $(foreach level,$(CI_LEVELS),test-routed-$(level) test-equivalence-$(level) $(level)-equivalence-final)
 
 test: tools-check test-docs test-flow test-routed test-early test-floorplan test-equivalence checks-ci \
-		test-bench test-units test-sim test-cases
+		test-bench test-units test-sim test-cases \
+		test-powerup
 	@echo "make test: all steps ran"
 
 test-docs:
@@ -88,3 +89,19 @@ $(foreach level,$(CI_LEVELS),test-equivalence-$(level)): test-equivalence-%: bui
 
 $(foreach level,$(CI_LEVELS),$(level)-equivalence-final): %-equivalence-final: build/%/final.def
 	$(call run_equivalence,$*,$($*_RTL),build/$*/synth,$($*_MACRO_LIBS),$($*_CLOCKS),build/$*/final.v)
+
+# RANDOM POWER-UP
+# One bench run from several random power-up states of every register in the block. A register that only its
+# asynchronous reset clears, behind a clock gate that stays closed in reset, keeps its power-up value here, since
+# the simulator applies that reset only on an edge, so the run fails.
+POWERUP_STARTS := 1 2 3
+POWERUP_RUN    := +test=phase +seed=8
+POWERUP_LOGS   := $(foreach start,$(POWERUP_STARTS),build/powerup/start-$(start).log)
+
+.PHONY: test-powerup
+
+build/powerup/start-%.log: tb/linnet_rwb.f $(SIM_SOURCES)
+	$(call run_sim_random,linnet_rwb_tb,tb/linnet_rwb.f,$@,linnet_rwb,$*,$(POWERUP_RUN) +period_ns=7.8125)
+
+test-powerup: $(POWERUP_LOGS)
+	sh scripts/ci_step.sh bench-powerup sh scripts/bench_verdict.sh $(POWERUP_LOGS)
