@@ -94,7 +94,9 @@ First review
        room.
      - ``+test=overlap +seed=3``, bursts of ``WINDOWS`` + 1 to ``WINDOWS`` + 3
        overlapping windows, so that the last wait for a context, hit by hit against the
-       model. No assertion checks that a merge write stays in its region (open)
+       model, and at its end ``WINDOWS`` + 1 windows whose last trigger takes the oldest
+       context again while the newest window still delivers. No assertion checks that a
+       merge write stays in its region (open)
    * - R8
      - Offset 255 never lets a bin pass the latency, so the block hung. Raising the
        offset from 20 to 100 in traffic made the next trigger claim freed bins and send
@@ -124,7 +126,9 @@ First review
      - A hit dropped because its bin is still held is counted and sets lost_next, which
        survives the free and is reported by the new turn's events.
      - ``+test=ring +seed=5``, full lanes at width 16 and offset 160 with triggers 3
-       crossings apart, flags and counters against the model
+       crossings apart, flags and counters against the model, and ``+test=reset_alone
+       +seed=9``, which drops a hit on lane 0 of every tile during a restart and requires
+       the bin-lost flag of the window over its bin
    * - R11
      - Flat 784 um SRAMs stacked in a tile about 870 um wide left about 88 um of side
        margin for about 430 bank signals, since no signal crosses an SRAM north to
