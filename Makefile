@@ -112,6 +112,10 @@ build/$(1)/final.gds: build/$(1)/final.def flow/gds.py $$($(1)_GDS)
 	    > build/$(1)/logs/gds.log 2>&1 || (tail -20 build/$(1)/logs/gds.log; exit 1)
 	@grep '^GDS ' build/$(1)/logs/gds.log
 
+build/$(1)/outline.png: build/$(1)/final.def flow/image.tcl
+	LEVEL=$(1) STAGE=final OUTLINE=1 IMAGE=$$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl \
+	    > build/$(1)/logs/image.outline.log 2>&1
+
 build/$(1)/%.png: build/$(1)/%.odb flow/image.tcl
 	LEVEL=$(1) STAGE=$$* IMAGE=$$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl > build/$(1)/logs/image.$$*.log 2>&1
 
