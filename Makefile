@@ -175,3 +175,5 @@ check-floorplan: build/rwb_tile/place.odb build/linnet_rwb/place.odb
 	done; done
 
 FORCE:
+
+include handoff.mk
