@@ -75,13 +75,14 @@ handoff: $(HANDOFF_FILES)
 # pins. HANDOFF_READ names another folder of views, such as a scratch copy, which is read as it is, and
 # HANDOFF_CHECK_LEVELS and HANDOFF_CHECK_JOBS choose some of the sessions.
 HANDOFF_READ ?= $(HANDOFF)
+HANDOFF_TIMEOUT ?= 900
 HANDOFF_CHECKS = $(HANDOFF_READ)/check
 HANDOFF_CHECK_LEVELS ?= $(LEVELS)
 HANDOFF_CHECK_JOBS ?= pins $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode).,$(HANDOFF_CORNERS)))
 handoff-check: $(if $(filter $(HANDOFF),$(HANDOFF_READ)),handoff)
 	@mkdir -p $(HANDOFF_CHECKS)
 	@status=0; for level in $(HANDOFF_CHECK_LEVELS); do for job in $(HANDOFF_CHECK_JOBS); do \
-	    LEVEL=$$level JOB=$$job HANDOFF=$(HANDOFF_READ) openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit \
+	    LEVEL=$$level JOB=$$job HANDOFF=$(HANDOFF_READ) timeout $(HANDOFF_TIMEOUT) openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit \
 	        scripts/read_back.tcl > $(HANDOFF_CHECKS)/$$level.$$job.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL|CHECK|TIMING) ' $(HANDOFF_CHECKS)/$$level.$$job.log; \
 	    grep -q '^PASS ' $(HANDOFF_CHECKS)/$$level.$$job.log || \
