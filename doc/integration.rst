@@ -226,26 +226,117 @@ supply pins.
 Hand-off views
 ==============
 
-The Makefile builds the views of each level from its routed layout.
+``make handoff`` writes the views of both levels into ``build/handoff/<level>/``, each from
+the level's final routed database and stream, and ``make handoff-check`` reads them back.
+The files below were built from the tile of run r11 and the top of run r11e.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 70
 
-   * - view
-     - contents, for ``rwb_tile`` and ``linnet_rwb``
-   * - GDS
-     - the layout, with the tiles and SRAM macros merged in for ``linnet_rwb``
-   * - LEF
-     - abstract with pins, obstructions and supply pins
-   * - Liberty
-     - timing model of the ports at the slow and fast corners, mode ``func``
-   * - netlist
-     - routed Verilog netlist
-   * - SPEF
-     - extracted parasitics at the slow and fast corners
-   * - SDC
-     - constraints for the modes ``func`` and ``shift``
+   * - file
+     - contents
+   * - ``<level>.gds``
+     - the layout. The top's stream already holds its four tiles and the SRAMs, and is
+       checked to have a layout under every cell and as many tiles and SRAMs as the netlist
+   * - ``<level>.v``, ``<level>.pg.v``
+     - routed Verilog netlist, without and with the VDD and VSS connections
+   * - ``<level>.lef``
+     - abstract with the signal pins, the supply pins and every routing layer blocked over
+       the die
+   * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of mode ``func``, each written in a session with its corner alone and
+       without a driving cell on the clock ports
+   * - ``<level>.slow.spef``, ``<level>.fast.spef``
+     - extracted parasitics of the routed layout
+   * - ``<level>.<mode>.<corner>.sdc``
+     - constraints of ``func`` and ``shift`` at each corner, written out as plain values
+   * - ``<level>.pins.tsv``
+     - every pin shape with its name, direction, edge, layer and centre in um
+   * - ``<level>.blocks.tsv``
+     - outline of each placed tile and SRAM
+
+The extraction rules hold one model. We extract the layout once and scale every
+capacitance by 1.12 for the slow file and by 0.88 for the fast one, which are the factors
+at which sign-off reads its own extraction. The typical Liberty is timed on the unscaled
+extraction.
+
+Our constraints count the port budgets from the mean ``clk_core`` (or other clock) arrival
+at the registers, through a helper of the sign-off installation that the chip's timer does
+not have. The hand-off SDC is therefore the timer's own record of the constraints after they
+were read on the routed layout with that corner's parasitics. Clocks, uncertainty, case
+analysis, derates, drivers, loads, port delays and exceptions appear as numbers, and each
+port delay names the register clock pin nearest the mean arrival with ``-reference_pin``.
+That pin can change with the corner, so there is one file for each mode and corner. Each
+file starts with ``set_units -time ns -capacitance pF``, so that a timer whose libraries
+count in other units stops at once.
+
+We compared the twelve files with the constraints that sign-off timed on the same layouts.
+Apart from the order of the exceptions and the unit in which sign-off records the 20 fF
+loads, they hold the same commands and values. The reference pins are the same at the
+typical corner. At the slow and fast corners most of them name another register, since
+the register nearest the mean arrival is chosen on our extraction and sign-off's differs
+slightly. We have not measured how far the two registers' arrivals lie apart.
+
+Note the following about the views:
+
+- The tile's hand-off Liberty is timed on the scaled parasitics, while the top was signed
+  off with the tile's own views from the unscaled extraction. The slow clock insertion of
+  the tile's model is about 0.04 ns later than in those views, and the fast one about
+  0.02 ns earlier.
+- The timing models leave out the exceptions that have ``-to``, which are the clock
+  crossings inside each level.
+- The clk_core latency table is written by ``make checks-route`` and is not copied into
+  ``build/handoff/``.
+
+Read-back
+---------
+
+``make handoff-check`` starts a fresh OpenROAD session for each level, mode and corner. It
+reads the netlist with the slow parasitics at the slow and typical corners and with the fast
+ones at the fast corner, then the corner's constraints. The top is read with the tile's
+hand-off abstract and Liberty. One more session for each level compares the pins of the
+netlist, the abstract, the Liberty at all three corners and the pin list. A session fails
+in the following cases:
+
+- a view is missing or empty,
+- ``read_lef``, ``read_liberty``, ``read_spef`` or ``read_sdc`` prints a warning or an error,
+- ``report_parasitic_annotation`` finds a driver without parasitics, in full or in part,
+  unless its net has no load and so no wire,
+- one view lacks a pin that another has, or gives it another direction,
+- at the top, a pin is off the order given in Pin order above. Within each bus the bits
+  count upwards from west to east or from south to north, every pin of lanes 2T and 2T+1
+  lies within the outline of ``u_tile<T>``, and ``clk_core`` lies within 2 um of the middle
+  of the south edge.
+
+The tile's pins are only held to lie on an edge, since no order is specified for them.
+
+On the views above every session passes. The top has 65 drivers without a load, the 64
+read outputs of the event buffer's SRAMs on their write port (``A_DOUT``) and one buffer
+output (``rebuffer11/X``) that drives nothing. The worst slack that the
+sessions read is given below for reference only, since the top is timed there on the
+tile's hand-off Liberty.
+
+============ ====== ==================== ====================
+level        mode   slow setup / hold    fast setup / hold
+============ ====== ==================== ====================
+rwb_tile     func   +0.781 / +0.320 ns   +2.690 / +0.083 ns
+linnet_rwb   func   +0.835 / +0.371 ns   +5.077 / +0.129 ns
+============ ====== ==================== ====================
+
+We ran the check once on each of three scratch copies of these views, with
+``HANDOFF_READ`` naming the copy, and each failed as follows:
+
+- the tile's abstract without the pin ``rd_credit``:
+  ``FAIL rwb_tile.lef lacks 1 pins: rd_credit``,
+- the tile's slow SPEF cut off after 60% of its lines:
+  ``FAIL read_spef rwb_tile.slow.spef: STA-1670`` (``line 2064875, syntax error``),
+  followed by 14,565 drivers without parasitics,
+- the top's pin list with the positions of ``hit_valid[0]`` and ``hit_valid[1]``
+  exchanged: ``FAIL south edge: pin 1 is hit_valid[1], the pin order gives hit_valid[0]``.
+
+The checks of lanes under their tiles and of ``clk_core`` at the middle of the edge were not
+run on a spoiled copy.
 
 clk_core latency and skew
 =========================

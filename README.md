@@ -118,8 +118,9 @@ CI section below lists its steps.
 Other targets: `make rwb_tile-place`, `make linnet_rwb-gds` (and `-synth`, `-floorplan`,
 `-pdn`, `-cts`, `-route`, `-final`), `make views` (the tile's abstract for the top),
 `make trial WINDOWS=N`, `make model` (the protocol models, outside CI), `make images`,
-`make checks-route` (clock latency and flat timing on the routed levels), `make signoff` and
-`make release` (below).
+`make checks-route` (clock latency and flat timing on the routed levels), `make handoff`
+(the views for chip integration, in `build/handoff/`), `make handoff-check` (reads them
+back in a fresh timer session), `make signoff` and `make release` (below).
 
 `make signoff` is the sign-off of the block. From an empty `build/` it builds both levels
 to GDS, the tile's views and the ECO stages included, runs `signoff run` whole on the tile
