@@ -100,7 +100,7 @@ check-clock-latency:
 	        TILE_ROWS=$(CHECKS)/latency/rwb_tile.$$corner.rows OUT=$(CHECKS)/latency/$$level.$$corner.rows) || status=1; \
 	    grep -E '^(PASS|FAIL)|rror' $(CHECKS)/latency/$$level.$$corner.log || { echo "FAIL no result in $(CHECKS)/latency/$$level.$$corner.log"; status=1; }; \
 	done; done; \
-	python3 scripts/latency_table.py --out $(CHECKS)/latency/clock_latency.rst $$(for rows in rwb_tile.slow \
+	python3 scripts/latency_table.py --out $(CHECKS)/latency/clock_latency.rst $(if $(LATENCY_NOTES),--notes $(LATENCY_NOTES)) $$(for rows in rwb_tile.slow \
 	    rwb_tile.fast linnet_rwb.slow linnet_rwb.fast; do ls $(CHECKS)/latency/$$rows.rows 2>/dev/null; done) || status=1; \
 	echo "clock latency: $$(( $$(date +%s) - start )) s, table in $(CHECKS)/latency/clock_latency.rst"; exit $$status
 
@@ -136,9 +136,10 @@ check-spef:
 	done
 
 # AFTER ROUTING
-# The final databases are extracted once, and latency and flat timing read the same parasitics.
+# The final databases are extracted once, and latency and flat timing read the same parasitics. LATENCY_NOTES names
+# the integration notes whose generated clk_core table the top's rows replace.
 checks-route:
 	@status=0; $(MAKE) --no-print-directory check-spef || exit 1; \
 	$(MAKE) --no-print-directory check-clock-latency LATENCY_STAGE=$(FLAT_STAGE) LATENCY_TILE_SPEF=$(TILE_SPEF) \
-	    LATENCY_TOP_SPEF=$(TOP_SPEF) || status=1; \
+	    LATENCY_TOP_SPEF=$(TOP_SPEF) LATENCY_NOTES=$(LATENCY_NOTES) || status=1; \
 	$(MAKE) --no-print-directory check-flat-timing || status=1; exit $$status
