@@ -2,11 +2,11 @@
 Linnet-RWB design review
 =========================
 
-Each row below is a case that was shown to break the plan, with the fix taken into the
-specification and the test or run that covers it. Tests are runs of the top-level
-testbench, given by their plusargs. The twelve sign-off runs are listed in the testbench
-notes, and the directed cases (``make test-cases``) in the notes on the directed cases.
-A test or run marked open does not exist yet.
+The cases below broke the first plan of Linnet-RWB. Each row gives the case, the fix
+taken into the specification and the test or run that covers it. Tests are runs of the
+top-level testbench, given by their plusargs. The twelve sign-off runs are listed in the
+testbench notes, and the directed cases (``make test-cases``) in the notes on the
+directed cases. A test or run marked open does not exist yet.
 
 First review
 ============
@@ -143,7 +143,7 @@ First review
      - Per window and tile the pileup table, read-ahead and packing take about 870 to
        1,280 flops. With scan flops and the real SRAM sizes a tile at 62% is about
        1.9 mm2 at ``WINDOWS`` = 6 and the die about 9 mm2, against the estimated 6
-       (reviewer estimates).
+       (estimates).
      - medium
      - No change to the requirements. Per-window state uses compact encodings (4-bit
        crossing offsets). ``WINDOWS`` is set from the first synthesis, and the outline is
@@ -253,8 +253,8 @@ crossing, alone and with the partner's reset.
    * - H2
      - After a core reset whose link request crossed after the reset level had gone, the
        event buffer took the link's old sent pointer as its view and reported a drop of up
-       to 1,023 words (693 in one case), and it passed an event committed just after the release as sent
-       without a count.
+       to 1,023 words (693 in one case), and it passed an event committed just after the
+       release as sent without a count.
      - medium
      - The core's view of the link stays at the cleared commit point until the flush
        takes the pointers, and only the reset level clears it without a count.

@@ -101,7 +101,7 @@ resets are asserted.
    * - clk_core
      - 128 MHz
      - chip clock generator
-     - middle of the south edge. The block's own insertion delay is 2.705 to 3.251 ns at
+     - middle of the south edge. The block's insertion delay is 2.705 to 3.251 ns at
        the slow corner and 1.200 to 1.421 ns at the fast one (r11), within the specified
        5.1 ns.
    * - clk_hit
@@ -136,7 +136,7 @@ Resets
 The five resets are active low with asynchronous assert. Each is synchronized inside the
 block, so the chip may drive them from any clock or none. Each pin must stay low for at
 least the time below, and the resets may be asserted and released in any order. The
-minimum is 8 cycles of the reset's own clock, which covers the synchronizers and the
+minimum is 8 cycles of the reset's domain clock, which covers the synchronizers and the
 first half of every flush handshake from any power-up state.
 
 ========== ========== ==================================================================
@@ -194,34 +194,30 @@ VSS         45        y = 42.74 + 50k, k = 0 to 44 (centres)   4 wide, x from 30
 =========== ========= ======================================== ===============================
 
 Inside, the tiles have their grid on Metal5 and TopMetal1, and the top joins their
-TopMetal1 pins from TopMetal2. The top's own grid is on TopMetal1 and TopMetal2, with a
+TopMetal1 pins from TopMetal2. The top's grid is on TopMetal1 and TopMetal2, with a
 Metal5 grid over the event-buffer SRAMs.
 
 Feeding the straps
 ------------------
 
-The static IR drop of the top, 0.044% on VDD and 0.034% on VSS (sign-off on r11e, limit
-1%), holds when the chip feeds every strap along its whole length, for example by bumps
-or pad openings along each strap at a pitch much shorter than the die. The sign-off
+The block's static IR drop budget is 3% per rail from its supply pins, split as 2% in a
+tile and 1% in the top. The static IR drop of the top, 0.044% on VDD and 0.034% on VSS
+(sign-off on r11e), holds when the chip feeds each strap along its whole length, for
+example by bumps or pad openings along each strap at a pitch much shorter than the die. The sign-off
 feeds each strap over its whole pin shape, which stands for such a connection. The figure
 counts the whole block's 148.18 mW, the four tiles' 33.46 mW each included, which each
-tile draws at its own TopMetal1 pins (27.9 mA per rail per tile). The drop from a tile's
-pins to its cells is the tile's own, 1.33% (r11), so a tile cell sees at most about
-1.4% from the block's pins.
+tile draws at its TopMetal1 pins (27.9 mA per rail per tile). The drop from a tile's
+pins to its cells is 1.33% (r11), so a tile cell sees at most about 1.4% from the
+block's pins.
 
 A chip that joins the straps only at the die's east and west edges leaves each strap
 4,509.6 um long between its feeds. The estimate for that case, with the same power and
 layout, is 0.41% on VDD (4.94 mV) and 0.39% on VSS (4.63 mV), both worst at
 ``u_tile1`` in the middle of the die (run r12, an estimate from the sign-off's power and
 drop checks with feed points at the straps' ends). Such a connection still meets the
-top's 1%, and with the tile's own 1.33% a tile cell then sees about 1.75%, within the 3%
-per rail. A chip that feeds the straps at fewer points than both ends of every strap is
+top's 1%, and with the tile's 1.33% a tile cell then sees about 1.75%, within the 3%
+per rail. A chip that feeds the straps at fewer points than both ends of each strap is
 not covered by either figure.
-
-Signals route up to Metal5 and the grid fills TopMetal1 and
-TopMetal2, so no chip wiring may cross the block. The block's own static
-IR drop stays within 3% per rail (2% in a tile and 1% in the top), counted from its
-supply pins.
 
 Hand-off views
 ==============
@@ -258,12 +254,12 @@ The files below were built from the tile of run r11 and the top of run r11e.
 
 The extraction rules hold one model. We extract the layout once and scale every
 capacitance by 1.12 for the slow file and by 0.88 for the fast one, which are the factors
-at which sign-off reads its own extraction. The typical Liberty is timed on the unscaled
+that sign-off applies to its extraction. The typical Liberty is timed on the unscaled
 extraction.
 
 Our constraints count the port budgets from the mean ``clk_core`` (or other clock) arrival
 at the registers, through a helper of the sign-off installation that the chip's timer does
-not have. The hand-off SDC is therefore the timer's own record of the constraints after they
+not have. The hand-off SDC is therefore the timer's record of the constraints after they
 were read on the routed layout with that corner's parasitics. Clocks, uncertainty, case
 analysis, derates, drivers, loads, port delays and exceptions appear as numbers, and each
 port delay names the register clock pin nearest the mean arrival with ``-reference_pin``.
@@ -281,7 +277,7 @@ slightly. We have not measured how far the two registers' arrivals lie apart.
 Note the following about the views:
 
 - The tile's hand-off Liberty is timed on the scaled parasitics, while the top was signed
-  off with the tile's own views from the unscaled extraction. The slow clock insertion of
+  off with the tile's build views from the unscaled extraction. The slow clock insertion of
   the tile's model is about 0.04 ns later than in those views, and the fast one about
   0.02 ns earlier.
 - The timing models leave out the exceptions that have ``-to``, which are the clock
@@ -346,7 +342,7 @@ at the slow and fast corners with the constraints' 5% derate. The rows follow th
 regions of the layout:
 
 - the band's flops in three regions by unit (west: trigger, registers and windows,
-  middle: tracker, reclaimer and merge, east: event buffer and link) and the top's own
+  middle: tracker, reclaimer and merge, east: event buffer and link) and the top's
   registers toward and from the tiles,
 - the event buffer's two SRAM clock pins in a row of their own,
 - for each tile, its bank SRAM clock pins, its input registers (the flops that its data
@@ -354,10 +350,9 @@ regions of the layout:
   flops and the whole tile,
 - the whole block last.
 
-A tile's rows add the tile's own arrivals, measured in the tile's database from its
+A tile's rows add the arrivals inside the tile, measured in the tile's database from its
 clock pin at the same corner, to the arrival at that instance's pin. The limits are
-5.1 ns of insertion delay, 0.5 ns of skew within a tile and 0.8 ns across the block.
-``make checks-route`` measures the rows on the final layouts, and
+given in Clocks above. ``make checks-route`` measures the rows on the final layouts, and
 ``scripts/latency_table.py --notes doc/integration.rst`` writes them into the table
 below, which it replaces whole.
 
@@ -579,7 +574,7 @@ Known limits of this release
 
 - The tile is about 1.8 times its planned size and the die 10.45 mm2 against about
   6 mm2 planned, at three windows in flight (the smallest accepted number). The
-  specification's area section gives the breakdown.
+  Linnet-RWB specification, section Size and area by unit, gives the breakdown.
 - The IR figures hold only with every TopMetal2 strap fed along its length (see Power).
   Fed at the east and west edges alone, the straps drop an estimated 0.41% (r12).
 - Power (148.18 mW) comes from a workload simulated without cell delays, so glitch power

@@ -2,10 +2,11 @@
 Linnet-RWB interface
 ======================
 
-This note gives what is seen at the ports of ``linnet_rwb`` and of the hardened tile
-``rwb_tile``, at the register port and on the link. Bit formats of hits, data words and
-headers, and the behaviour behind the ports, are in the Linnet-RWB specification
-(sections Formats, Window life cycle and Resets).
+The readout-window buffer ``linnet_rwb`` takes eight hit lanes, triggers and register
+accesses, and sends events on a 64-bit link. Its four hardened tiles ``rwb_tile`` meet
+the top at the tile ports below. Bit formats of hits, data words and headers, and the
+behaviour behind the ports, are in the Linnet-RWB specification (sections Formats,
+Window life cycle and Resets).
 
 Top ports
 =========
@@ -155,7 +156,7 @@ registers. The top registers them next to the tile as well.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4
-     - chains 0 to 2 on clk_core, 3 on clk_hit; ``scan_out`` tied 0 in the RTL
+     - chains 0 to 2 on clk_core and 3 on clk_hit, ``scan_out`` tied 0 in the RTL
    * - ``tile_id``
      - in
      - 2
@@ -163,11 +164,11 @@ registers. The top registers them next to the tile as well.
    * - ``hit_valid``
      - in
      - 2
-     - clk_hit; bit 0 lane 2T, bit 1 lane 2T+1
+     - clk_hit, bit 0 lane 2T and bit 1 lane 2T+1
    * - ``hit_data``
      - in
      - 64
-     - clk_hit; lane 2T in [31:0], lane 2T+1 in [63:32]
+     - clk_hit, lane 2T in [31:0] and lane 2T+1 in [63:32]
    * - ``bin_crossing``
      - in
      - 16
@@ -251,7 +252,7 @@ registers. The top registers them next to the tile as well.
    * - ``rd_credit``
      - in
      - 1
-     - the top freed one word of this tile's input buffer; the tile starts with 8
+     - the top freed one word of this tile's input buffer (the tile starts with 8 credits)
    * - ``stat_sel``
      - in
      - 3
@@ -324,7 +325,7 @@ read-only register is ignored, neither of which sets STATUS[1].
      - CONTROL
      - RW
      - 0
-     - [0] trigger enable; [1] arm the ``trg_bcr`` load (writing 1 arms, writing 0
+     - [0] trigger enable, [1] arm the ``trg_bcr`` load (writing 1 arms, writing 0
        has no effect, reads 1 while armed)
    * - 2
      - OFFSET
@@ -355,7 +356,7 @@ read-only register is ignored, neither of which sets STATUS[1].
      - STATUS
      - RO, W1C
      - 0
-     - [0] busy (RO); [1] write refused (sticky, write 1 to clear); [2] restart in
+     - [0] busy (RO), [1] write refused (sticky, write 1 to clear), [2] restart in
        progress (RO)
    * - 8
      - TRIGGERS
@@ -416,8 +417,8 @@ and the values that would result satisfy
 Otherwise it changes nothing and sets STATUS[1]. The rule is judged with the written
 field (for example OFFSET[7:0]) and the current values of the other registers. A refused
 write still completes at the port. With the reset values (OFFSET 64, WIDTH 7, ACCEPT 4)
-the rule holds, since 12 <= 64 <= 192. The upper bound is derived in the specification's
-section Offset bounds, and ranges from 234 at WIDTH 0 to 144 at WIDTH 15.
+the rule holds, since 12 <= 64 <= 192. The upper bound is derived in the Linnet-RWB
+specification (section Offset bounds).
 
 Register port protocol
 ======================
@@ -550,7 +551,7 @@ Where requests meet
      - Dropped, counted as lost (tile counter 5), and sets lost and lost_next of its
        bin.
    * - read of a bin with a write to it still queued
-     - The bank refuses the read and the reader retries later, so a read never misses
+     - The bank refuses the read and the reader retries later, so a read cannot miss
        a stored hit.
    * - bank reads and writes in one cycle
      - The read goes first, unless the write queue is at its threshold. Then reads are

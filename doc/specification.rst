@@ -17,8 +17,7 @@ tile, lets the tiles read them, merges the tiles' words into an event buffer of 
 windows is read once and delivered to each of them.
 
 The ports, the register map and the outcome of colliding requests are given in the
-Linnet-RWB interface document. This note gives the behaviour behind them, the plan of
-the layout and the derivation of the sizes.
+Linnet-RWB interface document.
 
 Parameters
 ==========
@@ -173,8 +172,8 @@ cycle writes one entry into an 8-deep Gray-pointer FIFO to ``clk_core``:
 - ``enabled``, the synchronized enable.
 
 The core reads one entry per cycle when one is available, and the core crossing count t
-is the count of the last entry read. The core therefore never runs ahead of a trigger,
-and a trigger is seen together with its own crossing.
+is the count of the last entry read. The core therefore cannot run ahead of a trigger,
+and a trigger is seen together with the crossing it arrived in.
 
 ``trg_bcr`` loads ``bx_count`` with BCR_PRESET only when the arm bit (CONTROL[1]) is set
 and triggers are disabled, and the load clears the arm. Every pulse is counted in
@@ -228,8 +227,8 @@ Window life cycle
 6. **Read and deliver.** A tile reads a bin in all four banks in one cycle and delivers
    it to every started window whose next bin it is and whose read-ahead has room. A
    window that missed a shared read (claimed late, or read-ahead full) reads that bin
-   again later. Each window applies its own pileup check and packs its hits into words.
-   A bin is never read while a write to it is still queued in its bank.
+   again later. Each window applies its pileup check and packs its hits into words.
+   A bin is not read while a write to it is still queued in its bank.
 7. **Merge.** The merge writes one word per core cycle into the event buffer, taking the
    oldest window first among the head words of the four tile input buffers. A word goes
    to region base + 1 + words of the lower tiles + its index in its tile part, so the
@@ -399,13 +398,13 @@ not synchronized again. In ``test_mode`` each synchronized reset follows its pin
 
 The synchronized core reset is released through two more ``clk_core`` stages on every
 path, so that no release path has to cross the die and a reset tree in one cycle. Each
-tile takes one stage in the top, placed beside its pins, and one of its own behind its
-``rst_core_n`` port. The band takes two stages of its own. Every ``clk_core`` register
-therefore leaves reset in the same cycle, four core edges after the pin rises. The stages
+tile takes one stage in the top, placed beside its pins, and one inside the tile behind
+its ``rst_core_n`` port. The band takes two stages in the top. All ``clk_core`` registers
+therefore leave reset in the same cycle, four core edges after the pin rises. The stages
 assert asynchronously with the synchronizer and are bypassed in ``test_mode``.
 
 FIFO pointers and the handshake flops are plain flops whose next state depends on the
-synchronized reset level. An asynchronous assert therefore never moves a pointer.
+synchronized reset level, so an asynchronous assert cannot move a pointer.
 
 Flush handshake
 ---------------
@@ -530,9 +529,9 @@ on its own, and the restart runs once the core is out of reset and has read an e
 Minimum reset length
 --------------------
 
-Each reset pin must stay low for at least 8 cycles of its own clock and at least 8
+Each reset pin must stay low for at least 8 cycles of its domain clock and at least 8
 cycles of ``clk_core``, whichever is longer. Since ``clk_core`` is the fastest clock, the
-own clock sets every minimum.
+domain clock sets each minimum.
 
 ========== ========== ================
 reset      minimum    in cycles
@@ -547,11 +546,11 @@ rst_cfg_n  800 ns     8 clk_cfg
 The length covers what must happen while the reset is still asserted, starting from any
 state of the plain flops:
 
-- the domain's synchronizer stages and handshake flops reach their reset state (3 own
+- the domain's synchronizer stages and handshake flops reach their reset state (3 domain
   cycles),
-- for an S domain, S raises ``req_s`` (1 own cycle), M sees it and raises ``flush_m``
-  (3 core cycles, fewer than 3 own cycles) and S sees ``flush_m`` (3 own cycles), so
-  7 own cycles in all,
+- for an S domain, S raises ``req_s`` (1 domain cycle), M sees it and raises ``flush_m``
+  (3 core cycles, fewer than 3 domain cycles) and S sees ``flush_m`` (3 domain cycles),
+  so 7 domain cycles in all,
 - for the core, every core side enters its flush and clears its pointers (3 core
   cycles).
 
@@ -628,7 +627,7 @@ leaves, enable registers included     4.9 ns
 
 The enable path runs from a leaf at 4.9 ns to a gate whose next edge arrives at
 7.8125 + 2.2 = 10.0 ns. After clock-to-output (about 0.4 ns), the gate's setup (about
-0.1 ns) and 0.23 ns of uncertainty, about 4.4 ns (estimate) remains for the wire, which is why no
+0.1 ns) and 0.23 ns of uncertainty, about 4.4 ns (estimate) remains for the wire, so no
 logic is allowed there. Hold at the gate has about 3 ns of margin. The tile's input
 registers and the logic that wakes a tile hang on the ungated branch and are balanced
 with the leaves.
@@ -642,8 +641,8 @@ Floorplan
 =========
 
 The die is twice as wide as tall, sized at RTL freeze from the synthesized cell and
-macro area at 62% utilization. The four tiles stand in a row along the north, 0 to 3 from west
-to east, all unmirrored, with channels of at most 25 um between them. The top is a band
+macro area at 62% utilization. The four tiles stand in a row along the north, 0 to 3 from
+west to east, all unmirrored, with channels of at most 25 um between them. The top is a band
 along the south edge that spans the die.
 
 - Each tile's pins are grouped in the middle of its south edge. Lanes 2T and 2T+1 enter
@@ -705,9 +704,9 @@ band utilization at the floorplan           61.98% of its rows (1,687,583 um2)
 
 The die height is the row count nearest to half the die width. The band's rows stop one
 row below the tiles, because the rows are cut with a halo of 3.78 um about every macro, so
-its utilization is measured over the rows. The figures come from
-the floorplan logs of r11, and a rebuild of r11 with the frozen sizes gives the same
-floorplan databases at both levels.
+its utilization is measured over the rows. The figures come from the floorplan logs of
+r11, and a rebuild of r11 with the frozen sizes gives the same floorplan databases at
+both levels.
 
 Size and area by unit
 ---------------------
@@ -795,7 +794,7 @@ The block has one supply pair, VDD and VSS, and the SRAMs' VDDARRAY pins join VD
   TopMetal1 straps through stacked vias.
 - The top routes signals to Metal5. Its grid is on TopMetal1 and TopMetal2 and joins the
   tiles' TopMetal1 pins from TopMetal2. A Metal5 macro grid covers the event-buffer
-  SRAMs' Metal4 supply pins, which the top's own layers cannot reach.
+  SRAMs' Metal4 supply pins, which the top's grid layers cannot reach.
 - Static IR drop is shared out as 2% inside a tile and 1% in the top, since the drops
   of the two levels add up against the 3% per rail target.
 
@@ -988,8 +987,8 @@ and bursts on both lanes, measures every hit from H1 to the edge that writes its
 and fails when a hit takes longer than the bound plus one core cycle for each hold of its
 lane. ``clk_hit`` runs 0.01% slow there, so the phase against ``clk_core`` drifts over
 every value. On the RTL its 2,000 hits take at most 59.36 ns when never held, against
-59.38 ns, and 585 hits held for bank conflicts take up to 70.27 ns, each within its own
-bound. With the bound one core cycle shorter (``+tighten=1``) it fails on 1,517 hits.
+59.38 ns, and 585 hits held for bank conflicts take up to 70.27 ns, each within the
+bound for its holds. With the bound one core cycle shorter (``+tighten=1``) it fails on 1,517 hits.
 The late synchronizer cycle is not simulated, so the bench holds the six-cycle bound.
 
 Read-ahead and credits
@@ -1029,7 +1028,8 @@ The event buffer is 512 words of 64 bits. The largest event is 1 + 256 = 257 wor
 (16 bins of 8 hits in 4 tiles, two hits a word), so every event fits, and a 257-word
 region can always be allocated once the link has drained the older events. Pointers are
 10 bits (9 address bits and a wrap bit). The link drains two words per crossing and the
-merge writes up to 3.2 words per crossing, so the buffer also absorbs the difference during a burst.
+merge writes up to 3.2 words per crossing, so the buffer also absorbs the difference
+during a burst.
 
 Throughput
 ----------
@@ -1101,7 +1101,7 @@ model has one tile, the trigger source, the pending queue, the contexts, the ref
 counts, the reclaimer and the merge, and treats any message that a state does not expect
 as an error. The cycle model follows the tile read pipeline and the top's window flow one
 core cycle per rule. Their sizes, run times and what they leave out are given in the
-models' own notes. Both ran clean, and each planted fault was caught. They settled these
+models' notes. Both ran clean, and each planted fault was caught. They settled these
 rules, which the RTL follows:
 
 - The reclaimer's pass never waits at a held bin. It marks the bin deferred and frees it
@@ -1133,7 +1133,7 @@ windows sharing bins with the merge held off so that a read-ahead fills.
 Implementation decisions
 ========================
 
-Decisions that this specification leaves to a unit are recorded here, one short
+Decisions that the sections above leave to a unit are recorded below, one short
 subsection per unit. These are still to be recorded:
 
 - depth of the lane FIFOs, and how a lane FIFO drop reaches the counter in clk_core,
@@ -1331,7 +1331,7 @@ Window control
   ready. At most one window starts every two cycles, so the merge's ready never misses a
   start in flight. ``win_start`` to the tiles and the start to the merge leave in the same
   cycle.
-- Each context (range, trigger, flags, reports and allocation) sits behind its own
+- Each context (range, trigger, flags, reports and allocation) sits behind a separate
   ``rwb_clock_gate``. Its enable register is set in the cycle before each write, which is
   why the size reports and the allocation reach a context one cycle after they are known.
   An assertion stops a context write with its gate closed.
