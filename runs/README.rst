@@ -3,8 +3,8 @@ Runs
 
 One row for each run that decided something. Slacks are at the slow corner with 5% OCV
 and the specified uncertainty. Hold before the clock tree is not judged. Routed rows give the
-flow's own figures on extracted wires, the DRC count of the router's checker, and utilization at
-the floorplan and after routing; the sign-off's own figures are in each record.
+flow's figures on extracted wires, the DRC count of the router's checker, and utilization at
+the floorplan and after routing. The sign-off figures are in each record.
 
 ===== ========== ============ ========== ========= ========= ========== ========= ==========================
 run   level      stage        WNS (ns)   TNS (ns)  hold (ns) overflow   DRC       area
@@ -19,7 +19,7 @@ r06   rwb_tile   routed       +0.922     0         +0.110    0%         0       
 r07   linnet_rwb routed       +1.747     0         +0.149    0%         0         10.78 mm2 die, band 61.9%
 r08   rwb_tile   routed       +0.760     0         +0.106    0%         0         2.07 mm2 die, 62% / 67%
 r08   linnet_rwb routed       +1.924     0         +0.120    0%         0         10.63 mm2 die, band 61.3%
-r09   both       routed       +0.760     0         +0.106    not run    not run   flat timing of r08, own checks
+r09   both       routed       +0.760     0         +0.106    not run    not run   flat timing of r08, project checks
 r10   rwb_tile   routed       +0.62      0         +0.10     0%         0         2.06 mm2 die, 62% / 67%
 r10   linnet_rwb routed       +1.19      0         +0.11     0%         0         10.59 mm2 die, band 58.1%
 r11   rwb_tile   routed       +1.03      0         +0.11     0%         0         2.06 mm2 die, 62% / 67%

@@ -37,12 +37,12 @@ die over routing capacity   81%                84%                75%
 peak demand                 1316%              2325%              300%
 =========================== ================== ================== ==================
 
-The three-window column comes from a copy of the package in ``build/`` (``make trial WINDOWS=3``); the
+The three-window column comes from a copy of the package in ``build/`` (``make trial WINDOWS=3``). The
 repository stays at six. At three windows synthesis gives 48,332 cells (45,269 without buffers), 8,464 flops
 and 1.150 mm2 with the SRAMs, at seven 68,975 cells, 12,416 flops and 1.491 mm2, so each window costs about
 5,200 cells and 990 flops.
 
-Moving the pairs did not help: the demand is spread over the whole die. Lowering the global-route layer
+Moving the pairs did not help, since the demand is spread over the whole die. Lowering the global-route layer
 adjustments from 0.65, 0.5, 0.15 and 0.15 to 0.1 on every layer left it at 84%, so the layers' capacity is not
 the limit. By the register or unit that drives each net, the six-window placement's wire is:
 

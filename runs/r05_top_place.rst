@@ -1,7 +1,7 @@
 r05: both levels at 62%, placed netlists proved
 ===============================================
 
-r04's floorplan check passed at 62.9% on the top, while the flow printed 62.2%: the flow counted the band up
+r04's floorplan check passed at 62.9% on the top, while the flow printed 62.2%. The flow counted the band up
 to the tiles, the check only up to the last row, and the row under the tiles is lost to their halo. Both now
 count the rows, the tile's shape allows for the lost row, and the band is sized from the top's measured cells
 (729,800 um2, 8,481 flops, two SRAMs). The tile's views gain a typical corner, and every stage writes its
@@ -37,10 +37,10 @@ In r04 the same end met by +0.74 ns. The reset reaches every flop of the band an
 through one buffer tree, and its branch to ``u_tile3`` takes 5.15 ns of buffers across the die, so it moves by
 more than a nanosecond with any small change of the floorplan. It needs the register beside each tile's pin
 group that r02 asks for. A rebuild after the scan budgets of 62bdce1 gave the tile +0.419 ns at placement and
-+0.561 ns (clk_hit +0.059 ns) after its tree, and the top +0.740 ns, with the same reset end now meeting: the
++0.561 ns (clk_hit +0.059 ns) after its tree, and the top +0.740 ns, with the same reset end now meeting. The
 end moves by 1.6 ns between builds that differ only in the scan ports' budgets.
 
 The equivalence proofs hold ``scan_en`` at 0, cut the stitched scan outputs off the netlist copy and tie them
-to 0 as the RTL does; the tiles and SRAMs are compared at their pins.
+to 0 as the RTL does. The tiles and SRAMs are compared at their pins.
 
 Not run: the top's clock tree and routing, and the tile's routing, which fails as r03 shows.

@@ -1,5 +1,5 @@
 r06: rwb_tile routed at 62%, scan links and supply via walls
-===========================================================
+============================================================
 
 r03 found three quarters of the tile's gcell edges over capacity at three windows, and 7.3 m of placed wire
 for 48,000 cells. We measured the placed wire net by net (half-perimeter, grouped by the register or cell
@@ -14,7 +14,7 @@ band by band, alternately east and west. The links then add 0.15 m, and the repa
 long links (``rebuffer*``, 1.9 m before) fell to 1.0 m.
 
 Supply via walls. Most edges left over were vertical edges of zero capacity, in rows that repeat every
-105.84 um. Each Metal5 strap lies along a Metal1 rail of its own net, and the grid joined the two by one via
+105.84 um. Each Metal5 strap lies along a Metal1 rail of the same net, and the grid joined the two by one via
 array along the whole strap (``via1_2_1118400_220_1_2728`` and the same for Via2 to Via4), a wall of Metal2
 to Metal4 across the tile that no vertical wire could cross. The join is now four cuts in one place
 (``add_pdn_connect -max_columns 4``). A grid without the Metal5 straps routed as well, but kept the
@@ -53,7 +53,7 @@ The reader's pileup tables (``table_offset``, 64 x 4 bits for each window, read 
 read-ahead FIFOs (8 x 59 bits for each window) are local, 0.11 m together.
 
 Figures of the tile built from commit ``58f3d01`` (48,030 cells, 8,471 flops), slow corner with 5% OCV and
-the specified uncertainty, the flow's own estimates:
+the specified uncertainty, the flow's estimates:
 
 =========== ========== ========== ========== ========== ==========
 clock       placement  tree       global     extracted  hold
@@ -62,7 +62,7 @@ clk_core    +1.194     +0.799     +0.859     +0.922     +0.110
 clk_hit     +2.187     +0.353     +0.399     +0.581     +0.162
 =========== ========== ========== ========== ========== ==========
 
-Sign-off's own timing of an earlier build of the same flow (``--only slack,electrical``) gave setup
+Sign-off's timing of an earlier build of the same flow (``--only slack,electrical``) gave setup
 +0.312 ns and hold +0.034 ns, and passed both checks.
 
 The whole sign-off ran on this build (``signoff run signoff/rwb_tile.toml -j 4``, 100 minutes up to the
@@ -90,10 +90,11 @@ What failed, and why:
   and the writer's turn writes landed after this build. The tile was rebuilt from them (r08).
 - gatesim: every run from a random start (seed 3) stops on the trigger FIFO's assertion
   (``rwb_trigger_rx.sv:287``, write pointer moved by more than one step), in the top's RTL and not in the
-  tile. Clock arrival at the tile's flops, slow corner: clk_core
-1.75 to 1.96 ns (skew 0.21 ns), clk_hit 0.96 to 0.98 ns. The bank SRAMs' clock pins are reached earlier than
-the flops (0.89 ns against about 1.9 ns after the tree), which the read path from each SRAM to the register
-beside it uses.
+  tile.
+
+Clock arrival at the tile's flops at the slow corner is 1.75 to 1.96 ns for clk_core (skew 0.21 ns) and 0.96
+to 0.98 ns for clk_hit. The bank SRAMs' clock pins are reached earlier than the flops (0.89 ns against about
+1.9 ns after the tree), which the read path from each SRAM to the register beside it uses.
 
 Cell area grew from 64% at placement to 66% after routing and repair. Not run: mutants, stopped after
 100 minutes so that the top could be signed off.

@@ -1,7 +1,7 @@
 r07: linnet_rwb routed on the routed tile, clk_core trunk
 =========================================================
 
-The top is floorplanned from the routed tile of r06 (1,131.4 x 1,867.3 um) and its own synthesis at three
+The top is floorplanned from the routed tile of r06 (1,131.4 x 1,867.3 um) and the top's synthesis at three
 windows (41,227 cells, 7,947 flops). The die comes out at 4,645.0 x 2,320.9 um, twice as wide as tall, with
 20 um channels and the band 393.1 um tall at 61.88% utilization. The tile's views are written from its
 routed and extracted database, one corner a session.
@@ -14,7 +14,7 @@ one east, each through a repeater to a node in the channel between its two tiles
 buffer under the middle of each of its tiles. That buffer is the root of its region: the tile's clk_core
 pin and every clk_core sink of the band below the tile and its half channels (1,891, 1,470, 1,669 and 2,042
 pins). The tree builder builds only the four regions, the trees behind the clock gates and the other four
-clocks. It balances each tile's own insertion delay, which its view gives, against the band's flops, so the
+clocks. It balances each tile's insertion delay, which its view gives, against the band's flops, so the
 tile pins are reached at about 1.1 ns and the band at about 3.0 ns.
 
 The tree builder does not balance the trees behind the window contexts' clock gates, and those registers
@@ -42,7 +42,7 @@ event-buffer SRAM clocks     0.99           0.41
 So the block's registers lie within 0.36 ns at the slow corner, and the longest insertion delay is 3.2 ns
 against the limit of 5.1 ns. The SRAMs' clock pins are reached first, as in the tile.
 
-Figures at the slow corner with 5% OCV and the specified uncertainty (ns), the flow's own estimates:
+Figures at the slow corner with 5% OCV and the specified uncertainty (ns), the flow's estimates:
 
 ========== =========== =========== =========== =========== ===========
 clock      placement   tree        global      extracted   hold

@@ -73,5 +73,5 @@ power, workload seed 2, typ    56.47 mW (clock 17.70, sequential 36.96)
 static IR drop                 VDD 0.050%, VSS 0.050% (limit 1%)
 ============================== ==========================================
 
-The tile's own run on this build had no power figure, so the top's power and IR drop leave out the four tiles'
+The tile's run on this build had no power figure, so the top's power and IR drop leave out the four tiles'
 current. They are judged again after the tile's whole run, which gives the tile's power to the top.

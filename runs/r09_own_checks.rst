@@ -1,5 +1,5 @@
-r09: the project's own checks on the routed levels
-==================================================
+r09: the project's checks on the routed levels
+==============================================
 
 The final databases of r08 were extracted once with the platform's rules (``make check-spef``), and the clock
 latency and flat timing checks read the same parasitics (``make checks-route``).
@@ -7,8 +7,8 @@ latency and flat timing checks read the same parasitics (``make checks-route``).
 Clock latency and skew
 ----------------------
 
-Late rising arrival at every clk_core sink with the 5% derate. A tile row of the top adds the tile's own
-arrivals, from the tile's database at the same corner, to the arrival at that instance's clock pin.
+Late rising arrival at every clk_core sink with the 5% derate. A tile row of the top adds the arrivals inside
+the tile, from the tile's database at the same corner, to the arrival at that instance's clock pin.
 
 ========== =============== ====== ===== ======== ======== =========
 level      region          corner sinks min (ns) max (ns) skew (ns)
@@ -42,8 +42,8 @@ buffer's SRAMs with the band's flops.
 Flat timing
 -----------
 
-The top linked flat with the routed tile's netlist in its four instances, each level with its own parasitics,
-timed with the top's constraints. The tiles' lane crossings take the tile's own bound of one clk_core period
+The top linked flat with the routed tile's netlist in its four instances, each level with its parasitics,
+timed with the top's constraints. The tiles' lane crossings take the tile's bound of one clk_core period
 with no hold check. Without it the check failed on them inside every tile (setup -0.976 ns, hold -0.665 ns at
 the slow corner)::
 

@@ -2,17 +2,17 @@ r10: both levels rebuilt with the clock gates in the RTL
 =========================================================
 
 The clock-gating check of r08 found 89.15% of the tile's flops behind a gate, 4.76% of the top's and 73.12% of
-the block's, against the 90% of the requirements. Synthesis's own gating could not reach the top's stores,
+the block's, against the specified 90%. The gates that synthesis adds could not reach the top's stores,
 counters and pipelines, so the gates went into the RTL through the clock-gate wrapper, each group of registers
-behind a gate whose enable is exactly the condition under which the group may change:
+behind a gate whose enable is the condition under which the group may change. The groups are these.
 
-- tile: each lane FIFO entry by its slot's write and the capture word by ``hit_valid``, in clk_hit;
-- merge: the start record, the per-window addresses, records, counts and build times, each input-buffer entry
-  and head, the event-buffer write and the commit pointer;
-- overlap tracker, reclaimer and window control: the claim range, release mask and reference counts in groups of
-  16 bins, the reclaimer's pass, pick and deferred bits in groups of 16, the window control's queue, candidate,
-  claim, reports, allocation, placement and start;
-- top: the data registers beside each tile's pins, the crossing count, accept range, pileup limit and selected
+- Tile. Each lane FIFO entry by its slot's write and the capture word by ``hit_valid``, in clk_hit.
+- Merge. The start record, the per-window addresses, records, counts and build times, each input-buffer entry
+  and head, the event-buffer write and the commit pointer.
+- Overlap tracker, reclaimer and window control. The claim range, release mask and reference counts in groups
+  of 16 bins, the reclaimer's pass, pick and deferred bits in groups of 16, the window control's queue,
+  candidate, claim, reports, allocation, placement and start.
+- Top. The data registers beside each tile's pins, the crossing count, accept range, pileup limit and selected
   counter (loaded when they change), the register port's counters and read value, the trigger FIFO store, the
   event buffer's write register and the link word.
 
@@ -80,7 +80,7 @@ the band's tree through the gates in one pass, so that the builder balances them
 Flat timing
 -----------
 
-The top's final netlist with its four routed tiles linked flat, each level's own parasitics
+The top's final netlist with its four routed tiles linked flat, each level with its parasitics
 (``make checks-route``, 822 s on two threads)::
 
     PASS setup at slow: worst 0.953 ns, total 0.000 ns, 0 endpoints below 0
@@ -120,11 +120,12 @@ crossings, coverage and mutants. What failed:
   with ``restart did not end``. The trigger FIFO's flush handshake, which the top's RTL brings into the tile's
   runs, can stay in its flush from a random power-up state, so the top never leaves its restart. The bench now
   holds the assertions off until the resets have acted, which removes the stops at the first edges but not this.
-- rtl: an error, not a mismatch. The lane FIFO's entries, each written on its own gated clock, were read by the
-  check's RTL reader as one memory with eight write clocks, which no library maps (``$mem_v2``). Each entry is
-  now a register of its own inside its generate block (commit ``f9a8781``), and the check run alone on the same
-  r10 netlist then passed::
+- rtl: an error, not a mismatch. The lane FIFO's entries, each written on a separate gated clock, were read by
+  the check's RTL reader as one memory with eight write clocks, which no library maps (``$mem_v2``). Each entry
+  is now a separate register inside its generate block (commit ``f9a8781``), and the check run alone on the
+  same r10 netlist then passed::
 
       PASS  rtl          6 of 6 items passed, 136 s
+
 - record: ``runs/signoff.csv`` still holds r08's figures (setup +0.212 ns), and a run with ``--record`` was not
   made.

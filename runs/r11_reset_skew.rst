@@ -13,7 +13,7 @@ Three faults of r10 were mended before this build, each from a report:
   lane FIFO's entries are the one exception, since they have no reset and the core side reads them during a
   clk_hit reset (the lane unit bench failed with those gates open). On the RTL, 72 runs from random starts 2, 3
   and 6 to 9 then passed, every bench run among them. The event buffer's and the trigger FIFO's flush masters
-  now go to their flush from any state in their own reset, which also makes the four-state reset check pass on
+  now go to their flush from any state in their reset, which also makes the four-state reset check pass on
   the top's synthesized netlist (it failed with the tiles' control inputs unknown).
 - The block's clk_core skew was 1.739 ns against 0.8 ns. The clock-tree step now builds the trees behind the
   120 gates first and the regions after them, so that the tree builder balances each gate's input against the
@@ -67,7 +67,7 @@ pins are reached at 2.894 to 2.990 ns.
 Flat timing
 -----------
 
-The top's final netlist with its four routed tiles linked flat, each level's own parasitics (842 s on two
+The top's final netlist with its four routed tiles linked flat, each level with its parasitics (842 s on two
 threads)::
 
     PASS setup at slow: worst 1.141 ns, total 0.000 ns, 0 endpoints below 0
@@ -100,7 +100,7 @@ clk_core skew in the tile      0.151 ns              0.193 ns
 
 The crossing check of the first try of this run found 1,152 crossings unlisted: the tile's configuration still
 named the lane FIFO's entries by their old array name. The entries were renamed in the configuration and the
-whole run was started again; the figures above are from that second run, which wrote its figures to
+whole run was started again. The figures above are from that second run, which wrote its figures to
 ``runs/signoff.csv``. The kit's extra DRC rules were not run on this layout (they passed on the first routed
 tile), as the configuration states.
 
@@ -128,25 +128,25 @@ static IR drop                 0.05%                 0.044% (limit 1%), the tile
 gate-level runs (gatesim)      not run               24 of 24 pass, random starts included
 coverage                       98.37% / 96.25%       lines 98.16%, branches 97.32%
 mutants                        29 of 30, 17 of 20    29 of 30, 18 of 20 in control logic (pass)
-clk_core skew at the top       not read              0.374 ns (the top's own registers)
+clk_core skew at the top       not read              0.374 ns (the top's registers)
 ============================== ===================== ==============================================
 
 The drop check draws each tile's 33.46 mW at that tile's TopMetal1 supply pins, so the top's IR figure
-includes the tiles' current up to their pins. Only the drop inside a tile is left to the tile's own run (see r12).
+includes the tiles' current up to their pins. Only the drop inside a tile is left to the tile's run (see r12).
 
 What failed, and why:
 
-- drc and lvs: the tile's own whole run, started at the same time, had not written its PASS when these two
+- drc and lvs: the tile's whole run, started at the same time, had not written its PASS when these two
   checks began, so the top's DRC looked inside the tile and flagged 16,384 off-grid metal1 pin shapes of the
-  single-port SRAMs (which the tile's own DRC treats as the kit's black boxes), and LVS found nothing that showed
+  single-port SRAMs (which the tile's DRC treats as the kit's black boxes), and LVS found nothing that showed
   the tile clean. In r08, run after the tile's report, both passed with the tile taken as checked.
 - electrical: one pin over its capacitance limit at the slow corner, ``u_tile2/rd_data[55]`` at 300.9 fF of
   300 fF (the tile's output limit in its timing view). The flow's repair reads the extraction rules' nominal
   capacitance, and sign-off reads it scaled by 1.12 at the slow corner. The ECO stage now repairs the top's nets
   to 15% under each capacitance limit (commit ``bc92d65``). Rebuilt at eight threads, the tile's layout came out
   byte for byte the same, and the top's ECO buffered that one net (r11e).
-- levels: the check itself passed by the end of the run; it failed only because ``signoff/pending`` still listed
-  it. The row is removed.
+- levels: the check itself passed by the end of the run. It failed only because ``signoff/pending`` still
+  listed it, and the row is removed.
 
 The whole run was made again on r11e, after the checks that the ECO touches had passed on their own (below).
 
