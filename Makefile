@@ -33,7 +33,7 @@ rwb_tile_CLOCKS := clk_core clk_hit
 rwb_tile_VIEWS :=
 rwb_tile_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_SP).gds
 
-# The tile is read from its own abstract at the top, and its RTL only declares the ports of the black box.
+# The tile is read from its abstract at the top, and its RTL only declares the ports of the black box.
 TILE_VIEWS := build/rwb_tile/views/rwb_tile.lef build/rwb_tile/views/rwb_tile_slow.lib \
 	build/rwb_tile/views/rwb_tile_fast.lib build/rwb_tile/views/rwb_tile_typ.lib
 linnet_rwb_RTL := $(SHARED_RTL) $(TOP_UNITS) rtl/rwb_tile.sv
@@ -105,7 +105,7 @@ build/$(1)/final.stamp: build/$(1)/eco.odb flow/final.tcl $$(FLOW_COMMON) $$($(1
 build/$(1)/final.odb build/$(1)/final.def &: build/$(1)/final.stamp
 	$$(call run_pnr,$(1),final,final)
 
-# The stream is merged from the final DEF and the cells' own layouts, with the kit's layer map.
+# The stream is merged from the final DEF and the cells' layouts, with the kit's layer map.
 build/$(1)/final.gds: build/$(1)/final.def flow/gds.py $$($(1)_GDS)
 	klayout -b -r flow/gds.py -rd def_file=$$< -rd out_file=$$@ -rd layer_map=$(KLAYOUT_MAP) \
 	    -rd lefs="$(TECH_LEF) $(SC_LEF) $$($(1)_MACRO_LEFS)" -rd cells="$$($(1)_GDS)" \
@@ -142,7 +142,7 @@ synth floorplan pdn place cts route eco final gds: %: $(foreach level,$(LEVELS),
 images: $(foreach level,$(LEVELS),$(level)-images)
 
 # TILE VIEWS
-# The views come from the tile's routed and extracted database, so that the top sees the tile's own clock latency.
+# The views come from the tile's routed and extracted database, so that the top sees the tile's clock latency.
 # VIEW_STAGE=cts gives earlier views for a top that starts before the tile is routed.
 VIEW_STAGE ?= final
 build/rwb_tile/views.stamp: build/rwb_tile/$(VIEW_STAGE).odb flow/views.tcl $(rwb_tile_SDC) $(FLOW_COMMON) FORCE

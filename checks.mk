@@ -24,7 +24,7 @@ checks-ci: place
 	done; exit $$status
 
 # SCAN SHIFT
-# Every chain is shifted on its own clock alone, and its length is where the pattern comes out again. The top
+# Each chain is shifted on its clock alone, and its length is where the pattern comes out again. The top
 # shifts with the tile's netlist linked into its four instances.
 check-scan: check-scan-rwb_tile check-scan-linnet_rwb
 
@@ -84,7 +84,7 @@ check-clock-gating:
 
 # CLOCK LATENCY AND SKEW
 # After the clock tree or routing, one session a corner and level, on placement estimates unless LATENCY_TILE_SPEF
-# and LATENCY_TOP_SPEF name extracted parasitics. The top's tile rows add the tile's own arrivals,
+# and LATENCY_TOP_SPEF name extracted parasitics. The top's tile rows add the arrivals inside the tile,
 # from the tile's database, to the arrival at each instance's clock pin. The table goes with the hand-off.
 LATENCY_STAGE ?= cts
 TILE_DATABASE ?= build/rwb_tile/$(LATENCY_STAGE).odb
@@ -105,7 +105,7 @@ check-clock-latency:
 	echo "clock latency: $$(( $$(date +%s) - start )) s, table in $(CHECKS)/latency/clock_latency.rst"; exit $$status
 
 # FLAT TIMING
-# The top linked flat with the tile's netlist in its four instances, each level with its own parasitics, timed for
+# The top linked flat with the tile's netlist in its four instances, each level with its parasitics, timed for
 # setup and hold at the slow and fast corners under the top's func constraints. TILE_SPEF and TOP_SPEF name one file
 # for both corners or a slow and a fast one. check-spef extracts them from a routed database of the stage, or
 # estimates them from the placement of an earlier one.

@@ -1,9 +1,4 @@
 # CONTINUOUS INTEGRATION
-# make test is what CI runs on every landing: lock, design and bench at both levels with coverage and mutants at
-# the top, the bench again in four states, the directed review cases, the full-size flow through detailed routing
-# and its final stage at both levels, the early constraint checks on each placed level, the floorplan and scan
-# rules, the checks of each routed level, equivalence of each final netlist, and the project's own checks on the
-# placed levels (scan shift, four-state reset, clock gating share).
 CI_OUT := build/ci
 CI_LEVELS := rwb_tile linnet_rwb
 CI_CHECKS_rwb_tile := lock,design,bench
@@ -63,7 +58,7 @@ test-floorplan: place
 	sh scripts/ci_step.sh floorplan-rules $(MAKE) check-floorplan
 
 # ROUTED CHECKS
-# One session reads each final database and judges every check below, each under its own key of signoff/pending
+# One session reads each final database and judges every check below, each under a key of signoff/pending
 # (routed-LEVEL-CHECK). A check that the session did not reach has no PASS line and fails.
 ROUTED_CHECKS := constraints placement macros supply grid routing drc antenna constrained slack
 

@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 # Each level's views for chip integration, from its final routed database and stream. The layout views come from
-# one session, and each corner's timing views from sessions of their own.
+# one session, and each corner's timing views from a separate session.
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_CORNERS := slow typ fast
@@ -28,7 +28,7 @@ $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v $(HANDOFF)/$(1)/$(1).lef $(HAND
 $(HANDOFF)/$(1)/$(1).%.spef: $(HANDOFF_WORK)/$(1).nominal.spef flow/handoff_spef.py
 	python3 flow/handoff_spef.py --corner $$* --factor $$(HANDOFF_SCALE_$$*) $$< $$@
 
-# The stream of the top already holds its tiles and SRAMs, merged from their own streams.
+# The stream of the top already holds its tiles and SRAMs, merged from their streams.
 $(HANDOFF)/$(1)/$(1).gds: build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).v flow/handoff_gds.py $$($(1)_GDS)
 	klayout -b -r flow/handoff_gds.py -rd gds=$$< -rd top=$(1) -rd netlist=$(HANDOFF)/$(1)/$(1).v \
 	    -rd macros="$$(handoff_GDS_MACROS_$(1))" \
@@ -42,7 +42,7 @@ HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)
 	$(HANDOFF)/$(1)/$(1).fast.spef
 endef
 
-# Constraints as sign-off reads them, with the port budgets' reference pins of the corner's own parasitics.
+# Constraints as sign-off reads them, with the port budgets' reference pins of the corner's parasitics.
 define handoff_sdc
 $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: $(call handoff_spef,$(1),$(3)) build/$(1)/final.odb constraints/$(1).sdc \
 		constraints/$(1).$(2).sdc flow/handoff.tcl $$(FLOW_COMMON) $$($(1)_VIEWS)

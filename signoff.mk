@@ -1,7 +1,6 @@
 # SIGN-OFF
-# make signoff builds both levels to GDS, runs the sign-off command whole on the tile and then on the top, and runs
-# the project's own checks on the final layouts. Each step writes one verdict line, and the summary fails the target
-# when any step fails. RELEASE=1 applies the release bars, under which nothing may be open.
+# Each step writes one verdict line, and the summary fails the target when any step fails. RELEASE=1 applies the
+# release bars, under which nothing may be open.
 SIGNOFF_DIR := build/signoff
 SIGNOFF_LOGS := $(SIGNOFF_DIR)/logs
 SIGNOFF_VERDICTS := $(SIGNOFF_DIR)/verdicts
@@ -14,7 +13,7 @@ SIGNOFF_JOBS_linnet_rwb := 8
 SIGNOFF_MAKE := $(MAKE) --no-print-directory PNR_THREADS=8 SYNTH_THREADS=8 CHECK_THREADS=2 SIM_THREADS=2 \
 	CHECK_STAGE=final FLAT_STAGE=final VIEW_STAGE=final LATENCY_NOTES=doc/integration.rst
 
-# SIGNOFF_ONLY narrows both sign-off runs to some checks or groups, and SIGNOFF_CHECKS the own checks, to try the
+# SIGNOFF_ONLY narrows both sign-off runs to some checks or groups, and SIGNOFF_CHECKS the project checks, to try the
 # target out. A narrowed run is partial, records nothing and leaves the whole runs' reports alone.
 SIGNOFF_ALL_CHECKS := check-floorplan check-scan-rwb_tile check-scan-linnet_rwb check-reset-rwb_tile \
 	check-reset-linnet_rwb check-reset-gates-rwb_tile check-reset-gates-linnet_rwb check-clock-gating checks-route

@@ -16,7 +16,7 @@ if {$job eq "layout"} {
     write_abstract_lef -bloat_occupied_layers $out/$level.lef
 
     # Pin list
-    # Each pin shape with the die edge that it touches; the supply pins lie inside the die and have no edge.
+    # Each pin shape with the die edge that it touches. The supply pins lie inside the die and have no edge.
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set dbu [$block getDbUnitsPerMicron]

@@ -1,6 +1,3 @@
-# Checks that a level's stream holds the layout of every cell that it places, and that each macro of the netlist
-# is placed as often as the netlist has it. Run by klayout -b with -rd gds, top, netlist, macros and sources, the
-# streams that were merged in.
 import re
 import sys
 
@@ -23,8 +20,8 @@ if tops != [top]:
 top_cell = layout.cell(top) if layout.has_cell(top) else None
 
 # CELL LAYOUTS
-# A cell without a shape anywhere beneath it is one whose layout was not merged in, unless it is empty in its own
-# stream too (the SRAMs hold a few such cells).
+# A cell without a shape anywhere beneath it is one whose layout was not merged in, unless it is empty in its
+# source stream too (the SRAMs hold a few such cells).
 empty_before = set()
 for source in sources:
     merged = pya.Layout()

@@ -1,5 +1,3 @@
-"""Scale every capacitance of a SPEF file by one factor, for a corner's copy of the nominal extraction."""
-
 import argparse
 import sys
 

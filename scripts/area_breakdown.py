@@ -83,7 +83,7 @@ def main():
         fail(f"area breakdown: {error}")
 
     # SINKS
-    # Every register, macro and kept module is a sink of its own unit, and so is each output port. Each
+    # Every register, macro and kept module is a sink of the unit it belongs to, and so is each output port. Each
     # combinational cell belongs to the units whose sinks it reaches backwards.
     owners = {}
     sinks = []

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Print the bench's plusargs runs of a level's design file, one per line."""
 import json
 import sys
 

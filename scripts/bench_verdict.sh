@@ -1,5 +1,4 @@
 #!/bin/sh
-# Judges bench logs: a run passes only when its last line is BENCH PASS and no line reports a failure.
 status=0
 for log in "$@"; do
     if [ ! -s "$log" ]; then

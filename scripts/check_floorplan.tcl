@@ -60,7 +60,7 @@ if {$level eq "linnet_rwb"} {
 
 # UTILIZATION
 # Measured on the floorplan, after the scan swap and before any buffer is added. At the top the 62% holds for the
-# band below the tiles, with its own cells and SRAMs. The outline is frozen, so a synthesis that moves either
+# band below the tiles, with its cells and SRAMs. The outline is frozen, so a synthesis that moves either
 # figure by more than two points fails here rather than in a new outline.
 if {$stage eq "floorplan"} {
     set used 0.0

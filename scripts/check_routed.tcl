@@ -149,7 +149,7 @@ verdict routing [expr {$routed > 0 && [llength $unrouted] == 0}] \
     "$routed nets routed, [llength $unrouted] unrouted[expr {[llength $unrouted] ? " ([join [lrange $unrouted 0 4] {, }])" : ""}]"
 
 # DESIGN RULES
-# The router's own rule check, run again on the final wires.
+# The router's rule check, run again on the final wires.
 drt::check_drc -output_file $reports/drc.rpt
 set markers 0
 set category [$block findMarkerCategory DRC]
@@ -162,7 +162,7 @@ set antenna_nets [check_antennas -report_file $reports/antenna.rpt]
 verdict antenna [expr {$antenna_nets == 0}] "$antenna_nets nets with antenna violations"
 
 # CONSTRAINTS
-# An input port that drives nothing is listed as an endpoint of its own. It is an unread input, not an untimed
+# An input port that drives nothing is listed as a separate endpoint. It is an unread input, not an untimed
 # path, so it is counted apart.
 check_setup -verbose -unconstrained_endpoints > $reports/unconstrained.rpt
 set stated 0

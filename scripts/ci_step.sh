@@ -1,7 +1,4 @@
 #!/bin/sh
-# Runs one CI step under a key of signoff/pending: ci_step.sh KEY COMMAND...
-# A failing step passes CI only while signoff/pending lists its key, and a listed step that passes fails CI,
-# so that the row is removed.
 key=$1
 shift
 row=$(grep -E "^$key[[:space:]]" signoff/pending 2>/dev/null | head -1)

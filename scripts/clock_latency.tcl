@@ -109,7 +109,7 @@ if {$level eq "rwb_tile"} {
 }
 
 # REGIONS
-# The band's regions follow its units, and the top's own registers carry the ports toward and from the tiles.
+# The band's regions follow its units, and the top's registers carry the ports toward and from the tiles.
 proc band_region {name} {
     switch -regexp -- $name {
         {^(u_trigger|u_regs|u_window|u_reset_[a-z]+)\.} { return "band west (trigger, registers, windows)" }
@@ -173,7 +173,7 @@ foreach region $expected {
     }
 }
 
-# The tile's own sinks come from its database, measured at the same corner from its clock pin, and are shifted
+# The tile's sinks come from its database, measured at the same corner from its clock pin, and are shifted
 # by the arrival at each instance's pin.
 set rows {}
 proc row {region count low high} {

@@ -36,7 +36,7 @@ proc corner_file {name corner} {
 }
 
 # DESIGN
-# The tile is linked from its own netlist into the four instances, so neither its abstract nor its timing views are
+# The tile is linked from its netlist into the four instances, so neither its abstract nor its timing views are
 # read here.
 read_lef $TECH_LEF
 read_lef $SC_LEF

@@ -239,7 +239,7 @@ def main():
         "    end",
     ]
 
-    # Every scan flop of the level sits on exactly one of its own chains.
+    # Each scan flop of the level sits on exactly one of the level's chains.
     total = sum(counts.values())
     lines += [
         "    own = 0;",

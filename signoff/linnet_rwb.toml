@@ -72,7 +72,7 @@ extra_rules = false
 
 # CROSSINGS
 # Gray pointers, flush handshakes and the register port's request and acknowledge levels pass two-stage
-# synchronizers; data that crosses with them is held until the synchronized level or pointer covers it.
+# synchronizers. Data that crosses with them is held until the synchronized level or pointer covers it.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_event_buffer.committed_gray", "u_event_buffer.flush_m", "u_event_buffer.request_s", "u_event_buffer.sent_gray", "u_regs.access_ack", "u_regs.access_request", "u_trigger.arm_done", "u_trigger.arm_request", "u_trigger.enable_sent", "u_trigger.flush_m", "u_trigger.read_gray", "u_trigger.request_s", "u_trigger.write_gray"]

@@ -85,7 +85,7 @@ scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is held at 0 in func mode and changes only between test sessions"
 
-# The kit's extra DRC rules run on one core for about an hour on the tile; they passed on the first routed
+# The kit's extra DRC rules run on one core for about an hour on the tile. They passed on the first routed
 # tile, and later layouts are checked with the main rules as at a release.
 [decks]
 extra_rules = false
