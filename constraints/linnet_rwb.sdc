@@ -1,4 +1,4 @@
-# Constraints shared by both modes of linnet_rwb. The mode file sets sdc_mode first.
+# The mode file sets sdc_mode before it sources this one.
 
 # CLOCKS
 if {$sdc_mode eq "func"} {
@@ -108,7 +108,7 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
 # Every crossing goes through a two-stage synchronizer or a Gray-pointer FIFO. One period of the faster clock of
 # each pair bounds it, so the bits of a pointer or a handshake land within one cycle of each other and FIFO words
 # settle before the pointer that covers them is read. Hold has no meaning across the asynchronous clocks. The
-# lanes cross from clk_hit to clk_core inside the tiles, whose own constraints bound them.
+# lanes cross from clk_hit to clk_core inside the tiles, whose constraints bound them.
 foreach {from to} {
     clk_bx clk_core    clk_core clk_bx
     clk_core clk_link  clk_link clk_core

@@ -1,4 +1,4 @@
-# Constraints shared by both modes of rwb_tile. The mode file sets sdc_mode first.
+# The mode file sets sdc_mode before it sources this one.
 
 # CLOCKS
 if {$sdc_mode eq "func"} {
@@ -21,7 +21,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 # Scan shift holds scan_en and test_mode high, and the tester keeps both resets released while it shifts. In
-# test_mode the core reset passes the tile's own reset stage.
+# test_mode the core reset passes the tile's reset stage.
 if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
@@ -68,7 +68,7 @@ set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 $core_outputs
 
 # CLK_HIT INTERFACE
 # The lanes come from the top's pins, valid 2.0 to 5.0 ns after clk_hit there, and cross the band in up to 1.0 ns
-# more. They are timed against the tile's clock pin, so the capture registers' own latency counts as at the top.
+# more. They are timed against the tile's clock pin, so the capture registers' latency counts as at the top.
 if {$sdc_mode eq "func"} {
     set_input_delay -clock clk_hit -max 6.0 $hit_inputs
     set_input_delay -clock clk_hit -min 2.0 $hit_inputs

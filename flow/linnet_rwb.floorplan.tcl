@@ -113,7 +113,7 @@ foreach name $event_srams {west_tile east_tile} {1 2 2 3} {
 cut_rows -halo_width_x 2.4 -halo_width_y 3.78 -row_min_width 30
 
 # PINS
-# South edge, west to east: each lane under its tile, at the x of the tile's own pin so that it runs straight
+# South edge, west to east: each lane under its tile, at the x of the tile's pin so that it runs straight
 # north, clk_core at the middle of the edge with clk_hit beside it, then clk_link and the link word east of lane 7.
 # West edge, south to north, in the order of the integration notes, about the middle of the band.
 proc place_south {pin x} {

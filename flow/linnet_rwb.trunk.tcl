@@ -1,10 +1,7 @@
 # CLK_CORE TRUNK
-# The root stands at the clk_core pin in the middle of the south edge. One trunk runs west and one east along the
-# band, each through a repeater to a node in the channel between its two tiles, and from each node two equal
-# branches lead to a buffer under the middle of each tile. That buffer drives the region of its tile: the tile's
-# clk_core pin and every clk_core sink of the band below the tile and its half channels. The tree builder then
-# builds only the regions, so that it balances the tile's own insertion delay and the trees behind the band's
-# clock gates against the band's ungated flops there, and the trunk stays as planned.
+# The trunk is placed here and the tree builder then builds only the regions below it. The builder would buffer a
+# trunk again, and within a region it balances the tile's insertion delay and the gated trees against the band's
+# ungated flops.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]

@@ -31,7 +31,7 @@ initialize_floorplan -site $PLACE_SITE -die_area [list 0 0 $die_width $die_heigh
     -core_area [list $core_left $core_bottom $core_right $core_top]
 
 # TRACKS
-# Metal1 to Metal5 are put on the cells' grid of 0.48 um across and 0.42 um up, not on the layers' own pitches.
+# Metal1 to Metal5 are put on the cells' grid of 0.48 um across and 0.42 um up, not on the layers' pitches.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }

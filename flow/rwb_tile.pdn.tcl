@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on Metal1 join TopMetal1 straps by stacked vias. Metal5 straps tie the TopMetal1 straps together across the
 # SRAMs, and the TopMetal1 straps are the tile's supply pins, which the top joins from TopMetal2.
-# Each Metal5 strap lies right over a rail of its own net, since the stacked vias from a rail to TopMetal1 cannot
+# Each Metal5 strap lies right over a rail of the same net, since the stacked vias from a rail to TopMetal1 cannot
 # pass a strap of the other net. The first row has VSS at its foot.
 set row_height 3.78
 set first_row [lindex [[ord::get_db_block] getRows] 0]

@@ -7,8 +7,9 @@ proc scan_master {name} {
     return ""
 }
 
-# Each flop is rebuilt under its own name as the scan flop of the same drive, with its pins on the same nets, in
-# the same fence, and scan enable on the scan_en port. Scan data stays open until the chains are stitched after placement.
+# Each flop is rebuilt under the same name as the scan flop of the same drive, with its pins on the same nets, in
+# the same fence, and scan enable on the scan_en port. Scan data stays open until the chains are stitched after
+# placement.
 proc swap_scan_flops {} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -263,7 +264,7 @@ proc stitch_chains {chains band} {
 
 # TILE CHAINS
 # Tile T's chain c runs between the top's scan_in and scan_out at 7 + 4T + c. Its ends inside the tile are the
-# tile's own scan ports, so the top only joins them to its pins.
+# tile's scan ports, so the top only joins them to its pins.
 proc join_tile_chains {first per_tile} {
     set block [ord::get_db_block]
     for {set tile 0} {$tile < 4} {incr tile} {
