@@ -62,7 +62,7 @@ module linnet_rwb
 
   // CORE RESET STAGES
   // The core reset is released through two more stages on every path. Each tile takes one stage placed beside its
-  // pins and one of its own, and the band takes two, so that no release path crosses the die and a reset tree in
+  // pins and one inside the tile, and the band takes two, so that no release path crosses the die and a reset tree in
   // one cycle, and every clk_core register leaves reset in the same cycle.
   logic [1:0]       band_reset_stage;
   logic [TILES-1:0] tile_reset_stage;
@@ -226,7 +226,7 @@ module linnet_rwb
     .entry_accept   (entry_accept),
     .entry_bcr      (entry_bcr),
     .entry_load     (entry_load),
-    /* verilator lint_off PINCONNECTEMPTY */  // the trigger receiver uses the enable bit for its own busy
+    /* verilator lint_off PINCONNECTEMPTY */  // the trigger receiver uses the enable bit for its busy flag
     .entry_enabled  (),
     /* verilator lint_on PINCONNECTEMPTY */
     .entry_dropped  (entry_dropped)
@@ -421,7 +421,7 @@ module linnet_rwb
 
   // Every clk_core port of a tile has a register on the top side placed
   // beside the tile, so that each side of the edge takes half of the period.
-  // Each tile gets its own copy.
+  // Each tile has a separate copy.
   logic [TILES-1:0][COUNT_BITS-1:0]  tile_crossing;
   logic [TILES-1:0]                  tile_restart;
   logic [TILES-1:0]                  tile_free_valid;

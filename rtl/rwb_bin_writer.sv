@@ -321,7 +321,7 @@ module rwb_bin_writer
     end else begin
       for (int l = 0; l < LANES; l++) begin
         if (hold[l]) begin
-          // A waiting hit reads its bin from its own update entry next cycle.
+          // A waiting hit reads its bin from its update entry next cycle.
           alloc_from_lane0[l] <= (l == 0);
           alloc_from_lane1[l] <= (l == 1);
           alloc_from_free[l]  <= 1'b0;

@@ -172,7 +172,7 @@ module rwb_event_buffer (
   end
 
   // The pointers are taken from the cycle after the request is first seen, when the sent pointer, which settled a
-  // link cycle before the request rose, has passed its own register here.
+  // link cycle before the request rose, has passed its register here.
   assign take_pointer = (master_state == M_FLUSH) && request_seen;
   assign core_flush   = core_reset || reset_pending;
 

@@ -177,7 +177,7 @@ module rwb_lane_rx #(
       .gated_clk   (entry_clk[e])
     );
 
-    // Each entry is a register of its own on its own gated clock, so that the array is read as wires and not
+    // Each entry is a separate register on a separate gated clock, so that the array is read as wires and not
     // as one memory with eight write clocks.
     logic [32:0] entry_q;
 

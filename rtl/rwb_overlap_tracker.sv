@@ -124,7 +124,7 @@ module rwb_overlap_tracker
     end
   end
 
-  // Each group of 16 bins has its own clock gate, open for a claim or release
+  // Each group of 16 bins has a separate clock gate, open for a claim or release
   // that touches the group.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic                                clk_group;

@@ -84,7 +84,7 @@ module rwb_regs #(
   logic [15:0] wdata_pin;
   logic [31:0] read_hold;              // clk_core, held while the acknowledge is up
 
-  // Neither synchronizer is reset: an access waiting through a core reset is still seen, and a stale acknowledge
+  // Neither synchronizer is reset, so an access waiting through a core reset is still seen, and a stale acknowledge
   // from before a clk_cfg reset still blocks the next request until it falls.
   rwb_sync #(.WIDTH(1)) u_request_sync (
     .clk   (clk_core),
@@ -355,7 +355,7 @@ module rwb_regs #(
   end
 
   // READ
-  // Registers are sampled when the access is performed; a tile counter arrives STAT_LATENCY cycles after stat_sel.
+  // Registers are sampled when the access is performed. A tile counter arrives STAT_LATENCY cycles after stat_sel.
   logic [31:0] register_value;
   logic [31:0] read_value;
   logic        tile_access;

@@ -50,7 +50,7 @@ module rwb_tile
 );
 
   // RESET STAGE
-  // The tile's registers leave reset from a register of its own, so that the release path from the top ends at
+  // The tile's registers leave reset from a register inside the tile, so that the release path from the top ends at
   // one flop beside the pin.
   logic core_reset_stage;
   logic core_reset_n;

@@ -210,8 +210,8 @@ module rwb_trigger_rx (
   assign count_load = bcr_pin && armed_bx && !enabled_bx;
 
   // crossing is the count of the cycle whose pins accept_pin and bcr_pin hold, so each entry pairs the pins with
-  // the count of their own cycle. It holds 0 for the first two cycles after the reset, which are the cycle that
-  // ends with the release and the first one after it, both crossing 0 of the specification.
+  // the count of the same cycle. It holds 0 for the first two cycles after the reset, which are the cycle that
+  // ends with the release and the first one after it, both crossing 0.
   logic count_run;
 
   always_ff @(posedge clk_bx) begin
@@ -443,7 +443,7 @@ module rwb_trigger_rx (
 
   // DROPPED ENTRIES
   // Entries still in the FIFO when the clk_bx side has stopped are dropped. Only a flush outside a core reset is
-  // reported, since the core restarts after its own reset anyway.
+  // reported, since the core restarts after a core reset anyway.
   logic dropped_pending;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin

@@ -544,7 +544,7 @@ module rwb_window_ctrl
     end
   end
 
-  // Each context has its own clock gate. Its enable register is set in the
+  // Each context has a separate clock gate. Its enable register is set in the
   // cycle before every write to the context, which is why the reports and
   // the allocation are staged one cycle.
   always_comb begin
