@@ -232,9 +232,9 @@ module linnet_rwb_tb;
   end
 
   // CROSSING COPY
-  // The copy follows the specification and the trigger receiver's recorded decision: the clk_bx logic leaves
-  // reset one cycle after the two-stage synchronizer, bx_count is 0 until then and runs on from the next edge,
-  // and it takes the preset in the cycle after an armed pulse.
+  // The copy follows the trigger receiver as documented. The clk_bx logic leaves reset one cycle after the
+  // two-stage synchronizer, bx_count is 0 until then and runs on from the next edge, and it takes the preset
+  // in the cycle after an armed pulse.
   always @(negedge rst_bx_n) begin
     bx_release  = 3'b000;
     bench_count = 0;
@@ -1179,7 +1179,7 @@ module linnet_rwb_tb;
     endcase
   endtask
 
-  // After the pins rise: ports reopen within the bounds of the specification, then the ring restarts.
+  // After the pins rise the ports reopen within their bounds, and then the ring restarts.
   task automatic recover(bit [4:0] mask);
     if (mask[0] || mask[3]) begin
       @(posedge clk_bx);
@@ -2643,7 +2643,7 @@ module linnet_rwb_tb;
   // bin of the window and of the same bins one turn later full (8 hits a tile). ACCEPT is 15 so that two lanes
   // can fill 16 bins. The next turn's first hits go out as early as the bench sends any hit, so a first bin that
   // its window still held would lose them. Every hit must be stored and delivered and no flag set, although the
-  // bench's own rule marks the second window's bins at risk.
+  // bench's at-risk rule marks the second window's bins.
   bit offset_start;
   bit offset_done;
 
@@ -2829,7 +2829,7 @@ module linnet_rwb_tb;
   endfunction
 
   // DIRECTED CASE PROCESS
-  // The directed cases run in a process of their own, because the simulator builds each process as one function
+  // The directed cases run in a separate process, because the simulator builds each process as one function
   // with every task inlined, and one function for all tests compiles very slowly.
   bit case_start;
   bit case_done;

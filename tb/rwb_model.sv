@@ -81,7 +81,7 @@ package rwb_model;
   endfunction
 
   // RANDOM NUMBERS
-  // Own generator so that every simulator draws the same stimulus from one seed.
+  // The bench's generator, so that every simulator draws the same stimulus from one seed.
   class rwb_random;
     bit [31:0] state;
 
@@ -520,7 +520,7 @@ package rwb_model;
       end
     endfunction
 
-    // Find the entry of a header; entries before it must be optional or droppable.
+    // Find the entry of a header. Entries before it must be optional or droppable.
     function rwb_expect match(bit [63:0] header, real now);
       int        field;
       int        found;

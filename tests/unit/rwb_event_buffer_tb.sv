@@ -268,7 +268,7 @@ module rwb_event_buffer_tb;
     #0.5ns;
   endtask
 
-  // A link reset cuts the event in flight; the next word must be a header.
+  // A link reset cuts the event in flight, and the next word must be a header.
   task automatic reset_link(input int length);
     rst_link_n = 1'b0;
     link_cycles(length);

@@ -482,7 +482,7 @@ module rwb_regs_tb;
     expect_register(8'd6, 32'h0000_0000);
 
     // CLK_CFG RESET IN AN ACCESS
-    // The abandoned access never acknowledges; the port works again afterwards.
+    // The abandoned access never acknowledges, and the port works again afterwards.
     fork
       begin
         port_abandon = 1'b0;

@@ -188,7 +188,7 @@ module rwb_trigger_rx_tb;
     bcr_preset = ~preset;
   endtask
 
-  // Resets are applied away from the clock edges; the sync of each side starts the flush.
+  // Resets are applied away from the clock edges, and the synchronizer of each side starts the flush.
   task automatic reset_bx(input int length);
     rst_bx_n      = 1'b0;
     have_last     = 1'b0;
