@@ -26,7 +26,7 @@ define run_pnr
 endef
 
 # run_check_pnr: check script, log, further environment
-# A check that reads a layout database runs on CHECK_THREADS threads, with its own log.
+# A check that reads a layout database runs on CHECK_THREADS threads and writes its log.
 CHECK_THREADS ?= 2
 define run_check_pnr
 	$(3) $(PNR) -threads $(CHECK_THREADS) -no_init -no_splash -exit -log $(2) $(1) > /dev/null 2>&1
@@ -108,7 +108,7 @@ comma := ,
 space := $(empty) $(empty)
 
 # TOOL CHECK
-# Every tool that the flow and the checks call must be on the path; CI fails here rather than part-way.
+# Every tool that the flow and the checks call must be on the path, so that CI fails here rather than part-way.
 .PHONY: tools-check
 tools-check:
 	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV) openroad yosys verilator signoff; do \
