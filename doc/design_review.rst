@@ -27,7 +27,7 @@ First review
      - high
      - Every crossing Gray pointer moves by at most one per source cycle. The committed
        pointer steps one word per core cycle toward the commit point.
-     - RTL assertion on every crossing Gray pointer, and ``+test=overlap +seed=3``,
+     - RTL assertion on each crossing Gray pointer, and ``+test=overlap +seed=3``,
        whose single-bin windows commit back to back and are checked word by word against
        the model. The ``clk_link`` phase is drawn once per seed, so no sweep of it is run
        (open)
@@ -190,7 +190,7 @@ Second review
      - The entry after a load or a ``clk_bx`` reset carries ``load``, and the top
        restarts the ring, freeing every bin into the turn of the new count.
      - ``+test=count_jump +seed=21`` (directed), a load of 0 and ``rst_bx_n`` alone at
-       count 0x05F0 with windows in flight, then windows over every bin
+       count 0x05F0 with windows in flight, then windows over all bins
      - passes
    * - S3
      - A domain's reset cleared its FIFO pointers asynchronously, before the handshake

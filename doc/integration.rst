@@ -13,7 +13,7 @@ Outline and placement
 =====================
 
 The die is sized from the placed cell and macro area at 62% utilization and is twice as
-wide as tall. The block is placed unmirrored (R0). The origin of every coordinate below
+wide as tall. The block is placed unmirrored (R0). The origin of all coordinates below
 is the die's south-west corner.
 
 =================== ========================== ==========================================
@@ -81,7 +81,7 @@ West edge, south to north, from y = 163.80 um to 273.84 um:
 - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[22]``, ``scan_out[0]`` to
   ``scan_out[22]``.
 
-The LEF view gives every pin's shape. The ports themselves are described in the
+The LEF view gives the shape of each pin. The ports themselves are described in the
 Linnet-RWB interface, section Top ports.
 
 Clocks
@@ -137,7 +137,7 @@ The five resets are active low with asynchronous assert. Each is synchronized in
 block, so the chip may drive them from any clock or none. Each pin must stay low for at
 least the time below, and the resets may be asserted and released in any order. The
 minimum is 8 cycles of the reset's domain clock, which covers the synchronizers and the
-first half of every flush handshake from any power-up state.
+first half of each flush handshake from any power-up state.
 
 ========== ========== ==================================================================
 reset      minimum    ports closed, from the pin rising
@@ -183,8 +183,8 @@ The Linnet-RWB specification, section Resets, gives the handshakes behind these 
 Power
 =====
 
-The block has one supply pair, VDD and VSS, and every SRAM's VDDARRAY is joined to VDD
-inside. Both pins are straps on TopMetal2 that run east to west across the die.
+The block has one supply pair, VDD and VSS, and the VDDARRAY pin of each SRAM is joined
+to VDD inside. Both pins are straps on TopMetal2 that run east to west across the die.
 
 =========== ========= ======================================== ===============================
 pin         straps    position (um)                            size (um)
@@ -252,7 +252,7 @@ The files below were built from the tile of run r11 and the top of run r11e.
    * - ``<level>.blocks.tsv``
      - outline of each placed tile and SRAM
 
-The extraction rules hold one model. We extract the layout once and scale every
+The extraction rules hold one model. We extract the layout once and scale each
 capacitance by 1.12 for the slow file and by 0.88 for the fast one, which are the factors
 that sign-off applies to its extraction. The typical Liberty is timed on the unscaled
 extraction.
@@ -307,7 +307,7 @@ in the following cases:
 
 The tile's pins are only held to lie on an edge, since no order is specified for them.
 
-On the views above every session passes. The top has 65 drivers without a load, the 64
+On the views above all sessions pass. The top has 65 drivers without a load, the 64
 read outputs of the event buffer's SRAMs on their write port (``A_DOUT``) and one buffer
 output (``rebuffer11/X``) that drives nothing. The worst slack that the
 sessions read is given below for reference only, since the top is timed there on the
@@ -543,7 +543,7 @@ mode        scan_en    test_mode  clocks
 =========== ========== ========== =====================================================
 
 In ``shift`` the 23 chains shift from ``scan_in`` to ``scan_out`` of the same index, each
-in one clock domain and clocked by that domain's pin. Every clock gate is open while
+in one clock domain and clocked by that domain's pin. Each clock gate is open while
 ``scan_en`` is high, and in ``test_mode`` each synchronized reset follows its pin, so the
 reset pins must stay high while a pattern is shifted. The chains are stitched by location
 in the flow, and the RTL ties ``scan_out`` to 0, so only the layout netlist shifts.
@@ -575,7 +575,7 @@ Known limits of this release
 - The tile is about 1.8 times its planned size and the die 10.45 mm2 against about
   6 mm2 planned, at three windows in flight (the smallest accepted number). The
   Linnet-RWB specification, section Size and area by unit, gives the breakdown.
-- The IR figures hold only with every TopMetal2 strap fed along its length (see Power).
+- The IR figures hold only with each TopMetal2 strap fed along its length (see Power).
   Fed at the east and west edges alone, the straps drop an estimated 0.41% (r12).
 - Power (148.18 mW) comes from a workload simulated without cell delays, so glitch power
   is left out.

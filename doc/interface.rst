@@ -13,10 +13,10 @@ Top ports
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 7 12 14 37
+   :widths: 28 10 11 14 37
 
    * - port
-     - dir
+     - direction
      - width
      - clock
      - meaning
@@ -135,10 +135,10 @@ registers. The top registers them next to the tile as well.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 7 9 60
+   :widths: 24 10 9 57
 
    * - port
-     - dir
+     - direction
      - width
      - meaning
    * - ``clk_core``, ``clk_hit``

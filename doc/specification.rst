@@ -11,7 +11,7 @@ tiles (``rwb_tile``, instances ``u_tile0`` to ``u_tile3``) under a shared top
 
 Each tile owns two lanes (lanes 2T and 2T+1, channels 64T to 64T+63). Its bin writer
 stores up to eight hits per bin in four 256x64 single-port SRAMs, two hits per word. The
-top turns each trigger accept into a window of 1 to 16 bins, claims those bins in every
+top turns each trigger accept into a window of 1 to 16 bins, claims those bins in each
 tile, lets the tiles read them, merges the tiles' words into an event buffer of two
 512x32 two-port SRAMs, and drains that buffer to the link. A bin claimed by overlapping
 windows is read once and delivered to each of them.
@@ -161,7 +161,7 @@ Crossing count, turns and acceptance
 ====================================
 
 The ``clk_bx`` domain (``rwb_trigger_rx``) keeps a 16-bit crossing count ``bx_count``
-that advances by one every ``clk_bx`` cycle and is 0 after ``rst_bx_n``. Every ``clk_bx``
+that advances by one every ``clk_bx`` cycle and is 0 after ``rst_bx_n``. Each ``clk_bx``
 cycle writes one entry into an 8-deep Gray-pointer FIFO to ``clk_core``:
 
 - ``count[15:0]``, the crossing count of that cycle,
@@ -176,7 +176,7 @@ is the count of the last entry read. The core therefore cannot run ahead of a tr
 and a trigger is seen together with the crossing it arrived in.
 
 ``trg_bcr`` loads ``bx_count`` with BCR_PRESET only when the arm bit (CONTROL[1]) is set
-and triggers are disabled, and the load clears the arm. Every pulse is counted in
+and triggers are disabled, and the load clears the arm. Each pulse is counted in
 BCR_PULSES and is otherwise ignored, so the ring arithmetic never jumps while triggers
 run. The entry of the pulse cycle carries the old count, and the next entry carries the
 preset with ``load`` set. The load uses the BCR_PRESET value held when the arm was
@@ -187,7 +187,7 @@ judged by its tile at core count t, has the signed 8-bit distance d = c - t[7:0]
 accepted only when -ACCEPT <= d <= ``AHEAD``. Its full crossing is then X = t + d, with
 bin X[7:0] and turn X[11:8]. Outside that range it is dropped and counted as late.
 
-Each tile keeps for every bin a count (0 to 8), an overflow flag, a lost flag, a
+Each tile keeps for each bin a count (0 to 8), an overflow flag, a lost flag, a
 lost_next flag and a 4-bit turn. An accepted hit is judged against its bin as follows.
 
 - Same turn and count below 8: stored in slot ``count``, and the count goes up by one.
@@ -212,18 +212,18 @@ Window life cycle
    TRIGGERS_LOST, and sets the lost-trigger flag of the next event.
 2. **Claim.** A context is taken in trigger order when one is free. The window
    calculator gives the first crossing F = t - OFFSET and the last L = F + W - 1 (16-bit).
-   The claim adds one to the reference count of every bin of the range in one cycle and
+   The claim adds one to the reference count of each bin of the range in one cycle and
    is broadcast to the tiles with F[11:0] and WIDTH.
 3. **Size.** Each tile sums its bin counts over the range and returns one size report
    per claim, in claim order. A bin whose turn differs from the turn of its crossing in
    the window counts 0 and sets the stale flag. Lost and overflow flags are ORed over the
-   range. The counts are final, because every bin of the range stopped taking hits
+   range. The counts are final, because all bins of the range stopped taking hits
    before the claim (see `Offset bounds`_).
 4. **Allocate.** When all four reports are in, the window gets a region of 1 + words in
    the event buffer, in claim order, once there is room. Here words is the sum over the
    tiles of ceil(hits/2).
 5. **Start.** The window may start reading (``win_start`` to all tiles) once it is
-   allocated and L + OFFSET <= t. By then every trigger that can overlap it has arrived.
+   allocated and L + OFFSET <= t. By then all triggers that can overlap it have arrived.
 6. **Read and deliver.** A tile reads a bin in all four banks in one cycle and delivers
    it to every started window whose next bin it is and whose read-ahead has room. A
    window that missed a shared read (claimed late, or read-ahead full) reads that bin
@@ -233,7 +233,7 @@ Window life cycle
    oldest window first among the head words of the four tile input buffers. A word goes
    to region base + 1 + words of the lower tiles + its index in its tile part, so the
    tiles' parts can be written side by side.
-8. **Header.** When every data word of the window is written, its header is written at
+8. **Header.** When all data words of the window are written, its header is written at
    the region base.
 9. **Release.** In the same step all bins of the window are released in one cycle
    (reference count minus one over the range) and the context is freed.
@@ -260,7 +260,7 @@ Window life cycle
     drop every hit meanwhile. New accepts wait in the pending queue.
 
 The top never claims a context before the previous window of that context has received
-every word from every tile. The tile clears its state for window w on the claim of w.
+all words from all tiles. The tile clears its state for window w on the claim of w.
 
 Units
 =====
@@ -467,7 +467,7 @@ For the trigger FIFO the S that saw the fall may write entries while the core is
 reset. So that none of them is read after the reset, M holds its flush for 9 core cycles
 after the reset level falls when the reset found it in the low time, which is 17 edges or
 more after ``flush_m`` rose. The read pointer is then always taken from a stopped writer.
-Every entry written during the reset is dropped without a count, and no entry is read
+Each entry written during the reset is dropped without a count, and no entry is read
 twice, because the reader takes the writer's pointer only with the writer stopped and then
 reads only what the writer writes after it.
 
@@ -602,7 +602,7 @@ Clock gating and the clk_core trunk
 ``rwb_clock_gate`` wraps ``sg13g2_slgcp_1``. Regional gates sit at each tile entry (below
 the tile's input registers), at each bank and at each window context, in the tiles and in
 the top. Synthesis adds fine-grained gates so that at least 90% of flops sit behind a
-gate. The test enable of every gate is ``scan_en``.
+gate. The test enable of each gate is ``scan_en``.
 
 The ``clk_core`` root sits at the middle of the south edge. The trunk runs east and west
 along the top's band with equal branches to the four tile clock pins and taps into the
@@ -616,7 +616,7 @@ other flops, so a gate sees the edge well before the register that drives it. Th
 planned split, as estimates, is below.
 
 ===================================== ==============
-point                                 latency (est.)
+point                                 latency
 ===================================== ==============
 top regional gates                    1.5 ns
 tile clock pin                        1.6 ns
@@ -632,7 +632,7 @@ logic is allowed there. Hold at the gate has about 3 ns of margin. The tile's in
 registers and the logic that wakes a tile hang on the ungated branch and are balanced
 with the leaves.
 
-Every clock gate is held open while its domain is in reset, so that the registers behind
+Each clock gate is held open while its domain is in reset, so that the registers behind
 it see clock edges during the reset. The lane FIFO's entries are the exception: they have
 no reset and the core side may read them while ``clk_hit`` is in reset, so their gates
 stay closed.
@@ -671,7 +671,7 @@ reports the utilization of the tile and of the band at this outline, and fails w
 either is more than two points from 62%, in which case the outline must be derived
 again.
 
-We derived the outline from the r11 synthesis at three windows, with every flop counted
+We derived the outline from the r11 synthesis at three windows, with each flop counted
 at its scan flop's area (14.52 um2 more). The tile's core holds its cells and its four
 SRAMs at 62%. Its width is the one at which the die comes out twice as wide as tall,
 with four tiles and three 20 um channels across the top's core and the band below them
@@ -841,7 +841,7 @@ came to 48,332 cells at 3 windows, 63,887 at 6 and 68,975 at 7, so each window c
 windows come nearest the planned 25,000 cells a tile, and the tile is still about twice
 that size. We use ``WINDOWS`` = 3 and report the difference rather than cutting function.
 
-Each window costs the following state in every tile. The flop counts are estimates.
+Each window costs the following state in each tile. The flop counts are estimates.
 
 ======================================================= ==========
 state per window per tile                               flops
@@ -866,7 +866,7 @@ W = 16.
 
 The lower bound makes the size reports final. The last bin of a window accepted at
 count t0 is L = t0 - OFFSET + W - 1. It takes its last hit at count L + ACCEPT, which is
-t0 - 1 or earlier when OFFSET >= W + ACCEPT. Every bin of the window is closed at least
+t0 - 1 or earlier when OFFSET >= W + ACCEPT. Each bin of the window is closed at least
 one crossing (three core cycles) before the claim, which covers the bin writer's path
 from acceptance to the count (see `Hit path`_).
 
@@ -983,7 +983,7 @@ The SRAM write follows at C7 unless a read takes the bank first. A read of the s
 refused while its write is queued, so a read never misses a hit that the count includes.
 
 The unit testbench of the hit path (``rwb_hit_path``) drives a tile with isolated hits
-and bursts on both lanes, measures every hit from H1 to the edge that writes its count,
+and bursts on both lanes, measures each hit from H1 to the edge that writes its count,
 and fails when a hit takes longer than the bound plus one core cycle for each hold of its
 lane. ``clk_hit`` runs 0.01% slow there, so the phase against ``clk_core`` drifts over
 every value. On the RTL its 2,000 hits take at most 59.36 ns when never held, against
@@ -1025,7 +1025,7 @@ Event buffer
 ------------
 
 The event buffer is 512 words of 64 bits. The largest event is 1 + 256 = 257 words
-(16 bins of 8 hits in 4 tiles, two hits a word), so every event fits, and a 257-word
+(16 bins of 8 hits in 4 tiles, two hits a word), so any event fits, and a 257-word
 region can always be allocated once the link has drained the older events. Pointers are
 10 bits (9 address bits and a wrap bit). The link drains two words per crossing and the
 merge writes up to 3.2 words per crossing, so the buffer also absorbs the difference
@@ -1201,7 +1201,7 @@ Event buffer and link transmitter
 Registers
 ---------
 
-- Every access runs the same steps in ``clk_core``. The fields are captured, the access
+- Each access runs the same steps in ``clk_core``. The fields are captured, the access
   is performed one cycle later (write, or sample of the register), the tile counters are
   sampled ``STAT_LATENCY`` cycles after ``stat_sel`` changes, and the acknowledge rises.
   ``STAT_LATENCY`` is 4 in the top (the top's register on ``stat_sel``, two tile cycles
@@ -1311,11 +1311,11 @@ Window control
   registers from the tracker's count to a tile as a free does from the reclaimer's
   decision, and the tiles see claims and frees in the order the top made them. At most
   one claim is made every two cycles.
-- Every loss (a full queue, triggers dropped by a restart, or an entry marked
+- Each loss (a full queue, triggers dropped by a restart, or an entry marked
   ``entry_dropped``) sets the lost-trigger flag of the next window claimed. A loss in the
   cycle of a claim goes to the window after it. ``count_lost`` gives the triggers lost in
   each cycle, up to ``WINDOWS`` + 3 in a restart.
-- The first entry after a core reset and every entry with ``load`` set restart the ring.
+- The first entry after a core reset and each entry with ``load`` set restart the ring.
   The pending queue and the calculator are emptied, a claim already decided still goes
   ahead, and an accept in the restarting entry waits. No claim is decided from the
   restarting entry until ``bin_restart`` falls. Windows in flight start as soon as they
