@@ -832,8 +832,7 @@ each other no faster than one per 14 crossings, and about two windows are in fli
 average.
 
 Three windows are the least that cover the average and one burst trigger. A further
-trigger waits in the pending queue (``WINDOWS`` + 2 deep) and is lost only when the queue
-is full.
+trigger waits in the pending queue and is lost only when the queue is full.
 
 ``WINDOWS`` was set from the first synthesis of the tile, at 3, 6 and 7 windows. The tile
 came to 48,332 cells at 3 windows, 63,887 at 6 and 68,975 at 7, so each window costs about
