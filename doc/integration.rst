@@ -581,12 +581,13 @@ Known limits of this release
   is left out.
 - The top's DRC was run with the kit's main rules. The extra rules ran on the first
   routed tile only.
-- The OFFSET upper bound covers isolated windows of four bins or more. A 50-hit window
-  of two bins at the bound can lose hits of the next turn, which are counted and
-  flagged.
+- The OFFSET upper bound (255 - 6 W - 15) covers isolated windows of every width with
+  full bins. Windows delayed behind others near the bound can still lose hits of the
+  next turn, which are counted and flagged.
 - A core reset during the low time of the trigger FIFO's or the event buffer's
-  ``flush_m`` raises it again at once, so that low time can be shorter than 12 core
-  cycles. The handshake still ends on the request already seen.
-- ``cfg_rdata`` may change while ``cfg_ack`` is low.
+  ``flush_m`` cuts that low time short. The handshake still ends on the request already
+  seen, and no word is read or counted twice. The lane FIFOs' case is reached only by
+  the bench's random resets.
+- ``cfg_rdata`` changes only at the ``clk_cfg`` edge at which ``cfg_ack`` rises.
 - The latency of ``clk_hit`` to the lane capture registers is an estimate, since the
   latency check measures ``clk_core`` only.
