@@ -19,7 +19,9 @@ SIGNOFF_ALL_CHECKS := check-floorplan check-scan-rwb_tile check-scan-linnet_rwb 
 	check-reset-linnet_rwb check-reset-gates-rwb_tile check-reset-gates-linnet_rwb check-clock-gating checks-route
 SIGNOFF_ONLY ?=
 SIGNOFF_CHECKS ?= $(SIGNOFF_ALL_CHECKS)
-SIGNOFF_FLAGS := $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY),--record) $(if $(filter 1,$(RELEASE)),--release)
+# A release compares its figures with runs/signoff.csv and may not write it, so only a run that is not a release
+# records.
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,$(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY),--record))
 SIGNOFF_PARTIAL := $(if $(SIGNOFF_ONLY)$(filter-out $(SIGNOFF_CHECKS),$(SIGNOFF_ALL_CHECKS)),1)
 
 .PHONY: signoff release signoff-steps signoff-layout-rwb_tile signoff-layout-linnet_rwb signoff-run-rwb_tile \

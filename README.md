@@ -141,8 +141,10 @@ in `signoff/pending` is reported as open, as in CI, and a listed check that pass
 until its row is removed. Thread counts are fixed in `signoff.mk` (the flow at eight
 threads, checks and simulations at two), so that the runs fit the machine side by side.
 
-`RELEASE=1` adds `--release` to both runs and lets nothing stay open, and `make release`
-runs `make signoff RELEASE=1` and then `make handoff`. To try the target out,
+`RELEASE=1` runs both levels with `--release` in place of `--record` and lets nothing stay
+open. A release compares its figures with `runs/signoff.csv` and may not write it, so the
+record must come from an earlier run. `make release` runs `make signoff RELEASE=1`, then
+`make handoff` and `make handoff-check`, and draws both outline pictures. To try the target out,
 `SIGNOFF_ONLY=lock,design` narrows both runs and `SIGNOFF_CHECKS` the own checks. Such a
 run is partial, records nothing and writes its reports to `build/signoff/NAME.only`. The
 sign-off command refuses a narrowed release.
