@@ -1,19 +1,19 @@
 name,figure,value
 linnet_rwb,bench_cycles,10991
 linnet_rwb,bench_window_cycles,26.98
-linnet_rwb,cell_area_um2,951040
+linnet_rwb,cell_area_um2,955403
 linnet_rwb,core_area_um2,1.68758e+06
 linnet_rwb,die_area_um2,1.04513e+07
 linnet_rwb,excepted_endpoints,572
 linnet_rwb,exceptions,9
-linnet_rwb,hold_slack_ns,0.086125
+linnet_rwb,hold_slack_ns,0.090215
 linnet_rwb,max_delays_ns,195.312
 linnet_rwb,period_ns,7.8125
 linnet_rwb,power_mw,148.18
-linnet_rwb,setup_slack_ns,0.866496
-linnet_rwb,synth_cells,33438
-linnet_rwb,timed_endpoints,36937
-linnet_rwb,wire_length_um,4.22501e+06
+linnet_rwb,setup_slack_ns,1.49019
+linnet_rwb,synth_cells,33711
+linnet_rwb,timed_endpoints,36945
+linnet_rwb,wire_length_um,4.11448e+06
 rwb_tile,bench_cycles,10991
 rwb_tile,bench_window_cycles,26.98
 rwb_tile,cell_area_um2,953885
