@@ -228,13 +228,13 @@ those of r11 (tile) and r11e (top).
 | whole run, one step at a time | 64 min 1 s |
 
 The layout steps together took 23 min 7 s and the bench's sign-off runs 29 min 29 s.
-Under `make -j 2` the two go side by side and the unit benches, four-state runs and
-directed cases follow the layout, so we expect about 35 minutes. That figure is derived
-from the times above and was not measured, and it leaves out any slowdown of two steps
-sharing the machine. CI misses its 30-minute aim mainly on the top's bench sign-off
-(its bench passed after 9 min, coverage after 16 and mutants after 24, side by side within
-the one run), then on the top's flow and on the directed cases' testbench build (5 min
-53 s of their 6 min 10 s). Of the top's routed checks, 171 s go to reading its constraints, whose
+Under `make -j 2` the two go side by side. Run ci-2, a clean clone of commit `de3bc73` run
+by `.ci/run` as CI runs it (`make -j 2`, empty `HOME`), passed in 43 min 18 s. The machine
+was also running the release build and the tile's sign-off at that time, so ci-2 is slower
+than CI alone would be. CI misses its 30-minute aim mainly on the top's bench sign-off
+(its bench passed after 9 min, coverage after 16 and mutants after 24 in ci-1, side by
+side within the one run), then on the top's flow and on the directed cases' testbench
+build (5 min 53 s of their 6 min 10 s). Of the top's routed checks, 171 s go to reading its constraints, whose
 clock arrivals need a timed design.
 
 ## Tools
