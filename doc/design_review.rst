@@ -138,7 +138,9 @@ First review
        two north-south channels of bank logic. TopMetal1 straps join their rotated Metal4
        supply pins.
      - first tile floorplan, power grid check and global route, with overflow and the
-       layout picture (open)
+       layout picture (the routed tiles from r06 on, with no overflow and
+       the layout picture in their records, and the sign-off grid check in the whole runs
+       of r11 and later)
    * - R12
      - Per window and tile the pileup table, read-ahead and packing take about 870 to
        1,280 flops. With scan flops and the real SRAM sizes a tile at 62% is about
@@ -149,7 +151,9 @@ First review
        crossing offsets). ``WINDOWS`` is set from the first synthesis, and the outline is
        derived from the measured area at 62%.
      - trial synthesis with scan flops at ``WINDOWS`` = 3 and 7 (flops, cells, area),
-       then a placement at 62% (open)
+       then a placement at 62%. The tile was placed at 62% from r06 on, and its area by
+       unit at three windows, with a trial at four, is in the specification's section
+       "Size and area by unit". The trial at seven windows was not run (open)
    * - R13
      - The top's grid on TopMetal1 and TopMetal2 had no layer to cross the event-buffer
        SRAMs' vertical Metal4 supply pins. The two SRAMs also covered 1,371 um of the
@@ -158,7 +162,8 @@ First review
      - A Metal5 macro grid covers the event buffer. Tile pins are grouped mid-edge, and
        the SRAMs stand between pin groups, never across a tile's pins or a lane's path.
      - top power grid check, macro and grid checks of the first placed top, and global
-       route of lanes 4 to 7 (open)
+       route of lanes 4 to 7 (the routed tops from r07 on, with no overflow, and the
+       sign-off grid and macro checks in the whole runs of r11e and later)
 
 Second review
 =============
