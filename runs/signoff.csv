@@ -4,6 +4,7 @@ linnet_rwb,bench_window_cycles,26.98
 linnet_rwb,cell_area_um2,955403
 linnet_rwb,core_area_um2,1.68758e+06
 linnet_rwb,die_area_um2,1.04513e+07
+linnet_rwb,die_aspect,1.99837
 linnet_rwb,excepted_endpoints,572
 linnet_rwb,exceptions,9
 linnet_rwb,hold_slack_ns,0.090215
