@@ -3,6 +3,7 @@ include = "signoff/linnet_rwb.toml"
 # FEED AT THE EAST AND WEST EDGES
 # Each TopMetal2 strap of the block is fed at its two ends only, 2 um inside the ends of its pin shape at
 # x = 30.24 and 4,539.84 um, in place of the whole length of the pin that the sign-off feeds by default.
+# Written by scripts/edge_sources.py from the top's final DEF.
 [power.sources]
 VDD = [
   ["TopMetal2", 32.24, 67.74], ["TopMetal2", 4537.84, 67.74],
