@@ -5,9 +5,8 @@ Linnet-RWB integration notes
 Linnet-RWB sits in the strip above the link block, with its lanes and link word on the
 south edge facing that block and its trigger, register and test pins on the west edge.
 It is delivered as one hardened block (``linnet_rwb``) that contains four instances of
-the hardened tile ``rwb_tile``. The figures below are those of the current build, run r11
-for the tile and r11e for the top (the top's ECO stage run again on r11), unless a row
-names another run.
+the hardened tile ``rwb_tile``. The figures below are those of release 1.0, run r13, unless a row
+names another run. The tile's layout in r13 is that of run r11, byte for byte.
 
 Outline and placement
 =====================
@@ -101,8 +100,8 @@ resets are asserted.
    * - clk_core
      - 128 MHz
      - chip clock generator
-     - middle of the south edge. The block's insertion delay is 2.705 to 3.251 ns at
-       the slow corner and 1.200 to 1.421 ns at the fast one (r11), within the specified
+     - middle of the south edge. The block's insertion delay is 2.739 to 3.273 ns at
+       the slow corner and 1.215 to 1.478 ns at the fast one (r13), within the specified
        5.1 ns.
    * - clk_hit
      - 80 MHz
@@ -125,8 +124,8 @@ resets are asserted.
      - west edge
 
 Skew of ``clk_core`` is at most 0.8 ns across the block and 0.5 ns within a tile. The
-latency check measured 0.547 ns across the block and 0.269 ns within each tile at the
-slow corner (r11). The block's timing views include its clock tree in every arc, so the
+latency check measured 0.534 ns across the block and 0.269 ns within each tile at the
+slow corner (r13). The block's timing views include its clock tree in every arc, so the
 chip balances its ``clk_core`` tree to the block's pin. The clk_core latency by region is
 given in the section clk_core latency and skew below.
 
@@ -201,18 +200,18 @@ Feeding the straps
 ------------------
 
 The block's static IR drop budget is 3% per rail from its supply pins, split as 2% in a
-tile and 1% in the top. The static IR drop of the top, 0.044% on VDD and 0.034% on VSS
-(sign-off on r11e), holds when the chip feeds each strap along its whole length, for
+tile and 1% in the top. The static IR drop of the top, 0.039% on VDD and 0.037% on VSS
+(sign-off in r13), holds when the chip feeds each strap along its whole length, for
 example by bumps or pad openings along each strap at a pitch much shorter than the die. The sign-off
 feeds each strap over its whole pin shape, which stands for such a connection. The figure
-counts the whole block's 148.18 mW, the four tiles' 33.46 mW each included, which each
+counts the whole block's 147.30 mW, the four tiles' 33.46 mW each included, which each
 tile draws at its TopMetal1 pins (27.9 mA per rail per tile). The drop from a tile's
-pins to its cells is 1.33% (r11), so a tile cell sees at most about 1.4% from the
+pins to its cells is 1.33% (r13), so a tile cell sees at most about 1.4% from the
 block's pins.
 
 A chip that joins the straps only at the die's east and west edges leaves each strap
-4,509.6 um long between its feeds. The estimate for that case, with the same power and
-layout, is 0.41% on VDD (4.94 mV) and 0.39% on VSS (4.63 mV), both worst at
+4,509.6 um long between its feeds. The estimate for that case, on the layout and power
+of r11e, is 0.41% on VDD (4.94 mV) and 0.39% on VSS (4.63 mV), both worst at
 ``u_tile1`` in the middle of the die (run r12, an estimate from the sign-off's power and
 drop checks with feed points at the straps' ends). Such a connection still meets the
 top's 1%, and with the tile's 1.33% a tile cell then sees about 1.75%, within the 3%
@@ -224,7 +223,8 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels into ``build/handoff/<level>/``, each from
 the level's final routed database and stream, and ``make handoff-check`` reads them back.
-The files below were built from the tile of run r11 and the top of run r11e.
+The files below were built from the final layouts of release 1.0 in run r13, where
+``make handoff-check`` read them back in 14 sessions and passed.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +309,7 @@ The tile's pins are only held to lie on an edge, since no order is specified for
 
 On the views above all sessions pass. The top has 65 drivers without a load, the 64
 read outputs of the event buffer's SRAMs on their write port (``A_DOUT``) and one buffer
-output (``rebuffer11/X``) that drives nothing. The worst slack that the
+output that drives nothing. The worst slack that the
 sessions read is given below for reference only, since the top is timed there on the
 tile's hand-off Liberty.
 
@@ -317,7 +317,7 @@ tile's hand-off Liberty.
 level        mode   slow setup / hold    fast setup / hold
 ============ ====== ==================== ====================
 rwb_tile     func   +0.781 / +0.320 ns   +2.690 / +0.083 ns
-linnet_rwb   func   +0.835 / +0.371 ns   +5.077 / +0.129 ns
+linnet_rwb   func   +1.483 / +0.258 ns   +5.315 / +0.093 ns
 ============ ====== ==================== ====================
 
 We ran the check once on each of three scratch copies of these views, with
@@ -354,14 +354,14 @@ A tile's rows add the arrivals inside the tile, measured in the tile's database 
 clock pin at the same corner, to the arrival at that instance's pin. The limits are
 given in Clocks above. ``make checks-route`` measures the rows on the final layouts, and
 ``scripts/latency_table.py --notes doc/integration.rst`` writes them into the table
-below, which it replaces whole.
+below, which it replaces whole. The table below was written by ``make signoff`` in the
+release run r13, on the final layouts of release 1.0.
 
 .. clk_core latency table, generated: begin
 
 This table is generated by ``scripts/latency_table.py`` from the clock latency check on
-the final layouts. It has not yet been generated for this release, so its figures read
-open. The r11 check gave 2.705 to 3.251 ns (slow) and 1.200 to 1.421 ns (fast) for the
-whole block, in rows that did not yet split the tiles' port registers.
+rwb_tile from final.odb, SPEF rwb_tile.final.spef; linnet_rwb from final.odb, SPEF
+linnet_rwb.final.spef.
 
 .. list-table::
    :header-rows: 1
@@ -374,161 +374,161 @@ whole block, in rows that did not yet split the tiles' port registers.
      - fast, min to max (ns)
      - fast skew (ns)
    * - band west (trigger, registers, windows)
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 1291
+     - 3.050 to 3.210
+     - 0.160
+     - 1.318 to 1.394
+     - 0.075
    * - band middle (tracker, reclaimer, merge)
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 5332
+     - 3.025 to 3.244
+     - 0.218
+     - 1.314 to 1.478
+     - 0.164
    * - band east (event buffer, link)
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 168
+     - 3.072 to 3.242
+     - 0.170
+     - 1.337 to 1.425
+     - 0.088
    * - band tile ports
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 666
+     - 3.043 to 3.273
+     - 0.229
+     - 1.327 to 1.476
+     - 0.149
    * - event-buffer SRAM clock pins
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 2
+     - 2.992 to 3.138
+     - 0.146
+     - 1.303 to 1.365
+     - 0.062
    * - u_tile0 bank SRAM clock pins
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 4
+     - 2.747 to 2.770
+     - 0.023
+     - 1.218 to 1.223
+     - 0.005
    * - u_tile0 input registers
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 64
+     - 2.897 to 2.959
+     - 0.062
+     - 1.268 to 1.289
+     - 0.021
    * - u_tile0 output registers
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 99
+     - 2.864 to 2.981
+     - 0.117
+     - 1.270 to 1.312
+     - 0.042
    * - u_tile0 other flops
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 7672
+     - 2.818 to 3.016
+     - 0.198
+     - 1.248 to 1.324
+     - 0.076
    * - u_tile0
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 7839
+     - 2.747 to 3.016
+     - 0.269
+     - 1.218 to 1.324
+     - 0.106
    * - u_tile1 bank SRAM clock pins
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 4
+     - 2.739 to 2.762
+     - 0.023
+     - 1.215 to 1.220
+     - 0.005
    * - u_tile1 input registers
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 64
+     - 2.889 to 2.951
+     - 0.062
+     - 1.265 to 1.286
+     - 0.021
    * - u_tile1 output registers
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 99
+     - 2.856 to 2.973
+     - 0.117
+     - 1.267 to 1.309
+     - 0.042
    * - u_tile1 other flops
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 7672
+     - 2.810 to 3.008
+     - 0.198
+     - 1.245 to 1.321
+     - 0.076
    * - u_tile1
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 7839
+     - 2.739 to 3.008
+     - 0.269
+     - 1.215 to 1.321
+     - 0.106
    * - u_tile2 bank SRAM clock pins
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 4
+     - 2.769 to 2.792
+     - 0.023
+     - 1.252 to 1.257
+     - 0.005
    * - u_tile2 input registers
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 64
+     - 2.919 to 2.981
+     - 0.062
+     - 1.302 to 1.323
+     - 0.021
    * - u_tile2 output registers
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 99
+     - 2.886 to 3.003
+     - 0.117
+     - 1.304 to 1.346
+     - 0.042
    * - u_tile2 other flops
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 7672
+     - 2.840 to 3.038
+     - 0.198
+     - 1.282 to 1.358
+     - 0.076
    * - u_tile2
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 7839
+     - 2.769 to 3.038
+     - 0.269
+     - 1.252 to 1.358
+     - 0.106
    * - u_tile3 bank SRAM clock pins
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 4
+     - 2.804 to 2.827
+     - 0.023
+     - 1.260 to 1.265
+     - 0.005
    * - u_tile3 input registers
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 64
+     - 2.954 to 3.016
+     - 0.062
+     - 1.310 to 1.331
+     - 0.021
    * - u_tile3 output registers
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 99
+     - 2.921 to 3.038
+     - 0.117
+     - 1.312 to 1.354
+     - 0.042
    * - u_tile3 other flops
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 7672
+     - 2.875 to 3.073
+     - 0.198
+     - 1.290 to 1.366
+     - 0.076
    * - u_tile3
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 7839
+     - 2.804 to 3.073
+     - 0.269
+     - 1.260 to 1.366
+     - 0.106
    * - whole block
-     - open
-     - open
-     - open
-     - open
-     - open
+     - 38815
+     - 2.739 to 3.273
+     - 0.534
+     - 1.215 to 1.478
+     - 0.263
 
 .. clk_core latency table, generated: end
 
@@ -551,7 +551,7 @@ in the flow, and the RTL ties ``scan_out`` to 0, so only the layout netlist shif
 ============================== ========= ========= ======================================
 chains                         pins      clock     flops per chain
 ============================== ========= ========= ======================================
-top, 0 to 2                    [2:0]     clk_core  2,485
+top, 0 to 2                    [2:0]     clk_core  2,485, 2,486 and 2,486
 top, 3                         [3]       clk_hit   2
 top, 4                         [4]       clk_link  213
 top, 5                         [5]       clk_bx    229
@@ -561,10 +561,9 @@ tile T, chains 0 to 2          [7+4T] to clk_core  2,611, 2,612 and 2,612
 tile T, chain 3                [10+4T]   clk_hit   636
 ============================== ========= ========= ======================================
 
-The lengths are those of the scan shift check on the final netlists of r11e and of the
-r11 tile (``make check-scan-linnet_rwb CHECK_STAGE=final``, 59 s), which shifted all 23
-chains through the top with the tile's netlist in its four instances. They add up to
-the flop counts of r11's synthesis (7,965 in the top and 8,471 in each tile). The
+The lengths are those of the scan shift check on the final netlists of r13, which
+shifted all 23 chains through the top with the tile's netlist in its four instances. They
+add up to the flop counts of the synthesis (7,967 in the top and 8,471 in each tile). The
 longest chain, 2,612 flops, takes 131 us to load at 20 MHz.
 ``scan_en`` and ``test_mode`` are static in ``func`` and carry only the nominal delay of
 the constraints there.
@@ -577,7 +576,7 @@ Known limits of this release
   Linnet-RWB specification, section Size and area by unit, gives the breakdown.
 - The IR figures hold only with each TopMetal2 strap fed along its length (see Power).
   Fed at the east and west edges alone, the straps drop an estimated 0.41% (r12).
-- Power (148.18 mW) comes from a workload simulated without cell delays, so glitch power
+- Power (147.30 mW) comes from a workload simulated without cell delays, so glitch power
   is left out.
 - The top's DRC was run with the kit's main rules. The extra rules ran on the first
   routed tile only.

@@ -26,4 +26,6 @@ r11   rwb_tile   routed       +1.03      0         +0.11     0%         0       
 r11   linnet_rwb routed       +1.16      0         +0.13     0%         0         10.45 mm2 die, band 62.0%
 r11e  linnet_rwb routed       +1.16      0         +0.13     0%         0         r11 with the ECO's cap margin
 r12   linnet_rwb IR drop      not run    not run   not run   not run    not run   r11e, straps fed at both ends: 0.41%
+r13   rwb_tile   routed       +1.03      0         +0.11     0%         0         r11's layout, release PASS
+r13   linnet_rwb routed       +1.80      0         +0.11     0%         0         10.45 mm2 die, release PASS
 ===== ========== ============ ========== ========= ========= ========== ========= ==========================

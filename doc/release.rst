@@ -1,0 +1,74 @@
+Linnet-RWB release 1.0
+======================
+
+Release 1.0 of Linnet-RWB is commit ``d915f82``. It holds the block at three windows in
+flight, with the outline frozen at 4,570.08 x 2,286.90 um and four ``rwb_tile`` instances
+of 1,112.64 x 1,848.42 um along the north edge. Run r13 built it with ``make release`` from
+a fresh clone and signed it off at both levels.
+
+Signed off
+----------
+
+============================== ==================================================
+item                           result in r13
+============================== ==================================================
+``rwb_tile``                   SIGNOFF PASS with ``--release``, 30 checks passed
+``linnet_rwb``                 SIGNOFF PASS with ``--release``, 31 checks passed
+floorplan and scan rules       pass
+scan shift                     pass, all 23 chains
+four-state reset               pass on the RTL and on both final netlists
+clock-gating share             95.08% of the block's flops
+clk_core latency and skew      pass, table in the integration notes
+flat timing of the top         pass at the slow and fast corners
+hand-off views, read back      pass, 14 sessions
+============================== ==================================================
+
+The tile's release sign-off and the own checks ran at commit ``740d8e4``. The top's first
+release sign-off there failed only its record check, because the figure of the new
+outline goal ``die_aspect`` had no row in the record. After the row was recorded, the
+top's release sign-off passed at ``d915f82``, in the same clone and on the same layouts,
+and the hand-off views were built there. The two commits differ only in the README, the
+design review and the record.
+
+Figures
+-------
+
+================================== ============================ ============================
+figure                             ``rwb_tile``                 ``linnet_rwb``
+================================== ============================ ============================
+cells after synthesis              44,355 (8,471 flops)         33,711 (7,967 flops)
+setup and hold slack               +0.826 / +0.076 ns           +1.490 / +0.090 ns
+power                              33.46 mW                     147.30 mW with the tiles
+static IR drop                     1.33%                        0.039%
+coverage, lines and branches       99.35% / 98.91%              98.13% / 97.22%
+mutants, all and control logic     28 of 30, 16 of 20           28 of 30, 18 of 20
+================================== ============================ ============================
+
+The clk_core insertion delay is 2.739 to 3.273 ns at the slow corner and 1.215 to
+1.478 ns at the fast one, with 0.534 ns and 0.263 ns of skew across the block. The flat
+timing of the top with its tiles gives +1.141 ns of setup and +0.229 ns of hold at the
+slow corner.
+
+Views
+-----
+
+``make handoff`` builds the views of each level into ``build/handoff/LEVEL/``. They are
+the GDS, the routed netlist with and without supply pins, the LEF abstract, Liberty at
+the slow, typical and fast corners, SPEF at the slow and fast corners, the func and shift
+constraints written out as numbers, the pin list and the macro placement. The
+integration notes describe each file in their section "Hand-off views", and
+``make handoff-check`` reads them back.
+
+Open items
+----------
+
+- The release was not one uninterrupted ``make release`` (see above).
+- CI takes about 43 minutes against its aim of 30.
+- Four tile mutants in the banks and two in the lane FIFOs, and four at the top, survive
+  the design's own bench. The README lists each with its reason.
+- The first event after a core reset whose trigger FIFO request crosses late carries a
+  lost-trigger flag for the triggers that the reset dropped. The specification does not
+  settle whether it should.
+- The kit's extra DRC rules were not run at this release, since the sign-off leaves them
+  out above 10,000 cells.
+- Power is estimated from a zero-delay workload, so glitch power is left out.

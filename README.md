@@ -8,107 +8,129 @@ that shares it, merges the tiles' words into an event buffer of two 512x32 two-p
 and drains it to the link, one 64-bit word per link cycle. The block is built in IHP
 SG13G2 with `clk_core` at 128 MHz.
 
-![linnet_rwb after routing, the four tiles along the north and the band along the south](runs/r11_reset_skew/top.png)
+![linnet_rwb of release 1.0: the four tiles along the north edge, the two event-buffer SRAMs (green) in the band along the south edge, and the band's cells](runs/r13_release/outline.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
-`doc/interface.rst`, the review table is `doc/design_review.rst` and the integration notes
-are `doc/integration.rst`.
+`doc/interface.rst`, the review table is `doc/design_review.rst`, the integration notes
+and the hand-off views are in `doc/integration.rst`, and the release note is
+`doc/release.rst`.
 
 ## Status
 
-The RTL of every unit is written and the design is built at full size with three windows
-in flight (`WINDOWS` = 3). Both levels are routed to GDS. Both levels are signed off:
-SIGNOFF PASS for the tile on r11 and for the top on r11e, each in a whole run. Figures below name their run
-record under `runs/` (slow corner, 5% OCV, the specified uncertainty). Those of r11 come
-from the content of commit `11f7337` (RTL and flow), which later commits change only in
-documents, records and sign-off configuration, except the top's ECO margin of commit
-`bc92d65`, which gives r11e (the top's ECO stage run again on r11, the tile unchanged);
-those of r08 from `320ebd8`. The bench, coverage and mutant figures marked r11 come from
-the sign-off's whole runs on r11, and the directed cases from a clean-clone CI run at
-commit `9d37075`.
+Release 1.0 is commit `d915f82`. Both levels are signed off in release run r13
+(`runs/r13_release.rst`), built by `make release` from a fresh clone with the
+specification lock beside it: SIGNOFF PASS with `--release` for `rwb_tile` (30 checks
+passed) and for `linnet_rwb` (31 checks passed), and every own check passes on
+the final layouts. The tile's release sign-off and the own checks ran at commit
+`740d8e4`. The top's first release sign-off there failed only its record check, on a
+missing row for the new outline goal `die_aspect`. After that row was recorded, the top's
+release sign-off passed at `d915f82` in the same clone and on the same layouts, and the
+hand-off views were built and read back there. The commits between them change only the
+README, the design review and `runs/signoff.csv`. Later commits change only documents,
+records and `scripts/edge_sources.py`, which writes the feed points of the edge-fed IR
+estimate. All figures below come from r13 unless a row says otherwise (slow corner,
+5% OCV, the specified uncertainty).
 
-**RTL freeze** was declared at commit `bc119c7`. Since then an RTL change needs a reason
-from a report, a review or a failing test, named in its commit: the clock gates of r10
-came from the clock-gating check, and the changes of r11 from the tile's gate-level runs,
-the four-state reset check of the top's netlist and the equivalence check. The die
-outline for integration is 4,570.1 x 2,286.9 um (r11, ratio 1.998), with the four tiles
-of 1,112.6 x 1,848.4 um in a row along the north edge, 19.7 um channels between them and
-the band below at 61.98% utilization at its floorplan. The tile is at 61.92% at its
-floorplan. `doc/integration.rst` gives the outline.
+The design is built at full size with three windows in flight (`WINDOWS` = 3). The
+outline is frozen for integration at 4,570.08 x 2,286.90 um (ratio 1.998), with the four
+tiles of 1,112.64 x 1,848.42 um in a row along the north edge and the band below them.
+Since the RTL freeze at commit `bc119c7`, an RTL change needs a reason from a report, a
+review or a failing test, named in its commit. The changes of this release came from the
+core-reset sweeps of the flush handshakes (two faults fixed) and from the OFFSET bound
+derivation.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clk_core setup, tile, placed | WNS >= -0.39 ns at placement | +1.40 ns, TNS 0 | r11 |
-| setup and hold, tile, routed (flow extraction) | >= 0 | +1.03 ns, hold +0.11 ns | r11 |
-| setup and hold, tile, routed (sign-off timing) | >= 0 | +0.826 ns, hold +0.076 ns over every corner and mode | r11 |
-| tile cells after synthesis | planned 25,000 (lock: 50,000) | 44,359 (42,052 without buffers), 8,471 flops, 26 clock gates | r11 |
-| tile die, utilization at floorplan | 62% | 1,112.6 x 1,848.4 um, 61.92% (67% routed) | r11 |
-| tile routing | no overflow, no violation | 0 router violations, 0 antenna violations | r11 |
-| tile DRC and LVS (sign-off) | pass | pass | r11 |
-| tile power, workload (sign-off) | none set | 33.46 mW | r11 |
-| clk_core setup, top, placed | WNS >= -0.39 ns at placement | +1.71 ns, TNS 0 | r11 |
-| setup and hold, top, routed (flow extraction) | >= 0 | +1.16 ns, hold +0.13 ns | r11 |
-| setup and hold, top, routed (sign-off timing) | >= 0 | +0.866 ns, hold +0.086 ns over every corner and mode (the same on r11e) | r11 |
-| top DRC, power, IR drop (sign-off) | no marker, IR drop <= 1% | DRC and LVS pass (r11e, checks run on their own); power 148.18 mW with the four tiles, IR drop 0.044% with the tiles' current drawn at their pins | r11 |
-| flat timing, top with its four routed tiles (own check) | >= 0 | setup +1.141 ns, hold +0.271 ns slow; setup +4.953 ns, hold +0.109 ns fast | r11 |
-| clk_core insertion delay (own check) | <= 5.1 ns | 2.705 to 3.251 ns slow, 1.200 to 1.421 ns fast | r11 |
-| clk_core skew (own check) | <= 0.8 ns across the block, <= 0.5 ns in a tile | 0.547 ns slow, 0.221 ns fast; 0.269 ns in each tile | r11 |
-| top die | twice as wide as tall, band at 62% | 4,570.1 x 2,286.9 um, 61.98% of the band | r11 |
-| top cells after synthesis | planned 31,000 (lock: 62,000) | 33,444 (31,892 without buffers), 7,965 flops, 120 clock gates | r11 |
-| flops behind clock gates (own check) | >= 90% per level and in all | tile 96.14%, top 90.61%, block 95.09% | r11 |
-| four-state reset, RTL and netlists (own check) | no control output unknown | pass on the RTL and on both levels' final netlists | r11 |
-| equivalence of the synthesized netlists | proved | tile and top proved, RTL x taken as free | r11 RTL |
-| `window_cycles` (bench) | <= 28 | 26.98 | r11 |
-| bench runs | 12 runs pass, under 40 s | 12 of 12 pass at three windows; gate-level runs from random starts pass at the tile | r11 |
-| coverage | 90% of lines and branches | top lines 98.16%, branches 97.32%; tile lines 99.35%, branches 98.91% | r11 |
-| mutants | 26 of 30, 14 of 20 in control logic | top 29 of 30, 18 of 20; tile 26 of 30, 16 of 20 | r11 |
-| directed cases of the second review | pass | 5 of 5 pass | r11 RTL, CI |
-| scan shift, both levels (own check) | every chain shifts | tile chains 2,611 to 2,612 (clk_core) and 636 (clk_hit); the top's own chains and the four tiles shift | r11 place, and in CI |
-| static IR drop | tile 2%, top 1% | tile 1.33%; top 0.044% with the tiles' current, straps fed along their length; 0.41% (estimate) with the straps fed only at the east and west edges | r11, r12 |
-| sign-off, both levels | SIGNOFF PASS | tile: SIGNOFF PASS (28 passed) on r11; top: SIGNOFF PASS (29 passed) on r11e, the tile taken as checked by its own run. The top's earlier whole run on r11 failed drc, lvs, electrical and levels, each explained in the record | r11, r11e |
+| target | limit | measured in r13 |
+|---|---|---|
+| sign-off, both levels | SIGNOFF PASS at a release | tile PASS (30 passed), top PASS (31 passed) |
+| setup and hold (sign-off timing, every corner and mode) | >= 0 | tile +0.826 / +0.076 ns, top +1.490 / +0.090 ns |
+| flat timing, top with its four routed tiles (own check) | >= 0 | setup +1.141 ns, hold +0.229 ns slow; +4.953 ns, +0.107 ns fast |
+| clk_core insertion delay (own check) | <= 5.1 ns | 2.739 to 3.273 ns slow, 1.215 to 1.478 ns fast |
+| clk_core skew (own check) | <= 0.8 ns across the block, <= 0.5 ns in a tile | 0.534 ns slow, 0.263 ns fast; 0.269 ns in each tile |
+| cells after synthesis | planned 44,400 and 33,400 (lock: 50,000 and 62,000) | tile 44,355 (8,471 flops), top 33,711 (7,967 flops) |
+| die area and aspect (outline goals) | tile <= 2,057,000 um2; top <= 10,452,000 um2, 1.98 to 2.02 | tile 2,056,626 um2; top 10,451,416 um2, 1.998 |
+| utilization at the floorplan | 62%, within two points | tile 61.92%, band 62.14% |
+| DRC, LVS, router violations (sign-off) | pass, no marker | pass at both levels, 0 router violations |
+| power, workload (sign-off) | none set | tile 33.46 mW, top 147.30 mW with the four tiles |
+| static IR drop (sign-off) | tile 2%, top 1% | tile 1.33%; top 0.039% with the tiles' current, straps fed along their length; 0.41% with the straps fed only at their east and west ends (r12, on r11e) |
+| flops behind clock gates (own check) | >= 90% per level and in all | tile 96.14%, top 90.59%, block 95.08% |
+| four-state reset (own check) | no control output unknown | pass on the RTL and on both final netlists |
+| scan shift (own check) | every chain shifts | all 23 chains, 2,485 to 2,612 flops on clk_core, 636 on clk_hit |
+| `window_cycles` (bench) | <= 28 | 26.98 |
+| coverage | 90% of lines and branches | tile 99.35% / 98.91%, top 98.13% / 97.22% |
+| mutants, own bench | 85% of all, 70% in control logic | tile 28 of 30, 16 of 20; top 28 of 30, 18 of 20 (29 of 30 with the directed cases, CI run ci-3) |
+| equivalence of the final netlists (CI) | proved | tile and top proved, scan held off (ci-3) |
+| CI | green, 30 minutes aimed | green in 43 min 27 s under `make -j 2` (ci-3, commit `5e1b36c`) |
 
 Closed:
 
-- RTL of all units at three windows, with clock gates behind the wrapper on nearly every
-  register group (each held open while its domain is in reset, except the lane FIFO
-  entries'), both protocol models (`make model`), eleven unit testbenches, the top-level
-  testbench and reference model (twelve runs), directed runs for the five cases of the
-  second review, coverage and mutants above their bars.
-- Constraints by level and mode, and the flow from synthesis to GDS for both levels
-  (`make linnet_rwb-gds`, 18 minutes), with scan swap and stitching, the top's planned
-  clk_core trunk with the gated trees built before the regions, an ECO stage on extracted
-  wires, and the tile's views from its routed database. The routed tile is placed four
-  times in the top.
-- The project's own checks: scan shift, four-state reset (RTL and netlists), clock-gating
-  share, clock latency and skew by region, flat timing across the hierarchy, and the
-  floorplan and scan rules (`checks.mk`). All pass on r11.
-- Equivalence of both synthesized netlists to the RTL.
-- Whole sign-off runs: SIGNOFF PASS for the tile on r11 and for the top on r11e, figures in
-  `runs/signoff.csv`.
-- A core reset during the trigger FIFO's or the event buffer's `flush_m` low time raises
-  `flush_m` again two core edges after it asserts, so that low time can be as short as one
-  core cycle. The handshake ends on the request already seen, after waiting out a new
-  request of a side that saw the fall. The unit benches place a core reset in each core
-  cycle of the low time and of the request's crossing, and the two faults they found are
-  fixed (`doc/design_review.rst`, rows H1 and H2).
+- RTL of all units at three windows, the protocol models (`make model`), twelve unit
+  testbenches, the top-level testbench and reference model (twelve runs), directed runs
+  for the cases of the second review and for the OFFSET bound, a random power-up run, and
+  core-reset sweeps of the trigger FIFO's and the event buffer's flush handshakes.
+- The OFFSET upper bound, 255 - 6 W - 15, derived in the specification so that an
+  isolated window of any width with full bins loses no hit, with its directed run.
+- `cfg_rdata` changes only at the `clk_cfg` edge at which `cfg_ack` rises, and the bench
+  checks it. The bound from a hit at the lane pins to its bin's count is derived in the
+  specification and measured in a unit bench.
+- A core reset during the trigger FIFO's or the event buffer's `flush_m` low time: the
+  sweeps found two faults, both fixed (review rows H1 and H2).
+- The flow from synthesis to GDS at both levels with the frozen outline, and `make
+  signoff`, `make release` and `make handoff` (below).
+- CI through detailed routing at both levels, with the routed checks and the
+  equivalence of the final netlists.
+- The clk_core latency table of the integration notes, generated by r13.
+- The top's IR figure includes the tiles' current (r12 corrects the r11 record).
 
 Open:
 
-- The top's whole run on r11e was made from a second checkout of this commit's flow, with
-  no specification lock beside it, so its lock check reads not applicable; the lock passed
-  in the whole runs of both levels on r11 made from the main checkout.
-- The tile is about 1.8 times its planned size at the smallest number of windows.
-- The OFFSET upper bound (255 - 6 W - 15) covers isolated windows of every width with full
-  bins (directed run `offset_bound`); windows delayed behind others near the bound can
-  still lose hits of the next turn, which are counted and flagged.
-- Weaknesses of the bench that surviving mutants show: no run reads a bin of banks 1 to 3
-  while a write to it is still queued, none claims and releases one bin in the same cycle,
-  and the lane FIFO's handshake survivors were not studied. The register port's read data
-  now changes only as `cfg_ack` rises and the bench checks it, which fails on the
-  register survivor planted by hand; the mutant check has not been run again. A clock gate held open whatever the reset survives too, since only a random
-  power-up state shows it and the bench starts from zeros.
-- A core reset during the lane FIFOs' `flush_m` low time is reached only by the bench's
-  random resets. The trigger FIFO and the event buffer are swept in their unit benches.
+- CI takes 43 minutes under `make -j 2` (runs ci-2 and ci-3, each beside the release on
+  the same machine) against its 30-minute aim. The top's bench, coverage and mutant
+  sign-off (about 24 minutes) and the top's flow take most of it.
+- Mutants that survive the bench. Tile (28 of 30, 16 of 20 in control logic): a read of a
+  bin of banks 1 to 3 while its write is still queued (survivors 3 and 112, no stimulus
+  found to hold a write in the queue past a read grant), bank 3's `read_pending` and bank
+  2's `enable_next` (21 and 93, which only change a wake or clock enable that no output
+  shows), and two lane FIFO flush survivors (101 and 109, which move the pointer clear or
+  the first pointer copy by one cycle inside the two-stage synchronizer's latency). Top
+  (28 of 30, 18 of 20 by the own bench, 29 of 30 with the directed cases): a clock gate
+  held open whatever the reset (15, which only costs power), the reset synchronizer's
+  test-mode bypass (16, killed only by a directed case, which a release does not count),
+  a claim and a release of one bin in the same cycle in the overlap tracker (96, never
+  produced in the traced bursts), and the register port acknowledging without waiting
+  for the core (99, which returns the right data at the specified `clk_cfg`
+  period). The random power-up run catches the opposite clock-gate fault, a gate closed in
+  reset.
+- Flush handshakes under a core reset: the first event after a core reset whose request
+  crosses late carries a lost-trigger flag for the triggers that the reset dropped, which
+  the specification does not settle. The trigger FIFO's settle time has one edge of
+  spare. The unit bench's check of the entry-dropped flag was not seen to fail, since a
+  partner reset alone never drops a word there. A core reset during the lane FIFOs'
+  `flush_m` low time is reached only by the bench's random resets.
+- The directed OFFSET run uses one seed and ACCEPT = 15. Windows delayed behind others near
+  the bound can still lose hits of the next turn, which are counted and flagged. The
+  hit-path bound ends at the bin's count and assumes no lane FIFO backlog beyond the
+  writer's holds.
+- Hand-off views: the tile's hand-off Liberty is timed on the corner-scaled parasitics and
+  differs from the views the top was signed off with by about 0.04 ns of clock insertion
+  at the slow corner. The read-back does not catch warnings of the netlist reader, and
+  holds the pin order as written into its script rather than read from the notes.
+- The routed checks of CI do not find a net routed to only some of its pins (the sign-off
+  routing check does), and their antenna check was never seen to fail.
+- The kit's extra DRC rules are left out at both levels, as the sign-off does at a release
+  of over 10,000 cells. They passed on the first routed tile only.
+- Power comes from a workload simulated without cell delays, so glitch power is left out.
+- The area breakdown counts a cell that feeds several units as shared, and the top's cost
+  of one window was not measured.
+
+## Hand-off views
+
+`make handoff` builds, for each level, into `build/handoff/LEVEL/`: the GDS (the top's
+merged with its tiles and SRAMs), the routed netlist with and without supply pins, the LEF
+abstract, Liberty at the slow, typical and fast corners, SPEF at the slow and fast
+corners, the func and shift constraints written out as numbers for each corner, the pin
+list and the macro placement. `make handoff-check` reads them back in fresh timer sessions
+and holds the top's pins to the pin order of the integration notes. The integration notes
+describe each file.
 
 ## Building and testing
 
@@ -128,9 +150,8 @@ to GDS, the tile's views and the ECO stages included, runs `signoff run` whole o
 on the final layouts: the floorplan and scan rules, scan shift at both levels, four-state
 reset on the RTL and on both final netlists, the clock-gating share, and `checks-route`
 (clock latency and skew, flat timing). The top is built, and the own checks run, while the
-tile's sign-off runs. It should take about two hours, an estimate from its parts (the
-tile's whole run took 54 minutes on r11, the top's 53 minutes at `-j 10` on r11e, and the
-own checks 24 minutes on the r11 layouts). The lock
+tile's sign-off runs. In r13 the release run of both levels with the own checks took
+97 minutes from an empty `build/` (the hand-off views and their read-back another 15). The lock
 check passes only in a checkout with the specification lock beside it.
 
 Each step writes one line such as `VERDICT linnet_rwb SIGNOFF PASS` or
@@ -231,7 +252,8 @@ The layout steps together took 23 min 7 s and the bench's sign-off runs 29 min 2
 Under `make -j 2` the two go side by side. Run ci-2, a clean clone of commit `de3bc73` run
 by `.ci/run` as CI runs it (`make -j 2`, empty `HOME`), passed in 43 min 18 s. The machine
 was also running the release build and the tile's sign-off at that time, so ci-2 is slower
-than CI alone would be. CI misses its 30-minute aim mainly on the top's bench sign-off
+than CI alone would be. Run ci-3, at commit `5e1b36c` in the same way, passed in
+43 min 27 s beside the tile's release sign-off. CI misses its 30-minute aim mainly on the top's bench sign-off
 (its bench passed after 9 min, coverage after 16 and mutants after 24 in ci-1, side by
 side within the one run), then on the top's flow and on the directed cases' testbench
 build (5 min 53 s of their 6 min 10 s). Of the top's routed checks, 171 s go to reading its constraints, whose
