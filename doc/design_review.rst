@@ -74,7 +74,9 @@ First review
        gate and driving only it, with about 4 ns and no logic on the path. Tile input
        registers are balanced with the leaves.
      - clk_core latency and skew table by region at both corners, enable registers
-       included, after the first tile and top clock trees (open)
+       included, after the first tile and top clock trees. The table in the integration
+       notes was generated on the final layouts of release 1.0 (run r13), 0.269 ns of
+       skew within each tile and 0.534 ns across the block at the slow corner
    * - R6
      - Bins were read one per crossing as they passed the latency, so a width-16 window
        of 3 hits per bin took about 51 cycles to build against the limit of 28. The
