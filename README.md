@@ -121,6 +121,15 @@ Open:
 - Power comes from a workload simulated without cell delays, so glitch power is left out.
 - The area breakdown counts a cell that feeds several units as shared, and the top's cost
   of one window was not measured.
+- The OFFSET bound has a width term (255 - 6 W - 15) where the plan gave the form
+  255 - W - MARGIN. One constant margin would have had to be about 89 and taken that
+  range from every narrow window, as the specification's section "Offset bounds" derives.
+- The reopening bound after `rst_bx_n` with overlapping resets (7 `clk_bx` and 3
+  `clk_core` cycles in the specification) may leave out the trigger FIFO's three hold
+  cycles. The unit bench measured up to 224 ns and checks it only approximately.
+- The testbench notes give the lane drivers' hit window as -(ACCEPT+1) to 1 crossings,
+  while the testbench itself uses -(ACCEPT+2) to 0. The notes were not corrected in this
+  release. The trial synthesis at seven windows of review row R12 was not run.
 
 ## Hand-off views
 
