@@ -59,7 +59,7 @@ derivation.
 | coverage | 90% of lines and branches | tile 99.35% / 98.91%, top 98.13% / 97.22% |
 | mutants, own bench | 85% of all, 70% in control logic | tile 28 of 30, 16 of 20; top 28 of 30, 18 of 20 (29 of 30 with the directed cases, CI run ci-3) |
 | equivalence of the final netlists (CI) | proved | tile and top proved, scan held off (ci-3) |
-| CI | green, 30 minutes aimed | green in 43 min 27 s under `make -j 2` (ci-3, commit `5e1b36c`) |
+| CI | green, 30 minutes aimed | green in 35 min 21 s under `make -j 2` (ci-4, commit `bcfe377`, alone on the machine) |
 
 Closed:
 
@@ -83,8 +83,8 @@ Closed:
 
 Open:
 
-- CI takes 43 minutes under `make -j 2` (runs ci-2 and ci-3, each beside the release on
-  the same machine) against its 30-minute aim. The top's bench, coverage and mutant
+- CI takes 35 minutes under `make -j 2` alone on the machine (run ci-4), and 43 beside
+  the release (ci-2 and ci-3), against its 30-minute aim. The top's bench, coverage and mutant
   sign-off (about 24 minutes) and the top's flow take most of it.
 - Mutants that survive the bench. Tile (28 of 30, 16 of 20 in control logic): a read of a
   bin of banks 1 to 3 while its write is still queued (survivors 3 and 112, no stimulus
@@ -262,7 +262,8 @@ Under `make -j 2` the two go side by side. Run ci-2, a clean clone of commit `de
 by `.ci/run` as CI runs it (`make -j 2`, empty `HOME`), passed in 43 min 18 s. The machine
 was also running the release build and the tile's sign-off at that time, so ci-2 is slower
 than CI alone would be. Run ci-3, at commit `5e1b36c` in the same way, passed in
-43 min 27 s beside the tile's release sign-off. CI misses its 30-minute aim mainly on the top's bench sign-off
+43 min 27 s beside the tile's release sign-off. Run ci-4, at commit `bcfe377` with the
+machine otherwise idle, passed in 35 min 21 s. CI misses its 30-minute aim mainly on the top's bench sign-off
 (its bench passed after 9 min, coverage after 16 and mutants after 24 in ci-1, side by
 side within the one run), then on the top's flow and on the directed cases' testbench
 build (5 min 53 s of their 6 min 10 s). Of the top's routed checks, 171 s go to reading its constraints, whose
