@@ -155,7 +155,9 @@ First review
      - trial synthesis with scan flops at ``WINDOWS`` = 3 and 7 (flops, cells, area),
        then a placement at 62%. The tile was placed at 62% from r06 on, and its area by
        unit at three windows, with a trial at four, is in the specification's section
-       "Size and area by unit". The trial at seven windows was not run (open)
+       "Size and area by unit", with the trial at seven windows (run t7: 65,901 cells,
+       12,471 flops, 1,468,535 um2, 5,386 cells and 1,000 flops per window). The
+       placement at 62% was not repeated at seven windows
    * - R13
      - The top's grid on TopMetal1 and TopMetal2 had no layer to cross the event-buffer
        SRAMs' vertical Metal4 supply pins. The two SRAMs also covered 1,371 um of the

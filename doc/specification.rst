@@ -784,6 +784,13 @@ is about 3.6 times the estimated 1,500 cells. Four tiles therefore pay about 21,
 for each window. The top's cost of a window was not measured, since the trial target
 builds the tile only.
 
+A trial at seven windows (run t7, ``make trial WINDOWS=7`` on the RTL of release 1.0)
+gives 65,901 cells, 12,471 flops, 30 clock gates and 1,468,535 um2. Over the four windows
+added to the three of the release that is 5,386 cells, 1,000 flops and 89,229 um2 per
+window, within 1.3% of the cost measured from three to four, so the cost of a window is
+close to linear. The tile's cell area after synthesis is 32% larger at seven windows
+than at three.
+
 Power grid
 ==========
 

@@ -127,7 +127,6 @@ Open:
 - The reopening bound after `rst_bx_n` with overlapping resets (7 `clk_bx` and 3
   `clk_core` cycles in the specification) may leave out the trigger FIFO's three hold
   cycles. The unit bench measured up to 224 ns and checks it only approximately.
-- The trial synthesis at seven windows of review row R12 was not run.
 
 ## Hand-off views
 
