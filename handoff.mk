@@ -72,8 +72,9 @@ handoff: $(HANDOFF_FILES)
 
 # READ-BACK
 # Each level's views are read again in a fresh timer session for every mode and corner, and once more for the
-# pins. HANDOFF_READ names another folder of views, such as a scratch copy, which is read as it is, and
-# HANDOFF_CHECK_LEVELS and HANDOFF_CHECK_JOBS choose some of the sessions.
+# pins. A warning or an error anywhere in a session's log fails it, since some readers print theirs past the
+# script's own capture. HANDOFF_READ names another folder of views, such as a scratch copy, which is read as it
+# is, and HANDOFF_CHECK_LEVELS and HANDOFF_CHECK_JOBS choose some of the sessions.
 HANDOFF_READ ?= $(HANDOFF)
 HANDOFF_TIMEOUT ?= 900
 HANDOFF_CHECKS = $(HANDOFF_READ)/check
@@ -85,6 +86,9 @@ handoff-check: $(if $(filter $(HANDOFF),$(HANDOFF_READ)),handoff)
 	    LEVEL=$$level JOB=$$job HANDOFF=$(HANDOFF_READ) timeout $(HANDOFF_TIMEOUT) openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit \
 	        scripts/read_back.tcl > $(HANDOFF_CHECKS)/$$level.$$job.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL|CHECK|TIMING) ' $(HANDOFF_CHECKS)/$$level.$$job.log; \
+	    tool_messages=$$(grep -c -E '^\[(WARNING|ERROR) ' $(HANDOFF_CHECKS)/$$level.$$job.log); \
+	    [ "$$tool_messages" = 0 ] || { grep -m 3 -E '^\[(WARNING|ERROR) ' $(HANDOFF_CHECKS)/$$level.$$job.log; \
+	        echo "FAIL $$level $$job: $$tool_messages warnings or errors in the log"; status=1; }; \
 	    grep -q '^PASS ' $(HANDOFF_CHECKS)/$$level.$$job.log || \
 	        { echo "FAIL $$level $$job: no pass in $(HANDOFF_CHECKS)/$$level.$$job.log"; status=1; }; \
 	done; done; exit $$status

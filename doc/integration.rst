@@ -296,7 +296,10 @@ netlist, the abstract, the Liberty at all three corners and the pin list. A sess
 in the following cases:
 
 - a view is missing or empty,
-- ``read_lef``, ``read_liberty``, ``read_spef`` or ``read_sdc`` prints a warning or an error,
+- ``read_lef``, ``read_liberty``, ``read_verilog``, ``link_design``, ``read_spef`` or
+  ``read_sdc`` prints a warning or an error, or any line of the session's log starts with
+  ``[WARNING`` or ``[ERROR``, which also catches a reader that prints past the script's
+  own capture,
 - ``report_parasitic_annotation`` finds a driver without parasitics, in full or in part,
   unless its net has no load and so no wire,
 - one view lacks a pin that another has, or gives it another direction,
@@ -330,6 +333,10 @@ We ran the check once on each of three scratch copies of these views, with
   followed by 14,565 drivers without parasitics,
 - the top's pin list with the positions of ``hit_valid[0]`` and ``hit_valid[1]``
   exchanged: ``FAIL south edge: pin 1 is hit_valid[1], the pin order gives hit_valid[0]``.
+- the top's netlist with one buffer's input pin renamed from ``A`` to ``Z`` (on the
+  views of release run r14): ``FAIL link_design linnet_rwb: [WARNING STA-0201] ...
+  instance _31034_ port Z not found``, two SPEF warnings that the instance is not
+  connected to its net, and ``FAIL linnet_rwb func.slow: 3 warnings or errors in the log``.
 
 The checks of lanes under their tiles and of ``clk_core`` at the middle of the edge were not
 run on a spoiled copy.

@@ -81,8 +81,8 @@ if {$job ne "pins"} {
     need $files
 
     read_cells $corner
-    read_verilog $views/$level.v
-    link_design $level
+    read_clean read_verilog $views/$level.v
+    read_clean link_design $level
     read_clean read_spef $spef
     read_clean read_sdc $sdc
 
@@ -128,8 +128,8 @@ if {$job ne "pins"} {
 set libraries [lmap corner {slow typ fast} {set _ $views/${level}_$corner.lib}]
 need [list $views/$level.v $views/$level.pg.v $views/$level.lef $views/$level.pins.tsv {*}$libraries]
 read_cells slow
-read_verilog $views/$level.v
-link_design $level
+read_clean read_verilog $views/$level.v
+read_clean link_design $level
 
 proc compare {what reference other} {
     set missing [lmap pin [dict keys $reference] {if {[dict exists $other $pin]} continue; set pin}]

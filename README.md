@@ -112,8 +112,8 @@ Open:
   writer's holds.
 - Hand-off views: the tile's hand-off Liberty is timed on the corner-scaled parasitics and
   differs from the views the top was signed off with by about 0.04 ns of clock insertion
-  at the slow corner. The read-back does not catch warnings of the netlist reader, and
-  holds the pin order as written into its script rather than read from the notes.
+  at the slow corner. The read-back holds the pin order as written into its script
+  rather than read from the notes.
 - The routed checks of CI do not find a net routed to only some of its pins (the sign-off
   routing check does), and their antenna check was never seen to fail.
 - The kit's extra DRC rules are left out at both levels, as the sign-off does at a release
