@@ -28,5 +28,9 @@ r11e  linnet_rwb routed       +1.16      0         +0.13     0%         0       
 r12   linnet_rwb IR drop      not run    not run   not run   not run    not run   r11e, straps fed at both ends: 0.41%
 r13   rwb_tile   routed       +1.03      0         +0.11     0%         0         r11's layout, release PASS
 r13   linnet_rwb routed       +1.80      0         +0.11     0%         0         10.45 mm2 die, release PASS
+r14   rwb_tile   routed       +1.03      0         +0.11     0%         0         r13's figures, release PASS
+r14   linnet_rwb routed       +1.80      0         +0.11     0%         0         r13's figures, release PASS
+r15   rwb_tile   routed       +1.03      0         +0.11     0%         0         r14's layout, record PASS
+r15   linnet_rwb routed       +1.80      0         +0.11     0%         0         r14's layout, record PASS
 t7    rwb_tile   synthesis    not run    not run   not run   not run    not run   7 windows: 65,901 cells, 1.469 mm2
 ===== ========== ============ ========== ========= ========= ========== ========= ==========================

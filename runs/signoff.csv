@@ -10,7 +10,7 @@ linnet_rwb,exceptions,9
 linnet_rwb,hold_slack_ns,0.090215
 linnet_rwb,max_delays_ns,195.312
 linnet_rwb,period_ns,7.8125
-linnet_rwb,power_mw,148.18
+linnet_rwb,power_mw,147.298
 linnet_rwb,setup_slack_ns,1.49019
 linnet_rwb,synth_cells,33711
 linnet_rwb,timed_endpoints,36945
