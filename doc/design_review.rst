@@ -75,7 +75,7 @@ First review
        registers are balanced with the leaves.
      - clk_core latency and skew table by region at both corners, enable registers
        included, after the first tile and top clock trees. The table in the integration
-       notes was generated on the final layouts of release 1.0 (run r13), 0.269 ns of
+       notes was generated on the final layouts of release 1.0 (run r14, as in r13), 0.269 ns of
        skew within each tile and 0.534 ns across the block at the slow corner
    * - R6
      - Bins were read one per crossing as they passed the latency, so a width-16 window

@@ -5,8 +5,8 @@ Linnet-RWB integration notes
 Linnet-RWB sits in the strip above the link block, with its lanes and link word on the
 south edge facing that block and its trigger, register and test pins on the west edge.
 It is delivered as one hardened block (``linnet_rwb``) that contains four instances of
-the hardened tile ``rwb_tile``. The figures below are those of release 1.0, run r13, unless a row
-names another run. The tile's layout in r13 is that of run r11, byte for byte.
+the hardened tile ``rwb_tile``. The figures below are those of release 1.0, run r14, unless a row
+names another run. They equal those of the earlier release candidate, run r13.
 
 Outline and placement
 =====================
@@ -101,7 +101,7 @@ resets are asserted.
      - 128 MHz
      - chip clock generator
      - middle of the south edge. The block's insertion delay is 2.739 to 3.273 ns at
-       the slow corner and 1.215 to 1.478 ns at the fast one (r13), within the specified
+       the slow corner and 1.215 to 1.478 ns at the fast one (r14), within the specified
        5.1 ns.
    * - clk_hit
      - 80 MHz
@@ -125,7 +125,7 @@ resets are asserted.
 
 Skew of ``clk_core`` is at most 0.8 ns across the block and 0.5 ns within a tile. The
 latency check measured 0.534 ns across the block and 0.269 ns within each tile at the
-slow corner (r13). The block's timing views include its clock tree in every arc, so the
+slow corner (r14). The block's timing views include its clock tree in every arc, so the
 chip balances its ``clk_core`` tree to the block's pin. The clk_core latency by region is
 given in the section clk_core latency and skew below.
 
@@ -201,12 +201,12 @@ Feeding the straps
 
 The block's static IR drop budget is 3% per rail from its supply pins, split as 2% in a
 tile and 1% in the top. The static IR drop of the top, 0.039% on VDD and 0.037% on VSS
-(sign-off in r13), holds when the chip feeds each strap along its whole length, for
+(sign-off in r14), holds when the chip feeds each strap along its whole length, for
 example by bumps or pad openings along each strap at a pitch much shorter than the die. The sign-off
 feeds each strap over its whole pin shape, which stands for such a connection. The figure
 counts the whole block's 147.30 mW, the four tiles' 33.46 mW each included, which each
 tile draws at its TopMetal1 pins (27.9 mA per rail per tile). The drop from a tile's
-pins to its cells is 1.33% (r13), so a tile cell sees at most about 1.4% from the
+pins to its cells is 1.33% (r14), so a tile cell sees at most about 1.4% from the
 block's pins.
 
 A chip that joins the straps only at the die's east and west edges leaves each strap
@@ -223,7 +223,7 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels into ``build/handoff/<level>/``, each from
 the level's final routed database and stream, and ``make handoff-check`` reads them back.
-The files below were built from the final layouts of release 1.0 in run r13, where
+The files below were built from the final layouts of release 1.0 in run r14, where
 ``make handoff-check`` read them back in 14 sessions and passed.
 
 .. list-table::
@@ -362,7 +362,7 @@ clock pin at the same corner, to the arrival at that instance's pin. The limits 
 given in Clocks above. ``make checks-route`` measures the rows on the final layouts, and
 ``scripts/latency_table.py --notes doc/integration.rst`` writes them into the table
 below, which it replaces whole. The table below was written by ``make signoff`` in the
-release run r13, on the final layouts of release 1.0.
+release run r14, on the final layouts of release 1.0.
 
 .. clk_core latency table, generated: begin
 
@@ -568,7 +568,7 @@ tile T, chains 0 to 2          [7+4T] to clk_core  2,611, 2,612 and 2,612
 tile T, chain 3                [10+4T]   clk_hit   636
 ============================== ========= ========= ======================================
 
-The lengths are those of the scan shift check on the final netlists of r13, which
+The lengths are those of the scan shift check on the final netlists of r14, which
 shifted all 23 chains through the top with the tile's netlist in its four instances. They
 add up to the flop counts of the synthesis (7,967 in the top and 8,471 in each tile). The
 longest chain, 2,612 flops, takes 131 us to load at 20 MHz.

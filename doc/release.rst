@@ -1,16 +1,16 @@
 Linnet-RWB release 1.0
 ======================
 
-Release 1.0 of Linnet-RWB is commit ``d915f82``. It holds the block at three windows in
+Release 1.0 of Linnet-RWB is commit ``50f452c``. It holds the block at three windows in
 flight, with the outline frozen at 4,570.08 x 2,286.90 um and four ``rwb_tile`` instances
-of 1,112.64 x 1,848.42 um along the north edge. Run r13 built it with ``make release`` from
-a fresh clone and signed it off at both levels.
+of 1,112.64 x 1,848.42 um along the north edge. Run r14 built it with one ``make release``
+from a fresh clone, uninterrupted, in 102 min 46 s, and signed it off at both levels.
 
 Signed off
 ----------
 
 ============================== ==================================================
-item                           result in r13
+item                           result in r14
 ============================== ==================================================
 ``rwb_tile``                   SIGNOFF PASS with ``--release``, 30 checks passed
 ``linnet_rwb``                 SIGNOFF PASS with ``--release``, 31 checks passed
@@ -23,12 +23,16 @@ flat timing of the top         pass at the slow and fast corners
 hand-off views, read back      pass, 14 sessions
 ============================== ==================================================
 
-The tile's release sign-off and the own checks ran at commit ``740d8e4``. The top's first
-release sign-off there failed only its record check, because the figure of the new
-outline goal ``die_aspect`` had no row in the record. After the row was recorded, the
-top's release sign-off passed at ``d915f82``, in the same clone and on the same layouts,
-and the hand-off views were built there. The two commits differ only in the README, the
-design review and the record.
+The release compared its figures with the record at ``50f452c``, whose rows came from
+narrowed record runs on the same layouts in r13, except the top's power of 148.18 mW from
+the whole run r11e (r14 gave 147.30 mW, within 0.6%). Run r15, a ``make signoff`` with
+``--record`` from a fresh clone of ``37d2c02`` (documents changed only), then passed at
+both levels with every own check, and the record committed after the release is its
+whole run's.
+
+An earlier release candidate, run r13 at commits ``740d8e4`` and ``d915f82`` (tag
+``v1.0-rc1``), gave the same figures, but the top's sign-off needed a second pass after a
+missing record row. Release 1.0 is tagged ``v1.0`` at ``50f452c``.
 
 Figures
 -------
@@ -62,8 +66,7 @@ integration notes describe each file in their section "Hand-off views", and
 Open items
 ----------
 
-- The release was not one uninterrupted ``make release`` (see above).
-- CI takes about 43 minutes against its aim of 30.
+- CI takes 35 minutes alone on the machine (run ci-4) against its aim of 30.
 - Four tile mutants in the banks and two in the lane FIFOs, and four at the top, survive
   the design's own bench. The README lists each with its reason.
 - The first event after a core reset whose trigger FIFO request crosses late carries a
