@@ -110,7 +110,7 @@ Hand-off views
 ``make handoff`` built the views of both levels, and ``make handoff-check`` passed all 14
 sessions (``r14_release/handoff_check.txt``). The read-back at ``50f452c`` did not yet fail
 on a warning that the netlist reader prints. The later read-back that does, at commit
-``7c43dcc``, was run on a copy of these views and passed all 14 sessions, with no warning
+``a705439``, was run on a copy of these views and passed all 14 sessions, with no warning
 or error line in any session's log.
 
 Picture
