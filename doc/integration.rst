@@ -303,7 +303,7 @@ in the following cases:
 - ``report_parasitic_annotation`` finds a driver without parasitics, in full or in part,
   unless its net has no load and so no wire,
 - one view lacks a pin that another has, or gives it another direction,
-- at the top, a pin is off the order given in Pin order above. Within each bus the bits
+- at the top, a pin is off the order given in Pins and their order above. Within each bus the bits
   count upwards from west to east or from south to north, every pin of lanes 2T and 2T+1
   lies within the outline of ``u_tile<T>``, and ``clk_core`` lies within 2 um of the middle
   of the south edge.

@@ -70,8 +70,8 @@ Open items
 - Four tile mutants in the banks and two in the lane FIFOs, and four at the top, survive
   the design's own bench. The README lists each with its reason.
 - The first event after a core reset whose trigger FIFO request crosses late carries a
-  lost-trigger flag for the triggers that the reset dropped. The specification does not
-  settle whether it should.
+  lost-trigger flag for the triggers that the reset dropped. The specification settled
+  this after the release, as the design behaves; no test checks the exact edge.
 - The kit's extra DRC rules were not run at this release, since the sign-off leaves them
   out above 10,000 cells.
 - Power is estimated from a zero-delay workload, so glitch power is left out.

@@ -522,6 +522,12 @@ dropped by a core reset are therefore not counted. Hits that arrive while the la
 crossing is flushing, or while ``clk_hit`` or ``clk_core`` is in reset, are dropped and
 not counted. A trigger FIFO flush that drops entries sets the lost-trigger flag of the
 next event, because an accept may have been among them. Such accepts are not counted.
+This holds also for the flush that a core reset starts, when its request from ``clk_bx``
+first reaches the core after the third ``clk_core`` edge that follows the rise of
+``rst_core_n``. The core has then left reset, so the flush counts as one outside a core
+reset, and the first event after the reset carries the lost-trigger flag if the flush
+dropped entries. A flush whose request the core sees before then sets no flag, since the
+core restarts anyway.
 
 Resets may assert and release in any order and overlap in any way. Each flush completes
 on its own, and the restart runs once the core is out of reset and has read an entry.

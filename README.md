@@ -104,9 +104,11 @@ Open:
   for the core (99, which returns the right data at the specified `clk_cfg`
   period). The random power-up run catches the opposite clock-gate fault, a gate closed in
   reset.
-- Flush handshakes under a core reset: the first event after a core reset whose request
-  crosses late carries a lost-trigger flag for the triggers that the reset dropped, which
-  the specification does not settle. The trigger FIFO's settle time has one edge of
+- Flush handshakes under a core reset: the specification now settles that the first
+  event after a core reset whose flush request reaches the core after the reset carries
+  the lost-trigger flag when that flush dropped entries (section "Effect of each reset"). The edge
+  from which this holds is derived from the RTL and not checked cycle by cycle by a
+  test. The trigger FIFO's settle time has one edge of
   spare. The unit bench's check of the entry-dropped flag was not seen to fail, since a
   partner reset alone never drops a word there. A core reset during the lane FIFOs'
   `flush_m` low time is reached only by the bench's random resets.
