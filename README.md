@@ -106,12 +106,12 @@ Open:
   reset.
 - Flush handshakes under a core reset: the specification now settles that the first
   event after a core reset whose flush request reaches the core after the reset carries
-  the lost-trigger flag when that flush dropped entries (section "Effect of each reset"). The edge
-  from which this holds is derived from the RTL and not checked cycle by cycle by a
-  test. The trigger FIFO's settle time has one edge of
-  spare. The unit bench's check of the entry-dropped flag was not seen to fail, since a
-  partner reset alone never drops a word there. A core reset during the lane FIFOs'
-  `flush_m` low time is reached only by the bench's random resets.
+  the lost-trigger flag when that flush dropped entries (section "Effect of each
+  reset"). The edge from which this holds is derived from the RTL and not checked cycle
+  by cycle by a test. The trigger FIFO's settle time has one edge of spare. The unit
+  bench's check of the entry-dropped flag was not seen to fail, since a partner reset
+  alone never drops a word there. A core reset during the lane FIFOs' `flush_m` low time
+  is reached only by the bench's random resets.
 - The directed OFFSET run uses one seed and ACCEPT = 15. Windows delayed behind others near
   the bound can still lose hits of the next turn, which are counted and flagged. The
   hit-path bound ends at the bin's count and assumes no lane FIFO backlog beyond the
