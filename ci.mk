@@ -4,18 +4,30 @@ CI_LEVELS := rwb_tile linnet_rwb
 CI_CHECKS_rwb_tile := lock,design,bench
 CI_CHECKS_linnet_rwb := lock,design,bench,coverage,mutants
 
-# The bench's sign-off runs need no layout, so under make -j they go side by side with the flow. They take 6
-# threads beside the flow's 8, and they start first of the bench's steps because they take the longest.
-CI_BENCH_JOBS ?= 6
+# Two sides run at once, each in a make of its own, so that neither side's long steps take the job slots that
+# the other side's next step waits for: the layout side (the flow and the checks that read its databases) and
+# the bench side (the bench's sign-off runs, the unit and directed benches and the simulations), which needs no
+# layout. Each side runs two steps at a time. The flow takes 8 threads, the top's bench sign-off, which takes
+# the longest and starts first, 6, and the tile's 3.
+CI_LAYOUT_JOBS ?= 2
+CI_BENCH_SIDE_JOBS ?= 2
+CI_BENCH_JOBS_linnet_rwb ?= 6
+CI_BENCH_JOBS_rwb_tile ?= 3
+CI_LAYOUT_STEPS := test-flow test-routed test-early test-floorplan test-equivalence checks-ci
+CI_BENCH_STEPS := test-bench-linnet_rwb test-docs test-bench-rwb_tile test-units test-sim test-cases test-powerup
 
 -include tests/cases/cases.mk
 
 .PHONY: test test-docs test-units test-bench test-sim test-flow test-early test-floorplan test-routed \
-	test-equivalence $(foreach level,$(CI_LEVELS),test-routed-$(level) test-equivalence-$(level) $(level)-equivalence-final)
+	test-equivalence $(foreach level,$(CI_LEVELS),test-bench-$(level) test-routed-$(level) test-equivalence-$(level) \
+	$(level)-equivalence-final)
 
-test: tools-check test-docs test-flow test-routed test-early test-floorplan test-equivalence checks-ci \
-		test-bench test-units test-sim test-cases \
-		test-powerup
+test: tools-check
+	@$(MAKE) --no-print-directory -j $(CI_LAYOUT_JOBS) $(CI_LAYOUT_STEPS) & layout_pid=$$!; \
+	$(MAKE) --no-print-directory -j $(CI_BENCH_SIDE_JOBS) $(CI_BENCH_STEPS); bench=$$?; \
+	wait $$layout_pid; layout=$$?; \
+	if [ $$layout -ne 0 ] || [ $$bench -ne 0 ]; then \
+	    echo "make test: a step failed (layout side status $$layout, bench side status $$bench)"; exit 1; fi
 	@echo "make test: all steps ran"
 
 test-docs:
@@ -24,9 +36,10 @@ test-docs:
 test-units:
 	sh tests/unit/run_all.sh
 
-test-bench:
-	signoff run signoff/rwb_tile.toml --only $(CI_CHECKS_rwb_tile) -j $(CI_BENCH_JOBS) --out $(CI_OUT)/rwb_tile.bench
-	signoff run signoff/linnet_rwb.toml --only $(CI_CHECKS_linnet_rwb) -j $(CI_BENCH_JOBS) --out $(CI_OUT)/linnet_rwb.bench
+test-bench: $(foreach level,$(CI_LEVELS),test-bench-$(level))
+
+$(foreach level,$(CI_LEVELS),test-bench-$(level)): test-bench-%:
+	signoff run signoff/$*.toml --only $(CI_CHECKS_$*) -j $(CI_BENCH_JOBS_$*) --out $(CI_OUT)/$*.bench
 
 # FOUR-STATE BENCH
 # The bench's runs again in the simulator, which keeps unknown values, so an X that two-state simulation hides
