@@ -66,7 +66,9 @@ integration notes describe each file in their section "Hand-off views", and
 Open items
 ----------
 
-- CI takes 35 minutes alone on the machine (run ci-4) against its aim of 30.
+- CI took 35 minutes alone on the machine at the release (run ci-4) against its aim of
+  30. After the release, CI runs its layout and bench sides in makes of their own and
+  took 27 min 27 s (run ci-6).
 - Four tile mutants in the banks and two in the lane FIFOs, and four at the top, survive
   the design's own bench. The README lists each with its reason.
 - The first event after a core reset whose trigger FIFO request crosses late carries a
