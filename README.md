@@ -58,8 +58,8 @@ derivation.
 | scan shift (own check) | every chain shifts | all 23 chains, 2,485 to 2,612 flops on clk_core, 636 on clk_hit |
 | `window_cycles` (bench) | <= 28 | 26.98 |
 | coverage | 90% of lines and branches | tile 99.35% / 98.91%, top 98.13% / 97.22% |
-| mutants, own bench | 85% of all, 70% in control logic | tile 28 of 30, 16 of 20; top 28 of 30, 18 of 20 (29 of 30 with the directed cases, CI run ci-3) |
-| equivalence of the final netlists (CI) | proved | tile and top proved, scan held off (ci-3) |
+| mutants, own bench | 85% of all, 70% in control logic | tile 28 of 30, 16 of 20; top 28 of 30, 18 of 20 (29 of 30 with the directed cases, CI run ci-6) |
+| equivalence of the final netlists (CI) | proved | tile and top proved, scan held off (ci-6) |
 | CI | green, 30 minutes aimed | green in 27 min 27 s (ci-6, commit `f8fbb17`, alone on the machine) |
 
 Closed:
