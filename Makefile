@@ -154,15 +154,18 @@ $(TILE_VIEWS) &: build/rwb_tile/views.stamp
 views: $(TILE_VIEWS)
 
 # TRIAL SYNTHESIS
-# make trial WINDOWS=3 builds the tile from a copy of the package with another number of windows in flight.
-WINDOWS ?= 6
-TRIAL := build/rwb_tile/trial/windows$(WINDOWS)
+# make trial WINDOWS=4 synthesizes a level (TRIAL_LEVEL, the tile by default) from a copy of the package with
+# another number of windows in flight. The tile's ports do not depend on it, so the top's trial takes the tile's
+# views as they are.
+WINDOWS ?= 4
+TRIAL_LEVEL ?= rwb_tile
+TRIAL := build/$(TRIAL_LEVEL)/trial/windows$(WINDOWS)
 $(TRIAL)/rwb_pkg.sv: rtl/rwb_pkg.sv
 	@mkdir -p $(@D)
 	sed -E 's/(localparam int WINDOWS *= *)[0-9]+/\1$(WINDOWS)/' $< > $@
 	grep -q 'WINDOWS *= *$(WINDOWS);' $@
-trial: $(TRIAL)/rwb_pkg.sv
-	$(call run_synth,rwb_tile,$(TRIAL),$(TRIAL)/rwb_pkg.sv $(filter-out rtl/rwb_pkg.sv,$(rwb_tile_RTL)),constraints/rwb_tile.func.sdc,$(rwb_tile_MACRO_LIBS),$(rwb_tile_MACRO_LEFS),,$(rwb_tile_KEEP))
+trial: $(TRIAL)/rwb_pkg.sv $(if $(filter linnet_rwb,$(TRIAL_LEVEL)),$(TILE_VIEWS))
+	$(call run_synth,$(TRIAL_LEVEL),$(TRIAL),$(TRIAL)/rwb_pkg.sv $(filter-out rtl/rwb_pkg.sv,$($(TRIAL_LEVEL)_RTL)),constraints/$(TRIAL_LEVEL).func.sdc,$($(TRIAL_LEVEL)_MACRO_LIBS),$($(TRIAL_LEVEL)_MACRO_LEFS),$($(TRIAL_LEVEL)_BLACKBOXES),$($(TRIAL_LEVEL)_KEEP))
 
 # CHECKS
 # The floorplan and scan rules, held against each level's floorplan and placement.

@@ -787,8 +787,16 @@ the reader takes 4,895 cells and 989 flops and the tile's port logic 487 cells a
 flops. The other units differ by 50 cells or fewer each. The flops per window are close
 to the estimate of 913 in the derivation of windows in flight, but the logic around them
 is about 3.6 times the estimated 1,500 cells. Four tiles therefore pay about 21,800 cells
-for each window. The top's cost of a window was not measured, since the trial target
-builds the tile only.
+for each window.
+
+The top's own cost of a window was measured the same way (run t8, ``make trial
+TRIAL_LEVEL=linnet_rwb`` at ``WINDOWS`` = 3 and 4 on the RTL of release 1.0, with the
+release's tile views). The three-window trial repeats the release's top synthesis
+exactly (33,717 cells in the synthesis summary, 7,967 flops, 120 clock gates,
+8,789,718 um2 with the tiles and SRAMs). At four windows the top has 34,482 cells,
+8,241 flops, 124 clock gates and 8,807,108 um2, so a window costs the top 765 cells
+(895 without buffers), 274 flops, 4 clock gates and 17,390 um2, beside the 21,800 cells
+that it costs the four tiles.
 
 A trial at seven windows (run t7, ``make trial WINDOWS=7`` on the RTL of release 1.0)
 gives 65,901 cells, 12,471 flops, 30 clock gates and 1,468,535 um2. Over the four windows

@@ -125,8 +125,7 @@ Open:
 - The kit's extra DRC rules are left out at both levels, as the sign-off does at a release
   of over 10,000 cells. They passed on the first routed tile only.
 - Power comes from a workload simulated without cell delays, so glitch power is left out.
-- The area breakdown counts a cell that feeds several units as shared, and the top's cost
-  of one window was not measured.
+- The area breakdown counts a cell that feeds several units as shared.
 - The OFFSET bound has a width term (255 - 6 W - 15) where the plan gave the form
   255 - W - MARGIN. One constant margin would have had to be about 89 and taken that
   range from every narrow window, as the specification's section "Offset bounds" derives.
