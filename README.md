@@ -150,8 +150,8 @@ CI section below lists its steps.
 
 Other targets: `make rwb_tile-place`, `make linnet_rwb-gds` (and `-synth`, `-floorplan`,
 `-pdn`, `-cts`, `-route`, `-final`), `make views` (the tile's abstract for the top),
-`make trial WINDOWS=N`, `make model` (the protocol models, outside CI), `make images`,
-`make checks-route` (clock latency and flat timing on the routed levels), `make handoff`
+`make trial WINDOWS=N` (with `TRIAL_LEVEL=linnet_rwb` for the top), `make model` (the
+protocol models, outside CI), `make images`, `make checks-route` (clock latency and flat timing on the routed levels), `make handoff`
 (the views for chip integration, in `build/handoff/`), `make handoff-check` (reads them
 back in a fresh timer session), `make signoff` and `make release` (below).
 
