@@ -73,7 +73,7 @@ test-floorplan: place
 # ROUTED CHECKS
 # One session reads each final database and judges every check below, each under a key of signoff/pending
 # (routed-LEVEL-CHECK). A check that the session did not reach has no PASS line and fails.
-ROUTED_CHECKS := constraints placement macros supply grid routing drc antenna constrained slack
+ROUTED_CHECKS := constraints placement macros supply grid routing drc antenna constrained extraction slack
 
 test-routed: $(foreach level,$(CI_LEVELS),test-routed-$(level))
 

@@ -191,9 +191,18 @@ if {[llength $unconstrained]} {
 append text ", [llength $unread] unread inputs, $stated listed, [llength $unparsed] lines not understood"
 verdict constrained [expr {[llength $unconstrained] == 0 && [llength $unparsed] == 0 && $listed == $stated}] $text
 
+# EXTRACTION
+# The extraction walks each net's wires from pin to pin, so it warns of a net whose metal misses one of its pins
+# (a net routed to only some of them) and of metal that touches another net's. Any warning or error line that it
+# gives fails.
+with_output_to_variable extraction {extract_parasitics -for_timing -ext_model_file $PLATFORM_DIR/IHP_rcx_patterns.rules}
+puts -nonewline $extraction
+set messages [regexp -all -inline -line {^\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $extraction]
+verdict extraction [expr {[llength $messages] == 0}] \
+    "[llength $messages] warnings or errors of the extraction[expr {[llength $messages] ? " ([join [lrange $messages 0 2] {; }])" : ""}]"
+
 # SLACK
 # On the wires extracted from the final layout, over both corners, in the functional mode.
-extract_parasitics -for_timing -ext_model_file $PLATFORM_DIR/IHP_rcx_patterns.rules
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 verdict slack [expr {$setup >= 0 && $hold >= 0}] \

@@ -120,8 +120,7 @@ Open:
   differs from the views the top was signed off with by about 0.04 ns of clock insertion
   at the slow corner. The read-back holds the pin order as written into its script
   rather than read from the notes.
-- The routed checks of CI do not find a net routed to only some of its pins (the sign-off
-  routing check does), and their antenna check was never seen to fail.
+- The antenna check of CI's routed checks was never seen to fail.
 - The kit's extra DRC rules are left out at both levels, as the sign-off does at a release
   of over 10,000 cells. They passed on the first routed tile only.
 - Power comes from a workload simulated without cell delays, so glitch power is left out.
@@ -227,6 +226,7 @@ following:
 | drc | a violation found by the router's rule check, run again on the final wires |
 | antenna | a net with an antenna violation |
 | constrained | an unconstrained endpoint (an input that drives nothing is counted apart as unread) |
+| extraction | any warning or error of the parasitic extraction, which warns of a net whose metal misses one of its pins and of metal that touches another net's |
 | slack | negative setup or hold slack on the extracted wires, slow and fast corners, functional mode |
 
 We saw each of these but the antenna check fail on a spoiled copy of the tile's final
@@ -234,7 +234,11 @@ database or constraints (a bank SRAM moved onto another, a flop's VDD pin cut, a
 shape, one net's wires removed, a Metal2 obstruction, a false path to a missing pin, the
 core outputs' delays removed, 2 ns more setup uncertainty). The antenna check was not
 spoiled, since the tile has no diodes to take away. A net that is routed to only some of
-its pins passes the routing check, and only the sign-off's routing check finds it.
+its pins passes the routing check, which looks for nets without wires; the extraction
+check finds it. On a copy of the tile's final database with one buffer's input moved to
+another net, the extraction warned that this net's metal misses a pin and that the old
+net's metal touches it, and the extraction, drc and slack checks failed (the unspoiled
+database passes every check).
 
 ### Step times
 
