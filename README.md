@@ -25,10 +25,12 @@ passed on the final layouts, and the hand-off views were built and read back in 
 sessions. Run r15 (`runs/r15_signoff.rst`), a `make signoff` with `--record` from a fresh
 clone of `37d2c02`, passed the same way at both levels with every own check, in
 97 min 45 s, and `runs/signoff.csv` is committed from it. The commits after `50f452c`
-change documents, records and the hand-off read-back (`scripts/read_back.tcl` and
+change documents and records, the hand-off read-back (`scripts/read_back.tcl` and
 `handoff.mk`, which now also fail on a warning of the netlist reader and passed on a copy
-of r14's views). r15 ran after the document changes and gave the same final layouts and
-figures. All figures below come from r14 unless a row says otherwise (slow corner, 5%
+of r14's views), CI (`ci.mk`, `.ci/run` and `scripts/check_routed.tcl`: two sides in makes
+of their own and an extraction check) and the trial target in the `Makefile`. None of
+them changes what the flow builds or what the sign-off reads. r15 ran after the document
+changes and gave the same final layouts and figures. All figures below come from r14 unless a row says otherwise (slow corner, 5%
 OCV, the specified uncertainty). They equal those of the earlier release candidate r13
 (`runs/r13_release.rst`), which had needed a second pass of the top's sign-off.
 
