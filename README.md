@@ -29,8 +29,9 @@ change documents and records, the hand-off read-back (`scripts/read_back.tcl` an
 `handoff.mk`, which now also fail on a warning of the netlist reader and passed on a copy
 of r14's views), CI (`ci.mk`, `.ci/run` and `scripts/check_routed.tcl`: two sides in makes
 of their own and an extraction check) and the trial target in the `Makefile`. None of
-them changes what the flow builds or what the sign-off reads. r15 ran after the document
-changes and gave the same final layouts and figures. All figures below come from r14 unless a row says otherwise (slow corner, 5%
+them changes the RTL, the bench, the constraints or what the flow builds; the record
+changed with r15. r15 ran after the document changes and gave the same final layouts and
+figures. All figures below come from r14 unless a row says otherwise (slow corner, 5%
 OCV, the specified uncertainty). They equal those of the earlier release candidate r13
 (`runs/r13_release.rst`), which had needed a second pass of the top's sign-off.
 
