@@ -30,9 +30,10 @@ the whole run r11e (r14 gave 147.30 mW, within 0.6%). Run r15, a ``make signoff`
 both levels with every own check, and the record committed after the release is its
 whole run's.
 
-An earlier release candidate, run r13 at commits ``740d8e4`` and ``d915f82`` (tag
-``v1.0-rc1``), gave the same figures, but the top's sign-off needed a second pass after a
-missing record row. Release 1.0 is tagged ``v1.0`` at ``50f452c``.
+An earlier release candidate, run r13 at commits ``740d8e4`` and ``d915f82``, gave the
+same figures, but the top's sign-off needed a second pass after a missing record row. A
+release is named by its commit alone, since the project keeps its main branch only and a
+fresh clone holds no tags.
 
 Figures
 -------
