@@ -50,14 +50,33 @@ Signal pins are on Metal4 along the south edge (0.96 um pitch within a group) an
 Metal3 along the west edge (0.84 um pitch). The north and east edges carry no signal
 pins.
 
+The tables below give the order of the signal pins along each edge, group by group.
+Within each bus the bits count upwards from west to east or from south to north. The
+read-back of the hand-off views takes the top's pin order from these tables and fails on
+a line of them that it cannot read, so each entry is a pin (``clk_core``) or a range of
+bits (``hit_data[0]`` to ``hit_data[31]``).
+
 South edge, west to east:
 
-- lanes 0 to 7, each lane's 33 pins together (``hit_valid[L]``, then ``hit_data[32L]``
-  to ``hit_data[32L+31]``), lanes 2T and 2T+1 under tile T,
-- ``clk_core`` at the middle of the edge (x = 2,284.80 um), between lanes 3 and 4, with
-  ``clk_hit`` just east of it (x = 2,288.64 um),
-- ``clk_link``, then the link word (``link_valid``, ``link_first``, ``link_data[0]`` to
-  ``link_data[63]``) east of lane 7.
+========== ===============================================================================
+group      pins in order
+========== ===============================================================================
+lane 0     ``hit_valid[0]``, ``hit_data[0]`` to ``hit_data[31]``
+lane 1     ``hit_valid[1]``, ``hit_data[32]`` to ``hit_data[63]``
+lane 2     ``hit_valid[2]``, ``hit_data[64]`` to ``hit_data[95]``
+lane 3     ``hit_valid[3]``, ``hit_data[96]`` to ``hit_data[127]``
+clocks     ``clk_core``, ``clk_hit``
+lane 4     ``hit_valid[4]``, ``hit_data[128]`` to ``hit_data[159]``
+lane 5     ``hit_valid[5]``, ``hit_data[160]`` to ``hit_data[191]``
+lane 6     ``hit_valid[6]``, ``hit_data[192]`` to ``hit_data[223]``
+lane 7     ``hit_valid[7]``, ``hit_data[224]`` to ``hit_data[255]``
+link       ``clk_link``, ``link_valid``, ``link_first``, ``link_data[0]`` to
+           ``link_data[63]``
+========== ===============================================================================
+
+Lanes 2T and 2T+1 lie under tile T. ``clk_core`` is placed at the middle of the edge
+(x = 2,284.80 um), with ``clk_hit`` just east of it (x = 2,288.64 um). The groups span
+the following positions.
 
 ================== ===================== =========================
 group              first pin             x from to (um)
@@ -70,15 +89,21 @@ lanes 6 and 7      ``hit_valid[6]``      3,880.32 to 3,942.72
 link               ``clk_link``          3,962.88 to 4,026.24
 ================== ===================== =========================
 
-West edge, south to north, from y = 163.80 um to 273.84 um:
+West edge, south to north:
 
-- ``clk_bx``, ``trg_accept``, ``trg_bcr``,
-- ``clk_cfg``, ``cfg_req``, ``cfg_write``, ``cfg_addr[0]`` to ``cfg_addr[7]``,
-  ``cfg_wdata[0]`` to ``cfg_wdata[31]``, ``cfg_ack``, ``cfg_rdata[0]`` to
-  ``cfg_rdata[31]``,
-- ``rst_core_n``, ``rst_hit_n``, ``rst_link_n``, ``rst_bx_n``, ``rst_cfg_n``,
-- ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[22]``, ``scan_out[0]`` to
-  ``scan_out[22]``.
+========== ===============================================================================
+group      pins in order
+========== ===============================================================================
+trigger    ``clk_bx``, ``trg_accept``, ``trg_bcr``
+registers  ``clk_cfg``, ``cfg_req``, ``cfg_write``, ``cfg_addr[0]`` to ``cfg_addr[7]``,
+           ``cfg_wdata[0]`` to ``cfg_wdata[31]``, ``cfg_ack``, ``cfg_rdata[0]`` to
+           ``cfg_rdata[31]``
+resets     ``rst_core_n``, ``rst_hit_n``, ``rst_link_n``, ``rst_bx_n``, ``rst_cfg_n``
+test       ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[22]``,
+           ``scan_out[0]`` to ``scan_out[22]``
+========== ===============================================================================
+
+The west edge's pins run from y = 163.80 um to 273.84 um.
 
 The LEF view gives the shape of each pin. The ports themselves are described in the
 Linnet-RWB interface, section Top ports.

@@ -227,8 +227,8 @@ compare "$level.pins.tsv" $netlist $listed
 compare "$level.pins.tsv supply pins" $supplies $listed_supplies
 
 # PIN ORDER
-# Every signal pin is one shape on an edge. The top's order is that of the integration notes, section Pin order,
-# with the bits of each bus counted upwards from west to east or from south to north.
+# Every signal pin is one shape on an edge. The top's order is read from the tables of the integration notes,
+# section Pins and their order, with the bits of each bus counted upwards from west to east or from south to north.
 set edges {}
 dict for {pin list} $shapes {
     if {[llength $list] != 1} {
@@ -243,12 +243,93 @@ dict for {pin list} $shapes {
     dict lappend edges $edge [list $pin $x $y]
 }
 
-proc bits {name count} {
-    set names {}
-    for {set bit 0} {$bit < $count} {incr bit} {
-        lappend names "$name\[$bit\]"
+# One table for each edge with pins, after a line such as "South edge, west to east:". Each row names a group and
+# its pins, written as ``pin`` or as a range ``bus[first]`` to ``bus[last]``, and a row may go on in the next line
+# with its first column blank. A line of the tables that does not read that way fails.
+proc read_order {path} {
+    set tables {}
+    if {[catch {open $path} stream]} {
+        fail "pin order: $stream"
+        return {}
     }
-    return $names
+    set lines [split [read $stream] \n]
+    close $stream
+    set section [lsearch -exact $lines "Pins and their order"]
+    if {$section < 0} {
+        fail "pin order: [file tail $path] has no section Pins and their order"
+        return {}
+    }
+    set edge {}
+    foreach line [lrange $lines [expr {$section + 2}] end] {
+        if {[regexp {^=+$} $line]} {
+            break
+        }
+        if {[regexp {^(South|North) edge, west to east:$|^(West|East) edge, south to north:$} $line -> first second]} {
+            set edge [string tolower "$first$second"]
+            set borders 0
+            set rows {}
+            continue
+        }
+        if {$edge eq ""} {
+            continue
+        }
+        if {[regexp {^(=+) +=+$} $line -> first_column]} {
+            incr borders
+            set column [expr {[string length $first_column] + 1}]
+            if {$borders == 3} {
+                dict set tables $edge $rows
+                set edge {}
+            }
+            continue
+        }
+        if {$borders != 2} {
+            if {$borders == 0 && [string trim $line] ne ""} {
+                fail "pin order: the $edge edge has no table after its heading ($line)"
+                set edge {}
+            }
+            continue
+        }
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        set group [string trim [string range $line 0 [expr {$column - 1}]]]
+        set text [string range $line $column end]
+        if {$group ne ""} {
+            lappend rows [list $group $text]
+        } elseif {[llength $rows]} {
+            lset rows end 1 "[lindex $rows end 1] $text"
+        } else {
+            fail "pin order: line not understood in the $edge edge table: $line"
+        }
+    }
+    if {$edge ne ""} {
+        fail "pin order: the $edge edge table has no end"
+    }
+
+    set order {}
+    dict for {edge rows} $tables {
+        set groups {}
+        foreach row $rows {
+            lassign $row group text
+            set pins {}
+            foreach item [split $text ,] {
+                set item [string trim $item]
+                if {[regexp {^``([A-Za-z_0-9]+(?:\[[0-9]+\])?)``$} $item -> pin]} {
+                    lappend pins $pin
+                } elseif {[regexp {^``([A-Za-z_0-9]+)\[([0-9]+)\]`` to ``([A-Za-z_0-9]+)\[([0-9]+)\]``$} $item -> \
+                        bus first last_bus last] && $bus eq $last_bus && $first <= $last} {
+                    for {set bit $first} {$bit <= $last} {incr bit} {
+                        lappend pins "$bus\[$bit\]"
+                    }
+                } else {
+                    fail "pin order: cannot read \"$item\" in row $group of the $edge edge table"
+                }
+            }
+            lappend groups [list $group $pins]
+        }
+        dict set order $edge $groups
+    }
+    return $order
 }
 
 proc order {edge axis expected} {
@@ -263,30 +344,37 @@ proc order {edge axis expected} {
                 break
             }
         }
-        fail "$edge edge: pin [expr {$index + 1}] is [lindex $placed $index], the pin order gives [lindex $expected $index]"
+        set found [expr {$index < [llength $placed] ? [lindex $placed $index] : "past the last pin"}]
+        set given [expr {$index < [llength $expected] ? [lindex $expected $index] : "no more pins"}]
+        fail "$edge edge: pin [expr {$index + 1}] is $found, the pin order gives $given"
         return
     }
     puts "CHECK $edge edge: [llength $placed] pins in order"
 }
 
 if {$level eq "linnet_rwb"} {
-    set lanes {}
-    for {set lane 0} {$lane < 8} {incr lane} {
-        set pins [list "hit_valid\[$lane\]"]
-        for {set bit [expr {32 * $lane}]} {$bit < 32 * $lane + 32} {incr bit} {
-            lappend pins "hit_data\[$bit\]"
+    set notes $::env(NOTES)
+    set groups [read_order $notes]
+    foreach edge {south west} {
+        if {![dict exists $groups $edge]} {
+            fail "pin order: [file tail $notes] gives no table for the $edge edge"
         }
-        lappend lanes $pins
     }
-    set south [concat {*}[lrange $lanes 0 3] clk_core clk_hit {*}[lrange $lanes 4 7] clk_link link_valid link_first \
-        [bits link_data 64]]
-    set west [concat clk_bx trg_accept trg_bcr clk_cfg cfg_req cfg_write [bits cfg_addr 8] [bits cfg_wdata 32] cfg_ack \
-        [bits cfg_rdata 32] rst_core_n rst_hit_n rst_link_n rst_bx_n rst_cfg_n scan_en test_mode [bits scan_in 23] \
-        [bits scan_out 23]]
-    order south 1 $south
-    order west 2 $west
-    order north 1 {}
-    order east 2 {}
+    set lanes {}
+    foreach edge {south west north east} axis {1 2 1 2} {
+        set expected {}
+        if {[dict exists $groups $edge]} {
+            foreach group [dict get $groups $edge] {
+                lassign $group name pins
+                lappend expected {*}$pins
+                if {[regexp {^lane ([0-9]+)$} $name -> lane]} {
+                    dict set lanes $lane $pins
+                }
+            }
+            puts "CHECK pin order of the $edge edge: [llength $expected] pins in [llength [dict get $groups $edge]] groups of [file tail $notes]"
+        }
+        order $edge $axis $expected
+    }
 
     # Lanes 2T and 2T+1 under tile T
     set stream [open $views/$level.blocks.tsv]
@@ -305,12 +393,16 @@ if {$level eq "linnet_rwb"} {
     }
     for {set lane 0} {$lane < 8} {incr lane} {
         set tile u_tile[expr {$lane / 2}]
+        if {![dict exists $lanes $lane]} {
+            fail "pin order: no row for lane $lane"
+            continue
+        }
         if {![dict exists $tiles $tile]} {
             fail "no tile $tile in $level.blocks.tsv"
             continue
         }
         lassign [dict get $tiles $tile] x0 x1
-        foreach pin [lindex $lanes $lane] {
+        foreach pin [dict get $lanes $lane] {
             if {[dict exists $position $pin] && ([dict get $position $pin] < $x0 || [dict get $position $pin] > $x1)} {
                 fail "lane $lane pin $pin at x [dict get $position $pin] um is not under $tile ($x0 to $x1 um)"
                 break
