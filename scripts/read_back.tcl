@@ -226,6 +226,35 @@ close $stream
 compare "$level.pins.tsv" $netlist $listed
 compare "$level.pins.tsv supply pins" $supplies $listed_supplies
 
+# Each signal pin of the abstract has the shapes of the pin list, on the same layer and within 0.001 um, so the
+# checks of position below hold for the abstract too.
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set placed 0
+foreach mterm [$master getMTerms] {
+    set pin [$mterm getName]
+    if {[$mterm getSigType] in {POWER GROUND} || ![dict exists $shapes $pin]} {
+        continue
+    }
+    set boxes [concat {*}[lmap mpin [$mterm getMPins] {$mpin getGeometry}]]
+    set listed_shapes [dict get $shapes $pin]
+    if {[llength $boxes] != [llength $listed_shapes]} {
+        fail "$level.lef gives $pin [llength $boxes] shapes, the pin list [llength $listed_shapes]"
+        continue
+    }
+    foreach box $boxes shape $listed_shapes {
+        lassign $shape edge layer x y
+        set box_layer [[$box getTechLayer] getName]
+        set box_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set box_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+        if {$box_layer ne $layer || abs($box_x - $x) > 0.001 || abs($box_y - $y) > 0.001} {
+            fail "$level.lef puts $pin on $box_layer at ([format %.3f $box_x], [format %.3f $box_y]) um, the pin list on $layer at ($x, $y) um"
+        } else {
+            incr placed
+        }
+    }
+}
+puts "CHECK $level.lef: $placed pin shapes where the pin list puts them"
+
 # PIN ORDER
 # Every signal pin is one shape on an edge. The top's order is read from the tables of the integration notes,
 # section Pins and their order, with the bits of each bus counted upwards from west to east or from south to north.
