@@ -35,4 +35,5 @@ r15   linnet_rwb routed       +1.80      0         +0.11     0%         0       
 t7    rwb_tile   synthesis    not run    not run   not run   not run    not run   7 windows: 65,901 cells, 1.469 mm2
 t8    linnet_rwb synthesis    not run    not run   not run   not run    not run   4 windows: 34,482 cells, +765
 a1    rwb_tile   routed       +1.03      0         +0.11     not run    0         antenna FAIL, 1 net spoiled
+a2    linnet_rwb hand-off     not run    not run   not run   not run    not run   read-back, 7 copies FAIL
 ===== ========== ============ ========== ========= ========= ========== ========= ==========================
