@@ -247,10 +247,14 @@ module rwb_trigger_rx_tb;
   end
 
   // PORT REOPENING
-  // Once the bound of the last reset has passed, every clk_bx cycle must write an entry until the next reset. The
-  // bounds count from the pin, whose synchronizer and stages release this unit at least 3 core or 1 clk_bx
-  // periods later, so that lag is taken off.
-  // A write takes the pins of the cycle before it, so a write is missed only from one cycle after the bound.
+  // Every clk_bx edge after open_deadline must write an entry until the next reset. A write stores the pins of the
+  // edge before it. After rst_bx_n the pins of the 8th clk_bx edge after this unit's release are always written,
+  // so every edge from the 9th on writes. The pin's synchronizer releases this unit at the second clk_bx edge
+  // after the pin, which makes 10 edges from the pin.
+  // The bound after rst_core_n counts from the pin, whose synchronizer and stages release this unit at least 3
+  // core periods later, so that lag is taken off, and one cycle is added for the write.
+  localparam int BX_REOPEN = 8;           // clk_bx edges from this unit's release of rst_bx_n
+  int          tighten;                   // clk_bx cycles taken off the rst_bx_n bound, to see the check fail
   realtime     open_deadline;
   realtime     open_until;
   realtime     release_time;
@@ -258,7 +262,16 @@ module rwb_trigger_rx_tb;
   realtime     first_write_delay;
   int          closed_late;
 
+  // The first write after a release of rst_bx_n whose bound is the last deadline
+  logic        bx_watch;
+  int          bx_edge;
+  int          reopen_cases [16];
+  int          latest_reopen;
+
   always @(posedge clk_bx) begin
+    if (bx_watch) begin
+      bx_edge++;
+    end
     if (write_seen) begin
       write_tag++;
       slot_tag[write_slot] = write_tag;
@@ -271,7 +284,16 @@ module rwb_trigger_rx_tb;
         first_write_delay = $realtime - release_time;
         release_known     = 1'b0;
       end
-    end else if (sweep_on && $realtime > open_deadline + 2 * BX_HALF && $realtime < open_until) begin
+      if (bx_watch) begin
+        bx_watch = 1'b0;
+        if (sweep_on) begin
+          reopen_cases[bx_edge < 15 ? bx_edge - 1 : 15]++;
+          if (bx_edge - 1 > latest_reopen) begin
+            latest_reopen = bx_edge - 1;
+          end
+        end
+      end
+    end else if (sweep_on && $realtime > open_deadline && $realtime < open_until) begin
       closed_late++;
     end
   end
@@ -306,7 +328,42 @@ module rwb_trigger_rx_tb;
     master_last = dut.master_state;
   end
 
+  // REQUEST ARRIVAL
+  // Core edges are counted from the release of rst_core_n. arrival_edge is the edge that first samples
+  // request_core high after the reset asserted, 0 when that was during the reset. A flush whose request arrives at
+  // FLAG_EDGE or later counts as one outside a core reset, so in the directed cases below its drops must be flagged
+  // on the first entry after it.
+  localparam int FLAG_EDGE = 4;
+  logic        edge_on;
+  logic        arrival_watch;
+  logic        request_level;
+  int          core_edge;
+  int          arrival_edge;
+  logic        edge_pending;              // first entry after the release not yet checked
+  logic        edge_dropped;
+  int          edge_skipped;
+
+  always @(negedge clk_core) begin
+    request_level = dut.request_core === 1'b1;
+  end
+
+  always @(posedge clk_core) begin
+    if (arrival_watch) begin
+      if (rst_core_n) begin
+        core_edge++;
+      end
+      if (request_level && arrival_edge < 0) begin
+        arrival_edge = rst_core_n ? core_edge : 0;
+      end
+    end
+  end
+
   task automatic check_tag(input int tag);
+    if (edge_pending) begin
+      edge_pending = 1'b0;
+      edge_dropped = entry_dropped;
+      edge_skipped = tag - last_tag - 1;
+    end
     if (last_tag >= 0 && tag <= last_tag) begin
       duplicated++;
       fail($sformatf("entry of write %0d (count %0d) read again after write %0d", tag, entry_count, last_tag));
@@ -314,7 +371,7 @@ module rwb_trigger_rx_tb;
       for (int skipped = last_tag + 1; skipped < tag; skipped++) begin
         if (entry_dropped) begin
           skipped_flagged++;
-        end else if (skipped < cover_tag && reset_since_read) begin
+        end else if (skipped < cover_tag && reset_since_read && !(edge_on && arrival_edge >= FLAG_EDGE)) begin
           skipped_core++;
         end else begin
           lost_unflagged++;
@@ -386,9 +443,10 @@ module rwb_trigger_rx_tb;
       rst_core_n    = 1'b1;
       release_time  = $realtime;
       release_known = 1'b1;
-      bound         = 11 * 2 * BX_HALF - 3 * CORE_PERIOD;
+      bound         = 12 * 2 * BX_HALF - 3 * CORE_PERIOD;
       if (open_deadline < $realtime + bound) begin
         open_deadline = $realtime + bound;
+        bx_watch      = 1'b0;
       end
     end
   endtask
@@ -404,8 +462,10 @@ module rwb_trigger_rx_tb;
       rst_bx_n      = 1'b1;
       release_time  = $realtime;
       release_known = 1'b1;
-      if (open_deadline < $realtime + 7 * 2 * BX_HALF) begin
-        open_deadline = $realtime + 7 * 2 * BX_HALF;
+      if (open_deadline < $realtime + (BX_REOPEN - tighten) * 2 * BX_HALF) begin
+        open_deadline = $realtime + (BX_REOPEN - tighten) * 2 * BX_HALF;
+        bx_edge       = 0;
+        bx_watch      = 1'b1;
       end
     end
   endtask
@@ -524,6 +584,8 @@ module rwb_trigger_rx_tb;
     cut_lows       = 0;
     closed_late    = 0;
     slowest_write  = 0;
+    latest_reopen  = 0;
+    reopen_cases   = '{default: 0};
     traffic        = 1'b1;
     set_enable(1'b1);
     bx_cycles(20);
@@ -551,17 +613,111 @@ module rwb_trigger_rx_tb;
              second_requests, reset_writes, reset_writes_read);
     $display("handshake sweep: %0d cycles closed after the bound, first write at most %0.1f ns after a release",
              closed_late, slowest_write);
+    $display("handshake sweep: after rst_bx_n the first pins written are those of clk_bx edge 6 in %0d cases, 7 in %0d,",
+             reopen_cases[6], reopen_cases[7]);
+    $display("handshake sweep: 8 in %0d, latest %0d (bound %0d)", reopen_cases[8], latest_reopen, BX_REOPEN - tighten);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // LOST-TRIGGER EDGE
+  // ---------------------------------------------------------------------------------------------------------------
+
+  // A core reset alone, from a running handshake, is released in each core cycle around the arrival of the request
+  // that its flush raises. Every clk_bx cycle writes an entry and the core reads none in reset, so each flush drops
+  // entries, and the first entry after the reset must carry entry_dropped exactly when the request arrived at
+  // FLAG_EDGE or later.
+  int          edge_cases [10];
+  int          edge_flags [10];
+
+  task automatic edge_case(input int length, input realtime phase);
+    int guard;
+    int arrival;
+    logic expected;
+    bx_cycles($urandom_range(30, 10));
+    #($urandom_range(24000, 0) * 1ps);
+    core_edge     = 0;
+    arrival_edge  = -1;
+    arrival_watch = 1'b1;
+    rst_core_n    = 1'b0;
+    have_last     = 1'b0;
+    loads_allowed++;
+    #(CORE_MINIMUM + length * CORE_PERIOD + phase);
+    rst_core_n   = 1'b1;
+    edge_pending = 1'b1;
+
+    guard = 0;
+    while (edge_pending && guard < 2000) begin
+      core_cycles(1);
+      guard++;
+    end
+    arrival_watch = 1'b0;
+    if (edge_pending || arrival_edge < 0) begin
+      fail($sformatf("no request (edge %0d) or no entry after a core reset of %0d + 8 cycles", arrival_edge, length));
+      edge_pending = 1'b0;
+      return;
+    end
+
+    arrival  = arrival_edge < 9 ? arrival_edge : 9;
+    expected = arrival_edge >= FLAG_EDGE && edge_skipped > 0;
+    edge_cases[arrival]++;
+    if (edge_dropped) begin
+      edge_flags[arrival]++;
+    end
+    if (edge_skipped == 0) begin
+      fail($sformatf("core reset of %0d + 8 cycles dropped no entry", length));
+    end
+    if (edge_dropped !== expected) begin
+      fail($sformatf("request at core edge %0d after the release, %0d entries dropped, entry_dropped %0b", arrival_edge,
+                     edge_skipped, edge_dropped));
+    end
+    bx_cycles(40);
+    check_rate(20);
+  endtask
+
+  task automatic lost_trigger_edge();
+    realtime phases [3] = '{0.4ns, 3.0ns, 5.6ns};
+    edge_cases = '{default: 0};
+    edge_flags = '{default: 0};
+    traffic    = 1'b1;
+    set_enable(1'b1);
+    bx_cycles(20);
+    edge_on = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      for (int length = 0; length < 8; length++) begin
+        for (int phase = 0; phase < 3; phase++) begin
+          edge_case(length, phases[phase]);
+        end
+      end
+    end
+    edge_on = 1'b0;
+    for (int arrival = 0; arrival < 8; arrival++) begin
+      if (arrival == 0) begin
+        $display("lost-trigger edge: request during the reset, %0d cases, %0d flagged", edge_cases[0], edge_flags[0]);
+      end else begin
+        $display("lost-trigger edge: request at core edge %0d after the release, %0d cases, %0d flagged", arrival,
+                 edge_cases[arrival], edge_flags[arrival]);
+      end
+      if (edge_cases[arrival] == 0 && arrival < FLAG_EDGE + 3) begin
+        fail($sformatf("no case with the request at core edge %0d after the release", arrival));
+      end
+    end
   endtask
 
   initial begin
     errors          = 0;
     sweep_on        = 1'b0;
+    edge_on         = 1'b0;
+    arrival_watch   = 1'b0;
+    edge_pending    = 1'b0;
     tags_on         = 1'b0;
     duplicated      = 0;
     lost_unflagged  = 0;
     skipped_flagged = 0;
     skipped_core    = 0;
     closed_late     = 0;
+    tighten         = 0;
+    bx_watch        = 1'b0;
+    bx_edge         = 0;
     write_tag       = 0;
     read_pending    = 1'b0;
     last_tag        = -1;
@@ -599,6 +755,7 @@ module rwb_trigger_rx_tb;
     for (int index = 0; index < 65536; index++) begin
       recorded[index] = 1'b0;
     end
+    void'($value$plusargs("tighten=%d", tighten));
 
     // RANDOM START
     // Run with +verilator+rand+reset+2 and a seed, so that every flop starts random. Both resets are held as the
@@ -773,6 +930,9 @@ module rwb_trigger_rx_tb;
 
     // HANDSHAKE SWEEP
     handshake_sweep();
+
+    // LOST-TRIGGER EDGE
+    lost_trigger_edge();
     traffic = 1'b0;
     $display("entries %0d, accepts %0d, loads %0d", entries, accepts, loads);
     if (errors == 0) begin
