@@ -1,3 +1,3 @@
 rtl/rwb_clock_gate.sv
-rtl/rwb_sync.sv
+tests/unit/rwb_sync_skew.sv
 rtl/rwb_lane_rx.sv

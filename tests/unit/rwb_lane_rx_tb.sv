@@ -60,6 +60,7 @@ module rwb_lane_rx_tb;
   int          sent_total;
   int          sent_bad;
   int          not_taken;                    // presented while the hit side was stopped
+  bit          sweep_on = 1'b0;
 
   always @(posedge clk_hit) begin
     if (($urandom % 100) < send_percent) begin
@@ -200,11 +201,226 @@ module rwb_lane_rx_tb;
       $error("%s: sent %0d, delivered %0d, channel errors %0d of %0d, drops %0d, not taken %0d",
              phase, sent_total, delivered, errors_seen, sent_bad, drops_seen, not_taken);
       failures++;
-    end else begin
+    end else if (!sweep_on) begin
       $display("%s: sent %0d, delivered %0d, channel errors %0d, drops %0d, not taken %0d",
                phase, sent_total, delivered, errors_seen, drops_seen, not_taken);
     end
     clear_score();
+  endtask
+
+  // ===========================================================================
+  // HANDSHAKE SWEEP
+  // ===========================================================================
+
+  localparam realtime CORE_PERIOD  = 7.8125;
+  localparam realtime CORE_MINIMUM = 8 * CORE_PERIOD;
+  localparam realtime HIT_MINIMUM  = 100.0;
+
+  // RESET DRIVERS
+  // Overlapping holds of one reset merge into one longer reset.
+  int core_holds = 0;
+  int hit_holds  = 0;
+  bit run_watch  = 1'b0;                 // a core reset came and the new run has not started
+
+  task automatic hold_core_reset(input realtime length);
+    core_holds++;
+    rst_core_n = 1'b0;
+    run_watch  = 1'b1;
+    #length;
+    core_holds--;
+    if (core_holds == 0) begin
+      rst_core_n = 1'b1;
+    end
+  endtask
+
+  task automatic hold_hit_reset(input realtime length);
+    hit_holds++;
+    rst_hit_n = 1'b0;
+    #length;
+    hit_holds--;
+    if (hit_holds == 0) begin
+      rst_hit_n = 1'b1;
+    end
+  endtask
+
+  // NEW RUN
+  // A run starts at the clk_core edge at which flush_m falls at the end of a flush after a core reset. A core
+  // reset drops the hits in flight without a count, so the hits that reached the FIFO stage before that edge are
+  // only checked for order and for counts above the losses. Every later hit must be delivered or counted.
+  bit normal_exit;
+  int cut_windows  = 0;
+  int cut_lost     = 0;
+  int cut_counted  = 0;
+  int over_counted = 0;
+
+  always @(negedge clk_core) begin
+    normal_exit = dut.flush && dut.leave && dut.leave_ready && !dut.core_in_reset;
+  end
+
+  always @(posedge clk_core) begin
+    if (run_watch && core_holds == 0 && rst_core_n && normal_exit) begin
+      int missing;
+      run_watch = 1'b0;
+      missing   = skipped + good_sent.size() + sent_bad - errors_seen;
+      if (delivered + errors_seen + drops_seen + not_taken > sent_total || drops_seen > missing) begin
+        $error("cut by a core reset: sent %0d, delivered %0d, channel errors %0d, drops %0d for %0d missing, not taken %0d",
+               sent_total, delivered, errors_seen, drops_seen, missing, not_taken);
+        failures++;
+        over_counted++;
+      end
+      cut_windows++;
+      cut_lost   += missing - drops_seen;
+      cut_counted += drops_seen;
+      clear_score();
+    end
+  end
+
+  // LOW TIME
+  int low_cycles   = 0;
+  int shortest_low = 1000;
+  int cut_lows     = 0;
+  bit in_low       = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (dut.flush === 1'b1) begin
+      if (sweep_on && in_low && low_cycles < 12) begin
+        cut_lows++;
+        if (low_cycles < shortest_low) begin
+          shortest_low = low_cycles;
+        end
+      end
+      low_cycles = 0;
+      in_low     = normal_exit;
+    end else if (in_low) begin
+      low_cycles++;
+    end
+  end
+
+  int hit_requests = 0;
+
+  always @(posedge dut.request) begin
+    hit_requests++;
+  end
+
+  // ONE CASE
+  // initiator: 0 rst_core_n, 1 rst_hit_n. reference: 0 the last cycle before flush_m falls, 1 req_s rises, 2 req_s
+  // falls. The core reset asserts offset core cycles and phase after the reference.
+  int sweep_cases     = 0;
+  int merged_cases    = 0;
+  int second_requests = 0;
+  int retries         = 0;
+
+  task automatic sweep_case(input int initiator, input int reference, input int offset, input realtime phase,
+                            input bit together);
+    int failures_then;
+    int requests_then;
+    int guard;
+    bit found;
+    bit retried;
+    failures_then = failures;
+    requests_then = hit_requests;
+    send_percent  = 70;
+    take_percent  = 40;
+    repeat (20 + $urandom % 40) @(posedge clk_core);
+    #(($urandom % 7000) / 1000.0);
+
+    fork
+      if (initiator == 0) begin
+        hold_core_reset(CORE_MINIMUM);
+      end else begin
+        hold_hit_reset(HIT_MINIMUM);
+      end
+    join_none
+
+    found = 1'b0;
+    guard = 0;
+    while (!found && guard < 2000) begin
+      @(posedge clk_core);
+      #0.1;
+      guard++;
+      case (reference)
+        0: found = dut.flush && dut.leave && dut.leave_ready && !dut.core_in_reset && rst_core_n;
+        1: found = dut.request === 1'b1;
+        default: found = dut.request === 1'b0 && dut.request_done && rst_hit_n;
+      endcase
+    end
+    if (!found) begin
+      $error("sweep reference never reached");
+      failures++;
+    end
+
+    if (reference == 0) begin
+      #((offset + 1) * CORE_PERIOD + phase - 0.1);
+    end else begin
+      #(offset * CORE_PERIOD + phase - 0.1);
+    end
+    if (!rst_core_n) begin
+      merged_cases++;
+    end
+    fork
+      hold_core_reset(CORE_MINIMUM);
+      if (together) begin
+        hold_hit_reset(HIT_MINIMUM);
+      end
+    join_none
+    #1;
+    while (core_holds != 0 || hit_holds != 0) begin
+      @(posedge clk_core);
+    end
+
+    // The handshake must end in a run with the hit side taking hits again.
+    guard   = 0;
+    retried = 1'b0;
+    while (!(!run_watch && !dut.flush && dut.timer == 0 && !dut.flush_due && dut.running) && guard < 4000) begin
+      @(posedge clk_core);
+      #0.1;
+      retried |= dut.flush_due;
+      guard++;
+    end
+    if (guard >= 4000) begin
+      $error("handshake not complete 31 us after the resets (flush %0b, timer %0d, request %0b)", dut.flush,
+             dut.timer, dut.request);
+      failures++;
+    end
+    retries += retried;
+    repeat (100) @(posedge clk_hit);
+    check_exact($sformatf("sweep case %0d", sweep_cases));
+
+    sweep_cases++;
+    if (hit_requests - requests_then > 1) begin
+      second_requests++;
+    end
+    if (failures != failures_then) begin
+      $display("  in case initiator %0d, reference %0d, offset %0d, phase %0.1f ns, together %0b, %0d requests",
+               initiator, reference, offset, phase, together, hit_requests - requests_then);
+    end
+  endtask
+
+  task automatic handshake_sweep();
+    realtime phases [2] = '{1.0, 4.9};
+    drain();
+    clear_score();
+    sweep_on = 1'b1;
+    for (int together = 0; together < 2; together++) begin
+      for (int initiator = 0; initiator < 2; initiator++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          for (int offset = -1; offset <= 13; offset++) begin
+            sweep_case(initiator, 0, offset, phases[phase], together[0]);
+          end
+          for (int reference = 1; reference < 3; reference++) begin
+            for (int offset = 0; offset <= 5; offset++) begin
+              sweep_case(initiator, reference, offset, phases[phase], together[0]);
+            end
+          end
+        end
+      end
+    end
+    sweep_on = 1'b0;
+    $display("handshake sweep: %0d cases (%0d with the core still in reset), %0d cut low times, shortest %0d cycles",
+             sweep_cases, merged_cases, cut_lows, shortest_low);
+    $display("handshake sweep: %0d cases with a second request, %0d with a retry", second_requests, retries);
+    $display("handshake sweep: %0d runs cut by a core reset, %0d hits lost in them without a count, %0d counted, %0d over-counted",
+             cut_windows, cut_lost, cut_counted, over_counted);
   endtask
 
   // SEQUENCE
@@ -291,6 +507,9 @@ module rwb_lane_rx_tb;
 
     $display("longest port closure: %0d clk_hit cycles after rst_hit_n, %0d after rst_core_n",
              closure_worst[0], closure_worst[1]);
+
+    handshake_sweep();
+
     if (failures == 0) begin
       $display("PASS rwb_lane_rx_tb");
     end else begin
