@@ -146,7 +146,7 @@ rst_core_n 62.5 ns    hit lanes 13 clk_hit cycles, triggers 11 clk_bx cycles, li
                       3 core cycles of the core's release
 rst_hit_n  100 ns     hit lanes 9 clk_hit cycles
 rst_link_n 100 ns     link 9 clk_link cycles
-rst_bx_n   200 ns     triggers 8 clk_bx cycles
+rst_bx_n   200 ns     triggers 10 clk_bx cycles
 rst_cfg_n  800 ns     register port 6 clk_cfg cycles
 ========== ========== ==================================================================
 
@@ -161,8 +161,10 @@ What each reset does alone at the ports:
   trigger entry in flight is dropped without a count. After the release a restart of the
   ring follows (about 370 core cycles), during which hits are dropped and counted as lost
   and triggers wait in the pending queue. Event numbers start again at 0, and the first
-  word sent is a header. A register access waits and ``cfg_ack`` rises within 6
-  ``clk_cfg`` cycles after the pin rises.
+  word sent is a header. The first event can carry the lost-trigger flag when the
+  trigger FIFO's flush request reaches the core late, as the Linnet-RWB specification,
+  section Effect of each reset, gives. A register access waits and ``cfg_ack`` rises
+  within 6 ``clk_cfg`` cycles after the pin rises.
 - ``rst_hit_n`` closes the lanes. The lane FIFO entries in flight are dropped and counted
   as lane FIFO drops, and hits that arrive during the reset are dropped and not counted.
   Triggers and the link carry on.
@@ -590,10 +592,10 @@ Known limits of this release
 - The OFFSET upper bound (255 - 6 W - 15) covers isolated windows of every width with
   full bins. Windows delayed behind others near the bound can still lose hits of the
   next turn, which are counted and flagged.
-- A core reset during the low time of the trigger FIFO's or the event buffer's
-  ``flush_m`` cuts that low time short. The handshake still ends on the request already
-  seen, and no word is read or counted twice. The lane FIFOs' case is reached only by
-  the bench's random resets.
+- A core reset during the low time of a FIFO crossing's ``flush_m`` cuts that low time
+  short. The trigger FIFO and the event buffer still end the handshake on the request
+  already seen, and the lane FIFOs on a new request or a repeated flush. No hit, entry
+  or word is read or counted twice.
 - ``cfg_rdata`` changes only at the ``clk_cfg`` edge at which ``cfg_ack`` rises.
 - The latency of ``clk_hit`` to the lane capture registers is an estimate, since the
   latency check measures ``clk_core`` only.

@@ -481,10 +481,19 @@ pointers, because the link's sent pointer still counts the old ring until then. 
 words committed after the release are counted in LINK_DROPPED, and no word is sent twice
 or dropped without a count, apart from those of the reset itself.
 
-The unit benches of the trigger receiver and the event buffer place a core reset of
-minimum length in each core cycle of the low time and of the request's crossing, alone
-and with the partner's reset, and check each of these cases, together with the trigger
-port's reopening bound after ``rst_core_n``.
+For the lane FIFOs the core forgets under its reset the request it had seen, so the flush
+after the reset ends only on a new request. The reader takes the writer's pointers in
+every flush cycle up to the one before ``flush_m`` falls. An S that saw the fall stops
+when it sees ``flush_m`` high again and raises that request. An S that missed the fall
+waits with its request low, so after 15 flush cycles without a request the core drops
+``flush_m`` for its 12-cycle low time without reading, and then raises it again. That S
+runs in the low time and answers the new flush with a request. Hits written during the
+core reset or in that low time are dropped without a count.
+
+The unit benches of the lane receiver, the trigger receiver and the event buffer place a
+core reset of minimum length in each core cycle of the low time and of the request's
+crossing, alone and with the partner's reset, and check each of these cases, together
+with the trigger port's reopening bounds.
 
 Effect of each reset
 --------------------
@@ -522,12 +531,16 @@ dropped by a core reset are therefore not counted. Hits that arrive while the la
 crossing is flushing, or while ``clk_hit`` or ``clk_core`` is in reset, are dropped and
 not counted. A trigger FIFO flush that drops entries sets the lost-trigger flag of the
 next event, because an accept may have been among them. Such accepts are not counted.
-This holds also for the flush that a core reset starts, when its request from ``clk_bx``
-first reaches the core after the third ``clk_core`` edge that follows the rise of
-``rst_core_n``. The core has then left reset, so the flush counts as one outside a core
-reset, and the first event after the reset carries the lost-trigger flag if the flush
-dropped entries. A flush whose request the core sees before then sets no flag, since the
-core restarts anyway.
+This holds also for the flush that a core reset starts, when the core first samples its
+request from ``clk_bx`` at the fourth ``clk_core`` edge after the trigger receiver leaves
+reset or later. In the top that is the eighth edge after the pin rises, because the
+synchronizer and the two release stages take four. The core has then left reset, so the
+flush counts as one outside a core reset, and the first event after the reset carries
+the lost-trigger flag if the flush dropped entries. A flush whose request the core
+samples at the third edge or before sets no flag, since the core restarts anyway. The
+trigger receiver's unit bench releases a core reset in each core cycle around the
+arrival of the request and checks the flag of the first entry on both sides of this
+edge.
 
 Resets may assert and release in any order and overlap in any way. Each flush completes
 on its own, and the restart runs once the core is out of reset and has read an entry.
@@ -582,7 +595,7 @@ taken or dropped. The register port waits instead, since the host holds its requ
      - 13 clk_hit cycles (8 clk_core + 8 clk_hit), then the restart
    * - triggers
      - rst_bx_n
-     - 8 clk_bx cycles (7 clk_bx + 3 clk_core), then the restart
+     - 10 clk_bx cycles (derived below), then the restart
    * - triggers
      - rst_core_n
      - 11 clk_bx cycles (8 clk_core + 8 clk_bx)
@@ -601,6 +614,28 @@ taken or dropped. The register port waits instead, since the host holds its requ
 
 During the restart that follows a core or ``clk_bx`` reset, hits are dropped and counted
 as lost, and triggers wait in the pending queue.
+
+The trigger port's bound after ``rst_bx_n`` follows from the handshake. We count the
+``clk_bx`` edges after the pin rises as B1, B2 and so on, and take each synchronizer of
+the handshake to resolve one edge late at worst.
+
+- The pin's synchronizer releases the trigger receiver at B2, its registered copy of the
+  reset falls at B3, and S drops ``req_s`` at B4, since it has held ``req_s`` and seen
+  ``flush_m`` during the reset.
+- ``req_s`` reaches M 2 or 3 core edges later. M enters its hold at the next edge and
+  drops ``flush_m`` after the 3 hold cycles, which is 5 to 7 core periods (39.1 to
+  54.7 ns) after B4, so after B5 and before B7.
+- The ``clk_bx`` synchronizer takes the fall at B6 or B7 and passes it one or two edges
+  later, and S runs from the edge after that.
+
+The first pins written are therefore those of B8, B9 or B10, and the port is closed for
+at most 10 ``clk_bx`` cycles (250 ns) after the pin rises. It reopens at B8 when both
+synchronizers resolve at their first edge. An overlapping core reset whose own bound ends
+first does not move this bound, because M's settle of 9 cycles after it ends before
+``req_s`` falls, or at most one core cycle later in the earliest case, which still leaves
+``flush_m`` falling before B6. In the handshake sweep of the trigger receiver's unit
+bench (default seed) the first pins written were those of B8 in 52 cases, B9 in 69 and
+B10 in 14, and the bench fails with the bound one cycle shorter.
 
 Clock gating and the clk_core trunk
 ===================================
