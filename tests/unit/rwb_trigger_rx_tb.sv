@@ -251,10 +251,11 @@ module rwb_trigger_rx_tb;
   // edge before it. After rst_bx_n the pins of the 8th clk_bx edge after this unit's release are always written,
   // so every edge from the 9th on writes. The pin's synchronizer releases this unit at the second clk_bx edge
   // after the pin, which makes 10 edges from the pin.
-  // The bound after rst_core_n counts from the pin, whose synchronizer and stages release this unit at least 3
-  // core periods later, so that lag is taken off, and one cycle is added for the write.
+  // The sweep's core resets are 8 core cycles at this unit, shorter than any core reset reaches it in the top, so
+  // they get only a loose deadline from the release. The bound after rst_core_n is checked from the pin in the core
+  // reset reopening cases below.
   localparam int BX_REOPEN = 8;           // clk_bx edges from this unit's release of rst_bx_n
-  int          tighten;                   // clk_bx cycles taken off the rst_bx_n bound, to see the check fail
+  int          tighten;                   // clk_bx cycles taken off both reopening bounds, to see the checks fail
   realtime     open_deadline;
   realtime     open_until;
   realtime     release_time;
@@ -703,6 +704,80 @@ module rwb_trigger_rx_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------------------------------------------
+  // CORE RESET REOPENING
+  // ---------------------------------------------------------------------------------------------------------------
+
+  // Each case drives rst_core_n as the top does for a pin held low for the minimum length. It falls with the pin
+  // and rises just after the fourth core edge that follows the pin rising, which is where the synchronizer and the
+  // two release stages let this unit go. The clk_bx edges are counted from the pin rising, and the pins of every
+  // edge from CORE_REOPEN on must be written.
+  localparam int CORE_REOPEN = 11;        // clk_bx edges from the pin rising
+  localparam int PIN_WINDOW  = 30;        // clk_bx edges watched after the pin rises
+  logic        pin_watch;
+  int          pin_edge;
+  int          pin_closed;                // last edge whose pins were not written
+  int          core_reopen_cases [PIN_WINDOW + 2];
+
+  // A write stores the pins of the edge before it.
+  always @(posedge clk_bx) begin
+    if (pin_watch) begin
+      if (!write_seen && pin_edge > 0) begin
+        pin_closed = pin_edge;
+      end
+      pin_edge++;
+    end
+  end
+
+  task automatic core_pin_case(input realtime offset);
+    int reopen;
+    @(posedge clk_bx);
+    #offset;
+    rst_core_n = 1'b0;
+    have_last  = 1'b0;
+    loads_allowed++;
+    #CORE_MINIMUM;
+    pin_edge   = 0;
+    pin_closed = 0;
+    pin_watch  = 1'b1;
+    repeat (4) @(posedge clk_core);
+    #0.1ns;
+    rst_core_n = 1'b1;
+
+    while (pin_edge <= PIN_WINDOW) begin
+      bx_cycles(1);
+    end
+    pin_watch = 1'b0;
+    reopen    = pin_closed + 1;
+    core_reopen_cases[reopen]++;
+    if (reopen > CORE_REOPEN - tighten) begin
+      fail($sformatf("pins of clk_bx edge %0d after the core reset pin rose were not written (bound %0d)",
+                     pin_closed, CORE_REOPEN - tighten));
+    end
+  endtask
+
+  task automatic core_reopening();
+    int latest;
+    core_reopen_cases = '{default: 0};
+    traffic = 1'b1;
+    set_enable(1'b1);
+    bx_cycles(20);
+    for (int step = 0; step < 2000; step++) begin
+      core_pin_case((step % 200) * 0.125ns);
+    end
+    latest = 0;
+    for (int reopen = 0; reopen <= PIN_WINDOW + 1; reopen++) begin
+      if (core_reopen_cases[reopen] != 0) begin
+        latest = reopen;
+        $display("core reset reopening: pins always written from clk_bx edge %0d after the pin in %0d cases", reopen,
+                 core_reopen_cases[reopen]);
+      end
+    end
+    $display("core reset reopening: latest edge %0d (bound %0d)", latest, CORE_REOPEN - tighten);
+    bx_cycles(10);
+    check_rate(20);
+  endtask
+
   initial begin
     errors          = 0;
     sweep_on        = 1'b0;
@@ -716,6 +791,7 @@ module rwb_trigger_rx_tb;
     skipped_core    = 0;
     closed_late     = 0;
     tighten         = 0;
+    pin_watch       = 1'b0;
     bx_watch        = 1'b0;
     bx_edge         = 0;
     write_tag       = 0;
@@ -933,6 +1009,9 @@ module rwb_trigger_rx_tb;
 
     // LOST-TRIGGER EDGE
     lost_trigger_edge();
+
+    // CORE RESET REOPENING
+    core_reopening();
     traffic = 1'b0;
     $display("entries %0d, accepts %0d, loads %0d", entries, accepts, loads);
     if (errors == 0) begin
