@@ -101,9 +101,10 @@ module rwb_lane_rx_tb;
     end
   end
 
-  // PORT CLOSURE AFTER A RESET
-  // Measured from the release of the later reset to the first cycle in which the hit
-  // side takes hits again.
+  // FIRST RUN AFTER A RESET
+  // Measured from this unit's release of the later reset to the first cycle in which the
+  // hit side runs. The port's bounds count from the pin and are checked in the reopening
+  // cases.
   realtime released_at;
   bit      closed = 1'b0;
   bit      core_last;
@@ -423,10 +424,135 @@ module rwb_lane_rx_tb;
              cut_windows, cut_lost, cut_counted, over_counted);
   endtask
 
+  // ===========================================================================
+  // REOPENING
+  // ===========================================================================
+
+  // Each case drives this unit's reset as the top does for a pin held low for the given time. rst_hit_n rises just
+  // after the second clk_hit edge that follows the pin rising, and rst_core_n just after the fourth core edge, where
+  // the synchronizer and the core's two release stages let the lane go. clk_hit edges are counted from the pin
+  // rising, and the pins of every edge from the bound on must be taken.
+  localparam int HIT_REOPEN  = 11;           // clk_hit edges from the pin rising
+  localparam int CORE_REOPEN = 36;
+  localparam int PIN_WINDOW  = 60;           // clk_hit edges watched after the pin rises
+  int tighten = 0;                           // clk_hit cycles taken off both bounds, to see the checks fail
+  bit pin_watch = 1'b0;
+  int pin_edge;
+  int pin_closed;                            // last edge whose pins were not taken
+  int first_run;                             // first edge whose pins were taken
+  int reopen_cases [2][PIN_WINDOW + 2];      // by reset: 0 rst_hit_n, 1 rst_core_n
+  int run_cases [2][PIN_WINDOW + 2];
+
+  always @(posedge clk_hit) begin
+    if (pin_watch) begin
+      pin_edge++;
+    end
+  end
+
+  // The pins of an edge are taken at the next edge when the hit side runs in between.
+  always @(negedge clk_hit) begin
+    if (pin_watch && pin_edge > 0) begin
+      if (!dut.running) begin
+        pin_closed = pin_edge;
+      end else if (first_run == 0) begin
+        first_run = pin_edge;
+      end
+    end
+  end
+
+  task automatic pin_case(input int core, input realtime length, input realtime offset);
+    int    bound;
+    string name;
+    @(posedge clk_hit);
+    #offset;
+    if (core == 1) begin
+      rst_core_n = 1'b0;
+    end else begin
+      rst_hit_n = 1'b0;
+    end
+    #length;
+    pin_edge   = 0;
+    pin_closed = 0;
+    first_run  = 0;
+    pin_watch  = 1'b1;
+    if (core == 1) begin
+      repeat (4) @(posedge clk_core);
+      #0.1;
+      rst_core_n = 1'b1;
+    end else begin
+      repeat (2) @(posedge clk_hit);
+      #0.1;
+      rst_hit_n = 1'b1;
+    end
+
+    while (pin_edge < PIN_WINDOW) begin
+      @(negedge clk_hit);
+    end
+    pin_watch = 1'b0;
+    reopen_cases[core][pin_closed + 1]++;
+    run_cases[core][first_run]++;
+    bound = (core == 1 ? CORE_REOPEN : HIT_REOPEN) - tighten;
+    name  = core == 1 ? "rst_core_n" : "rst_hit_n";
+    if (pin_closed + 1 > bound) begin
+      $error("pins of clk_hit edge %0d after the %s pin rose were not taken (bound %0d)", pin_closed, name, bound);
+      failures++;
+    end
+  endtask
+
+  task automatic show_cases(input string name, input int core);
+    string counts;
+    int latest;
+    counts = "";
+    latest = 0;
+    for (int edge_index = 1; edge_index <= PIN_WINDOW + 1; edge_index++) begin
+      if (reopen_cases[core][edge_index] != 0) begin
+        counts = {counts, $sformatf(" %0d:%0d", edge_index, reopen_cases[core][edge_index])};
+        latest = edge_index;
+      end
+    end
+    $display("reopening after %s: pins always taken from clk_hit edge (edge:cases)%s, latest %0d (bound %0d)", name,
+             counts, latest, (core == 1 ? CORE_REOPEN : HIT_REOPEN) - tighten);
+    counts = "";
+    for (int edge_index = 0; edge_index <= PIN_WINDOW + 1; edge_index++) begin
+      if (run_cases[core][edge_index] != 0) begin
+        counts = {counts, $sformatf(" %0d:%0d", edge_index, run_cases[core][edge_index])};
+      end
+    end
+    $display("reopening after %s: first pins taken at clk_hit edge (edge:cases)%s", name, counts);
+  endtask
+
+  task automatic reopening();
+    drain();
+    clear_score();
+    reopen_cases = '{default: '{default: 0}};
+    run_cases    = '{default: '{default: 0}};
+    send_percent = 60;
+    take_percent = 100;
+    for (int round = 0; round < 2; round++) begin
+      for (int step = 0; step < 125; step++) begin
+        pin_case(0, HIT_MINIMUM, step * 0.5);
+      end
+    end
+    check_exact("hit reset reopening");
+
+    // A pin longer than the minimum always lets the core miss the lane's request, so it leaves by the retry.
+    send_percent = 60;
+    for (int round = 0; round < 3; round++) begin
+      for (int step = 0; step < 500; step++) begin
+        pin_case(1, round == 0 ? CORE_MINIMUM : 2 * CORE_MINIMUM, step * 0.125);
+      end
+    end
+    drain();
+    clear_score();
+    show_cases("rst_hit_n", 0);
+    show_cases("rst_core_n", 1);
+  endtask
+
   // SEQUENCE
   initial begin
     clear_score();
     failures = 0;
+    void'($value$plusargs("tighten=%d", tighten));
     repeat (12) @(posedge clk_hit);
     rst_hit_n  = 1'b1;
     rst_core_n = 1'b1;
@@ -505,10 +631,12 @@ module rwb_lane_rx_tb;
       check_exact($sformatf("after both resets %0d", run));
     end
 
-    $display("longest port closure: %0d clk_hit cycles after rst_hit_n, %0d after rst_core_n",
+    $display("first run after this unit's release: %0d clk_hit cycles after rst_hit_n, %0d after rst_core_n",
              closure_worst[0], closure_worst[1]);
 
     handshake_sweep();
+
+    reopening();
 
     if (failures == 0) begin
       $display("PASS rwb_lane_rx_tb");
