@@ -535,7 +535,7 @@ module rwb_lane_rx_tb;
     end
     check_exact("hit reset reopening");
 
-    // A pin longer than the minimum always lets the core miss the lane's request, so it leaves by the retry.
+    // At twice the minimum the pin always lets the core miss the lane's request, so the flush ends by the retry.
     send_percent = 60;
     for (int round = 0; round < 3; round++) begin
       for (int step = 0; step < 500; step++) begin
