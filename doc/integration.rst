@@ -141,10 +141,10 @@ first half of each flush handshake from any power-up state.
 ========== ========== ==================================================================
 reset      minimum    ports closed, from the pin rising
 ========== ========== ==================================================================
-rst_core_n 62.5 ns    hit lanes 13 clk_hit cycles, triggers 11 clk_bx cycles, link 14
+rst_core_n 62.5 ns    hit lanes 36 clk_hit cycles, triggers 11 clk_bx cycles, link 14
                       clk_link cycles, and a waiting register access is performed within
                       3 core cycles of the core's release
-rst_hit_n  100 ns     hit lanes 9 clk_hit cycles
+rst_hit_n  100 ns     hit lanes 11 clk_hit cycles
 rst_link_n 100 ns     link 9 clk_link cycles
 rst_bx_n   200 ns     triggers 10 clk_bx cycles
 rst_cfg_n  800 ns     register port 6 clk_cfg cycles
@@ -596,6 +596,11 @@ Known limits of this release
   short. The trigger FIFO and the event buffer still end the handshake on the request
   already seen, and the lane FIFOs on a new request or a repeated flush. No hit, entry
   or word is read or counted twice.
+- After a core reset the lanes stay closed for up to 36 ``clk_hit`` cycles, because the
+  lane FIFO's core side forgets the lane's request under its reset and ends the flush
+  only after a time-out and a second flush. The lanes take hits for about 8 cycles in
+  between, and these hits are dropped without a count. The restart that follows drops
+  hits for about 370 core cycles, counted as lost.
 - ``cfg_rdata`` changes only at the ``clk_cfg`` edge at which ``cfg_ack`` rises.
 - The latency of ``clk_hit`` to the lane capture registers is an estimate, since the
   latency check measures ``clk_core`` only.

@@ -589,16 +589,16 @@ taken or dropped. The register port waits instead, since the host holds its requ
      - closed for at most, from the pin rising
    * - hit lanes
      - rst_hit_n
-     - 9 clk_hit cycles (7 clk_hit + 3 clk_core)
+     - 11 clk_hit cycles (derived below)
    * - hit lanes
      - rst_core_n
-     - 13 clk_hit cycles (8 clk_core + 8 clk_hit), then the restart
+     - 36 clk_hit cycles (derived below), then the restart
    * - triggers
      - rst_bx_n
      - 10 clk_bx cycles (derived below), then the restart
    * - triggers
      - rst_core_n
-     - 11 clk_bx cycles (8 clk_core + 8 clk_bx)
+     - 11 clk_bx cycles (derived below)
    * - link
      - rst_link_n
      - 9 clk_link cycles
@@ -636,6 +636,78 @@ first does not move this bound, because M's settle of 9 cycles after it ends bef
 ``flush_m`` falling before B6. In the handshake sweep of the trigger receiver's unit
 bench (default seed) the first pins written were those of B8 in 52 cases, B9 in 69 and
 B10 in 14, and the bench fails with the bound one cycle shorter.
+
+The flush that a core reset starts runs from the assert, so the trigger port's bound after
+``rst_core_n`` is longest for a pin held low for the minimum of 62.5 ns. We count the
+``clk_bx`` edges from the pin rising as before.
+
+- M raises ``flush_m`` at the second core edge after the pin falls, at most 15.6 ns
+  later and so at least 46.9 ns before the pin rises. The first ``clk_bx`` edge after it
+  is B0 at the latest.
+- The ``clk_bx`` synchronizer passes the rise at B1 or B2. S raises ``req_s`` at the next
+  edge and drops it two edges later, at B5 at the latest.
+- M sees the fall 2 or 3 core edges later, enters its hold at the next edge and drops
+  ``flush_m`` after the 3 hold cycles, 5 to 7 core periods after ``req_s`` falls. M is
+  out of reset by then, because the receiver is released at the fourth core edge after
+  the pin rises and its registered copy of the reset falls two edges later. From B5,
+  ``flush_m`` falls at most 4.7 ns after B7.
+- The ``clk_bx`` synchronizer takes the fall at B8 at the latest and passes it one or two
+  edges later, and S runs from the edge after that.
+
+The first pins written are therefore those of B11 at the latest, and the port is closed
+for at most 11 ``clk_bx`` cycles (275 ns) after the pin rises. This case needs
+``flush_m`` to rise 48.4 to 50 ns before B1, and so the pin to rise less than 3.1 ns
+before B1, and every synchronizer to resolve late. A longer reset moves the flush earlier
+against the pin. Once M has seen the request rise and fall before it leaves reset,
+``flush_m`` falls after the tenth core edge after the pin and the port reopens by B8. The
+trigger receiver's unit bench drives ``rst_core_n`` as the top does for a pin of minimum
+length, in 2,000 cases spread over a ``clk_bx`` period (default seed). The pins were
+always written from B6 in 21 cases, B7 in 404, B8 in 833, B9 in 610, B10 in 129 and B11
+in 3, and the bench fails with the bound one cycle shorter.
+
+The bounds of the hit lanes count the ``clk_hit`` edges from the pin rising as H1, H2 and
+so on, with the same rule. The pins of an edge are taken when the lane's S runs in the
+cycle after it. After ``rst_hit_n`` the lane's handshake runs as follows.
+
+- The pin's synchronizer releases the lane at H2, its registered copy of the reset falls
+  at H3, and S drops ``req_s`` at H4, since it has held ``req_s`` and seen ``flush_m``
+  during the reset.
+- M sees the fall 2 or 3 core edges later, sets its leave flag at the next edge and drops
+  ``flush_m`` at the edge after that, 3 to 5 core periods (23.4 to 39.1 ns) after H4. That
+  is after H5 and at most 1.6 ns after H7.
+- The ``clk_hit`` synchronizer takes the fall at H8 at the latest and passes it one or
+  two edges later. S leaves its wait at the edge after that and runs.
+
+The first pins taken are therefore those of H8 to H11, and the lanes are closed for at
+most 11 ``clk_hit`` cycles (137.5 ns) after the pin rises. In the lane receiver's unit
+bench (default seed, 250 cases at the minimum length over a 62.5 ns sweep of the pin) the
+pins were always taken from H8 in 13 cases, H9 in 120, H10 in 112 and H11 in 5.
+
+After ``rst_core_n`` the lane's M forgets under its reset the request it had seen, as
+described under Core reset in the low time. S raises its request when it sees ``flush_m``
+rise, drops it three cycles later and waits for ``flush_m`` to fall. For a pin shorter
+than 87.5 ns M may still see that request after its release, and the handshake then ends
+as after ``rst_hit_n``, with the first pins taken at H7 to H11. For a longer pin M always
+misses it and leaves by the retry, which sets the bound. We count the core edges from the
+pin rising as C1, C2 and so on.
+
+- The last release stage lets the lane go at C4, and M leaves its reset level at C5. It
+  counts flush cycles without a request from C6 and drops ``flush_m`` for the retry at
+  C21.
+- S runs in the retry's low time. The hits it takes then are dropped without a count
+  when ``flush_m`` rises again at C34, at most 265.6 ns after the pin, so the first
+  ``clk_hit`` edge after the rise is H23 at the latest.
+- S sees the rise at H24 or H25, raises ``req_s`` at the next edge and drops it three
+  edges later, at H29 at the latest. The handshake then ends as after ``rst_hit_n``,
+  where the first pins are taken 7 edges after ``req_s`` falls at the latest.
+
+The first pins taken for good are therefore those of H36 at the latest, and the lanes are
+closed for at most 36 ``clk_hit`` cycles (450 ns) after the pin rises. In the lane
+receiver's unit bench (default seed, 500 cases at the minimum length and 1,000 at twice
+it) the pins were always taken from H7 to H11 in 274 cases in which M saw the request, and
+from H31 in 63 cases, H32 in 313, H33 in 523, H34 in 276, H35 in 47 and H36 in 4 with the
+retry. In the retry cases the first pins taken, in the low time, were those of H15 to H18.
+The bench fails with either bound one cycle shorter.
 
 Clock gating and the clk_core trunk
 ===================================
