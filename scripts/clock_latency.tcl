@@ -79,6 +79,25 @@ proc late {pin} {
 # PORT REGISTERS
 # A tile's input registers are the clk_core flops that its data inputs reach, and its output registers those that
 # reach its outputs. Clocks, resets, scan, test_mode and the tied tile_id are left out.
+proc reached_cells {pins} {
+    set cells {}
+    foreach pin $pins {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    return $cells
+}
+
+proc capture_registers {ports} {
+    return [reached_cells [get_fanout -from [get_ports $ports] -endpoints_only -flat]]
+}
+
+proc launch_registers {ports} {
+    return [reached_cells [get_fanin -to [get_ports $ports] -startpoints_only -flat]]
+}
+
 set input_registers {}
 set output_registers {}
 if {$level eq "rwb_tile"} {
@@ -94,18 +113,21 @@ if {$level eq "rwb_tile"} {
             lappend data_outputs $port
         }
     }
-    foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
-        if {[get_property $pin is_port]} {
-            continue
-        }
-        dict set input_registers [get_full_name [get_cells -of_objects $pin]] 1
-    }
-    foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
-        if {[get_property $pin is_port]} {
-            continue
-        }
-        dict set output_registers [get_full_name [get_cells -of_objects $pin]] 1
-    }
+    set input_registers [reached_cells [get_fanout -from $data_inputs -endpoints_only -flat]]
+    set output_registers [reached_cells [get_fanin -to $data_outputs -startpoints_only -flat]]
+}
+
+# The other clocks are measured at the registers beside their ports: the lanes' inside the tile, and the link
+# word's, the trigger's and the register port's in the band.
+if {$level eq "rwb_tile"} {
+    set port_groups [list \
+        clk_hit "lane capture registers" [capture_registers {hit_valid* hit_data*}]]
+} else {
+    set port_groups [list \
+        clk_link "link output registers" [launch_registers {link_valid link_first link_data*}] \
+        clk_bx "trigger capture registers" [capture_registers {trg_accept trg_bcr}] \
+        clk_cfg "register port capture registers" [capture_registers {cfg_req cfg_write cfg_addr* cfg_wdata*}] \
+        clk_cfg "register port output registers" [launch_registers {cfg_ack cfg_rdata*}]]
 }
 
 # REGIONS
@@ -173,71 +195,133 @@ foreach region $expected {
     }
 }
 
+# OTHER CLOCKS
+# Each group must hold registers of its clock, so that a renamed port or a lost register shows as a failure.
+set port_arrivals {}
+foreach {clock group cells} $port_groups {
+    set arrivals {}
+    foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
+        if {![dict exists $cells [get_full_name [get_cells -of_objects $pin]]]} {
+            continue
+        }
+        set arrival [late $pin]
+        if {$arrival eq ""} {
+            puts "FAIL $clock sink [get_full_name $pin] of $level has no clock arrival"
+            exit 1
+        }
+        lappend arrivals $arrival
+    }
+    if {![llength $arrivals]} {
+        puts "FAIL no $clock register of $level among the $group"
+        exit 1
+    }
+    lappend port_arrivals $clock $group $arrivals
+}
+
 # The tile's sinks come from its database, measured at the same corner from its clock pin, and are shifted
 # by the arrival at each instance's pin.
 set rows {}
-proc row {region count low high} {
+proc row {clock region count low high} {
     global rows corner
-    lappend rows [list $region $corner $count $low $high]
+    lappend rows [list $clock $region $corner $count $low $high]
 }
 
 set all {}
 foreach region $expected {
     set arrivals [dict get $regions $region]
     set all [concat $all $arrivals]
-    row $region [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+    row clk_core $region [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
 }
 set count [llength $all]
 set low [tcl::mathfunc::min {*}$all]
 set high [tcl::mathfunc::max {*}$all]
 if {$level eq "rwb_tile"} {
-    row "whole tile" $count $low $high
+    row clk_core "whole tile" $count $low $high
+    foreach {clock group arrivals} $port_arrivals {
+        row $clock $group [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+    }
 } else {
     set tile_regions {}
     set inside ""
     set tile_rows [open $::env(TILE_ROWS)]
     foreach line [split [read $tile_rows] \n] {
         set fields [split $line \t]
-        if {[lindex $fields 1] ne $corner} {
+        if {[lindex $fields 2] ne $corner} {
             continue
         }
-        if {[lindex $fields 0] eq "whole tile"} {
+        if {[lindex $fields 1] eq "whole tile"} {
             set inside $fields
         } else {
             lappend tile_regions $fields
         }
     }
     close $tile_rows
-    if {$inside eq "" || ![llength $tile_regions]} {
-        puts "FAIL no $corner rows for the tile in $::env(TILE_ROWS)"
+    set tile_clocks [lsort -unique [lmap fields $tile_regions {lindex $fields 0}]]
+    if {$inside eq "" || $tile_clocks ne {clk_core clk_hit}} {
+        puts "FAIL no $corner rows of clk_core and clk_hit for the tile in $::env(TILE_ROWS)"
         exit 1
     }
-    lassign $inside - - tile_count tile_low tile_high
+    lassign $inside - - - tile_count tile_low tile_high
+    set lane_count 0
+    set lane_low ""
+    set lane_high ""
     for {set tile 0} {$tile < 4} {incr tile} {
-        set pin_arrival [late [get_pins u_tile$tile/clk_core]]
-        if {$pin_arrival eq ""} {
-            puts "FAIL u_tile$tile/clk_core has no clock arrival"
-            exit 1
+        foreach clock $tile_clocks {
+            set pin_arrival($clock) [late [get_pins u_tile$tile/$clock]]
+            if {$pin_arrival($clock) eq ""} {
+                puts "FAIL u_tile$tile/$clock has no clock arrival"
+                exit 1
+            }
         }
         foreach fields $tile_regions {
-            lassign $fields region - region_count region_low region_high
-            row "u_tile$tile $region" $region_count [expr {$pin_arrival + $region_low}] \
-                [expr {$pin_arrival + $region_high}]
+            lassign $fields clock region - region_count region_low region_high
+            if {$clock ne "clk_core"} {
+                continue
+            }
+            row clk_core "u_tile$tile $region" $region_count [expr {$pin_arrival(clk_core) + $region_low}] \
+                [expr {$pin_arrival(clk_core) + $region_high}]
         }
-        set tile_min [expr {$pin_arrival + $tile_low}]
-        set tile_max [expr {$pin_arrival + $tile_high}]
-        row "u_tile$tile" $tile_count $tile_min $tile_max
+        set tile_min [expr {$pin_arrival(clk_core) + $tile_low}]
+        set tile_max [expr {$pin_arrival(clk_core) + $tile_high}]
+        row clk_core "u_tile$tile" $tile_count $tile_min $tile_max
         incr count $tile_count
         set low [expr {min($low, $tile_min)}]
         set high [expr {max($high, $tile_max)}]
     }
-    row "whole block" $count $low $high
+    row clk_core "whole block" $count $low $high
+
+    # Lane capture registers, counted from the block's clk_hit pin
+    for {set tile 0} {$tile < 4} {incr tile} {
+        set hit_arrival [late [get_pins u_tile$tile/clk_hit]]
+        foreach fields $tile_regions {
+            lassign $fields clock region - region_count region_low region_high
+            if {$clock ne "clk_hit"} {
+                continue
+            }
+            set tile_min [expr {$hit_arrival + $region_low}]
+            set tile_max [expr {$hit_arrival + $region_high}]
+            row clk_hit "u_tile$tile $region" $region_count $tile_min $tile_max
+            incr lane_count $region_count
+            set lane_low [expr {$lane_low eq "" ? $tile_min : min($lane_low, $tile_min)}]
+            set lane_high [expr {$lane_high eq "" ? $tile_max : max($lane_high, $tile_max)}]
+        }
+    }
+    row clk_hit "all lane capture registers" $lane_count $lane_low $lane_high
+    foreach {clock group arrivals} $port_arrivals {
+        row $clock $group [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+    }
 }
 
 # LIMITS
+# The limits bind clk_core alone. The other clocks' latency is part of their port budgets, which the timing checks
+# hold.
 foreach entry $rows {
-    lassign $entry region - count low high
+    lassign $entry clock region - count low high
     set skew [expr {$high - $low}]
+    if {$clock ne "clk_core"} {
+        puts "$level $clock $region at $corner: [format %.3f $low] to [format %.3f $high] ns, $count sinks"
+        continue
+    }
     verdict [expr {$high <= $max_latency}] \
         "$level $region at $corner: insertion [format %.3f $low] to [format %.3f $high] ns, limit $max_latency"
     if {[regexp {^u_tile[0-9]$} $region] || $region eq "whole tile"} {
@@ -251,8 +335,8 @@ foreach entry $rows {
 
 set file [open $out w]
 foreach entry $rows {
-    lassign $entry region corner count low high
-    puts $file [join [list $region $corner $count [format %.3f $low] [format %.3f $high] \
+    lassign $entry clock region corner count low high
+    puts $file [join [list $clock $region $corner $count [format %.3f $low] [format %.3f $high] \
         [format %.3f [expr {$high - $low}]] $parasitics [file tail $database]] \t]
 }
 close $file

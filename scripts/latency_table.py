@@ -3,15 +3,16 @@ import argparse
 import sys
 import textwrap
 
-HEADER = ("level", "region", "corner", "sinks", "min (ns)", "max (ns)", "skew (ns)")
-BEGIN = ".. clk_core latency table, generated: begin"
-END = ".. clk_core latency table, generated: end"
+HEADER = ("level", "clock", "region", "corner", "sinks", "min (ns)", "max (ns)", "skew (ns)")
+CLOCKS = ("clk_core", "clk_hit", "clk_link", "clk_bx", "clk_cfg")
+BEGIN = ".. clock latency table, generated: begin"
+END = ".. clock latency table, generated: end"
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
-    parser.add_argument("--notes", help="integration notes whose clk_core table is replaced by the top's rows")
+    parser.add_argument("--notes", help="integration notes whose clock latency table is replaced by the top's rows")
     parser.add_argument("rows", nargs="+", help="row files of scripts/clock_latency.tcl, LEVEL.CORNER.rows")
     args = parser.parse_args()
 
@@ -28,18 +29,22 @@ def main():
         if not lines:
             print(f"FAIL clock latency table: {path} is empty")
             sys.exit(1)
-        for region, corner, sinks, low, high, skew, parasitics, database in lines:
-            table.append((level, region, corner, sinks, low, high, skew))
+        for fields in lines:
+            if len(fields) != 9:
+                print(f"FAIL clock latency table: {path} has a line of {len(fields)} fields: {fields}")
+                sys.exit(1)
+            clock, region, corner, sinks, low, high, skew, parasitics, database = fields
+            table.append((level, clock, region, corner, sinks, low, high, skew))
             source = f"{level} from {database}, {parasitics}"
             if source not in sources:
                 sources.append(source)
 
     widths = [max(len(HEADER[column]), *(len(row[column]) for row in table)) for column in range(len(HEADER))]
     rule = " ".join("=" * width for width in widths)
-    lines = ["clk_core latency and skew", "=========================", ""]
-    lines.append("Clock arrival at every clk_core sink, late and rising, with the constraints' 5% derate. "
-                 "A tile row of the top adds the tile's own arrivals, taken from the tile's database at the "
-                 "same corner, to the arrival at that instance's clock pin.")
+    lines = ["Clock latency and skew", "======================", ""]
+    lines.append("Clock arrival at every clk_core sink and at the port registers of the other clocks, late and "
+                 "rising, with the constraints' 5% derate. A tile row of the top adds the tile's own arrivals, "
+                 "taken from the tile's database at the same corner, to the arrival at that instance's clock pin.")
     lines.append("")
     for source in sources:
         lines.append(f"- {source}")
@@ -48,8 +53,8 @@ def main():
     lines += [rule, " ".join(text.ljust(width) for text, width in zip(HEADER, widths)).rstrip(), rule]
     for row in table:
         lines.append(" ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
-    lines += [rule, "", "Limits: insertion delay at most 5.1 ns, skew at most 0.5 ns within a tile and 0.8 ns "
-              "across the block.", ""]
+    lines += [rule, "", "Limits of clk_core: insertion delay at most 5.1 ns, skew at most 0.5 ns within a tile and "
+              "0.8 ns across the block.", ""]
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines))
     print("\n".join(lines[start:-3]))
@@ -57,51 +62,59 @@ def main():
         write_notes(args.notes, table, sources)
 
 
-# The notes take the top's rows, whose latency counts from the block's clk_core pin, one row a region with both
-# corners side by side.
+# The notes take the top's rows, whose latency counts from the block's clock pins, one row a clock and region with
+# both corners side by side.
 def write_notes(path, table, sources):
-    regions = []
+    keys = []
     figures = {}
-    for level, region, corner, sinks, low, high, skew in table:
+    for level, clock, region, corner, sinks, low, high, skew in table:
         if level != "linnet_rwb":
             continue
-        if region not in regions:
-            regions.append(region)
-        figures[(region, corner)] = (sinks, low, high, skew)
-    if not regions:
-        print("FAIL clock latency table: no linnet_rwb rows for the integration notes")
-        sys.exit(1)
-    for region in regions:
+        if (clock, region) not in keys:
+            keys.append((clock, region))
+        figures[(clock, region, corner)] = (sinks, low, high, skew)
+    for clock in CLOCKS:
+        if not any(key[0] == clock for key in keys):
+            print(f"FAIL clock latency table: no linnet_rwb rows of {clock} for the integration notes")
+            sys.exit(1)
+    for clock, region in keys:
         for corner in ("slow", "fast"):
-            if (region, corner) not in figures:
-                print(f"FAIL clock latency table: no {corner} row for {region} in the integration notes")
+            if (clock, region, corner) not in figures:
+                print(f"FAIL clock latency table: no {corner} row for {clock} {region} in the integration notes")
                 sys.exit(1)
-    if regions[-1] != "whole block":
-        print("FAIL clock latency table: the top's rows do not end with the whole block")
+    core_regions = [region for clock, region in keys if clock == "clk_core"]
+    if core_regions[-1] != "whole block":
+        print("FAIL clock latency table: the top's clk_core rows do not end with the whole block")
         sys.exit(1)
+    keys.sort(key=lambda key: CLOCKS.index(key[0]) if key[0] in CLOCKS else len(CLOCKS))
 
     lead = "This table is generated by ``scripts/latency_table.py`` from the clock latency check on " \
         + "; ".join(sources) + "."
     block = [BEGIN, ""] + textwrap.wrap(lead, 88) + ["", ".. list-table::", "   :header-rows: 1",
-             "   :widths: 40 12 15 9 15 9", "", "   * - region", "     - sinks", "     - slow, min to max (ns)",
-             "     - slow skew (ns)", "     - fast, min to max (ns)", "     - fast skew (ns)"]
-    for region in regions:
-        slow = figures[(region, "slow")]
-        fast = figures[(region, "fast")]
-        block += [f"   * - {region}", f"     - {slow[0]}", f"     - {slow[1]} to {slow[2]}", f"     - {slow[3]}",
-                  f"     - {fast[1]} to {fast[2]}", f"     - {fast[3]}"]
+             "   :widths: 10 34 8 15 8 15 8", "", "   * - clock", "     - region", "     - sinks",
+             "     - slow, min to max (ns)", "     - slow skew (ns)", "     - fast, min to max (ns)",
+             "     - fast skew (ns)"]
+    for clock, region in keys:
+        slow = figures[(clock, region, "slow")]
+        fast = figures[(clock, region, "fast")]
+        block += [f"   * - {clock}", f"     - {region}", f"     - {slow[0]}", f"     - {slow[1]} to {slow[2]}",
+                  f"     - {slow[3]}", f"     - {fast[1]} to {fast[2]}", f"     - {fast[3]}"]
     block += ["", END]
+    replace_block(path, BEGIN, END, block, "clock latency table")
 
+
+# The generated lines replace those between the markers, which must appear once each and in order.
+def replace_block(path, begin, end, block, what):
     try:
         with open(path) as handle:
             text = handle.read().split("\n")
     except OSError as error:
-        print(f"FAIL clock latency table: {error}")
+        print(f"FAIL {what}: {error}")
         sys.exit(1)
-    if text.count(BEGIN) != 1 or text.count(END) != 1 or text.index(BEGIN) > text.index(END):
-        print(f"FAIL clock latency table: {path} has no single generated table between its markers")
+    if text.count(begin) != 1 or text.count(end) != 1 or text.index(begin) > text.index(end):
+        print(f"FAIL {what}: {path} has no single generated table between its markers")
         sys.exit(1)
-    text = text[:text.index(BEGIN)] + block + text[text.index(END) + 1:]
+    text = text[:text.index(begin)] + block + text[text.index(end) + 1:]
     with open(path, "w") as handle:
         handle.write("\n".join(text))
 
