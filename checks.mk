@@ -84,8 +84,9 @@ check-clock-gating:
 
 # CLOCK LATENCY AND SKEW
 # After the clock tree or routing, one session a corner and level, on placement estimates unless LATENCY_TILE_SPEF
-# and LATENCY_TOP_SPEF name extracted parasitics. The top's tile rows add the arrivals inside the tile,
-# from the tile's database, to the arrival at each instance's clock pin. The table goes with the hand-off.
+# and LATENCY_TOP_SPEF name extracted parasitics. clk_core is measured at every sink and held to its limits, the
+# other clocks at their port registers. The top's tile rows add the arrivals inside the tile, from the tile's
+# database, to the arrival at each instance's clock pin.
 LATENCY_STAGE ?= cts
 TILE_DATABASE ?= build/rwb_tile/$(LATENCY_STAGE).odb
 TOP_DATABASE ?= build/linnet_rwb/$(LATENCY_STAGE).odb
@@ -100,15 +101,16 @@ check-clock-latency:
 	        TILE_ROWS=$(CHECKS)/latency/rwb_tile.$$corner.rows OUT=$(CHECKS)/latency/$$level.$$corner.rows) || status=1; \
 	    grep -E '^(PASS|FAIL)|rror' $(CHECKS)/latency/$$level.$$corner.log || { echo "FAIL no result in $(CHECKS)/latency/$$level.$$corner.log"; status=1; }; \
 	done; done; \
-	python3 scripts/latency_table.py --out $(CHECKS)/latency/clock_latency.rst $(if $(LATENCY_NOTES),--notes $(LATENCY_NOTES)) $$(for rows in rwb_tile.slow \
+	python3 scripts/latency_table.py --out $(CHECKS)/latency/clock_latency.rst $(if $(TIMING_NOTES),--notes $(TIMING_NOTES)) $$(for rows in rwb_tile.slow \
 	    rwb_tile.fast linnet_rwb.slow linnet_rwb.fast; do ls $(CHECKS)/latency/$$rows.rows 2>/dev/null; done) || status=1; \
 	echo "clock latency: $$(( $$(date +%s) - start )) s, table in $(CHECKS)/latency/clock_latency.rst"; exit $$status
 
 # FLAT TIMING
 # The top linked flat with the tile's netlist in its four instances, each level with its parasitics, timed for
-# setup and hold at the slow and fast corners under the top's func constraints. TILE_SPEF and TOP_SPEF name one file
-# for both corners or a slow and a fast one. check-spef extracts them from a routed database of the stage, or
-# estimates them from the placement of an earlier one.
+# setup and hold at the slow and fast corners under the top's func constraints, with the worst slack of each
+# interface written to the interface slack table. TILE_SPEF and TOP_SPEF name one file for both corners or a slow
+# and a fast one. check-spef extracts them from a routed database of the stage, or estimates them from the placement
+# of an earlier one.
 FLAT_STAGE ?= final
 TILE_FLAT_NETLIST ?= build/rwb_tile/$(FLAT_STAGE).v
 TOP_FLAT_NETLIST ?= build/linnet_rwb/$(FLAT_STAGE).v
@@ -116,10 +118,13 @@ TILE_SPEF ?= $(CHECKS)/spef/rwb_tile.$(FLAT_STAGE).spef
 TOP_SPEF ?= $(CHECKS)/spef/linnet_rwb.$(FLAT_STAGE).spef
 check-flat-timing:
 	@mkdir -p $(CHECKS)/flat
+	@rm -f $(CHECKS)/flat/interfaces.rows
 	@start=$$(date +%s); $(call run_check_pnr,scripts/flat_timing.tcl,$(CHECKS)/flat/flat_timing.log,\
 	    TILE_NETLIST=$(TILE_FLAT_NETLIST) TOP_NETLIST=$(TOP_FLAT_NETLIST) TILE_SPEF="$(TILE_SPEF)" \
 	    TOP_SPEF="$(TOP_SPEF)" OUT=$(CHECKS)/flat); status=$$?; \
-	    grep -E '^(PASS|FAIL|STEP|  )|rror|^unannotated' $(CHECKS)/flat/flat_timing.log; \
+	    grep -E '^(PASS|FAIL|STEP|  |interface )|rror|^unannotated' $(CHECKS)/flat/flat_timing.log; \
+	    $(if $(TIMING_NOTES),python3 scripts/slack_table.py --notes $(TIMING_NOTES) $(CHECKS)/flat/interfaces.rows \
+	        || status=1;) \
 	    echo "flat timing: $$(( $$(date +%s) - start )) s, reports in $(CHECKS)/flat"; \
 	    [ $$status -eq 0 ] && ! grep -q '^FAIL' $(CHECKS)/flat/flat_timing.log
 
@@ -136,10 +141,10 @@ check-spef:
 	done
 
 # AFTER ROUTING
-# The final databases are extracted once, and latency and flat timing read the same parasitics. LATENCY_NOTES names
-# the integration notes whose generated clk_core table the top's rows replace.
+# The final databases are extracted once, and latency and flat timing read the same parasitics. TIMING_NOTES names
+# the integration notes whose generated clock latency and interface slack tables are replaced.
 checks-route:
 	@status=0; $(MAKE) --no-print-directory check-spef || exit 1; \
 	$(MAKE) --no-print-directory check-clock-latency LATENCY_STAGE=$(FLAT_STAGE) LATENCY_TILE_SPEF=$(TILE_SPEF) \
-	    LATENCY_TOP_SPEF=$(TOP_SPEF) LATENCY_NOTES=$(LATENCY_NOTES) || status=1; \
-	$(MAKE) --no-print-directory check-flat-timing || status=1; exit $$status
+	    LATENCY_TOP_SPEF=$(TOP_SPEF) TIMING_NOTES=$(TIMING_NOTES) || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing TIMING_NOTES=$(TIMING_NOTES) || status=1; exit $$status

@@ -157,6 +157,42 @@ foreach corner $CORNERS {
     }
 }
 
+# INTERFACES
+# The worst slack of the paths from or to each interface's pins, for the integration notes.
+set interfaces {
+    lanes {-from {hit_valid* hit_data*}}
+    "link word" {-to {link_valid link_first link_data*}}
+    trigger {-from {trg_accept trg_bcr}}
+    "register port inputs" {-from {cfg_req cfg_write cfg_addr* cfg_wdata*}}
+    "register port outputs" {-to {cfg_ack cfg_rdata*}}
+}
+set rows [open $out/interfaces.rows w]
+foreach {interface ends} $interfaces {
+    lassign $ends direction names
+    foreach corner $CORNERS {
+        set slacks {}
+        foreach side {max min} {
+            set paths [find_timing_paths $direction [get_ports $names] -path_delay $side -corner $corner \
+                -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $paths]} {
+                puts "FAIL no $side path [string trimleft $direction -] the $interface at $corner"
+                incr failures
+                lappend slacks ""
+                continue
+            }
+            lappend slacks [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+        }
+        lassign $slacks setup hold
+        if {$setup ne "" && $hold ne ""} {
+            puts [format "interface %s at %s: setup %.3f ns, hold %.3f ns" $interface $corner $setup $hold]
+            puts $rows [join [list $interface $corner [format %.3f $setup] [format %.3f $hold] \
+                [file tail [corner_file TOP_SPEF $corner]] [file tail [corner_file TILE_SPEF $corner]]] \t]
+        }
+    }
+}
+close $rows
+step interfaces
+
 if {$failures} {
     exit 1
 }
