@@ -11,7 +11,7 @@ RELEASE ?=
 SIGNOFF_JOBS_rwb_tile := 6
 SIGNOFF_JOBS_linnet_rwb := 8
 SIGNOFF_MAKE := $(MAKE) --no-print-directory PNR_THREADS=8 SYNTH_THREADS=8 CHECK_THREADS=2 SIM_THREADS=2 \
-	CHECK_STAGE=final FLAT_STAGE=final VIEW_STAGE=final LATENCY_NOTES=doc/integration.rst
+	CHECK_STAGE=final FLAT_STAGE=final VIEW_STAGE=final TIMING_NOTES=doc/integration.rst
 
 # SIGNOFF_ONLY narrows both sign-off runs to some checks or groups, and SIGNOFF_CHECKS the project checks, to try the
 # target out. A narrowed run is partial, records nothing and leaves the whole runs' reports alone.
@@ -111,6 +111,6 @@ signoff:
 # The hand-off is built only after a release sign-off that passes, and is read back before it is taken.
 release:
 	$(MAKE) --no-print-directory signoff RELEASE=1
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff HANDOFF_NOTES=doc/integration.rst
 	$(MAKE) --no-print-directory handoff-check
 	$(MAKE) --no-print-directory build/rwb_tile/outline.png build/linnet_rwb/outline.png
