@@ -43,14 +43,21 @@ HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)
 	$(HANDOFF)/$(1)/$(1).fast.spef
 endef
 
-# Constraints as sign-off reads them, with the port budgets' reference pins of the corner's parasitics.
+# Constraints as sign-off reads them, with the port budgets' reference pins of the corner's parasitics. The session
+# also writes how far each reference pin's arrival lies from its clock's mean, on these parasitics and on those of
+# the level's whole sign-off run where they exist.
+HANDOFF_SIGNOFF_CORNER_slow := slow_1p08V_125C
+HANDOFF_SIGNOFF_CORNER_typ := typ_1p20V_25C
+HANDOFF_SIGNOFF_CORNER_fast := fast_1p32V_m40C
 define handoff_sdc
 $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: $(call handoff_spef,$(1),$(3)) build/$(1)/final.odb constraints/$(1).sdc \
 		constraints/$(1).$(2).sdc flow/handoff.tcl $$(FLOW_COMMON) $$($(1)_VIEWS)
 	$$(call run_pnr,$(1),handoff,handoff.$(2).$(3),HANDOFF_JOB=$(3) HANDOFF_MODE=$(2) HANDOFF_VIEW=sdc \
-	    HANDOFF_SPEF=$(call handoff_spef,$(1),$(3)) $$(call handoff_env,$(1)))
+	    HANDOFF_SPEF=$(call handoff_spef,$(1),$(3)) \
+	    HANDOFF_SIGNOFF_SPEF=build/signoff/$(1)/parasitics/$(HANDOFF_SIGNOFF_CORNER_$(3)).spef $$(call handoff_env,$(1)))
 
 HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc
+HANDOFF_REFERENCES += $(HANDOFF_WORK)/$(1).$(2).$(3).reference.tsv
 endef
 
 define handoff_liberty_linnet_rwb
@@ -75,11 +82,18 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty_$(level),$(level),$(corner))) \
 	    $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
+# REFERENCE PINS
+# HANDOFF_NOTES names the integration notes whose generated reference pin table is replaced. The notes need the
+# offsets on sign-off's parasitics too, so that table is written only after a whole sign-off run of both levels.
+HANDOFF_NOTES ?=
+$(HANDOFF_WORK)/reference_pins.tsv: $(filter %.sdc,$(HANDOFF_FILES)) scripts/reference_table.py
+	python3 scripts/reference_table.py --out $@ $(if $(HANDOFF_NOTES),--notes $(HANDOFF_NOTES)) $(HANDOFF_REFERENCES)
+
 # The sessions run on a fixed number of threads, which the flow's stages before them do not take up.
 $(HANDOFF_FILES) $(HANDOFF_WORK)/%: private PNR_THREADS = $(HANDOFF_THREADS)
 
 .PHONY: handoff handoff-check
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) $(HANDOFF_WORK)/reference_pins.tsv
 
 # READ-BACK
 # Each level's views are read again in a fresh timer session for every mode and corner, and once more for the

@@ -89,7 +89,66 @@ if {$::env(HANDOFF_VIEW) eq "sdc"} {
     puts $sdc "set_units -time ns -capacitance pF"
     puts -nonewline $sdc $text
     close $sdc
-    puts "VIEWS $level $mode $corner: constraints on [file tail $::env(HANDOFF_SPEF)]"
+
+    # Reference pins
+    # Each port delay counts from one register's clock pin, where the budget counts from the mean arrival of its
+    # clock. How far the two lie apart is written for the integration notes, on these parasitics and, where
+    # HANDOFF_SIGNOFF_SPEF names sign-off's extraction of the corner, on that one too. The pin's arrival is taken
+    # midway between its early and late arrival, which undoes the symmetric derates, as the mean does.
+    set reference_start [clock seconds]
+    array set reference {}
+    array set referenced {}
+    foreach line [split $text \n] {
+        if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]} \
+            $line -> direction clock pin port]} {
+            lappend reference($clock) $pin
+            lappend referenced($clock) $port
+        }
+    }
+    proc offset {clock name} {
+        set pin [get_pins -quiet $name]
+        set early [expr {[llength $pin] == 1 ? [get_property $pin arrival_min_rise] : ""}]
+        set late [expr {[llength $pin] == 1 ? [get_property $pin arrival_max_rise] : ""}]
+        if {$early eq "" || $late eq "" || $late > 1e20} {
+            puts "FAIL reference pin $name of $clock has no clock arrival"
+            exit 1
+        }
+        return [list [expr {($early + $late) / 2.0}] [mean_clock_arrival $clock]]
+    }
+
+    set clocks [lsort [array names reference]]
+    foreach clock $clocks {
+        set pins [lsort -unique $reference($clock)]
+        if {[llength $pins] != 1} {
+            puts "FAIL the port delays of $clock name [llength $pins] reference pins: $pins"
+            exit 1
+        }
+        set reference($clock) [lindex $pins 0]
+        set handoff($clock) [offset $clock $reference($clock)]
+        set signoff($clock) {- -}
+    }
+    set signoff_spef [expr {[info exists ::env(HANDOFF_SIGNOFF_SPEF)] ? $::env(HANDOFF_SIGNOFF_SPEF) : ""}]
+    if {$signoff_spef ne "" && [file exists $signoff_spef]} {
+        read_spef $signoff_spef
+        foreach clock $clocks {
+            set signoff($clock) [offset $clock $reference($clock)]
+        }
+    }
+
+    set offsets [open $work/$level.$mode.$corner.reference.tsv w]
+    foreach clock $clocks {
+        set ports [lsort -unique $referenced($clock)]
+        set groups [join [lsort -unique [lmap port $ports {regsub {_.*} $port {_*}}]] {, }]
+        set figures [lmap value [concat $handoff($clock) $signoff($clock)] \
+            {expr {$value eq "-" ? "-" : [format %.5f $value]}}]
+        puts $offsets [join [list $level $mode $corner $clock $reference($clock) {*}$figures [llength $ports] \
+            $groups] \t]
+        puts "REFERENCE $level $mode $corner $clock: $reference($clock), arrival and mean [join $figures { }] ns,\
+            [llength $ports] ports ($groups)"
+    }
+    close $offsets
+    puts "VIEWS $level $mode $corner: constraints on [file tail $::env(HANDOFF_SPEF)],\
+        reference pins in [expr {[clock seconds] - $reference_start}] s"
     exit
 }
 
