@@ -69,7 +69,7 @@ HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(2).lib
 endef
 
 # The tile ships the views that the top was balanced to and signed off with. A model timed again on the scaled
-# parasitics would differ from them by about 0.04 ns of clock insertion at the slow corner.
+# parasitics would differ from them by 0.04 to 0.06 ns of clock insertion at the slow corner.
 define handoff_liberty_rwb_tile
 $(HANDOFF)/$(1)/$(1)_$(2).lib: build/rwb_tile/views/rwb_tile_$(2).lib
 	@mkdir -p $$(@D)
