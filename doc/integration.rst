@@ -100,20 +100,18 @@ resets are asserted.
    * - clk_core
      - 128 MHz
      - chip clock generator
-     - middle of the south edge. The block's insertion delay is 2.739 to 3.273 ns at
-       the slow corner and 1.215 to 1.478 ns at the fast one (r14), within the specified
-       5.1 ns.
+     - middle of the south edge, with an insertion delay of at most 5.1 ns
    * - clk_hit
      - 80 MHz
      - link block receivers
-     - south edge beside ``clk_core``, with a latency to the lane capture registers of
-       about 2 ns or less (estimate), since their hold check sees the lanes 2.0 ns after
-       the pin edge
+     - south edge beside ``clk_core``. The lanes are timed against the pin, so the latency
+       to the lane capture registers is part of their budget.
    * - clk_link
      - 80 MHz
      - link block serializer
      - south edge beside the link word. The word must be out 5.6 ns before the next
-       edge, which leaves about 6.5 ns for latency and clock-to-output.
+       edge, timed against the pin, so the latency to the link output registers is part
+       of the budget.
    * - clk_bx
      - 40 MHz
      - bunch clock
@@ -124,10 +122,10 @@ resets are asserted.
      - west edge
 
 Skew of ``clk_core`` is at most 0.8 ns across the block and 0.5 ns within a tile. The
-latency check measured 0.534 ns across the block and 0.269 ns within each tile at the
-slow corner (r14). The block's timing views include its clock tree in every arc, so the
-chip balances its ``clk_core`` tree to the block's pin. The clk_core latency by region is
-given in the section clk_core latency and skew below.
+block's timing views include its clock trees in every arc, so the chip balances each tree
+to the block's pin. The measured latency of every clock is given in the section Clock
+latency and skew below, and the slack left at each interface in the section Interface
+slack.
 
 Resets
 ======
@@ -241,8 +239,10 @@ The files below were built from the final layouts of release 1.0 in run r14, whe
      - abstract with the signal pins, the supply pins and every routing layer blocked over
        the die
    * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing model of mode ``func``, each written in a session with its corner alone and
-       without a driving cell on the clock ports
+     - timing model of mode ``func``, each written in a session with its corner alone.
+       The tile's are the views that the top was built and signed off with, written
+       without a driving cell on any port. The top's are written without a driving cell
+       on the clock ports.
    * - ``<level>.slow.spef``, ``<level>.fast.spef``
      - extracted parasitics of the routed layout
    * - ``<level>.<mode>.<corner>.sdc``
@@ -254,8 +254,10 @@ The files below were built from the final layouts of release 1.0 in run r14, whe
 
 The extraction rules hold one model. We extract the layout once and scale each
 capacitance by 1.12 for the slow file and by 0.88 for the fast one, which are the factors
-that sign-off applies to its extraction. The typical Liberty is timed on the unscaled
-extraction.
+that sign-off applies to its extraction. The top's Liberty and both levels' constraints
+are timed on these files, and the typical ones on the unscaled extraction. The tile's
+Liberty comes from the flow's views, which time every corner on the unscaled extraction
+(see the notes below).
 
 Our constraints count the port budgets from the mean ``clk_core`` (or other clock) arrival
 at the registers, through a helper of the sign-off installation that the chip's timer does
@@ -269,21 +271,160 @@ count in other units stops at once.
 
 We compared the twelve files with the constraints that sign-off timed on the same layouts.
 Apart from the order of the exceptions and the unit in which sign-off records the 20 fF
-loads, they hold the same commands and values. The reference pins are the same at the
-typical corner. At the slow and fast corners most of them name another register, since
-the register nearest the mean arrival is chosen on our extraction and sign-off's differs
-slightly. We have not measured how far the two registers' arrivals lie apart.
+loads, they hold the same commands and values. On the views of release 1.0 most
+reference pins name another register than sign-off's at every corner, the typical one
+included, since the register nearest the mean arrival is chosen on our extraction and
+sign-off's extraction differs from it. At the typical corner, where neither is scaled,
+sign-off's extraction gives the tile's ``clk_core`` sinks a mean arrival 0.053 ns later
+than ours (1.210 against 1.157 ns, run r16).
+
+Every port delay of one clock names the same pin. The table below gives, for each level,
+mode and clock, how far that pin's arrival lies from the mean arrival of its clock (the
+pin's arrival less the mean). The pin's arrival is taken midway between its early and
+late arrival, which undoes the constraints' symmetric 5% derates as the mean does. Each
+entry is measured on the parasitics that the file was written with, and then on those of
+the level's sign-off run at the same corner. The ports column counts the port
+delays' ports and their groups. The lanes and the link word are counted from the pin in
+``func``, so their clocks name a reference pin only for the scan ports there. ``make
+release`` writes the table, since it passes ``HANDOFF_NOTES`` to ``make handoff``. The
+table below was written in run r16 on the views of release 1.0.
+
+.. reference pin table, generated: begin
+
+This table is generated by ``scripts/reference_table.py`` from the constraints that
+``make handoff`` writes. Each entry gives the offset on the hand-off's parasitics of the
+corner, then on those of the level's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 10 34 12 12 12
+
+   * - level
+     - mode
+     - clock
+     - ports
+     - slow (ps)
+     - typ (ps)
+     - fast (ps)
+   * - linnet_rwb
+     - func
+     - clk_bx
+     - 4 (scan_*, trg_*)
+     - +0.0 / +1.8
+     - +0.1 / +2.9
+     - +0.0 / +2.7
+   * - linnet_rwb
+     - func
+     - clk_cfg
+     - 77 (cfg_*, scan_*)
+     - +0.2 / +0.5
+     - +0.1 / +0.4
+     - -0.1 / +0.5
+   * - linnet_rwb
+     - func
+     - clk_core
+     - 30 (scan_*)
+     - +0.0 / -24.5
+     - +0.0 / +31.9
+     - -0.0 / -48.4
+   * - linnet_rwb
+     - func
+     - clk_hit
+     - 10 (scan_*)
+     - +0.5 / +2.3
+     - +1.0 / +2.7
+     - +1.3 / +2.9
+   * - linnet_rwb
+     - func
+     - clk_link
+     - 2 (scan_*)
+     - -4.1 / +3.1
+     - +0.3 / +9.2
+     - -0.1 / +0.7
+   * - linnet_rwb
+     - shift
+     - clk_bx
+     - 4 (scan_*, trg_*)
+     - +0.0 / +1.8
+     - +0.1 / +2.9
+     - +0.0 / +2.7
+   * - linnet_rwb
+     - shift
+     - clk_cfg
+     - 77 (cfg_*, scan_*)
+     - +0.2 / +0.5
+     - +0.1 / +0.4
+     - -0.1 / +0.5
+   * - linnet_rwb
+     - shift
+     - clk_core
+     - 30 (scan_*)
+     - +0.0 / -24.5
+     - +0.0 / +31.9
+     - -0.0 / -48.4
+   * - linnet_rwb
+     - shift
+     - clk_hit
+     - 274 (hit_*, scan_*)
+     - +0.5 / +2.3
+     - +1.0 / +2.7
+     - +1.3 / +2.9
+   * - linnet_rwb
+     - shift
+     - clk_link
+     - 68 (link_*, scan_*)
+     - -4.1 / +3.1
+     - +0.3 / +9.2
+     - -0.1 / +0.7
+   * - rwb_tile
+     - func
+     - clk_core
+     - 174 (bin_*, cfg_*, rd_*, rst_*, scan_*, stat_*, tile_*, win_*)
+     - +0.0 / +0.8
+     - +0.0 / -7.4
+     - +0.0 / +1.9
+   * - rwb_tile
+     - func
+     - clk_hit
+     - 3 (rst_*, scan_*)
+     - +0.0 / -7.2
+     - +0.0 / +0.7
+     - +0.0 / +7.7
+   * - rwb_tile
+     - shift
+     - clk_core
+     - 173 (bin_*, cfg_*, rd_*, scan_*, stat_*, tile_*, win_*)
+     - +0.0 / +0.8
+     - +0.0 / -7.4
+     - +0.0 / +1.9
+   * - rwb_tile
+     - shift
+     - clk_hit
+     - 68 (hit_*, scan_*)
+     - +0.0 / -7.2
+     - +0.0 / +0.7
+     - +0.0 / +7.7
+
+.. reference pin table, generated: end
 
 Note the following about the views:
 
-- The tile's hand-off Liberty is timed on the scaled parasitics, while the top was signed
-  off with the tile's build views from the unscaled extraction. The slow clock insertion of
-  the tile's model is about 0.04 ns later than in those views, and the fast one about
-  0.02 ns earlier.
+- The tile's Liberty files are copies of the flow's views of the tile, which the top was
+  built with and signed off with, so the top's netlist is timed in the chip on the same
+  tile models as in sign-off. Those views time the slow and fast corners on the unscaled
+  extraction. In a model of the tile timed on the hand-off's scaled parasitics, as
+  release 1.0 shipped it, the ``clk_core`` insertion at the smallest clock slew is 0.042
+  (earliest) to 0.063 ns (latest) later at the slow corner and 0.019 to 0.027 ns earlier
+  at the fast one. Timed with those models in place of the views, the top's
+  sign-off slack and electrical checks (run r16) passed with the recorded worst slack
+  unchanged, setup +1.490 ns and hold +0.090 ns. The worst setup moved from +5.107 to
+  +5.097 ns at the fast corner in ``func`` and from +23.250 to +23.058 ns at the slow
+  corner in ``shift``. The record holds the worst slack, which did not move, so the
+  difference lies within its 2%.
 - The timing models leave out the exceptions that have ``-to``, which are the clock
   crossings inside each level.
-- The clk_core latency table is written by ``make checks-route`` and is not copied into
-  ``build/handoff/``.
+- The clock latency and interface slack tables are written by ``make checks-route`` and
+  are not copied into ``build/handoff/``.
 
 Read-back
 ---------
@@ -341,11 +482,11 @@ We ran the check once on each of three scratch copies of these views, with
 The checks of lanes under their tiles and of ``clk_core`` at the middle of the edge were not
 run on a spoiled copy.
 
-clk_core latency and skew
-=========================
+Clock latency and skew
+======================
 
-Latency is counted from the block's ``clk_core`` pin to each clock pin, late and rising,
-at the slow and fast corners with the constraints' 5% derate. The rows follow the
+Latency is counted from the block's clock pin to each clock pin, late and rising, at the
+slow and fast corners with the constraints' 5% derate. The ``clk_core`` rows follow the
 regions of the layout:
 
 - the band's flops in three regions by unit (west: trigger, registers and windows,
@@ -357,14 +498,28 @@ regions of the layout:
   flops and the whole tile,
 - the whole block last.
 
-A tile's rows add the arrivals inside the tile, measured in the tile's database from its
-clock pin at the same corner, to the arrival at that instance's pin. The limits are
-given in Clocks above. ``make checks-route`` measures the rows on the final layouts, and
-``scripts/latency_table.py --notes doc/integration.rst`` writes them into the table
-below, which it replaces whole. The table below was written by ``make signoff`` in the
-release run r14, on the final layouts of release 1.0.
+The other clocks are measured at the registers beside their ports:
 
-.. clk_core latency table, generated: begin
+- ``clk_hit`` at the lane capture registers, the flops inside each tile that the lane
+  inputs reach,
+- ``clk_link`` at the link output registers, the flops that reach the link word,
+- ``clk_bx`` at the trigger capture registers, the flops that ``trg_accept`` and
+  ``trg_bcr`` reach,
+- ``clk_cfg`` at the register port's capture registers (reached from its inputs) and its
+  output registers (those that reach ``cfg_ack`` and ``cfg_rdata``).
+
+A tile's rows add the arrivals inside the tile, measured in the tile's database from its
+clock pin at the same corner, to the arrival at that instance's pin. Only ``clk_core`` has
+limits, given in Clocks above. The latency of the other clocks is part of their port
+budgets, which the interface slack below shows to be met. Both corners are timed on one
+extraction of each final layout, without the corner factors of the hand-off's
+parasitics. ``make checks-route`` measures the rows on the final layouts, and
+``scripts/latency_table.py --notes doc/integration.rst`` writes them into the table
+below, which it replaces whole, as ``make signoff`` does. The table below was written in
+run r16 on the final layouts of release 1.0, and its ``clk_core`` rows equal those of
+r14.
+
+.. clock latency table, generated: begin
 
 This table is generated by ``scripts/latency_table.py`` from the clock latency check on
 rwb_tile from final.odb, SPEF rwb_tile.final.spef; linnet_rwb from final.odb, SPEF
@@ -372,172 +527,318 @@ linnet_rwb.final.spef.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 15 9 15 9
+   :widths: 10 34 8 15 8 15 8
 
-   * - region
+   * - clock
+     - region
      - sinks
      - slow, min to max (ns)
      - slow skew (ns)
      - fast, min to max (ns)
      - fast skew (ns)
-   * - band west (trigger, registers, windows)
+   * - clk_core
+     - band west (trigger, registers, windows)
      - 1291
      - 3.050 to 3.210
      - 0.160
      - 1.318 to 1.394
      - 0.075
-   * - band middle (tracker, reclaimer, merge)
+   * - clk_core
+     - band middle (tracker, reclaimer, merge)
      - 5332
      - 3.025 to 3.244
      - 0.218
      - 1.314 to 1.478
      - 0.164
-   * - band east (event buffer, link)
+   * - clk_core
+     - band east (event buffer, link)
      - 168
      - 3.072 to 3.242
      - 0.170
      - 1.337 to 1.425
      - 0.088
-   * - band tile ports
+   * - clk_core
+     - band tile ports
      - 666
      - 3.043 to 3.273
      - 0.229
      - 1.327 to 1.476
      - 0.149
-   * - event-buffer SRAM clock pins
+   * - clk_core
+     - event-buffer SRAM clock pins
      - 2
      - 2.992 to 3.138
      - 0.146
      - 1.303 to 1.365
      - 0.062
-   * - u_tile0 bank SRAM clock pins
+   * - clk_core
+     - u_tile0 bank SRAM clock pins
      - 4
      - 2.747 to 2.770
      - 0.023
      - 1.218 to 1.223
      - 0.005
-   * - u_tile0 input registers
+   * - clk_core
+     - u_tile0 input registers
      - 64
      - 2.897 to 2.959
      - 0.062
      - 1.268 to 1.289
      - 0.021
-   * - u_tile0 output registers
+   * - clk_core
+     - u_tile0 output registers
      - 99
      - 2.864 to 2.981
      - 0.117
      - 1.270 to 1.312
      - 0.042
-   * - u_tile0 other flops
+   * - clk_core
+     - u_tile0 other flops
      - 7672
      - 2.818 to 3.016
      - 0.198
      - 1.248 to 1.324
      - 0.076
-   * - u_tile0
+   * - clk_core
+     - u_tile0
      - 7839
      - 2.747 to 3.016
      - 0.269
      - 1.218 to 1.324
      - 0.106
-   * - u_tile1 bank SRAM clock pins
+   * - clk_core
+     - u_tile1 bank SRAM clock pins
      - 4
      - 2.739 to 2.762
      - 0.023
      - 1.215 to 1.220
      - 0.005
-   * - u_tile1 input registers
+   * - clk_core
+     - u_tile1 input registers
      - 64
      - 2.889 to 2.951
      - 0.062
      - 1.265 to 1.286
      - 0.021
-   * - u_tile1 output registers
+   * - clk_core
+     - u_tile1 output registers
      - 99
      - 2.856 to 2.973
      - 0.117
      - 1.267 to 1.309
      - 0.042
-   * - u_tile1 other flops
+   * - clk_core
+     - u_tile1 other flops
      - 7672
      - 2.810 to 3.008
      - 0.198
      - 1.245 to 1.321
      - 0.076
-   * - u_tile1
+   * - clk_core
+     - u_tile1
      - 7839
      - 2.739 to 3.008
      - 0.269
      - 1.215 to 1.321
      - 0.106
-   * - u_tile2 bank SRAM clock pins
+   * - clk_core
+     - u_tile2 bank SRAM clock pins
      - 4
      - 2.769 to 2.792
      - 0.023
      - 1.252 to 1.257
      - 0.005
-   * - u_tile2 input registers
+   * - clk_core
+     - u_tile2 input registers
      - 64
      - 2.919 to 2.981
      - 0.062
      - 1.302 to 1.323
      - 0.021
-   * - u_tile2 output registers
+   * - clk_core
+     - u_tile2 output registers
      - 99
      - 2.886 to 3.003
      - 0.117
      - 1.304 to 1.346
      - 0.042
-   * - u_tile2 other flops
+   * - clk_core
+     - u_tile2 other flops
      - 7672
      - 2.840 to 3.038
      - 0.198
      - 1.282 to 1.358
      - 0.076
-   * - u_tile2
+   * - clk_core
+     - u_tile2
      - 7839
      - 2.769 to 3.038
      - 0.269
      - 1.252 to 1.358
      - 0.106
-   * - u_tile3 bank SRAM clock pins
+   * - clk_core
+     - u_tile3 bank SRAM clock pins
      - 4
      - 2.804 to 2.827
      - 0.023
      - 1.260 to 1.265
      - 0.005
-   * - u_tile3 input registers
+   * - clk_core
+     - u_tile3 input registers
      - 64
      - 2.954 to 3.016
      - 0.062
      - 1.310 to 1.331
      - 0.021
-   * - u_tile3 output registers
+   * - clk_core
+     - u_tile3 output registers
      - 99
      - 2.921 to 3.038
      - 0.117
      - 1.312 to 1.354
      - 0.042
-   * - u_tile3 other flops
+   * - clk_core
+     - u_tile3 other flops
      - 7672
      - 2.875 to 3.073
      - 0.198
      - 1.290 to 1.366
      - 0.076
-   * - u_tile3
+   * - clk_core
+     - u_tile3
      - 7839
      - 2.804 to 3.073
      - 0.269
      - 1.260 to 1.366
      - 0.106
-   * - whole block
+   * - clk_core
+     - whole block
      - 38815
      - 2.739 to 3.273
      - 0.534
      - 1.215 to 1.478
      - 0.263
+   * - clk_hit
+     - u_tile0 lane capture registers
+     - 66
+     - 2.006 to 2.054
+     - 0.048
+     - 0.890 to 0.920
+     - 0.030
+   * - clk_hit
+     - u_tile1 lane capture registers
+     - 66
+     - 1.992 to 2.040
+     - 0.048
+     - 0.876 to 0.906
+     - 0.030
+   * - clk_hit
+     - u_tile2 lane capture registers
+     - 66
+     - 2.009 to 2.057
+     - 0.048
+     - 0.887 to 0.917
+     - 0.030
+   * - clk_hit
+     - u_tile3 lane capture registers
+     - 66
+     - 2.050 to 2.098
+     - 0.048
+     - 0.932 to 0.962
+     - 0.030
+   * - clk_hit
+     - all lane capture registers
+     - 264
+     - 1.992 to 2.098
+     - 0.105
+     - 0.876 to 0.962
+     - 0.086
+   * - clk_link
+     - link output registers
+     - 66
+     - 1.006 to 1.068
+     - 0.062
+     - 0.436 to 0.482
+     - 0.046
+   * - clk_bx
+     - trigger capture registers
+     - 2
+     - 0.963 to 0.966
+     - 0.003
+     - 0.414 to 0.416
+     - 0.002
+   * - clk_cfg
+     - register port capture registers
+     - 26
+     - 0.498 to 0.503
+     - 0.006
+     - 0.214 to 0.217
+     - 0.003
+   * - clk_cfg
+     - register port output registers
+     - 33
+     - 0.488 to 0.501
+     - 0.014
+     - 0.209 to 0.216
+     - 0.006
 
-.. clk_core latency table, generated: end
+.. clock latency table, generated: end
+
+Interface slack
+===============
+
+The flat timing check links the top with the tile's netlist in its four instances and
+times it at the slow and fast corners under the top's ``func`` constraints. For each
+interface it gives the worst setup and hold slack of the paths that start at the
+interface's inputs or end at its outputs. This is the part of each port budget that the
+block leaves unused. The budgets are given in the Linnet-RWB interface, section Timing
+at the pins. ``make checks-route`` writes the table below through
+``scripts/slack_table.py``, as ``make signoff`` does. The table below was written in run
+r16 on the final layouts of release 1.0, where the flat check's worst slack over all
+paths equals that of r14.
+
+.. interface slack table, generated: begin
+
+This table is generated by ``scripts/slack_table.py`` from the flat timing check, with
+SPEF linnet_rwb.final.spef for the top and rwb_tile.final.spef for each tile at both
+corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - interface
+     - slow setup (ns)
+     - slow hold (ns)
+     - fast setup (ns)
+     - fast hold (ns)
+   * - lanes
+     - +6.648
+     - +1.081
+     - +6.993
+     - +1.493
+   * - link word
+     - +4.147
+     - +1.398
+     - +5.551
+     - +0.567
+   * - trigger
+     - +12.362
+     - +0.482
+     - +12.879
+     - +0.173
+   * - register port inputs
+     - +46.154
+     - +0.399
+     - +46.665
+     - +0.133
+   * - register port outputs
+     - +45.975
+     - +0.527
+     - +46.583
+     - +0.185
+
+.. interface slack table, generated: end
 
 Scan and test modes
 ===================
@@ -595,5 +896,7 @@ Known limits of this release
   seen, and no word is read or counted twice. The lane FIFOs' case is reached only by
   the bench's random resets.
 - ``cfg_rdata`` changes only at the ``clk_cfg`` edge at which ``cfg_ack`` rises.
-- The latency of ``clk_hit`` to the lane capture registers is an estimate, since the
-  latency check measures ``clk_core`` only.
+- The clock latency and interface slack tables time both corners on one extraction of
+  each final layout without corner factors, as the tile's views do. Sign-off's own
+  extraction gives the tile's ``clk_core`` tree about 0.05 ns more insertion at the slow
+  corner (see Hand-off views).

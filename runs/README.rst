@@ -32,6 +32,7 @@ r14   rwb_tile   routed       +1.03      0         +0.11     0%         0       
 r14   linnet_rwb routed       +1.80      0         +0.11     0%         0         r13's figures, release PASS
 r15   rwb_tile   routed       +1.03      0         +0.11     0%         0         r14's layout, record PASS
 r15   linnet_rwb routed       +1.80      0         +0.11     0%         0         r14's layout, record PASS
+r16   both       routed       +1.141     0         +0.229    not run    not run   flat timing of r14, latency, hand-off
 t7    rwb_tile   synthesis    not run    not run   not run   not run    not run   7 windows: 65,901 cells, 1.469 mm2
 t8    linnet_rwb synthesis    not run    not run   not run   not run    not run   4 windows: 34,482 cells, +765
 ===== ========== ============ ========== ========= ========= ========== ========= ==========================
