@@ -283,8 +283,8 @@ mode and clock, how far that pin's arrival lies from the mean arrival of its clo
 pin's arrival less the mean). The pin's arrival is taken midway between its early and
 late arrival, which undoes the constraints' symmetric 5% derates as the mean does. Each
 entry is measured on the parasitics that the file was written with, and then on those of
-the level's sign-off run at the same corner. The ports column counts the port
-delays' ports and their groups. The lanes and the link word are counted from the pin in
+the level's sign-off run at the same corner. The ports column counts the ports of the
+port delays and names their groups. The lanes and the link word are counted from the pin in
 ``func``, so their clocks name a reference pin only for the scan ports there. ``make
 release`` writes the table, since it passes ``HANDOFF_NOTES`` to ``make handoff``. The
 table below was written in run r16 on the views of release 1.0.
@@ -510,8 +510,9 @@ The other clocks are measured at the registers beside their ports:
 
 A tile's rows add the arrivals inside the tile, measured in the tile's database from its
 clock pin at the same corner, to the arrival at that instance's pin. Only ``clk_core`` has
-limits, given in Clocks above. The latency of the other clocks is part of their port
-budgets, which the interface slack below shows to be met. Both corners are timed on one
+limits, given in Clocks above. The lanes and the link word are timed against their clock
+pins, so the latency of ``clk_hit`` and ``clk_link`` is part of their budgets, and the
+interface slack below shows what is left. Both corners are timed on one
 extraction of each final layout, without the corner factors of the hand-off's
 parasitics. ``make checks-route`` measures the rows on the final layouts, and
 ``scripts/latency_table.py --notes doc/integration.rst`` writes them into the table

@@ -117,7 +117,21 @@ Checks seen failing
   clk_bx``, and without the top's typical file: ``FAIL reference pin table: no typ offset
   for linnet_rwb func clk_bx``.
 
-In every failing case the notes were left unchanged. Not seen failing: the latency
-check's failure for a port group without a register of its clock, the flat check's
-failure for an interface without a path, and the constraint session's failure for a
-clock whose port delays name more than one reference pin.
+- The tile's latency session with ``get_fanout`` made to return nothing from the lane
+  inputs, through a scratch script that renames the command and then sources the check:
+  ``FAIL no clk_hit register of rwb_tile among the lane capture registers``.
+- The tile's slow constraint session with one more ``clk_hit`` port delay appended to its
+  written SDC, naming another register: ``FAIL the port delays of clk_hit name 2
+  reference pins``.
+
+In every failing case the notes were left unchanged.
+
+Read-back
+---------
+
+The read-back ran on a scratch copy of r14's hand-off views with the tile's three
+Liberty files replaced by the flow's views, as ``make handoff`` now ships them. The top's
+``func`` sessions at the slow and fast corners and the tile's slow ``func`` and pins
+sessions passed, and the top read the same worst slack as in r14 (setup +1.483 and hold
++0.258 ns slow, +5.315 and +0.093 ns fast). ``make check-clock-latency`` with
+``TIMING_NOTES`` run again through make rewrote the notes' table unchanged.
