@@ -123,6 +123,10 @@ Checks seen failing
 - The tile's slow constraint session with one more ``clk_hit`` port delay appended to its
   written SDC, naming another register: ``FAIL the port delays of clk_hit name 2
   reference pins``.
+- The flat timing check with ``find_timing_paths`` made to return nothing from the lane
+  inputs, in the same way: ``FAIL no max path from the lanes at slow`` and three more
+  such lines, exit status 1 after 725 s, and the interface slack table then refused its
+  rows with ``FAIL interface slack table: no slow row for the lanes``.
 
 In every failing case the notes were left unchanged.
 
