@@ -6,7 +6,8 @@ they had last run on the first routed tile. Two configurations of their own,
 ``signoff/rwb_tile.drc.toml`` and ``signoff/linnet_rwb.drc.toml``, give each level's
 files, macros and func mode without the main configurations' ``[decks]`` setting, so the
 extra rules run. Both were run once, side by side, on the final GDS of release 1.0 as run
-r14 built it (a clone of ``1c18b75`` whose build folder held r14's)::
+r14 built it (a clone of ``e991e55`` with the two configurations of ``c6a3919``, whose
+build folder held r14's)::
 
     signoff run signoff/rwb_tile.drc.toml --only drc -j 4 --out build/signoff/rwb_tile.drc
     signoff run signoff/linnet_rwb.drc.toml --only drc -j 3 --out build/signoff/linnet_rwb.drc
