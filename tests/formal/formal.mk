@@ -1,0 +1,23 @@
+# FORMAL
+# make test-formal proves with SBY that the bin writer writes a bin only a few cycles after it was open, and that
+# the banks never keep a write queued past a read of its bin while read runs stay short (tests/formal). Each task
+# runs under the key formal-TASK of signoff/pending, and a failed, undecided or timed-out proof fails the step.
+FORMAL_OUT   := build/formal
+FORMAL_TASKS := writer banks
+
+.PHONY: test-formal
+
+# The writer's turn check reads memories inside an assertion, which the SystemVerilog reader rejects, so the
+# proof reads a copy without that block. The copy must differ from the RTL by exactly its seven lines.
+$(FORMAL_OUT)/rwb_bin_writer.sv: rtl/rwb_bin_writer.sv
+	@mkdir -p $(@D)
+	sed '/begin : g_turn_check/,/^  end$$/d' $< > $@
+	test "$$(diff $< $@ | grep -c '^<')" -eq 7
+	! grep -q g_turn_check $@
+
+test-formal: $(FORMAL_OUT)/rwb_bin_writer.sv
+	@status=0; for task in $(FORMAL_TASKS); do \
+	    sh scripts/ci_step.sh formal-$$task sh -c "sby -f -d $(FORMAL_OUT)/$$task tests/formal/queue.sby $$task \
+	        > $(FORMAL_OUT)/$$task.log 2>&1 && grep -q 'DONE (PASS, rc=0)' $(FORMAL_OUT)/$$task.log" || status=1; \
+	    grep -E 'summary: (Elapsed clock|engine_0|successful)|DONE' $(FORMAL_OUT)/$$task.log; \
+	done; exit $$status
