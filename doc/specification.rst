@@ -340,6 +340,28 @@ threshold it refuses reads so that the writes drain, and ``rd_grant`` is also lo
 a write to ``rd_addr`` is queued. The reader requests all four banks in one cycle and
 proceeds only when all four grant.
 
+Two properties of the bank and the bin writer are proved with SBY (``make test-formal``,
+smtbmc with z3, k-induction, so both hold from every reachable state):
+
+- The writer puts a hit into its bank's queue two to four cycles after a cycle in which
+  the hit's bin was open, that is, without ``restart`` and with the bin within -ACCEPT to
+  ``AHEAD`` of the crossing input. It writes only in the cycle after its bank had room.
+  The inputs are left free (depth 6).
+- A bank never holds a write to a bin when that bin's read is requested, provided that
+  the bin's last write is at least 17 cycles back and no more than 6 reads in a row are
+  granted (depth 18). The other three banks' readiness is left free.
+
+The 17 cycles follow from the writer's bound and a read that comes at least 20 cycles
+after its bin was last open. A bin is closed one crossing before its claim leaves the
+tracker, and the earliest start follows 18 cycles later (see `Offset bounds`_). This
+figure comes from the stage counts and is not part of the proof.
+
+The limit on read runs is needed. Without it the proof finds a write that a run of 11
+granted reads holds in the queue until its bin is read, 17 cycles after the write. The
+reader grants longer runs whenever the bins of a window hold at most two hits each, so
+it is the refusal of a read while a write to its bin is queued that keeps every counted
+hit in its read, and the proof does not make that refusal redundant.
+
 Clocks and crossings
 ====================
 
