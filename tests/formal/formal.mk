@@ -1,9 +1,10 @@
 # FORMAL
 # make test-formal proves with SBY that the bin writer writes a bin only a few cycles after it was open, and that
-# the banks never keep a write queued past a read of its bin while read runs stay short (tests/formal). Each task
-# runs under the key formal-TASK of signoff/pending, and a failed, undecided or timed-out proof fails the step.
+# a bank never keeps a write queued past a read of its bin while read runs stay short (tests/formal). The reach
+# task shows that the bank's assumptions still allow such a read. Each task runs under the key formal-TASK of
+# signoff/pending, and a failed, undecided or timed-out task fails the step. SBY runs from the repository root.
 FORMAL_OUT   := build/formal
-FORMAL_TASKS := writer banks
+FORMAL_TASKS := writer banks reach
 
 .PHONY: test-formal
 

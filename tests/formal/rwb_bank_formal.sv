@@ -73,11 +73,13 @@ module rwb_bank_formal #(
   logic [7:0] watched_before;
   logic [4:0] since_write = '0;              // cycles since the last write of the watched bin, saturating
   logic       written;
+  logic       ever_written = 1'b0;
 
-  assign written = wq_valid && (wq_addr == watched);
+  assign written = rst_n && wq_valid && (wq_addr == watched);
 
   always @(posedge clk) begin
     watched_before <= watched;
+    ever_written   <= ever_written || written;
     if (written) begin
       since_write <= '0;
     end else if (since_write != 5'd31) begin
@@ -155,6 +157,13 @@ module rwb_bank_formal #(
         no_wait: assert (!(read_request && queued));
       end
     end
+  end
+
+  // The assumptions still allow a written bin to be read at its earliest, at the end of a
+  // run of RUN granted reads.
+  always @(posedge clk) begin
+    earliest: cover (rst_n && ever_written && read_all && (read_addr == watched) && (since_write == 5'(GAP - 1))
+                     && (run_length == 4'(RUN - 1)));
   end
 
 endmodule
