@@ -356,11 +356,12 @@ after its bin was last open. A bin is closed one crossing before its claim leave
 tracker, and the earliest start follows 18 cycles later (see `Offset bounds`_). This
 figure comes from the stage counts and is not part of the proof.
 
-The limit on read runs is needed. Without it the proof finds a write that a run of 11
+The limit on read runs is needed. Without it the proof finds a write that a run of 16
 granted reads holds in the queue until its bin is read, 17 cycles after the write. The
-reader grants longer runs whenever the bins of a window hold at most two hits each, so
-it is the refusal of a read while a write to its bin is queued that keeps every counted
-hit in its read, and the proof does not make that refusal redundant.
+reader can request a read in every cycle while the bins it reads hold at most two hits
+each, so longer runs are possible. It is therefore the refusal of a read while a write to
+its bin is queued that keeps every counted hit in its read, and the proof does not make
+that refusal redundant.
 
 Clocks and crossings
 ====================
