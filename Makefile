@@ -10,6 +10,7 @@ SRAM_2P := RM_IHPSG13_2P_512x32_c2_bm_bist
 include tools/tools.mk
 -include models/model.mk
 include ci.mk
+-include tests/formal/formal.mk
 -include checks.mk
 include signoff.mk
 
