@@ -44,8 +44,8 @@ stage = "layout"
 reason = "scan chains are stitched after placement"
 
 # DIRECTED CASES
-# The directed cases of the second design review and the OFFSET upper bound run in the same testbench outside its
-# twelve runs.
+# The directed cases of the second design review, the OFFSET upper bound and the cases of review rows R1 and R4
+# run in the same testbench outside its twelve runs.
 [[extra_bench]]
 top = "linnet_rwb_tb"
 files = ["tb/rwb_model.sv", "tb/linnet_rwb_tb.sv"]
@@ -57,6 +57,10 @@ plusargs = [
   "+test=reset_link_mid_event +seed=21",
   "+test=reset_core_register +seed=21",
   "+test=offset_bound +seed=21",
+  "+test=offset_bound +seed=22 +accept=0",
+  "+test=offset_bound +seed=23 +accept=15",
+  "+test=link_phase +seed=21",
+  "+test=reset_core_mid_window +seed=21",
 ]
 
 # No writable register is wider than 16 bits, so the upper half of the write data is never read.

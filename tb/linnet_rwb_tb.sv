@@ -2641,8 +2641,9 @@ module linnet_rwb_tb;
   // OFFSET AT ITS UPPER BOUND
   // Isolated windows of 1, 2, 3, 8 and 16 bins at the largest OFFSET that the register block takes, with every
   // bin of the window and of the same bins one turn later full (8 hits a tile). ACCEPT is 15 so that two lanes
-  // can fill 16 bins. The next turn's first hits go out as early as the bench sends any hit, so a first bin that
-  // its window still held would lose them. Every hit must be stored and delivered and no flag set, although the
+  // can fill 16 bins. +accept sets another value, and then windows wider than ACCEPT + 1 get 4 hits a tile in
+  // each bin. The next turn's first hits go out as early as the bench sends any hit, so a first bin that its
+  // window still held would lose them. Every hit must be stored and delivered and no flag set, although the
   // bench's at-risk rule marks the second window's bins.
   bit offset_start;
   bit offset_done;
@@ -2657,7 +2658,10 @@ module linnet_rwb_tb;
 
   task automatic test_offset_bound();
     int widths[5];
+    int accept;
     widths = '{1, 2, 3, 8, 16};
+    accept = 15;
+    void'($value$plusargs("accept=%d", accept));
     stop_traffic();
     foreach (widths[index]) begin
       int        width;
@@ -2672,11 +2676,15 @@ module linnet_rwb_tb;
       int        expected;
       bit [31:0] value;
       int        counts_before[TILES*8];
+      int        lane_hits;
 
-      width  = widths[index];
-      offset = rwb_settings::upper(width - 1);
-      set_window(offset, width - 1, 15, 2);
-      if (rwb_settings::legal(offset + 1, width - 1, 15))
+      // A lane sends two hits a crossing, so it fills 4 slots in every bin up to width ACCEPT + 1 with no hit in
+      // the last crossing of the send range. A hit sent there behind the partner lane's can be judged late.
+      width     = widths[index];
+      offset    = rwb_settings::upper(width - 1);
+      lane_hits = (width <= accept + 1) ? SLOTS / 2 : 2;
+      set_window(offset, width - 1, accept, 2);
+      if (rwb_settings::legal(offset + 1, width - 1, accept))
         bench_fail($sformatf("offset_bound: OFFSET %0d is not the upper bound at width %0d", offset, width));
       cfg_write_reg(REG_OFFSET, offset + 1);
       expect_reg(REG_OFFSET, offset, "OFFSET one above the upper bound");
@@ -2695,7 +2703,7 @@ module linnet_rwb_tb;
       for (int turn = 0; turn < 2; turn++)
         for (int bin = 0; bin < width; bin++)
           for (int lane = 0; lane < LANES; lane++)
-            planned[(first + 256 * turn + bin) * 8 + lane] = SLOTS / 2;
+            planned[(first + 256 * turn + bin) * 8 + lane] = lane_hits;
       plan_trigger(trigger);
       plan_trigger(trigger + 256);
       wait_triggers_sent();
@@ -2719,7 +2727,7 @@ module linnet_rwb_tb;
           for (int bin = 0; bin < width; bin++) begin
             expected  += entry.expected_hits(tile, bin);
             delivered += entry.delivered[tile*MAX_WIDTH + bin];
-            if (entry.expected_hits(tile, bin) != SLOTS || entry.delivered[tile*MAX_WIDTH + bin] != SLOTS)
+            if (entry.expected_hits(tile, bin) != 2 * lane_hits || entry.delivered[tile*MAX_WIDTH + bin] != 2 * lane_hits)
               bench_fail($sformatf("offset_bound: width %0d, trigger %0d, tile %0d, bin %0d: %0d hits sent, %0d delivered",
                                    width, entry.trigger_abs, tile, bin, entry.expected_hits(tile, bin),
                                    entry.delivered[tile*MAX_WIDTH + bin]));
@@ -2740,14 +2748,266 @@ module linnet_rwb_tb;
           int moved;
           cfg_read(REG_TILE_BASE + 8*tile + counter, value);
           moved = value - counts_before[8*tile + counter];
-          if (counter == STAT_STORED && moved != 2 * width * SLOTS)
-            bench_fail($sformatf("offset_bound: width %0d, tile %0d stored %0d hits of %0d", width, tile, moved, 2 * width * SLOTS));
+          if (counter == STAT_STORED && moved != 4 * width * lane_hits)
+            bench_fail($sformatf("offset_bound: width %0d, tile %0d stored %0d hits of %0d", width, tile, moved, 4 * width * lane_hits));
           if (counter >= STAT_FIFO_DROP && counter <= STAT_LOST && moved != 0)
             bench_fail($sformatf("offset_bound: width %0d, tile %0d counter %0d moved by %0d", width, tile, counter, moved));
         end
-      $display("offset_bound: width %0d at OFFSET %0d, %0d events, %0d of %0d hits delivered", width, offset, events,
-               delivered, expected);
+      $display("offset_bound: width %0d at OFFSET %0d and ACCEPT %0d, %0d events, %0d of %0d hits delivered", width, offset,
+               accept, events, delivered, expected);
     end
+  endtask
+
+  // REVIEW CASES
+  // The clk_link phase sweep and the core reset in a half-written window run in a process of their own, for the
+  // same reason as the directed cases below.
+  bit review_start;
+  bit review_done;
+
+  initial begin : review_cases
+    review_start = 0;
+    review_done  = 0;
+    wait (review_start);
+    case (test_name)
+      "link_phase": test_link_phase();
+      default:      test_reset_core_mid_window();
+    endcase
+    review_done = 1;
+  end
+
+  // Phase of clk_link against clk_core, taken from the first clk_core edge modulo the nominal clk_link period.
+  // The edge pattern of the two clocks repeats every 62.5 ns, five clk_link periods.
+  function automatic real link_phase_now(real nominal);
+    real since;
+    since = $realtime - core_period / 2.0;
+    return since - nominal * $floor(since / nominal);
+  endfunction
+
+  // CLK_LINK PHASE SWEEP
+  // Twenty bursts of 2 x WINDOWS single-bin windows on consecutive crossings, so that their events commit back to
+  // back while the link follows the committed pointer. Between bursts one clk_link cycle is stretched by a
+  // twentieth of the period, so the bursts step the link's phase against clk_core over one whole period.
+  task automatic test_link_phase();
+    int  steps;
+    real nominal;
+    real step_ns;
+    real phase_start;
+    real phase_before;
+    int  entry_start;
+    int  risk_before;
+    int  skipped_before;
+    int  events;
+    int  words;
+
+    steps   = 20;
+    nominal = link_period;
+    step_ns = nominal / steps;
+    stop_traffic();
+    set_window(20, 0, 4, 0);
+    set_enable(1, 0);
+    entry_start    = board.history.size();
+    risk_before    = board.risk_events;
+    skipped_before = hits_skipped;
+    phase_start    = 0.0;
+    phase_before   = 0.0;
+    for (int step = 0; step < steps; step++) begin
+      int  trigger;
+      int  waited;
+      real phase;
+      real error;
+
+      @(posedge clk_link);
+      phase = link_phase_now(nominal);
+      if (step == 0)
+        phase_start = phase;
+      else begin
+        error = phase - phase_before - step_ns;
+        error = error - nominal * $floor(error / nominal + 0.5);
+        if (error > 0.001 || error < -0.001)
+          bench_fail($sformatf("link_phase step %0d: clk_link phase %0.3f ns after %0.3f ns", step, phase, phase_before));
+      end
+      phase_before = phase;
+
+      // one burst, 0 to 4 hits on each lane in the bin of every window
+      trigger = bench_abs + 30;
+      for (int index = 0; index < 2 * WINDOWS; index++) begin
+        for (int lane = 0; lane < LANES; lane++)
+          planned[(trigger + index - 20) * 8 + lane] = random.below(5);
+        plan_trigger(trigger + index);
+      end
+      wait_triggers_sent();
+      waited = 0;
+      while (board.mandatory_left() > 0 && waited < 100) begin
+        wait_crossings(2);
+        waited++;
+      end
+      if (board.mandatory_left() > 0)
+        bench_fail($sformatf("link_phase step %0d: %0d events missing", step, board.mandatory_left()));
+      while (link_in_event)
+        @(posedge clk_link);
+      wait_crossings(4);
+
+      // Each half cycle takes its delay at the edge that starts it, so the period is changed between edges.
+      @(posedge clk_link);
+      #(nominal / 4.0);
+      link_period = nominal + 2.0 * step_ns;
+      @(negedge clk_link);
+      #(nominal / 4.0);
+      link_period = nominal;
+    end
+    set_enable(0, 0);
+    drain(50.0);
+
+    // every event whole and compared exactly
+    events = 0;
+    words  = 0;
+    for (int index = entry_start; index < board.history.size(); index++) begin
+      rwb_expect entry;
+      entry = board.history[index];
+      if (!entry.seen || entry.cut) begin
+        bench_fail($sformatf("link_phase: event of trigger %0d not received whole", entry.trigger_abs));
+        continue;
+      end
+      events++;
+      words += entry.data_words + 1;
+    end
+    if (events != steps * 2 * WINDOWS)
+      bench_fail($sformatf("link_phase: %0d events of %0d", events, steps * 2 * WINDOWS));
+    if (board.risk_events != risk_before)
+      bench_fail($sformatf("link_phase: %0d events had bins at risk", board.risk_events - risk_before));
+    if (hits_skipped != skipped_before)
+      bench_fail($sformatf("link_phase: %0d planned hits not sent", hits_skipped - skipped_before));
+    $display("link_phase: %0d phase steps of %0.3f ns from %0.3f ns, %0d events and %0d words checked", steps, step_ns,
+             phase_start, events, words);
+  endtask
+
+  // CORE RESET IN A HALF-WRITTEN WINDOW
+  // A window of 16 full bins has 256 data words, which the merge writes one a core cycle. Each round first sends
+  // such a window without a reset, which dates the merge's writes from the trigger, and then an identical window
+  // with rst_core_n at its minimum length at one of seven points from an eighth to seven eighths of its writes.
+  // The second header is never written, so no word of that event may reach the link. After the restart every
+  // counter reads 0 and every register its reset value, and the next round's event is number 0.
+  localparam int  RESET_POINTS   = 7;
+  localparam real HEADER_TO_PINS = 100.0;   // ns: commit, one step of the committed pointer, synchronizer, read
+
+  function automatic int plan_full_window(int offset);
+    int first;
+    first = bench_abs + 40;
+    for (int bin = 0; bin < MAX_WIDTH; bin++)
+      for (int lane = 0; lane < LANES; lane++)
+        planned[(first + bin) * 8 + lane] = SLOTS / 2;
+    plan_trigger(first + offset);
+    return first + offset;
+  endfunction
+
+  task automatic taken_entry(input int trigger, output rwb_expect entry);
+    while (bench_abs <= trigger)
+      @(posedge clk_bx);
+    entry = null;
+    foreach (board.entries[index])
+      if (board.entries[index].kind == ENTRY_EVENT && board.entries[index].trigger_abs == trigger)
+        entry = board.entries[index];
+    if (entry == null)
+      bench_fail($sformatf("reset_core_mid_window: trigger %0d was not taken", trigger));
+  endtask
+
+  task automatic check_core_cleared(int round);
+    bit [31:0] value;
+    string     name;
+    name = $sformatf("after rst_core_n in round %0d", round);
+    expect_reg(REG_CONTROL, 0, {"CONTROL ", name});
+    expect_reg(REG_OFFSET, 64, {"OFFSET ", name});
+    expect_reg(REG_WIDTH, 7, {"WIDTH ", name});
+    expect_reg(REG_ACCEPT, 4, {"ACCEPT ", name});
+    expect_reg(REG_PILEUP, 2, {"PILEUP ", name});
+    expect_reg(REG_BCR_PRESET, 0, {"BCR_PRESET ", name});
+    expect_reg(REG_STATUS, 0, {"STATUS ", name});
+    for (int index = REG_TRIGGERS; index <= REG_LINK_DROPPED; index++)
+      expect_reg(index, 0, {"top counter ", name});
+    for (int counter = 0; counter < TILES*8; counter++) begin
+      cfg_read(REG_TILE_BASE + counter, value);
+      if (value != 0)
+        bench_fail($sformatf("reset_core_mid_window: tile %0d counter %0d reads %0d %s", counter / 8, counter % 8,
+                             value, name));
+    end
+  endtask
+
+  task automatic test_reset_core_mid_window();
+    int  offset;
+    int  flagged;
+    int  points[RESET_POINTS];
+    real header_after;
+
+    offset       = 64;
+    flagged      = 0;
+    header_after = 0.0;
+    stop_traffic();
+    for (int round = 0; round <= RESET_POINTS; round++) begin
+      rwb_expect whole;
+      rwb_expect cut;
+      int        trigger;
+      int        events_before;
+      int        waited;
+      real       to_header;
+      real       first_write;
+      real       reset_time;
+      real       reset_fall;
+
+      // the window without a reset, the first event after the previous round's reset
+      restore(offset, 15, 15, 2, 1);
+      trigger = plan_full_window(offset);
+      taken_entry(trigger, whole);
+      waited = 0;
+      while (whole != null && !whole.seen && waited < 400) begin
+        wait_crossings(2);
+        waited++;
+      end
+      while (link_in_event)
+        @(posedge clk_link);
+      if (whole == null || !whole.seen || whole.cut || whole.data_words != 16 * TILES * SLOTS / 2) begin
+        bench_fail($sformatf("reset_core_mid_window round %0d: the window without a reset did not arrive whole", round));
+        break;
+      end
+      if (round > 0 && whole.lost_flag)
+        flagged++;
+      if (round == RESET_POINTS)
+        break;
+      to_header = whole.header_time - crossing_time[trigger];
+      if (round == 0)
+        header_after = to_header;
+
+      // the same window, cut by rst_core_n within its writes
+      trigger = plan_full_window(offset);
+      taken_entry(trigger, cut);
+      first_write = crossing_time[trigger] + to_header - HEADER_TO_PINS - whole.data_words * core_period;
+      points[round] = (round + 1) * whole.data_words / (RESET_POINTS + 1);
+      reset_time    = first_write + points[round] * core_period;
+      if (reset_time < $realtime + core_period)
+        bench_fail($sformatf("reset_core_mid_window round %0d: the writes began before the reset could be placed", round));
+      else
+        #(reset_time - $realtime);
+      events_before = board.events_seen;
+      reset_fall    = $realtime;
+      assert_domain(0);
+      #(minimum_reset(0));
+      release_domain(0);
+      recover(5'b00001);
+
+      // A flush of the trigger FIFO whose request reaches the core after the reset may set the lost-trigger
+      // flag of the next event, which the pins cannot tell apart, so a loss is allowed there.
+      board.add_loss(reset_fall, $realtime, 0);
+      if (cut != null && cut.seen)
+        bench_fail($sformatf("reset_core_mid_window round %0d: the event cut in its writes reached the link", round));
+      if (board.events_seen != events_before)
+        bench_fail($sformatf("reset_core_mid_window round %0d: %0d events on the link across the reset", round,
+                             board.events_seen - events_before));
+      check_core_cleared(round);
+    end
+    set_enable(0, 0);
+    drain(50.0);
+    $display("reset_core_mid_window: header on the link %0.1f ns after the trigger, rst_core_n at words %0d, %0d, %0d, %0d, %0d, %0d and %0d of 256, lost-trigger flag after %0d of %0d",
+             header_after, points[0], points[1], points[2], points[3], points[4], points[5], points[6], flagged,
+             RESET_POINTS);
   endtask
 
   // MODEL SELF-CHECK
@@ -2933,6 +3193,10 @@ module linnet_rwb_tb;
       "offset_bound": begin
         offset_start = 1;
         wait (offset_done);
+      end
+      "link_phase", "reset_core_mid_window": begin
+        review_start = 1;
+        wait (review_done);
       end
       default:          bench_fail({"unknown test ", test_name});
     endcase

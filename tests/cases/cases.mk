@@ -3,7 +3,13 @@
 # key case-NAME of signoff/pending, so that a listed miss is reported as open and does not fail the step.
 CASES_OUT   := build/cases
 CASES_BENCH := $(CASES_OUT)/obj/Vlinnet_rwb_tb
-CASES       := bank_starvation count_jump hit_reset_mid_fifo reset_link_mid_event reset_core_register offset_bound
+CASES       := bank_starvation count_jump hit_reset_mid_fifo reset_link_mid_event reset_core_register offset_bound \
+               offset_bound_accept0 offset_bound_seed23 link_phase reset_core_mid_window
+
+# OFFSET BOUND AT OTHER SEEDS AND ACCEPT VALUES
+# A case runs as +test=NAME +seed=21 unless its plusargs are given here.
+CASE_ARGS_offset_bound_accept0 := +test=offset_bound +seed=22 +accept=0
+CASE_ARGS_offset_bound_seed23  := +test=offset_bound +seed=23 +accept=15
 
 .PHONY: test-cases
 
@@ -13,6 +19,5 @@ $(CASES_BENCH): tb/linnet_rwb.f $(shell grep -v '^-v' tb/linnet_rwb.f)
 	    -Mdir $(CASES_OUT)/obj -f tb/linnet_rwb.f > $(CASES_OUT)/build.log 2>&1
 
 test-cases: $(CASES_BENCH)
-	@for name in $(CASES); do \
-	    sh scripts/ci_step.sh case-$$name sh tests/cases/run_case.sh $$name $(CASES_OUT) || exit 1; \
-	done
+	@$(foreach name,$(CASES),sh scripts/ci_step.sh case-$(name) sh tests/cases/run_case.sh $(name) $(CASES_OUT) \
+	    $(CASE_ARGS_$(name)) || exit 1;)

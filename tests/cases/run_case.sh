@@ -1,9 +1,13 @@
 #!/bin/sh
-# Runs one directed case of the testbench: run_case.sh NAME OUT
+# Runs one directed case of the testbench: run_case.sh NAME OUT [PLUSARGS]
 name=$1
 out=$2
+shift 2
 log=$out/$name.log
-"$out/obj/Vlinnet_rwb_tb" +test="$name" +seed=21 +period_ns=7.8125 > "$log" 2>&1
+if [ $# -eq 0 ]; then
+    set -- +test="$name" +seed=21
+fi
+"$out/obj/Vlinnet_rwb_tb" "$@" +period_ns=7.8125 > "$log" 2>&1
 if grep -q '^BENCH PASS' "$log" && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
     echo "case $name: pass"
     exit 0
