@@ -27,10 +27,11 @@ First review
      - high
      - Every crossing Gray pointer moves by at most one per source cycle. The committed
        pointer steps one word per core cycle toward the commit point.
-     - RTL assertion on each crossing Gray pointer, and ``+test=overlap +seed=3``,
-       whose single-bin windows commit back to back and are checked word by word against
-       the model. The ``clk_link`` phase is drawn once per seed, so no sweep of it is run
-       (open)
+     - RTL assertion on each crossing Gray pointer, ``+test=overlap +seed=3``, whose
+       single-bin windows commit back to back and are checked word by word against the
+       model, and ``+test=link_phase +seed=21`` (directed), the same bursts at 20 steps
+       of 0.625 ns of the ``clk_link`` phase over one ``clk_link`` period, 120 events
+       and 1,189 words checked against the model
    * - R2
      - The crossing count and the trigger crossed to ``clk_core`` separately. At offset
        20, bin 80 was freed at count 101 before the trigger of crossing 100 reached the
@@ -63,8 +64,12 @@ First review
        counted, and the link resumes at an event boundary.
      - ``+test=reset_link_mid_event +seed=21`` (directed), ``rst_link_n`` alone at its
        minimum length while one event goes out and the next is half written, and
-       ``+test=reset_sweep +seed=10``. ``rst_core_n`` alone runs in mid-traffic in
-       ``+test=reset_alone +seed=9``, but not placed against a half-written window (open)
+       ``+test=reset_sweep +seed=10``. ``+test=reset_core_mid_window +seed=21``
+       (directed), ``rst_core_n`` alone at its minimum length at seven points from word 32
+       to word 224 of the merge's 256 writes of one event: no word of it on the link,
+       every counter 0 and every register at its reset value after the restart, and
+       the next event whole with number 0. ``rst_core_n`` alone also runs in
+       mid-traffic in ``+test=reset_alone +seed=9``
    * - R5
      - Enable registers clocked from their gate's input saw the edge at about 1.4 ns
        against leaves at about 5 ns, which is 3.6 ns of skew inside a tile against the
@@ -97,8 +102,11 @@ First review
      - ``+test=overlap +seed=3``, bursts of ``WINDOWS`` + 1 to ``WINDOWS`` + 3
        overlapping windows, so that the last wait for a context, hit by hit against the
        model, and at its end ``WINDOWS`` + 1 windows whose last trigger takes the oldest
-       context again while the newest window still delivers. No assertion checks that a
-       merge write stays in its region (open)
+       context again while the newest window still delivers. The merge's RTL assertion
+       that every data word lands after its window's header and within its region
+       (``rwb_merge``, the header taking the region's first word) holds in every run. It failed at 10.1 us of ``+test=basic +seed=1``, in
+       Verilator and in four-state simulation, on a copy of the RTL whose tile parts
+       started one word late
    * - R8
      - Offset 255 never lets a bin pass the latency, so the block hung. Raising the
        offset from 20 to 100 in traffic made the next trigger claim freed bins and send
@@ -111,7 +119,9 @@ First review
        enabled, both refused, ``+test=ring +seed=5``, a write refused while windows
        are in flight, and ``+test=offset_bound +seed=21`` (directed), isolated windows
        of full bins at the upper bound for widths 1, 2, 3, 8 and 16, every hit
-       delivered and no flag set, with a write one above the bound refused
+       delivered and no flag set, with a write one above the bound refused. It runs
+       again at ``+seed=23`` and at ``+seed=22 +accept=0``, the lowest ACCEPT, where
+       only the one-bin window can be filled (992 hits delivered of 992)
    * - R9
      - With ``trg_bcr`` every 3,564 crossings the count ran 234, 235, 0. A trigger at
        count 10 with offset 30 then claimed bins 236 to 239, which were never filled.
