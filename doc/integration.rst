@@ -470,7 +470,8 @@ in the following cases:
   own capture,
 - ``report_parasitic_annotation`` finds a driver without parasitics, in full or in part,
   unless its net has no load and so no wire,
-- one view lacks a pin that another has, or gives it another direction,
+- one view lacks a pin that another has, or gives it another direction, or a signal pin
+  of the abstract lies off the layer or the centre that the pin list gives,
 - at the top, a pin is off the order given in Pins and their order above. Within each bus the bits
   count upwards from west to east or from south to north, every pin of lanes 2T and 2T+1
   lies within the outline of ``u_tile<T>``, and ``clk_core`` lies within 2 um of the middle
@@ -506,8 +507,17 @@ We ran the check once on each of three scratch copies of these views, with
   instance _31034_ port Z not found``, two SPEF warnings that the instance is not
   connected to its net, and ``FAIL linnet_rwb func.slow: 3 warnings or errors in the log``.
 
-The checks of lanes under their tiles and of ``clk_core`` at the middle of the edge were not
-run on a spoiled copy.
+Run a2 spoiled further copies of release 1.0's top views, and each failed alone:
+
+- ``hit_data[63]`` moved to x = 1,150 um in the abstract and the pin list:
+  ``FAIL lane 1 pin hit_data[63] at x 1150.000 um is not under u_tile0``,
+- ``clk_core`` moved to x = 2,280 um in both: ``FAIL clk_core at x 2280.000 um, the middle
+  of the edge is at 2285.04 um``,
+- the abstract alone with ``hit_data[63]`` moved, which the check of each abstract pin
+  against the layer and centre of the pin list finds,
+- copies of these notes with ``rst_hit_n`` and ``rst_link_n`` exchanged, without the south
+  edge's table, with a range that cannot be read, and no notes at all, since the pins
+  session reads the order from the tables of Pins and their order above.
 
 Clock latency and skew
 ======================
