@@ -100,9 +100,9 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_WORK)/reference_pins.tsv
 # pins. A warning or an error anywhere in a session's log fails it, since some readers print theirs past the
 # script's own capture. HANDOFF_READ names another folder of views, such as a scratch copy, which is read as it
 # is, and HANDOFF_CHECK_LEVELS and HANDOFF_CHECK_JOBS choose some of the sessions. The top's pin order is read from
-# the tables of the integration notes, or of the copy that HANDOFF_NOTES names.
+# the tables of the integration notes, or of the copy that PIN_ORDER_NOTES names.
 HANDOFF_READ ?= $(HANDOFF)
-HANDOFF_NOTES ?= doc/integration.rst
+PIN_ORDER_NOTES ?= doc/integration.rst
 HANDOFF_TIMEOUT ?= 900
 HANDOFF_CHECKS = $(HANDOFF_READ)/check
 HANDOFF_CHECK_LEVELS ?= $(LEVELS)
@@ -110,7 +110,7 @@ HANDOFF_CHECK_JOBS ?= pins $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode).,
 handoff-check: $(if $(filter $(HANDOFF),$(HANDOFF_READ)),handoff)
 	@mkdir -p $(HANDOFF_CHECKS)
 	@status=0; for level in $(HANDOFF_CHECK_LEVELS); do for job in $(HANDOFF_CHECK_JOBS); do \
-	    LEVEL=$$level JOB=$$job HANDOFF=$(HANDOFF_READ) NOTES=$(HANDOFF_NOTES) timeout $(HANDOFF_TIMEOUT) openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit \
+	    LEVEL=$$level JOB=$$job HANDOFF=$(HANDOFF_READ) NOTES=$(PIN_ORDER_NOTES) timeout $(HANDOFF_TIMEOUT) openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit \
 	        scripts/read_back.tcl > $(HANDOFF_CHECKS)/$$level.$$job.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL|CHECK|TIMING) ' $(HANDOFF_CHECKS)/$$level.$$job.log; \
 	    tool_messages=$$(grep -c -E '^\[(WARNING|ERROR) ' $(HANDOFF_CHECKS)/$$level.$$job.log); \

@@ -49,7 +49,8 @@ Spoiled copies
 
 Each copy is a folder like the one above in which the spoiled file is a real copy and
 every other view a link. A spoiled copy of the notes was read with the release's views
-through ``HANDOFF_NOTES``. Only the top's pins session was run
+through ``HANDOFF_NOTES`` (since renamed ``PIN_ORDER_NOTES``, because the hand-off's
+reference pin table took the first name). Only the top's pins session was run
 (``HANDOFF_CHECK_LEVELS=linnet_rwb HANDOFF_CHECK_JOBS=pins``), and each run failed with
 make's status 2.
 
