@@ -533,7 +533,13 @@ Where requests meet
      - The access is abandoned and ``cfg_ack`` stays low. If the host still holds
        ``cfg_req`` after the reset, the access is started again, so a write can be
        performed twice. The port takes no request until the core's acknowledge from
-       before the reset has fallen.
+       before the reset has fallen. Because ``clk_core`` runs, that acknowledge falls
+       at most 3 ``clk_core`` and 2 ``clk_cfg`` cycles after the reset clears the
+       request, so it is low before a reset of the minimum length ends, and
+       ``cfg_rdata`` reads 0 until the next ``cfg_ack`` rises. For the same reason the
+       front end may load ``cfg_rdata`` in every cycle in which the returned acknowledge
+       is high and not only as it rises, because the core holds its read data until
+       that acknowledge falls.
    * - ``trg_bcr`` while armed and with triggers disabled
      - ``bx_count`` is loaded with the preset, the arm clears, and the pulse is counted.
    * - ``trg_bcr`` while armed and with triggers enabled
