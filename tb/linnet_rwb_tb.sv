@@ -1760,6 +1760,44 @@ module linnet_rwb_tb;
     set_enable(0, 0);
     drain(50.0);
     stop_traffic();
+    cfg_reset_bypass();
+  endtask
+
+  // CONFIGURATION RESET IN TEST MODE
+  // A read of ID is held at the release of rst_cfg_n, first with the port reset through its synchronizer and then
+  // in test_mode, where it follows the pin. The second acknowledge must come exactly two clk_cfg cycles sooner.
+  task automatic cfg_reset_bypass();
+    int wait_cycles[2];
+    for (int mode = 0; mode < 2; mode++) begin
+      @(posedge clk_cfg);
+      test_mode = mode;
+      assert_domain(4);
+      cfg_access_write = 0;
+      cfg_write        = 0;
+      cfg_addr         = REG_ID;
+      cfg_req          = 1;
+      #(minimum_reset(4));
+      release_domain(4);
+
+      wait_cycles[mode] = 0;
+      while (cfg_ack !== 1'b1 && wait_cycles[mode] < 40) begin
+        @(posedge clk_cfg);
+        wait_cycles[mode]++;
+      end
+      #1;
+      if (cfg_ack !== 1'b1 || cfg_rdata !== ID_VALUE)
+        bench_fail($sformatf("read held through rst_cfg_n with test_mode %0d: cfg_ack %b, cfg_rdata %h", mode, cfg_ack,
+                             cfg_rdata));
+
+      @(negedge clk_cfg);
+      cfg_req = 0;
+      while (cfg_ack === 1'b1)
+        @(negedge clk_cfg);
+      test_mode = 0;
+    end
+    if (wait_cycles[1] != wait_cycles[0] - 2)
+      bench_fail($sformatf("acknowledge %0d clk_cfg cycles after rst_cfg_n in test_mode and %0d without", wait_cycles[1],
+                           wait_cycles[0]));
   endtask
 
   // BUNCH COUNTER RESET
