@@ -1441,6 +1441,7 @@ module linnet_rwb_tb;
     drain(100.0);
     stop_traffic();
     reuse_oldest_context();
+    claim_meets_release(175);
   endtask
 
   // LIMITS
@@ -2193,6 +2194,45 @@ module linnet_rwb_tb;
     wait_crossings(30);
     set_enable(0, 0);
     drain(100.0);
+  endtask
+
+  // CLAIM AND RELEASE OF ONE BIN IN ONE CYCLE
+  // A window with words in its first bin alone, an empty window four crossings later, WINDOWS - 2 empty windows
+  // on the next crossings, and one more that waits for a context. The empty window is due as it starts, which
+  // falls in the cycle of the first window's last word or the next, so the two release in consecutive cycles.
+  // The waiting window is claimed two cycles after the first release, in the cycle in which the tracker applies
+  // the second, on every bin that it shares with the empty window, bin 9 of which is the given one. Two words
+  // place the start one cycle late and three on time, so one of the two bursts meets whatever the clock phases.
+  // A ring restart then waits until every bin is idle, which a count left wrong by the coincidence prevents.
+  task automatic claim_meets_release(int bin);
+    int trigger;
+    int empty[2];
+    stop_traffic();
+    channel_span = 32;
+    set_window(64, 15, 4, 3);
+    set_enable(1, 0);
+    empty[0]  = bench_abs + 80;
+    empty[0] += (bin + 64 - 9 - count_of(empty[0])) & 255;
+    empty[1]  = empty[0] + 40;
+    for (int burst = 0; burst < 2; burst++) begin
+      trigger = empty[burst] - 4;
+      for (int abs = trigger - 64; abs <= empty[burst] + WINDOWS - 64 + 15; abs++)
+        for (int lane = 0; lane < LANES; lane++)
+          planned[abs * 8 + lane] = (abs == trigger - 64 && lane == 0) ? 4 + 2 * burst : 0;
+      plan_trigger(trigger);
+      for (int index = 0; index < WINDOWS; index++)
+        plan_trigger(empty[burst] + index);
+    end
+    wait_triggers_sent();
+    wait_crossings(30);
+    set_enable(0, 0);
+    drain(100.0);
+
+    @(negedge clk_bx);
+    assert_domain(3);
+    #(minimum_reset(3));
+    release_domain(3);
+    recover(5'b01000);
   endtask
 
   // A clk_bx reset restarts the ring from count 0. A hit on lane 0 of every tile for crossing 64 arrives while
