@@ -34,6 +34,8 @@ r15   rwb_tile   routed       +1.03      0         +0.11     0%         0       
 r15   linnet_rwb routed       +1.80      0         +0.11     0%         0         r14's layout, record PASS
 r16   both       routed       +1.141     0         +0.229    not run    not run   flat timing of r14, latency, hand-off
 r17   both       routed       not run    not run   not run   not run    0         full DRC of r14: 862 rules
+r18   rwb_tile   routed       +1.03      0         +0.11     0%         0         r14's layout, release PASS
+r18   linnet_rwb routed       +1.80      0         +0.11     0%         0         r14's layout, release PASS
 t7    rwb_tile   synthesis    not run    not run   not run   not run    not run   7 windows: 65,901 cells, 1.469 mm2
 t8    linnet_rwb synthesis    not run    not run   not run   not run    not run   4 windows: 34,482 cells, +765
 a1    rwb_tile   routed       +1.03      0         +0.11     not run    0         antenna FAIL, 1 net spoiled
