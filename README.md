@@ -8,42 +8,40 @@ that shares it, merges the tiles' words into an event buffer of two 512x32 two-p
 and drains it to the link, one 64-bit word per link cycle. The block is built in IHP
 SG13G2 with `clk_core` at 128 MHz.
 
-![linnet_rwb of release 1.0: the four tiles along the north edge, the two event-buffer SRAMs (green) in the band along the south edge, and the band's cells](runs/r14_release/outline.png)
+![linnet_rwb of release 1.0.1 (run r18, the same layout as release 1.0): the four tiles along the north edge, the two event-buffer SRAMs (green) in the band along the south edge, and the band's cells](runs/r18_release/outline.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, the integration notes
-and the hand-off views are in `doc/integration.rst`, and the release note is
-`doc/release.rst`.
+and the hand-off views are in `doc/integration.rst`, and the release notes are
+`doc/release_1.0.1.rst` and `doc/release.rst` (release 1.0).
 
 ## Status
 
-Release 1.0 is commit `50f452c`. Both levels are signed off in release run r14
-(`runs/r14_release.rst`): one `make release` from a fresh clone with the specification
-lock beside it, uninterrupted, in 102 min 46 s. It gave SIGNOFF PASS with `--release` for
-`rwb_tile` (30 checks passed) and for `linnet_rwb` (31 checks passed), every own check
-passed on the final layouts, and the hand-off views were built and read back in 14
-sessions. Run r15 (`runs/r15_signoff.rst`), a `make signoff` with `--record` from a fresh
-clone of `37d2c02`, passed the same way at both levels with every own check, in
-97 min 45 s, and `runs/signoff.csv` is committed from it. The commits after `50f452c`
-change documents and records, the hand-off read-back (`scripts/read_back.tcl` and
-`handoff.mk`, which now also fail on a warning of the netlist reader and passed on a copy
-of r14's views), CI (`ci.mk`, `.ci/run` and `scripts/check_routed.tcl`: two sides in makes
-of their own and an extraction check) and the trial target in the `Makefile`. None of
-them changes the RTL, the bench, the constraints or what the flow builds; the record
-changed with r15. r15 ran after the document changes and gave the same final layouts and
-figures. All figures below come from r14 unless a row says otherwise (slow corner, 5%
-OCV, the specified uncertainty). They equal those of the earlier release candidate r13
-(`runs/r13_release.rst`), which had needed a second pass of the top's sign-off.
+Release 1.0.1 is commit `6ea9a57`. Both levels are signed off in release run r18
+(`runs/r18_release.rst`): one `make release` from a fresh clone with the specification
+lock beside it, uninterrupted, in 119 min 38 s. It gave SIGNOFF PASS with `--release` for
+`rwb_tile` (30 checks passed) and for `linnet_rwb` (31 checks passed, record within 2% of
+`runs/signoff.csv`), every own check passed on the final layouts, and the hand-off views
+were built and read back in 14 sessions. Release 1.0.1 holds the design of release 1.0
+(commit `50f452c`, run r14): the RTL, the constraints, the floorplan and the flow's layout
+settings did not change, and r18's final DEF files and netlists equal r14's byte for byte.
+It adds tests (two of the twelve bench runs and four directed cases), formal proofs, the
+derived reset bounds in the specification and the integration notes, measured latency and
+interface tables, hand-off views whose tile Liberty is the view the top is signed off
+with, and the kit's full DRC (r17). No recorded figure moved, so the record is still run
+r15's. The commits after `6ea9a57` change records and documents only. All figures below
+come from r18 unless a row says otherwise (slow corner, 5% OCV, the specified
+uncertainty).
 
 The design is built at full size with three windows in flight (`WINDOWS` = 3). The
 outline is frozen for integration at 4,570.08 x 2,286.90 um (ratio 1.998), with the four
 tiles of 1,112.64 x 1,848.42 um in a row along the north edge and the band below them.
 Since the RTL freeze at commit `bc119c7`, an RTL change needs a reason from a report, a
-review or a failing test, named in its commit. The changes of this release came from the
+review or a failing test, named in its commit. The changes of release 1.0 came from the
 core-reset sweeps of the flush handshakes (two faults fixed) and from the OFFSET bound
-derivation.
+derivation. Release 1.0.1 changed no RTL, since no new test failed.
 
-| target | limit | measured in r14 |
+| target | limit | measured in r18 |
 |---|---|---|
 | sign-off, both levels | SIGNOFF PASS at a release | tile PASS (30 passed), top PASS (31 passed) |
 | setup and hold (sign-off timing, every corner and mode) | >= 0 | tile +0.826 / +0.076 ns, top +1.490 / +0.090 ns |
@@ -53,7 +51,7 @@ derivation.
 | cells after synthesis | planned 44,400 and 33,400 (lock: 50,000 and 62,000) | tile 44,355 (8,471 flops), top 33,711 (7,967 flops) |
 | die area and aspect (outline goals) | tile <= 2,057,000 um2; top <= 10,452,000 um2, 1.98 to 2.02 | tile 2,056,626 um2; top 10,451,416 um2, 1.998 |
 | utilization at the floorplan | 62%, within two points | tile 61.92%, band 62.14% |
-| DRC, LVS, router violations (sign-off) | pass, no marker | pass at both levels, 0 router violations |
+| DRC, LVS, router violations (sign-off) | pass, no marker | pass at both levels, 0 router violations; the kit's extra rules too, 862 rules with no marker (r17, on r14's layouts, which r18 equals) |
 | power, workload (sign-off) | none set | tile 33.46 mW, top 147.30 mW with the four tiles |
 | static IR drop (sign-off) | tile 2%, top 1% | tile 1.33%; top 0.039% with the tiles' current, straps fed along their length; 0.41% with the straps fed only at their east and west ends (r12, on r11e) |
 | flops behind clock gates (own check) | >= 90% per level and in all | tile 96.14%, top 90.59%, block 95.08% |
@@ -61,9 +59,9 @@ derivation.
 | scan shift (own check) | every chain shifts | all 23 chains, 2,485 to 2,612 flops on clk_core, 636 on clk_hit |
 | `window_cycles` (bench) | <= 28 | 26.98 |
 | coverage | 90% of lines and branches | tile 99.35% / 98.91%, top 98.13% / 97.22% |
-| mutants, own bench | 85% of all, 70% in control logic | tile 28 of 30, 16 of 20; top 28 of 30, 18 of 20 (29 of 30 with the directed cases, CI run ci-6) |
+| mutants, own bench | 85% of all, 70% in control logic | tile 28 of 30, 16 of 20; top 29 of 30, 19 of 20 |
 | equivalence of the final netlists (CI) | proved | tile and top proved, scan held off (ci-6) |
-| CI | green, 30 minutes aimed | green in 27 min 3 s (ci-7, commit `59e919f`, alone on the machine) |
+| CI | green, 30 minutes aimed | green in 28 min 29 s (ci-8, commit `47de4a3`, beside r18's hand-off stage for its first 20 minutes) |
 
 Closed:
 
@@ -163,6 +161,9 @@ Open:
 - The OFFSET bound has a width term (255 - 6 W - 15) where the plan gave the form
   255 - W - MARGIN. One constant margin would have had to be about 89 and taken that
   range from every narrow window, as the specification's section "Offset bounds" derives.
+- CI's margin to its 30-minute aim is small (28 min 29 s in ci-8, partly beside other
+  work), and the top's bench sign-off sets it.
+- The formal proofs take about 12 minutes and run outside CI (`make test-formal`).
 
 ## Hand-off views
 
@@ -191,10 +192,13 @@ to GDS, the tile's views and the ECO stages included, runs `signoff run` whole o
 (`-j 6`) and then on the top (`-j 8`) with `--record`, and runs the project's own checks
 on the final layouts: the floorplan and scan rules, scan shift at both levels, four-state
 reset on the RTL and on both final netlists, the clock-gating share, and `checks-route`
-(clock latency and skew, flat timing). The top is built, and the own checks run, while the
-tile's sign-off runs. In r14 `make signoff RELEASE=1` took 83 min 26 s from an empty
-`build/`, and the hand-off views, their read-back and the pictures another 19 min 20 s; in
-r15 `make signoff` took 97 min 45 s. The two ran side by side on one 15-core machine. The
+(clock latency and skew of every clock, flat timing and the worst slack of each
+interface, whose tables it writes into the integration notes). The top is built, and the
+own checks run, while the tile's sign-off runs. In r18 `make signoff RELEASE=1` took
+98 min 23 s from an empty `build/`, alone on one 15-core machine, and the hand-off views,
+their read-back and the pictures another 21 min 15 s. In r14 (release 1.0, beside r15)
+they took 83 min 26 s and 19 min 20 s; the bench runs, which the gate-level and mutant
+checks repeat, have since grown from about 25 s to 31 s together. The
 lock check passes only in a checkout with the specification lock beside it.
 
 Each step writes one line such as `VERDICT linnet_rwb SIGNOFF PASS` or
@@ -313,13 +317,16 @@ clone with an empty `HOME`:
 | ci-5 | `e1c81be` | one `make -j 2` | otherwise idle | 49 min 2 s |
 | ci-6 | `f8fbb17` | layout and bench sides, two steps each | otherwise idle | 27 min 27 s |
 | ci-7 | `59e919f` | as ci-6, with the extraction check | otherwise idle | 27 min 3 s |
+| ci-8 | `47de4a3` | as ci-7, with release 1.0.1's bench and directed cases | beside r18's hand-off stage for about 20 minutes | 28 min 29 s |
 
 Under one `make -j 2` the time depended on the order in which make filled its two job
 slots. In ci-5 the units, simulations and the directed cases' build took the slot while
 the flow's first stage waited, and the tile's floorplan started 21 minutes after the run.
 With the two sides in makes of their own (ci-6), the flow started at once, the layout
 side ended after about 25 minutes, and the top's bench sign-off, 26 min 54 s beside the
-flow, is now the longest step and sets the run's time. Of the top's routed checks, 171 s
+flow, is now the longest step and sets the run's time. In ci-8 it took 26 min 15 s with
+release 1.0.1's longer runs and four more directed cases, so the new cases stayed in CI.
+The margin to the 30-minute aim is small, and a run beside other work takes longer. Of the top's routed checks, 171 s
 go to reading its constraints, whose clock arrivals need a timed design.
 
 ## Tools
