@@ -5,8 +5,9 @@ Linnet-RWB integration notes
 Linnet-RWB sits in the strip above the link block, with its lanes and link word on the
 south edge facing that block and its trigger, register and test pins on the west edge.
 It is delivered as one hardened block (``linnet_rwb``) that contains four instances of
-the hardened tile ``rwb_tile``. The figures below are those of release 1.0, run r14, unless a row
-names another run. They equal those of the earlier release candidate, run r13.
+the hardened tile ``rwb_tile``. The figures below are those of release 1.0.1, run r18,
+unless a row names another run. Its layouts equal those of release 1.0 (run r14) byte for
+byte, and every figure of r14 and of the earlier release candidate r13 is the same.
 
 Outline and placement
 =====================
@@ -248,7 +249,7 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels into ``build/handoff/<level>/``, each from
 the level's final routed database and stream, and ``make handoff-check`` reads them back.
-The files below were built from the final layouts of release 1.0 in run r14, where
+The files below were built from the final layouts of release 1.0.1 in run r18, where
 ``make handoff-check`` read them back in 14 sessions and passed.
 
 .. list-table::
@@ -314,7 +315,8 @@ the level's sign-off run at the same corner. The ports column counts the ports o
 port delays and names their groups. The lanes and the link word are counted from the pin in
 ``func``, so their clocks name a reference pin only for the scan ports there. ``make
 release`` writes the table, since it passes ``HANDOFF_NOTES`` to ``make handoff``. The
-table below was written in run r16 on the views of release 1.0.
+table below was written in run r16 on the views of release 1.0, and release run r18
+wrote it again unchanged.
 
 .. reference pin table, generated: begin
 
@@ -555,7 +557,7 @@ parasitics. ``make checks-route`` measures the rows on the final layouts, and
 ``scripts/latency_table.py --notes doc/integration.rst`` writes them into the table
 below, which it replaces whole, as ``make signoff`` does. The table below was written in
 run r16 on the final layouts of release 1.0, and its ``clk_core`` rows equal those of
-r14.
+r14. Release run r18 wrote it again unchanged.
 
 .. clock latency table, generated: begin
 
@@ -833,7 +835,7 @@ block leaves unused. The budgets are given in the Linnet-RWB interface, section 
 at the pins. ``make checks-route`` writes the table below through
 ``scripts/slack_table.py``, as ``make signoff`` does. The table below was written in run
 r16 on the final layouts of release 1.0, where the flat check's worst slack over all
-paths equals that of r14.
+paths equals that of r14, and release run r18 wrote it again unchanged.
 
 .. interface slack table, generated: begin
 
