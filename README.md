@@ -142,6 +142,16 @@ Open:
   this way. Two faults planted in a copy of the lane receiver (the seen request kept
   through the reset, and a resume without `request_done`) passed the lane sweep, and look
   equal to the RTL at the minimum reset length.
+- The `limits` run fails at seeds 5, 7 and 11, which the sign-off does not run (it runs
+  seed 4), on the bench and RTL of release 1.0.1: hits sent near the edge of the accepted
+  range are missing from their events or counted late by one (for example `tile 3 late
+  hits is 247, expected 246` at seed 5, and `event 0 (trigger 202) tile 3 offset 3 lane 6:
+  0 hits, 1 sent` at seed 11). Whether the bench's prediction of the accept edge or the RTL
+  is wrong has not been found, so it is an open fault of unknown side.
+- No stimulus was found that makes a read request meet a queued write in any bank: a
+  probe on that condition never fired in 40 runs of the count-load, bank starvation, BCR,
+  workload and limits tests over eight seeds and in a sweep of 336 runs of low-OFFSET
+  windows with light and heavy bins. A count load with windows in flight was not tried.
 - The trigger FIFO's settle time has one edge of spare.
 - The point of `reset_core_mid_window`'s resets inside the merge's writes is set from the
   pins with an estimate of the time from a header's write to the link; a late reset was
