@@ -81,4 +81,7 @@ The README lists every open item with its reason. The main ones are these.
   because no test fails on it, and the specification states the bound.
 - The latency tables and the hand-off views are timed on the flow's extraction, which puts
   the tile's mean ``clk_core`` arrival about 0.053 ns earlier than the sign-off's.
+- The bench's ``limits`` run fails at seeds 5, 7 and 11, which the sign-off does not run:
+  hits sent near the edge of the accepted range are missing from their events or counted
+  late by one. Whether the bench or the RTL is wrong has not been found.
 - Power is estimated from a zero-delay workload, so glitch power is left out.
