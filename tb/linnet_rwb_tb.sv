@@ -327,11 +327,22 @@ module linnet_rwb_tb;
   endfunction
 
   // LANE DRIVERS
-  // A normal hit for crossing X is sent while the bench count B gives -(ACCEPT + 2) <= X - B <= 0. The core count
-  // trails B by two or three crossings when the tile judges the hit, so d = X - B + 2 or X - B + 3, and both ends
-  // of the accept range are reached. Late hits go at X - B = -(ACCEPT + 4) and early ones at X - B = 3.
+  // A normal hit for crossing X is sent while the bench count B gives -(ACCEPT + 2) <= X - B <= 0. When the tile
+  // judges the hit, its count trails B by one to three crossings, as the clock phases fall, so d = X - B + 1 to
+  // X - B + 3. The count that the writer compares was taken from the clk_bx edge 47 to 70 ns before the hit was
+  // sent: the count path takes 96.9 to 112.5 ns from that edge to the writer (measured in simulation) and the
+  // hit path 42.2 to 50.0 ns from the send to its judging edge (the specification's hit path table), and that
+  // span holds one to three clk_bx edges. Each hold of the lane makes the hit path one core cycle longer.
+  // A hit at X - B = -(ACCEPT + 2) is therefore judged at d = -ACCEPT or d = -(ACCEPT + 1), and its fate is left
+  // open: it counts as uncertain, as a hit near a reset does. Hits at -(ACCEPT + 1) to 0 are accepted, and the edge
+  // hits sent on purpose go at -(ACCEPT + 1), where a lag of one gives d = -ACCEPT. Late hits go at
+  // X - B = -(ACCEPT + 4) and early ones at X - B = 3, both outside the range at every lag from one to three.
   function automatic int lead_low();
     return -(model.settings.accept + 2);
+  endfunction
+
+  function automatic bit at_low_edge(rwb_hit hit, hit_kind_t kind);
+    return kind == HIT_NORMAL && hit.abs - bench_abs <= lead_low();
   endfunction
 
   always @(negedge clk_hit) begin
@@ -362,7 +373,7 @@ module linnet_rwb_tb;
         kind = special_kind[lane].pop_front();
         crossing_abs = bench_abs;
         if (kind == HIT_NORMAL)
-          crossing_abs = bench_abs + lead_low();
+          crossing_abs = bench_abs + lead_low() + 1;
         if (kind == HIT_LATE)
           crossing_abs = random.chance(50) ? bench_abs - (model.settings.accept + 4) : bench_abs + 3;
         channel = 32 * lane + random.below(32);
@@ -393,7 +404,7 @@ module linnet_rwb_tb;
       end
       valid[lane] = send;
       if (send) begin
-        hit.uncertain = hits_uncertain;
+        hit.uncertain = hits_uncertain || at_low_edge(hit, kind);
         if (hits_uncertain)
           uncertain_crossings[hit.abs] = 1;
         data[32*lane +: 32] = hit.word;
@@ -2880,8 +2891,10 @@ module linnet_rwb_tb;
     steps   = 20;
     nominal = link_period;
     step_ns = nominal / steps;
+    // A burst queues up to six crossings of hits in a lane, so ACCEPT 8 keeps every hit off the accept edge,
+    // where its fate would be left open and the event not compared exactly.
     stop_traffic();
-    set_window(20, 0, 4, 0);
+    set_window(20, 0, 8, 0);
     set_enable(1, 0);
     entry_start    = board.history.size();
     risk_before    = board.risk_events;

@@ -4,12 +4,19 @@
 CASES_OUT   := build/cases
 CASES_BENCH := $(CASES_OUT)/obj/Vlinnet_rwb_tb
 CASES       := bank_starvation count_jump hit_reset_mid_fifo reset_link_mid_event reset_core_register offset_bound \
-               offset_bound_accept0 offset_bound_seed23 link_phase reset_core_mid_window
+               offset_bound_accept0 offset_bound_seed23 link_phase reset_core_mid_window limits_seed5 limits_seed7 \
+               limits_seed11
 
 # OFFSET BOUND AT OTHER SEEDS AND ACCEPT VALUES
 # A case runs as +test=NAME +seed=21 unless its plusargs are given here.
 CASE_ARGS_offset_bound_accept0 := +test=offset_bound +seed=22 +accept=0
 CASE_ARGS_offset_bound_seed23  := +test=offset_bound +seed=23 +accept=15
+
+# ACCEPT EDGE AT OTHER CLOCK PHASES
+# The limits run at the seeds whose clock phases let the core count trail the bench's by one crossing.
+CASE_ARGS_limits_seed5  := +test=limits +seed=5
+CASE_ARGS_limits_seed7  := +test=limits +seed=7
+CASE_ARGS_limits_seed11 := +test=limits +seed=11
 
 .PHONY: test-cases
 

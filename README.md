@@ -142,12 +142,17 @@ Open:
   this way. Two faults planted in a copy of the lane receiver (the seen request kept
   through the reset, and a resume without `request_done`) passed the lane sweep, and look
   equal to the RTL at the minimum reset length.
-- The `limits` run fails at seeds 5, 7 and 11, which the sign-off does not run (it runs
-  seed 4), on the bench and RTL of release 1.0.1: hits sent near the edge of the accepted
-  range are missing from their events or counted late by one (for example `tile 3 late
-  hits is 247, expected 246` at seed 5, and `event 0 (trigger 202) tile 3 offset 3 lane 6:
-  0 hits, 1 sent` at seed 11). Whether the bench's prediction of the accept edge or the RTL
-  is wrong has not been found, so it is an open fault of unknown side.
+- The bench's prediction of the accept edge was wrong, and is corrected. It took the core
+  count to trail the bench's copy by two or three crossings when a hit is judged. By the
+  clock phases it trails by one to three, and a hold of the lane can make it one less, so
+  a hit sent at the lowest lead is judged on either side of the edge. The `limits` run
+  failed at seeds 5, 7 and 11 for this (for example `tile 3 late hits is 247, expected
+  246`), while the sign-off's seed 4 passed. Those hits are now left open, and the
+  three seeds run as directed cases. The RTL judges each hit against the count as the
+  specification says. The lower edge itself is now checked with certainty only from
+  inside (a hit at d = -ACCEPT accepted) at most seeds. A hit at d = -(ACCEPT + 1) is
+  checked as late with certainty only at phases with a lag of three (seed 1, for
+  example), and not at the sign-off's seed.
 - No stimulus was found that makes a read request meet a queued write in any bank: a
   probe on that condition never fired in 40 runs of the count-load, bank starvation, BCR,
   workload and limits tests over eight seeds and in a sweep of 336 runs of low-OFFSET
@@ -155,8 +160,10 @@ Open:
 - The trigger FIFO's settle time has one edge of spare.
 - The point of `reset_core_mid_window`'s resets inside the merge's writes is set from the
   pins with an estimate of the time from a header's write to the link; a late reset was
-  seen failing, an early one was not. Its check for events across the reset and
-  `link_phase`'s check of bins at risk were not seen failing.
+  seen failing, an early one was not. Its check for events across the reset was not seen
+  failing. `link_phase`'s check of bins at risk was seen failing at seeds 1 and 9 once the
+  accept edge was corrected, while the run still used ACCEPT 4, and the run now uses
+  ACCEPT 8.
 - Windows delayed behind others near the OFFSET bound can still lose hits of the next
   turn, which are counted and flagged. The hit-path bound ends at the bin's count and
   assumes no lane FIFO backlog beyond the writer's holds.
