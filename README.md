@@ -153,6 +153,12 @@ Open:
   inside (a hit at d = -ACCEPT accepted) at most seeds. A hit at d = -(ACCEPT + 1) is
   checked as late with certainty only at phases with a lag of three (seed 1, for
   example), and not at the sign-off's seed.
+- A sweep of 15 tests over seeds 1 to 40 (run a3) found two faults outside the sign-off's
+  seeds, on the bench and RTL of release 1.0.1 alike. `reset_alone` fails at seeds 30 and
+  39 with a link word within two cycles of the release of `rst_link_n`. `reset_together`
+  fails at 18 of 40 seeds (4, 6, 12, 13, 15, 18, 19, 22, 24, 25, 26, 30, 32, 34, 36, 37, 39
+  and 40) with events missing or unexpected after a reset round, hits lost without a flag
+  and TRIGGERS_LOST off by two. Whether the bench or the RTL is wrong is not yet known.
 - No stimulus was found that makes a read request meet a queued write in any bank: a
   probe on that condition never fired in 40 runs of the count-load, bank starvation, BCR,
   workload and limits tests over eight seeds and in a sweep of 336 runs of low-OFFSET
