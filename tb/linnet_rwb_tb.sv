@@ -2410,6 +2410,118 @@ module linnet_rwb_tb;
              events, sent, stored, lost, missing_total, end_counts[STAT_BINS_READ] - start_counts[STAT_BINS_READ]);
   endtask
 
+  // Bank overtake. A read of a bin must wait while a write of that bin is still queued in its bank. Three windows
+  // of 16 bins in tile 0 at OFFSET W + ACCEPT: the first two hold one hit in each bin and read 32 bins back to
+  // back, and the last bin of the third holds five hits, the fifth of them (slot 4, bank 2) sent near the accept
+  // edge while those reads run, so that it stays queued behind them. A count load just after the third trigger
+  // starts that window as soon as it is allocated, and its only bin is requested while the write still waits.
+  task automatic test_bank_overtake();
+    int        accept;
+    int        offset;
+    int        third;
+    int        first;
+    int        second;
+    int        last_bin;
+    int        sent;
+    int        entry_start;
+    int        skipped_before;
+    int        events;
+    bit        write_done;
+    bit [31:0] start_counts[8];
+    bit [31:0] end_counts[8];
+
+    accept = 15;
+    offset = MAX_WIDTH + accept;
+    stop_traffic();
+    set_window(offset, MAX_WIDTH - 1, accept, 2);
+    cfg_write_reg(REG_BCR_PRESET, 0);
+    model.settings.bcr_preset = 0;
+    set_enable(1, 1);
+    read_tile_counters(0, start_counts);
+    entry_start    = board.history.size();
+    skipped_before = hits_skipped;
+
+    // windows and hits
+    third    = bench_abs + 100;
+    first    = third - 19;
+    second   = third - 16;
+    last_bin = third - offset + MAX_WIDTH - 1;
+    sent     = 0;
+    for (int crossing = first - offset; crossing < second - offset + MAX_WIDTH; crossing++) begin
+      planned[crossing * 8] = 1;
+      sent++;
+    end
+    planned[last_bin * 8]     = 2;
+    planned[last_bin * 8 + 1] = 2;
+    sent += 5;
+    plan_trigger(first);
+    plan_trigger(second);
+    plan_trigger(third);
+
+    // The disable reaches clk_bx seven crossings after its write starts in every seed we traced, so the third
+    // trigger, four crossings after the start, is still taken, and the pulse, nine crossings after the start,
+    // finds triggers disabled and loads the count.
+    write_done = 0;
+    fork
+      begin
+        while (bench_abs < third - 1)
+          @(posedge clk_bx);
+        // queued by hand, so that it leaves at X - B = -ACCEPT, one crossing inside the edge
+        normal_plan[0].push_back(make_hit(random_payload(0, 0), 0, 0, last_bin));
+      end
+      begin
+        while (bench_abs < third - 4)
+          @(posedge clk_bx);
+        cfg_write_reg(REG_CONTROL, 0);
+        write_done = 1;
+      end
+      begin
+        while (bench_abs < third + 1)
+          @(posedge clk_bx);
+        enable_state = ENABLE_CHANGING;
+        while (bench_abs < third + 4)
+          @(posedge clk_bx);
+        enable_state = ENABLE_OFF;
+        bcr_plan.push_back(third + 5);
+      end
+    join
+    wait (write_done);
+    wait_crossings(4);
+    wait_restart();
+    drain(100.0);
+    read_tile_counters(0, end_counts);
+
+    // three events whole, the last bin with all five hits
+    events = 0;
+    for (int index = entry_start; index < board.history.size(); index++) begin
+      rwb_expect entry;
+      entry = board.history[index];
+      if (!entry.seen || entry.cut)
+        continue;
+      events++;
+      if (entry.trigger_abs == third
+          && (entry.expected_hits(0, MAX_WIDTH - 1) != 5 || entry.delivered[MAX_WIDTH - 1] != 5))
+        bench_fail($sformatf("bank_overtake: last bin holds %0d hits and %0d were delivered, 5 sent",
+                             entry.expected_hits(0, MAX_WIDTH - 1), entry.delivered[MAX_WIDTH - 1]));
+    end
+    if (events != 3)
+      bench_fail($sformatf("bank_overtake: %0d events of 3", events));
+    if (hits_skipped != skipped_before)
+      bench_fail($sformatf("bank_overtake: %0d planned hits not sent", hits_skipped - skipped_before));
+
+    // every hit stored, none dropped
+    if (end_counts[STAT_STORED] - start_counts[STAT_STORED] != sent)
+      bench_fail($sformatf("bank_overtake: tile 0 stored %0d hits of %0d", end_counts[STAT_STORED] - start_counts[STAT_STORED],
+                           sent));
+    for (int index = STAT_FIFO_DROP; index <= STAT_LOST; index++)
+      if (end_counts[index] != start_counts[index])
+        bench_fail($sformatf("bank_overtake: tile 0 counter %0d moved from %0d to %0d", index, start_counts[index],
+                             end_counts[index]));
+    $display("bank_overtake: %0d events, tile 0 stored %0d of %0d hits, %0d bin reads", events,
+             end_counts[STAT_STORED] - start_counts[STAT_STORED], sent,
+             end_counts[STAT_BINS_READ] - start_counts[STAT_BINS_READ]);
+  endtask
+
   // Pending triggers beyond the oldest WINDOWS may sit in the queue that a restart drops.
   function automatic void restart_ahead();
     int kept;
@@ -3191,6 +3303,7 @@ module linnet_rwb_tb;
     wait (case_start);
     case (test_name)
       "bank_starvation":      test_bank_starvation();
+      "bank_overtake":        test_bank_overtake();
       "count_jump":           test_count_jump();
       "hit_reset_mid_fifo":   test_hit_reset_mid_fifo();
       "reset_link_mid_event": test_reset_link_mid_event();
@@ -3277,7 +3390,7 @@ module linnet_rwb_tb;
       "reset_alone":    test_reset_alone();
       "reset_sweep":    test_reset_sweep();
       "reset_together": test_reset_together();
-      "bank_starvation", "count_jump", "hit_reset_mid_fifo", "reset_link_mid_event", "reset_core_register": begin
+      "bank_starvation", "bank_overtake", "count_jump", "hit_reset_mid_fifo", "reset_link_mid_event", "reset_core_register": begin
         case_start = 1;
         wait (case_done);
       end
