@@ -125,6 +125,9 @@ module linnet_rwb_tb;
   bit            measure_plan[int];
   bit            triggers_uncertain;
   bit            triggers_closed;
+  int            triggers_reopening; // trigger port openings still within their bound
+  bit            restart_open;     // a ring restart may still run
+  int            restart_triggers; // triggers taken since the restart began
   bit            content_uncertain;
   bit            queue_risk;       // bins may lose hits to a full write queue, with their lost flag
   bit            link_zone;        // events may commit while the link is in reset
@@ -265,6 +268,7 @@ module linnet_rwb_tb;
   // A load restarts the ring, so hits from a few crossings before it until the restart ends are uncertain.
   function automatic void count_loaded();
     model.restart();
+    begin_restart();
     model.mark_uncertain($realtime - 4.0 * bx_period);
     hits_uncertain    = 1;
     content_uncertain = 1;
@@ -431,12 +435,23 @@ module linnet_rwb_tb;
     trg_bcr    = pulse;
   end
 
+  // A restart decides no claim, so the pending queue and the calculator hold the first WINDOWS + 3 triggers that
+  // arrive during it and each later one is lost while it runs. The bench sees the end only through STATUS[2], so
+  // every trigger after those is taken as one that may be lost.
   function automatic void take_trigger(int abs);
     rwb_expect entry;
     bit        uncertain;
+    bit        crowded_out;
     if (enable_state == ENABLE_OFF || triggers_closed)
       return;
-    uncertain = enable_state == ENABLE_CHANGING || triggers_uncertain;
+    uncertain   = enable_state == ENABLE_CHANGING || triggers_uncertain;
+    crowded_out = 0;
+    if (restart_open) begin
+      restart_triggers++;
+      crowded_out = restart_triggers > WINDOWS + 3;
+      if (crowded_out)
+        board.add_loss(crossing_time[abs], $realtime + 10.0 * bx_period, 0);
+    end
     if (uncertain)
       model.triggers_uncertain++;
     else
@@ -448,7 +463,7 @@ module linnet_rwb_tb;
     end
     entry              = model.expect_event(bench_count, abs);
     entry.trigger_time = crossing_time[abs];
-    entry.optional     = uncertain || optional_plan.exists(abs);
+    entry.optional     = uncertain || crowded_out || optional_plan.exists(abs);
     entry.untaken      = uncertain;
     entry.droppable    = link_zone;
     entry.crowded      = board.outstanding() >= WINDOWS;
@@ -815,6 +830,8 @@ module linnet_rwb_tb;
       bench_fail("STATUS[2] never showed the restart");
     if (status[2])
       bench_fail("restart did not end");
+    else
+      restart_open = 0;
     wait_crossings(2);
     hits_uncertain    = 0;
     content_uncertain = 0;
@@ -1115,6 +1132,7 @@ module linnet_rwb_tb;
         triggers_closed    = 1;
         hits_uncertain     = 1;
         content_uncertain  = 1;
+        begin_restart();
         rst_core_n         = 0;
       end
       1: begin
@@ -1141,6 +1159,7 @@ module linnet_rwb_tb;
         triggers_closed   = 1;
         hits_uncertain    = 1;
         content_uncertain = 1;
+        begin_restart();
         rst_bx_n          = 0;
       end
       default: begin
@@ -1170,6 +1189,10 @@ module linnet_rwb_tb;
         @(posedge clk_bx);
         #(bx_period / 4.0);
         rst_bx_n = 1;
+        triggers_reopening++;
+        fork
+          reopen_triggers();
+        join_none
       end
       default: begin
         @(posedge clk_cfg);
@@ -1179,15 +1202,32 @@ module linnet_rwb_tb;
     endcase
   endtask
 
+  function automatic void begin_restart();
+    restart_open     = 1;
+    restart_triggers = 0;
+  endfunction
+
+  // The trigger port reopens from its pin's rise, whatever other reset is still to be released. A trigger in the
+  // first cycle is never taken and those of the next 12 may be. The port stays closed while the core is in reset.
+  task automatic reopen_triggers();
+    @(posedge clk_bx);
+    if (rst_core_n === 1'b1)
+      triggers_closed = 0;
+    triggers_uncertain = 1;
+    wait_crossings(12);
+    triggers_reopening--;
+    if (triggers_reopening == 0)
+      triggers_uncertain = 0;
+  endtask
+
   // After the pins rise the ports reopen within their bounds, and then the ring restarts.
   task automatic recover(bit [4:0] mask);
-    if (mask[0] || mask[3]) begin
-      @(posedge clk_bx);
-      triggers_closed    = 0;
-      triggers_uncertain = 1;
-      wait_crossings(12);
-      triggers_uncertain = 0;
+    if (mask[0]) begin
+      triggers_reopening++;
+      reopen_triggers();
     end
+    else if (mask[3])
+      wait (triggers_reopening == 0);
     if (mask[1])
       repeat (12)
         @(posedge clk_hit);
@@ -3222,6 +3262,9 @@ module linnet_rwb_tb;
     hits_skipped       = 0;
     triggers_uncertain = 0;
     triggers_closed    = 0;
+    triggers_reopening = 0;
+    restart_open       = 0;
+    restart_triggers   = 0;
     content_uncertain  = 0;
     queue_risk         = 0;
     cfg_ack_rise       = 0.0;
