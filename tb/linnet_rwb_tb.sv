@@ -3149,7 +3149,8 @@ module linnet_rwb_tb;
     return probe.expect_event(110, 110);
   endfunction
 
-  function automatic int judge(bit [63:0] header, word_queue_t words, bit quiet = 1);
+  function automatic int judge(bit [63:0] header, word_queue_t words, bit quiet = 1, int risk_offset = -1,
+                               bit risk_uncertain = 0);
     rwb_model      probe;
     rwb_scoreboard judged;
     rwb_expect     entry;
@@ -3157,6 +3158,13 @@ module linnet_rwb_tb;
     judged        = new();
     judged.quiet  = quiet;
     entry         = known_event(probe);
+    if (risk_offset >= 0) begin
+      entry.risk[risk_offset]      = 1;
+      entry.need_flag[risk_offset] = 1;
+      for (int tile = 0; tile < TILES; tile++)
+        foreach (entry.hits[tile*MAX_WIDTH + risk_offset][slot])
+          entry.hits[tile*MAX_WIDTH + risk_offset][slot].uncertain = risk_uncertain;
+    end
     judged.push(entry);
     entry = judged.match(header, 0.0);
     if (entry != null)
@@ -3202,6 +3210,17 @@ module linnet_rwb_tb;
     bad[2][63:32] = output_hit(lane_word(161, 99, 'h002, 'h02), 3, 0);
     if (judge({header[63:27], 10'd5, header[16:0]}, bad) == 0)
       bench_fail("checks accept a hit from outside the window");
+
+    // tile 2's hit missing from a bin whose previous turn may have been freed late
+    bad = '{good[0], good[1]};
+    header[35:17] = {9'd2, 10'd3};
+    if (judge(header, bad, 1, 3, 0) == 0)
+      bench_fail("checks accept a certain hit missing without the bin-lost flag");
+    if (judge(header, bad, 1, 3, 1) != 0)
+      bench_fail("checks reject an uncertain hit missing without the bin-lost flag");
+    header[14] = 1'b1;
+    if (judge(header, bad, 1, 3, 0) != 0)
+      bench_fail("checks reject a certain hit missing with the bin-lost flag");
     if (bench_errors == 0)
       $display("model self-check passed");
   endfunction

@@ -764,6 +764,7 @@ package rwb_model;
           int        expected_count;
           int        received_count;
           bit [23:0] expected_lane[2][$];
+          bit [23:0] certain_lane[2][$];
           bit [23:0] received_lane[2][$];
           bit        risk;
           index          = tile*MAX_WIDTH + offset;
@@ -771,8 +772,11 @@ package rwb_model;
           received_count = received[index].size();
           entry.delivered[index] = received_count;
           risk           = entry.risk[offset];
-          for (int slot = 0; slot < entry.hits[index].size(); slot++)
+          for (int slot = 0; slot < entry.hits[index].size(); slot++) begin
             expected_lane[entry.hits[index][slot].lane % 2].push_back(entry.hits[index][slot].payload());
+            if (!entry.hits[index][slot].uncertain)
+              certain_lane[entry.hits[index][slot].lane % 2].push_back(entry.hits[index][slot].payload());
+          end
           for (int slot = 0; slot < received[index].size(); slot++) begin
             bit [31:0] hit;
             hit = received[index][slot];
@@ -780,8 +784,13 @@ package rwb_model;
           end
           if (expected_count > SLOTS)
             model_overflow = 1;
-          if (received_count < expected_count && received_count < SLOTS && entry.need_flag[offset])
-            short_bin = 1;
+
+          // A hit sent near a reset may have been flushed from its lane or judged late, neither of which sets a
+          // flag, so only a missing hit that was certain to reach its bin needs the lost or stale flag.
+          if (received_count < SLOTS && entry.need_flag[offset])
+            for (int lane = 0; lane < 2; lane++)
+              if (!subsequence(certain_lane[lane], received_lane[lane]))
+                short_bin = 1;
           if (entry.lost_allowed[offset])
             lost_allowed = 1;
           if (received_count > SLOTS)
