@@ -120,10 +120,13 @@ Open:
 - Mutants that survive the bench, each with the reason that no output shows it or no
   stimulus was found. Tile (28 of 30, 16 of 20 in control logic at the last bench
   sign-off): a read of a bin of banks 1 to 3 while its write is still queued (3 and 112).
-  The proofs hold only while read runs stay at 6 or fewer, and the bin reader can make runs
-  of 16 or more, so the bank's refusal of such a read is not shown to be redundant; no
-  stimulus was found, and a count load is the likeliest place for one. The proof's
-  assumption that a bin is read at least 20 cycles after it was last open comes from the
+  The directed case `bank_overtake` now makes a read request meet a queued write of its
+  bin (bank 2, after a run of 32 granted reads and a count load) and fails on 112 applied
+  by hand. It runs in the tile's sign-off as an extra bench, which counts for mutants but
+  not at a release. Mutant 3 makes bank 1 refuse every read while it holds a write of
+  another bin, so no run of reads can keep a write there, and it only delays reads, which
+  the bench does not time exactly. The proofs' assumption that a bin is read at least 20
+  cycles after it was last open comes from the
   specification's stage counts and is not proved. Bank 3's `read_pending` and bank 2's
   clock enable (21 and 93) change only the tile's wake and a bank's clock, and two lane
   FIFO flush survivors (101 and 109) move a pointer clear or the first pointer copy inside
@@ -159,10 +162,10 @@ Open:
   fails at 18 of 40 seeds (4, 6, 12, 13, 15, 18, 19, 22, 24, 25, 26, 30, 32, 34, 36, 37, 39
   and 40) with events missing or unexpected after a reset round, hits lost without a flag
   and TRIGGERS_LOST off by two. Whether the bench or the RTL is wrong is not yet known.
-- No stimulus was found that makes a read request meet a queued write in any bank: a
-  probe on that condition never fired in 40 runs of the count-load, bank starvation, BCR,
-  workload and limits tests over eight seeds and in a sweep of 336 runs of low-OFFSET
-  windows with light and heavy bins. A count load with windows in flight was not tried.
+- The earlier search for a bank overtake (40 runs of five tests and 336 low-OFFSET runs)
+  watched the banks' `rd_req`, which the tile raises only when all four banks are ready,
+  so its probe could never fire and that search showed nothing. The probe of
+  `bank_overtake` watches the reader's request instead.
 - The trigger FIFO's settle time has one edge of spare.
 - The point of `reset_core_mid_window`'s resets inside the merge's writes is set from the
   pins with an estimate of the time from a header's write to the link; a late reset was
