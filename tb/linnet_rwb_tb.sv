@@ -1918,11 +1918,15 @@ module linnet_rwb_tb;
     wait_crossings(60);
 
     // rst_link_n in mid-event
+    // The pin falls a third of a cycle after a clk_link edge, so the word on the pins is cut within its cycle. A fall
+    // at the edge itself would leave the order of the pin, the link flops and the monitor in that time step to decide
+    // whether the word ending there was sent.
     waited = 0;
-    while (!(link_in_event && link_words.size() >= 2) && waited < 4000) begin
+    do begin
       @(posedge clk_link);
       waited++;
-    end
+    end while (!(link_in_event && link_words.size() >= 2) && waited < 4000);
+    #(link_period / 3.0);
     assert_domain(2);
     #(minimum_reset(2));
     release_domain(2);
