@@ -156,12 +156,13 @@ Open:
   inside (a hit at d = -ACCEPT accepted) at most seeds. A hit at d = -(ACCEPT + 1) is
   checked as late with certainty only at phases with a lag of three (seed 1, for
   example), and not at the sign-off's seed.
-- A sweep of 15 tests over seeds 1 to 40 (run a3) found two faults outside the sign-off's
-  seeds, on the bench and RTL of release 1.0.1 alike. `reset_alone` fails at seeds 30 and
-  39 with a link word within two cycles of the release of `rst_link_n`. `reset_together`
-  fails at 18 of 40 seeds (4, 6, 12, 13, 15, 18, 19, 22, 24, 25, 26, 30, 32, 34, 36, 37, 39
-  and 40) with events missing or unexpected after a reset round, hits lost without a flag
-  and TRIGGERS_LOST off by two. Whether the bench or the RTL is wrong is not yet known.
+- Every test of the bench at seeds 1 to 40 passes (run a4, 800 runs), after three faults
+  of the bench that the sweep found outside the sign-off's seeds were corrected: the
+  accept edge (above), a link reset that `reset_alone` dropped on a `clk_link` edge, and
+  three predictions of `reset_together` about restarts and the trigger port's reopening.
+  No RTL fault was found. `reset_together` can still draw a round with a single reset,
+  the bench accepts dropped events after `rst_link_n` until the restart ends, and its
+  resets fall after whole-nanosecond delays that could meet a clock edge.
 - The earlier search for a bank overtake (40 runs of five tests and 336 low-OFFSET runs)
   watched the banks' `rd_req`, which the tile raises only when all four banks are ready,
   so its probe could never fire and that search showed nothing. The probe of
