@@ -10,9 +10,11 @@ fault of the RTL.
 ============================== ============================== ==========================
 bench                          failing runs of 600 to 800     failing tests and seeds
 ============================== ============================== ==========================
-release 1.0.1 (``3c37177``)    ``limits`` at 5, 7, 11 and     accept edge, link reset
-                               more, ``reset_alone`` 30, 39   on a clock edge, restarts
-                               ``reset_together`` 18 of 40
+release 1.0.1 (``3c37177``)    not swept whole                ``limits`` at 5, 6, 7, 10,
+                                                              11, 21, 23 of 15 seeds,
+                                                              ``reset_alone`` at 30, 39,
+                                                              ``reset_together`` at 12
+                                                              of seeds 1 to 30
 accept edge corrected          20 of 600                      ``reset_alone`` 30, 39,
 (``baec94f``)                                                 ``reset_together`` 18 of 40
 all three corrected            0 of 800                       none
@@ -20,8 +22,10 @@ all three corrected            0 of 800                       none
 ============================== ============================== ==========================
 
 The first two sweeps ran 15 tests and the last 20, with ``link_phase``, ``offset_bound``,
-``bank_starvation``, ``count_jump`` and ``bank_overtake`` added. Each failure was also run
-on the bench of release 1.0.1 where it was not from the accept-edge change.
+``bank_starvation``, ``count_jump`` and ``bank_overtake`` added. The reset failures of
+the second sweep were run again on the bench of release 1.0.1 (``reset_together`` at
+seeds 1 to 30, ``reset_alone`` at 30 and 39) and failed there in the same way, and
+``limits`` failed there at the seeds given, in a probe build of that bench.
 
 Causes
 ------
