@@ -345,6 +345,7 @@ clone with an empty `HOME`:
 | ci-6 | `f8fbb17` | layout and bench sides, two steps each | otherwise idle | 27 min 27 s |
 | ci-7 | `59e919f` | as ci-6, with the extraction check | otherwise idle | 27 min 3 s |
 | ci-8 | `47de4a3` | as ci-7, with release 1.0.1's bench and directed cases | beside r18's hand-off stage for about 20 minutes | 28 min 29 s |
+| ci-9 | `baec94f` | as ci-8, with the corrected accept edge and the three limits cases | beside simulations and testbench builds, load 10 to 12 | 24 min 8 s |
 
 Under one `make -j 2` the time depended on the order in which make filled its two job
 slots. In ci-5 the units, simulations and the directed cases' build took the slot while
