@@ -45,7 +45,7 @@ reason = "scan chains are stitched after placement"
 
 # DIRECTED CASES
 # The directed cases of the second design review, the OFFSET upper bound, the cases of review rows R1 and R4, the
-# limits run at three more clock phases and the bank overtake run in the same testbench outside its twelve runs.
+# limits run at three more clock phases and the two bank runs in the same testbench outside its twelve runs.
 [[extra_bench]]
 top = "linnet_rwb_tb"
 files = ["tb/rwb_model.sv", "tb/linnet_rwb_tb.sv"]
@@ -65,6 +65,7 @@ plusargs = [
   "+test=limits +seed=7",
   "+test=limits +seed=11",
   "+test=bank_overtake +seed=21",
+  "+test=bank_refusal +seed=21",
 ]
 
 # No writable register is wider than 16 bits, so the upper half of the write data is never read.

@@ -2566,6 +2566,142 @@ module linnet_rwb_tb;
              end_counts[STAT_BINS_READ] - start_counts[STAT_BINS_READ]);
   endtask
 
+  // Bank refusal. A bank must grant a read while its queue holds only writes of other bins below the threshold.
+  // A wrong refusal only delays the read, so no stale hit can show it, but the build time in the header can. Two
+  // windows of 16 bins in tile 0 hold the same counts of one or two hits per bin, so the reader requests a bin in
+  // every cycle and the reads, not the merge, set the pace. While the second window reads, lane 1 gives bank 1
+  // one write every three crossings (slots 2 and 3 of bins outside both windows) and bank 0 as many, which keeps
+  // both queues below the threshold. Both headers must then carry the build time that the counts give.
+  task automatic test_bank_refusal();
+    int        accept;
+    int        offset;
+    int        quiet;
+    int        busy;
+    int        counts[MAX_WIDTH];
+    int        sent;
+    int        window_hits;
+    int        expected;
+    int        traffic_start;
+    int        traffic_bins;
+    int        entry_start;
+    int        skipped_before;
+    int        events;
+    real       first_refusable;
+    real       last_refusable;
+    rwb_hit    bank_one[$];
+    rwb_expect quiet_entry;
+    rwb_expect busy_entry;
+    bit [31:0] start_counts[8];
+    bit [31:0] end_counts[8];
+
+    accept = 15;
+    offset = 40;
+    stop_traffic();
+    set_window(offset, MAX_WIDTH - 1, accept, 2);
+    set_enable(1, 0);
+    read_tile_counters(0, start_counts);
+    entry_start    = board.history.size();
+    skipped_before = hits_skipped;
+
+    // windows and hits
+    quiet = bench_abs + 80;
+    busy  = quiet + 100;
+    window_hits = 0;
+    for (int bin = 0; bin < MAX_WIDTH; bin++) begin
+      counts[bin] = 1 + random.below(2);
+      planned[(quiet - offset + bin) * 8] = counts[bin];
+      planned[(busy - offset + bin) * 8]  = counts[bin];
+      window_hits += counts[bin];
+    end
+    sent = 2 * window_hits;
+    plan_trigger(quiet);
+    plan_trigger(busy);
+
+    // Bin m of the traffic takes its slots 0 and 1 (bank 0) in the second crossing of periods 2m and 2m + 1 and
+    // its slots 2 and 3 (bank 1) in the first crossing of periods 2m + 2 and 2m + 3, each period three crossings.
+    traffic_start = busy + 4;
+    traffic_bins  = 6;
+    for (int step = 0; step < 3 * (2 * traffic_bins + 2); step++) begin
+      int period;
+      int bin;
+      period = step / 3;
+      bin    = -1;
+      if (step % 3 == 1 && period < 2 * traffic_bins)
+        bin = period / 2;
+      if (step % 3 == 0 && period >= 2)
+        bin = (period - 2) / 2;
+      while (bench_abs < traffic_start + step)
+        @(posedge clk_bx);
+      if (bin >= 0) begin
+        rwb_hit hit;
+        hit = make_hit(random_payload(1, 0), 1, 0, traffic_start + 6 * bin + 1);
+        normal_plan[1].push_back(hit);
+        if (step % 3 == 0)
+          bank_one.push_back(hit);
+        sent++;
+      end
+    end
+    wait_triggers_sent();
+    wait_crossings(20);
+    set_enable(0, 0);
+    drain(100.0);
+    read_tile_counters(0, end_counts);
+
+    // both events whole
+    events      = 0;
+    quiet_entry = null;
+    busy_entry  = null;
+    for (int index = entry_start; index < board.history.size(); index++) begin
+      rwb_expect entry;
+      entry = board.history[index];
+      if (!entry.seen || entry.cut)
+        continue;
+      events++;
+      if (entry.trigger_abs == quiet)
+        quiet_entry = entry;
+      if (entry.trigger_abs == busy)
+        busy_entry = entry;
+    end
+    if (events != 2 || quiet_entry == null || busy_entry == null) begin
+      bench_fail($sformatf("bank_refusal: %0d events of 2", events));
+      return;
+    end
+    if (hits_skipped != skipped_before)
+      bench_fail($sformatf("bank_refusal: %0d planned hits not sent", hits_skipped - skipped_before));
+
+    // bank 1 wrote from before the busy window could start until its header reached the link
+    first_refusable = bank_one[0].sent;
+    last_refusable  = bank_one[bank_one.size() - 1].sent;
+    if (first_refusable + 67.2 > crossing_time[busy + MAX_WIDTH - 1] || last_refusable < busy_entry.header_time)
+      bench_fail($sformatf("bank_refusal: bank 1 writes sent from %0.1f to %0.1f ns, busy window from %0.1f to %0.1f ns",
+                           first_refusable, last_refusable, crossing_time[busy + MAX_WIDTH - 1], busy_entry.header_time));
+
+    // One bin is read per cycle, and its hits reach the merge a fixed number of cycles later, so a word is
+    // written in the cycle after the bin that completes it and the header one cycle after the last word. The
+    // first word comes from bin 0 if it holds two hits, and an odd last hit after a full last pair waits a cycle.
+    expected = 16 + (counts[0] == 2) + (window_hits % 2 == 1 && counts[MAX_WIDTH - 1] == 2);
+    if (quiet_entry.build_time != expected)
+      bench_fail($sformatf("bank_refusal: build time %0d without bank 1 writing, %0d expected", quiet_entry.build_time,
+                           expected));
+
+    // bank 1's writes of other bins refuse no read
+    if (busy_entry.build_time != quiet_entry.build_time)
+      bench_fail($sformatf("bank_refusal: build time %0d with bank 1 writing, %0d without", busy_entry.build_time,
+                           quiet_entry.build_time));
+
+    // every hit stored, none dropped
+    if (end_counts[STAT_STORED] - start_counts[STAT_STORED] != sent)
+      bench_fail($sformatf("bank_refusal: tile 0 stored %0d hits of %0d", end_counts[STAT_STORED] - start_counts[STAT_STORED],
+                           sent));
+    for (int index = STAT_FIFO_DROP; index <= STAT_LOST; index++)
+      if (end_counts[index] != start_counts[index])
+        bench_fail($sformatf("bank_refusal: tile 0 counter %0d moved from %0d to %0d", index, start_counts[index],
+                             end_counts[index]));
+    $display("bank_refusal: build time %0d with bank 1 writing and %0d without, %0d expected, tile 0 stored %0d of %0d hits, %0d bin reads",
+             busy_entry.build_time, quiet_entry.build_time, expected, end_counts[STAT_STORED] - start_counts[STAT_STORED], sent,
+             end_counts[STAT_BINS_READ] - start_counts[STAT_BINS_READ]);
+  endtask
+
   // Pending triggers beyond the oldest WINDOWS may sit in the queue that a restart drops.
   function automatic void restart_ahead();
     int kept;
@@ -3367,6 +3503,7 @@ module linnet_rwb_tb;
     case (test_name)
       "bank_starvation":      test_bank_starvation();
       "bank_overtake":        test_bank_overtake();
+      "bank_refusal":         test_bank_refusal();
       "count_jump":           test_count_jump();
       "hit_reset_mid_fifo":   test_hit_reset_mid_fifo();
       "reset_link_mid_event": test_reset_link_mid_event();
@@ -3456,7 +3593,7 @@ module linnet_rwb_tb;
       "reset_alone":    test_reset_alone();
       "reset_sweep":    test_reset_sweep();
       "reset_together": test_reset_together();
-      "bank_starvation", "bank_overtake", "count_jump", "hit_reset_mid_fifo", "reset_link_mid_event", "reset_core_register": begin
+      "bank_starvation", "bank_overtake", "bank_refusal", "count_jump", "hit_reset_mid_fifo", "reset_link_mid_event", "reset_core_register": begin
         case_start = 1;
         wait (case_done);
       end

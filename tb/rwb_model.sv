@@ -243,6 +243,7 @@ package rwb_model;
     bit          cut;                       // seen, but the link stopped inside it
     real         header_time;  // ns
     int          data_words;                // from the header that was seen
+    int          build_time;                // core cycles, from the same header
     bit          lost_flag;                 // lost-trigger flag of the header
     bit          measure;                   // isolated event of the workload
     int          recycled;                  // bins at or below this crossing were freed under a lower OFFSET
@@ -261,6 +262,7 @@ package rwb_model;
       header_time  = 0;
       trigger_time = 0;
       data_words   = 0;
+      build_time   = 0;
       lost_flag    = 0;
       measure      = 0;
       recycled     = -1000000;
@@ -596,6 +598,7 @@ package rwb_model;
       entry.seen         = 1;
       entry.header_time  = now;
       entry.data_words   = header[35:27];
+      entry.build_time   = header[12:0];
       entry.lost_flag    = header[15];
       last_trigger       = entry.trigger_time;
       events_seen++;

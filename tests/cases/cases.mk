@@ -5,7 +5,7 @@ CASES_OUT   := build/cases
 CASES_BENCH := $(CASES_OUT)/obj/Vlinnet_rwb_tb
 CASES       := bank_starvation count_jump hit_reset_mid_fifo reset_link_mid_event reset_core_register offset_bound \
                offset_bound_accept0 offset_bound_seed23 link_phase reset_core_mid_window limits_seed5 limits_seed7 \
-               limits_seed11 bank_overtake
+               limits_seed11 bank_overtake bank_refusal
 
 # OFFSET BOUND AT OTHER SEEDS AND ACCEPT VALUES
 # A case runs as +test=NAME +seed=21 unless its plusargs are given here.
