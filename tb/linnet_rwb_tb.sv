@@ -7,6 +7,7 @@ module linnet_rwb_tb;
 
   // The number of windows in flight is a build parameter of the block, taken from its package.
   localparam int WINDOWS = rwb_pkg::WINDOWS;
+  localparam int REFUSAL_ROUNDS = 8;          // bank_refusal: busy windows, two for each place of a bank's write queue
 
   typedef enum int {
     ENABLE_OFF,
@@ -2576,21 +2577,22 @@ module linnet_rwb_tb;
     int        accept;
     int        offset;
     int        quiet;
-    int        busy;
+    int        busy[REFUSAL_ROUNDS];
     int        counts[MAX_WIDTH];
     int        sent;
     int        window_hits;
     int        expected;
-    int        traffic_start;
     int        traffic_bins;
     int        entry_start;
     int        skipped_before;
     int        events;
+    int        slower;
+    bit        missing;
     real       first_refusable;
     real       last_refusable;
-    rwb_hit    bank_one[$];
+    rwb_hit    bank_one[REFUSAL_ROUNDS][$];
     rwb_expect quiet_entry;
-    rwb_expect busy_entry;
+    rwb_expect busy_entry[REFUSAL_ROUNDS];
     bit [31:0] start_counts[8];
     bit [31:0] end_counts[8];
 
@@ -2605,40 +2607,54 @@ module linnet_rwb_tb;
 
     // windows and hits
     quiet = bench_abs + 80;
-    busy  = quiet + 100;
+    for (int round = 0; round < REFUSAL_ROUNDS; round++)
+      busy[round] = quiet + 100 * (round + 1);
     window_hits = 0;
     for (int bin = 0; bin < MAX_WIDTH; bin++) begin
       counts[bin] = 1 + random.below(2);
-      planned[(quiet - offset + bin) * 8] = counts[bin];
-      planned[(busy - offset + bin) * 8]  = counts[bin];
       window_hits += counts[bin];
+      planned[(quiet - offset + bin) * 8] = counts[bin];
+      for (int round = 0; round < REFUSAL_ROUNDS; round++)
+        planned[(busy[round] - offset + bin) * 8] = counts[bin];
     end
-    sent = 2 * window_hits;
+    sent = (REFUSAL_ROUNDS + 1) * window_hits;
     plan_trigger(quiet);
-    plan_trigger(busy);
+    for (int round = 0; round < REFUSAL_ROUNDS; round++)
+      plan_trigger(busy[round]);
+
+    // Bank 1's write queue is a ring of four places, and the traffic of a round writes bank 1 twelve times. A bin
+    // of three hits ahead of each round after the first adds one write, so the write that meets the reads moves
+    // to the next place each round and every place's address compare is met twice.
+    for (int round = 1; round < REFUSAL_ROUNDS; round++) begin
+      planned[(busy[round] - 55) * 8 + 1] = 3;
+      sent += 3;
+    end
 
     // Bin m of the traffic takes its slots 0 and 1 (bank 0) in the second crossing of periods 2m and 2m + 1 and
     // its slots 2 and 3 (bank 1) in the first crossing of periods 2m + 2 and 2m + 3, each period three crossings.
-    traffic_start = busy + 4;
-    traffic_bins  = 6;
-    for (int step = 0; step < 3 * (2 * traffic_bins + 2); step++) begin
-      int period;
-      int bin;
-      period = step / 3;
-      bin    = -1;
-      if (step % 3 == 1 && period < 2 * traffic_bins)
-        bin = period / 2;
-      if (step % 3 == 0 && period >= 2)
-        bin = (period - 2) / 2;
-      while (bench_abs < traffic_start + step)
-        @(posedge clk_bx);
-      if (bin >= 0) begin
-        rwb_hit hit;
-        hit = make_hit(random_payload(1, 0), 1, 0, traffic_start + 6 * bin + 1);
-        normal_plan[1].push_back(hit);
-        if (step % 3 == 0)
-          bank_one.push_back(hit);
-        sent++;
+    traffic_bins = 6;
+    for (int round = 0; round < REFUSAL_ROUNDS; round++) begin
+      int traffic_start;
+      traffic_start = busy[round] + 4;
+      for (int step = 0; step < 3 * (2 * traffic_bins + 2); step++) begin
+        int period;
+        int bin;
+        period = step / 3;
+        bin    = -1;
+        if (step % 3 == 1 && period < 2 * traffic_bins)
+          bin = period / 2;
+        if (step % 3 == 0 && period >= 2)
+          bin = (period - 2) / 2;
+        while (bench_abs < traffic_start + step)
+          @(posedge clk_bx);
+        if (bin >= 0) begin
+          rwb_hit hit;
+          hit = make_hit(random_payload(1, 0), 1, 0, traffic_start + 6 * bin + 1);
+          normal_plan[1].push_back(hit);
+          if (step % 3 == 0)
+            bank_one[round].push_back(hit);
+          sent++;
+        end
       end
     end
     wait_triggers_sent();
@@ -2647,10 +2663,11 @@ module linnet_rwb_tb;
     drain(100.0);
     read_tile_counters(0, end_counts);
 
-    // both events whole
+    // every event whole
     events      = 0;
     quiet_entry = null;
-    busy_entry  = null;
+    for (int round = 0; round < REFUSAL_ROUNDS; round++)
+      busy_entry[round] = null;
     for (int index = entry_start; index < board.history.size(); index++) begin
       rwb_expect entry;
       entry = board.history[index];
@@ -2659,22 +2676,19 @@ module linnet_rwb_tb;
       events++;
       if (entry.trigger_abs == quiet)
         quiet_entry = entry;
-      if (entry.trigger_abs == busy)
-        busy_entry = entry;
+      for (int round = 0; round < REFUSAL_ROUNDS; round++)
+        if (entry.trigger_abs == busy[round])
+          busy_entry[round] = entry;
     end
-    if (events != 2 || quiet_entry == null || busy_entry == null) begin
-      bench_fail($sformatf("bank_refusal: %0d events of 2", events));
+    missing = quiet_entry == null;
+    for (int round = 0; round < REFUSAL_ROUNDS; round++)
+      missing |= busy_entry[round] == null;
+    if (events != REFUSAL_ROUNDS + 1 || missing) begin
+      bench_fail($sformatf("bank_refusal: %0d events of %0d", events, REFUSAL_ROUNDS + 1));
       return;
     end
     if (hits_skipped != skipped_before)
       bench_fail($sformatf("bank_refusal: %0d planned hits not sent", hits_skipped - skipped_before));
-
-    // bank 1 wrote from before the busy window could start until its header reached the link
-    first_refusable = bank_one[0].sent;
-    last_refusable  = bank_one[bank_one.size() - 1].sent;
-    if (first_refusable + 67.2 > crossing_time[busy + MAX_WIDTH - 1] || last_refusable < busy_entry.header_time)
-      bench_fail($sformatf("bank_refusal: bank 1 writes sent from %0.1f to %0.1f ns, busy window from %0.1f to %0.1f ns",
-                           first_refusable, last_refusable, crossing_time[busy + MAX_WIDTH - 1], busy_entry.header_time));
 
     // One bin is read per cycle, and its hits reach the merge a fixed number of cycles later, so a word is
     // written in the cycle after the bin that completes it and the header one cycle after the last word. The
@@ -2684,10 +2698,24 @@ module linnet_rwb_tb;
       bench_fail($sformatf("bank_refusal: build time %0d without bank 1 writing, %0d expected", quiet_entry.build_time,
                            expected));
 
-    // bank 1's writes of other bins refuse no read
-    if (busy_entry.build_time != quiet_entry.build_time)
-      bench_fail($sformatf("bank_refusal: build time %0d with bank 1 writing, %0d without", busy_entry.build_time,
-                           quiet_entry.build_time));
+    slower = 0;
+    for (int round = 0; round < REFUSAL_ROUNDS; round++) begin
+      // bank 1 wrote from before the busy window could start until its header reached the link
+      first_refusable = bank_one[round][0].sent;
+      last_refusable  = bank_one[round][bank_one[round].size() - 1].sent;
+      if (first_refusable + 67.2 > crossing_time[busy[round] + MAX_WIDTH - 1] ||
+          last_refusable < busy_entry[round].header_time)
+        bench_fail($sformatf("bank_refusal: round %0d, bank 1 writes sent from %0.1f to %0.1f ns, busy window from %0.1f to %0.1f ns",
+                             round, first_refusable, last_refusable, crossing_time[busy[round] + MAX_WIDTH - 1],
+                             busy_entry[round].header_time));
+
+      // bank 1's writes of other bins refuse no read
+      if (busy_entry[round].build_time != quiet_entry.build_time) begin
+        bench_fail($sformatf("bank_refusal: round %0d, build time %0d with bank 1 writing, %0d without", round,
+                             busy_entry[round].build_time, quiet_entry.build_time));
+        slower++;
+      end
+    end
 
     // every hit stored, none dropped
     if (end_counts[STAT_STORED] - start_counts[STAT_STORED] != sent)
@@ -2697,8 +2725,8 @@ module linnet_rwb_tb;
       if (end_counts[index] != start_counts[index])
         bench_fail($sformatf("bank_refusal: tile 0 counter %0d moved from %0d to %0d", index, start_counts[index],
                              end_counts[index]));
-    $display("bank_refusal: build time %0d with bank 1 writing and %0d without, %0d expected, tile 0 stored %0d of %0d hits, %0d bin reads",
-             busy_entry.build_time, quiet_entry.build_time, expected, end_counts[STAT_STORED] - start_counts[STAT_STORED], sent,
+    $display("bank_refusal: build time %0d without bank 1 writing, %0d expected, %0d of %0d rounds with bank 1 writing slower, tile 0 stored %0d of %0d hits, %0d bin reads",
+             quiet_entry.build_time, expected, slower, REFUSAL_ROUNDS, end_counts[STAT_STORED] - start_counts[STAT_STORED], sent,
              end_counts[STAT_BINS_READ] - start_counts[STAT_BINS_READ]);
   endtask
 
