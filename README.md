@@ -125,10 +125,12 @@ Open:
   by hand. It runs in the tile's sign-off as an extra bench, which counts for mutants but
   not at a release. Mutant 3 makes bank 1 refuse every read while it holds a write of
   another bin, so no run of reads can keep a write there, and it only delays reads. The
-  directed case `bank_refusal` catches it by that delay: two windows with the same bins
-  and hits, one read while banks 0 and 1 take writes of other bins, must have the same
-  build time, and under mutant 3 applied by hand the busy one takes one cycle more at each
-  of seeds 1 to 21. It runs in both sign-offs' extra benches. The proofs' assumption that a bin is read at least 20
+  directed case `bank_refusal` catches it by that delay: windows with the same bins and
+  hits, one read quiet and eight while banks 0 and 1 take writes of other bins, must have
+  the same build time. The mutant inverts the compare of one place of bank 1's write
+  queue, and the eight rounds move the write that meets the reads through every place.
+  With that compare inverted in a copy, two rounds take one cycle more at each of seeds 1
+  to 21. It runs in both sign-offs' extra benches. The proofs' assumption that a bin is read at least 20
   cycles after it was last open comes from the
   specification's stage counts and is not proved. Bank 3's `read_pending` and bank 2's
   clock enable (21 and 93) change only the tile's wake and a bank's clock, and two lane
