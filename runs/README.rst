@@ -41,5 +41,8 @@ t8    linnet_rwb synthesis    not run    not run   not run   not run    not run 
 a1    rwb_tile   routed       +1.03      0         +0.11     not run    0         antenna FAIL, 1 net spoiled
 a2    linnet_rwb hand-off     not run    not run   not run   not run    not run   read-back, 7 copies FAIL
 a3    linnet_rwb RTL bench    not run    not run   not run   not run    not run   accept-edge lag 1 to 3
+r19   rwb_tile   routed       +1.03      0         +0.11     0%         0         r14's layout, record PASS
+r19   linnet_rwb routed       +1.80      0         +0.11     0%         0         r14's layout, record PASS
 a4    linnet_rwb RTL bench    not run    not run   not run   not run    not run   800 of 800 runs pass
+r19b  rwb_tile   RTL bench    not run    not run   not run   not run    not run   mutants 29 of 30, 17 of 20
 ===== ========== ============ ========== ========= ========= ========== ========= ==========================

@@ -33,6 +33,14 @@ r15's. The commits after `6ea9a57` change records and documents only. All figure
 come from r18 unless a row says otherwise (slow corner, 5% OCV, the specified
 uncertainty).
 
+After the release, a sweep of the testbench over 40 seeds found three faults of the
+bench's predictions (runs a3 and a4), now corrected, and no RTL fault. Two directed cases
+were added for the tile's surviving mutants 3 and 112. Run r19 (`runs/r19_signoff.rst`),
+a `make signoff` with `--record` from a fresh clone of commit `053744c`, passed with 13
+verdicts and no open item in 98 min 46 s, built the same design byte for byte and wrote
+the same record. The mutant row below is from r19 and its narrowed tile run r19b (commit
+`1a655f3`). The design and the hand-off of release 1.0.1 stand unchanged.
+
 The design is built at full size with three windows in flight (`WINDOWS` = 3). The
 outline is frozen for integration at 4,570.08 x 2,286.90 um (ratio 1.998), with the four
 tiles of 1,112.64 x 1,848.42 um in a row along the north edge and the band below them.
@@ -59,7 +67,7 @@ derivation. Release 1.0.1 changed no RTL, since no new test failed.
 | scan shift (own check) | every chain shifts | all 23 chains, 2,485 to 2,612 flops on clk_core, 636 on clk_hit |
 | `window_cycles` (bench) | <= 28 | 26.98 |
 | coverage | 90% of lines and branches | tile 99.35% / 98.91%, top 98.13% / 97.22% |
-| mutants, own bench | 85% of all, 70% in control logic | tile 28 of 30, 16 of 20; top 29 of 30, 19 of 20 |
+| mutants, own bench | 85% of all, 70% in control logic | tile 29 of 30, 17 of 20 with the extra bench (r19b), 28 of 30, 16 of 20 by the twelve runs alone; top 29 of 30, 19 of 20 (r19) |
 | equivalence of the final netlists (CI) | proved | tile and top proved, scan held off (ci-6) |
 | CI | green, 30 minutes aimed | green in 28 min 29 s (ci-8, commit `47de4a3`, beside r18's hand-off stage for its first 20 minutes) |
 
@@ -117,27 +125,26 @@ Closed:
 
 Open:
 
-- Mutants that survive the bench, each with the reason that no output shows it or no
-  stimulus was found. Tile (28 of 30, 16 of 20 in control logic at the last bench
-  sign-off): a read of a bin of banks 1 to 3 while its write is still queued (3 and 112).
-  The directed case `bank_overtake` now makes a read request meet a queued write of its
-  bin (bank 2, after a run of 32 granted reads and a count load) and fails on 112 applied
-  by hand. It runs in the tile's sign-off as an extra bench, which counts for mutants but
-  not at a release. Mutant 3 makes bank 1 refuse every read while it holds a write of
-  another bin, so no run of reads can keep a write there, and it only delays reads. The
-  directed case `bank_refusal` catches it by that delay: windows with the same bins and
-  hits, one read quiet and eight while banks 0 and 1 take writes of other bins, must have
-  the same build time. The mutant inverts the compare of one place of bank 1's write
-  queue, and the eight rounds move the write that meets the reads through every place.
-  With that compare inverted in a copy, two rounds take one cycle more at each of seeds 1
-  to 21. It runs in both sign-offs' extra benches. The proofs' assumption that a bin is read at least 20
-  cycles after it was last open comes from the
-  specification's stage counts and is not proved. Bank 3's `read_pending` and bank 2's
-  clock enable (21 and 93) change only the tile's wake and a bank's clock, and two lane
-  FIFO flush survivors (101 and 109) move a pointer clear or the first pointer copy inside
-  the synchronizer's latency, which RTL simulation does not show. Top (29 of 30, 19 of 20):
-  a clock gate held open (15, power only) and the register port's read data loaded in every
-  cycle of the returned acknowledge (99, seen only with a reset shorter than its minimum).
+- Mutants that survive the bench, each with the reason that no output shows it. Tile (29
+  of 30, 17 of 20 in control logic with the extra bench, r19b; 28 of 30, 16 of 20 by the
+  twelve runs alone, which is what a release counts): bank 3's `read_pending` and bank
+  2's clock enable (21 and 93) change only the tile's wake and a bank's clock, and two
+  lane FIFO flush survivors (101 and 109) move a pointer clear or the first pointer copy
+  inside the synchronizer's latency, which RTL simulation does not show. Top (29 of 30, 19
+  of 20, r19): a clock gate held open (15, power only) and the register port's read data
+  loaded in every cycle of the returned acknowledge (99, seen only with a reset shorter
+  than its minimum).
+- The tile's mutants 3 and 112 (a read of a bin while its write is still queued) are
+  caught only by directed cases in the extra bench, so a release still counts them as
+  survivors. `bank_overtake` makes a read request meet a queued write of its bin (bank 2,
+  after a run of 32 granted reads and a count load) and catches 112. `bank_refusal`
+  catches 3, which inverts the address compare of one place of bank 1's write queue and
+  so only delays reads: windows with the same bins and hits, one read quiet and eight
+  while banks 0 and 1 take writes of other bins, must have the same build time, and the
+  eight rounds move the write that meets the reads through every place of the queue. Both
+  cases rest on small timing margins that a later RTL change could lose without failing
+  them. The proofs' assumption that a bin is read at least 20 cycles after it was last
+  open comes from the specification's stage counts and is not proved.
 - The hit lanes close for up to 36 `clk_hit` cycles after `rst_core_n`, because the lane
   FIFO's core side forgets the flush request under its reset and leaves by the retry. The
   specification now states this. Keeping the request through the reset, as the trigger
