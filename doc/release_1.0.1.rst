@@ -85,3 +85,19 @@ The README lists every open item with its reason. The main ones are these.
   hits sent near the edge of the accepted range are missing from their events or counted
   late by one. Whether the bench or the RTL is wrong has not been found.
 - Power is estimated from a zero-delay workload, so glitch power is left out.
+
+After the release
+-----------------
+
+The items below were settled after the release, in the testbench only. The design and the
+hand-off of release 1.0.1 are unchanged, and sign-off run r19 built the same layouts byte
+for byte and passed.
+
+- The ``limits`` failures came from the testbench, which took the core count to trail its
+  own by two or three crossings when a hit is judged. By the clock phases it trails by one
+  to three, and the RTL judges each hit as the specification says. A sweep of every test
+  over seeds 1 to 40 then found two more faults of the testbench, in ``reset_alone`` and
+  ``reset_together``, and no fault of the RTL. All 800 runs pass with the corrections.
+- Tile mutants 112 and 3 are caught by the directed cases ``bank_overtake`` and
+  ``bank_refusal``, which run in the extra bench. A release counts only the twelve main
+  runs, so it still lists them as survivors.
