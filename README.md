@@ -69,7 +69,7 @@ derivation. Release 1.0.1 changed no RTL, since no new test failed.
 | coverage | 90% of lines and branches | tile 99.35% / 98.91%, top 98.13% / 97.22% |
 | mutants, own bench | 85% of all, 70% in control logic | tile 29 of 30, 17 of 20 with the extra bench (r19b), 28 of 30, 16 of 20 by the twelve runs alone; top 29 of 30, 19 of 20 (r19) |
 | equivalence of the final netlists (CI) | proved | tile and top proved, scan held off (ci-6) |
-| CI | green, 30 minutes aimed | green in 28 min 29 s (ci-8, commit `47de4a3`, beside r18's hand-off stage for its first 20 minutes) |
+| CI | green, 30 minutes aimed | green in 24 min 55 s (ci-10, commit `e7e6b5c`) |
 
 Closed:
 
@@ -200,7 +200,7 @@ Open:
 - The OFFSET bound has a width term (255 - 6 W - 15) where the plan gave the form
   255 - W - MARGIN. One constant margin would have had to be about 89 and taken that
   range from every narrow window, as the specification's section "Offset bounds" derives.
-- CI's margin to its 30-minute aim is small (28 min 29 s in ci-8, partly beside other
+- CI's margin to its 30-minute aim is about five minutes (24 min 55 s in ci-10; 28 min 29 s in ci-8, partly beside other
   work), and the top's bench sign-off sets it.
 - The formal proofs take about 12 minutes and run outside CI (`make test-formal`).
 
@@ -358,6 +358,7 @@ clone with an empty `HOME`:
 | ci-7 | `59e919f` | as ci-6, with the extraction check | otherwise idle | 27 min 3 s |
 | ci-8 | `47de4a3` | as ci-7, with release 1.0.1's bench and directed cases | beside r18's hand-off stage for about 20 minutes | 28 min 29 s |
 | ci-9 | `baec94f` | as ci-8, with the corrected accept edge and the three limits cases | beside simulations and testbench builds, load 10 to 12 | 24 min 8 s |
+| ci-10 | `e7e6b5c` | as ci-9, with the corrected reset predictions, `bank_overtake` and `bank_refusal` | beside a narrowed tile sign-off for its first 10 minutes | 24 min 55 s |
 
 Under one `make -j 2` the time depended on the order in which make filled its two job
 slots. In ci-5 the units, simulations and the directed cases' build took the slot while
