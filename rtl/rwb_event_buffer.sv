@@ -267,22 +267,22 @@ module rwb_event_buffer (
   // LINK POINTER AND DROPS
   // During a link flush the core counts every committed word as dropped and hands its space back at once. A core
   // reset clears the view to the commit point, 0, without a count.
-  // The link's sent pointer still counts the old ring until the flush after a core reset takes the pointers, and a
-  // link request can arrive after the reset level has gone. The view is held at the cleared commit point until that
-  // take, so that only the words committed since the release are counted, rather than the distance back to the old
-  // pointer. Only the reset level itself clears without a count, so an event committed in the cycle after the
-  // release is counted too.
+  // The link loads its sent pointer only when it leaves the flush, so until then its pointer still counts from before
+  // the flush, and from the old ring after a core reset. A new request can arrive before that leave. The view is
+  // therefore held at the commit point of the last take, or at the cleared commit point, until the handshake is back
+  // in M_RUN, so that a second take counts only the words committed since the first. Only the reset level itself
+  // clears without a count, so an event committed in the cycle after the release is counted too.
   logic [PTR_BITS-1:0] sent_view_next;
   logic                count_drop;
-  logic                view_cleared;
+  logic                view_held;
 
   assign count_drop = take_pointer && !core_reset;
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
-      view_cleared <= 1'b1;
-    end else if (take_pointer) begin
-      view_cleared <= 1'b0;
+    if (core_reset || take_pointer) begin
+      view_held <= 1'b1;
+    end else if (master_state == M_RUN) begin
+      view_held <= 1'b0;
     end
   end
 
@@ -295,7 +295,7 @@ module rwb_event_buffer (
       M_FLUSH: begin
         if (take_pointer || core_reset) begin
           sent_view_next = commit_target;
-        end else if (!view_cleared) begin
+        end else if (!view_held) begin
           sent_view_next = sent_core_binary;
         end
       end

@@ -896,6 +896,10 @@ module rwb_window_ctrl
 
   assert property (@(posedge clk) disable iff (!rst_n) !(stale_count_q > queue_count_q))
     else $error("more triggers marked stale than wait in the queue");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   POINTER_BITS'(allocate_pointer_q - link_pointer) <= POINTER_BITS'(EVENT_ROOM))
+    else $error("allocation more than the event buffer ahead of the link pointer");
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
