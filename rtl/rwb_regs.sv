@@ -110,16 +110,23 @@ module rwb_regs #(
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
       request_pin <= 1'b0;
-      write_pin   <= 1'b0;
-      address_pin <= '0;
-      wdata_pin   <= '0;
     end else begin
       request_pin <= cfg_req;
-      if (port_state == P_IDLE) begin
-        write_pin   <= cfg_write;
-        address_pin <= cfg_addr;
-        wdata_pin   <= cfg_wdata[15:0];
-      end
+    end
+  end
+
+  // The held fields have no reset and load only when an access is launched, because the core can still capture
+  // them for two of its cycles after a clk_cfg reset has dropped the request. A reset then leaves the core the
+  // access that the host asked for.
+  logic launch;
+
+  assign launch = (port_state == P_IDLE) && request_pin && !ack_cfg;
+
+  always_ff @(posedge clk_cfg) begin
+    if (launch) begin
+      write_pin   <= cfg_write;
+      address_pin <= cfg_addr;
+      wdata_pin   <= cfg_wdata[15:0];
     end
   end
 
@@ -134,7 +141,7 @@ module rwb_regs #(
     end else begin
       unique case (port_state)
         P_IDLE: begin
-          if (request_pin && !ack_cfg) begin
+          if (launch) begin
             port_state <= P_LAUNCH;
           end
         end
