@@ -70,6 +70,7 @@ module rwb_bin_writer_tb;
     logic       overflow;
     logic       lost;
     logic       lost_next;
+    logic [3:0] lost_turn;
   } bin_t;
 
   typedef struct packed {
@@ -145,10 +146,17 @@ module rwb_bin_writer_tb;
       // The free is applied first
       if (free_valid) begin
         model[free_index].count     = 4'd0;
-        model[free_index].turn      = free_turn;
         model[free_index].overflow  = 1'b0;
-        model[free_index].lost      = model[free_index].lost_next;
-        model[free_index].lost_next = 1'b0;
+        // A loss is reported up to the latest turn that lost a hit, counted in steps from the bin's old turn
+        begin
+          logic [3:0] free_step;
+          logic [3:0] loss_step;
+          free_step = free_turn - model[free_index].turn;
+          loss_step = model[free_index].lost_turn - model[free_index].turn;
+          model[free_index].lost      = model[free_index].lost_next && (free_step <= loss_step);
+          model[free_index].lost_next = model[free_index].lost_next && (free_step < loss_step);
+        end
+        model[free_index].turn = free_turn;
       end
 
       // The allocation stage decides both lanes, lane 0 first, unless a lane waits
@@ -212,11 +220,13 @@ module rwb_bin_writer_tb;
           if (entry[l].restart) begin
             model[b].lost      = 1'b1;
             model[b].lost_next = 1'b1;
+            model[b].lost_turn = entry[l].turn;
             lost++;
           end else if (entry[l].late) begin
             late++;
           end else if (entry[l].turn != model[b].turn) begin
             model[b].lost_next = 1'b1;
+            model[b].lost_turn = entry[l].turn;
             lost++;
           end else if (model[b].count == 4'd8) begin
             model[b].overflow = 1'b1;
@@ -318,6 +328,7 @@ module rwb_bin_writer_tb;
   int crossing_period = 3;
   int same_percent    = 0;
   int timer           = 0;
+  bit directed        = 1'b0;                // the directed cases below drive the ports
 
   function automatic logic [31:0] random_hit();
     logic signed [8:0] distance;
@@ -327,8 +338,10 @@ module rwb_bin_writer_tb;
 
   always @(posedge clk) begin
     logic [31:0] lane0_hit;
-    free_valid <= 1'b0;
-    if (rst_n) begin
+    if (!directed) begin
+      free_valid <= 1'b0;
+    end
+    if (rst_n && !directed) begin
       timer++;
       if (timer >= crossing_period + ($urandom % 2)) begin
         logic [15:0] freed;
@@ -366,6 +379,100 @@ module rwb_bin_writer_tb;
       end
     end
   end
+
+  // BINS THAT LAG MORE THAN ONE TURN
+  // A bin is freed late and one turn at a time, or straight past the turn that lost hits. The flag must be set at
+  // the free that reaches the turn of the lost hit and clear after the free that passes it.
+  int lag_checks = 0;
+
+  task automatic drive_free(input logic [7:0] bin, input logic [3:0] turn);
+    @(negedge clk);
+    free_valid = 1'b1;
+    free_index = bin;
+    free_turn  = turn;
+    @(negedge clk);
+    free_valid = 1'b0;
+    repeat (4) @(negedge clk);
+  endtask
+
+  task automatic drive_lost_hit(input logic [7:0] bin, input logic [3:0] turn);
+    @(negedge clk);
+    crossing   = {4'd0, turn, bin};
+    hit_valid  = 2'b01;
+    hit_data   = {32'd0, 8'hA5, bin, 16'h1234};
+    @(posedge clk);
+    while (!hit_take[0]) @(posedge clk);
+    @(negedge clk);
+    hit_valid = 2'b00;
+    repeat (6) @(negedge clk);
+  endtask
+
+  task automatic expect_lost(input logic [7:0] bin, input logic want, input string step);
+    lag_checks++;
+    if (bin_lost[bin] !== want) begin
+      $error("lagging bin %0d, %s: lost %b, expected %b", bin, step, bin_lost[bin], want);
+      failures++;
+    end
+  endtask
+
+  task automatic lagging_bins();
+    logic [7:0] bin;
+    logic [3:0] base;
+    directed = 1'b1;
+    @(negedge clk);
+    accept     = 4'd4;
+    hit_valid  = 2'b00;
+    free_valid = 1'b0;
+    wq_room    = 4'hF;
+
+    // Held back by two turns: hits of turn base + 2 are lost while the bin holds base, then two frees of one turn
+    bin  = 8'h84;
+    base = 4'hA;
+    drive_free(bin, base);
+    expect_lost(bin, 1'b0, "freed into the first turn");
+    drive_lost_hit(bin, base + 4'd2);
+    drive_free(bin, base + 4'd1);
+    expect_lost(bin, 1'b1, "first free, before the lost turn");
+    drive_free(bin, base + 4'd2);
+    expect_lost(bin, 1'b1, "second free, into the lost turn");
+    drive_free(bin, base + 4'd3);
+    expect_lost(bin, 1'b0, "third free, past the lost turn");
+
+    // Deferred free straight past the turn that lost hits
+    bin  = 8'h94;
+    base = 4'h8;
+    drive_free(bin, base);
+    drive_lost_hit(bin, base + 4'd1);
+    drive_free(bin, base + 4'd2);
+    expect_lost(bin, 1'b0, "deferred free past the lost turn");
+    drive_free(bin, base + 4'd3);
+    expect_lost(bin, 1'b0, "free after that");
+
+    // One turn late, the usual case
+    bin  = 8'h21;
+    base = 4'h3;
+    drive_free(bin, base);
+    drive_lost_hit(bin, base + 4'd1);
+    drive_free(bin, base + 4'd1);
+    expect_lost(bin, 1'b1, "free into the lost turn");
+    drive_free(bin, base + 4'd2);
+    expect_lost(bin, 1'b0, "next free");
+
+    // Losses of two turns, nine turns behind: each lost turn is flagged and the flag ends after the later one
+    bin  = 8'hF0;
+    base = 4'hE;
+    drive_free(bin, base);
+    drive_lost_hit(bin, base + 4'd3);
+    drive_lost_hit(bin, base + 4'd9);
+    drive_free(bin, base + 4'd3);
+    expect_lost(bin, 1'b1, "free into the earlier lost turn");
+    drive_free(bin, base + 4'd9);
+    expect_lost(bin, 1'b1, "free into the later lost turn");
+    drive_free(bin, base + 4'd10);
+    expect_lost(bin, 1'b0, "free past both");
+
+    directed = 1'b0;
+  endtask
 
   initial begin
     repeat (4) @(posedge clk);
@@ -409,9 +516,11 @@ module rwb_bin_writer_tb;
     hit_percent = 0;
     repeat (20) @(posedge clk);
 
-    $display("late %0d, overflow %0d, lost %0d, stored %0d, conflicts %0d, hit and free together %0d",
-             totals[0], totals[1], totals[2], totals[3], conflicts, free_hits);
-    if (failures == 0 && conflicts > 0 && free_hits > 0 && totals[1] > 0) begin
+    lagging_bins();
+
+    $display("late %0d, overflow %0d, lost %0d, stored %0d, conflicts %0d, hit and free together %0d, lag checks %0d",
+             totals[0], totals[1], totals[2], totals[3], conflicts, free_hits, lag_checks);
+    if (failures == 0 && conflicts > 0 && free_hits > 0 && totals[1] > 0 && lag_checks == 11) begin
       $display("PASS rwb_bin_writer_tb");
     end else begin
       $display("FAIL rwb_bin_writer_tb: %0d failures", failures);
