@@ -287,6 +287,104 @@ module rwb_regs_tb;
     release_time++;
   end
 
+  // CAPTURE MONITOR
+  localparam realtime CORE_PERIOD = 2 * CORE_HALF;
+  localparam realtime CFG_PERIOD  = 2 * CFG_HALF;
+
+  logic    sweep_on;
+  string   placement;
+  int      captures;
+  logic    active_before;
+  realtime core_edge;
+
+  function automatic string access_kind(input logic write, input logic [7:0] address);
+    if (write) begin
+      return $sformatf("write %0d", address);
+    end
+    return $sformatf("read %0d", address);
+  endfunction
+
+  task automatic sweep_error(input string message);
+    errors++;
+    $error("%s: %s", placement, message);
+  endtask
+
+  // The host holds cfg_write, cfg_addr and cfg_wdata from the request until the acknowledge or the abandon, so a
+  // capture is compared with the pins themselves.
+  always @(posedge clk_core) begin
+    core_edge = $realtime;
+    if (sweep_on && dut.access_active && !active_before) begin
+      captures++;
+      if (dut.access_write !== cfg_write || dut.access_address !== cfg_addr
+          || dut.access_wdata !== cfg_wdata[15:0]) begin
+        sweep_error($sformatf("core captured write %b address %0d data %h, host drove write %b address %0d data %h",
+                              dut.access_write, dut.access_address, dut.access_wdata, cfg_write, cfg_addr,
+                              cfg_wdata[15:0]));
+      end
+    end
+    if (sweep_on && !rst_cfg_n && cfg_ack) begin
+      sweep_error("cfg_ack high in the clk_cfg reset");
+    end
+    active_before = dut.access_active;
+  end
+
+  // CLK_CFG RESET AROUND THE CAPTURE
+  logic [31:0] sweep_value [1:7];
+  int          sweep_arms;
+
+  // The reset is placed CYCLE core cycles and PHASE after the core edge at which the request's first
+  // synchronizer stage can first see it. That edge is the first one after the clk_cfg edge following the launch.
+  task automatic reset_trial(input logic write, input logic [7:0] address, input logic [31:0] data,
+                             input int cycle, input realtime phase, output int taken);
+    logic [31:0] ignored;
+    logic [31:0] readback;
+    logic [31:0] expected_value;
+    realtime     first_stage;
+
+    placement = $sformatf("%s, reset %0d cycles + %.1f ns from the first stage", access_kind(write, address),
+                          cycle, phase);
+    captures  = 0;
+    fork
+      access(write, address, data, ignored);
+      begin
+        repeat (2) @(posedge clk_cfg);
+        first_stage = core_edge + CORE_PERIOD * $ceil(($realtime + CFG_PERIOD - core_edge) / CORE_PERIOD);
+        #(first_stage + cycle * CORE_PERIOD + phase - $realtime);
+        if (cycle >= 0 && !dut.access_request) begin
+          sweep_error("request not launched by the first stage edge");
+        end
+        port_abandon = 1'b1;
+        rst_cfg_n    = 1'b0;
+        cfg_cycles(9);
+        rst_cfg_n = 1'b1;
+      end
+    join
+    port_abandon = 1'b0;
+    taken        = captures;
+    if (taken > 1) begin
+      sweep_error($sformatf("%0d captures for one access", taken));
+    end
+
+    // Registers after the reset
+    // A captured access is performed, because rst_cfg_n leaves the core running.
+    for (int index = 1; index <= 7; index++) begin
+      read_register(8'(index), readback);
+      expected_value = (write && index == address && taken > 0) ? data : sweep_value[index];
+      if (readback !== expected_value) begin
+        sweep_error($sformatf("register %0d reads %h after the reset, old value %h, expected %h", index, readback,
+                              sweep_value[index], expected_value));
+      end
+      sweep_value[index] = readback;
+    end
+    if (bcr_preset !== sweep_value[6][15:0] || cfg_offset !== sweep_value[2][7:0]
+        || trigger_enable !== sweep_value[1][0]) begin
+      sweep_error("configuration outputs differ from the registers");
+    end
+    if (arm_pulses != sweep_arms) begin
+      sweep_error("arm pulse in the sweep");
+    end
+  endtask
+
   logic [31:0] value;
 
   // Writes at and beside the bounds W + ACCEPT <= OFFSET <= 255 - 6 W - MARGIN, from OFFSET 64, WIDTH 7, ACCEPT 4.
@@ -302,6 +400,7 @@ module rwb_regs_tb;
     arm_pulses     = 0;
     traffic        = 1'b0;
     port_abandon   = 1'b0;
+    sweep_on       = 1'b0;
     cfg_req        = 1'b0;
     cfg_write      = 1'b0;
     cfg_addr       = '0;
@@ -522,6 +621,49 @@ module rwb_regs_tb;
     traffic = 1'b0;
     write_register(8'd6, 32'h0000_5555);
     expect_register(8'd6, 32'h0000_5555);
+
+    // CLK_CFG RESET AROUND THE CORE CAPTURE
+    // Every placement must leave the core either no access or exactly the one driven, and the port must serve
+    // the reads that follow the release.
+    begin
+      logic [7:0]  sweep_address [3] = '{8'd6, 8'd2, 8'd6};
+      logic        sweep_write [3]   = '{1'b1, 1'b1, 1'b0};
+      logic [31:0] first_data [3]    = '{32'h0000_C35A, 32'd90, 32'h0000_A7E1};
+      logic [31:0] second_data [3]   = '{32'h0000_3CA5, 32'd165, 32'h0000_A7E1};
+      realtime     phases [3]        = '{0.5ns, 3.9ns, 7.3ns};
+
+      for (int index = 1; index <= 7; index++) begin
+        read_register(8'(index), sweep_value[index]);
+      end
+      sweep_arms    = arm_pulses;
+      active_before = dut.access_active;
+      sweep_on      = 1'b1;
+      foreach (sweep_address[kind]) begin
+        int placed;
+        int captured;
+        placed   = 0;
+        captured = 0;
+        for (int cycle = -4; cycle <= 5; cycle++) begin
+          foreach (phases[step]) begin
+            logic [31:0] data;
+            int          taken;
+            data = (sweep_value[sweep_address[kind]] == first_data[kind]) ? second_data[kind] : first_data[kind];
+            reset_trial(sweep_write[kind], sweep_address[kind], data, cycle, phases[step], taken);
+            placed++;
+            captured += taken;
+          end
+        end
+        placement = access_kind(sweep_write[kind], sweep_address[kind]);
+        $display("clk_cfg reset sweep, %s: core captured the access in %0d of %0d placements", placement, captured,
+                 placed);
+        if (captured == 0 || captured == placed) begin
+          sweep_error("placements do not straddle the capture");
+        end
+      end
+      sweep_on = 1'b0;
+      write_register(8'd6, 32'h0000_6666);
+      expect_register(8'd6, 32'h0000_6666);
+    end
 
     if (errors == 0) begin
       $display("PASS rwb_regs_tb");
