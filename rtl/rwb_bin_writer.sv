@@ -45,7 +45,6 @@ module rwb_bin_writer
   logic [BINS-1:0]      overflow;
   logic [BINS-1:0]      lost;
   logic [BINS-1:0]      lost_next;
-  logic [TURN_BITS-1:0] lost_turn [BINS];   // latest turn that lost a hit while lost_next is set
 
   // Updates decided in the previous cycle, written into the bin state at the next
   // edge. A lane entry carries the bin's count and turn after that cycle, the free
@@ -57,10 +56,11 @@ module rwb_bin_writer
   logic [LANES-1:0]     update_set_overflow;
   logic [LANES-1:0]     update_set_lost;
   logic [LANES-1:0]     update_set_lost_next;
-  logic [TURN_BITS-1:0] update_hit_turn     [LANES];
   logic                 update_free;
   logic [7:0]           update_free_bin;
   logic [TURN_BITS-1:0] update_free_turn;
+  logic                 update_free_sets_lost;
+  logic                 update_free_keeps_next;
 
   logic [BINS-1:0] freeing;
   logic [BINS-1:0] lane0_update;
@@ -73,20 +73,6 @@ module rwb_bin_writer
       lane1_update[b] = update_valid[1] && (update_bin[1] == 8'(b));
     end
   end
-
-  // LOSS AT A FREE
-  // A bin can be freed more than one turn late, and by more than one turn at once, so the loss is kept with the
-  // latest turn that lost a hit. A free sets lost only while its new turn has not passed that turn, and keeps
-  // lost_next until the free that reaches it. Both turns are compared as steps from the bin's present turn.
-  logic [TURN_BITS-1:0] free_step;
-  logic [TURN_BITS-1:0] loss_step;
-  logic                 free_sets_lost;
-  logic                 free_keeps_next;
-
-  assign free_step       = update_free_turn - turn[update_free_bin];
-  assign loss_step       = lost_turn[update_free_bin] - turn[update_free_bin];
-  assign free_sets_lost  = free_step <= loss_step;
-  assign free_keeps_next = free_step < loss_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -116,23 +102,12 @@ module rwb_bin_writer
         overflow[b]  <= (freeing[b] ? 1'b0 : overflow[b])
                         | (lane0_update[b] && update_set_overflow[0])
                         | (lane1_update[b] && update_set_overflow[1]);
-        lost[b]      <= (freeing[b] ? (lost_next[b] && free_sets_lost) : lost[b])
+        lost[b]      <= (freeing[b] ? (lost_next[b] && update_free_sets_lost) : lost[b])
                         | (lane0_update[b] && update_set_lost[0])
                         | (lane1_update[b] && update_set_lost[1]);
-        lost_next[b] <= (freeing[b] ? (lost_next[b] && free_keeps_next) : lost_next[b])
+        lost_next[b] <= (freeing[b] ? (lost_next[b] && update_free_keeps_next) : lost_next[b])
                         | (lane0_update[b] && update_set_lost_next[0])
                         | (lane1_update[b] && update_set_lost_next[1]);
-      end
-    end
-  end
-
-  // The loss turn has no reset, since it is read only while lost_next is set.
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BINS; b++) begin
-      if (lane0_update[b] && update_set_lost_next[0]) begin
-        lost_turn[b] <= update_hit_turn[0];
-      end else if (lane1_update[b] && update_set_lost_next[1]) begin
-        lost_turn[b] <= update_hit_turn[1];
       end
     end
   end
@@ -378,6 +353,19 @@ module rwb_bin_writer
     end
   end
 
+  // LOSS AT A FREE
+  // A bin can be freed more than one turn late and by more than one turn at once, so lost_next may hold losses of
+  // several later turns. A free sets lost only if the latest turn whose hits can have reached the bin by now has
+  // not passed the new turn, and keeps lost_next while it lies beyond. That turn trails a timely free's turn by
+  // one and leads a late one by at most ten, so both are compared from two turns below it.
+  logic [11:0]          free_horizon;
+  logic [TURN_BITS-1:0] reached_turn;
+  logic [TURN_BITS-1:0] free_lead;
+
+  assign free_horizon = crossing + 12'(AHEAD);
+  assign reached_turn = (free_index <= free_horizon[7:0]) ? free_horizon[11:8] : free_horizon[11:8] - 4'd1;
+  assign free_lead    = reached_turn - free_turn + 4'd2;
+
   // UPDATE REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -397,10 +385,11 @@ module rwb_bin_writer
       update_set_overflow[l]  <= bin_full[l];
       update_set_lost[l]      <= queue_full[l] || (alloc_valid[l] && alloc_restart[l]);
       update_set_lost_next[l] <= wrong_turn[l] || (alloc_valid[l] && alloc_restart[l]);
-      update_hit_turn[l]      <= alloc_hit_turn[l];
     end
-    update_free_bin  <= free_index;
-    update_free_turn <= free_turn;
+    update_free_bin        <= free_index;
+    update_free_turn       <= free_turn;
+    update_free_sets_lost  <= free_lead >= 4'd2;
+    update_free_keeps_next <= free_lead >= 4'd3;
   end
 
   // ===========================================================================

@@ -70,7 +70,6 @@ module rwb_bin_writer_tb;
     logic       overflow;
     logic       lost;
     logic       lost_next;
-    logic [3:0] lost_turn;
   } bin_t;
 
   typedef struct packed {
@@ -147,14 +146,16 @@ module rwb_bin_writer_tb;
       if (free_valid) begin
         model[free_index].count     = 4'd0;
         model[free_index].overflow  = 1'b0;
-        // A loss is reported up to the latest turn that lost a hit, counted in steps from the bin's old turn
+        // A pending loss is reported by every turn up to the latest whose hits can have reached the bin
         begin
-          logic [3:0] free_step;
-          logic [3:0] loss_step;
-          free_step = free_turn - model[free_index].turn;
-          loss_step = model[free_index].lost_turn - model[free_index].turn;
-          model[free_index].lost      = model[free_index].lost_next && (free_step <= loss_step);
-          model[free_index].lost_next = model[free_index].lost_next && (free_step < loss_step);
+          logic [11:0] horizon;
+          logic [3:0]  reached;
+          logic [3:0]  lead;
+          horizon = crossing[11:0] + 12'(AHEAD);
+          reached = (free_index <= horizon[7:0]) ? horizon[11:8] : horizon[11:8] - 4'd1;
+          lead    = reached - free_turn + 4'd2;
+          model[free_index].lost      = model[free_index].lost_next && (lead >= 4'd2);
+          model[free_index].lost_next = model[free_index].lost_next && (lead >= 4'd3);
         end
         model[free_index].turn = free_turn;
       end
@@ -220,13 +221,11 @@ module rwb_bin_writer_tb;
           if (entry[l].restart) begin
             model[b].lost      = 1'b1;
             model[b].lost_next = 1'b1;
-            model[b].lost_turn = entry[l].turn;
             lost++;
           end else if (entry[l].late) begin
             late++;
           end else if (entry[l].turn != model[b].turn) begin
             model[b].lost_next = 1'b1;
-            model[b].lost_turn = entry[l].turn;
             lost++;
           end else if (model[b].count == 4'd8) begin
             model[b].overflow = 1'b1;
