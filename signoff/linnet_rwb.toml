@@ -108,4 +108,4 @@ reason = "the BCR preset is held in clk_core while the arm request crosses, and 
 scheme = "qualified"
 from = ["u_regs.address_pin", "u_regs.write_pin", "u_regs.wdata_pin", "u_regs.read_hold"]
 to = ["u_regs.access_address", "u_regs.access_write", "u_regs.access_wdata", "u_regs.cfg_rdata"]
-reason = "the register port's address, write data and read data are held while the request or acknowledge level crosses"
+reason = "the register port's write bit, address and write data have no reset and load only when an access is launched, and its read data only as the acknowledge rises, so each is held while the request or acknowledge level crosses, also through rst_cfg_n"
