@@ -136,7 +136,7 @@ First review
        lost hits with neither flag set.
      - medium
      - A hit dropped because its bin is still held is counted and sets lost_next, which
-       survives the free and is reported by the new turn's events.
+       survives the free and is reported by the events of the hit's own turn.
      - ``+test=ring +seed=5``, full lanes at width 16 and offset 160 with triggers 3
        crossings apart, flags and counters against the model, and ``+test=reset_alone
        +seed=9``, which drops a hit on lane 0 of every tile during a restart and requires

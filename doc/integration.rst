@@ -197,8 +197,8 @@ What each reset does alone at the ports:
   Events not yet committed are kept, so a long link reset holds no bins, and the first
   word after the reset is a header.
 - ``rst_bx_n`` clears the crossing count to 0 and the trigger capture. The trigger FIFO is
-  flushed, the next event has its lost-trigger flag set, and the core restarts the ring as
-  after a core reset.
+  flushed, the next event has its lost-trigger flag set if the flush dropped entries, and
+  the core restarts the ring as after a core reset.
 - ``rst_cfg_n`` abandons an access in flight at the register port, and ``cfg_ack``
   stays low. If the host still holds ``cfg_req`` after the reset, the access is started
   again, so a write can be performed twice.
@@ -929,8 +929,9 @@ Known limits of this release
 - The top's DRC was run with the kit's main rules. The extra rules ran on the first
   routed tile only.
 - The OFFSET upper bound (255 - 6 W - 15) covers isolated windows of every width with
-  full bins. Windows delayed behind others near the bound can still lose hits of the
-  next turn, which are counted and flagged.
+  full bins. Windows delayed behind others near the bound, and at any OFFSET while
+  triggers bring more event data than the link drains, can still lose hits of the next
+  turn, which are counted and flagged.
 - A core reset during the low time of a FIFO crossing's ``flush_m`` cuts that low time
   short. The trigger FIFO and the event buffer still end the handshake on the request
   already seen, and the lane FIFOs on a new request or a repeated flush. No hit, entry

@@ -277,7 +277,8 @@ stat_sel counter
 4        bin overflow drops
 5        lost drops (turn mismatch, restart or write queue full)
 6        hits stored
-7        bins read
+7        bins read (granted reads: a read delivered to several windows counts once, a
+         refused read counts when it is granted, and empty or stale bins are not read)
 ======== =====================================================================
 
 Link
@@ -435,7 +436,10 @@ The port is a four-phase handshake sampled on the rising edge of ``clk_cfg``.
 
 The front end passes each access to ``clk_core`` by a request level and returns it by an
 acknowledge level. A read returns the register value of the core cycle in which the
-access is performed. No access is performed while ``clk_core`` is in reset.
+access is performed. No access is performed while ``clk_core`` is in reset. With
+``clk_core`` out of reset, ``cfg_ack`` rises at most 6 ``clk_cfg`` cycles after the edge
+that first samples ``cfg_req`` high (derived in the Linnet-RWB specification, section
+Registers).
 
 ``cfg_rdata`` changes only at the ``clk_cfg`` edge at which ``cfg_ack`` rises, and
 ``rst_cfg_n`` clears it to 0. It therefore holds the data of the last access while
@@ -524,13 +528,13 @@ Where requests meet
    * - register access during a core reset
      - The access waits and is performed within 3 core cycles after the core's
        synchronized reset is released, on the reset values, and ``cfg_ack`` rises
-       within 6 ``clk_cfg`` cycles after ``rst_core_n`` rises. An access whose answer
-       had already crossed back to ``clk_cfg`` before the reset completes with that
-       answer. One that the core had performed but whose answer had not yet crossed
-       back is performed again after the release, so a read returns the value after the
-       reset and a write is applied again and holds.
+       within 6 ``clk_cfg`` cycles after ``rst_core_n`` rises. An access that the core
+       had finished before the reset completes with that answer, even while the core is
+       in reset, and the reset undoes its write. One not yet finished is performed after
+       the release, so a read returns the value after the reset and a write holds.
    * - register access during ``rst_cfg_n``
-     - The access is abandoned and ``cfg_ack`` stays low. If the host still holds
+     - The access is abandoned and ``cfg_ack`` stays low. The core performs either
+       nothing or the access that the host drove. If the host still holds
        ``cfg_req`` after the reset, the access is started again, so a write can be
        performed twice. The port takes no request until the core's acknowledge from
        before the reset has fallen. Because ``clk_core`` runs, that acknowledge falls
@@ -545,6 +549,10 @@ Where requests meet
    * - ``trg_bcr`` while armed and with triggers enabled
      - The pulse is counted and otherwise ignored, and the arm stays set. The first
        pulse after triggers are disabled performs the load.
+   * - ``trg_bcr`` just after a core reset that found the arm set
+     - The reset clears the arm, but a ``trg_bcr`` sampled at one of the first two
+       ``clk_bx`` edges after ``rst_core_n`` falls (three when the arm's synchronizer
+       resolves late) may still perform the load.
    * - ``trg_bcr`` and ``trg_accept`` in one cycle
      - The accept is taken at the count of that cycle, and the pulse is counted. A load
        cannot coincide with an accept, since a load needs triggers disabled.
@@ -573,6 +581,8 @@ Where requests meet
      - The link stops at once. Every committed word not yet sent is dropped and counted
        in LINK_DROPPED, and so is every event that commits while the link is in reset.
        Events not yet committed are kept. The first word after the reset is a header.
+       Each dropped word is counted once, also when a second link reset or a core reset
+       comes before the link has resumed.
    * - core reset in mid-event
      - The link sends nothing while the core is in reset. Every word in the event buffer
        and every lane and trigger entry in flight is dropped without a count. After the

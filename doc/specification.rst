@@ -161,13 +161,16 @@ Crossing count, turns and acceptance
 ====================================
 
 The ``clk_bx`` domain (``rwb_trigger_rx``) keeps a 16-bit crossing count ``bx_count``
-that advances by one every ``clk_bx`` cycle and is 0 after ``rst_bx_n``. Each ``clk_bx``
-cycle writes one entry into an 8-deep Gray-pointer FIFO to ``clk_core``:
+that advances by one every ``clk_bx`` cycle. The pins sampled at the fourth ``clk_bx``
+edge after ``rst_bx_n`` rises carry crossing 0 (the fifth when the reset synchronizer
+resolves late), and each later edge one more. Each ``clk_bx`` cycle writes one entry into
+an 8-deep Gray-pointer FIFO to ``clk_core``:
 
 - ``count[15:0]``, the crossing count of that cycle,
 - ``accept``, ``trg_accept`` sampled while triggers are enabled (the enable
   synchronized into ``clk_bx``),
-- ``bcr``, a ``trg_bcr`` pulse in that cycle,
+- ``bcr``, ``trg_bcr`` sampled high in that cycle. Each such cycle counts once in
+  BCR_PULSES, and an armed load takes the first,
 - ``load``, set on the first entry after a count load or a ``clk_bx`` reset,
 - ``enabled``, the synchronized enable.
 
@@ -185,7 +188,14 @@ written, because ``clk_bx`` copies the preset only then.
 The bin of crossing X is X[7:0] and its turn is X[11:8]. A hit with crossing field c,
 judged by its tile at core count t, has the signed 8-bit distance d = c - t[7:0]. It is
 accepted only when -ACCEPT <= d <= ``AHEAD``. Its full crossing is then X = t + d, with
-bin X[7:0] and turn X[11:8]. Outside that range it is dropped and counted as late.
+bin X[7:0] and turn X[11:8]. Outside that range it is dropped and counted as late, except
+while ``bin_restart`` is high, when every hit is dropped, counted as lost, and sets lost
+and lost_next of bin c[7:0]. Setting lost as well
+flags the event of a bin that the restart had already freed into the hit's own turn.
+
+A hit sampled at a ``clk_hit`` edge is judged at a count t one to three crossings below
+the crossing that a ``trg_accept`` sampled at the last ``clk_bx`` edge before it would
+carry, and each hold of its lane can make t one crossing higher.
 
 Each tile keeps for each bin a count (0 to 8), an overflow flag, a lost flag, a
 lost_next flag and a 4-bit turn. An accepted hit is judged against its bin as follows.
@@ -195,14 +205,20 @@ lost_next flag and a 4-bit turn. An accepted hit is judged against its bin as fo
 - Other turn: dropped, counted as lost, and lost_next is set.
 - Same turn but the bank's write queue is full: dropped, counted as lost, and lost is
   set. The count does not move, so no slot is left unwritten.
-- ``bin_restart`` high: dropped, counted as lost, and both lost and lost_next are
-  set. Setting lost as well flags the event of a bin that the restart had already freed
-  into the hit's own turn.
 
-Freeing bin b with new turn n sets count = 0, overflow = 0, lost = lost_next,
-lost_next = 0 and turn = n. When a hit and a free meet on one bin in one cycle, the free
-is applied first and the hit is judged against the freed bin. A loss recorded in
-lost_next therefore survives the free and is reported by the events of the new turn.
+A bin can be freed more than one turn after it is due, and by more than one turn at once
+(see `Turn width`_), so lost_next can hold losses of several later turns. Freeing bin b
+with new turn n at core count t sets count = 0, overflow = 0 and turn = n. Let h be the
+turn of the last crossing X with X[7:0] = b and X <= t + ``AHEAD``, the latest turn whose
+hits can have reached the bin. The free sets lost = lost_next if n <= h and 0 otherwise,
+and keeps lost_next only if n < h. The turns are compared as h - n + 2 in 4 bits, since n
+leads h by at most one turn and trails it by at most ten. A loss is therefore reported by
+the events of its own turn, a free past that turn reports none, and a free in time
+(n = h + 1) reports nothing. A bin that lost hits while held past more than one turn
+also flags each turn between, since the first hits of those turns arrived while it was
+held. When a hit and a free meet on one
+bin in one cycle, the free is applied first and the hit is judged against the freed bin,
+so a loss recorded by that hit survives the free.
 
 Window life cycle
 =================
@@ -498,11 +514,15 @@ For the event buffer the committed pointer is frozen from the hold until the lin
 loaded it, so a link that leaves the flush in a cut low time loads the frozen value and
 has nothing to read. Under its reset the core then sets the committed pointer to 0, and
 its low time ends only when it sees the link's sent pointer equal to it, which takes one
-more exit of the link from its flush, now with the value 0. After a core reset the core
-keeps its view of the link at the cleared commit point until the flush takes the
-pointers, because the link's sent pointer still counts the old ring until then. Only the
-words committed after the release are counted in LINK_DROPPED, and no word is sent twice
-or dropped without a count, apart from those of the reset itself.
+more exit of the link from its flush, now with the value 0. The link loads its sent
+pointer only when it leaves a flush, so until then the pointer counts from before the
+flush, and after a core reset from the old ring. A new request can arrive before that
+leave, from a second link reset or from a link reset shortly after a core reset. The core
+therefore keeps its view of the link at the commit point of the last take, or at the
+cleared commit point after a core reset, until the handshake is back in its run state.
+Only the words committed after the release, or after the last take, are counted in
+LINK_DROPPED, and no word is sent twice, counted twice or dropped without a count, apart
+from those of the reset itself.
 
 For the lane FIFOs the core forgets under its reset the request it had seen, so the flush
 after the reset ends only on a new request. The reader takes the writer's pointers in
@@ -1098,9 +1118,10 @@ seven cycles to spare. At the bound itself the same run loses no hit at any of t
 widths (see the testbench notes).
 
 Windows delayed behind others can still hold their first bin into its next turn at
-offsets near the bound, for example behind a full event buffer, a wait for a context or
-reads shared with other windows. The hits dropped then are counted as lost and set the
-bin-lost flag of the next turn's events, so no loss goes unflagged.
+offsets near the bound, and at any OFFSET while triggers bring more event data than the
+link drains, for example behind a full event buffer, a wait for a context or reads shared
+with other windows. The hits dropped then are counted as lost and set the bin-lost flag
+of the events of their own turn, so no loss goes unflagged.
 
 Hit path
 --------
@@ -1109,6 +1130,12 @@ A hit reaches its bin's count one ``clk_hit`` cycle and at most six ``clk_core``
 after the ``clk_hit`` edge that samples it at the tile's pins, 59.4 ns. A synchronizer
 stage that resolves late adds one core cycle, 67.2 ns. The lanes have no register in the
 top, so the bound holds from the top's pins as well.
+
+Each lane FIFO holds 8 entries. The writer takes one hit a core cycle from a tile whose
+two hits go to one bank, which is 1.6 hits a ``clk_hit`` cycle, so a burst with a hit on
+both lanes into one bank in every cycle fills each FIFO by 0.2 entries a cycle and can
+fill it after about 30 cycles. A hit dropped by a full lane FIFO is counted in tile
+counter 2 and sets no header flag.
 
 ====== ============= ================================================================
 edge   clock         stage
@@ -1190,8 +1217,10 @@ number of odd parts is 0, 2 or 4, and the event holds (50 + odd parts) / 2 = 25 
 data words plus the header. At one word per core cycle the build time, counted from the
 first event-buffer write to the header write inclusive, is 26 to 28 cycles when the
 merge writes a word in every cycle. ``window_cycles`` (the mean build time of isolated
-50-hit events in the workload run) is held to at most 28, so the merge must not idle
-once a window's first word is written while any tile still holds words for it.
+50-hit events in the workload run) is held to at most 28. The merge writes a word in
+every cycle in which a word of the window waits at its input, and an isolated window
+whose bins hold two or more hits in every tile is built in words + 1 to words + 3
+cycles.
 
 A tile reads one bin per cycle. A part of fewer than two hits per bin therefore yields
 less than one word per cycle, but the four tiles together supply more than the merge
@@ -1286,7 +1315,7 @@ Implementation decisions
 Decisions that the sections above leave to a unit are recorded below, one short
 subsection per unit. These are still to be recorded:
 
-- depth of the lane FIFOs, and how a lane FIFO drop reaches the counter in clk_core,
+- how a lane FIFO drop reaches the counter in clk_core,
 - depth and threshold of the bank write queue,
 - whether the second stage of ``rwb_sync`` has a reset,
 - the tile's wake logic for its entry gate.
@@ -1300,10 +1329,8 @@ Trigger receiver
   reset, but no entry is written from that cycle on, so no trigger of the reset is taken.
   The release comes one ``clk_bx`` cycle after the synchronizer's.
 - The count register holds the count of the cycle whose pins are sampled beside it, so
-  each entry pairs ``accept`` and ``bcr`` with the count of their own cycle. After a
-  ``clk_bx`` reset the count stays 0 for the last cycle of the reset and the first cycle
-  after it, which are both crossing 0, and an armed pulse puts the preset into the entry
-  of the next cycle.
+  each entry pairs ``accept`` and ``bcr`` with the count of their own cycle, and an armed
+  pulse puts the preset into the entry of the next cycle.
 - ``load`` is also set on the first entry after any cycle whose entry was not written
   (a flush on either side, or a full FIFO). The first entry after a core reset therefore
   carries ``load`` as well.
@@ -1340,7 +1367,9 @@ Event buffer and link transmitter
   ``words_free`` is 512 less the distance from ``link_pointer`` to the commit point of
   the previous cycle. During a link flush ``link_pointer`` follows the commit point, and
   ``dropped_words`` gives the words dropped in each cycle. A core reset sets
-  ``link_pointer`` to 0 at once and counts nothing.
+  ``link_pointer`` to 0 at once and counts nothing. From a take, or a core reset, until
+  the handshake is back in its run state ``link_pointer`` holds, so it never moves back
+  and the allocation never runs more than 512 words ahead of it.
 - The link reaches the flush at most 2 core and 3 link cycles after ``rst_core_n``
   asserts, one of the link cycles for a synchronizer that resolves late. The word in the
   output register still goes out, so up to 6 link words (66 ns) follow the assertion.
@@ -1356,11 +1385,20 @@ Registers
   sampled ``STAT_LATENCY`` cycles after ``stat_sel`` changes, and the acknowledge rises.
   ``STAT_LATENCY`` is 4 in the top (the top's register on ``stat_sel``, two tile cycles
   and the top's register on ``stat_data``). One ``stat_sel`` serves all four tiles.
-- The front end raises its request one ``clk_cfg`` cycle after it captures the fields,
-  and takes a new request only once the core's previous acknowledge has fallen.
+- The front end captures the fields in the ``clk_cfg`` cycle that launches an access,
+  raises its request one cycle later, and takes a new request only once the core's
+  previous acknowledge has fallen. The captured fields have no reset, so the core, which
+  can still see the request for two of its edges after ``rst_cfg_n`` asserts, captures
+  either nothing or the access that the host drove.
 - The acknowledge and the read data register in ``clk_core`` have no reset. An access
-  performed before a core reset completes with its data, and one not yet performed
-  waits and is performed two core cycles after the release.
+  that the core had finished before a core reset completes with its data, and one not yet
+  finished waits and is performed two core cycles after the release.
+- We count the ``clk_cfg`` edges from the edge that first samples ``cfg_req`` high as
+  F0, F1 and so on. The access is launched at F1 and the request rises at F2. The core
+  sees it two core edges later (three when its synchronizer resolves late), captures it
+  at the next edge and raises its acknowledge 5 edges after that, at most 9 core periods
+  (70.3 ns) after F2. The acknowledge's synchronizer passes it at F4 (F5 when it resolves
+  late), and ``cfg_ack`` rises at F5, or F6 at the latest.
 - Counter increments are registered before they are added. TRIGGERS_LOST and
   LINK_DROPPED take an amount per cycle, the other counters a pulse.
 - Bits above 15 of ``cfg_wdata`` are ignored, since no register has them.

@@ -186,8 +186,9 @@ Open:
   failing. `link_phase`'s check of bins at risk was seen failing at seeds 1 and 9 once the
   accept edge was corrected, while the run still used ACCEPT 4, and the run now uses
   ACCEPT 8.
-- Windows delayed behind others near the OFFSET bound can still lose hits of the next
-  turn, which are counted and flagged. The hit-path bound ends at the bin's count and
+- Windows delayed behind others near the OFFSET bound, and at any OFFSET while triggers
+  bring more event data than the link drains, can still lose hits of the next turn, which
+  are counted and flagged. The hit-path bound ends at the bin's count and
   assumes no lane FIFO backlog beyond the writer's holds.
 - The latency tables and the hand-off views are timed on the flow's extraction. The
   sign-off's extraction puts the tile's mean clk_core arrival 0.053 ns later at the
