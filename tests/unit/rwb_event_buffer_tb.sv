@@ -546,9 +546,400 @@ module rwb_event_buffer_tb;
              second_requests, duplicated, cut_epochs);
   endtask
 
+  // ---------------------------------------------------------------------------------------------------------------
+  // FLUSHES IN CLOSE SUCCESSION
+  // ---------------------------------------------------------------------------------------------------------------
+
+  // WORD QUEUE
+  // Committed words are queued in ring order with their epoch and pointer, and each word at the link must be the
+  // head of the queue. A take drops the words of older epochs without a count and the words before its commit point
+  // with one, and dropped_words must show that count in the next cycle.
+  typedef struct {
+    int          epoch;
+    logic [9:0]  pointer;
+    logic [63:0] word;
+  } queued_word_t;
+
+  logic         close_on;
+  queued_word_t word_queue [$];
+  int           close_committed [int];   // words by epoch
+  int           close_sent [int];
+  int           close_dropped [int];
+  int           close_errors;
+  logic         count_due;
+  int           count_expected;
+  int           take_words;
+  logic [9:0]   last_link_pointer;
+  logic         commit_busy;
+  string        close_case;
+  logic         taken;                   // a take since the master was last in M_RUN
+  logic         taking;
+  logic         retaken;
+  int           retaken_cases;
+
+  task automatic close_error(input string message);
+    errors++;
+    close_errors++;
+    $error("%s: %s", close_case, message);
+  endtask
+
+  always @(posedge clk_link) begin
+    if (close_on && link_valid && outputs_settled) begin
+      if (word_queue.size() == 0) begin
+        close_error($sformatf("link word %h was never committed or was dropped", link_data));
+      end else begin
+        if (link_data != word_queue[0].word) begin
+          close_error($sformatf("link word %h, expected %h of epoch %0d at pointer %0d", link_data,
+                                word_queue[0].word, word_queue[0].epoch, word_queue[0].pointer));
+        end
+        close_sent[word_queue[0].epoch] += 1;
+        void'(word_queue.pop_front());
+      end
+    end
+  end
+
+  // Signals are read before the edge updates them, so a take and its commit point are those the RTL acts on.
+  always @(posedge clk_core) begin
+    if (close_on) begin
+      if (rst_core_n) begin
+        if (dropped_words != (count_due ? 10'(count_expected) : 10'd0)) begin
+          close_error($sformatf("%0d words dropped, expected %0d", dropped_words, count_due ? count_expected : 0));
+        end
+        close_dropped[epoch] += int'(dropped_words);
+      end
+      count_due = 1'b0;
+
+      // SECOND TAKE BEFORE M_RUN
+      if (dut_buffer.take_pointer === 1'b1 && !taking && taken) begin
+        retaken = 1'b1;
+      end
+      taking = dut_buffer.take_pointer === 1'b1;
+      taken  = (taken || taking) && dut_buffer.master_state != 0;
+
+      if (dut_buffer.take_pointer === 1'b1) begin
+        while (word_queue.size() != 0 && word_queue[0].epoch != epoch) begin
+          void'(word_queue.pop_front());
+        end
+        take_words = 0;
+        while (word_queue.size() != 0 && 10'(dut_buffer.commit_target - word_queue[0].pointer) != 10'd0
+               && 10'(dut_buffer.commit_target - word_queue[0].pointer) <= 10'd512) begin
+          void'(word_queue.pop_front());
+          take_words++;
+        end
+        if (rst_core_n && dut_buffer.core_reset === 1'b0) begin
+          count_due      = 1'b1;
+          count_expected = take_words;
+        end
+      end
+
+      // LINK POINTER
+      // A core reset clears the pointer to 0, so the reference restarts from the pointer at the end of the reset.
+      if (!rst_core_n || dut_buffer.core_reset !== 1'b0) begin
+        last_link_pointer = link_pointer;
+      end else begin
+        if (10'(link_pointer - last_link_pointer) > 10'd512) begin
+          close_error($sformatf("link pointer stepped back from %0d to %0d", last_link_pointer, link_pointer));
+        end
+        if (10'(commit_pointer - link_pointer) > 10'd512) begin
+          close_error($sformatf("link pointer %0d is %0d words behind the commit point %0d", link_pointer,
+                                10'(commit_pointer - link_pointer), commit_pointer));
+        end
+        if (words_free > 10'd512) begin
+          close_error($sformatf("%0d words free", words_free));
+        end
+        last_link_pointer = link_pointer;
+      end
+    end
+  end
+
+  // EVENTS
+  // The events are written back to back. A core reset abandons the event being written.
+  task automatic commit_events(input int count, input int words);
+    int           number;
+    int           start_epoch;
+    logic [9:0]   base;
+    queued_word_t entry;
+    start_epoch = epoch;
+    commit_busy = 1'b1;
+    for (int item = 0; item < count && epoch == start_epoch; item++) begin
+      while (10'(alloc_pointer + 10'(words + 1) - link_pointer) > 10'd512 && epoch == start_epoch) begin
+        core_cycles(1);
+      end
+      number        = event_number;
+      base          = alloc_pointer;
+      alloc_pointer = alloc_pointer + 10'(words + 1);
+      for (int index = 0; index < words && epoch == start_epoch; index++) begin
+        payload[word_key(epoch, number, index)] = 31'($urandom);
+        write_word(base + 10'(index + 1), data_word(epoch, number, index));
+      end
+      if (epoch == start_epoch) begin
+        committed_events[epoch * 65536 + number] = words;
+        write_valid    = 1'b1;
+        write_address  = base[8:0];
+        write_data     = header_word(epoch, number, words);
+        commit_pointer = alloc_pointer;
+        entry.epoch    = epoch;
+        entry.pointer  = base;
+        entry.word     = write_data;
+        word_queue.push_back(entry);
+        for (int index = 0; index < words; index++) begin
+          entry.pointer = base + 10'(index + 1);
+          entry.word    = data_word(epoch, number, index);
+          word_queue.push_back(entry);
+        end
+        close_committed[epoch] += words + 1;
+        event_number = (number + 1) % 65536;
+        core_cycles(1);
+        write_valid = 1'b0;
+      end
+    end
+    commit_busy = 1'b0;
+  endtask
+
+  task automatic wait_sent(input int base, input int count);
+    while (words_of(close_sent, epoch) - base < count) begin
+      @(posedge clk_link);
+      #0.1ns;
+    end
+  endtask
+
+  // A handshake that never completes is reported, then released by one more link reset so that the run goes on.
+  task automatic settle();
+    int guard;
+    guard = 0;
+    while ((commit_busy || link_pointer != commit_pointer || dut_buffer.master_state != 0
+            || dut_buffer.slave_state != 0) && guard < 4000) begin
+      core_cycles(1);
+      guard++;
+    end
+    if (guard >= 4000) begin
+      close_error($sformatf("handshake stuck 31 us after the resets (master %0d, slave %0d)",
+                            dut_buffer.master_state, dut_buffer.slave_state));
+      hold_link_reset(LINK_MINIMUM);
+      settle();
+    end
+    link_cycles(20);
+    if (word_queue.size() != 0 || words_free != 10'd512) begin
+      close_error($sformatf("%0d words left in the queue, %0d words free after the drain", word_queue.size(),
+                            words_free));
+    end
+  endtask
+
+  task automatic end_case();
+    if (retaken) begin
+      retaken_cases++;
+    end
+    retaken = 1'b0;
+  endtask
+
+  task automatic check_balance(input int key, input int committed, input int sent, input int dropped);
+    committed = words_of(close_committed, key) - committed;
+    sent      = words_of(close_sent, key) - sent;
+    dropped   = words_of(close_dropped, key) - dropped;
+    if (dropped != committed - sent) begin
+      close_error($sformatf("%0d words committed, %0d sent and %0d dropped, expected %0d dropped", committed,
+                            sent, dropped, committed - sent));
+    end
+  endtask
+
+  // TWO OR THREE LINK RESETS
+  // The first cuts the first event after its sixth word, and each later one asserts delay link cycles after the
+  // previous release, at the same phase to the link clock.
+  int           link_pair_cases;
+
+  task automatic link_pair(input int delay, input realtime phase, input int third_delay);
+    int    key;
+    int    committed;
+    int    sent;
+    int    dropped;
+    close_case = (third_delay > 0) ? $sformatf("link resets %0d and %0d cycles apart at %0.1f ns", delay,
+                                               third_delay, phase)
+                                   : $sformatf("link resets %0d cycles apart at %0.1f ns", delay, phase);
+    key       = epoch;
+    committed = words_of(close_committed, key);
+    sent      = words_of(close_sent, key);
+    dropped   = words_of(close_dropped, key);
+    fork
+      commit_events(5, 64);
+      begin
+        wait_sent(sent, 6);
+        #(phase - 0.1ns);
+        hold_link_reset(LINK_MINIMUM);
+        #(delay * 2 * LINK_HALF);
+        hold_link_reset(LINK_MINIMUM);
+        if (third_delay > 0) begin
+          #(third_delay * 2 * LINK_HALF);
+          hold_link_reset(LINK_MINIMUM);
+        end
+      end
+    join
+    settle();
+    check_balance(key, committed, sent, dropped);
+    link_pair_cases++;
+    end_case();
+  endtask
+
+  // CORE RESET, THEN LINK RESET
+  // The core reset cuts a backlog on the link. Only the words committed after its release may be counted, and
+  // none are in the quiet cases.
+  int           core_link_cases;
+
+  task automatic core_then_link(input int delay, input realtime phase, input int sent_before, input logic busy);
+    int    key;
+    int    sent;
+    close_case = $sformatf("link reset %0d cycles after a core reset at %0.1f ns", delay, phase);
+    if (busy) begin
+      close_case = {close_case, ", busy"};
+    end
+    sent = words_of(close_sent, epoch);
+    commit_events(3, 64);
+    wait_sent(sent, sent_before);
+    #(phase - 0.1ns);
+    hold_core_reset(CORE_MINIMUM);
+    key = epoch;
+    fork
+      begin
+        #(delay * 2 * LINK_HALF);
+        hold_link_reset(LINK_MINIMUM);
+      end
+      if (busy) begin
+        commit_events(3, 20);
+      end
+    join
+    settle();
+    check_balance(key, 0, 0, 0);
+
+    // The buffer must carry traffic again, word for word.
+    sent = words_of(close_sent, key);
+    commit_events(2, 12);
+    settle();
+    if (words_of(close_sent, key) - sent != 26) begin
+      close_error($sformatf("%0d of 26 words sent after the flushes", words_of(close_sent, key) - sent));
+    end
+    core_link_cases++;
+    end_case();
+  endtask
+
+  // CORE RESET IN THE HOLD OR LOW TIME
+  // A link reset cuts the traffic, and the core reset asserts offset core cycles after the master enters M_HOLD,
+  // optionally followed by a link reset delay link cycles after the core's release.
+  int           hold_cases;
+
+  task automatic core_in_hold(input int offset, input realtime phase, input int delay);
+    int    key;
+    int    committed;
+    int    sent;
+    int    dropped;
+    int    guard;
+    close_case = $sformatf("core reset %0d cycles into the hold at %0.1f ns", offset, phase);
+    if (delay > 0) begin
+      close_case = {close_case, $sformatf(", link reset %0d cycles after", delay)};
+    end
+    key       = epoch;
+    committed = words_of(close_committed, key);
+    sent      = words_of(close_sent, key);
+    dropped   = words_of(close_dropped, key);
+    fork
+      commit_events(4, 64);
+      begin
+        wait_sent(sent, 6);
+        #(phase - 0.1ns);
+        fork
+          hold_link_reset(LINK_MINIMUM);
+        join_none
+        guard = 0;
+        while (dut_buffer.master_state != 2 && guard < 4000) begin
+          core_cycles(1);
+          guard++;
+        end
+        if (guard >= 4000) begin
+          close_error("master never reached M_HOLD after the link reset");
+        end
+        core_cycles(offset);
+        #(phase - 0.5ns);
+        hold_core_reset(CORE_MINIMUM);
+        if (delay > 0) begin
+          #(delay * 2 * LINK_HALF);
+          hold_link_reset(LINK_MINIMUM);
+        end
+      end
+    join
+    while (link_holds != 0) begin
+      core_cycles(1);
+    end
+    commit_events(2, 12);
+    settle();
+    if (words_of(close_sent, key) + words_of(close_dropped, key) - sent - dropped
+        > words_of(close_committed, key) - committed) begin
+      close_error($sformatf("cut epoch %0d with %0d words committed, %0d sent and %0d dropped", key,
+                            words_of(close_committed, key) - committed, words_of(close_sent, key) - sent,
+                            words_of(close_dropped, key) - dropped));
+    end
+    check_balance(epoch, 0, 0, 0);
+    hold_cases++;
+    end_case();
+  endtask
+
+  task automatic close_flushes();
+    realtime phases [4] = '{0.6ns, 3.7ns, 6.8ns, 9.9ns};
+    realtime core_phases [2] = '{1.0ns, 4.9ns};
+    merge_on        = 1'b0;
+    commit_busy     = 1'b0;
+    close_errors    = 0;
+    close_case      = "";
+    count_due       = 1'b0;
+    taken           = 1'b0;
+    taking          = 1'b0;
+    retaken         = 1'b0;
+    retaken_cases   = 0;
+    link_pair_cases = 0;
+    core_link_cases = 0;
+    hold_cases      = 0;
+    link_epoch      = epoch;
+    link_number     = event_number - 1;
+    in_event        = 1'b0;
+    word_queue.delete();
+    last_link_pointer = link_pointer;
+    close_on        = 1'b1;
+
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int delay = 1; delay <= 12; delay++) begin
+        link_pair(delay, phases[phase], 0);
+      end
+    end
+    for (int delay = 2; delay <= 8; delay += 3) begin
+      for (int third = 1; third <= 8; third++) begin
+        link_pair(delay, phases[third % 4], third);
+      end
+    end
+
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int delay = 1; delay <= 8; delay++) begin
+        core_then_link(delay, phases[phase], 100 + 10 * phase, 1'b0);
+        core_then_link(delay, phases[phase], 100 + 10 * phase, 1'b1);
+      end
+    end
+
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int offset = 0; offset < 20; offset++) begin
+        core_in_hold(offset, core_phases[phase], 0);
+        core_in_hold(offset, core_phases[phase], 3);
+      end
+    end
+
+    close_on = 1'b0;
+    $display("close flushes: %0d link reset cases, %0d core then link, %0d core reset in the hold, %0d errors",
+             link_pair_cases, core_link_cases, hold_cases, close_errors);
+    $display("close flushes: %0d cases with a second take before M_RUN", retaken_cases);
+    if (close_errors == 0) begin
+      $display("PASS rwb_event_buffer_tb close flushes");
+    end
+  endtask
+
   initial begin
     errors          = 0;
     sweep_on        = 1'b0;
+    close_on        = 1'b0;
     core_holds      = 0;
     link_holds      = 0;
     low_cycles      = 0;
@@ -720,6 +1111,10 @@ module rwb_event_buffer_tb;
 
     // HANDSHAKE SWEEP
     handshake_sweep();
+    drain();
+
+    // FLUSHES IN CLOSE SUCCESSION
+    close_flushes();
     drain();
 
     $display("%0d words sent, %0d headers", sent_words, headers);
