@@ -86,10 +86,11 @@ proc is_scan_flop {inst} {
 }
 
 # A flop is the first stage of a synchronizer where its data comes, through buffers or inverters, from a flop of
-# another clock or from a tie cell. Repair buffers some tie nets with pairs of inverters.
+# another clock or from a tie cell. Repair buffers some tie nets with pairs of inverters, twelve cells deep on the
+# top's constant net, so the walk goes up to 64 cells.
 proc first_stage {inst domain} {
     set net [[$inst findITerm D] getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
         set driver ""
         foreach candidate [$net getITerms] {
             if {[$candidate isOutputSignal]} {
