@@ -14,7 +14,8 @@ CI_BENCH_SIDE_JOBS ?= 2
 CI_BENCH_JOBS_linnet_rwb ?= 6
 CI_BENCH_JOBS_rwb_tile ?= 3
 CI_LAYOUT_STEPS := test-flow test-routed test-early test-floorplan test-equivalence checks-ci
-CI_BENCH_STEPS := test-bench-linnet_rwb test-docs test-bench-rwb_tile test-units test-sim test-cases test-powerup
+CI_BENCH_STEPS := test-bench-linnet_rwb test-docs test-bench-rwb_tile test-units test-sim test-cases test-port-cases \
+	test-powerup
 
 -include tests/cases/cases.mk
 

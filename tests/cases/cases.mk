@@ -28,3 +28,14 @@ $(CASES_BENCH): tb/linnet_rwb.f $(shell grep -v '^-v' tb/linnet_rwb.f)
 test-cases: $(CASES_BENCH)
 	@$(foreach name,$(CASES),sh scripts/ci_step.sh case-$(name) sh tests/cases/run_case.sh $(name) $(CASES_OUT) \
 	    $(CASE_ARGS_$(name)) || exit 1;)
+
+# PORT CASES
+# The top-level bench of its own in tests/top: flushes of the event buffer in close succession and bins freed late,
+# at two seeds each.
+PORT_CASES := double_link_reset double_link_drop core_then_link_reset lag_two_turns deferred_past_turn
+
+.PHONY: test-port-cases
+
+test-port-cases:
+	@$(foreach name,$(PORT_CASES),$(foreach seed,1 2,sh scripts/ci_step.sh port-$(name)-$(seed) \
+	    sh -c 'sh tests/top/run.sh $(name) +seed=$(seed) > /dev/null' || exit 1;))

@@ -1260,6 +1260,7 @@ module rwb_port_cases_tb;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog at %0.1f us", limit_us));
     $display("FAIL case %s: %s", case_name, first_error);
+    $display("BENCH FAIL");
     $finish;
   end
 
@@ -1401,10 +1402,14 @@ module rwb_port_cases_tb;
     if (hits_unsent > 0)
       $display("note: %0d planned hits found no lane cycle in time and were not sent", hits_unsent);
     $display("%0.1f us simulated, %0d link words", $realtime / 1000.0, words_total);
-    if (errors == 0)
+    if (errors == 0) begin
       $display("PASS case %s", case_name);
-    else
+      $display("BENCH PASS");
+    end
+    else begin
       $display("FAIL case %s: %s (%0d failed checks)", case_name, first_error, errors);
+      $display("BENCH FAIL");
+    end
     $finish;
   end
 
