@@ -58,7 +58,7 @@
   "seconds": 40,
   "instance": "dut.u_tile0",
   "plusargs": [
-   "+test=basic +seed=1",
+   "+test=bank_refusal +seed=21",
    "+test=basic +seed=2",
    "+test=workload +seed=2",
    "+test=overlap +seed=3",

@@ -68,6 +68,15 @@ plusargs = [
   "+test=bank_refusal +seed=21",
 ]
 
+# PORT CASES
+# Flushes of the event buffer in close succession, bins freed two turns late or past the turn that lost hits.
+[[extra_bench]]
+top = "rwb_port_cases_tb"
+files = ["tests/top/rwb_port_cases_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=double_link_reset +seed=1", "+case=double_link_drop +seed=1", "+case=core_then_link_reset +seed=1",
+            "+case=lag_two_turns +seed=1", "+case=deferred_past_turn +seed=1"]
+
 # No writable register is wider than 16 bits, so the upper half of the write data is never read.
 [[allow]]
 what = "unread_input"

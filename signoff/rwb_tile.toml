@@ -13,16 +13,28 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# BANK CASES
-# The tile's mutants are drawn here, so the directed cases in which a bank read meets a queued write of its bin
-# and a read meets writes of other bins run with the tile's bench as well.
+# BANK CASE
+# The tile's mutants are drawn here, so the directed case in which a bank read meets a queued write of its bin runs
+# with the tile's bench as well. The case in which reads meet writes of other bins is one of the tile's twelve runs.
 [[extra_bench]]
 top = "linnet_rwb_tb"
 files = ["rtl/rwb_sram_2p512x32.sv", "rtl/rwb_trigger_rx.sv", "rtl/rwb_event_buffer.sv", "rtl/rwb_link_tx.sv",
          "rtl/rwb_regs.sv", "rtl/rwb_overlap_tracker.sv", "rtl/rwb_reclaimer.sv", "rtl/rwb_merge.sv",
          "rtl/rwb_window_ctrl.sv", "rtl/linnet_rwb.sv", "tb/rwb_model.sv", "tb/linnet_rwb_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=bank_overtake +seed=21", "+test=bank_refusal +seed=21"]
+plusargs = ["+test=bank_overtake +seed=21"]
+
+# PORT CASES
+# Flushes of the event buffer in close succession, bins freed two turns late or past the turn that lost hits, at
+# the pins of the top.
+[[extra_bench]]
+top = "rwb_port_cases_tb"
+files = ["rtl/rwb_sram_2p512x32.sv", "rtl/rwb_trigger_rx.sv", "rtl/rwb_event_buffer.sv", "rtl/rwb_link_tx.sv",
+         "rtl/rwb_regs.sv", "rtl/rwb_overlap_tracker.sv", "rtl/rwb_reclaimer.sv", "rtl/rwb_merge.sv",
+         "rtl/rwb_window_ctrl.sv", "rtl/linnet_rwb.sv", "tests/top/rwb_port_cases_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=double_link_reset +seed=1", "+case=double_link_drop +seed=1", "+case=core_then_link_reset +seed=1",
+            "+case=lag_two_turns +seed=1", "+case=deferred_past_turn +seed=1"]
 
 [[mode]]
 name = "func"
