@@ -55,6 +55,21 @@ proc save_stage {stage} {
     write_verilog $build/$stage.v
 }
 
+# The antenna repair fills the gaps beside the diodes it places with cells of its own choice, decap cells among them,
+# which the kit's rule M1.b does not allow and the equivalence check counts as logic. They are removed, and the
+# caller fills their gaps again with FILL_CELLS.
+proc remove_decaps {} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    puts "FILL $removed decap cells removed"
+    return $removed
+}
+
 # Worst and total slack by capturing clock, setup and hold.
 proc clock_summary {} {
     set lines [list [format "%-10s %10s %10s %8s %10s %10s" clock setup_wns setup_tns failing hold_wns hold_tns]]

@@ -39,5 +39,8 @@ filler_placement $FILL_CELLS
 detailed_route -output_drc $build/reports/eco.drc.rpt
 set violations [check_antennas -report_file $build/reports/eco.antenna.rpt]
 puts "ECO $violations nets with antenna violations"
+if {[remove_decaps]} {
+    filler_placement $FILL_CELLS
+}
 
 save_stage eco

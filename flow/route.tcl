@@ -71,6 +71,9 @@ global_route -congestion_report_file $build/reports/route.congestion.rpt
 repair_antennas $DIODE_CELL
 check_placement
 filler_placement $FILL_CELLS
+if {[remove_decaps]} {
+    filler_placement $FILL_CELLS
+}
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/route.drc.rpt
@@ -84,9 +87,15 @@ for {set round 0} {$round < $ANTENNA_ROUNDS} {incr round} {
     repair_antennas $DIODE_CELL
     detailed_placement
     filler_placement $FILL_CELLS
+    if {[remove_decaps]} {
+        filler_placement $FILL_CELLS
+    }
     detailed_route -output_drc $build/reports/route.drc.rpt
 }
 
+if {[remove_decaps]} {
+    filler_placement $FILL_CELLS
+}
 estimate_parasitics -global_routing
 report_stage route
 save_stage route
