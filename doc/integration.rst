@@ -579,248 +579,248 @@ linnet_rwb.final.spef.
    * - clk_core
      - band west (trigger, registers, windows)
      - 1291
-     - 3.050 to 3.210
-     - 0.160
-     - 1.318 to 1.394
-     - 0.075
+     - 2.981 to 3.245
+     - 0.264
+     - 1.292 to 1.410
+     - 0.118
    * - clk_core
      - band middle (tracker, reclaimer, merge)
      - 5332
-     - 3.025 to 3.244
-     - 0.218
-     - 1.314 to 1.478
-     - 0.164
+     - 2.982 to 3.306
+     - 0.325
+     - 1.293 to 1.442
+     - 0.149
    * - clk_core
      - band east (event buffer, link)
      - 168
-     - 3.072 to 3.242
-     - 0.170
-     - 1.337 to 1.425
-     - 0.088
+     - 2.995 to 3.269
+     - 0.274
+     - 1.299 to 1.409
+     - 0.110
    * - clk_core
      - band tile ports
      - 666
-     - 3.043 to 3.273
-     - 0.229
-     - 1.327 to 1.476
-     - 0.149
+     - 2.998 to 3.270
+     - 0.272
+     - 1.298 to 1.439
+     - 0.140
    * - clk_core
      - event-buffer SRAM clock pins
      - 2
-     - 2.992 to 3.138
-     - 0.146
-     - 1.303 to 1.365
-     - 0.062
+     - 2.972 to 3.138
+     - 0.166
+     - 1.305 to 1.363
+     - 0.058
    * - clk_core
      - u_tile0 bank SRAM clock pins
      - 4
-     - 2.747 to 2.770
-     - 0.023
-     - 1.218 to 1.223
-     - 0.005
+     - 2.944 to 2.968
+     - 0.024
+     - 1.300 to 1.312
+     - 0.012
    * - clk_core
      - u_tile0 input registers
      - 64
-     - 2.897 to 2.959
-     - 0.062
-     - 1.268 to 1.289
-     - 0.021
+     - 3.065 to 3.129
+     - 0.064
+     - 1.338 to 1.364
+     - 0.026
    * - clk_core
      - u_tile0 output registers
      - 99
-     - 2.864 to 2.981
-     - 0.117
-     - 1.270 to 1.312
-     - 0.042
+     - 3.045 to 3.108
+     - 0.063
+     - 1.340 to 1.373
+     - 0.033
    * - clk_core
      - u_tile0 other flops
-     - 7672
-     - 2.818 to 3.016
-     - 0.198
-     - 1.248 to 1.324
-     - 0.076
+     - 7674
+     - 3.025 to 3.133
+     - 0.108
+     - 1.335 to 1.381
+     - 0.046
    * - clk_core
      - u_tile0
-     - 7839
-     - 2.747 to 3.016
-     - 0.269
-     - 1.218 to 1.324
-     - 0.106
+     - 7841
+     - 2.944 to 3.133
+     - 0.189
+     - 1.300 to 1.381
+     - 0.081
    * - clk_core
      - u_tile1 bank SRAM clock pins
      - 4
-     - 2.739 to 2.762
-     - 0.023
-     - 1.215 to 1.220
-     - 0.005
+     - 2.831 to 2.855
+     - 0.024
+     - 1.254 to 1.266
+     - 0.012
    * - clk_core
      - u_tile1 input registers
      - 64
-     - 2.889 to 2.951
-     - 0.062
-     - 1.265 to 1.286
-     - 0.021
+     - 2.952 to 3.016
+     - 0.064
+     - 1.292 to 1.318
+     - 0.026
    * - clk_core
      - u_tile1 output registers
      - 99
-     - 2.856 to 2.973
-     - 0.117
-     - 1.267 to 1.309
-     - 0.042
+     - 2.932 to 2.995
+     - 0.063
+     - 1.294 to 1.327
+     - 0.033
    * - clk_core
      - u_tile1 other flops
-     - 7672
-     - 2.810 to 3.008
-     - 0.198
-     - 1.245 to 1.321
-     - 0.076
+     - 7674
+     - 2.912 to 3.020
+     - 0.108
+     - 1.289 to 1.335
+     - 0.046
    * - clk_core
      - u_tile1
-     - 7839
-     - 2.739 to 3.008
-     - 0.269
-     - 1.215 to 1.321
-     - 0.106
+     - 7841
+     - 2.831 to 3.020
+     - 0.189
+     - 1.254 to 1.335
+     - 0.081
    * - clk_core
      - u_tile2 bank SRAM clock pins
      - 4
-     - 2.769 to 2.792
-     - 0.023
-     - 1.252 to 1.257
-     - 0.005
+     - 2.950 to 2.974
+     - 0.024
+     - 1.317 to 1.329
+     - 0.012
    * - clk_core
      - u_tile2 input registers
      - 64
-     - 2.919 to 2.981
-     - 0.062
-     - 1.302 to 1.323
-     - 0.021
+     - 3.071 to 3.135
+     - 0.064
+     - 1.355 to 1.381
+     - 0.026
    * - clk_core
      - u_tile2 output registers
      - 99
-     - 2.886 to 3.003
-     - 0.117
-     - 1.304 to 1.346
-     - 0.042
+     - 3.051 to 3.114
+     - 0.063
+     - 1.357 to 1.390
+     - 0.033
    * - clk_core
      - u_tile2 other flops
-     - 7672
-     - 2.840 to 3.038
-     - 0.198
-     - 1.282 to 1.358
-     - 0.076
+     - 7674
+     - 3.031 to 3.139
+     - 0.108
+     - 1.352 to 1.398
+     - 0.046
    * - clk_core
      - u_tile2
-     - 7839
-     - 2.769 to 3.038
-     - 0.269
-     - 1.252 to 1.358
-     - 0.106
+     - 7841
+     - 2.950 to 3.139
+     - 0.189
+     - 1.317 to 1.398
+     - 0.081
    * - clk_core
      - u_tile3 bank SRAM clock pins
      - 4
-     - 2.804 to 2.827
-     - 0.023
-     - 1.260 to 1.265
-     - 0.005
+     - 2.894 to 2.918
+     - 0.024
+     - 1.304 to 1.316
+     - 0.012
    * - clk_core
      - u_tile3 input registers
      - 64
-     - 2.954 to 3.016
-     - 0.062
-     - 1.310 to 1.331
-     - 0.021
+     - 3.015 to 3.079
+     - 0.064
+     - 1.342 to 1.368
+     - 0.026
    * - clk_core
      - u_tile3 output registers
      - 99
-     - 2.921 to 3.038
-     - 0.117
-     - 1.312 to 1.354
-     - 0.042
+     - 2.995 to 3.058
+     - 0.063
+     - 1.344 to 1.377
+     - 0.033
    * - clk_core
      - u_tile3 other flops
-     - 7672
-     - 2.875 to 3.073
-     - 0.198
-     - 1.290 to 1.366
-     - 0.076
+     - 7674
+     - 2.975 to 3.083
+     - 0.108
+     - 1.339 to 1.385
+     - 0.046
    * - clk_core
      - u_tile3
-     - 7839
-     - 2.804 to 3.073
-     - 0.269
-     - 1.260 to 1.366
-     - 0.106
+     - 7841
+     - 2.894 to 3.083
+     - 0.189
+     - 1.304 to 1.385
+     - 0.081
    * - clk_core
      - whole block
-     - 38815
-     - 2.739 to 3.273
-     - 0.534
-     - 1.215 to 1.478
-     - 0.263
+     - 38823
+     - 2.831 to 3.306
+     - 0.475
+     - 1.254 to 1.442
+     - 0.188
    * - clk_hit
      - u_tile0 lane capture registers
      - 66
-     - 2.006 to 2.054
-     - 0.048
-     - 0.890 to 0.920
-     - 0.030
+     - 2.080 to 2.124
+     - 0.044
+     - 0.929 to 0.953
+     - 0.024
    * - clk_hit
      - u_tile1 lane capture registers
      - 66
-     - 1.992 to 2.040
-     - 0.048
-     - 0.876 to 0.906
-     - 0.030
+     - 2.046 to 2.090
+     - 0.044
+     - 0.916 to 0.940
+     - 0.024
    * - clk_hit
      - u_tile2 lane capture registers
      - 66
-     - 2.009 to 2.057
-     - 0.048
-     - 0.887 to 0.917
-     - 0.030
+     - 2.119 to 2.163
+     - 0.044
+     - 0.926 to 0.950
+     - 0.024
    * - clk_hit
      - u_tile3 lane capture registers
      - 66
-     - 2.050 to 2.098
-     - 0.048
-     - 0.932 to 0.962
-     - 0.030
+     - 2.230 to 2.274
+     - 0.044
+     - 0.986 to 1.010
+     - 0.024
    * - clk_hit
      - all lane capture registers
      - 264
-     - 1.992 to 2.098
-     - 0.105
-     - 0.876 to 0.962
-     - 0.086
+     - 2.046 to 2.274
+     - 0.229
+     - 0.916 to 1.010
+     - 0.093
    * - clk_link
      - link output registers
      - 66
-     - 1.006 to 1.068
-     - 0.062
-     - 0.436 to 0.482
-     - 0.046
+     - 0.957 to 0.987
+     - 0.029
+     - 0.411 to 0.416
+     - 0.005
    * - clk_bx
      - trigger capture registers
      - 2
-     - 0.963 to 0.966
-     - 0.003
-     - 0.414 to 0.416
-     - 0.002
+     - 1.301 to 1.301
+     - 0.000
+     - 0.574 to 0.574
+     - 0.000
    * - clk_cfg
      - register port capture registers
      - 26
-     - 0.498 to 0.503
-     - 0.006
-     - 0.214 to 0.217
-     - 0.003
+     - 0.730 to 0.734
+     - 0.004
+     - 0.324 to 0.326
+     - 0.002
    * - clk_cfg
      - register port output registers
      - 33
-     - 0.488 to 0.501
-     - 0.014
-     - 0.209 to 0.216
-     - 0.006
+     - 0.734 to 0.742
+     - 0.008
+     - 0.326 to 0.330
+     - 0.005
 
 .. clock latency table, generated: end
 
@@ -853,30 +853,30 @@ corners.
      - fast setup (ns)
      - fast hold (ns)
    * - lanes
-     - +6.648
-     - +1.081
-     - +6.993
-     - +1.493
+     - +6.515
+     - +1.022
+     - +6.974
+     - +1.474
    * - link word
-     - +4.147
-     - +1.398
-     - +5.551
-     - +0.567
+     - +4.701
+     - +1.330
+     - +5.766
+     - +0.536
    * - trigger
-     - +12.362
-     - +0.482
-     - +12.879
-     - +0.173
+     - +11.830
+     - +0.818
+     - +12.654
+     - +0.303
    * - register port inputs
-     - +46.154
-     - +0.399
-     - +46.665
-     - +0.133
+     - +45.387
+     - +0.806
+     - +46.323
+     - +0.300
    * - register port outputs
-     - +45.975
-     - +0.527
-     - +46.583
-     - +0.185
+     - +44.592
+     - +1.427
+     - +46.028
+     - +0.548
 
 .. interface slack table, generated: end
 
