@@ -339,100 +339,100 @@ corner, then on those of the level's sign-off run.
      - func
      - clk_bx
      - 4 (scan_*, trg_*)
-     - +0.0 / +1.8
-     - +0.1 / +2.9
-     - +0.0 / +2.7
+     - -0.3 / -4.0
+     - +0.0 / +1.6
+     - -0.0 / +2.3
    * - linnet_rwb
      - func
      - clk_cfg
      - 77 (cfg_*, scan_*)
-     - +0.2 / +0.5
-     - +0.1 / +0.4
-     - -0.1 / +0.5
+     - -0.0 / +0.4
+     - +0.4 / +0.7
+     - +0.0 / +0.4
    * - linnet_rwb
      - func
      - clk_core
      - 30 (scan_*)
-     - +0.0 / -24.5
-     - +0.0 / +31.9
-     - -0.0 / -48.4
+     - -0.2 / +24.1
+     - +0.0 / +51.4
+     - -0.0 / +23.4
    * - linnet_rwb
      - func
      - clk_hit
      - 10 (scan_*)
-     - +0.5 / +2.3
-     - +1.0 / +2.7
-     - +1.3 / +2.9
+     - +0.0 / +0.1
+     - +0.0 / +0.1
+     - +0.0 / +0.1
    * - linnet_rwb
      - func
      - clk_link
      - 2 (scan_*)
-     - -4.1 / +3.1
-     - +0.3 / +9.2
-     - -0.1 / +0.7
+     - -3.8 / -12.3
+     - +0.1 / -10.2
+     - +0.0 / -8.8
    * - linnet_rwb
      - shift
      - clk_bx
      - 4 (scan_*, trg_*)
-     - +0.0 / +1.8
-     - +0.1 / +2.9
-     - +0.0 / +2.7
+     - -0.3 / -4.0
+     - +0.0 / +1.6
+     - -0.0 / +2.3
    * - linnet_rwb
      - shift
      - clk_cfg
      - 77 (cfg_*, scan_*)
-     - +0.2 / +0.5
-     - +0.1 / +0.4
-     - -0.1 / +0.5
+     - -0.0 / +0.4
+     - +0.4 / +0.7
+     - +0.0 / +0.4
    * - linnet_rwb
      - shift
      - clk_core
      - 30 (scan_*)
-     - +0.0 / -24.5
-     - +0.0 / +31.9
-     - -0.0 / -48.4
+     - -0.2 / +24.1
+     - +0.0 / +51.4
+     - -0.0 / +23.4
    * - linnet_rwb
      - shift
      - clk_hit
      - 274 (hit_*, scan_*)
-     - +0.5 / +2.3
-     - +1.0 / +2.7
-     - +1.3 / +2.9
+     - +0.0 / +0.1
+     - +0.0 / +0.1
+     - +0.0 / +0.1
    * - linnet_rwb
      - shift
      - clk_link
      - 68 (link_*, scan_*)
-     - -4.1 / +3.1
-     - +0.3 / +9.2
-     - -0.1 / +0.7
+     - -3.8 / -12.3
+     - +0.1 / -10.2
+     - +0.0 / -8.8
    * - rwb_tile
      - func
      - clk_core
      - 174 (bin_*, cfg_*, rd_*, rst_*, scan_*, stat_*, tile_*, win_*)
-     - +0.0 / +0.8
-     - +0.0 / -7.4
-     - +0.0 / +1.9
+     - -0.0 / +17.8
+     - +0.0 / -9.7
+     - +0.0 / -13.9
    * - rwb_tile
      - func
      - clk_hit
      - 3 (rst_*, scan_*)
-     - +0.0 / -7.2
-     - +0.0 / +0.7
-     - +0.0 / +7.7
+     - +0.0 / -7.6
+     - +0.1 / +4.8
+     - +0.0 / +0.8
    * - rwb_tile
      - shift
      - clk_core
      - 173 (bin_*, cfg_*, rd_*, scan_*, stat_*, tile_*, win_*)
-     - +0.0 / +0.8
-     - +0.0 / -7.4
-     - +0.0 / +1.9
+     - -0.0 / +17.8
+     - +0.0 / -9.7
+     - +0.0 / -13.9
    * - rwb_tile
      - shift
      - clk_hit
      - 68 (hit_*, scan_*)
-     - +0.0 / -7.2
-     - +0.0 / +0.7
-     - +0.0 / +7.7
+     - +0.0 / -7.6
+     - +0.1 / +4.8
+     - +0.0 / +0.8
 
 .. reference pin table, generated: end
 

@@ -45,4 +45,11 @@ r19   rwb_tile   routed       +1.03      0         +0.11     0%         0       
 r19   linnet_rwb routed       +1.80      0         +0.11     0%         0         r14's layout, record PASS
 a4    linnet_rwb RTL bench    not run    not run   not run   not run    not run   800 of 800 runs pass
 r19b  rwb_tile   RTL bench    not run    not run   not run   not run    not run   mutants 29 of 30, 17 of 20
+a5    both       RTL bench    not run    not run   not run   not run    not run   cfg_ack at F5, lane FIFO fill
+r20   rwb_tile   routed       +0.77      0         +0.13     0%         0         sign-off PASS, 62.02%
+r20   linnet_rwb routed       +1.78      0         +0.11     0%         0         sign-off FAIL, crossings
+r21   rwb_tile   routed       +0.77      0         +0.13     0%         0         record PASS, 62.02%
+r21   linnet_rwb routed       +1.84      0         +0.10     0%         0         record PASS, band 62.03%
+r22   rwb_tile   routed       +0.77      0         +0.13     0%         0         r21's figures, release PASS
+r22   linnet_rwb routed       +1.84      0         +0.10     0%         0         release 1.0.2 PASS
 ===== ========== ============ ========== ========= ========= ========== ========= ==========================
