@@ -101,3 +101,7 @@ for byte and passed.
 - Tile mutants 112 and 3 are caught by the directed cases ``bank_overtake`` and
   ``bank_refusal``, which run in the extra bench. A release counts only the twelve main
   runs, so it still lists them as survivors.
+- Three faults at the ports remain in this release: a second flush of the event buffer
+  before the link reloads its pointer, the bin-lost flag of a bin freed more than a turn
+  late, and the register port's held fields under ``rst_cfg_n``. Release 1.0.2 repairs
+  them (see its release note).

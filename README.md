@@ -8,68 +8,85 @@ that shares it, merges the tiles' words into an event buffer of two 512x32 two-p
 and drains it to the link, one 64-bit word per link cycle. The block is built in IHP
 SG13G2 with `clk_core` at 128 MHz.
 
-![linnet_rwb of release 1.0.1 (run r18, the same layout as release 1.0): the four tiles along the north edge, the two event-buffer SRAMs (green) in the band along the south edge, and the band's cells](runs/r18_release/outline.png)
+![linnet_rwb of release 1.0.2 (run r22): the four tiles along the north edge, the two event-buffer SRAMs (green) in the band along the south edge, and the band's cells](runs/r22_release/outline.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst`, the integration notes
 and the hand-off views are in `doc/integration.rst`, and the release notes are
-`doc/release_1.0.1.rst` and `doc/release.rst` (release 1.0).
+`doc/release_1.0.2.rst`, `doc/release_1.0.1.rst` and `doc/release.rst` (release 1.0).
 
 ## Status
 
-Release 1.0.1 is commit `6ea9a57`. Both levels are signed off in release run r18
-(`runs/r18_release.rst`): one `make release` from a fresh clone with the specification
-lock beside it, uninterrupted, in 119 min 38 s. It gave SIGNOFF PASS with `--release` for
-`rwb_tile` (30 checks passed) and for `linnet_rwb` (31 checks passed, record within 2% of
-`runs/signoff.csv`), every own check passed on the final layouts, and the hand-off views
-were built and read back in 14 sessions. Release 1.0.1 holds the design of release 1.0
-(commit `50f452c`, run r14): the RTL, the constraints, the floorplan and the flow's layout
-settings did not change, and r18's final DEF files and netlists equal r14's byte for byte.
-It adds tests (two of the twelve bench runs and four directed cases), formal proofs, the
-derived reset bounds in the specification and the integration notes, measured latency and
-interface tables, hand-off views whose tile Liberty is the view the top is signed off
-with, and the kit's full DRC (r17). No recorded figure moved, so the record is still run
-r15's. The commits after `6ea9a57` change records and documents only. All figures below
-come from r18 unless a row says otherwise (slow corner, 5% OCV, the specified
-uncertainty).
+Release 1.0.2 is commit `c0f1838`. Both levels are signed off in release run r22
+(`runs/r22_release.rst`): one `make release` from a fresh clone with the specification
+lock beside it, uninterrupted, in 76 min 4 s. It gave SIGNOFF PASS with `--release` for
+`rwb_tile` (30 checks passed) and for `linnet_rwb` (31 checks passed, record
+within 2% of `runs/signoff.csv`), every own check passed on the final layouts, and the
+hand-off views were built and read back. The record is that of run r21
+(`runs/r21_signoff.rst`), a `make signoff` with `--record` from a fresh clone of commit
+`4607b30`, which passed with 13 verdicts and no open item in 59 min 57 s. All figures
+below come from r22 unless a row says otherwise (slow corner, 5% OCV, the specified
+uncertainty). The commits after `c0f1838` change records and documents only.
 
-After the release, a sweep of the testbench over 40 seeds found three faults of the
-bench's predictions (runs a3 and a4), now corrected, and no RTL fault. Two directed cases
-were added for the tile's surviving mutants 3 and 112. Run r19 (`runs/r19_signoff.rst`),
-a `make signoff` with `--record` from a fresh clone of commit `053744c`, passed with 13
-verdicts and no open item in 98 min 46 s, built the same design byte for byte and wrote
-the same record. The mutant row below is from r19 and its narrowed tile run r19b (commit
-`1a655f3`). The design and the hand-off of release 1.0.1 stand unchanged.
+Release 1.0.2 repairs three faults at the ports of release 1.0.1, each with a test that
+fails on release 1.0.1 and passes now:
+
+- The event buffer's view of the link is held at the last flush's commit point until the
+  flush handshake is back in its run state. A second link reset before the link had
+  reloaded its pointer, or a link reset shortly after a core reset, let the view go back
+  to the link's old pointer for a cycle, so LINK_DROPPED counted words twice (or read
+  1,024 less the old ring's pointer) and the window control's room wrapped, allocating
+  windows over unsent words. Tests: the event buffer's unit bench (216 cases, 123 fail on
+  release 1.0.1) and the port cases `double_link_reset`, `double_link_drop` and
+  `core_then_link_reset` of `tests/top`.
+- A free sets a bin's lost flag from lost_next only while the new turn has not passed the
+  latest turn whose hits can have reached the bin, and keeps lost_next while that turn
+  lies beyond. A bin freed two turns late flagged the wrong turn, and a deferred free past
+  the turn that lost hits flagged the next one. Tests: the bin writer's unit bench (three
+  directed checks fail on release 1.0.1) and the port cases `lag_two_turns` and
+  `deferred_past_turn`.
+- The register port's held fields (write bit, address, write data) have no reset and load
+  only when an access is launched, so the core, which can still capture them for two of
+  its cycles after `rst_cfg_n` asserts, performs either nothing or the access the host
+  drove. The crossing exception's reason says so. Test: the register block's unit bench
+  (21 of 90 reset placements fail on release 1.0.1).
+
+The documents also settle what the ports do where they were silent or disagreed: crossing
+0 after `rst_bx_n`, the count at which a hit is judged, the `cfg_ack` bound at rest (6
+`clk_cfg` cycles), the lane FIFO depth and its fill in a one-bank burst, the bins-read
+counter, `trg_bcr` held for several cycles or just after a core reset, hits during a
+restart, and the merge's build time. The flow now finds a synchronizer's first stage
+behind up to 64 repair buffers when it stitches the scan chains, and removes the
+decap cells that the antenna repair leaves, which the equivalence check and the kit's
+rule M1.b refuse.
 
 The design is built at full size with three windows in flight (`WINDOWS` = 3). The
 outline is frozen for integration at 4,570.08 x 2,286.90 um (ratio 1.998), with the four
 tiles of 1,112.64 x 1,848.42 um in a row along the north edge and the band below them.
 Since the RTL freeze at commit `bc119c7`, an RTL change needs a reason from a report, a
-review or a failing test, named in its commit. The changes of release 1.0 came from the
-core-reset sweeps of the flush handshakes (two faults fixed) and from the OFFSET bound
-derivation. Release 1.0.1 changed no RTL, since no new test failed.
+review or a failing test, named in its commit.
 
-| target | limit | measured in r18 |
+| target | limit | measured in r22 |
 |---|---|---|
 | sign-off, both levels | SIGNOFF PASS at a release | tile PASS (30 passed), top PASS (31 passed) |
-| setup and hold (sign-off timing, every corner and mode) | >= 0 | tile +0.826 / +0.076 ns, top +1.490 / +0.090 ns |
-| flat timing, top with its four routed tiles (own check) | >= 0 | setup +1.141 ns, hold +0.229 ns slow; +4.953 ns, +0.107 ns fast |
-| clk_core insertion delay (own check) | <= 5.1 ns | 2.739 to 3.273 ns slow, 1.215 to 1.478 ns fast |
-| clk_core skew (own check) | <= 0.8 ns across the block, <= 0.5 ns in a tile | 0.534 ns slow, 0.263 ns fast; 0.269 ns in each tile |
-| cells after synthesis | planned 44,400 and 33,400 (lock: 50,000 and 62,000) | tile 44,355 (8,471 flops), top 33,711 (7,967 flops) |
-| die area and aspect (outline goals) | tile <= 2,057,000 um2; top <= 10,452,000 um2, 1.98 to 2.02 | tile 2,056,626 um2; top 10,451,416 um2, 1.998 |
-| utilization at the floorplan | 62%, within two points | tile 61.92%, band 62.14% |
-| DRC, LVS, router violations (sign-off) | pass, no marker | pass at both levels, 0 router violations; the kit's extra rules too, 862 rules with no marker (r17, on r14's layouts, which r18 equals) |
-| power, workload (sign-off) | none set | tile 33.46 mW, top 147.30 mW with the four tiles |
-| static IR drop (sign-off) | tile 2%, top 1% | tile 1.33%; top 0.039% with the tiles' current, straps fed along their length; 0.41% with the straps fed only at their east and west ends (r12, on r11e) |
+| setup and hold (sign-off timing, every corner and mode) | >= 0 | tile +0.546 / +0.087 ns, top +1.539 / +0.083 ns |
+| flat timing, top with its four routed tiles (own check) | >= 0 | setup +0.829 ns, hold +0.199 ns slow; +4.786 ns, +0.104 ns fast |
+| clk_core insertion delay (own check) | <= 5.1 ns | 2.831 to 3.306 ns slow, 1.254 to 1.442 ns fast |
+| clk_core skew (own check) | <= 0.8 ns across the block, <= 0.5 ns in a tile | 0.475 ns slow, 0.188 ns fast; 0.190 ns in each tile |
+| cells after synthesis | planned 44,400 and 33,400 (lock: 50,000 and 62,000) | tile 44,674 (8,473 flops), top 33,526 (7,967 flops) |
+| die area and aspect (outline goals) | tile <= 2,057,000 um2; top <= 10,452,000 um2, 1.98 to 2.02 | tile 2,056,626 um2; top 10,451,316 um2, 1.998 |
+| utilization at the floorplan | 62%, within two points | tile 62.02%, band 62.03% |
+| DRC, LVS, router violations (sign-off) | pass, no marker | pass at both levels, 0 router violations (the kit's main rules; the extra rules ran on release 1.0's layouts, r17) |
+| power, workload (sign-off) | none set | tile 33.24 mW, top 147.31 mW with the four tiles |
+| static IR drop (sign-off) | tile 2%, top 1% | tile 1.24%; top 0.061% with the tiles' current, straps fed along their length |
 | flops behind clock gates (own check) | >= 90% per level and in all | tile 96.14%, top 90.59%, block 95.08% |
 | four-state reset (own check) | no control output unknown | pass on the RTL and on both final netlists |
-| scan shift (own check) | every chain shifts | all 23 chains, 2,485 to 2,612 flops on clk_core, 636 on clk_hit |
+| scan shift (own check) | every chain shifts | all 23 chains, 2,485 to 2,613 flops on clk_core, 636 on clk_hit |
 | `window_cycles` (bench) | <= 28 | 26.98 |
-| coverage | 90% of lines and branches | tile 99.35% / 98.91%, top 98.13% / 97.22% |
-| mutants, own bench | 85% of all, 70% in control logic | tile 29 of 30, 17 of 20 with the extra bench (r19b), 28 of 30, 16 of 20 by the twelve runs alone; top 29 of 30, 19 of 20 (r19) |
-| equivalence of the final netlists (CI) | proved | tile and top proved, scan held off (ci-6) |
-| CI | green, 30 minutes aimed | green in 24 min 55 s (ci-10, commit `e7e6b5c`) |
+| coverage | 90% of lines and branches | by the own runs: tile 99.36% / 98.92%, top 98.13% / 97.23% |
+| mutants, own bench | 85% of all, 70% in control logic | tile 26 of 30, 16 of 20; top 28 of 30, 19 of 20 (with the extra benches, r21: tile 26 and 17, top 28 and 19) |
+| equivalence of the final netlists (CI) | proved | tile and top proved, scan held off (ci-12) |
+| CI | green, 30 minutes aimed | green in 17 min 2 s (ci-12, commit `c0f1838`, beside the release run) |
 
 Closed:
 
@@ -122,29 +139,51 @@ Closed:
   lane, `clk_core`, abstract and pin-order checks each fail on a spoiled copy (a2).
 - The clk_core latency table of the integration notes, generated by the sign-off run.
 - The top's IR figure includes the tiles' current (r12 corrects the r11 record).
+- The three port repairs of release 1.0.2, each with a test that fails on release 1.0.1:
+  the event buffer's and the register block's unit benches, the bin writer's directed
+  checks, and a top-level bench of its own in `tests/top` whose five cases fail on
+  release 1.0.1 at seeds 1 to 5 and pass now (`make test-port-cases`, in CI). Every test
+  of the top-level testbench at seeds 1 to 40 passes on the repaired RTL (840 runs), and
+  so do the twelve sign-off runs and the fifteen directed cases.
 
 Open:
 
-- Mutants that survive the bench, each with the reason that no output shows it. Tile (29
-  of 30, 17 of 20 in control logic with the extra bench, r19b; 28 of 30, 16 of 20 by the
-  twelve runs alone, which is what a release counts): bank 3's `read_pending` and bank
-  2's clock enable (21 and 93) change only the tile's wake and a bank's clock, and two
-  lane FIFO flush survivors (101 and 109) move a pointer clear or the first pointer copy
-  inside the synchronizer's latency, which RTL simulation does not show. Top (29 of 30, 19
-  of 20, r19): a clock gate held open (15, power only) and the register port's read data
-  loaded in every cycle of the returned acknowledge (99, seen only with a reset shorter
-  than its minimum).
-- The tile's mutants 3 and 112 (a read of a bin while its write is still queued) are
-  caught only by directed cases in the extra bench, so a release still counts them as
-  survivors. `bank_overtake` makes a read request meet a queued write of its bin (bank 2,
-  after a run of 32 granted reads and a count load) and catches 112. `bank_refusal`
-  catches 3, which inverts the address compare of one place of bank 1's write queue and
-  so only delays reads: windows with the same bins and hits, one read quiet and eight
-  while banks 0 and 1 take writes of other bins, must have the same build time, and the
-  eight rounds move the write that meets the reads through every place of the queue. Both
-  cases rest on small timing margins that a later RTL change could lose without failing
-  them. The proofs' assumption that a bin is read at least 20 cycles after it was last
-  open comes from the specification's stage counts and is not proved.
+- Mutants that survive the benches, each with the reason that no output of them shows it
+  (r21). Tile (26 of 30 and 17 of 20 in control logic; 26 and 16 by its own twelve runs,
+  which is what a release counts): three mutants of the repaired `lost_next` logic (1,
+  10 and 17) change the flag only at a free after the new turn's first hits could arrive,
+  where the top-level testbench allows the bin-lost flag on every bin (its model's
+  `check_bins` clears the flag only for events with no bin at risk), and the port cases
+  decide only frees in time. The bin writer's unit bench fails on each, planted in a
+  copy, but the sign-off does not run unit benches. Bank 3's `read_pending` and bank 2's
+  clock enable (22 and 93) change only the tile's wake and a bank's clock, and two lane
+  FIFO flush survivors (101 and 109) move a pointer clear or the first pointer copy
+  inside the synchronizer's latency, which RTL simulation does not show. Top (28 of 30, 19
+  of 20): `lost` held at 0 at every free in tile 2 (24) is hidden because the header flag
+  is the OR over the tiles and `lag_two_turns` loads every tile (the unit bench fails on
+  it), a clock gate held open (15, power only), and the register port's read data loaded
+  in every cycle of the returned acknowledge (99, seen only with a reset shorter than its
+  minimum).
+- The tile's own twelve runs now include `bank_refusal` in place of `basic` at seed 1,
+  because the repaired lines moved the tile's draw and its own runs caught only 25 of 30
+  without it; the bench allows twelve runs at most. `bank_refusal` catches mutant 3, which
+  inverts the address compare of one place of bank 1's write queue and so only delays
+  reads, and `bank_overtake`, in the extra bench, catches 112 (a read request meeting a
+  queued write of its bin). Both rest on small timing margins that a later RTL change
+  could lose without failing them. The tile's own runs reach 26 of 30, exactly the bar.
+  The proofs' assumption that a bin is read at least 20 cycles after it was last open
+  comes from the specification's stage counts and is not proved.
+- The repaired loss rule is conservative: a bin that lost hits while held past more than
+  one turn also flags each turn between, and a late free flags its turn when an earlier
+  turn lost hits, whether or not the new turn lost any. A stored loss turn per bin would
+  make it exact, at 1,032 flops and 62% utilization raised to 68% in the frozen outline.
+- The register fault cannot be shown at the pins in two-state simulation, where a
+  `clk_cfg` reset clears the three held fields at once and the stray capture is a read of
+  index 0. Its test is the register block's unit bench, which checks the captured fields.
+- The lane FIFO's fill in a one-bank burst (about 30 cycles to full) was measured without
+  reads sharing the bank (run a5); with reads it can fill sooner. `cfg_ack` at the sixth
+  edge, with the acknowledge's synchronizer resolving late, is derived and not seen in
+  two-state simulation.
 - The hit lanes close for up to 36 `clk_hit` cycles after `rst_core_n`, because the lane
   FIFO's core side forgets the flush request under its reset and leaves by the retry. The
   specification now states this. Keeping the request through the reset, as the trigger
@@ -201,8 +240,7 @@ Open:
 - The OFFSET bound has a width term (255 - 6 W - 15) where the plan gave the form
   255 - W - MARGIN. One constant margin would have had to be about 89 and taken that
   range from every narrow window, as the specification's section "Offset bounds" derives.
-- CI's margin to its 30-minute aim is about five minutes (24 min 55 s in ci-10; 28 min 29 s in ci-8, partly beside other
-  work), and the top's bench sign-off sets it.
+- CI's margin to its 30-minute aim is about 13 minutes (17 min 2 s in ci-12, beside the release run), and the top's bench sign-off sets it.
 - The formal proofs take about 12 minutes and run outside CI (`make test-formal`).
 
 ## Hand-off views
@@ -222,7 +260,8 @@ CI section below lists its steps.
 
 Other targets: `make rwb_tile-place`, `make linnet_rwb-gds` (and `-synth`, `-floorplan`,
 `-pdn`, `-cts`, `-route`, `-final`), `make views` (the tile's abstract for the top),
-`make trial WINDOWS=N` (with `TRIAL_LEVEL=linnet_rwb` for the top), `make model` (the
+`make trial WINDOWS=N` (with `TRIAL_LEVEL=linnet_rwb` for the top), `make test-port-cases`
+(the top-level port cases of `tests/top`), `make model` (the
 protocol models, outside CI), `make images`, `make checks-route` (clock latency and flat timing on the routed levels), `make handoff`
 (the views for chip integration, in `build/handoff/`), `make handoff-check` (reads them
 back in a fresh timer session), `make signoff` and `make release` (below).
@@ -234,12 +273,12 @@ on the final layouts: the floorplan and scan rules, scan shift at both levels, f
 reset on the RTL and on both final netlists, the clock-gating share, and `checks-route`
 (clock latency and skew of every clock, flat timing and the worst slack of each
 interface, whose tables it writes into the integration notes). The top is built, and the
-own checks run, while the tile's sign-off runs. In r18 `make signoff RELEASE=1` took
-98 min 23 s from an empty `build/`, alone on one 15-core machine, and the hand-off views,
-their read-back and the pictures another 21 min 15 s. In r14 (release 1.0, beside r15)
-they took 83 min 26 s and 19 min 20 s; the bench runs, which the gate-level and mutant
-checks repeat, have since grown from about 25 s to 31 s together. The
-lock check passes only in a checkout with the specification lock beside it.
+own checks run, while the tile's sign-off runs. In r22 `make signoff RELEASE=1` took
+62 min 39 s from an empty `build/` on one 15-core machine, beside a CI run for its first
+17 minutes, and the hand-off views, their read-back and the pictures another 13 min 25 s;
+r21's `make signoff` took 59 min 57 s. In r18 the same steps had taken
+98 min 23 s and 21 min 15 s. The lock check passes only in a checkout with the
+specification lock beside it.
 
 Each step writes one line such as `VERDICT linnet_rwb SIGNOFF PASS` or
 `VERDICT check-scan-rwb_tile PASS`, and its log goes to `build/signoff/logs/`. The lines
@@ -273,8 +312,8 @@ the directed cases' testbench 3, and the checks and simulations 2. The steps are
 - the tool check and the documents' syntax,
 - the sign-off command's lock, design and bench checks at both levels, with coverage and
   mutants at the top,
-- the unit testbenches, the bench again in four-state simulation and the directed cases
-  of the second review,
+- the unit testbenches, the bench again in four-state simulation, the directed cases of
+  the second review and the top-level port cases,
 - the flow at full size through detailed routing, the ECO and the final stage, the tile
   and its views first and then the top,
 - the sign-off command's early checks on each placed level, and the floorplan and scan
@@ -360,6 +399,8 @@ clone with an empty `HOME`:
 | ci-8 | `47de4a3` | as ci-7, with release 1.0.1's bench and directed cases | beside r18's hand-off stage for about 20 minutes | 28 min 29 s |
 | ci-9 | `baec94f` | as ci-8, with the corrected accept edge and the three limits cases | beside simulations and testbench builds, load 10 to 12 | 24 min 8 s |
 | ci-10 | `e7e6b5c` | as ci-9, with the corrected reset predictions, `bank_overtake` and `bank_refusal` | beside a narrowed tile sign-off for its first 10 minutes | 24 min 55 s |
+| ci-11 | `6aded47` | as ci-10, with the repaired RTL and the port cases | beside sign-off run r21 | failed after 17 min 3 s: the top's equivalence step counted two decap cells of the antenna repair |
+| ci-12 | `c0f1838` | as ci-11, with the decap cells removed | beside release run r22 | 17 min 2 s |
 
 Under one `make -j 2` the time depended on the order in which make filled its two job
 slots. In ci-5 the units, simulations and the directed cases' build took the slot while
