@@ -5,9 +5,8 @@ Linnet-RWB integration notes
 Linnet-RWB sits in the strip above the link block, with its lanes and link word on the
 south edge facing that block and its trigger, register and test pins on the west edge.
 It is delivered as one hardened block (``linnet_rwb``) that contains four instances of
-the hardened tile ``rwb_tile``. The figures below are those of release 1.0.1, run r18,
-unless a row names another run. Its layouts equal those of release 1.0 (run r14) byte for
-byte, and every figure of r14 and of the earlier release candidate r13 is the same.
+the hardened tile ``rwb_tile``. The figures below are those of release 1.0.2, run r22,
+unless a row names another run.
 
 Outline and placement
 =====================
@@ -22,7 +21,7 @@ item                size                       note
 ``linnet_rwb`` die  4,570.08 x 2,286.90 um     10.45 mm2, ratio 1.998
 ``rwb_tile`` die    1,112.64 x 1,848.42 um     2.06 mm2, four in a row along the north edge
 tile channels       19.68 um                   between neighbouring tiles
-band                south of the tiles         61.98% utilization at the floorplan
+band                south of the tiles         62.03% utilization at the floorplan
 =================== ========================== ==========================================
 
 The tiles and the event buffer's SRAMs are fixed as follows (lower-left corner, R0).
@@ -226,13 +225,13 @@ Feeding the straps
 ------------------
 
 The block's static IR drop budget is 3% per rail from its supply pins, split as 2% in a
-tile and 1% in the top. The static IR drop of the top, 0.039% on VDD and 0.037% on VSS
-(sign-off in r14), holds when the chip feeds each strap along its whole length, for
+tile and 1% in the top. The static IR drop of the top, 0.061% on VDD and 0.051% on VSS
+(sign-off in r22), holds when the chip feeds each strap along its whole length, for
 example by bumps or pad openings along each strap at a pitch much shorter than the die. The sign-off
 feeds each strap over its whole pin shape, which stands for such a connection. The figure
-counts the whole block's 147.30 mW, the four tiles' 33.46 mW each included, which each
-tile draws at its TopMetal1 pins (27.9 mA per rail per tile). The drop from a tile's
-pins to its cells is 1.33% (r14), so a tile cell sees at most about 1.4% from the
+counts the whole block's 147.31 mW, the four tiles' 33.24 mW each included, which each
+tile draws at its TopMetal1 pins (27.7 mA per rail per tile). The drop from a tile's
+pins to its cells is 1.24% (r22), so a tile cell sees at most about 1.3% from the
 block's pins.
 
 A chip that joins the straps only at the die's east and west edges leaves each strap
@@ -240,7 +239,7 @@ A chip that joins the straps only at the die's east and west edges leaves each s
 of r11e, is 0.41% on VDD (4.94 mV) and 0.39% on VSS (4.63 mV), both worst at
 ``u_tile1`` in the middle of the die (run r12, an estimate from the sign-off's power and
 drop checks with feed points at the straps' ends). Such a connection still meets the
-top's 1%, and with the tile's 1.33% a tile cell then sees about 1.75%, within the 3%
+top's 1%, and with the tile's 1.24% a tile cell then sees about 1.65%, within the 3%
 per rail. A chip that feeds the straps at fewer points than both ends of each strap is
 not covered by either figure.
 
@@ -249,7 +248,7 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels into ``build/handoff/<level>/``, each from
 the level's final routed database and stream, and ``make handoff-check`` reads them back.
-The files below were built from the final layouts of release 1.0.1 in run r18, where
+The files below were built from the final layouts of release 1.0.2 in run r22, where
 ``make handoff-check`` read them back in 14 sessions and passed.
 
 .. list-table::
@@ -315,8 +314,7 @@ the level's sign-off run at the same corner. The ports column counts the ports o
 port delays and names their groups. The lanes and the link word are counted from the pin in
 ``func``, so their clocks name a reference pin only for the scan ports there. ``make
 release`` writes the table, since it passes ``HANDOFF_NOTES`` to ``make handoff``. The
-table below was written in run r16 on the views of release 1.0, and release run r18
-wrote it again unchanged.
+table below was written in release run r22 on the views of release 1.0.2.
 
 .. reference pin table, generated: begin
 
@@ -556,8 +554,7 @@ extraction of each final layout, without the corner factors of the hand-off's
 parasitics. ``make checks-route`` measures the rows on the final layouts, and
 ``scripts/latency_table.py --notes doc/integration.rst`` writes them into the table
 below, which it replaces whole, as ``make signoff`` does. The table below was written in
-run r16 on the final layouts of release 1.0, and its ``clk_core`` rows equal those of
-r14. Release run r18 wrote it again unchanged.
+run r21 on the layouts of release 1.0.2, and release run r22 wrote it again unchanged.
 
 .. clock latency table, generated: begin
 
@@ -834,8 +831,7 @@ interface's inputs or end at its outputs. This is the part of each port budget t
 block leaves unused. The budgets are given in the Linnet-RWB interface, section Timing
 at the pins. ``make checks-route`` writes the table below through
 ``scripts/slack_table.py``, as ``make signoff`` does. The table below was written in run
-r16 on the final layouts of release 1.0, where the flat check's worst slack over all
-paths equals that of r14, and release run r18 wrote it again unchanged.
+r21 on the layouts of release 1.0.2, and release run r22 wrote it again unchanged.
 
 .. interface slack table, generated: begin
 
@@ -904,15 +900,15 @@ top, 3                         [3]       clk_hit   2
 top, 4                         [4]       clk_link  213
 top, 5                         [5]       clk_bx    229
 top, 6                         [6]       clk_cfg   66
-tile T, chains 0 to 2          [7+4T] to clk_core  2,611, 2,612 and 2,612
+tile T, chains 0 to 2          [7+4T] to clk_core  2,612, 2,612 and 2,613
                                [9+4T]
 tile T, chain 3                [10+4T]   clk_hit   636
 ============================== ========= ========= ======================================
 
-The lengths are those of the scan shift check on the final netlists of r14, which
+The lengths are those of the scan shift check on the final netlists of r22, which
 shifted all 23 chains through the top with the tile's netlist in its four instances. They
-add up to the flop counts of the synthesis (7,967 in the top and 8,471 in each tile). The
-longest chain, 2,612 flops, takes 131 us to load at 20 MHz.
+add up to the flop counts of the synthesis (7,967 in the top and 8,473 in each tile). The
+longest chain, 2,613 flops, takes 131 us to load at 20 MHz.
 ``scan_en`` and ``test_mode`` are static in ``func`` and carry only the nominal delay of
 the constraints there.
 
@@ -924,7 +920,7 @@ Known limits of this release
   Linnet-RWB specification, section Size and area by unit, gives the breakdown.
 - The IR figures hold only with each TopMetal2 strap fed along its length (see Power).
   Fed at the east and west edges alone, the straps drop an estimated 0.41% (r12).
-- Power (147.30 mW) comes from a workload simulated without cell delays, so glitch power
+- Power (147.31 mW) comes from a workload simulated without cell delays, so glitch power
   is left out.
 - The top's DRC was run with the kit's main rules. The extra rules ran on the first
   routed tile only.
