@@ -86,7 +86,7 @@ review or a failing test, named in its commit.
 | coverage | 90% of lines and branches | by the own runs: tile 99.36% / 98.92%, top 98.13% / 97.23% |
 | mutants, own bench | 85% of all, 70% in control logic | tile 26 of 30, 16 of 20; top 28 of 30, 19 of 20 (with the extra benches, r21: tile 26 and 17, top 28 and 19) |
 | equivalence of the final netlists (CI) | proved | tile and top proved, scan held off (ci-12) |
-| CI | green, 30 minutes aimed | green in 17 min 2 s (ci-12, commit `c0f1838`, beside the release run) |
+| CI | green, 30 minutes aimed | green in 17 min 2 s (ci-12, commit `c0f1838`, beside the release run) and 23 min 17 s (ci-13, commit `140e06b`) |
 
 Closed:
 
@@ -240,7 +240,8 @@ Open:
 - The OFFSET bound has a width term (255 - 6 W - 15) where the plan gave the form
   255 - W - MARGIN. One constant margin would have had to be about 89 and taken that
   range from every narrow window, as the specification's section "Offset bounds" derives.
-- CI's margin to its 30-minute aim is about 13 minutes (17 min 2 s in ci-12, beside the release run), and the top's bench sign-off sets it.
+- CI's margin to its 30-minute aim is about seven minutes (23 min 17 s in ci-13, 17 min 2 s in ci-12), and the top's
+  bench sign-off sets it.
 - The formal proofs take about 12 minutes and run outside CI (`make test-formal`).
 
 ## Hand-off views
@@ -401,6 +402,7 @@ clone with an empty `HOME`:
 | ci-10 | `e7e6b5c` | as ci-9, with the corrected reset predictions, `bank_overtake` and `bank_refusal` | beside a narrowed tile sign-off for its first 10 minutes | 24 min 55 s |
 | ci-11 | `6aded47` | as ci-10, with the repaired RTL and the port cases | beside sign-off run r21 | failed after 17 min 3 s: the top's equivalence step counted two decap cells of the antenna repair |
 | ci-12 | `c0f1838` | as ci-11, with the decap cells removed | beside release run r22 | 17 min 2 s |
+| ci-13 | `140e06b` | as ci-12, records and documents after the release | otherwise idle | 23 min 17 s |
 
 Under one `make -j 2` the time depended on the order in which make filled its two job
 slots. In ci-5 the units, simulations and the directed cases' build took the slot while
