@@ -146,7 +146,8 @@ hits therefore takes ceil(h/2) words, and an event holds 0 to 256 data words.
      - lost trigger: at least one trigger was lost since the previous event
    * - [14]
      - bin lost: a bin of the window lost a hit (not freed in time, restart, or a full
-       write queue)
+       write queue), or was freed late into the window's turn while it held a loss of
+       another turn (see `Crossing count, turns and acceptance`_)
    * - [13]
      - stale: a bin of the window held another turn and was counted as empty
    * - [12:0]
@@ -213,12 +214,11 @@ turn of the last crossing X with X[7:0] = b and X <= t + ``AHEAD``, the latest t
 hits can have reached the bin. The free sets lost = lost_next if n <= h and 0 otherwise,
 and keeps lost_next only if n < h. The turns are compared as h - n + 2 in 4 bits, since n
 leads h by at most one turn and trails it by at most ten. A loss is therefore reported by
-the events of its own turn, a free past that turn reports none, and a free in time
-(n = h + 1) reports nothing. A bin that lost hits while held past more than one turn
-also flags each turn between, since the first hits of those turns arrived while it was
-held. When a hit and a free meet on one
-bin in one cycle, the free is applied first and the hit is judged against the freed bin,
-so a loss recorded by that hit survives the free.
+the events of its own turn, and a free in time (n = h + 1) reports nothing. While
+lost_next holds a loss, every late free (n <= h) sets lost, so each turn that the bin is
+freed into up to h is flagged, whether or not it lost a hit. When a hit and a free meet
+on one bin in one cycle, the free is applied first and the hit is judged against the
+freed bin, so a loss recorded by that hit survives the free.
 
 Window life cycle
 =================

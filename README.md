@@ -41,8 +41,8 @@ fails on release 1.0.1 and passes now:
   `core_then_link_reset` of `tests/top`.
 - A free sets a bin's lost flag from lost_next only while the new turn has not passed the
   latest turn whose hits can have reached the bin, and keeps lost_next while that turn
-  lies beyond. A bin freed two turns late flagged the wrong turn, and a deferred free past
-  the turn that lost hits flagged the next one. Tests: the bin writer's unit bench (three
+  lies beyond. A bin freed two turns late flagged the wrong turn, and a free in time after
+  a loss flagged the new turn. Tests: the bin writer's unit bench (three
   directed checks fail on release 1.0.1) and the port cases `lag_two_turns` and
   `deferred_past_turn`.
 - The register port's held fields (write bit, address, write data) have no reset and load
