@@ -86,7 +86,7 @@ review or a failing test, named in its commit.
 | coverage | 90% of lines and branches | by the own runs: tile 99.36% / 98.92%, top 98.13% / 97.23% |
 | mutants, own bench | 85% of all, 70% in control logic | tile 26 of 30, 16 of 20; top 28 of 30, 19 of 20 (with the extra benches, r21: tile 26 and 17, top 28 and 19) |
 | equivalence of the final netlists (CI) | proved | tile and top proved, scan held off (ci-12) |
-| CI | green, 30 minutes aimed | green in 17 min 2 s (ci-12, commit `c0f1838`, beside the release run) and 23 min 17 s (ci-13, commit `140e06b`) |
+| CI | green, 30 minutes aimed | green in 17 min 2 s (ci-12, commit `c0f1838`, beside the release run), 23 min 17 s (ci-13, commit `140e06b`) and 16 min 43 s (ci-14, commit `eb87d40`) |
 
 Closed:
 
@@ -403,6 +403,7 @@ clone with an empty `HOME`:
 | ci-11 | `6aded47` | as ci-10, with the repaired RTL and the port cases | beside sign-off run r21 | failed after 17 min 3 s: the top's equivalence step counted two decap cells of the antenna repair |
 | ci-12 | `c0f1838` | as ci-11, with the decap cells removed | beside release run r22 | 17 min 2 s |
 | ci-13 | `140e06b` | as ci-12, records and documents after the release | otherwise idle | 23 min 17 s |
+| ci-14 | `eb87d40` | as ci-13, the bin-lost flag of a late free stated as built | otherwise idle | 16 min 43 s |
 
 Under one `make -j 2` the time depended on the order in which make filled its two job
 slots. In ci-5 the units, simulations and the directed cases' build took the slot while
